@@ -1,0 +1,535 @@
+Clocks and resets
+=================
+
+The image has two clock families. The sample family (adc_bit, clk20, dsp, dac) follows the
+ADC frame clock, which the board synthesizer derives from the observatory's 10 MHz
+reference. The local family (local, eth, sdram) runs from the 25 MHz oscillator on the board.
+The nulling loop stays inside the sample family, and all transfers between the two families
+is outside it. The control logic that starts the sample family and watches it lives in the
+local family and keeps working while the sample clocks are absent.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 11 33 45
+
+   * - Clock
+     - Frequency
+     - Source
+     - Drives
+   * - adc_bit
+     - 140 MHz
+     - ADC DCO on a PCLK pair of bank 7
+     - DELAYF, IDDRX1F, gearbox, tag synchronizer and ring writes, lane trainer, DCO divider
+   * - clk20
+     - 20 MHz
+     - Sample PLL CLKOS2 (divide 24), also the PLL feedback
+     - The 2-bit Gray sample-phase counter, nothing else
+   * - dsp
+     - 120 MHz
+     - Sample PLL CLKOP (divide 4)
+     - Ring reads, the whole sample path, DAC holding registers, dsp table port
+   * - dac
+     - 40 MHz
+     - Sample PLL CLKOS (divide 12) through a DCSC whose other input is local
+     - DAC output registers and the eight forwarded DAC clocks
+   * - local
+     - 25 MHz
+     - Oscillator on the LLC PLL input of bank 6
+     - Power-on counter, clock monitor, fault state machine, DAC fallback clock
+   * - eth, eth90
+     - 125 MHz
+     - Local PLL (feedback divide 5), second output at 90 degrees
+     - Start sequencer, SPI masters, table arbiter, and later the MAC and register bridge
+   * - eth_rx
+     - 125 MHz
+     - PHY RXC on a PCLK pin of bank 0
+     - RGMII receive into the RX FIFO (not built in this release)
+   * - sdram
+     - 100 MHz
+     - Local PLL, with a shifted copy for the SDRAM clock pin
+     - SDRAM controller and snapshot DMA (not built in this release)
+   * - ref_mon
+     - 10 MHz
+     - Reference buffer on bank 7
+     - The reference divider (divide by 8), nothing else
+
+The sample PLL runs its VCO at 480 MHz with ``CLKI_DIV = 1`` and ``CLKFB_DIV = 1`` and takes
+its feedback from clk20, which makes the clk20 rising edge the sample boundary after any lock.
+The FCO pin drives only the PLL, because nextpnr packs an IDDRX1F or DELAYF only on a pin
+with no other load.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released on the third clean edge
+of its own clock. A domain in reset accepts no transfer at any port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Domain
+     - Reset source
+   * - local
+     - Power-on counter (4,096 cycles of the 25 MHz oscillator after configuration). Never
+       again.
+   * - eth
+     - Power-on, or the local PLL out of lock.
+   * - adc_bit, dac, dsp
+     - The start sequencer (``adc_bit_reset``, ``dac_reset``, ``dsp_reset``). It asserts all
+       three at power-up and at each restart, and asserts adc_bit and dac again after a
+       failed lane training, while dsp is still held.
+   * - eth_rx
+     - The PHY held in reset, or RXC absent (not built in this release).
+   * - sdram
+     - The eth reset, or the local PLL out of lock (not built in this release).
+   * - clk20, ref_mon
+     - None. The sample-phase counter and the dividers run freely, because any start value
+       is correct for them.
+
+The DCO divider in adc_bit and the reference divider in ref_mon are outside all resets. If
+the adc_bit reset also stopped the DCO divider, the monitor would see the sample clock stop
+and turn a reset of adc_bit into a sample-clock fault.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Domain
+     - Lost
+     - Kept
+     - Ports meanwhile
+   * - adc_bit
+     - The lane trainer's state. A training in progress is abandoned.
+     - The DELAYF taps, the gearbox boundaries, the ring and the DCO divider. Samples keep
+       flowing into the ring at their tagged positions, and the latency does not change.
+     - ``adc_bit_ready`` low. ``train_request`` is not answered and ``train_acknowledge``
+       stays low. The dsp domain reads the ring as usual.
+   * - dsp
+     - Integrators, NCO phases, ramp (back to 0), warm-up counts, frame origin, and the
+       contents of the analysis and synthesis pipelines. A new frame origin is fixed at
+       the release.
+     - The detector table and gain registers (block RAM and registers without reset), the
+       sample history and frame slots (not cleared, hidden by the warm-up), the clk20 slot
+       counter, and the frame counter and IRIG-B time, which are reset only at power-up.
+     - The table arbiter answers a host access with ``host_error`` at once and raises no
+       table request. The DAC holding registers are cleared, and each DAC shows midscale
+       until the first output sample of frame 16 of its module.
+   * - dac
+     - The output registers, cleared to midscale 0x0000.
+     - Everything in dsp, and the dac cycle parity, which has no reset. The loop keeps
+       running with both combs off at the SQUID.
+     - The forwarded clocks keep toggling in their normal phase from the cycle parity, and
+       the DACs latch midscale. After the release the words resume at the next handoff slot
+       with their own slot bits.
+   * - eth
+     - The start sequencer, which starts again from its first step. The sample domains
+       are reset, the synthesizer and ADC reprogrammed and the lanes retrained. The SPI
+       masters, the table arbiter state and any access in flight. In later releases also the
+       last sequence number, the stored reply and the MAC state.
+     - The local domain and the fault state. Block RAM contents, including the detector table
+       and, later, the settings master copy.
+     - ``host_acknowledge`` stays low. No table request is raised, and after the release the
+       arbiter waits for ``table_acknowledge`` to stay low for 16 cycles before it grants
+       again. SPI chip selects are high. Later the RGMII transmitter is idle.
+   * - eth_rx
+     - The RX FIFO (both halves) and any partly received datagram.
+     - Everything else.
+     - The bridge receives nothing.
+   * - sdram
+     - The SDRAM contents, which are not refreshed during the reset. A capture or readback in
+       progress is aborted and the capture and readback FIFOs are flushed on both sides.
+     - The snapshot settings held in eth.
+     - Snapshot accesses are answered as in reset. After the release the controller runs the
+       SDRAM power-up sequence before it accepts a capture.
+   * - local
+     - Everything. It happens only at power-up, together with eth.
+     -
+     - The DCSC selects the local clock in plain multiplexer mode, all DACs are forced to
+       midscale and the sample PLL is held in reset.
+
+Start sequence
+--------------
+
+The start sequencer runs in eth and works before the synthesizer has been programmed and
+before any sample clock exists. It shows its step on ``sequencer_state`` and restarts from
+step 0 when the sample clock is lost at step 3 or later, or when a step other than 0 and 8 lasts
+100 ms (12,500,000 eth cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Step
+     - Name
+     - Action and condition to leave
+   * - 0
+     - Start
+     - All three sample domains in reset. Wait 125 cycles.
+   * - 1
+     - Synthesizer
+     - Write the synthesizer registers through SPI (reset, reference divider 1, feedback
+       divider 200, output divider 100, output enable, lock detect on its pin, run).
+   * - 2
+     - Wait clocks
+     - Wait for synthesizer lock and for the fault state machine's ``clock_ready`` (DCO good,
+       sample PLL locked and settled, DAC clock back on the PLL). Release adc_bit and dac.
+   * - 3
+     - Release ADC
+     - Wait for ``adc_bit_ready`` and ``dac_ready``.
+   * - 4
+     - ADC test
+     - Write the ADC through SPI: two's complement output, one-bit-high test pattern.
+   * - 5
+     - Train
+     - Four-phase request to the lane trainer. If ``train_ok`` is low when it acknowledges,
+       reset adc_bit and dac and go back to step 0.
+   * - 6
+     - ADC normal
+     - Write the ADC test pattern off. Release dsp.
+   * - 7
+     - Release dsp
+     - Wait for ``dsp_ready``.
+   * - 8
+     - Ready
+     - ``sample_path_ready`` high. The fault state machine may now allow outputs.
+
+A later release adds a table reload between steps 7 and 8, from the settings master copy in
+eth, arbitrated with host accesses. Until then the detector table survives each restart in
+block RAM. After configuration it is all zero, which leaves each detector disabled until it is
+written.
+
+Fault state machine
+-------------------
+
+One fault state machine in local, outside all sample-domain resets, decides when the
+outputs may be on. It watches the reference and DCO rates, the synthesizer lock pin, both PLL
+locks and ``sample_path_ready``.
+
+Clock monitor
+~~~~~~~~~~~~~
+
+Both watched clocks arrive divided so that the 25 MHz sampling cannot alias them: the DCO by
+32 (4.375 MHz) and the reference by 8 (1.25 MHz). Each divided level passes a two-flop
+synchronizer, and its rising edges are counted over a shared window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Setting
+     - DCO
+     - Reference
+   * - Window
+     - 1,000 local cycles (40 µs)
+     - same window
+   * - Expected count
+     - 175
+     - 50
+   * - Pass limits (inclusive)
+     - 171 to 179
+     - 48 to 52
+   * - Always passes (one count of quantization each side)
+     - 137.6 to 142.4 MHz
+     - 9.8 to 10.2 MHz
+   * - Stall limit (level unchanged)
+     - 16 cycles (half period is 2.9)
+     - 64 cycles (half period is 10)
+
+A stall marks the clock bad at once. A wrong rate marks it bad at the end of the window. With
+the divide by 32, a 60 MHz DCO counts 75 and a 100 MHz DCO counts 125, and both fail. A DCO
+would have to run near 660 MHz to alias back into the pass limits, far beyond anything the
+ADC can produce.
+
+States
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - State
+     - Outputs
+     - Leaves when
+   * - Fallback
+     - DCSC on local in plain multiplexer mode, DAC forced to midscale, outputs not allowed.
+       The sample PLL is held in reset while the DCO is bad, then released after 25 cycles,
+       and reset again if it has not locked within 20 ms.
+     - DCO good and PLL locked without a break for 2,500 cycles (100 µs): to Switch mode.
+   * - Switch mode
+     - DCSC set to glitchless mode, still on local.
+     - After 16 cycles: to Switch select.
+   * - Switch select
+     - DCSC selects the sample PLL 40 MHz. Both inputs run and the glitchless switch completes.
+     - After 16 cycles: to Hold, with ``clock_ready`` high.
+   * - Hold
+     - Outputs not allowed. The ramp goes to zero and the integrators freeze. Midscale is
+       forced until the sequencer reaches step 8.
+     - All conditions good for the good time (250,000 cycles, 10 ms): to Run.
+   * - Run
+     - ``outputs_allowed`` high. The ramp goes to full level.
+     - Any condition bad: to Hold.
+
+From any state other than Fallback, a bad DCO rate or an unlocked sample PLL goes to
+Fallback at once. ``clock_ready`` then falls, the sequencer restarts, and the dsp domain is
+reset, and the integrators restart from zero through the warm-up. A lost reference or an
+unlocked synthesizer only moves Run to Hold, because the synthesizer holds its output and the
+sample clock keeps running. If the PLL then drops lock as well, the restart goes through
+Fallback and Hold again, and the outputs stay off until all conditions have been good for
+the good time.
+
+The state machine drives four frame flags, synchronized into dsp for the timestream:
+reference lost, synthesizer unlocked, sample clock lost (or not yet ready), and ramping. The
+ramping flag stays high from the moment outputs are disallowed until 13,750 cycles (550 µs)
+after they are allowed again, which covers the 409.6 µs ramp and the bank delay.
+
+Reference loss to zero output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification allows 1 ms. The worst case is a reference at a wrong rate rather than a
+stopped one, because a stop is caught by the stall limit within 2.7 µs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Bound
+   * - Detection at the end of the second window
+     - 80.0 µs
+   * - Synchronizer, fault state machine to Hold, two dsp flops
+     - 0.2 µs
+   * - Wait for module 0's next frame start, where ``r`` first steps down
+     - 12.8 µs
+   * - 31 further steps of 2,048 to ``r = 0``
+     - 396.8 µs
+   * - Module 7's first frame at ``r = 0`` ends 224 samples later, and its output is zero
+       after seven more hops and the 238-sample offset, 2,150 samples after the last step
+     - 107.5 µs
+   * - Total
+     - 597.3 µs
+
+Sample-clock stop to midscale
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification allows 1 ms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Bound
+   * - Divided DCO level unchanged for the stall limit, counted from its last change
+     - 0.64 µs
+   * - Input synchronizer, rate flag and fault state machine register
+     - 0.16 µs
+   * - DCSC switch in plain multiplexer mode and asynchronous clear of the DAC output
+       registers
+     - under 0.01 µs
+   * - Next forwarded clock edge from the 25 MHz fallback
+     - 0.04 µs
+   * - Total
+     - 0.85 µs
+
+A DCO that keeps running at a wrong rate is caught at the end of the second window, which
+gives 80.2 µs. A PLL that drops lock is caught through its two-flop synchronizer in 0.1 µs.
+
+Crossings
+---------
+
+Each crossing is listed here with its method and the delay bound it needs. The routed
+figures come from the place-and-route report and are recorded under runs/. None has been
+measured yet. Rows marked "not built" belong to units of a later release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 20 31 30
+
+   * - No.
+     - From, to
+     - Signals
+     - Method
+     - Bound needed
+   * - X1
+     - clk20 to adc_bit
+     - Sample phase (2-bit Gray)
+     - Two-flop synchronizer, then delayed four cycles so that it is sampled mid-word, about
+       25 ns from either counter step. Tags the ring entry.
+     - Maximum path delay under 7.1 ns (one adc_bit cycle).
+   * - X2
+     - adc_bit to dsp
+     - Ring, 4 entries of 8 x 14 bits
+     - Written at the tagged position, read at slot 2 of period ``p`` from position
+       ``(p - 2) mod 4``. The entry was written at least about 25 ns before and is not
+       rewritten for about 150 ns.
+     - Maximum delay from ring flop to dsp flop under 16.7 ns. No minimum.
+   * - X3
+     - clk20 to dsp
+     - Sample phase
+     - Captured each dsp cycle. The counter steps just after the shared edge at slot 0, and
+       the first dsp edge to see the new value starts slot 1. A status bit flags a change
+       seen at any other slot.
+     - Minimum delay above the clk20 to dsp skew (hold at the shared edge). Maximum delay
+       under 8.3 ns less that skew (setup at slot 1).
+   * - X4
+     - clk20 to dac
+     - Sample phase
+     - Captured on the falling dac edge, 12.5 ns from the counter step, because the DCSC
+       delays the dac clock against clk20 and the shared rising edge would be a hold race.
+     - Maximum delay under 12.5 ns.
+   * - X5
+     - dsp to dac
+     - Eight 16-bit DAC words and their slot bits
+     - Holding registers change at slots 4 and 1, the dac clock captures at slots 0 and 3.
+       Each word is stable two dsp cycles before its capture edge and one after.
+     - Maximum delay under 16.7 ns plus the DCSC delay, less skew and setup. Minimum delay
+       above the DCSC delay plus skew and hold, less 8.3 ns.
+   * - X6
+     - local to dsp
+     - ``outputs_allowed``, ``frame_fault_flags[3:0]``
+     - Two-flop synchronizer per bit. The flags are independent levels, read once per hop.
+     - Maximum delay under 8.3 ns.
+   * - X7
+     - local to DCSC
+     - ``dac_clock_select``, ``dac_clock_plain_mux``
+     - Direct to SEL and MODESEL. Plain mode switches at once away from a dead clock,
+       glitchless mode synchronizes inside the DCSC with both clocks running.
+     - None.
+   * - X8
+     - local to dac
+     - ``dac_force_midscale``
+     - Asynchronous clear of all DAC output registers, together with the dac reset, through
+       a reset synchronizer on the dac clock that releases on the third dac edge. The release
+       comes within a few local cycles of ``sample_path_ready``, while the dsp warm-up still
+       holds all words at zero (the first word that is not zero leaves at least 229 µs after
+       the dsp release).
+     - Release path under one dac cycle (25 ns). None for the clear.
+   * - X9
+     - eth to dsp
+     - ``table_request`` and the payload ``table_write``, ``table_address``,
+       ``table_data``
+     - Four-phase handshake. The payload is set one eth cycle before the request rises and
+       held until the acknowledge is seen. The receiver acts only on a request that rises
+       after it has seen it low since its own reset.
+     - Payload maximum delay under 16.7 ns (the two dsp cycles of the request synchronizer).
+   * - X10
+     - dsp to eth
+     - ``table_acknowledge``, ``table_read_data``
+     - Two-flop synchronizer with reset value 1 for the acknowledge. Read data set one dsp
+       cycle before the acknowledge and held while it is high.
+     - Read data maximum delay under 16 ns (two eth cycles).
+   * - X11
+     - adc_bit, dsp, dac to eth
+     - ``adc_bit_ready``, ``dsp_ready``, ``dac_ready``
+     - Two-flop synchronizer per bit (reset status for the sequencer, the arbiter and later
+       the bridge).
+     - Maximum delay under 8 ns.
+   * - X12
+     - eth to adc_bit and back
+     - ``train_request``, ``train_acknowledge``, ``train_ok``
+     - Four-phase handshake. ``train_ok`` is set before the acknowledge rises and read only
+       while it is high.
+     - ``train_ok`` maximum delay under 16 ns.
+   * - X13
+     - eth to each sample domain
+     - ``adc_bit_reset``, ``dac_reset``, ``dsp_reset``
+     - Asynchronous assertion, release through a three-flop reset synchronizer in the target
+       domain.
+     - Release path under one target clock cycle.
+   * - X14
+     - local and eth
+     - ``clock_ready`` (to eth), ``sample_path_ready`` (to local)
+     - Two-flop synchronizer per bit.
+     - Maximum delay under 8 ns into eth, under 40 ns into local.
+   * - X15
+     - pins to local and eth
+     - ``synth_lock_pin``, ``sample_pll_lock``, ``local_pll_lock``
+     - Two-flop synchronizer per bit (``synth_lock_pin`` into both domains).
+     - None beyond the synchronizer.
+   * - X16
+     - adc_bit to local
+     - ``dco_divided`` (DCO divided by 32, 4.375 MHz)
+     - Free-running divider, two-flop synchronizer, edge count per window.
+     - Maximum delay under 40 ns. The half period is 114 ns.
+   * - X17
+     - ref_mon to local
+     - ``ref_divided`` (reference divided by 8, 1.25 MHz)
+     - Free-running divider, two-flop synchronizer, edge count per window.
+     - Maximum delay under 40 ns. The half period is 400 ns.
+   * - X18
+     - local to sample PLL
+     - ``sample_pll_reset``
+     - Asynchronous PLL reset input.
+     - None.
+   * - X19
+     - local to local and eth
+     - Power-on reset
+     - Reset synchronizer in each domain.
+     - Release path under one cycle of the target clock.
+   * - X20
+     - eth to local
+     - Monitor settings, fault acknowledgements
+     - Four-phase handshake (not built).
+     - Payload maximum delay under 80 ns.
+   * - X21
+     - local to eth
+     - Fault state and sticky flags for the registers
+     - Two-flop synchronizer per bit (not built).
+     - Maximum delay under 8 ns.
+   * - X22
+     - eth to sdram
+     - Capture arm, module select, readback address and length
+     - Four-phase handshake (not built).
+     - Payload maximum delay under 20 ns.
+   * - X23
+     - sdram to eth
+     - Snapshot status
+     - Returned with the acknowledge of X22 (not built).
+     - Maximum delay under 16 ns.
+   * - X24
+     - dsp to eth
+     - Timestream datagrams
+     - Asynchronous FIFO with Gray pointers, reset rule below (not built).
+     - Pointer maximum delay under 8 ns and pointer bit skew under 8 ns.
+   * - X25
+     - eth_rx to eth
+     - Received bytes
+     - Asynchronous FIFO with Gray pointers, reset rule below (not built).
+     - As X24.
+   * - X26
+     - dsp to sdram
+     - Snapshot samples
+     - Asynchronous FIFO with Gray pointers, reset rule below (not built).
+     - Pointer maximum delay and bit skew under 8.3 ns.
+   * - X27
+     - sdram to eth
+     - Snapshot readback
+     - Asynchronous FIFO with Gray pointers, reset rule below (not built).
+     - Pointer maximum delay and bit skew under 8 ns.
+   * - X28
+     - eth_rx to eth
+     - RXC presence (divided RXC toggle)
+     - Two-flop synchronizer (not built).
+     - Maximum delay under 8 ns.
+   * - X29
+     - pin to dsp
+     - IRIG-B level
+     - Two-flop synchronizer (not built).
+     - None beyond the synchronizer.
+   * - X30
+     - eth to eth90, sdram to its shifted copy
+     - RGMII transmit clock, SDRAM pin clock
+     - Outputs of one PLL, timed by nextpnr as related clocks (not built).
+     - Met by the routed timing report.
+
+Each asynchronous FIFO (X24 to X27) flushes both halves when either side is reset, reopens
+only after each side has seen the other's pointer cleared, and discards a partly transferred
+frame. A reset of one side alone would otherwise leave, for example, the write pointer at 0
+and the read pointer at 300, and the reader would take old entries for new data.

@@ -1,0 +1,268 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by working concrete cases through it and
+recomputing its budgets. A second review covered the plan as amended, and further faults
+were found while the specification was written. Each row below gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it. Test names are
+those of the testbenches and make targets. A row whose cover is "not built" waits for a unit
+of a later release.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A critically sampled synthesis bank puts an image one bin from each off-centre
+       carrier, with gains ``G(e)`` and ``G(e - 1)`` equal at ``e = 0.5``. The analysis bank
+       folds it onto the carrier, and the loop nulls the sum. With 2,265 samples of delay the
+       residual is -43 dB at ``e = 0.25``, -14 dB at 0.4 and +6.5 dB at 0.5, and the carrier
+       bank puts a spur of -8 to 0 dB on the neighbouring resonance.
+     - high
+     - Both banks oversampled by two (hop 256, bins at 78.125 kHz), keeping 512 points, four
+       taps and 256 bins. The images move two bins away, into the stop band.
+     - ``make model-nulling``: carriers from -0.5 to +0.5 bin, each nulled by 40 dB or more,
+       and the carrier bank's spur at the neighbouring bins.
+   * - DR-02
+     - At power-up the synthesizer is not programmed, so there is no FCO, the sample PLL
+       cannot lock and dsp stays in reset. SPI writes routed through dsp are refused and the
+       board never starts.
+     - high
+     - The start sequencer and SPI masters run in eth and program the synthesizer and ADC at
+       power-up and after each relock. The sample domains are released only after
+       synthesizer lock, DCO and PLL lock.
+     - ``tb_top:powerup``, with a synthesizer model that gives no clock until programmed.
+   * - DR-03
+     - The FCO stops and the PLL output with it. A glitchless DCSC waits for an edge of the
+       dead clock, the midscale synchronizer is clocked by the same dead net, and the DACs
+       hold their last word indefinitely.
+     - high
+     - Leave a clock declared bad in plain multiplexer mode (MODESEL) and clear the DAC
+       output registers asynchronously from the monitor. Switch back glitchlessly after lock.
+     - ``tb_top:clock_stop``, with a DCSC model that waits for the old clock in glitchless
+       mode. DAC pins at midscale within 1 ms.
+   * - DR-04
+     - The ring's read pointer is reset alone with dsp, or started from a synchronized event
+       next to a dsp edge. Seven adc_bit and six dsp edges share a 1.19 ns grid over 50 ns,
+       so for some board phases the start moves by a slot and the latency by a sample,
+       90 degrees of loop phase at 5 MHz.
+     - high
+     - No free-running read pointer and no pointer started from a synchronized event. The
+       ring is written at the position tagged by the clk20 sample phase and read at one
+       constant slot (see DR-13).
+     - ``tb_top:reset_adc_bit``, ``tb_top:reset_dsp``, ``tb_top:dco_sweep``,
+       ``tb/unit/adc:dco_sweep``. Each measures the latency in all modules.
+   * - DR-05
+     - The reference is lost and the combs ramp down. The synthesizer steps in holdover, the
+       PLL relocks, and the restart ramps both combs up on an unreferenced clock. The same
+       reset clears the frame counter and the IRIG-B decoder.
+     - high
+     - One fault state machine in local allows the ramp up only after reference,
+       synthesizer lock, DCO and PLL lock have been good for the good time. The frame counter
+       and IRIG-B time reset only at power-up, and frames carry a time-invalid flag until a
+       good IRIG-B frame.
+     - ``tb_top:ref_loss`` (reference loss, then PLL relock, combs held at zero). The frame
+       counter check waits for the timestream unit (not built).
+   * - DR-06
+     - With a toggle handshake, a reset of one end alone executes the held write again or
+       writes the reset-value address and data. An access just before the bridge sees a dsp
+       reset executes after the release although the host was told it failed.
+     - medium
+     - Four-phase level handshake. The receiver acts only on a request that rises after it
+       has seen it low since its own reset, the sender waits for the acknowledge to stay low
+       after its own reset, and requests are raised only while dsp is ready. The reload and
+       the host share one arbiter in eth.
+     - ``tb/unit/control:handshake_reset`` (each end reset with the request high and low),
+       ``tb_top:reset_dsp`` (an access in the first cycle after the reset ends).
+   * - DR-07
+     - The FCO pair would drive the PLL, a DELAYF and IDDRX1F and a monitor counter. nextpnr
+       rejects an IDDRX1F or DELAYF whose pin net has another load.
+     - high
+     - The FCO pin drives only the sample PLL. Lanes are aligned from the ADC test pattern,
+       and the monitor counts the DCO.
+     - ``make pack``.
+   * - DR-08
+     - The units table summed to 104 multipliers while the text said about 130. The carrier
+       bank had fewer than the identical nuller bank, and oversampling doubles the filter
+       products.
+     - medium
+     - Three multipliers per complex product. About 120 of 156 by the count in the
+       specification.
+     - ``make synth`` utilization report against the units table.
+   * - DR-09
+     - A 1,024-entry detector table of about 128 bits needs 8 EBR plus the sine table against
+       6. The settings master copy, two FIFOs and the stored replies need 8 against 6.
+     - medium
+     - Memories counted bottom-up from their formats (see DR-23).
+     - ``make synth`` utilization report.
+   * - DR-10
+     - An FFT loaded after the frame's last sample needs about 551 cycles (92 samples) to
+       its last bin against a 90-sample budget, and an inverse FFT with a separate
+       natural-order buffer about 92.
+     - low
+     - Each transform stage budgeted at 100 samples. Total 2,285 samples (114.25 µs),
+       115 under the specification's 2,400.
+     - ``tb_top:short`` and ``tb_top:long``, latency measured in all modules against the
+       model.
+   * - DR-11
+     - The readback address and length, capture arm and module select reach sdram from eth,
+       and the bridge needs the reset state of each domain. None was in the crossing list.
+     - low
+     - Added with four-phase handshakes for requests and two-flop synchronizers for status.
+     - Crossing list in `Clocks and resets <clocks_resets.rst>`_ (X11, X22, X23). Routed
+       bounds to be recorded under runs/, not yet measured.
+   * - DR-12
+     - With one stored reply, a delayed duplicate of request ``n`` arriving after ``n + 1``
+       executes again and reverts a register. After a reset, a first request whose number
+       equals the reset value gets an empty stored reply and is dropped.
+     - medium
+     - Execute only newer numbers, answer a repeat of the last from the stored reply, reject
+       older ones as stale, hold no last number after reset.
+     - ``make model`` (bridge sequence numbers, not built) and a testbench case with a
+       delayed duplicate and a first request after reset (not built).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix and state
+     - Covered by
+   * - DR-13
+     - The toggle slot chosen at the adc_bit to dsp crossing can land either side of a dsp
+       edge and shift the whole schedule by one dsp cycle. The DAC edges stay fixed against
+       the FCO, so for one slot phase in three a word misses its DAC edge, and the loop
+       latency changes by 25 ns from one lock to the next.
+     - high
+     - Fixed in the design. clk20 is the PLL feedback, slots are counted from its phase, the
+       ring is written at the clk20 tag and read at one constant slot. The toggle
+       measurement is only a status check.
+     - ``tb_top:dco_sweep``, ``tb/unit/adc:dco_sweep``.
+   * - DR-14
+     - A DAC word held three dsp cycles and captured three cycles after its change is
+       captured at the next launch edge, a hold race that the DCSC delay makes worse.
+     - high
+     - Fixed in the design. The dsp domain launches at slots 4 and 1, the dac domain
+       captures at slots 0 and 3. Each word is stable two cycles before its capture
+       edge and one after.
+     - ``tb/unit/dac:slot_timing`` and the routed delay of crossing X5 (runs/, not yet
+       measured).
+   * - DR-15
+     - Resetting one side of an asynchronous FIFO replays old data: the write pointer goes
+       back to 0 while the read pointer stays at 300.
+     - medium
+     - Rule for units not built (dsp to eth, eth_rx to eth, dsp to sdram, sdram to eth). A
+       reset of either side flushes both halves, the FIFO reopens only after each side has
+       seen the other's pointer cleared, and a partly transferred frame is discarded.
+     - ``tb/unit/async_fifo:reset_each_side`` (not built).
+   * - DR-16
+     - A restarted host reuses sequence numbers, so its write is taken as a repeat and
+       answered from the stored reply of another request, or rejected as stale.
+     - medium
+     - Rule for the bridge (not built). A read-only last-sequence query, answered whatever
+       its sequence number, with which each host session starts.
+     - ``make model`` (bridge sequence numbers, not built) and ``tb_top:host_restart``
+       (not built).
+   * - DR-17
+     - The DCO divided by 8 (17.5 MHz) and sampled at 25 MHz counts 7.5 MHz. With the limits
+       moved to fit, a 60 MHz DCO passes.
+     - high
+     - Fixed in the design. DCO divided by 32 (4.375 MHz) before the synchronizer, limits
+       set from that rate (171 to 179 per 40 µs window), reference divided by 8 (1.25 MHz).
+     - ``tb/unit/control:monitor_alias``.
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix and state
+     - Covered by
+   * - DR-18
+     - If the adc_bit reset also resets the DCO divider, the divided DCO stops during each
+       adc_bit reset, the monitor declares the sample clock lost, and the whole sample path
+       restarts.
+     - medium
+     - Fixed in the design. The DCO and reference dividers run freely outside all resets.
+     - ``tb_top:reset_adc_bit`` (no sample-clock fault during the reset).
+   * - DR-19
+     - The dac domain captures the clk20 sample phase to find its cycle parity. At the shared
+       rising edge the DCSC delays the dac clock behind clk20, and the capture can take the
+       new value, a hold race that flips the parity for some placements and temperatures.
+     - medium
+     - Fixed in the design. The dac domain samples the phase on the falling dac edge,
+       12.5 ns from the counter step.
+     - Routed delay of crossing X4 (runs/, not yet measured), ``tb_top:dco_sweep``.
+   * - DR-20
+     - An adc_bit reset that cleared the lane alignment or the ring would feed stale words,
+       then misaligned words, into the analysis while the integrators run. The sequencer
+       retrains only during a restart, and nothing would realign the lanes after an adc_bit
+       reset alone.
+     - high
+     - Fixed in the design. The DELAYF taps, gearbox boundaries and ring are outside the
+       adc_bit reset, which resets only the lane trainer.
+     - ``tb_top:reset_adc_bit`` (all DAC words match the model through the reset).
+   * - DR-21
+     - The pairs ``(k, 256 - k)`` of the real split with odd ``k`` complete one per cycle
+       during the last 64 outputs of the bit-reversed FFT stream. A split that writes one bin
+       per cycle queues 64 cycles and needs about 611 of its 600 cycles.
+     - medium
+     - Rule in the specification. The split writes two bins per cycle, which brings the
+       stage to about 547 cycles.
+     - ``tb_top:short`` (bins are read from period ``e + 104``, and a late bin breaks the
+       bit-exact match).
+   * - DR-22
+     - A single-page bin buffer is overwritten inside the engine window. The next frame of
+       the same analysis bank writes bins from about period ``e + 115``, inside
+       ``e + 104`` to ``e + 133``. In a synthesis bank the next module sends contributions
+       from ``e + 168`` while the merge reads until about ``e + 177``.
+     - high
+     - Rule in the specification. Both bin buffers have two pages.
+     - ``tb_top:short``.
+   * - DR-23
+     - The decided formats take about 176 EBR of 208 (85 %), against about 146 in the plan
+       and 144 in the specification's units table. The nine frame slots of the four synthesis banks take 72, and a full 4,096-entry NCO
+       table takes 8.
+     - medium
+     - None needed to fit. A quarter-wave NCO table gives the same values and saves 7 EBR.
+       The synthesis report replaces the count.
+     - ``make synth`` utilization report.
+   * - DR-24
+     - The unscaled inverse FFT saturates inside a stage only when the comb's sum of bin
+       magnitudes exceeds 2\ :sup:`17` / sqrt(2), but then it can saturate even where the
+       output sample would not.
+     - low
+     - None. The bound lies near DAC full scale, and the specification states it.
+     - Not covered.
+   * - DR-25
+     - A write answered with an error can still have landed, if the dsp domain went into
+       reset after the write strobe and before the acknowledge crossed back.
+     - low
+     - None in this release. The outcome is specified as unknown, and you must read the
+       entry back. The later table reload from the settings master copy removes it.
+     - ``tb/unit/control:handshake_reset``.
+   * - DR-26
+     - An eth reset (local PLL out of lock) restarts the start sequencer, which resets all
+       sample domains without a ramp.
+     - low
+     - None. The local PLL loses lock only if the local oscillator fails, and the local
+       domain then stops as well.
+     - Not covered.

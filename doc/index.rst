@@ -1,0 +1,36 @@
+Bolometer readout image
+=======================
+
+The image runs eight readout modules on one LFE5U-85F-8BG756 (ECP5-85, speed grade 8). Each
+module digitizes one SQUID output at 20 MS/s, splits it into 256 bins of 39.0625 kHz, nulls up
+to 64 carriers with per-detector integrators, and rebuilds the nuller and carrier combs for
+its dual DAC with a fixed pin-to-pin latency of 2,285 samples.
+
+Documents
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Document
+     - Content
+   * - `Specification <specification.rst>`_
+     - The sample path bit for bit, the latency budget, memory sizes, and where the design
+       departs from the plan
+   * - `Clocks and resets <clocks_resets.rst>`_
+     - Clocks, what a reset of each domain does, the start sequence, the fault state machine
+       and its time bounds, and every clock-domain crossing
+   * - `Interface <interface.rst>`_
+     - Board ports, the register map, the register protocol, the timestream datagram, the
+       snapshot layout, and the outcome wherever two requests meet
+   * - `Pins <pins.rst>`_
+     - Bank and pin plan
+   * - `Pin table <pin_table.rst>`_
+     - Every port with its ball and I/O standard
+   * - `Model <model.rst>`_
+     - The bit-exact model and the resonator plant
+   * - `Design review <design_review.rst>`_
+     - Faults found in the plan and the design, their fixes and covering tests
+   * - `Test plan <test_plan.rst>`_
+     - Every test and run, what it shows and where it runs

@@ -1,0 +1,841 @@
+Readout image specification
+===========================
+
+The image reads out eight modules, each a SQUID amplifier carrying up to 64 detectors (68 in
+the next release) on a comb of LC resonances. Each module has one ADC lane at 20 MS/s and a
+dual DAC. The samples of each module pass through the same chain: deserializer, analysis
+filter bank, detector engine, nuller and carrier synthesis banks, DAC formatter. Everything
+from the deserializer's output ring to the DAC output registers runs on one VCO that is
+locked to the ADC frame clock. The pin-to-pin latency is therefore a fixed 2,285 samples in
+all modules and after any reset. The limit is the specification's 2,400 samples
+(120 µs).
+
+The earlier readout platform described in "ICE: a scalable, low-cost FPGA-based telescope
+signal processing and networking system" (section "Timing System") supplies the timing
+conventions kept here: one 10 MHz observatory reference from which all sample clocks
+follow, and IRIG-B time stamps on the data.
+
+The clock and reset plan is in `Clocks and resets <clocks_resets.rst>`_, the ports and
+registers in `Interface <interface.rst>`_, and the model that implements the definitions
+below in `Model <model.rst>`_.
+
+Arithmetic
+----------
+
+All data are two's complement integers and products are kept at full width. Three
+operators are used throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Operator
+     - Definition
+   * - ``R(v, s)``
+     - Round half up: ``floor((v + 2^(s-1)) / 2^s)`` for ``s >= 1``, and ``R(v, 0) = v``.
+       In hardware, add ``2^(s-1)`` and shift right arithmetically by ``s``.
+   * - ``sat_w(v)``
+     - Clamp to ``[-2^(w-1), 2^(w-1) - 1]``, the full two's complement range of ``w`` bits.
+   * - ``rhaz(x)``
+     - Round half away from zero. Used only to build constant tables.
+
+A complex product ``(a + jb)(c + jd) = (ac - bd) + j(ad + bc)`` is computed exactly and
+then each component is rounded and saturated. The RTL uses three 18 x 18 multipliers per
+complex product. The shared sum ``a + b`` of two 18-bit values needs 19 bits and is split
+as ``c(a + b) = 2c((a + b) >> 1) + c((a + b) & 1)``. The second term is ``c`` or zero and
+needs no multiplier. Each multiplier input thus stays at 18 bits, and the result equals the
+four-multiplier product exactly.
+
+Timing base
+-----------
+
+The sample rate is fs = 20 MHz. The dsp clock (120 MHz) gives six cycles per sample,
+numbered slot 0 to slot 5, and the dac clock (40 MHz) gives two. The sample PLL takes the
+ADC frame clock (FCO) as its reference and feeds back its own 20 MHz output (clk20). The
+rising edge of clk20 is then the sample boundary after any lock. Slot 0 is the dsp cycle that
+starts at that edge.
+
+clk20 drives one 2-bit Gray counter, the sample phase. The counter steps just after the
+edge that clk20 shares with dsp at the start of slot 0, so the first dsp edge to see the new
+value starts slot 1. The dsp domain derives its slot counter and the period number modulo 4
+from that change. The dac domain takes its cycle parity from the same counter but samples it
+on the falling dac edge, 12.5 ns from the step, because the DCSC delays the dac clock against
+clk20 and the shared rising edge would be a hold race. No slot counter or pointer of the
+sample path is ever started from a synchronized asynchronous event.
+
+Samples are numbered by the FCO period on the ADC pins in which their word is framed (the
+ADC index ``n``). The DAC index ``k`` of a word is the FCO period in which the forwarded DAC
+clock edge that latches it lies. The pin-to-pin latency is ``L = k - n``.
+
+Input and the ring
+------------------
+
+Each of the eight lanes carries 14-bit two's complement samples, MSB first, DDR on the
+140 MHz DCO and framed by the FCO. The FCO pin drives only the sample PLL. The DCO drives
+the adc_bit clock, which clocks the DELAYF, IDDRX1F and 2-to-14 gearbox of each lane. Lane
+training puts the ADC in its one-bit-high test pattern (``10000000000000``), scans the DELAYF
+taps of each lane for the widest stable window, sets the centre and slips the gearbox until
+the pattern word is aligned.
+
+The adc_bit domain synchronizes the sample phase with two flops and samples it in the middle
+of each word, 3 to 4 adc_bit cycles after the word's first bit with the synchronizer delay
+taken off. The counter then changes about 25 ns away from the sample point in either
+direction. The word is written into a four-entry ring at the position given by that tag
+(``n mod 4``), not at a local pointer. The dsp domain reads position ``(p - 2) mod 4`` at
+one constant slot (slot 2) of its period ``p``. The entry read was written at least about 25 ns
+before and is not rewritten for about 150 ns. No flop samples an entry while it changes, and
+the sample index is tied to the FCO period whatever the DCO phase.
+
+Sample ``n`` of all modules is presented to the analysis banks at slot 5 of period
+``n + 3`` (``sample_valid``) with its hop position ``(n - o) mod 256``, and the analysis of a
+frame that ends with it starts at slot 0 of period ``n + 4``. The deserializer budget is
+therefore 4 samples.
+
+Frames and module stagger
+-------------------------
+
+The analysis bank splits each module's signal into 256 bins of 39.0625 kHz (fs/512), the
+bins of a 512-point transform up to the Nyquist frequency. Both filter banks are oversampled
+by two. Module ``m`` (0 to 7) has frames of 2,048 samples (512 points times four taps) that
+advance by a hop of 256 samples, and its bins come out at 78.125 kHz. A frame of module
+``m`` ends at ADC index ``e`` when ``(e - o - 32m - 255) mod 256 = 0``, where ``o`` is the
+frame origin fixed by the release of the dsp reset (the first sample presented after the
+release has hop position 0). The window is ``x_f[i] = x[e - 2047 + i]`` for ``i = 0..2047``.
+
+Bank A serves the even modules and bank B the odd ones. Module frames are staggered by 32
+samples. Each analysis bank therefore starts a frame once per 64 samples (384 dsp cycles),
+and the detector engine receives one module's spectrum once per 32 samples (192 cycles).
+
+.. list-table:: Frame end positions within the hop
+   :header-rows: 1
+
+   * - Module
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Bank
+     - A
+     - B
+     - A
+     - B
+     - A
+     - B
+     - A
+     - B
+   * - ``(e - o) mod 256``
+     - 255
+     - 31
+     - 63
+     - 95
+     - 127
+     - 159
+     - 191
+     - 223
+
+The first frame of a module after a dsp reset is the first whose last sample is presented
+after the release. Its window still holds samples from before the reset, which the warm-up
+hides (see `Warm-up`_).
+
+Prototype filter
+----------------
+
+The analysis and synthesis banks share one prototype of 2,048 taps ``h[0..2047]``, 512
+points times four taps, symmetric (``h[i] = h[2047 - i]``) and stored as 18-bit signed
+values with the largest coefficient scaled to 131,071. It is a low-pass filter with its
+cutoff at one bin (fs/512). With ``nu`` the offset from a bin centre in bins, the pass band is
+``|nu| <= 0.5`` and the stop band ``|nu| >= 1.5``, and the target rejection is at least 60 dB
+after quantization.
+
+The prototype is a Kaiser-windowed sinc. The model designs it, quantizes it and writes
+``rtl/dsp/tables/prototype.hex`` through a generator script that is committed with the table.
+The hop of 256 is what the stop band is sized for. A tone at offset ``nu`` leaves the
+synthesis bank with its first images two bins away, at ``nu - 2`` and ``nu + 2``, and for any
+carrier in its own bin (``|nu| <= 0.5``) both images lie at least 1.5 bins from the centre,
+inside the stop band. A critically sampled bank would put an image one bin away, as large as
+the tone at the bin edge.
+
+.. list-table:: Prototype figures
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Value
+   * - Kaiser parameter and sinc cutoff
+     - From the model run recorded in runs/model-nulling.md.
+   * - Pass-band ripple (``|nu| <= 0.5``)
+     - From the model run recorded in runs/model-nulling.md.
+   * - Gain at ``nu = 0.5``
+     - From the model run recorded in runs/model-nulling.md.
+   * - Rejection at ``nu = 1.5``
+     - From the model run recorded in runs/model-nulling.md.
+   * - Rejection at ``nu = 2`` and beyond
+     - From the model run recorded in runs/model-nulling.md.
+   * - Nulling depth over carrier offsets -0.5 to +0.5 bin (at least 40 dB)
+     - From the model run recorded in runs/model-nulling.md.
+   * - Carrier bank spur at the neighbouring bins
+     - From the model run recorded in runs/model-nulling.md.
+
+Analysis bank
+-------------
+
+Polyphase filter
+~~~~~~~~~~~~~~~~
+
+For each frame the bank forms 512 filter outputs and packs them into 256 complex points::
+
+    u[n] = sat18(R(sum_{k=0..3} h[n + 512k] * x_f[n + 512k], 14)),   n = 0..511
+    z[n] = u[2n] + j u[2n+1],                                       n = 0..255
+
+The products are 14 x 18 bits and their sum fits in 34 bits. The saturation of ``u`` cannot
+act for any 14-bit input while ``2^13 * max_n sum_k |h[n + 512k]| / 2^14`` stays below
+2\ :sup:`17`. For the committed prototype that bound is 67,466, about half the range.
+
+Forward FFT
+~~~~~~~~~~~
+
+The 256-point complex FFT is a radix-2\ :sup:`2` single-path delay feedback pipeline
+(R2\ :sup:`2`\ SDF), decimation in frequency, with natural-order input and bit-reversed
+output. It is defined recursively on a block of length ``L`` = 256, 64, 16 and 4:
+
+1. BF2I. For ``n < L/2``, with ``a = x[n]`` and ``b = x[n + L/2]``, set
+   ``y[n] = R(a + b, 1)`` and ``y[n + L/2] = R(a - b, 1)`` on each component.
+2. BF2II on each half. In the first half (``n < L/4``) take ``c = y[n]`` and
+   ``d = y[n + L/4]``. In the second half take ``c = y[L/2 + n]`` and
+   ``d = -j y[L/2 + n + L/4]``, which is an exact swap and negation. Write ``R(c + d, 1)`` at
+   position ``n`` and ``R(c - d, 1)`` at position ``n + L/4`` within the half.
+3. Twiddle. The block now holds four sub-blocks of length ``L/4`` in the order
+   ``(k1, k2) = (0,0), (0,1), (1,0), (1,1)``. Unless ``L = 4``, element ``n3`` of sub-block
+   ``(k1, k2)`` is multiplied by ``W_L^(n3 (k1 + 2 k2))``, that is by the exponents 0,
+   ``2 n3``, ``n3`` and ``3 n3`` in memory order, giving ``v = sat18(R(value * W, 16))`` per
+   component.
+4. Recurse on each sub-block.
+
+Output position ``p`` holds ``X[bitreverse8(p)]``. The twiddles are 18-bit with 1.0 equal to
+65,536 exactly::
+
+    W_256^m = rhaz(65536 cos(2 pi m / 256)) - j rhaz(65536 sin(2 pi m / 256))
+    W_L^e   = W_256^(e * 256 / L)
+
+Each of the eight butterflies halves its output. The transform scales by 1/256 in all, and no
+butterfly can overflow. Only the twiddle products saturate.
+
+The rounding error of the transform is bounded. Let ``M`` be the largest input magnitude
+``|z[n]|``. While no twiddle product saturates, every output differs from
+``DFT256(z) / 256`` by at most::
+
+    E_f = 0.7072 (11 + 3 (M + 16) / 2^16)
+
+Each of the eight butterflies and the three twiddle roundings adds at most sqrt(2)/2 to a
+point. The twiddle table is within 1/2 of the exact value per component, which adds at most
+``2^-16 sqrt(2)/2`` of a value that stays below ``M + 16``. An error that enters a point with
+``k`` butterflies left reaches each output through ``2^k`` points with weight ``2^-k``, so it
+adds no more than its own size. The factor 0.7072 covers sqrt(2)/2 and twiddle magnitudes of
+up to ``1 + 2^-16``. No product can saturate while ``M <= 2^17 - 16``. For full-scale
+components (``M = 2^17 sqrt(2)``) the bound is 13.8.
+
+Real split
+~~~~~~~~~~
+
+The 512-point real transform of ``u`` is recovered from the 256-point one. For
+``k = 0..128``, with ``Z[-k] = Z[(256 - k) mod 256]``::
+
+    a = R(Z[k] + conj(Z[-k]), 1)
+    b = R(Z[k] - conj(Z[-k]), 1)
+    t = sat18(R(b * W_512^k, 16))
+    X[k]       = sat18(a - j t)        = (a.re + t.im,   a.im - t.re)
+    X[256 - k] = sat18(conj(a + j t))  = (a.re - t.im, -(a.im + t.re))   for k = 1..127
+
+with ``W_512^k = rhaz(65536 cos(2 pi k / 512)) - j rhaz(65536 sin(2 pi k / 512))``. The bins
+``X[0..255]`` equal ``DFT512(u) / 256`` up to rounding. While no bin saturates, the
+difference is at most ``E_s = 2 E_f + 0.7072 (4 + (M + E_f) / 2^16)``, with ``M`` and ``E_f``
+those of the forward transform of ``z``. The values ``a`` and ``b`` carry half the sum of the
+errors of two transform outputs and their own rounding, ``t`` adds its rounding and the table
+error on ``|b| <= M + E_f``, and ``X`` adds the errors of ``a`` and ``t``. ``X[0]`` is never
+used by a detector.
+A full-scale ADC tone at a bin centre gives ``|X|`` of about 2\ :sup:`15`.
+
+The pairs ``(k, 256 - k)`` with odd ``k`` sit at positions ``p`` and ``383 - p`` of the
+bit-reversed output stream, and one pair completes at each of the last 64 outputs. The
+split must therefore write two bins per cycle to meet its budget (see `Latency`_).
+
+Detector engine
+---------------
+
+Detector table
+~~~~~~~~~~~~~~
+
+The engine keeps a table of 1,024 detectors, laid out as 8 modules of 128 entries. This
+release uses 64 per module and the next 68. The count is a parameter, and the layout does not
+change with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``F``
+     - 32 unsigned
+     - Carrier frequency, ``f = F * fs / 2^32`` (4.66 mHz per step).
+   * - ``K``
+     - 18 + 18 signed
+     - Phase coefficient, 1.0 = 65,536.
+   * - ``C``
+     - 16 unsigned
+     - Carrier amplitude. 65,535 gives a full-scale DAC tone.
+   * - ``enable``
+     - 1
+     - Detector processed. A disabled detector contributes nothing and its state is held at 0.
+
+The bin of a detector is ``b = (F + 2^22) >> 23``, the nearest bin, computed in 33 bits so
+that ``b`` runs from 0 to 512. A detector is processed only when it is enabled and
+``1 <= b <= 255``. Otherwise its contributions are zero and its state is held at 0.
+
+The state of a detector is its NCO phase ``phi`` (24 bits) and its integrators ``I`` and
+``Q`` (32-bit signed each).
+
+Per-frame update
+~~~~~~~~~~~~~~~~
+
+For each frame of the module, each enabled detector is processed in table order:
+
+1. NCO lookup. ``idx = ((phi + 2048) >> 12) mod 4096``, ``cs = COS[idx]`` and
+   ``sn = SIN[idx]``, with ``COS[i] = rhaz(65536 cos(2 pi i / 4096))`` and
+   ``SIN[i] = rhaz(65536 sin(2 pi i / 4096))`` (18-bit).
+2. Demodulate. ``D = sat18(R(X[b] * (cs - j sn), 16))``.
+3. Apply the phase coefficient. ``P = sat18(R(D * K, 16))``.
+4. Integrate unless frozen. ``I = sat32(I + P.re * 2^G)`` and ``Q = sat32(Q + P.im * 2^G)``,
+   where ``G`` (0 to 14) is the module's integrator gain register.
+5. Nuller amplitude. ``N = (I >> 14, Q >> 14)``, an arithmetic shift (floor) that leaves
+   exactly 18 bits.
+6. Ramp. With ``r`` in ``[0, 65536]`` (17-bit unsigned, common to all modules),
+   ``Nr = R(N * r, 16)`` per component and ``Cr = R(C * r, 16)``.
+7. Bin contributions. ``n_d = sat18(R(Nr * (cs + j sn), 16))`` and
+   ``c_d = sat18(R(Cr * cs, 15)) + j sat18(R(Cr * sn, 15))``.
+8. Advance the phase. ``phi = (phi + F) mod 2^24``.
+
+The phase advance over one hop of a tone at ``f`` is ``f * 256 / fs`` cycles, which is
+``F / 2^24`` cycles. Only the low 24 bits of ``F`` matter. That advance includes the
+rotation that the hop of 256 gives odd bins. A carrier at the centre of bin ``b`` has
+``F = b * 2^23`` and advances by half a cycle (pi) per hop when ``b`` is odd and by whole
+cycles when it is even. The demodulation, the nuller and the carrier of a detector share one
+NCO phase, so the loop phase is a constant that ``K`` absorbs.
+
+The largest integrator step is ``2^17 * 2^14 = 2^31``, which still fits the 32-bit
+saturation. ``C = 65,535`` at full ramp gives ``Cr = 65,535`` and a carrier bin of
+``2 * 65,535``, just under 2\ :sup:`17` and unsaturated.
+
+Nuller and carrier bins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The nuller bin ``Ynull[b]`` is ``sat18`` of the exact sum of ``n_d`` over the module's
+detectors with bin ``b``, and is zero where no detector has bin ``b``. The carrier bins are
+formed the same way from ``c_d``. Bin 0 is always zero.
+
+Throughput
+~~~~~~~~~~
+
+The engine processes one detector every two dsp cycles and one module every 192 cycles. A
+module's window is 180 cycles (30 samples). 68 detectors take 136 cycles of it and leave
+44 cycles for the pipeline depth from the first bin read to the last contribution.
+
+Ramp and freeze
+---------------
+
+The ramp level ``r`` scales both combs together. It changes once per hop by a step of 2,048,
+when the engine opens module 0's window. Module 0 uses the new value from that window on and
+the other modules from their next window. Full level to zero or back therefore takes 32 hops
+(409.6 µs).
+
+``r`` is 0 after a dsp reset. Its target is full level only when the fault state machine
+allows outputs (``outputs_allowed``, synchronized into dsp) and the warm-up is over, and zero
+otherwise. The integrators are frozen (step 4 is skipped) whenever outputs are not allowed,
+that is while ``r`` ramps down and while a fault holds it at zero. They integrate during the
+ramp up,
+because both combs scale together and the integrator target does not depend on ``r``.
+
+Warm-up
+-------
+
+After the dsp reset is released, the engine runs a warm-up for the first 16 frames of each
+module. During the warm-up the integrators and NCO phases are written as 0, the bins are 0,
+and the DAC words of the module are forced to 0 (midscale) until the first output sample of
+its 17th frame (frame index 16). This flushes the analysis history and the synthesis frame
+slots without clearing any block RAM.
+
+The count has margin. A frame's window is free of samples from before the reset from frame 7
+on (``256 t >= 2048 - 256 - 32m`` for all modules), and hop ``t`` of the synthesis reads
+frames ``t - 7`` to ``t``, which are all written after the reset from hop 7 on.
+
+Synthesis banks
+---------------
+
+The nuller bank A/B and carrier bank A/B are four identical units, each serving four modules.
+
+Merge
+~~~~~
+
+The merge turns the 256 bins into the input of a 256-point complex inverse transform. For
+``k = 0..255``, with ``Y[0] := 0`` and ``Y[256] := 0``::
+
+    p = R(Y[k] + conj(Y[256 - k]), 1)
+    q = R(Y[k] - conj(Y[256 - k]), 1)
+    r = sat18(R(q * conj(W_512^k), 16))
+    Zs[k] = sat18(p + j r)
+
+Inverse FFT
+~~~~~~~~~~~
+
+The inverse uses the same R2\ :sup:`2`\ SDF structure as the forward transform, with
+conjugate twiddles ``conj(W)``, ``+j`` in place of ``-j`` in BF2II, and no scaling. Each
+butterfly output is ``sat18(a + b)`` and ``sat18(a - b)``. The output ``z[n]`` leaves in
+bit-reversed order and becomes the frame's 512 samples::
+
+    y_t[2n] = z[n].re,   y_t[2n + 1] = z[n].im,   n = 0..255   (18-bit)
+
+With this scaling a single bin of value ``Y`` gives ``y_t[n] = |Y| cos(...)``, a tone of
+amplitude ``|Y|``. Each intermediate value of the unscaled transform is a sum of inputs
+``Zs[k]`` with weights of unit magnitude, and the merge gives
+``|Zs[k]| + |Zs[256 - k]| <= sqrt(2) (|Y[k]| + |Y[256 - k]|)``. No stage can therefore
+saturate, up to rounding, while the sum of ``|Y[b]|`` over the comb stays at or below
+2\ :sup:`17` / sqrt(2) (about 92,680). Beyond that bound, whether a stage saturates depends
+on the carrier phases.
+
+While no value saturates, each output of the inverse differs from
+``sum_k Zs[k] e^(j 2 pi k n / 256)`` by at most::
+
+    E_i = 0.7072 (84 + (64 V_1 + 16 V_2 + 4 V_3) / 2^16),   V_s = min(4^s M, A) + 64
+
+where ``M`` is the largest ``|Zs[k]|`` and ``A`` their sum. Only the three twiddle stages
+round. Without scaling, an error that enters a point with ``k`` butterflies left reaches an
+output through ``2^k`` points of unit weight, which gives the factors 64, 16 and 4. ``V_s``
+bounds the value at the ``s``-th twiddle stage, a sum of at most ``4^s`` inputs plus the
+rounding carried into it (under 64).
+
+The merge adds at most ``0.7072 (3 + (B + 1) / 2^16)`` to each ``Zs[k]`` whose bins ``Y[k]``
+and ``Y[256 - k]`` are not both zero, where ``B`` is the largest ``|Y[k]| + |Y[256 - k]|``,
+and the inverse carries that error to every output with unit weight. With ``P`` such points,
+the frame differs from ``y[n] = Re(sum_k Y[k] e^(j 2 pi k n / 512))`` by at most
+``E_m = 0.7072 P (3 + (B + 1) / 2^16) + E_i``, with ``E_i`` taken at ``M = B + 4`` and
+``A = 2 sum_k |Y[k]| + 4P``.
+
+Polyphase synthesis
+~~~~~~~~~~~~~~~~~~~
+
+Output sample ``s`` of hop ``t`` of a module, with ``j = s - S_t`` in 0 to 255, is formed
+directly from the last eight frames::
+
+    acc  = sum_{i=0..7} h[j + 256i] * y_{t-i}[(j + 256i) mod 512]     (exact, 39 bits)
+    word = sat16(R(acc, 19))
+
+``S_t = e + 238`` is the DAC index of the first output sample of frame ``t``, where ``e`` is
+the frame's last ADC index. A full-scale bin (2\ :sup:`17`) gives about a full-scale DAC tone.
+
+Each module keeps nine frame slots of 256 words of 36 bits. Frame ``t`` overwrites frame
+``t - 9``. Hop ``t`` reads frames ``t - 7`` to ``t`` until its last sample reaches the
+formatter at period ``e + 489``, and the inverse transform of frame ``t + 1`` starts writing
+at about period ``e + 433``. With eight slots, frame ``t + 1`` would overwrite frame
+``t - 7`` while hop ``t`` still reads it.
+
+DAC output
+----------
+
+Each module has one bus of 16 data pins and a forwarded 20 MHz clock. Words are two's
+complement, and midscale is 0x0000, which the asynchronous clear of the output registers
+produces. Each dac cycle launches one word from OFS1P3DX output registers: the carrier word
+of sample ``s``, then the nuller word of sample ``s``. The forwarded clock comes from an
+ODDRX1F on the dac clock with ``D0 = not slot`` and ``D1 = slot``, where the slot bit travels
+with each word (1 = carrier). It rises in the middle of the carrier word and falls in the
+middle of the nuller word. The DAC latches the carrier on the rising edge and the nuller on
+the falling edge.
+
+The dsp domain changes each bus's holding register at slots 4 and 1. The dac clock's rising
+edges are at the starts of slots 0 and 3. Each word is thus stable from two dsp cycles before
+the dac edge that captures it to one dsp cycle after.
+
+Widths and rounding
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 30 20
+
+   * - Stage
+     - Inputs
+     - Rounding and saturation
+     - Output
+   * - ADC sample
+     - 14-bit pins
+     - none
+     - 14
+   * - Analysis filter ``u``
+     - 14 x 18, four products
+     - ``R(., 14)``, ``sat18``
+     - 18
+   * - FFT butterflies (8)
+     - 18
+     - ``R(., 1)``, cannot overflow
+     - 18
+   * - FFT twiddles (3 stages)
+     - 18 x 18 complex
+     - ``R(., 16)``, ``sat18``
+     - 18
+   * - Split ``a``, ``b``
+     - 18
+     - ``R(., 1)``
+     - 18
+   * - Split ``t``
+     - 18 x 18 complex
+     - ``R(., 16)``, ``sat18``
+     - 18
+   * - Bins ``X``
+     - 18 + 18
+     - ``sat18``
+     - 18
+   * - Demodulation ``D``
+     - 18 x 18 complex
+     - ``R(., 16)``, ``sat18``
+     - 18
+   * - Phase coefficient ``P``
+     - 18 x 18 complex
+     - ``R(., 16)``, ``sat18``
+     - 18
+   * - Integrators ``I``, ``Q``
+     - 18 shifted by ``G`` (0 to 14)
+     - ``sat32``
+     - 32
+   * - Nuller amplitude ``N``
+     - 32
+     - shift right 14, floor
+     - 18
+   * - Ramped ``Nr``, ``Cr``
+     - 18 x 17, 16 x 17
+     - ``R(., 16)``
+     - 18, 17 unsigned
+   * - Contributions ``n_d``
+     - 18 x 18 complex
+     - ``R(., 16)``, ``sat18``
+     - 18
+   * - Contributions ``c_d``
+     - 17 x 18
+     - ``R(., 15)``, ``sat18``
+     - 18
+   * - Bin sums
+     - exact sum
+     - ``sat18``
+     - 18
+   * - Merge ``p``, ``q``
+     - 18
+     - ``R(., 1)``
+     - 18
+   * - Merge ``r``, ``Zs``
+     - 18 x 18 complex
+     - ``R(., 16)``, ``sat18``
+     - 18
+   * - IFFT butterflies (8)
+     - 18
+     - ``sat18``, no rounding
+     - 18
+   * - IFFT twiddles (3 stages)
+     - 18 x 18 complex
+     - ``R(., 16)``, ``sat18``
+     - 18
+   * - Polyphase ``acc``
+     - 18 x 18, eight products
+     - exact
+     - 39
+   * - DAC word
+     - 39
+     - ``R(., 19)``, ``sat16``
+     - 16
+
+Tables
+------
+
+The model generates the constant tables and a committed generator script writes it as a hex
+file in ``rtl/dsp/tables/``. Each file starts with one comment line that names its
+generator, followed by one hexadecimal word per line, two's complement, with no address
+fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Entries
+     - Content
+   * - ``prototype.hex``
+     - 2,048 x 18
+     - ``h[0..2047]``
+   * - ``twiddle256.hex``
+     - 256 x 36
+     - ``W_256^m`` as ``{im, re}``
+   * - ``twiddle512.hex``
+     - 256 x 36
+     - ``W_512^k`` for ``k = 0..255`` as ``{im, re}``
+   * - ``nco.hex``
+     - 4,096 x 36
+     - ``{SIN[i], COS[i]}``
+
+Latency
+-------
+
+Schedule
+~~~~~~~~
+
+Each unit starts at its scheduled period and must finish within its budget. The budget is
+the interface between units, which keeps the latency the same in all modules after any
+reset.
+For a frame whose last sample has ADC index ``e``, the schedule in dsp periods is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Event
+     - Period
+     - Slot
+   * - Sample ``e`` presented to the analysis banks
+     - ``e + 3``
+     - 5
+   * - Analysis starts
+     - ``e + 4``
+     - 0
+   * - Bins readable by the engine (held to the end of ``e + 133``)
+     - ``e + 104``
+     - 0
+   * - Engine window
+     - ``e + 104`` to ``e + 133``
+     -
+   * - Merge starts
+     - ``e + 134``
+     - 0
+   * - Output sample ``s = e + 238 + j`` at the formatter
+     - ``s - 4``
+     - 5
+   * - Latching edge of that word at the DAC
+     - FCO period ``s``
+     -
+
+Budget
+~~~~~~
+
+The cycle counts below are the structure's own. The units' testbenches report the measured
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Stage
+     - Samples
+     - Cycles
+     - Derivation
+   * - Pins to analysis start
+     - 4
+     - 24
+     - Word framed in period ``n``, complete early in ``n + 1``, read from the ring in
+       ``n + 2``, presented at slot 5 of ``n + 3``.
+   * - Analysis, last sample to last bin
+     - 100
+     - 600
+     - Filter pipeline about 8, FFT load 256, drain 255, FFT pipeline about 20, split about 8:
+       about 547 cycles, 53 to spare. A split that writes one bin per cycle would queue the
+       64 pairs that complete in the last 64 outputs and need about 611.
+   * - Engine, module window
+     - 30
+     - 180
+     - 68 detectors at two cycles (136) plus at most 44 of pipeline.
+   * - Synthesis, last bin to first output sample
+     - 100
+     - 600
+     - Merge 256 (two bin reads per cycle), inverse FFT to ``z[0]`` about 30, polyphase
+       about 10: about 300 cycles for the first sample. Later samples need later outputs
+       but are due later still.
+   * - DAC formatter and I/O registers
+     - 4
+     - 24
+     - Two whole-period stages, holding register at slots 4 and 1, dac capture, output
+       register, pin.
+   * - Two linear-phase 2,048-tap filters
+     - 2,047
+     -
+     - Group delay ``2 * 1023.5``.
+   * - Total ``L``
+     - 2,285
+     -
+     - 114.25 µs.
+
+The specification's limit is 2,400 samples (120 µs), which leaves 115 samples (5.75 µs). The
+stages other than the filter banks take 238 samples (11.9 µs) of the 353 samples (17.65 µs)
+that the limit leaves them. The unit that owns the input and output may move samples between
+the 4 of the deserializer and the 4 of the formatter as long as their sum and
+``S_t = e + 238`` stay.
+
+Memories and multipliers
+------------------------
+
+The sizes below follow from the formats above. They are counted at 18 kbit per EBR
+(1,024 x 18 or 512 x 36), per unit, and the last column gives the number of units that hold
+the memory. The synthesis report replaces these counts when it exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 13 13
+
+   * - Memory (per unit)
+     - Size
+     - EBR
+     - Units
+   * - Sample history
+     - 4 modules x 2,048 x 14
+     - 8
+     - 2
+   * - Prototype ROM (pairs, four ports)
+     - 1,024 x 36
+     - 2
+     - 6
+   * - Forward FFT delays 128 and 64, twiddles, split buffer and ``W_512``
+     - 256 x 36 each
+     - 5
+     - 2
+   * - Analysis bin buffer, two pages
+     - 2 x 256 x 36
+     - 2
+     - 2
+   * - Synthesis bin sums, two pages
+     - 2 x 256 x 36
+     - 2
+     - 4
+   * - Merge ``W_512``, inverse FFT delays and twiddles
+     - 256 x 36 each
+     - 4
+     - 4
+   * - Frame slots
+     - 4 modules x 9 x 256 x 36
+     - 18
+     - 4
+   * - Detector table
+     - 1,024 x 85
+     - 5
+     - 1
+   * - Detector state
+     - 1,024 x 88
+     - 5
+     - 1
+   * - NCO table, full
+     - 4,096 x 36
+     - 8
+     - 1
+
+Both bin buffers need two pages. The next frame of the same analysis bank ends 64 samples
+later and its split writes bins from about period ``e + 115``, inside the engine window
+``e + 104`` to ``e + 133``. In the synthesis bank the next module of the same bank sends
+contributions from ``e + 168`` while the merge of the previous one reads until about
+``e + 177``.
+
+The sample path alone comes to about 156 EBR, and the timestream, Ethernet and SDRAM units
+(not built in this release) add about 20, for about 176 of the 208 in the device (85 %).
+Building the NCO lookup from a quarter-wave table (1,025 entries of 18 bits, with the signs
+and the swap of sine and cosine taken from the index) reproduces all 4,096 entries of the
+committed table exactly and saves 7 EBR.
+
+The multiplier rate per analysis bank is eight filter products per cycle while the FFT loads
+(two outputs ``u`` per cycle), nine for the three twiddle stages and three for the split.
+Each synthesis bank needs three for the merge, nine for the twiddles and six for the
+polyphase filter (32 products per sample period over six cycles). The engine needs about
+eight at one detector per two cycles. That is 40 + 72 + 8 = 120 of the 156 MULT18, plus
+those of the timestream decimator.
+
+Units not built in this release
+-------------------------------
+
+The Ethernet MAC, UDP and register bridge, the timestream decimator and packetizer, the SDRAM
+controller and snapshot DMA, and the IRIG-B decoder are specified here and in `Interface
+<interface.rst>`__ but are not built in this release. Their ports exist at the top level with
+the outputs at a safe idle level.
+
+Asynchronous FIFOs
+~~~~~~~~~~~~~~~~~~
+
+Four of these units cross clock domains through asynchronous FIFOs with Gray pointers: dsp
+to eth (timestream), eth_rx to eth (received bytes), dsp to sdram (snapshot capture) and
+sdram to eth (snapshot readback). A reset of one side alone would otherwise replay old data.
+With the write pointer back at 0 and the read pointer left at 300, the reader computes a
+large fill level and reads old entries as new data. Each of these FIFOs must therefore
+follow one rule:
+
+* A reset of either side flushes both halves.
+* The FIFO reopens only after each side has seen the other side's pointer cleared.
+* A partly transferred frame or datagram is discarded, never completed.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The register bridge's sequence numbers and replies, and the SDRAM controller's bank pipeline,
+are model-checked with Murphi (``make model``) before their RTL is written. What the models
+find, and what they leave out, will be added here when they exist.
+
+Departures from the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Topic
+     - Plan
+     - This design
+     - Reason
+   * - Sample PLL feedback
+     - The 40 MHz output
+     - The 20 MHz output (clk20)
+     - With 40 MHz feedback a 40 MHz edge aligns with the FCO only to within one 25 ns dac
+       cycle, and the schedule could come up in either of two phases. The clk20 rising edge
+       is the sample boundary after any lock.
+   * - adc_bit to dsp crossing
+     - Toggle sampled at each slot, slot taken three cycles from the change, Gray pointer
+       read two behind
+     - Ring written at the position tagged by the clk20 sample phase, read at one constant
+       slot
+     - The toggle can land either side of a dsp edge, which moves the whole schedule by one
+       dsp cycle. The DAC edges stay fixed against the FCO, so for one slot phase in three a
+       word misses its DAC edge and the latency changes by 25 ns from one lock to the next.
+       The toggle measurement is kept only as a status bit.
+   * - dsp to dac handoff
+     - Word held three dsp cycles, slot chosen by the toggle rule
+     - Holding registers change at slots 4 and 1, dac captures at slots 0 and 3
+     - A word held three cycles and captured three cycles after its change is captured at
+       the next launch edge, a hold race that the DCSC delay makes worse.
+   * - Synthesis filter
+     - Overlap-add accumulator of 2,048 words per module
+     - Direct form over nine stored frame slots
+     - Each output sample is a function of eight stored frames only. No accumulator state
+       has to be cleared after a reset or survives a partial frame, and the warm-up flushes
+       the slots without clearing block RAM.
+   * - DAC word format
+     - 16-bit words
+     - Two's complement, midscale 0x0000
+     - Midscale is then the asynchronous clear of the OFS1P3DX output registers, which works
+       with the dac clock stopped. The DACs are set to two's complement input.
+   * - Complex products
+     - Three multipliers each
+     - Three multipliers, with the 19-bit sum split
+     - ECP5 multipliers are 18 x 18. Splitting the sum keeps the inputs at 18 bits and the
+       result equal to the four-multiplier product.
+   * - Inverse FFT scaling
+     - Fixed scaling schedule
+     - No scaling, ``sat18`` at each butterfly
+     - A 1/256 schedule would leave a single-bin tone at ``|Y| / 256`` and cost 8 bits of
+       comb resolution. Unscaled, a bin of 2\ :sup:`17` is a full-scale DAC tone, and a
+       stage can only saturate when the comb exceeds full scale.
+   * - Sample-clock monitor
+     - DCO divided by 8
+     - DCO divided by 32 (4.375 MHz), reference by 8 (1.25 MHz)
+     - 17.5 MHz sampled at 25 MHz counts as 7.5 MHz, so limits moved to fit would pass a
+       60 MHz DCO.

@@ -1,0 +1,240 @@
+Test plan
+=========
+
+The design is verified against the bit-exact model at the DAC pins. The top-level testbench
+runs the RTL from its pins in Verilator with an LVDS serializer (with lane skew and a
+settable DCO phase), a synthesizer that stays silent until programmed, an ADC with its SPI
+registers and test pattern, a DCSC model that waits for the old clock in glitchless mode and
+a DAC monitor. It drifts the local oscillator against the reference. Because the frame
+origin and the ramp events depend on when the start sequencer releases the dsp domain, each
+case runs twice: a first pass records each dsp reset epoch and each change of the ramp
+target from public signals, the model writes vectors for exactly those events, and the second
+pass compares all DAC words of all modules and measures the latency.
+
+A test passes only if it ran to its end and all its checks ran. A missing tool, file,
+vector or report section fails the test.
+
+Where a test runs
+-----------------
+
+"CI" tests run at each landing and aim at twenty minutes in all. "Release" tests are full
+length or full size, run outside CI from a clean checkout, and are needed for a release.
+The status column is filled from the runs recorded under runs/.
+
+Sample path and top level
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 18 8 12
+
+   * - Test
+     - What it shows
+     - Covers
+     - Where
+     - Status
+   * - ``tb_top:short``
+     - All DAC words of all modules equal the model over short runs with table writes,
+       stalls of the host port, refused accesses and a drifting local clock. The latency is
+       2,285 samples in each module.
+     - Latency limit, RTL equal to the model, DR-10, DR-21, DR-22
+     - CI
+     - not run yet
+   * - ``tb_top:long``
+     - The same over full-length runs at the stated rates, with each module carrying 64
+       detectors.
+     - RTL equal to the model, DR-10
+     - Release
+     - not run yet
+   * - ``tb_top:reset_dsp``
+     - A dsp reset alone in mid-traffic. The warm-up holds the DACs at midscale for 16
+       frames, the latency is unchanged in all modules, and a host access in the first eth
+       cycle after ``dsp_ready`` rises is refused or carried out exactly once.
+     - Reset of one domain, DR-04, DR-06
+     - CI
+     - not run yet
+   * - ``tb_top:reset_adc_bit``
+     - An adc_bit reset alone in mid-traffic. Samples keep flowing, no sample-clock fault is
+       raised, all DAC words match the model and the latency is unchanged.
+     - Reset of one domain, DR-04, DR-18, DR-20
+     - CI
+     - not run yet
+   * - ``tb_top:dco_sweep``
+     - The DCO phase stepped over the 42 points of the 1.19 ns grid, with a relock at each.
+       The latency is the same at each point and in each module.
+     - Fixed latency after any reset, DR-04, DR-13, DR-19
+     - Release
+     - not run yet
+   * - ``tb_top:clock_stop``
+     - The sample clock stops in mid-traffic. All DAC pins reach midscale within the
+       specification's 1 ms (the bound is 0.85 µs), the forwarded clocks keep toggling from
+       the local clock, and after the clock returns the loop restarts from zero through the
+       warm-up with no host action.
+     - Sample-clock fault, DR-03
+     - CI
+     - not run yet
+   * - ``tb_top:ref_loss``
+     - The reference is lost in mid-traffic. Both combs reach zero within the
+       specification's 1 ms (the bound is 597.3 µs) with the integrators frozen. A PLL
+       relock during the loss leaves the combs at zero until all conditions have been good
+       for the good time.
+     - Reference fault, DR-05
+     - CI
+     - not run yet
+   * - ``tb_top:powerup``
+     - From power-up with an unprogrammed synthesizer, the sequencer reaches step 8, the
+       outputs ramp up and the model match begins with no host action.
+     - Start without host, DR-02
+     - CI
+     - not run yet
+   * - Sample-path unit testbenches (``tb/unit/fft``, ``tb/unit/analysis``,
+       ``tb/unit/engine``, ``tb/unit/sample_path``)
+     - Each unit equals the model bit for bit and meets its cycle budget.
+     - Specification of each unit
+     - CI
+     - not run yet
+
+Control, input and output
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 18 8 12
+
+   * - Test
+     - What it shows
+     - Covers
+     - Where
+     - Status
+   * - ``tb/unit/control:handshake_reset``
+     - Each end of the four-phase table handshake reset alone with the request high and with
+       it low, and an access in the first cycle after each reset ends. No write is executed
+       twice, none is invented, and none executes after it was reported failed except as
+       the specified unknown outcome.
+     - Reset of one domain, DR-06, DR-25
+     - CI
+     - not run yet
+   * - ``tb/unit/control:monitor_alias``
+     - DCO rates across the pass limits pass, 60 MHz and 100 MHz fail, and a stopped DCO or
+       reference fails through the stall limit.
+     - Fault detection, DR-17
+     - CI
+     - not run yet
+   * - ``tb/unit/adc:dco_sweep``
+     - The ring tag and the sample index are the same at each DCO phase of the grid.
+     - DR-04, DR-13
+     - CI
+     - not run yet
+   * - ``tb/unit/dac:slot_timing``
+     - An assertion that each DAC word is stable from two dsp cycles before its capture
+       edge to one after, with the DCSC delay modelled.
+     - DR-14
+     - CI
+     - not run yet
+
+Flow and closure
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 18 8 12
+
+   * - Test or run
+     - What it shows
+     - Covers
+     - Where
+     - Status
+   * - ``make model-nulling``
+     - The prototype figures, each carrier from -0.5 to +0.5 bin nulled by at least 40 dB
+       at steady state in the plant, and the carrier bank's spur at the neighbouring bins.
+       Recorded in runs/model-nulling.md.
+     - Nulling depth, DR-01
+     - Release
+     - not run yet
+   * - ``make synth``
+     - The whole design synthesizes. The utilization report is compared with the units
+       table and the memory count of the specification.
+     - DR-08, DR-09, DR-23
+     - CI
+     - not run yet
+   * - ``make pack``
+     - The design places, routes and packs for the device, and each port has its pin and
+       I/O standard.
+     - Pins, DR-07
+     - CI
+     - not run yet
+   * - Routed crossing bounds
+     - Each crossing of `Clocks and resets <clocks_resets.rst>`_ against its bound in the
+       routed design, recorded under runs/.
+     - Crossings, DR-11, DR-14, DR-19
+     - Release
+     - not run yet
+   * - Release closure runs
+     - All clocks met, hold too, on the committed seed and on at least one of three others,
+       all four reported. 90 % line coverage. The smoke test on the synthesized netlist. A
+       four-state Icarus run with no unknown control output after reset. The bitstream
+       packs.
+     - Sign-off
+     - Release
+     - not run yet
+
+Units not built in this release
+-------------------------------
+
+These cases wait for their units. They are listed so that the rules of the specification
+are tested when the units land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 18 8 12
+
+   * - Test
+     - What it shows
+     - Covers
+     - Where
+     - Status
+   * - ``make model``
+     - Murphi models of the bridge's sequence numbers and replies under loss, duplication
+       and reordering, including a restarted host that starts with the query, and of the
+       SDRAM controller's bank pipeline with refresh, capture and readback.
+     - DR-12, DR-16
+     - Release
+     - not built
+   * - ``tb_top:bridge_duplicate``
+     - A delayed duplicate of request ``n`` after ``n + 1`` is answered as stale, a repeat
+       of the last request is answered from the stored reply, and the first request after
+       an eth reset executes.
+     - DR-12
+     - CI
+     - not built
+   * - ``tb_top:host_restart``
+     - A host restarted with reused sequence numbers sends the query first, learns the last
+       number and is then executed. Without the query its write is not executed.
+     - DR-16
+     - CI
+     - not built
+   * - ``tb/unit/async_fifo:reset_each_side``
+     - Each side of each asynchronous FIFO reset alone with data in flight. Both halves
+       flush, no old word is read as new, a partly transferred frame is discarded, and the
+       FIFO reopens only after both sides have seen the other's pointer cleared.
+     - DR-15
+     - CI
+     - not built
+   * - ``tb_top:timestream``
+     - Datagram format and size at 64 and 68 detectors, decimation from 128 to 2,048, the
+       flags over faults and ramps, and the frame counter monotonic across all resets.
+     - Timestream, DR-05
+     - CI
+     - not built
+   * - ``tb_top:snapshot``
+     - Snapshot layout for one to four modules, start frame, readback refused during a
+       capture, and the capture rate against an SDRAM model with refresh.
+     - Snapshots
+     - CI
+     - not built
+   * - ``tb_top:irig``
+     - IRIG-B time latched at the timestream frame start, and the time-invalid flag after
+       each reset and loss of IRIG-B until one good frame.
+     - DR-05
+     - CI
+     - not built
