@@ -1,0 +1,24 @@
+// Engine delay line
+
+module engine_delay #(
+  parameter int WIDTH  = 1,
+  parameter int STAGES = 1
+) (
+  input  logic             clk,
+  input  logic             advance,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [STAGES-1:0][WIDTH-1:0] stage;
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      stage[0] <= d;
+      for (int i = 1; i < STAGES; i++)
+        stage[i] <= stage[i-1];
+    end
+
+  assign q = stage[STAGES-1];
+
+endmodule

@@ -1,0 +1,136 @@
+// Sample path
+
+module sample_path
+  import readout_pkg::*;
+#(
+  parameter int    DETECTOR_COUNT  = DETECTORS,
+  parameter        PROTOTYPE_FILE  = "rtl/dsp/tables/prototype.hex",
+  parameter        TWIDDLE256_FILE = "rtl/dsp/tables/twiddle256.hex",
+  parameter        TWIDDLE512_FILE = "rtl/dsp/tables/twiddle512.hex",
+  parameter        NCO_TABLE       = "rtl/dsp/tables/nco.hex"
+) (
+  input  logic                               clk,
+  input  logic                               reset,
+
+  input  logic [2:0]                         slot,
+  input  logic                               sample_valid,
+  input  logic [MODULES-1:0][ADC_BITS-1:0]   samples,
+  input  logic [7:0]                         hop_position,
+  input  logic                               outputs_allowed,
+
+  input  logic                               table_write_strobe,
+  input  logic                               table_read_strobe,
+  input  logic [15:0]                        table_address,
+  input  logic [31:0]                        table_write_data,
+  output logic [31:0]                        table_read_data,
+
+  output logic [MODULES-1:0][DAC_BITS-1:0]   carrier_word,
+  output logic [MODULES-1:0][DAC_BITS-1:0]   nuller_word,
+  output logic [RAMP_BITS-1:0]               ramp_level,
+  output logic [7:0]                         status
+);
+
+  logic [2:0]             bin_module;
+  logic [7:0]             bin_address;
+  logic [1:0][35:0]       bin_data;
+  logic [1:0]             contribution_valid;
+  logic [2:0]             contribution_module;
+  logic [7:0]             contribution_bin;
+  logic [35:0]            nuller_contribution, carrier_contribution;
+  logic [1:0][3:0][15:0]  nuller_words, carrier_words;
+
+  // analysis banks
+  for (genvar bank = 0; bank < 2; bank++) begin : gen_analysis
+    analysis_bank #(
+      .BANK            (1'(bank)),
+      .PROTOTYPE_FILE  (PROTOTYPE_FILE),
+      .TWIDDLE256_FILE (TWIDDLE256_FILE),
+      .TWIDDLE512_FILE (TWIDDLE512_FILE)
+    ) analysis (
+      .clk          (clk),
+      .reset        (reset),
+      .slot         (slot),
+      .sample_valid (sample_valid),
+      .samples      (samples),
+      .hop_position (hop_position),
+      .bin_module   (bin_module),
+      .bin_address  (bin_address),
+      .bin_data     (bin_data[bank])
+    );
+  end
+
+  // detector engine
+  detector_engine #(
+    .DETECTOR_COUNT (DETECTOR_COUNT),
+    .NCO_TABLE      (NCO_TABLE)
+  ) engine (
+    .clk                  (clk),
+    .reset                (reset),
+    .sample_valid         (sample_valid),
+    .hop_position         (hop_position),
+    .outputs_allowed      (outputs_allowed),
+    .table_write_strobe   (table_write_strobe),
+    .table_read_strobe    (table_read_strobe),
+    .table_address        (table_address),
+    .table_write_data     (table_write_data),
+    .table_read_data      (table_read_data),
+    .bin_module           (bin_module),
+    .bin_address          (bin_address),
+    .bin_data_a           (bin_data[0]),
+    .bin_data_b           (bin_data[1]),
+    .contribution_valid   (contribution_valid),
+    .contribution_module  (contribution_module),
+    .contribution_bin     (contribution_bin),
+    .nuller_contribution  (nuller_contribution),
+    .carrier_contribution (carrier_contribution),
+    .ramp_level           (ramp_level),
+    .status               (status)
+  );
+
+  // nuller and carrier banks
+  for (genvar bank = 0; bank < 2; bank++) begin : gen_synthesis
+    synthesis_bank #(
+      .BANK            (1'(bank)),
+      .PROTOTYPE_FILE  (PROTOTYPE_FILE),
+      .TWIDDLE256_FILE (TWIDDLE256_FILE),
+      .TWIDDLE512_FILE (TWIDDLE512_FILE)
+    ) nuller (
+      .clk                 (clk),
+      .reset               (reset),
+      .slot                (slot),
+      .sample_valid        (sample_valid),
+      .hop_position        (hop_position),
+      .contribution_valid  (contribution_valid[bank]),
+      .contribution_module (contribution_module),
+      .contribution_bin    (contribution_bin),
+      .contribution        (nuller_contribution),
+      .words               (nuller_words[bank])
+    );
+
+    synthesis_bank #(
+      .BANK            (1'(bank)),
+      .PROTOTYPE_FILE  (PROTOTYPE_FILE),
+      .TWIDDLE256_FILE (TWIDDLE256_FILE),
+      .TWIDDLE512_FILE (TWIDDLE512_FILE)
+    ) carrier (
+      .clk                 (clk),
+      .reset               (reset),
+      .slot                (slot),
+      .sample_valid        (sample_valid),
+      .hop_position        (hop_position),
+      .contribution_valid  (contribution_valid[bank]),
+      .contribution_module (contribution_module),
+      .contribution_bin    (contribution_bin),
+      .contribution        (carrier_contribution),
+      .words               (carrier_words[bank])
+    );
+  end
+
+  // interleave bank words by module
+  always_comb
+    for (int m = 0; m < MODULES; m++) begin
+      nuller_word[m]  = nuller_words[m % 2][m / 2];
+      carrier_word[m] = carrier_words[m % 2][m / 2];
+    end
+
+endmodule
