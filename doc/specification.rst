@@ -256,8 +256,8 @@ difference is at most ``E_s = 2 E_f + 0.7072 (4 + (M + E_f) / 2^16)``, with ``M`
 those of the forward transform of ``z``. The values ``a`` and ``b`` carry half the sum of the
 errors of two transform outputs and their own rounding, ``t`` adds its rounding and the table
 error on ``|b| <= M + E_f``, and ``X`` adds the errors of ``a`` and ``t``. ``X[0]`` is never
-used by a detector.
-A full-scale ADC tone at a bin centre gives ``|X|`` of about 2\ :sup:`15`.
+used by a detector. A full-scale ADC tone at a bin centre gives ``|X|`` of about
+2\ :sup:`15`.
 
 The pairs ``(k, 256 - k)`` with odd ``k`` sit at positions ``p`` and ``383 - p`` of the
 bit-reversed output stream, and one pair completes at each of the last 64 outputs. The

@@ -1,0 +1,339 @@
+-- Register bridge sequence numbers
+
+const
+  -- Sequence numbers are taken modulo 8 in place of 2^32. The newer window is then 1 to 3,
+  -- which is wider than the span of numbers that can be live in one eth epoch here.
+  MODULUS: 8;
+  SESSIONS: 2;
+  WRITES: 2;
+  SLOTS: 3;
+  BRIDGE_RESETS: 1;
+
+  -- configuration
+  FOLLOWS_RULE: true;
+  RESTART_FLUSHES: true;
+  COUNT_ACROSS_RESET: false;
+
+type
+  Seq: 0..MODULUS-1;
+  Session: 0..SESSIONS-1;
+  Port: 0..SESSIONS-1;
+  Op: 0..SESSIONS*WRITES-1;
+  Slot: scalarset(SLOTS);
+
+  Kind: enum { Empty, Request, Query, Reply, Answer };
+  Status: enum { Done, Stale };
+  Outcome: enum { Open, ReportedDone, ReportedFailed };
+  Phase: enum { Querying, Sending, Finished };
+
+  -- Each field is defined only for the kinds that use it. A query carries no number,
+  -- because the bridge answers it whatever its number.
+  Message: record
+    kind: Kind;
+    port: Port;
+    seq: Seq;
+    op: Op;
+    status: Status;
+    known: boolean;
+    last: Seq;
+  end;
+
+var
+  channel: array [Slot] of Message;
+
+  -- host
+  session: Session;
+  port: Port;
+  phase: Phase;
+  next: Seq;
+  current: Op;
+  issued: 0..WRITES;
+
+  -- bridge
+  known: boolean;
+  last: Seq;
+  stored_op: Op;
+  stored_port: Port;
+  resets_left: 0..BRIDGE_RESETS;
+
+  -- observers
+  executed: array [Op] of boolean;
+  executed_in_epoch: array [Op] of boolean;
+  outcome: array [Op] of Outcome;
+
+function newer(s: Seq; reference: Seq): boolean;
+var d: Seq;
+begin
+  d := (s + MODULUS - reference) % MODULUS;
+  return d >= 1 & d < MODULUS / 2;
+end;
+
+function room(): boolean;
+begin
+  return exists s: Slot do channel[s].kind = Empty endexists;
+end;
+
+function session_of(o: Op): Session;
+begin
+  return o / WRITES;
+end;
+
+procedure empty_slot(s: Slot);
+begin
+  undefine channel[s];
+  channel[s].kind := Empty;
+end;
+
+procedure send(m: Message);
+var placed: boolean;
+begin
+  placed := false;
+  for s: Slot do
+    if !placed & channel[s].kind = Empty then
+      channel[s] := m;
+      placed := true;
+    end;
+  end;
+  assert placed "channel full";
+end;
+
+procedure reply(p: Port; s: Seq; o: Op; st: Status);
+var m: Message;
+begin
+  undefine m;
+  m.kind := Reply;
+  m.port := p;
+  m.seq := s;
+  m.op := o;
+  m.status := st;
+  send(m);
+end;
+
+-- Take the next write of the session, or finish when none is left.
+procedure next_write();
+begin
+  if issued < WRITES then
+    current := session * WRITES + issued;
+    issued := issued + 1;
+    phase := Sending;
+  else
+    undefine current;
+    undefine next;
+    phase := Finished;
+  end;
+end;
+
+-- Start a session. A host that follows the rule queries first, one that does not
+-- starts again from 1 on the same port.
+procedure start_session();
+begin
+  issued := 0;
+  undefine current;
+  undefine next;
+  if FOLLOWS_RULE then
+    phase := Querying;
+  else
+    next := 1;
+    next_write();
+  end;
+end;
+
+startstate
+begin
+  for s: Slot do
+    empty_slot(s);
+  end;
+
+  session := 0;
+  port := 0;
+  start_session();
+
+  known := false;
+  undefine last;
+  undefine stored_op;
+  undefine stored_port;
+  resets_left := BRIDGE_RESETS;
+
+  for o: Op do
+    executed[o] := false;
+    executed_in_epoch[o] := false;
+    outcome[o] := Open;
+  end;
+end;
+
+-- host sends or resends
+rule "host sends query"
+  phase = Querying & room()
+==>
+var m: Message;
+begin
+  undefine m;
+  m.kind := Query;
+  m.port := port;
+  send(m);
+end;
+
+rule "host sends write"
+  phase = Sending & room()
+==>
+var m: Message;
+begin
+  undefine m;
+  m.kind := Request;
+  m.port := port;
+  m.seq := next;
+  m.op := current;
+  send(m);
+end;
+
+-- A host that follows the rule gets a new source port, as an operating system gives a
+-- new socket. One that does not keeps its fixed port. A restart normally outlasts every
+-- datagram in the network, so the channel is emptied unless that is switched off.
+rule "host restarts"
+  session < SESSIONS - 1
+==>
+begin
+  if RESTART_FLUSHES then
+    for s: Slot do
+      empty_slot(s);
+    end;
+  end;
+  session := session + 1;
+  if FOLLOWS_RULE then
+    port := port + 1;
+  end;
+  start_session();
+end;
+
+rule "host rests"
+  phase = Finished
+==>
+begin
+end;
+
+-- bridge resets
+rule "eth reset"
+  resets_left > 0
+==>
+begin
+  resets_left := resets_left - 1;
+  known := false;
+  undefine last;
+  undefine stored_op;
+  undefine stored_port;
+  for o: Op do
+    executed_in_epoch[o] := false;
+  end;
+end;
+
+-- channel loses and duplicates
+ruleset s: Slot do
+  rule "channel loses"
+    channel[s].kind != Empty
+  ==>
+  begin
+    empty_slot(s);
+  end;
+
+  rule "channel duplicates"
+    channel[s].kind != Empty & room()
+  ==>
+  begin
+    send(channel[s]);
+  end;
+end;
+
+-- delivery in any order
+ruleset s: Slot; start: Seq do
+  rule "deliver"
+    channel[s].kind != Empty &
+    (start = 0 | (channel[s].kind = Answer & !channel[s].known &
+                  phase = Querying & channel[s].port = port))
+  ==>
+  var m: Message;
+  var answer: Message;
+  begin
+    m := channel[s];
+    empty_slot(s);
+
+    switch m.kind
+
+    -- bridge executes, repeats or rejects
+    case Request:
+      if !known | newer(m.seq, last) then
+        if COUNT_ACROSS_RESET then
+          assert !executed[m.op] "write executed twice";
+        else
+          assert !executed_in_epoch[m.op] "write executed twice";
+        end;
+        assert outcome[m.op] != ReportedFailed "write executed after it was reported failed";
+        executed[m.op] := true;
+        executed_in_epoch[m.op] := true;
+        known := true;
+        last := m.seq;
+        stored_op := m.op;
+        stored_port := m.port;
+        reply(m.port, m.seq, m.op, Done);
+      elsif m.seq = last & m.port = stored_port then
+        assert stored_op = m.op "write taken as a repeat of another request";
+        reply(m.port, m.seq, stored_op, Done);
+      else
+        reply(m.port, m.seq, m.op, Stale);
+      end;
+
+    -- bridge answers the query
+    case Query:
+      undefine answer;
+      answer.kind := Answer;
+      answer.port := m.port;
+      answer.known := known;
+      if known then
+        answer.last := last;
+      end;
+      send(answer);
+
+    -- host takes the query answer
+    case Answer:
+      if m.port = port & phase = Querying then
+        if m.known then
+          next := (m.last + 1) % MODULUS;
+        else
+          next := start;
+        end;
+        next_write();
+      end;
+
+    -- host matches a reply by its number
+    case Reply:
+      if m.port = port & phase = Sending & m.seq = next then
+        if m.status = Done then
+          assert executed[current] "write reported done but never executed";
+          assert m.op = current "reply belongs to another request";
+          outcome[current] := ReportedDone;
+          next := (next + 1) % MODULUS;
+          next_write();
+        else
+          assert !executed[current] "write executed but reported failed";
+          assert m.op = current "reply belongs to another request";
+          outcome[current] := ReportedFailed;
+          if FOLLOWS_RULE then
+            undefine next;
+            undefine current;
+            phase := Querying;
+          else
+            next := (next + 1) % MODULUS;
+            next_write();
+          end;
+        end;
+      elsif m.port = port & session_of(m.op) = session then
+        assert outcome[m.op] != Open "reply to a request the host has not finished";
+      end;
+
+    else
+      error "unexpected message";
+    end;
+  end;
+end;
+
+-- progress
+liveness "host finishes its writes" phase = Finished;

@@ -1,0 +1,113 @@
+#!/bin/bash
+# Murphi model runs
+set -uo pipefail
+
+HERE=$(cd "$(dirname "$0")" && pwd)
+LIMIT=${1:-300}
+OUT=${BUILD:-build}/murphi
+mkdir -p "$OUT"
+
+# refuse to run without the tools
+for tool in rumur cc timeout; do
+  if ! command -v "$tool" >/dev/null; then
+    echo "murphi: FAILED, $tool is not installed (apt-get install rumur gcc coreutils)"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+echo "murphi: $(rumur --version 2>&1 | head -1), limit $LIMIT s per run"
+
+passed=0
+failed=0
+
+# Run one configuration. The expected outcome is "pass" or the message of the
+# assertion or property that must fail. Every other outcome counts as a failure.
+check() {
+  local name=$1 model=$2 expect=$3
+  shift 3
+  local source="$OUT/$name.m"
+
+  # write the configuration, with its constant or planted change
+  sed "$@" "$HERE/$model.m" >"$source"
+  if [ $# -gt 0 ] && cmp -s "$source" "$HERE/$model.m"; then
+    echo "murphi: $name FAILED, the change did not apply to $model.m"
+    failed=$((failed + 1))
+    return
+  fi
+
+  # generate and compile the checker on one thread
+  if ! rumur --threads 1 --deadlock-detection stuck --colour off \
+      --output "$OUT/$name.c" "$source" >"$OUT/$name.rumur.log" 2>&1; then
+    echo "murphi: $name FAILED, rumur stopped (see $OUT/$name.rumur.log)"
+    failed=$((failed + 1))
+    return
+  fi
+  if ! cc -std=c11 -O2 -mcx16 -o "$OUT/$name" "$OUT/$name.c" -lpthread \
+      >"$OUT/$name.cc.log" 2>&1; then
+    echo "murphi: $name FAILED, the checker did not compile (see $OUT/$name.cc.log)"
+    failed=$((failed + 1))
+    return
+  fi
+
+  # run within the time limit
+  local status=0
+  timeout "$LIMIT" "$OUT/$name" >"$OUT/$name.log" 2>&1 || status=$?
+  local states
+  states=$(grep -Eo '[0-9]+ states, [0-9]+ rules fired in [0-9]+s' "$OUT/$name.log" | tail -1)
+  local found
+  found=$(grep -E -m1 '^\s*(Assertion failed|Invariant .* failed|.*liveness.*|.*deadlock.*|.*error:)' \
+    "$OUT/$name.log" | sed 's/^\s*//')
+
+  # judge the outcome
+  if [ $status -eq 124 ]; then
+    echo "murphi: $name FAILED, cut after $LIMIT s"
+    failed=$((failed + 1))
+  elif [ "$expect" = pass ]; then
+    if [ $status -eq 0 ] && grep -q 'No error found' "$OUT/$name.log"; then
+      echo "murphi: $name passed ($states)"
+      passed=$((passed + 1))
+    else
+      echo "murphi: $name FAILED (exit $status): ${found:-no verdict in the log}"
+      failed=$((failed + 1))
+    fi
+  else
+    if [ $status -ne 0 ] && printf '%s\n' "$found" | grep -q ": $expect\$"; then
+      echo "murphi: $name passed, failed as expected: $expect ($states)"
+      passed=$((passed + 1))
+    else
+      echo "murphi: $name FAILED (exit $status), expected \"$expect\" but got: ${found:-no error}"
+      failed=$((failed + 1))
+    fi
+  fi
+}
+
+# bridge, host that follows the rule
+check bridge bridge pass
+
+# bridge counterexamples kept as expected failures
+check bridge_careless bridge "write taken as a repeat of another request" \
+  -e 's/FOLLOWS_RULE: true;/FOLLOWS_RULE: false;/'
+check bridge_late_request bridge "write executed but reported failed" \
+  -e 's/RESTART_FLUSHES: true;/RESTART_FLUSHES: false;/'
+check bridge_reset_replay bridge "write executed twice" \
+  -e 's/COUNT_ACROSS_RESET: false;/COUNT_ACROSS_RESET: true;/'
+
+# SDRAM bank pipeline
+check sdram sdram pass
+
+# planted bugs, each of which a check must catch
+check planted_bridge_repeat bridge "write executed twice" \
+  -e 's/return d >= 1 & d < MODULUS \/ 2;/return d < MODULUS \/ 2;/'
+check planted_bridge_window bridge "write executed twice" \
+  -e 's/return d >= 1 & d < MODULUS \/ 2;/return d >= 1;/'
+check planted_sdram_trcd sdram "column command before tRCD" \
+  -e 's/wait := T_RCD - 1;/wait := T_RCD - 2;/'
+check planted_sdram_burst sdram "capture word written out of order" \
+  -e 's/burst_left := PAGE - 1;/burst_left := PAGE;/'
+check planted_sdram_tras sdram "precharge before tRAS" \
+  -e 's/    if opened_for + 1 < T_RAS then/    if false then/'
+check planted_sdram_refresh sdram "refresh starved past its deadline" \
+  -e 's/refresh_pending := true;/refresh_pending := !refresh_pending;/'
+
+echo "murphi: $passed passed, $failed failed"
+[ $failed -eq 0 ]
