@@ -11,6 +11,7 @@ POINTS = 512
 HOP = 256
 BINS = 256
 SYNTHESIS_TAPS = TAPS // HOP
+DAC_SHIFT = 18
 
 _PROTOTYPE = coefficients()
 
@@ -34,10 +35,10 @@ def split(Z):
     wr, wi = wr[k], wi[k]
 
     # even and odd halves
-    a_re = rnd(zr[..., k] + zr[..., mirror], 1)
-    a_im = rnd(zi[..., k] - zi[..., mirror], 1)
-    b_re = rnd(zr[..., k] - zr[..., mirror], 1)
-    b_im = rnd(zi[..., k] + zi[..., mirror], 1)
+    a_re = sat(rnd(zr[..., k] + zr[..., mirror], 1), 18)
+    a_im = sat(rnd(zi[..., k] - zi[..., mirror], 1), 18)
+    b_re = sat(rnd(zr[..., k] - zr[..., mirror], 1), 18)
+    b_im = sat(rnd(zi[..., k] + zi[..., mirror], 1), 18)
 
     # rotate odd half by W_512^k
     t_re = sat(rnd(b_re * wr - b_im * wi, 16), 18)
@@ -99,7 +100,7 @@ def synthesis_sample(frames, j, h=None):
     i = np.arange(SYNTHESIS_TAPS)
     taps = j + HOP * i
     acc = (h[taps] * frames[..., i, taps % POINTS]).sum(axis=-1)
-    return sat(rnd(acc, 19), 16)
+    return sat(rnd(acc, DAC_SHIFT), 16)
 
 
 def synthesis_hop(history, h=None):
@@ -108,4 +109,4 @@ def synthesis_hop(history, h=None):
     i = np.arange(SYNTHESIS_TAPS)[:, None]
     taps = np.arange(HOP)[None, :] + HOP * i
     acc = (h[taps] * history[..., i, taps % POINTS]).sum(axis=-2)
-    return sat(rnd(acc, 19), 16)
+    return sat(rnd(acc, DAC_SHIFT), 16)

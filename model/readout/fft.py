@@ -31,10 +31,10 @@ def bitreverse8(p):
 BITREVERSE = bitreverse8(np.arange(POINTS))
 
 
-def _butterfly(a, b, inverse):
-    if inverse:
-        return sat(a + b, 18), sat(a - b, 18)
-    return rnd(a + b, 1), rnd(a - b, 1)
+def _butterfly(a, b, halve):
+    if halve:
+        return sat(rnd(a + b, 1), 18), sat(rnd(a - b, 1), 18)
+    return sat(a + b, 18), sat(a - b, 18)
 
 
 def _transform(z, inverse):
@@ -53,8 +53,10 @@ def _transform(z, inverse):
         im = im.reshape(lead + (blocks, 2, 2, quarter))
 
         # BF2I across halves
-        s_re, d_re = _butterfly(re[..., 0, :, :], re[..., 1, :, :], inverse)
-        s_im, d_im = _butterfly(im[..., 0, :, :], im[..., 1, :, :], inverse)
+        # the forward transform halves in every butterfly, the inverse only in the first
+        first = not inverse or length == POINTS
+        s_re, d_re = _butterfly(re[..., 0, :, :], re[..., 1, :, :], first)
+        s_im, d_im = _butterfly(im[..., 0, :, :], im[..., 1, :, :], first)
         y_re = np.stack((s_re, d_re), axis=-3)
         y_im = np.stack((s_im, d_im), axis=-3)
 
@@ -67,8 +69,8 @@ def _transform(z, inverse):
             d_re[..., 1, :], d_im[..., 1, :] = y_im[..., 1, 1, :], -y_re[..., 1, 1, :]
 
         # BF2II within halves
-        p_re, q_re = _butterfly(c_re, d_re, inverse)
-        p_im, q_im = _butterfly(c_im, d_im, inverse)
+        p_re, q_re = _butterfly(c_re, d_re, not inverse)
+        p_im, q_im = _butterfly(c_im, d_im, not inverse)
         re = np.stack((p_re, q_re), axis=-2)
         im = np.stack((p_im, q_im), axis=-2)
 

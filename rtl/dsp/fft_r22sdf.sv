@@ -1,7 +1,7 @@
 // Radix-2^2 SDF FFT, 256 points
 
 module fft_r22sdf #(
-  parameter bit    INVERSE      = 1'b0,   // 1: conj(W), +j, saturated and unscaled butterflies
+  parameter bit    INVERSE      = 1'b0,   // 1: conj(W), +j, only the first butterfly halves
   parameter string TWIDDLE_FILE = "rtl/dsp/tables/twiddle256.hex"
 ) (
   input  logic        clk,
@@ -33,13 +33,15 @@ module fft_r22sdf #(
     localparam int POINTS = 256 >> (2 * stage);
     localparam int BASE   = 3 * stage;
 
-    fft_r22sdf_butterfly #(.DELAY(POINTS / 2), .ROTATE(1'b0), .INVERSE(INVERSE)) bf2i (
+    fft_r22sdf_butterfly #(.DELAY(POINTS / 2), .ROTATE(1'b0), .INVERSE(INVERSE),
+                           .HALVE(!INVERSE || stage == 0)) bf2i (
       .clk, .reset,
       .in_first(first[BASE]), .in_data(data[BASE]),
       .out_first(first[BASE + 1]), .out_data(data[BASE + 1])
     );
 
-    fft_r22sdf_butterfly #(.DELAY(POINTS / 4), .ROTATE(1'b1), .INVERSE(INVERSE)) bf2ii (
+    fft_r22sdf_butterfly #(.DELAY(POINTS / 4), .ROTATE(1'b1), .INVERSE(INVERSE),
+                           .HALVE(!INVERSE)) bf2ii (
       .clk, .reset,
       .in_first(first[BASE + 1]), .in_data(data[BASE + 1]),
       .out_first(first[BASE + 2]), .out_data(data[BASE + 2])
@@ -86,7 +88,8 @@ endmodule
 module fft_r22sdf_butterfly #(
   parameter int DELAY   = 128,
   parameter bit ROTATE  = 1'b0,
-  parameter bit INVERSE = 1'b0
+  parameter bit INVERSE = 1'b0,
+  parameter bit HALVE   = 1'b1
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -152,11 +155,11 @@ module fft_r22sdf_butterfly #(
     difference_im <= trade_im ? plus_im : minus_im;
   end
 
-  // Halve (forward) and saturate. The forward half still reaches +2^17 when
+  // Halve where the schedule says and saturate. A half still reaches +2^17 when
   // 2^17 - 1 meets -2^17, so it is saturated like every other result.
   function automatic logic [17:0] finish(input logic signed [19:0] value);
     logic signed [19:0] scaled;
-    scaled = INVERSE ? value : (value + 20'sd1) >>> 1;
+    scaled = HALVE ? (value + 20'sd1) >>> 1 : value;
     if (scaled[19:17] != {3{scaled[17]}})
       return {scaled[19], {17{!scaled[19]}}};
     else

@@ -46,6 +46,6 @@ package readout_pkg;
   // scaling
   localparam int ANALYSIS_SHIFT     = 14;
   localparam int TWIDDLE_SHIFT      = 16;
-  localparam int DAC_SHIFT          = 19;
+  localparam int DAC_SHIFT          = 18;
 
 endpackage
