@@ -25,13 +25,21 @@ module slot_counter (
         error = 1'b0;
     end
 
-    // The clk20 counter steps just after the shared edge at the start of slot 0, so the
-    // first dsp edge to see the new value is the one that starts slot 1.
+    // The clk20 counter steps on the edge shared with the start of slot 0, where a rising
+    // dsp edge would race it against the skew of the two clock trees. It is taken on the
+    // falling edge 4.17 ns later instead, and reaches the rising edge that starts slot 1.
+    logic [1:0] captured_fall;
+
+    initial captured_fall = '0;
+
+    always_ff @(negedge clk)
+        captured_fall <= sample_phase;
+
     wire change = captured != previous;
     wire [1:0] captured_binary = {captured[1], captured[1] ^ captured[0]};
 
     always_ff @(posedge clk) begin
-        captured <= sample_phase;
+        captured <= captured_fall;
         previous <= captured;
 
         // Count slots, pinned to the phase change
