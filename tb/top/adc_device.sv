@@ -1,0 +1,108 @@
+// Serial LVDS ADC model
+
+`timescale 1ps/1ps
+
+module adc_device #(
+  parameter int LANES = 8,
+  parameter int FRAME_PS = 50008,
+  parameter int MAX_SAMPLES = 262144
+) (
+  input  logic             running,
+  input  logic             test_pattern,
+  input  logic             twos_complement,
+  input  int               dco_phase_ps,
+  input  int               lane_skew_ps [LANES],
+  output logic [LANES-1:0] data,
+  output logic             dco,
+  output logic             fco,
+  output longint           frame_index
+);
+  localparam int BIT_PS = FRAME_PS / 14;
+
+  logic [LANES-1:0] data_ideal = '0;
+  logic             dco_ideal = 1'b0;
+  logic             fco_ideal = 1'b0;
+  logic [13:0]      code_memory [MAX_SAMPLES * LANES];
+  longint           code_count = 0;
+  logic [13:0]      word [LANES];
+
+  initial begin
+    data = '0;
+    dco = 1'b0;
+    fco = 1'b0;
+    frame_index = -1;
+  end
+
+  // load sample codes, [index][lane], one hexadecimal code per line
+  function automatic void load_codes(string path, longint samples);
+    if (samples > MAX_SAMPLES) $fatal(1, "adc_device: %0d samples, at most %0d", samples, MAX_SAMPLES);
+    $readmemh(path, code_memory, 0, samples * LANES - 1);
+    code_count = samples;
+  endfunction
+
+  // code for the first pass: a fixed hash of index and lane, so the origin can be found
+  function automatic logic [13:0] hash_code(longint index, int lane);
+    logic [63:0] value;
+    value = index * 64'd2654435761 + lane * 64'd40503 + 64'd12345;
+    value = value ^ (value >> 29);
+    value = value * 64'd1099087573;
+    return value[40:27];
+  endfunction
+
+  function automatic logic [13:0] sample_code(longint index, int lane);
+    if (code_count == 0) return hash_code(index, lane);
+    if (index < 0 || index >= code_count) return 14'd0;
+    return code_memory[index * LANES + lane];
+  endfunction
+
+  // frames on an absolute grid: frame f starts at (f + 1) * FRAME_PS
+  initial begin : frames
+    longint frame;
+    frame = 0;
+    forever begin
+      #((frame + 1) * FRAME_PS - $time);
+      if (running) begin
+        frame_index = frame;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (test_pattern)
+            word[lane] = 14'b10000000000000;
+          else if (twos_complement)
+            word[lane] = sample_code(frame, lane);
+          else
+            word[lane] = sample_code(frame, lane) ^ 14'h2000;
+        end
+        for (int bit_number = 0; bit_number < 14; bit_number++) begin
+          fco_ideal = (bit_number < 7);
+          for (int lane = 0; lane < LANES; lane++)
+            data_ideal[lane] = word[lane][13 - bit_number];
+          if (bit_number < 13) #(BIT_PS);
+        end
+      end else begin
+        fco_ideal = 1'b0;
+        data_ideal = '0;
+      end
+      frame++;
+    end
+  end
+
+  // DCO rising in the middle of even bits, falling in the middle of odd bits
+  initial begin : bit_clock
+    longint edge_number;
+    edge_number = 0;
+    forever begin
+      #(FRAME_PS + edge_number * BIT_PS + BIT_PS / 2 - $time);
+      dco_ideal = running ? ~edge_number[0] : 1'b0;
+      edge_number++;
+    end
+  end
+
+  // skew and DCO phase as transport delays
+  always @(fco_ideal) fco <= #1 fco_ideal;
+  always @(dco_ideal) dco <= #(dco_phase_ps + 1) dco_ideal;
+
+  genvar lane_index;
+  for (lane_index = 0; lane_index < LANES; lane_index++) begin : g_lane
+    always @(data_ideal[lane_index])
+      data[lane_index] <= #(dco_phase_ps + lane_skew_ps[lane_index] + 1) data_ideal[lane_index];
+  end
+endmodule
