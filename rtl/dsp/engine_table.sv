@@ -138,10 +138,10 @@ module engine_table
       engine_entry <= {enables[engine_address], carriers[engine_address], coefficients_im[engine_address],
                        coefficients_re[engine_address], frequencies[engine_address]};
 
-  // write gain registers
+  // write gain registers, clamped to 14 so a 32-bit integrator step cannot overflow
   always_ff @(posedge clk)
     if (write_strobe && !reset && module_register)
-      gain_register[address[6:4]] <= write_data[3:0];
+      gain_register[address[6:4]] <= write_data[31:4] != '0 || write_data[3:0] > 4'd14 ? 4'd14 : write_data[3:0];
 
   assign gain = gain_register;
 

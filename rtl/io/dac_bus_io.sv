@@ -11,18 +11,22 @@ module dac_bus_io #(
     output logic            clock_pin
 );
 
-    initial data_pins = '0;
+    localparam logic [BITS-1:0] MIDSCALE = {1'b1, {(BITS-1){1'b0}}};
+
+    initial data_pins = MIDSCALE;
 
     // Written as flops because this Yosys has no OFS1P3DX black box for read_slang. The
     // attributes give the same TRELLIS_FF that OFS1P3DX maps to, placed in the I/O cell.
     // Yosys merges flops whose inputs are the same net, and a merged flop no longer fits an
     // I/O cell, so every bit must come from a distinct holding register bit.
+    // The pins carry offset binary, so the clear sets the top bit and clears the rest:
+    // midscale whatever the clock is doing, and 0x0000 never reaches a DAC by accident.
     (* syn_useioff, ioff_dir = "output" *)
     always_ff @(posedge dac_clock or posedge clear) begin
         if (clear)
-            data_pins <= '0;
+            data_pins <= MIDSCALE;
         else
-            data_pins <= word;
+            data_pins <= word ^ MIDSCALE;
     end
 
     // ODDRX1F shows D0 and D1 two cycles after the data registers show their word. The slot

@@ -135,7 +135,8 @@ def read_capture(path, samples):
             index, bus, word = int(fields[1]), int(fields[2]), int(fields[3], 16)
             if index < 0 or index >= samples:
                 continue
-            word = word - 65536 if word >= 32768 else word
+            # offset binary at the pins
+            word = (word ^ 0x8000) - 65536 if word < 32768 else word ^ 0x8000
             target = carrier if fields[0] == "c" else nuller
             target[index, bus] = word
             edges[0 if fields[0] == "c" else 1, index, bus] += 1

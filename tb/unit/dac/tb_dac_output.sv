@@ -190,7 +190,7 @@ module tb_dac_output;
         always @(posedge dac_clk[m]) begin
             if (watch_pins) begin
                 latches++;
-                if (dac_data[m] !== code(1'b1, m, fco_period($realtime)))
+                if (dac_data[m] !== (code(1'b1, m, fco_period($realtime)) ^ 16'h8000))
                     latch_faults++;
                 rise_offset = $realtime - T0 - FRAME * fco_period($realtime);
             end
@@ -199,7 +199,7 @@ module tb_dac_output;
         always @(negedge dac_clk[m]) begin
             if (watch_pins) begin
                 latches++;
-                if (dac_data[m] !== code(1'b0, m, fco_period($realtime)))
+                if (dac_data[m] !== (code(1'b0, m, fco_period($realtime)) ^ 16'h8000))
                     latch_faults++;
                 fall_offset = $realtime - T0 - FRAME * fco_period($realtime);
             end
@@ -250,7 +250,7 @@ module tb_dac_output;
 
     function automatic bit all_midscale();
         for (int m = 0; m < BUSES; m++)
-            if (dac_data[m] !== 16'h0000)
+            if (dac_data[m] !== 16'h8000)
                 return 1'b0;
         return 1'b1;
     endfunction

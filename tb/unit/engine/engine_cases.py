@@ -170,7 +170,7 @@ class Timeline:
         return signed(data, bits) if field in ("Kre", "Kim") else data
 
     def gain(self, module, start):
-        return self.value(0x2000 + module * 16, start - 1) & 0xF
+        return min(self.value(0x2000 + module * 16, start - 1), GAIN_LIMIT)
 
 
 def run_model(case):
@@ -304,10 +304,13 @@ def write_case(case, folder):
     return path
 
 
+GAIN_LIMIT = 14
+
+
 def expected_read(timeline, address, cycle):
     value = timeline.value(address, cycle - 1)
     if address >= 0x2000:
-        return value & 0xF if (address & 0xF) == 0 and address < 0x2080 else 0
+        return min(value, GAIN_LIMIT) if (address & 0xF) == 0 and address < 0x2080 else 0
     field = address & 7
     if field >= len(FIELDS):
         return 0
