@@ -1,15 +1,15 @@
 -- Register bridge sequence numbers
 
 const
-  -- Sequence numbers are taken modulo 8 in place of 2^32. The newer window is then 1 to 3,
-  -- which is wider than the span of numbers that can be live in one eth epoch here.
+  -- Sequence numbers are taken modulo 8 in place of 2^32, so the newer window is 1 to 3.
+  -- The four writes of a run are never more than 3 apart, which keeps them inside it.
   MODULUS: 8;
   SESSIONS: 2;
   WRITES: 2;
   SLOTS: 3;
   BRIDGE_RESETS: 1;
 
-  -- configuration
+  -- select the configuration
   FOLLOWS_RULE: true;
   RESTART_FLUSHES: true;
   COUNT_ACROSS_RESET: false;
@@ -161,9 +161,11 @@ begin
   end;
 end;
 
--- host sends or resends
+-- send or resend
+-- A host may query at any time, and a finished host keeps polling with the query, which
+-- also gives the checker a way out of the final state.
 rule "host sends query"
-  phase = Querying & room()
+  room()
 ==>
 var m: Message;
 begin
@@ -205,13 +207,7 @@ begin
   start_session();
 end;
 
-rule "host rests"
-  phase = Finished
-==>
-begin
-end;
-
--- bridge resets
+-- reset the eth domain
 rule "eth reset"
   resets_left > 0
 ==>
@@ -226,7 +222,7 @@ begin
   end;
 end;
 
--- channel loses and duplicates
+-- lose or duplicate
 ruleset s: Slot do
   rule "channel loses"
     channel[s].kind != Empty
@@ -243,7 +239,7 @@ ruleset s: Slot do
   end;
 end;
 
--- delivery in any order
+-- deliver in any order
 ruleset s: Slot; start: Seq do
   rule "deliver"
     channel[s].kind != Empty &
@@ -258,7 +254,7 @@ ruleset s: Slot; start: Seq do
 
     switch m.kind
 
-    -- bridge executes, repeats or rejects
+    -- execute, repeat or reject
     case Request:
       if !known | newer(m.seq, last) then
         if COUNT_ACROSS_RESET then
@@ -281,7 +277,7 @@ ruleset s: Slot; start: Seq do
         reply(m.port, m.seq, m.op, Stale);
       end;
 
-    -- bridge answers the query
+    -- answer the query
     case Query:
       undefine answer;
       answer.kind := Answer;
@@ -292,7 +288,7 @@ ruleset s: Slot; start: Seq do
       end;
       send(answer);
 
-    -- host takes the query answer
+    -- take the query answer
     case Answer:
       if m.port = port & phase = Querying then
         if m.known then
@@ -303,7 +299,7 @@ ruleset s: Slot; start: Seq do
         next_write();
       end;
 
-    -- host matches a reply by its number
+    -- match a reply by its number
     case Reply:
       if m.port = port & phase = Sending & m.seq = next then
         if m.status = Done then
@@ -335,5 +331,5 @@ ruleset s: Slot; start: Seq do
   end;
 end;
 
--- progress
+-- check progress
 liveness "host finishes its writes" phase = Finished;

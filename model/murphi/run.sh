@@ -28,7 +28,11 @@ check() {
   local source="$OUT/$name.m"
 
   # write the configuration, with its constant or planted change
-  sed "$@" "$HERE/$model.m" >"$source"
+  if [ $# -gt 0 ]; then
+    sed "$@" "$HERE/$model.m" >"$source"
+  else
+    cp "$HERE/$model.m" "$source"
+  fi
   if [ $# -gt 0 ] && cmp -s "$source" "$HERE/$model.m"; then
     echo "murphi: $name FAILED, the change did not apply to $model.m"
     failed=$((failed + 1))
@@ -52,18 +56,19 @@ check() {
   # run within the time limit
   local status=0
   timeout "$LIMIT" "$OUT/$name" >"$OUT/$name.log" 2>&1 || status=$?
-  local states
+  local states count
   states=$(grep -Eo '[0-9]+ states, [0-9]+ rules fired in [0-9]+s' "$OUT/$name.log" | tail -1)
+  count=${states%% *}
   local found
-  found=$(grep -E -m1 '^\s*(Assertion failed|Invariant .* failed|.*liveness.*|.*deadlock.*|.*error:)' \
-    "$OUT/$name.log" | sed 's/^\s*//')
+  found=$( (grep -A3 'error trace for the error' "$OUT/$name.log" | sed -n '2,$p';
+            grep 'liveness property' "$OUT/$name.log") | grep -v '^\s*$' | head -1 | sed 's/^\s*//')
 
   # judge the outcome
   if [ $status -eq 124 ]; then
     echo "murphi: $name FAILED, cut after $LIMIT s"
     failed=$((failed + 1))
   elif [ "$expect" = pass ]; then
-    if [ $status -eq 0 ] && grep -q 'No error found' "$OUT/$name.log"; then
+    if [ $status -eq 0 ] && grep -q 'No error found' "$OUT/$name.log" && [ "${count:-0}" -gt 1 ]; then
       echo "murphi: $name passed ($states)"
       passed=$((passed + 1))
     else
@@ -71,7 +76,7 @@ check() {
       failed=$((failed + 1))
     fi
   else
-    if [ $status -ne 0 ] && printf '%s\n' "$found" | grep -q ": $expect\$"; then
+    if [ $status -ne 0 ] && printf '%s\n' "$found" | grep -qF "$expect"; then
       echo "murphi: $name passed, failed as expected: $expect ($states)"
       passed=$((passed + 1))
     else
@@ -106,8 +111,10 @@ check planted_sdram_burst sdram "capture word written out of order" \
   -e 's/burst_left := PAGE - 1;/burst_left := PAGE;/'
 check planted_sdram_tras sdram "precharge before tRAS" \
   -e 's/    if opened_for + 1 < T_RAS then/    if false then/'
+check planted_sdram_split sdram '"readback completes" violated' \
+  -e 's/readback_left := readback_left - words;/readback_left := 0;/'
 check planted_sdram_refresh sdram "refresh starved past its deadline" \
-  -e 's/refresh_pending := true;/refresh_pending := !refresh_pending;/'
+  -e 's/  if refresh_pending then/  if refresh_pending \& !readback then/'
 
-echo "murphi: $passed passed, $failed failed"
+echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,7 +1,7 @@
 -- SDRAM bank pipeline
 
 const
-  -- SDRAM timing in 100 MHz cycles, full value
+  -- set SDRAM timing in 100 MHz cycles
   T_RCD: 2;
   T_RP: 2;
   T_RAS: 5;
@@ -12,8 +12,8 @@ const
   CAS_LATENCY: 3;
 
   -- Page, capture length, FIFO and refresh interval are scaled down from 512 words,
-  -- 32,768 pages, 1,024 words and 780 cycles. One word arrives every 5 cycles, which
-  -- loads the scaled write path about as much as 40 M words/s loads the real one.
+  -- 32,768 pages, 1,024 words and 780 cycles. One word every 5 cycles takes about half
+  -- of what the scaled write path can carry, close to the share the real capture takes.
   BANKS: 4;
   PAGE: 4;
   LENGTH: 5;
@@ -37,7 +37,7 @@ type
   Control: enum { Waiting, Opened, Writing, Reading, Closing, Refreshing };
   Burst: enum { NoBurst, WriteBurst, ReadBurst };
 
-  -- what the SDRAM itself holds and has seen, per bank
+  -- track each bank as the SDRAM sees it
   BankState: record
     open: boolean;
     row: Row;
@@ -60,7 +60,7 @@ var
   stop: Word;
   written: Word;
 
-  -- readback request, kept until its last word is back
+  -- readback request, held until its last word is back
   readback: boolean;
   readback_next: Word;
   readback_left: 0..READ_WORDS;
@@ -72,7 +72,6 @@ var
   wait: 0..T_RFC;
   current_bank: Bank;
   current_row: Row;
-  column: Column;
   burst_left: 0..PAGE;
   opened_for: 0..T_RAS;
   for_capture: boolean;
@@ -120,12 +119,20 @@ begin
   return capture = Armed | capture = Capturing;
 end;
 
-procedure issue(c: Command; b: Bank; r: Row; col: Column);
+procedure issue(c: Command; b: Bank; r: Row);
 begin
   command := c;
   command_bank := b;
   command_row := r;
-  command_column := col;
+  undefine command_column;
+end;
+
+procedure idle_bus();
+begin
+  command := Nop;
+  undefine command_bank;
+  undefine command_row;
+  undefine command_column;
 end;
 
 procedure go_waiting();
@@ -134,7 +141,6 @@ begin
   undefine wait;
   undefine current_bank;
   undefine current_row;
-  undefine column;
   undefine burst_left;
   undefine opened_for;
   undefine for_capture;
@@ -149,18 +155,15 @@ begin
   all_ready := forall i: Bank do ready[i] = 0 endforall;
   if refresh_pending then
     if all_ready then
-      issue(Refresh, 0, 0, 0);
-      undefine command_bank;
-      undefine command_row;
-      undefine command_column;
+      idle_bus();
+      command := Refresh;
       refresh_pending := false;
       control := Refreshing;
       wait := T_RFC - 1;
     end;
   elsif readback & readback_left > 0 & ready[bank_of(readback_next)] = 0 then
     b := bank_of(readback_next);
-    issue(Activate, b, row_of(readback_next), 0);
-    undefine command_column;
+    issue(Activate, b, row_of(readback_next));
     control := Opened;
     wait := T_RCD - 1;
     current_bank := b;
@@ -169,8 +172,7 @@ begin
     for_capture := false;
   elsif arrived - written >= PAGE & ready[page % BANKS] = 0 then
     b := page % BANKS;
-    issue(Activate, b, page / BANKS, 0);
-    undefine command_column;
+    issue(Activate, b, page / BANKS);
     control := Opened;
     wait := T_RCD - 1;
     current_bank := b;
@@ -183,13 +185,11 @@ end;
 -- One cycle of the controller. It sets the command and its own tables.
 procedure controller();
 var words: 0..PAGE;
+var first: Column;
 begin
-  issue(Nop, 0, 0, 0);
-  undefine command_bank;
-  undefine command_row;
-  undefine command_column;
+  idle_bus();
 
-  -- count down the current wait
+  -- count down the wait
   if control != Waiting & control != Writing & wait > 0 then
     wait := wait - 1;
   elsif control = Refreshing then
@@ -198,35 +198,34 @@ begin
   elsif control = Waiting then
     start_operation();
 
-  -- open row, start the burst
+  -- start the burst in the open row
   elsif control = Opened then
     if for_capture then
-      issue(Write, current_bank, current_row, 0);
+      issue(Write, current_bank, current_row);
+      command_column := 0;
       control := Writing;
-      column := 0;
       burst_left := PAGE - 1;
       undefine wait;
     else
-      column := readback_next % PAGE;
-      words := PAGE - column;
+      first := readback_next % PAGE;
+      words := PAGE - first;
       if words > readback_left then
         words := readback_left;
       end;
-      issue(Read, current_bank, current_row, column);
+      issue(Read, current_bank, current_row);
+      command_column := first;
       control := Reading;
       wait := words - 1;
       readback_next := readback_next + words;
       readback_left := readback_left - words;
     end;
 
-  -- stop the burst after its last word, then hold for write recovery and tRAS
+  -- stop the burst, then hold for tWR and tRAS
   elsif control = Writing then
     if burst_left > 0 then
       burst_left := burst_left - 1;
-      column := column + 1;
     else
-      issue(Terminate, current_bank, current_row, 0);
-      undefine command_column;
+      issue(Terminate, current_bank, current_row);
       control := Closing;
       wait := 0;
       if T_WR > 2 then
@@ -236,23 +235,19 @@ begin
         wait := T_RAS - opened_for - 1;
       end;
       page := page + 1;
-      undefine column;
       undefine burst_left;
     end;
   elsif control = Reading then
-    issue(Terminate, current_bank, current_row, 0);
-    undefine command_column;
+    issue(Terminate, current_bank, current_row);
     control := Closing;
     wait := 0;
     if opened_for + 1 < T_RAS then
       wait := T_RAS - opened_for - 1;
     end;
-    undefine column;
 
   -- close the bank
   elsif control = Closing then
-    issue(Precharge, current_bank, current_row, 0);
-    undefine command_column;
+    issue(Precharge, current_bank, current_row);
     ready[current_bank] := T_RP;
     if T_RC - opened_for > T_RP then
       ready[current_bank] := T_RC - opened_for;
@@ -336,7 +331,7 @@ begin
     burst_column := (burst_column + 1) % PAGE;
   end;
 
-  -- read data comes out after the CAS latency
+  -- shift read data through the CAS latency
   for i := CAS_LATENCY to 2 by -1 do
     read_line[i] := read_line[i - 1];
   end;
@@ -387,7 +382,7 @@ begin
   if since_refresh < T_RFC then since_refresh := since_refresh + 1; end;
   if since_any_activate < T_RRD then since_any_activate := since_any_activate + 1; end;
 
-  -- controller refresh request
+  -- raise the refresh request
   if refresh_timer = REFRESH_INTERVAL - 1 then
     refresh_timer := 0;
     refresh_pending := true;
@@ -395,7 +390,7 @@ begin
     refresh_timer := refresh_timer + 1;
   end;
 
-  -- refresh deadline, kept apart from the controller
+  -- check the refresh deadline
   if refresh_clock = REFRESH_INTERVAL - 1 then
     assert refresh_owed = 0 "refresh starved past its deadline";
     refresh_clock := 0;
@@ -404,7 +399,7 @@ begin
     refresh_clock := refresh_clock + 1;
   end;
 
-  -- capture words arrive at a fixed rate
+  -- deliver capture words at a fixed rate
   if capture = Capturing then
     if phase = 0 & arrived < stop then
       assert arrived - written < FIFO_DEPTH "capture word lost, FIFO full";
@@ -441,10 +436,7 @@ begin
   refresh_timer := 0;
   refresh_pending := false;
 
-  command := Nop;
-  undefine command_bank;
-  undefine command_row;
-  undefine command_column;
+  idle_bus();
 
   for b: Bank do
     banks[b].open := false;
@@ -468,7 +460,7 @@ begin
   refresh_owed := 0;
 end;
 
--- one clock cycle with each choice of host action
+-- run one clock cycle for each host action
 ruleset action: 0..4; start_page: 0..BANKS-1; start_column: 0..1; count: 1..READ_WORDS do
   rule "cycle"
     (action = 0 | action = 1 | action = 2 | action = 4 | (action = 3 & !readback)) &
@@ -485,7 +477,7 @@ ruleset action: 0..4; start_page: 0..BANKS-1; start_column: 0..1; count: 1..READ
       capture := Armed;
       arms_left := 0;
 
-    -- abort, at the next page boundary of the stream
+    -- abort at the next page boundary
     case 2:
       if capture = Armed then
         capture := Aborted;
@@ -494,7 +486,7 @@ ruleset action: 0..4; start_page: 0..BANKS-1; start_column: 0..1; count: 1..READ
         stop := arrived + (PAGE - arrived % PAGE) % PAGE;
       end;
 
-    -- block read, refused while a capture is armed or running
+    -- accept a block read unless capturing
     case 3:
       if !capture_busy() then
         readback := true;
@@ -504,7 +496,7 @@ ruleset action: 0..4; start_page: 0..BANKS-1; start_column: 0..1; count: 1..READ
         readback_due := count;
       end;
 
-    -- capture starts at a module-0 frame start
+    -- start at a module-0 frame start
     case 4:
       capture := Capturing;
       phase := 0;
@@ -518,6 +510,6 @@ ruleset action: 0..4; start_page: 0..BANKS-1; start_column: 0..1; count: 1..READ
   end;
 end;
 
--- progress
+-- check progress
 liveness "capture ends" !capture_busy();
 liveness "readback completes" !readback;
