@@ -25,7 +25,7 @@ class CheckError(Exception):
 
 def ports_from_source(path, top):
     text = Path(path).read_text()
-    match = re.search(r"\bmodule\s+" + top + r"\s*\((.*?)\);", text, re.S)
+    match = re.search(r"\bmodule\s+" + top + r"\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?\((.*?)\);", text, re.S)
     if not match:
         raise CheckError(f"no ANSI port list for module {top} in {path}")
     ports = {}

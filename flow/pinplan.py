@@ -10,7 +10,7 @@ DEFAULT_IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 PACKAGE = "CABGA756"
 
 BANK_VCCIO = {7: 2.5, 6: 3.3, 0: 2.5, 1: 3.3, 2: 3.3, 3: 3.3, 4: 3.3}
-STANDARD_VCCIO = {"LVDS25": 2.5, "LVCMOS25": 2.5, "LVCMOS33": 3.3}
+STANDARD_VCCIO = {"LVDS": 2.5, "LVCMOS25": 2.5, "LVCMOS33": 3.3}
 
 # DAC buses per bank, in the order they are laid along the bank
 DAC_BANKS = {1: [6, 7], 2: [4, 5], 3: [1, 2, 3], 4: [0]}
@@ -148,12 +148,12 @@ def plan(pins):
 
     # Bank 7: ADC clocks first, then lanes around the DCO
     fco = planner.function_pin(7, "ULC_GPLL0T_IN", "A")
-    planner.take(fco, "adc_fco", "input", "LVDS25", "adc", pair=True)
+    planner.take(fco, "adc_fco", "input", "LVDS", "adc", pair=True)
     dco = planner.function_pin(7, "PCLKT7_", "A")
-    planner.take(dco, "adc_dco", "input", "LVDS25", "adc", pair=True)
+    planner.take(dco, "adc_dco", "input", "LVDS", "adc", pair=True)
     lanes = planner.true_pairs(7, 8, dco.row, "ADC lanes")
     for port, pin in zip(bits("adc_data", 8), lanes):
-        planner.take(pin, port, "input", "LVDS25", "adc", pair=True)
+        planner.take(pin, port, "input", "LVDS", "adc", pair=True)
     for pin in planner.free(7):
         if pin.row == fco.row:
             planner.reserve(pin, "kept quiet beside the sample PLL reference")
@@ -209,7 +209,7 @@ def plan(pins):
 
 
 def output_settings(entry):
-    if entry["direction"] == "input" or entry["standard"] == "LVDS25":
+    if entry["direction"] == "input" or entry["standard"] == "LVDS":
         return None
     fast_groups = ("rgmii", "sdram") + tuple(f"dac{m}" for m in range(8))
     slew = FAST if entry["group"] in fast_groups else SLOW
