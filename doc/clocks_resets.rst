@@ -4,7 +4,7 @@ Clocks and resets
 The image has two clock families. The sample family (adc_bit, clk20, dsp, dac) follows the
 ADC frame clock, which the board synthesizer derives from the observatory's 10 MHz
 reference. The local family (local, eth, sdram) runs from the 25 MHz oscillator on the board.
-The nulling loop stays inside the sample family, and all transfers between the two families
+The nulling loop stays inside the sample family, and every transfer between the two families
 is outside it. The control logic that starts the sample family and watches it lives in the
 local family and keeps working while the sample clocks are absent.
 
@@ -119,10 +119,11 @@ Reset of one domain alone
        sample history and frame slots (not cleared, hidden by the warm-up), the clk20 slot
        counter, and the frame counter and IRIG-B time, which are reset only at power-up.
      - The table arbiter answers a host access with ``host_error`` at once and raises no
-       table request. The DAC holding registers are cleared, and each DAC shows midscale
-       until the first output sample of frame 16 of its module.
+       table request. The DAC holding registers are cleared (see `DAC words at a dsp
+       reset`_), and each DAC shows midscale until the first output sample of frame 16 of
+       its module.
    * - dac
-     - The output registers, cleared to midscale 0x0000.
+     - The output registers, set to midscale (0x8000 at the pins).
      - Everything in dsp, and the dac cycle parity, which has no reset. The loop keeps
        running with both combs off at the SQUID.
      - The forwarded clocks keep toggling in their normal phase from the cycle parity, and
@@ -154,13 +155,42 @@ Reset of one domain alone
      - The DCSC selects the local clock in plain multiplexer mode, all DACs are forced to
        midscale and the sample PLL is held in reset.
 
+DAC words at a dsp reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The formatter clears its holding registers at the end of the dsp cycle in which the dsp reset
+arrives. In period ``P`` the dac clock takes the nuller word of DAC index ``P`` at the end of
+slot 2 and the carrier word of DAC index ``P + 1`` at the end of slot 5. A holding register
+that changes on the same edge still gives its old value. For a reset that arrives in slot
+``sigma`` of period ``P``, the first words that are zero (midscale at the pins) are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Reset in slot
+     - Nuller words zero from
+     - Carrier words zero from
+   * - 0 or 1
+     - ``P``
+     - ``P + 1``
+   * - 2 to 4
+     - ``P + 1``
+     - ``P + 1``
+   * - 5
+     - ``P + 1``
+     - ``P + 2``
+
+The top-level testbench records the period and slot of each dsp reset and gives the model
+these indices as the epoch's ``nuller_zero_from`` and ``carrier_zero_from``.
+
 Start sequence
 --------------
 
 The start sequencer runs in eth and works before the synthesizer has been programmed and
 before any sample clock exists. It shows its step on ``sequencer_state`` and restarts from
-step 0 when the sample clock is lost at step 3 or later, or when a step other than 0 and 8 lasts
-100 ms (12,500,000 eth cycles).
+step 0 when the sample clock is lost at step 3 or later, or when a step other than 0 and 8
+lasts 100 ms (12,500,000 eth cycles).
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +218,9 @@ step 0 when the sample clock is lost at step 3 or later, or when a step other th
      - Write the ADC through SPI: two's complement output, one-bit-high test pattern.
    * - 5
      - Train
-     - Four-phase request to the lane trainer. If ``train_ok`` is low when it acknowledges,
-       reset adc_bit and dac and go back to step 0.
+     - Four-phase request to the lane trainer, which trains one lane at a time (about
+       0.92 ms for the eight lanes). If ``train_ok`` is low when it acknowledges, reset
+       adc_bit and dac and go back to step 0.
    * - 6
      - ADC normal
      - Write the ADC test pattern off. Release dsp.
@@ -200,10 +231,13 @@ step 0 when the sample clock is lost at step 3 or later, or when a step other th
      - Ready
      - ``sample_path_ready`` high. The fault state machine may now allow outputs.
 
+In ``tb_top:short`` the dsp domain is released about 1.3 ms after power-up, most of it spent
+in lane training.
+
 A later release adds a table reload between steps 7 and 8, from the settings master copy in
 eth, arbitrated with host accesses. Until then the detector table survives each restart in
-block RAM. After configuration it is all zero, which leaves each detector disabled until it is
-written.
+block RAM. After configuration it is all zero, which leaves each detector disabled until it
+is written.
 
 Fault state machine
 -------------------
@@ -260,7 +294,7 @@ States
    * - Fallback
      - DCSC on local in plain multiplexer mode, DAC forced to midscale, outputs not allowed.
        The sample PLL is held in reset while the DCO is bad, then released after 25 cycles,
-       and reset again if it has not locked within 20 ms.
+       and reset again 20 ms after its release unless the state has been left by then.
      - DCO good and PLL locked without a break for 2,500 cycles (100 µs): to Switch mode.
    * - Switch mode
      - DCSC set to glitchless mode, still on local.
@@ -330,8 +364,8 @@ The specification allows 1 ms.
      - 0.64 µs
    * - Input synchronizer, rate flag and fault state machine register
      - 0.16 µs
-   * - DCSC switch in plain multiplexer mode and asynchronous clear of the DAC output
-       registers
+   * - DCSC switch in plain multiplexer mode and asynchronous preset of the DAC output
+       registers to midscale
      - under 0.01 µs
    * - Next forwarded clock edge from the 25 MHz fallback
      - 0.04 µs
@@ -366,18 +400,19 @@ measured yet. Rows marked "not built" belong to units of a later release.
    * - X2
      - adc_bit to dsp
      - Ring, 4 entries of 8 x 14 bits
-     - Written at the tagged position, read at slot 2 of period ``p`` from position
-       ``(p - 2) mod 4``. The entry was written at least about 25 ns before and is not
-       rewritten for about 150 ns.
+     - Written at the tagged position, read at slot 3 of period ``p`` from position
+       ``(p - 2) mod 4``, while the entry is at rest (margins in the specification, "Input
+       and the ring").
      - Maximum delay from ring flop to dsp flop under 16.7 ns. No minimum.
    * - X3
      - clk20 to dsp
      - Sample phase
-     - Captured each dsp cycle. The counter steps just after the shared edge at slot 0, and
-       the first dsp edge to see the new value starts slot 1. A status bit flags a change
-       seen at any other slot.
-     - Minimum delay above the clk20 to dsp skew (hold at the shared edge). Maximum delay
-       under 8.3 ns less that skew (setup at slot 1).
+     - Captured on the falling dsp edge, 4.17 ns after the counter steps at the shared edge
+       that starts slot 0, then on the rising edge that starts slot 1. A status bit flags a
+       change seen at any other slot.
+     - Maximum delay under about 3.5 ns (half a dsp cycle less skew and setup). Hold is met
+       by the half cycle. nextpnr reports the delay of this cross-clock path but does not
+       check hold between clocks, so the routed delay is read from the report.
    * - X4
      - clk20 to dac
      - Sample phase
@@ -405,7 +440,8 @@ measured yet. Rows marked "not built" belong to units of a later release.
    * - X8
      - local to dac
      - ``dac_force_midscale``
-     - Asynchronous clear of all DAC output registers, together with the dac reset, through
+     - Asynchronous preset of all DAC output registers to midscale (0x8000), together with
+       the dac reset, through
        a reset synchronizer on the dac clock that releases on the third dac edge. The release
        comes within a few local cycles of ``sample_path_ready``, while the dsp warm-up still
        holds all words at zero (the first word that is not zero leaves at least 229 µs after

@@ -3,10 +3,12 @@ Design review
 
 The plan was reviewed before design work began, by working concrete cases through it and
 recomputing its budgets. A second review covered the plan as amended, and further faults
-were found while the specification was written. Each row below gives the failing case, its
-severity, the fix or the reason for none, and the test or run that covers it. Test names are
-those of the testbenches and make targets. A row whose cover is "not built" waits for a unit
-of a later release.
+were found while the specification was written. The departures that the built design makes
+from the specification were reviewed in the same way, and the Murphi models of the register
+bridge and the SDRAM controller added the last rows. Each row below gives the failing case,
+its severity, the fix or the reason for none, and the test or run that covers it. Test names
+are those of the testbenches and make targets. A row whose cover is "not built" waits for a
+unit of a later release.
 
 Review of the plan
 ------------------
@@ -126,8 +128,7 @@ Review of the plan
      - medium
      - Execute only newer numbers, answer a repeat of the last from the stored reply, reject
        older ones as stale, hold no last number after reset.
-     - ``make model`` (bridge sequence numbers, not built) and a testbench case with a
-       delayed duplicate and a first request after reset (not built).
+     - ``make model`` (bridge) and ``tb_top:bridge_duplicate`` (not built).
 
 Second review
 -------------
@@ -174,8 +175,8 @@ Second review
      - medium
      - Rule for the bridge (not built). A read-only last-sequence query, answered whatever
        its sequence number, with which each host session starts.
-     - ``make model`` (bridge sequence numbers, not built) and ``tb_top:host_restart``
-       (not built).
+     - ``make model`` (configuration bridge_careless keeps the counterexample) and
+       ``tb_top:host_restart`` (not built).
    * - DR-17
      - The DCO divided by 8 (17.5 MHz) and sampled at 25 MHz counts 7.5 MHz. With the limits
        moved to fit, a 60 MHz DCO passes.
@@ -239,18 +240,21 @@ Found while writing the specification
      - ``tb_top:short``.
    * - DR-23
      - The decided formats take about 176 EBR of 208 (85 %), against about 146 in the plan
-       and 144 in the specification's units table. The nine frame slots of the four synthesis banks take 72, and a full 4,096-entry NCO
-       table takes 8.
+       and 144 in the requirements' units table. The nine frame slots of the four synthesis
+       banks take 72, and a full 4,096-entry NCO table takes 8.
      - medium
-     - None needed to fit. A quarter-wave NCO table gives the same values and saves 7 EBR.
-       The synthesis report replaces the count.
+     - Fixed in the design. The NCO is built from a quarter-wave table (1 EBR), which gives
+       the same values. Synthesis gives 162 EBR for the built units, about 182 with the
+       units not built yet.
      - ``make synth`` utilization report.
    * - DR-24
-     - The unscaled inverse FFT saturates inside a stage only when the comb's sum of bin
-       magnitudes exceeds 2\ :sup:`17` / sqrt(2), but then it can saturate even where the
-       output sample would not.
+     - The inverse FFT saturates inside a stage only when the comb's sum of bin magnitudes
+       exceeds a bound, but then it can saturate even where the output sample would not.
+       With the halved first butterfly (DR-28) the bound is 2\ :sup:`17` sqrt(2), about
+       185,360.
      - low
-     - None. The bound lies near DAC full scale, and the specification states it.
+     - None. The bound lies above the comb sum at which the DAC can first reach full scale
+       (about 2\ :sup:`17`), and the specification states it.
      - Not covered.
    * - DR-25
      - A write answered with an error can still have landed, if the dsp domain went into
@@ -266,3 +270,158 @@ Found while writing the specification
      - None. The local PLL loses lock only if the local oscillator fails, and the local
        domain then stops as well.
      - Not covered.
+
+Review of the departures
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix and state
+     - Covered by
+   * - DR-27
+     - The dsp domain captured the clk20 sample phase on the rising dsp edge that starts
+       slot 0. The counter steps on the same clk20 edge, so the capture races the counter
+       against the skew of the two clock trees, and for some placements the slot counter
+       moves by one dsp cycle.
+     - high
+     - Fixed in the design. The phase is captured on the falling dsp edge, 4.17 ns after
+       the step, and then on the rising edge that starts slot 1. The routed delay of
+       crossing X3 must stay under about 3.5 ns.
+     - ``tb/unit/clock``, and the routed delay of X3 (runs/, not yet recorded).
+   * - DR-28
+     - The inverse FFT halves in its first butterfly. With ``2^17 - 1`` against
+       ``-2^17``, ``R(a - b, 1)`` is +2\ :sup:`17`, which wraps to full negative scale in
+       18 bits.
+     - medium
+     - Fixed in the design. Every halved result is saturated.
+     - ``tb/unit/fft`` (inverse).
+   * - DR-29
+     - Nothing on the board or in the image sets the DACs to two's complement input.
+       Parallel DACs commonly take straight binary, in which the midscale word 0x0000 of a
+       sample-clock fault or a reset is negative full scale at the SQUID.
+     - high
+     - Fixed in the design. The pins carry offset binary (top bit inverted), and midscale
+       is 0x8000, set asynchronously. The board must strap every DAC for straight binary
+       input, which `Interface <interface.rst>`_ states under the DAC ports.
+     - ``tb/unit/dac`` (midscale checks), ``tb_top:short`` (every word compared at the
+       pins). The board strap is not covered.
+   * - DR-30
+     - The error bound of the inverse had no term for the rounding of the halved first
+       butterfly. Each output collects that rounding from 128 points, up to about 90 LSB,
+       beyond what the bound allowed.
+     - low
+     - Fixed in the specification, with the first-stage term and the halved stage values.
+     - ``make model-test``.
+   * - DR-31
+     - A carrier at ``C = 65,535`` was said to give a full-scale DAC tone. The largest
+       polyphase sum of the prototype is 131,128 (gain 1.00043), so the tone peaks exceed
+       32,767 and clip.
+     - low
+     - Limit ``C <= 65,400`` for an unclipped carrier, stated in `Interface
+       <interface.rst>`_.
+     - ``make model-test``.
+   * - DR-32
+     - The warm-up derivation took frame 0 of every module to end at hop position
+       ``32m + 255``. For modules 1 to 7 the first frame after a reset ends at ``32m - 1``,
+       so they need 8 frames to flush samples from before the reset, not 7.
+     - low
+     - Text fixed. The 16 frames of the warm-up still cover it.
+     - ``make model-test``.
+   * - DR-33
+     - The specification read the ring at slot 2, and the RTL reads it at slot 3.
+     - low
+     - Text fixed to slot 3, with the margins measured over the DCO sweep.
+     - ``tb/unit/adc`` (DCO sweep and ring margins).
+   * - DR-34
+     - A forward butterfly with ``2^17 - 1`` against ``-2^17`` gives +2\ :sup:`17`, which
+       wraps in 18 bits, although the specification said that no butterfly can overflow.
+       The analysis bank's vectors reached the same corner.
+     - medium
+     - Fixed in the design. Every halved result of the forward FFT and the real split is
+       saturated.
+     - ``tb/unit/fft`` (forward), ``tb/unit/analysis``.
+   * - DR-35
+     - Exact bin sums of several 18-bit contributions do not fit the 36-bit words counted
+       for the synthesis bin buffer, and saturating partial sums would make a bin depend on
+       the order of the detectors.
+     - medium
+     - Fixed in the design. Sums are exact at 27 bits per component and saturated to 18
+       bits when the merge reads them. The bin buffer takes 3 EBR per synthesis bank
+       instead of 2.
+     - ``make synth`` (28 EBR per synthesis bank).
+   * - DR-36
+     - The merge values ``p.im`` and ``q.re`` reach +2\ :sup:`17` when ``Y[k]`` and
+       ``Y[256 - k]`` sit at opposite full scale, and wrap at 18 bits.
+     - medium
+     - Fixed in the design. ``p`` and ``q`` are exact at 19 bits, and the 19-bit operand of
+       the twiddle product is split.
+     - ``tb/unit/synthesis`` (full_scale and saturation cases).
+
+Found by model checking
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix and state
+     - Covered by
+   * - DR-37
+     - A stale answer does not prove that a request never ran. After a host restart, a
+       request of the earlier session still in flight executes with a number newer than the
+       new session's write, which has run, and a resend of that write is then answered
+       stale.
+     - medium
+     - Rule for the host (bridge not built). Start each session from a new source port,
+       send the query only when no earlier datagram can still arrive, and read stale as
+       "this copy did not run".
+     - ``make model`` (bridge_late_request keeps the counterexample),
+       ``tb_top:bridge_stale_after_execute`` (not built).
+   * - DR-38
+     - An eth reset clears the last sequence number. A copy of a write that ran before the
+       reset and arrives after it runs a second time.
+     - medium
+     - Open. The current request header has no field that could prevent it. The host must
+       check the effect of writes that act on each write whenever the query answers
+       status 1.
+     - ``make model`` (bridge_reset_replay keeps the counterexample),
+       ``tb_top:bridge_reset_replay`` (not built).
+   * - DR-39
+     - A full-page write burst cannot pause, and one that is not stopped wraps to column 0
+       and overwrites the start of its page.
+     - medium
+     - Rule for the SDRAM controller (not built). Start a capture page only with the whole
+       page in the capture FIFO, stop every burst with a burst terminate after its last
+       word, and close the page after every burst.
+     - ``make model`` (sdram), ``tb/unit/sdram:page_burst_stop`` and ``tb_top:snapshot``
+       (not built).
+   * - DR-40
+     - A block read of one or two words would precharge its bank before tRAS, and a block
+       read that crosses a page boundary continues in the wrong bank.
+     - medium
+     - Rule for the SDRAM controller (not built). Hold the row of a short read until tRAS,
+       and split a page-crossing read into one burst per page.
+     - ``make model`` (sdram), ``tb/unit/sdram:short_read`` and
+       ``tb/unit/sdram:page_cross_read`` (not built).
+   * - DR-41
+     - Refresh held back while back-to-back block reads wait misses its deadline.
+     - medium
+     - Rule for the SDRAM controller (not built). Refresh goes ahead of every new operation
+       and never interrupts one.
+     - ``make model`` (sdram), ``tb/unit/sdram:refresh_under_readback`` (not built).
+   * - DR-42
+     - A capture armed while a readback runs could put capture writes on the bus behind
+       read data.
+     - low
+     - Rule for the SDRAM controller (not built). A readback accepted before the arm
+       finishes first, long before the first capture page is full (see `Interface
+       <interface.rst>`_, "SDRAM controller").
+     - ``make model`` (sdram), ``tb_top:snapshot_arm_during_readback`` (not built).

@@ -16,8 +16,9 @@ Documents
    * - Document
      - Content
    * - `Specification <specification.rst>`_
-     - The sample path bit for bit, the latency budget, memory sizes, and where the design
-       departs from the plan
+     - The sample path bit for bit, its error bounds, the latency budget, memory and
+       multiplier counts against synthesis, the model-checked protocols, and where the
+       design departs from the plan
    * - `Clocks and resets <clocks_resets.rst>`_
      - Clocks, what a reset of each domain does, the start sequence, the fault state machine
        and its time bounds, and every clock-domain crossing
@@ -33,4 +34,4 @@ Documents
    * - `Design review <design_review.rst>`_
      - Faults found in the plan and the design, their fixes and covering tests
    * - `Test plan <test_plan.rst>`_
-     - Every test and run, what it shows and where it runs
+     - Every test and run, what it shows, where it runs and its last result

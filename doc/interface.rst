@@ -39,9 +39,12 @@ Ball numbers and I/O standards are in `Pins <pins.rst>`_ and `Pin table
        divider 0x02 = 200, output divider 0x03 = 100, output enable 0x04 = 1, lock detect
        0x05 = 1, control 0x00 = 0x0001. ``synth_lock`` is the lock detect pin.
    * - ``dac_data[7:0][15:0]``, ``dac_clk[7:0]``
-     - Bus ``m`` carries module ``m``. Two's complement words, midscale 0x0000. The carrier
-       word of sample ``s`` is latched on the rising edge of ``dac_clk`` and the nuller word
-       on the falling edge. The latching rising edge of sample ``s`` lies in FCO period ``s``.
+     - Bus ``m`` carries module ``m``. Offset binary words (the sample path's two's
+       complement word with its top bit inverted), midscale 0x8000. The board must strap
+       every DAC for straight (offset) binary input, because nothing in the image programs
+       the DACs. The carrier word of sample ``s`` is latched on the rising edge of
+       ``dac_clk`` and the nuller word on the falling edge. The latching rising edge of
+       sample ``s`` lies in FCO period ``s``.
    * - ``ref_10mhz``
      - Observatory reference, monitored only. It never clocks the sample path.
    * - ``clk25``
@@ -136,7 +139,8 @@ The dsp space is reached over the four-phase table handshake. Its low 16 bits ar
      - ``C``
      - read, write
      - 0
-     - ``[15:0]`` carrier amplitude, 65,535 is a full-scale DAC tone
+     - ``[15:0]`` carrier amplitude. A single carrier stays unclipped at the DAC for
+       ``C <= 65,400`` (see below).
    * - ``d * 8 + 4``
      - ``enable``
      - read, write
@@ -199,6 +203,13 @@ The dsp space is reached over the four-phase table handshake. Its low 16 bits ar
      - 9
      - ``[3:0]`` log2 of the ratio, 7 to 11 (128 to 2,048). Other values are stored as the
        nearest limit.
+
+A carrier at ``C`` and full ramp gives a bin of ``2 C`` and a DAC tone of about
+``2 C * g / 4`` codes, where ``g`` is the polyphase gain of the prototype at that output
+sample. The largest polyphase sum of the prototype is 131,128, a gain of 1.00043 over
+2\ :sup:`17`, so at ``C = 65,535`` the peaks of the tone exceed 32,767 and clip. With
+``C <= 65,400`` a single carrier stays unclipped. Several carriers on one module add, and
+their sum must stay within the same limit at its peaks.
 
 The detector table and gain registers keep their values through a dsp reset. They are zero
 only after configuration, and all detectors start disabled. The registers marked "not built"
@@ -488,8 +499,8 @@ Each request carries a 32-bit sequence number. All fields are big-endian.
 A reply repeats the header and the operations with their status and read data. A block read
 operation is followed in the reply by its words. A reply must fit one 1,472-byte UDP payload,
 so a request holds at most one block read, and with it at most 35 other operations
-(8 + 12 + 1,024 + 35 x 12 = 1,464 bytes). The operations of a request run in order, and two operations on one
-address take effect in the order written.
+(8 + 12 + 1,024 + 35 x 12 = 1,464 bytes). The operations of a request run in order, and two
+operations on one address take effect in the order written.
 
 .. list-table:: Operation status
    :header-rows: 1
@@ -659,16 +670,23 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - Host write to a detector entry against the engine's read of the same entry
-     - The write lands between engine reads. The engine reads each entry once per frame, and
-       a write that meets the read in the same cycle waits one cycle, and the read returns
-       the old entry. The write takes effect from the engine's next read of that entry: in
-       the frame in progress if the engine has not reached that detector yet, otherwise in
-       the module's next frame. You cannot choose between the two.
+   * - Host write to a detector entry against the engine's reads of the module
+     - Every frame sees the table as it stood when the module's window opened. A write
+       strobed in the dsp domain before slot 0 of period ``e + 104`` of a frame ending at
+       ``e`` is seen by that frame. A write to the module strobed during its window waits in
+       a queue of 32 writes and lands after the window's last table read, so the module's
+       next frame sees it. Writes to other modules that arrive behind a queued write queue
+       too, to keep their order. Each write takes at least 12 dsp cycles of handshake (the
+       shortest spacing seen in ``tb_top:short``), so at most 15 writes arrive during a
+       180-cycle window and the queue does not fill.
+   * - Host write to a gain register against the module's window
+     - The engine takes ``G`` once, when the window opens, with the same rule as a table
+       write. A value above 14 is stored as 14.
    * - Writes to several fields of one detector
-     - Each field takes effect on its own, and one frame can use a new ``F`` with the old
-       ``K``. To change a detector as a unit, disable it first, accepting that its
-       integrators restart from zero.
+     - All fields written before a window opens take effect together in that frame. Writes
+       that straddle the opening are split between two frames, and one frame can use a
+       new ``F`` with the old ``K``. To change a detector as a unit, disable it first,
+       accepting that its integrators restart from zero.
    * - Host table write against the table reload (later release)
      - One arbiter in eth serializes both. A host write updates the settings master copy
        and the table, and the reload copies the master copy. The table ends equal to the
@@ -689,6 +707,10 @@ Where requests meet
      - Refused with status 3.
    * - Snapshot arm during a capture
      - Ignored. The running capture continues.
+   * - Snapshot arm while a readback runs
+     - Accepted. The capture starts as usual at the next module-0 frame start, the capture
+       FIFO holds its words, and the readback finishes before the first capture page is
+       written.
    * - Two hosts
      - Order is free. Each request executes only if it is newer than the last executed. See
        `Sequence numbers`_.
@@ -700,3 +722,115 @@ Where requests meet
      - Applies from the next window end.
    * - Decimation write during a timestream frame
      - The frame in progress completes with the old ratio.
+
+Model-checked rules
+-------------------
+
+The sequence numbers of the register protocol and the command schedule of the SDRAM
+controller are checked with two small Murphi models (``make model``). Their sizes and what
+they leave out are given in the specification, under "Model checking". The rules below are
+those the models confirm, and each counterexample that a model keeps is also a test.
+
+Register protocol
+~~~~~~~~~~~~~~~~~
+
+The bridge decides once per request, from ``last`` and the stored port, whether it
+executes, repeats or is stale, before the first operation runs. Besides numbering as
+described in `Sequence numbers`_, a host that wants its writes carried out exactly once
+must follow these rules:
+
+* Start each session from a new UDP source port, and send the query only when no datagram
+  of the earlier session can still arrive.
+* If the query answers status 1, no request has executed since the eth reset, and you may
+  start from any number.
+* Match a reply by its sequence number on the session's own port, and drop replies to other
+  numbers as late duplicates.
+* Read status 5 as "this copy did not run". It proves that the request never ran only while
+  no other host and no datagram of an earlier session can reach the bridge. Otherwise query,
+  read the registers back and write again under a new number.
+
+An eth reset clears ``last``, and the first request after it always executes. A copy of a
+request that ran before the reset and arrives after it therefore runs a second time. This
+matters for writes that act on each write (restart, snapshot command, write 1 to clear),
+and you should check their effect whenever the query answers status 1. The eth domain is
+reset only at power-up and when the local PLL loses lock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - Case
+     - Outcome
+     - Test
+   * - Host that follows the rules, with loss, duplication, reordering, a host restart and
+       an eth reset
+     - No write runs twice between eth resets. A write reported done has run, a write
+       reported stale has not, every reply taken belongs to its request, and the host can
+       always finish.
+     - ``make model`` (bridge)
+   * - Host restarts from number 1 on its fixed port without the query
+     - Its first write repeats the number of the last request executed, is answered from
+       that request's stored reply and is reported done without running.
+     - ``make model`` (bridge_careless), ``tb_top:host_restart``
+   * - A request of the earlier session is still in flight after the restart
+     - It executes with a number newer than the new session's write, which has run. A
+       duplicate of that write is then answered stale.
+     - ``make model`` (bridge_late_request), ``tb_top:bridge_stale_after_execute``
+   * - A copy of an executed write arrives after an eth reset
+     - It executes again.
+     - ``make model`` (bridge_reset_replay), ``tb_top:bridge_reset_replay``
+   * - Delayed duplicate of ``n`` after ``n + 1``, and a repeat of the last request
+     - Stale, and the stored reply.
+     - ``tb_top:bridge_duplicate``
+
+SDRAM controller
+~~~~~~~~~~~~~~~~
+
+The controller closes every page after its burst. A capture page burst starts only when the
+whole page is in the capture FIFO, because a full-page burst cannot pause. Every burst is
+stopped with a burst terminate after its last word, since a full-page write burst that runs
+on wraps to column 0 and overwrites the start of the page. The bank is then precharged once
+tWR and tRAS allow, so a block read of a few words keeps its row open until tRAS. Refresh
+goes ahead of every new operation and never interrupts one. A block read that crosses a
+page boundary is split into one burst per page, because the next word of the stream lies in
+the next bank. A readback accepted before a capture is armed finishes first.
+
+No SDRAM part is named, so the model assumes at 100 MHz a tRCD and tRP of 2 cycles, tRAS
+of 5, tRC and tRFC of 7, tWR and tRRD of 2 and a CAS latency of 3. At full size a page
+write then takes 516 cycles from its activate to the next, so a refresh waits at most 517
+cycles against its 780-cycle interval. The write path carries about 98 M words/s after
+refresh, of which the capture takes 40 M. A page burst starts with 512 words in the FIFO
+and waits at most for one refresh and tRCD (9 cycles), so the FIFO peaks at about 516 of
+its 1,024 words. A readback running when a capture starts ends long before the first page
+is full (at most about 270 cycles against 1,280), so a write never follows read data on
+the bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Check
+     - Result in the model
+     - Test
+   * - Every command meets tRCD, tRP, tRAS, tRC, tRFC, tWR and tRRD, opens only closed
+       banks and never starts a column command inside a burst
+     - No violation
+     - ``tb/unit/sdram:timing``
+   * - Each refresh is issued before the next falls due, also under back-to-back block reads
+     - Met
+     - ``tb/unit/sdram:refresh_under_readback``
+   * - Capture words reach their stream addresses in order, none lost or written twice
+     - Met, FIFO peak 5 of 8 words
+     - ``tb_top:snapshot``
+   * - Full-page write burst stopped after exactly one page
+     - Met
+     - ``tb/unit/sdram:page_burst_stop``
+   * - Block read of one or two words
+     - Row held until tRAS
+     - ``tb/unit/sdram:short_read``
+   * - Block read across a page boundary
+     - Split in two bursts, words in order
+     - ``tb/unit/sdram:page_cross_read``
+   * - Capture armed while a readback runs
+     - Both complete, nothing lost
+     - ``tb_top:snapshot_arm_during_readback``

@@ -63,7 +63,8 @@ DAC buses
 Each DAC bus takes 17 adjacent balls of its bank, with the forwarded clock in the middle
 (the ninth ball) and the 16 data bits on either side. Flattened port bit dac_data[16 m + b]
 is bit b of bus m. The data bits leave from I/O registers on the dac clock and the clock
-from an ODDRX1F on the same clock, so every bus sees the same launch edge.
+from an ODDRX1F on the same clock, so every bus sees the same launch edge. The words are
+offset binary with midscale at 0x8000, as `Interface <interface.rst>`_ describes.
 
 Drive and slew rate
 -------------------

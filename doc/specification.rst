@@ -55,13 +55,14 @@ ADC frame clock (FCO) as its reference and feeds back its own 20 MHz output (clk
 rising edge of clk20 is then the sample boundary after any lock. Slot 0 is the dsp cycle that
 starts at that edge.
 
-clk20 drives one 2-bit Gray counter, the sample phase. The counter steps just after the
-edge that clk20 shares with dsp at the start of slot 0, so the first dsp edge to see the new
-value starts slot 1. The dsp domain derives its slot counter and the period number modulo 4
-from that change. The dac domain takes its cycle parity from the same counter but samples it
-on the falling dac edge, 12.5 ns from the step, because the DCSC delays the dac clock against
-clk20 and the shared rising edge would be a hold race. No slot counter or pointer of the
-sample path is ever started from a synchronized asynchronous event.
+clk20 drives one 2-bit Gray counter, the sample phase. The counter steps on the edge that
+clk20 shares with dsp at the start of slot 0. The dsp domain captures it on the falling dsp
+edge 4.17 ns later and again on the rising edge that starts slot 1, and derives its slot
+counter and the period number modulo 4 from the change. A capture on the shared rising edge
+would race the counter against the skew of the two clock trees. The dac domain takes its
+cycle parity from the same counter and samples it on the falling dac edge, 12.5 ns from the
+step, for the same reason and because the DCSC delays the dac clock further. No slot counter
+or pointer of the sample path is ever started from a synchronized asynchronous event.
 
 Samples are numbered by the FCO period on the ADC pins in which their word is framed (the
 ADC index ``n``). The DAC index ``k`` of a word is the FCO period in which the forwarded DAC
@@ -82,9 +83,11 @@ of each word, 3 to 4 adc_bit cycles after the word's first bit with the synchron
 taken off. The counter then changes about 25 ns away from the sample point in either
 direction. The word is written into a four-entry ring at the position given by that tag
 (``n mod 4``), not at a local pointer. The dsp domain reads position ``(p - 2) mod 4`` at
-one constant slot (slot 2) of its period ``p``. The entry read was written at least about 25 ns
-before and is not rewritten for about 150 ns. No flop samples an entry while it changes, and
-the sample index is tied to the FCO period whatever the DCO phase.
+one constant slot (slot 3) of its period ``p``, which splits the margin between the latest
+write of the entry and its rewrite. Over the DCO phase and lane skew sweep of
+``tb/unit/adc``, the closest write came 33.3 ns before the read and the closest rewrite
+117.9 ns after it. No flop samples an entry while it changes, and the sample index is tied to
+the FCO period whatever the DCO phase.
 
 Sample ``n`` of all modules is presented to the analysis banks at slot 5 of period
 ``n + 3`` (``sample_valid``) with its hop position ``(n - o) mod 256``, and the analysis of a
@@ -221,12 +224,15 @@ Output position ``p`` holds ``X[bitreverse8(p)]``. The twiddles are 18-bit with 
     W_256^m = rhaz(65536 cos(2 pi m / 256)) - j rhaz(65536 sin(2 pi m / 256))
     W_L^e   = W_256^(e * 256 / L)
 
-Each of the eight butterflies halves its output. The transform scales by 1/256 in all, and no
-butterfly can overflow. Only the twiddle products saturate.
+Each of the eight butterflies halves its output, so the transform scales by 1/256 in all.
+Every halved result is saturated, ``sat18(R(a + b, 1))`` and ``sat18(R(a - b, 1))``, because
+one corner still overflows. With ``a = 2^17 - 1`` and ``b = -2^17``, ``R(a - b, 1)`` is
++2\ :sup:`17`, which is clamped to 131,071. Apart from that corner, only the twiddle
+products saturate.
 
 The rounding error of the transform is bounded. Let ``M`` be the largest input magnitude
-``|z[n]|``. While no twiddle product saturates, every output differs from
-``DFT256(z) / 256`` by at most::
+``|z[n]|``. While no value saturates, every output differs from ``DFT256(z) / 256`` by at
+most::
 
     E_f = 0.7072 (11 + 3 (M + 16) / 2^16)
 
@@ -244,8 +250,8 @@ Real split
 The 512-point real transform of ``u`` is recovered from the 256-point one. For
 ``k = 0..128``, with ``Z[-k] = Z[(256 - k) mod 256]``::
 
-    a = R(Z[k] + conj(Z[-k]), 1)
-    b = R(Z[k] - conj(Z[-k]), 1)
+    a = sat18(R(Z[k] + conj(Z[-k]), 1))
+    b = sat18(R(Z[k] - conj(Z[-k]), 1))
     t = sat18(R(b * W_512^k, 16))
     X[k]       = sat18(a - j t)        = (a.re + t.im,   a.im - t.re)
     X[256 - k] = sat18(conj(a + j t))  = (a.re - t.im, -(a.im + t.re))   for k = 1..127
@@ -288,7 +294,8 @@ change with it.
      - Phase coefficient, 1.0 = 65,536.
    * - ``C``
      - 16 unsigned
-     - Carrier amplitude. 65,535 gives a full-scale DAC tone.
+     - Carrier amplitude. The limit for an unclipped DAC tone is given in `Interface
+       <interface.rst>`__.
    * - ``enable``
      - 1
      - Detector processed. A disabled detector contributes nothing and its state is held at 0.
@@ -329,14 +336,16 @@ NCO phase, so the loop phase is a constant that ``K`` absorbs.
 
 The largest integrator step is ``2^17 * 2^14 = 2^31``, which still fits the 32-bit
 saturation. ``C = 65,535`` at full ramp gives ``Cr = 65,535`` and a carrier bin of
-``2 * 65,535``, just under 2\ :sup:`17` and unsaturated.
+``2 * 65,535``, just under 2\ :sup:`17` and unsaturated in the engine.
 
 Nuller and carrier bins
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The nuller bin ``Ynull[b]`` is ``sat18`` of the exact sum of ``n_d`` over the module's
 detectors with bin ``b``, and is zero where no detector has bin ``b``. The carrier bins are
-formed the same way from ``c_d``. Bin 0 is always zero.
+formed the same way from ``c_d``. Bin 0 is always zero. Each synthesis bank holds the sums
+exactly, at 27 bits per component, which covers 128 contributions of 18 bits, and saturates
+them only when the merge reads them.
 
 Throughput
 ~~~~~~~~~~
@@ -369,9 +378,14 @@ and the DAC words of the module are forced to 0 (midscale) until the first outpu
 its 17th frame (frame index 16). This flushes the analysis history and the synthesis frame
 slots without clearing any block RAM.
 
-The count has margin. A frame's window is free of samples from before the reset from frame 7
-on (``256 t >= 2048 - 256 - 32m`` for all modules), and hop ``t`` of the synthesis reads
-frames ``t - 7`` to ``t``, which are all written after the reset from hop 7 on.
+The count has margin. Frame 0 of a module is the first whose last sample is presented after
+the release, and it ends at hop position 255 for module 0 and at ``32m - 1`` for modules 1
+to 7. Its window begins 2,047 samples earlier, and frame ``t`` is free of samples from before
+the reset once ``256 t >= 1792`` (module 0) or ``256 t >= 2048 - 32m`` (modules 1 to 7).
+Module 0 therefore needs 7 frames and modules 1 to 7 need 8. Hop ``t`` of the synthesis reads
+frames ``t - 7`` to ``t``, which are all written after the reset from hop 7 on, and the nine
+frame slots all hold frames written after the reset from frame 8 on. The 16 frames of the
+warm-up cover both.
 
 Synthesis banks
 ---------------
@@ -389,41 +403,64 @@ The merge turns the 256 bins into the input of a 256-point complex inverse trans
     r = sat18(R(q * conj(W_512^k), 16))
     Zs[k] = sat18(p + j r)
 
+``p`` and ``q`` are exact and are not saturated. A component reaches +2\ :sup:`17` when the
+two bins sit at opposite full scale, so they are carried at 19 bits. The 19-bit operand of
+the product ``q * conj(W_512^k)`` is split as described in `Arithmetic`_.
+
 Inverse FFT
 ~~~~~~~~~~~
 
 The inverse uses the same R2\ :sup:`2`\ SDF structure as the forward transform, with
-conjugate twiddles ``conj(W)``, ``+j`` in place of ``-j`` in BF2II, and no scaling. Each
-butterfly output is ``sat18(a + b)`` and ``sat18(a - b)``. The output ``z[n]`` leaves in
-bit-reversed order and becomes the frame's 512 samples::
+conjugate twiddles ``conj(W)`` and ``+j`` in place of ``-j`` in BF2II. Only its first
+butterfly (BF2I of the first stage) halves, with outputs ``sat18(R(a + b, 1))`` and
+``sat18(R(a - b, 1))``. The other seven butterflies give ``sat18(a + b)`` and
+``sat18(a - b)``. The output ``z[n]`` leaves in bit-reversed order and becomes the frame's
+512 samples::
 
     y_t[2n] = z[n].re,   y_t[2n + 1] = z[n].im,   n = 0..255   (18-bit)
 
-With this scaling a single bin of value ``Y`` gives ``y_t[n] = |Y| cos(...)``, a tone of
-amplitude ``|Y|``. Each intermediate value of the unscaled transform is a sum of inputs
+A single bin of value ``Y`` gives ``y_t[n] = (|Y| / 2) cos(...)``, a tone of amplitude
+``|Y| / 2``. Each intermediate value after the first butterfly is half a sum of inputs
 ``Zs[k]`` with weights of unit magnitude, and the merge gives
 ``|Zs[k]| + |Zs[256 - k]| <= sqrt(2) (|Y[k]| + |Y[256 - k]|)``. No stage can therefore
 saturate, up to rounding, while the sum of ``|Y[b]|`` over the comb stays at or below
-2\ :sup:`17` / sqrt(2) (about 92,680). Beyond that bound, whether a stage saturates depends
-on the carrier phases.
+2\ :sup:`17` sqrt(2) (about 185,360). Beyond that bound, whether a stage saturates depends
+on the carrier phases. Without the halving the bound would be 92,680, and a single carrier
+bin of 2\ :sup:`17` would already exceed it. As in the forward transform, the halved
+butterfly reaches +2\ :sup:`17` only when ``2^17 - 1`` meets ``-2^17``, and is saturated.
+
+Error bounds
+~~~~~~~~~~~~
 
 While no value saturates, each output of the inverse differs from
-``sum_k Zs[k] e^(j 2 pi k n / 256)`` by at most::
+``(1/2) sum_k Zs[k] e^(j 2 pi k n / 256)`` by at most::
 
-    E_i = 0.7072 (84 + (64 V_1 + 16 V_2 + 4 V_3) / 2^16),   V_s = min(4^s M, A) + 64
+    E_i = 0.7072 (212 + (64 V_1 + 16 V_2 + 4 V_3) / 2^16),   V_s = min(4^s M, A) / 2 + 128
 
-where ``M`` is the largest ``|Zs[k]|`` and ``A`` their sum. Only the three twiddle stages
-round. Without scaling, an error that enters a point with ``k`` butterflies left reaches an
-output through ``2^k`` points of unit weight, which gives the factors 64, 16 and 4. ``V_s``
-bounds the value at the ``s``-th twiddle stage, a sum of at most ``4^s`` inputs plus the
-rounding carried into it (under 64).
+where ``M`` is the largest ``|Zs[k]|`` and ``A`` their sum. The first butterfly and the three
+twiddle stages round, each by at most sqrt(2)/2 per point. The later butterflies do not
+scale, so an error that enters a point with ``k`` butterflies left reaches an output through
+``2^k`` points of unit weight. The first butterfly has seven butterflies after it, which
+gives the first-stage term of 128. The twiddle stages have six, four and two, which give the
+factors 64, 16 and 4 (84 in all). ``V_s`` bounds the value at the ``s``-th twiddle stage,
+half a sum of at most ``4^s`` inputs plus the rounding carried into it, which stays under 128.
+The twiddle table is within 1/2 of the exact value per component, which adds at most
+``2^-16 sqrt(2)/2`` of ``V_s`` at each twiddle stage. The factor 0.7072 covers sqrt(2)/2 and
+twiddle magnitudes of up to ``1 + 2^-16``.
 
 The merge adds at most ``0.7072 (3 + (B + 1) / 2^16)`` to each ``Zs[k]`` whose bins ``Y[k]``
-and ``Y[256 - k]`` are not both zero, where ``B`` is the largest ``|Y[k]| + |Y[256 - k]|``,
-and the inverse carries that error to every output with unit weight. With ``P`` such points,
-the frame differs from ``y[n] = Re(sum_k Y[k] e^(j 2 pi k n / 512))`` by at most
-``E_m = 0.7072 P (3 + (B + 1) / 2^16) + E_i``, with ``E_i`` taken at ``M = B + 4`` and
-``A = 2 sum_k |Y[k]| + 4P``.
+and ``Y[256 - k]`` are not both zero, where ``B`` is the largest ``|Y[k]| + |Y[256 - k]|``.
+The first butterfly halves that error, and the later stages carry it to every output with
+unit weight. With ``P`` such points, the frame differs from
+``y[n] = (1/2) Re(sum_k Y[k] e^(j 2 pi k n / 512))`` by at most::
+
+    E_m = 0.7072 P (3 + (B + 1) / 2^16) / 2 + E_i
+
+with ``E_i`` taken at ``M = B + 4`` and ``A = 2 sum_k |Y[k]| + 4P``.
+
+The first-stage term is the price of the halving. The model puts the DAC words of a
+64-carrier comb (``C = 1,800``) at 2.4 LSB rms from a double-precision synthesis, against
+1.1 LSB rms for an inverse that does not halve.
 
 Polyphase synthesis
 ~~~~~~~~~~~~~~~~~~~
@@ -432,7 +469,7 @@ Output sample ``s`` of hop ``t`` of a module, with ``j = s - S_t`` in 0 to 255, 
 directly from the last eight frames::
 
     acc  = sum_{i=0..7} h[j + 256i] * y_{t-i}[(j + 256i) mod 512]     (exact, 39 bits)
-    word = sat16(R(acc, 19))
+    word = sat16(R(acc, 18))
 
 ``S_t = e + 238`` is the DAC index of the first output sample of frame ``t``, where ``e`` is
 the frame's last ADC index. A full-scale bin (2\ :sup:`17`) gives about a full-scale DAC tone.
@@ -446,10 +483,14 @@ at about period ``e + 433``. With eight slots, frame ``t + 1`` would overwrite f
 DAC output
 ----------
 
-Each module has one bus of 16 data pins and a forwarded 20 MHz clock. Words are two's
-complement, and midscale is 0x0000, which the asynchronous clear of the output registers
-produces. Each dac cycle launches one word from OFS1P3DX output registers: the carrier word
-of sample ``s``, then the nuller word of sample ``s``. The forwarded clock comes from an
+Each module has one bus of 16 data pins and a forwarded 20 MHz clock. The sample path works
+in two's complement, and the output registers invert the top bit, so the pins carry offset
+binary. Midscale at the pins is 0x8000, and ``dac_force_midscale`` or a dac reset sets it
+asynchronously by presetting the top bit and clearing the others. That works with the dac
+clock stopped. Nothing on the board programs the DACs, and parallel DACs commonly take
+straight binary, in which 0x0000 would be negative full scale. Each dac cycle launches one
+word from OFS1P3DX output registers: the carrier word of sample ``s``, then the nuller word
+of sample ``s``. The forwarded clock comes from an
 ODDRX1F on the dac clock with ``D0 = not slot`` and ``D1 = slot``, where the slot bit travels
 with each word (1 = carrier). It rises in the middle of the carrier word and falls in the
 middle of the nuller word. The DAC latches the carrier on the rising edge and the nuller on
@@ -480,7 +521,7 @@ Widths and rounding
      - 18
    * - FFT butterflies (8)
      - 18
-     - ``R(., 1)``, cannot overflow
+     - ``R(., 1)``, ``sat18``
      - 18
    * - FFT twiddles (3 stages)
      - 18 x 18 complex
@@ -488,7 +529,7 @@ Widths and rounding
      - 18
    * - Split ``a``, ``b``
      - 18
-     - ``R(., 1)``
+     - ``R(., 1)``, ``sat18``
      - 18
    * - Split ``t``
      - 18 x 18 complex
@@ -527,18 +568,22 @@ Widths and rounding
      - ``R(., 15)``, ``sat18``
      - 18
    * - Bin sums
-     - exact sum
-     - ``sat18``
+     - exact sum, 27 bits
+     - ``sat18`` when read
      - 18
    * - Merge ``p``, ``q``
      - 18
-     - ``R(., 1)``
-     - 18
+     - ``R(., 1)``, exact
+     - 19
    * - Merge ``r``, ``Zs``
-     - 18 x 18 complex
+     - 19 x 18 complex
      - ``R(., 16)``, ``sat18``
      - 18
-   * - IFFT butterflies (8)
+   * - IFFT first butterfly
+     - 18
+     - ``R(., 1)``, ``sat18``
+     - 18
+   * - IFFT other butterflies (7)
      - 18
      - ``sat18``, no rounding
      - 18
@@ -552,7 +597,7 @@ Widths and rounding
      - 39
    * - DAC word
      - 39
-     - ``R(., 19)``, ``sat16``
+     - ``R(., 18)``, ``sat16``, top bit inverted at the pins
      - 16
 
 Tables
@@ -682,7 +727,7 @@ Memories and multipliers
 
 The sizes below follow from the formats above. They are counted at 18 kbit per EBR
 (1,024 x 18 or 512 x 36), per unit, and the last column gives the number of units that hold
-the memory. The synthesis report replaces these counts when it exists.
+the memory.
 
 .. list-table::
    :header-rows: 1
@@ -708,9 +753,9 @@ the memory. The synthesis report replaces these counts when it exists.
      - 2 x 256 x 36
      - 2
      - 2
-   * - Synthesis bin sums, two pages
-     - 2 x 256 x 36
-     - 2
+   * - Synthesis bin sums, two pages, 27 bits per component
+     - 3 x 512 x 36
+     - 3
      - 4
    * - Merge ``W_512``, inverse FFT delays and twiddles
      - 256 x 36 each
@@ -728,9 +773,9 @@ the memory. The synthesis report replaces these counts when it exists.
      - 1,024 x 88
      - 5
      - 1
-   * - NCO table, full
-     - 4,096 x 36
-     - 8
+   * - NCO table, quarter wave
+     - 1,024 x 18
+     - 1
      - 1
 
 Both bin buffers need two pages. The next frame of the same analysis bank ends 64 samples
@@ -739,11 +784,9 @@ later and its split writes bins from about period ``e + 115``, inside the engine
 contributions from ``e + 168`` while the merge of the previous one reads until about
 ``e + 177``.
 
-The sample path alone comes to about 156 EBR, and the timestream, Ethernet and SDRAM units
-(not built in this release) add about 20, for about 176 of the 208 in the device (85 %).
-Building the NCO lookup from a quarter-wave table (1,025 entries of 18 bits, with the signs
-and the swap of sine and cosine taken from the index) reproduces all 4,096 entries of the
-committed table exactly and saves 7 EBR.
+The NCO keeps only ``COS[0..1023]`` and takes the other quadrants and the sine from
+``COS[i] = SIN[1024 - i]`` with sign changes, which reproduces all 4,096 entries of the
+committed table exactly. The count comes to 153 EBR for the sample path.
 
 The multiplier rate per analysis bank is eight filter products per cycle while the FFT loads
 (two outputs ``u`` per cycle), nine for the three twiddle stages and three for the split.
@@ -751,6 +794,44 @@ Each synthesis bank needs three for the merge, nine for the twiddles and six for
 polyphase filter (32 products per sample period over six cycles). The engine needs about
 eight at one detector per two cycles. That is 40 + 72 + 8 = 120 of the 156 MULT18, plus
 those of the timestream decimator.
+
+``make synth`` gives the figures below for the current design (Yosys ``synth_ecp5``, before
+place and route).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 15 15 20
+
+   * - Unit
+     - Units
+     - EBR each
+     - MULT18 each
+     - Counted above
+   * - Analysis bank
+     - 2
+     - 19
+     - 20
+     - 17 EBR, 20 MULT18
+   * - Synthesis bank
+     - 4
+     - 28
+     - 18
+     - 27 EBR, 18 MULT18
+   * - Detector engine
+     - 1
+     - 12
+     - 9
+     - 11 EBR, 8 MULT18
+   * - Whole design
+     -
+     - 162 of 208
+     - 121 of 156
+     - 153 EBR, 120 MULT18
+
+The whole design also takes 21,760 LUT4, 8,098 CCU2C (two LUTs each), 186
+TRELLIS_DPR16X4 and 56,859 flip-flops. The timestream, Ethernet and SDRAM units, which are
+not built in this release, add about 20 EBR by the count of the plan, for about 182 of the
+208 in the device (88 %).
 
 Units not built in this release
 -------------------------------
@@ -778,8 +859,37 @@ Model checking
 ~~~~~~~~~~~~~~
 
 The register bridge's sequence numbers and replies, and the SDRAM controller's bank pipeline,
-are model-checked with Murphi (``make model``) before their RTL is written. What the models
-find, and what they leave out, will be added here when they exist.
+are model-checked with Murphi before their RTL is written. ``make model`` runs both models
+in ``model/murphi/`` outside CI, and the rules they confirm for the host and the SDRAM are
+given in `Interface <interface.rst>`__ under "Model-checked rules".
+
+The bridge model is a message model. A host sends one write per request and resends it at
+will, over a network that loses, duplicates and reorders datagrams, with one eth reset. It
+checks that no write runs twice between eth resets, that a write reported done has run and
+one reported failed has not, that a reply the host accepts belongs to its own request, that
+a repeat is answered only for the stored request, and that the host can always finish. It
+runs two host sessions of two writes each, sequence numbers modulo 8 (newer is 1 to 3 ahead)
+and at most three datagrams in flight. It leaves out requests with several operations,
+reads and block reads, operation statuses 1, 4 and 6, malformed requests, ARP and the MAC,
+two hosts at once, an eth reset in the middle of a request and numbers 2\ :sup:`31` apart.
+
+The SDRAM model follows the controller cycle by cycle, with an observer kept apart from it
+that checks every command against the SDRAM timing, the order and address of every capture
+and readback word, refresh deadlines and that every capture ends and every accepted readback
+completes. The timing is kept at full value and the sizes are cut down: four banks of
+four-word pages, a five-page capture, an eight-word capture FIFO, a refresh interval of 32
+cycles and block reads of one or two words. It leaves out the power-up sequence and mode
+register, the sdram reset, DQM, the pin timing, the FIFO crossings to dsp and eth, data
+values and more than one capture per run. Its check that write data never follows read data
+on the bus never fires at this size, because the first page of a capture takes 20 cycles to
+fill, longer than any block read of the model. The same ordering holds at full size by the
+count in `Interface <interface.rst>`__.
+
+Three configurations keep counterexamples as expected failures: a host that restarts
+without the query (``bridge_careless``), a restart that leaves datagrams of the earlier
+session in flight (``bridge_late_request``) and executions counted across an eth reset
+(``bridge_reset_replay``). Planted faults in copies of both models show that the checks can
+fail.
 
 Departures from the plan
 ------------------------
@@ -820,9 +930,10 @@ Departures from the plan
        the slots without clearing block RAM.
    * - DAC word format
      - 16-bit words
-     - Two's complement, midscale 0x0000
-     - Midscale is then the asynchronous clear of the OFS1P3DX output registers, which works
-       with the dac clock stopped. The DACs are set to two's complement input.
+     - Offset binary at the pins, midscale 0x8000
+     - Nothing on the board programs the DACs, and parallel DACs commonly take straight
+       binary. Midscale is an asynchronous preset of the OFS1P3DX output registers, which
+       works with the dac clock stopped.
    * - Complex products
      - Three multipliers each
      - Three multipliers, with the 19-bit sum split
@@ -830,10 +941,13 @@ Departures from the plan
        result equal to the four-multiplier product.
    * - Inverse FFT scaling
      - Fixed scaling schedule
-     - No scaling, ``sat18`` at each butterfly
+     - Halving in the first butterfly only, ``sat18`` at each butterfly, DAC words
+       ``R(acc, 18)``
      - A 1/256 schedule would leave a single-bin tone at ``|Y| / 256`` and cost 8 bits of
-       comb resolution. Unscaled, a bin of 2\ :sup:`17` is a full-scale DAC tone, and a
-       stage can only saturate when the comb exceeds full scale.
+       comb resolution. Without any halving, a single carrier at ``C = 65,535`` gives two
+       merged inputs whose partial sums reach 1.41 times the bin, and the transform clips.
+       One halving doubles the headroom, and a bin of 2\ :sup:`17` is still about a
+       full-scale DAC tone.
    * - Sample-clock monitor
      - DCO divided by 8
      - DCO divided by 32 (4.375 MHz), reference by 8 (1.25 MHz)

@@ -19,7 +19,8 @@ Where a test runs
 
 "CI" tests run at each landing and aim at twenty minutes in all. "Release" tests are full
 length or full size, run outside CI from a clean checkout, and are needed for a release.
-The status column is filled from the runs recorded under runs/.
+The status column gives the result of the last run of each test on the current design.
+Of these runs, only the nulling run has a record under runs/ so far.
 
 Sample path and top level
 -------------------------
@@ -34,18 +35,20 @@ Sample path and top level
      - Where
      - Status
    * - ``tb_top:short``
-     - All DAC words of all modules equal the model over short runs with table writes,
-       stalls of the host port, refused accesses and a drifting local clock. The latency is
-       2,285 samples in each module.
-     - Latency limit, RTL equal to the model, DR-10, DR-21, DR-22
+     - From power-up through the start sequence, the table load and the ramp, with the local
+       clock drifting 25 ppm against the reference, a host access in the first eth cycle
+       after each release and one dsp reset alone in mid-traffic (sample 44,000 of 61,440).
+       Every DAC word of every module equals the model at the pins, and the latency is
+       2,285 samples in all eight modules before and after the reset.
+     - Latency limit, RTL equal to the model, DR-10, DR-21, DR-22, DR-29
      - CI
-     - not run yet
+     - passes
    * - ``tb_top:long``
      - The same over full-length runs at the stated rates, with each module carrying 64
        detectors.
      - RTL equal to the model, DR-10
      - Release
-     - not run yet
+     - passes on the ``steady`` case (114,688 samples), latency 2,285 in every module
    * - ``tb_top:reset_dsp``
      - A dsp reset alone in mid-traffic. The warm-up holds the DACs at midscale for 16
        frames, the latency is unchanged in all modules, and a host access in the first eth
@@ -58,13 +61,13 @@ Sample path and top level
        raised, all DAC words match the model and the latency is unchanged.
      - Reset of one domain, DR-04, DR-18, DR-20
      - CI
-     - not run yet
+     - passes
    * - ``tb_top:dco_sweep``
      - The DCO phase stepped over the 42 points of the 1.19 ns grid, with a relock at each.
        The latency is the same at each point and in each module.
      - Fixed latency after any reset, DR-04, DR-13, DR-19
      - Release
-     - not run yet
+     - fails, the first pass of the second DCO phase records no dsp release
    * - ``tb_top:clock_stop``
      - The sample clock stops in mid-traffic. All DAC pins reach midscale within the
        specification's 1 ms (the bound is 0.85 µs), the forwarded clocks keep toggling from
@@ -72,7 +75,7 @@ Sample path and top level
        warm-up with no host action.
      - Sample-clock fault, DR-03
      - CI
-     - not run yet
+     - fails, DAC words differ from the model from the clock stop on
    * - ``tb_top:ref_loss``
      - The reference is lost in mid-traffic. Both combs reach zero within the
        specification's 1 ms (the bound is 597.3 µs) with the integrators frozen. A PLL
@@ -80,7 +83,7 @@ Sample path and top level
        for the good time.
      - Reference fault, DR-05
      - CI
-     - not run yet
+     - fails, DAC words differ from the model from the reference loss on
    * - ``tb_top:powerup``
      - From power-up with an unprogrammed synthesizer, the sequencer reaches step 8, the
        outputs ramp up and the model match begins with no host action.
@@ -88,11 +91,13 @@ Sample path and top level
      - CI
      - not run yet
    * - Sample-path unit testbenches (``tb/unit/fft``, ``tb/unit/analysis``,
-       ``tb/unit/engine``, ``tb/unit/sample_path``)
-     - Each unit equals the model bit for bit and meets its cycle budget.
-     - Specification of each unit
+       ``tb/unit/synthesis``, ``tb/unit/engine``, ``tb/unit/sample_path``)
+     - Each unit equals the model bit for bit and meets its cycle budget. The FFT vectors
+       include inputs at the rails, and the synthesis cases include full-scale and
+       saturating combs.
+     - Specification of each unit, DR-28, DR-34, DR-36
      - CI
-     - not run yet
+     - passes
 
 Control, input and output
 -------------------------
@@ -113,24 +118,35 @@ Control, input and output
        the specified unknown outcome.
      - Reset of one domain, DR-06, DR-25
      - CI
-     - not run yet
+     - passes (``tb/unit/control``)
    * - ``tb/unit/control:monitor_alias``
      - DCO rates across the pass limits pass, 60 MHz and 100 MHz fail, and a stopped DCO or
        reference fails through the stall limit.
      - Fault detection, DR-17
      - CI
-     - not run yet
+     - passes (``tb/unit/control``)
    * - ``tb/unit/adc:dco_sweep``
-     - The ring tag and the sample index are the same at each DCO phase of the grid.
-     - DR-04, DR-13
+     - Over 6 DCO phases, 5 bundle skews and 3 lane skew patterns on the 1.19 ns grid, the
+       lanes train, the ring tag and the sample index are the same at each point, and every
+       ring entry is written at least 25 ns before its read and kept 100 ns after it.
+     - DR-04, DR-13, DR-33
      - CI
-     - not run yet
+     - passes (``tb/unit/adc``)
    * - ``tb/unit/dac:slot_timing``
      - An assertion that each DAC word is stable from two dsp cycles before its capture
-       edge to one after, with the DCSC delay modelled.
-     - DR-14
+       edge to one after, with the DCSC delay modelled. The same testbench checks midscale
+       (0x8000) at the pins after a dsp reset, on ``dac_force_midscale`` and in the fallback
+       to the local clock, and the offset-binary words of normal operation.
+     - DR-14, DR-29
      - CI
-     - not run yet
+     - passes (``tb/unit/dac``)
+   * - ``tb/unit/clock``
+     - The sample PLL and its clocks against the reference, slot 0 and the dac carrier
+       cycle at the clk20 edge after every relock, the DCSC in both modes, the reset
+       synchronizers and the power-on reset.
+     - DR-03, DR-27
+     - CI
+     - passes
 
 Flow and closure
 ----------------
@@ -150,13 +166,27 @@ Flow and closure
        Recorded in runs/model-nulling.md.
      - Nulling depth, DR-01
      - Release
-     - not run yet
+     - passes, worst carrier 57.3 dB
+   * - ``make model-test``
+     - The model against its definitions and double-precision references, including the
+       error bounds of the specification, the carrier limit and the warm-up.
+     - DR-30, DR-31, DR-32
+     - CI
+     - fails, 1 of 60 (a full-scale carrier test still written for an inverse without the
+       halving)
+   * - ``make model``
+     - The Murphi models of the register bridge and the SDRAM controller, the three
+       configurations that keep counterexamples, and nine planted faults, each caught.
+     - DR-12, DR-16, DR-37 to DR-42
+     - Release
+     - passes, 12 of 12 configurations
    * - ``make synth``
      - The whole design synthesizes. The utilization report is compared with the units
        table and the memory count of the specification.
-     - DR-08, DR-09, DR-23
+     - DR-08, DR-09, DR-23, DR-35
      - CI
-     - not run yet
+     - synthesizes, figures in the specification. The comparison with the units table is
+       not recorded yet.
    * - ``make pack``
      - The design places, routes and packs for the device, and each port has its pin and
        I/O standard.
@@ -193,13 +223,6 @@ are tested when the units land.
      - Covers
      - Where
      - Status
-   * - ``make model``
-     - Murphi models of the bridge's sequence numbers and replies under loss, duplication
-       and reordering, including a restarted host that starts with the query, and of the
-       SDRAM controller's bank pipeline with refresh, capture and readback.
-     - DR-12, DR-16
-     - Release
-     - not built
    * - ``tb_top:bridge_duplicate``
      - A delayed duplicate of request ``n`` after ``n + 1`` is answered as stale, a repeat
        of the last request is answered from the stored reply, and the first request after
@@ -229,7 +252,33 @@ are tested when the units land.
    * - ``tb_top:snapshot``
      - Snapshot layout for one to four modules, start frame, readback refused during a
        capture, and the capture rate against an SDRAM model with refresh.
-     - Snapshots
+     - Snapshots, DR-39
+     - CI
+     - not built
+   * - ``tb_top:snapshot_arm_during_readback``
+     - A capture armed while a block read runs. The readback completes, the capture starts
+       at the next module-0 frame start, and no word of either is lost.
+     - DR-42
+     - CI
+     - not built
+   * - ``tb_top:bridge_stale_after_execute``
+     - After a host restart, a request of the earlier session still in flight executes,
+       and a resend of the new session's write, which has run, is answered stale.
+     - DR-37
+     - CI
+     - not built
+   * - ``tb_top:bridge_reset_replay``
+     - A copy of an executed write that arrives after an eth reset executes again, as
+       specified.
+     - DR-38
+     - CI
+     - not built
+   * - ``tb/unit/sdram`` (``timing``, ``page_burst_stop``, ``short_read``,
+       ``page_cross_read``, ``refresh_under_readback``)
+     - Every command meets the SDRAM timing, a full-page burst stops after exactly one
+       page, a short read holds its row until tRAS, a page-crossing read is split, and
+       refresh keeps its deadline under back-to-back block reads.
+     - DR-39, DR-40, DR-41
      - CI
      - not built
    * - ``tb_top:irig``
