@@ -423,10 +423,15 @@ A single bin of value ``Y`` gives ``y_t[n] = (|Y| / 2) cos(...)``, a tone of amp
 ``|Y| / 2``. Each intermediate value after the first butterfly is half a sum of inputs
 ``Zs[k]`` with weights of unit magnitude, and the merge gives
 ``|Zs[k]| + |Zs[256 - k]| <= sqrt(2) (|Y[k]| + |Y[256 - k]|)``. No stage can therefore
-saturate, up to rounding, while the sum of ``|Y[b]|`` over the comb stays at or below
-2\ :sup:`17` sqrt(2) (about 185,360). Beyond that bound, whether a stage saturates depends
-on the carrier phases. Without the halving the bound would be 92,680, and a single carrier
-bin of 2\ :sup:`17` would already exceed it. As in the forward transform, the halved
+saturate in the inverse transform, up to rounding, while the sum of ``|Y[b]|`` over the
+comb stays at or below 2\ :sup:`17` sqrt(2) (about 185,360). The merge limits the comb
+first: a bin near 128 reaches merge output ``256 - k`` with gain ``cos(pi (k - 128) / 512)``,
+so a single bin of ``(2^17 - 1)(1 + j)`` at bin 127 saturates there, and the comb is free of
+saturation only while the sum of ``|Y[b]|`` stays at or below 2\ :sup:`17`. Beyond that,
+whether a stage saturates depends on the carrier phases. A carrier at ``C = 65,535`` reaches
+at most 131,070 at the merge output over all NCO phases, one LSB below the rail. Without the
+halving the inverse bound would be 92,680, and a single carrier bin of 2\ :sup:`17` would
+already exceed it. As in the forward transform, the halved
 butterfly reaches +2\ :sup:`17` only when ``2^17 - 1`` meets ``-2^17``, and is saturated.
 
 Error bounds
@@ -435,7 +440,10 @@ Error bounds
 While no value saturates, each output of the inverse differs from
 ``(1/2) sum_k Zs[k] e^(j 2 pi k n / 256)`` by at most::
 
-    E_i = 0.7072 (212 + (64 V_1 + 16 V_2 + 4 V_3) / 2^16),   V_s = min(4^s M, A) / 2 + 128
+    E_i = 0.7072 (212 + (64 V_1 + 16 V_2 + 4 V_3) / 2^16)
+    V_1 = min(4 M, A) / 2 + 2 (0.7072)
+    V_2 = min(16 M, A) / 2 + 0.7072 (12 + 4 V_1 / 2^16)
+    V_3 = min(64 M, A) / 2 + 0.7072 (52 + (16 V_1 + 4 V_2) / 2^16)
 
 where ``M`` is the largest ``|Zs[k]|`` and ``A`` their sum. The first butterfly and the three
 twiddle stages round, each by at most sqrt(2)/2 per point. The later butterflies do not
@@ -443,7 +451,10 @@ scale, so an error that enters a point with ``k`` butterflies left reaches an ou
 ``2^k`` points of unit weight. The first butterfly has seven butterflies after it, which
 gives the first-stage term of 128. The twiddle stages have six, four and two, which give the
 factors 64, 16 and 4 (84 in all). ``V_s`` bounds the value at the ``s``-th twiddle stage,
-half a sum of at most ``4^s`` inputs plus the rounding carried into it, which stays under 128.
+half a sum of at most ``4^s`` inputs plus the rounding carried into it from 2, 8 and 32
+first-stage paths, 4 and 16 paths of the first twiddle stage and 4 of the second. The bound
+is reached by the first-stage term alone: with ``Zs[m] = 1 + j`` for ``m < 128`` every sum is
+odd, and ``z[0]`` is off by ``64 (1 + j)``.
 The twiddle table is within 1/2 of the exact value per component, which adds at most
 ``2^-16 sqrt(2)/2`` of ``V_s`` at each twiddle stage. The factor 0.7072 covers sqrt(2)/2 and
 twiddle magnitudes of up to ``1 + 2^-16``.

@@ -15,8 +15,13 @@ def split(M):
 
 
 def inverse(M, A):
-    V = [min(4 ** s * M, A) + 64 for s in (1, 2, 3)]
-    return HALF_DIAGONAL * (84 + (64 * V[0] + 16 * V[1] + 4 * V[2]) / 2 ** 16)
+    # The first butterfly halves, so every later value is half a sum of inputs. Its rounding
+    # reaches an output through 128 points of unit weight, the three twiddle roundings through
+    # 64, 16 and 4.
+    V1 = min(4 * M, A) / 2 + HALF_DIAGONAL * 2
+    V2 = min(16 * M, A) / 2 + HALF_DIAGONAL * (8 + 4 + 4 * V1 / 2 ** 16)
+    V3 = min(64 * M, A) / 2 + HALF_DIAGONAL * (32 + 16 + 4 + (16 * V1 + 4 * V2) / 2 ** 16)
+    return HALF_DIAGONAL * (128 + 64 + 16 + 4 + (64 * V1 + 16 * V2 + 4 * V3) / 2 ** 16)
 
 
 def merge(Y):
@@ -28,4 +33,6 @@ def merge(Y):
     points = int(np.count_nonzero(pair))
     B = pair.max()
     total = 2 * np.abs(Y).sum() + 4 * points
-    return HALF_DIAGONAL * points * (3 + (B + 1) / 2 ** 16) + inverse(B + 4, total)
+
+    # the first inverse butterfly halves each merge error
+    return HALF_DIAGONAL * points * (3 + (B + 1) / 2 ** 16) / 2 + inverse(B + 4, total)

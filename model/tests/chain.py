@@ -9,7 +9,7 @@ TAPS = 2048
 OUTPUT_OFFSET = 238
 
 # Each measured line may differ from its prediction by 1 LSB. The chain's own rounding is
-# about 1.5 LSB rms at the DAC, and a periodic input spreads it over at least 256 lines.
+# about 2.4 LSB rms at the DAC, and a periodic input spreads it over at least 256 lines.
 LINE_ALLOWANCE = 1.0
 
 

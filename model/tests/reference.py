@@ -1,8 +1,11 @@
 # Integer reference of the sample path definitions
 
 import math
+from collections import namedtuple
 
 POINTS = 256
+
+Clips = namedtuple("Clips", ("butterfly", "twiddle"))
 
 
 def rnd(v, s):
@@ -33,24 +36,24 @@ def cmul(a, b):
 
 
 class Transform:
-    # R2^2SDF definition with a clip count
+    # R2^2SDF definition with clip counts
 
     def __init__(self, inverse):
         self.inverse = inverse
-        self.saturated = 0
+        self.clips = {"butterfly": 0, "twiddle": 0}
 
-    def _clip(self, v):
+    def _clip(self, v, stage="butterfly"):
         clipped = sat(v, 18)
-        self.saturated += clipped != v
+        self.clips[stage] += clipped != v
         return clipped
 
-    def _butterfly(self, a, b):
-        if self.inverse:
+    def _butterfly(self, a, b, halve):
+        if halve:
+            total = (self._clip(rnd(a[0] + b[0], 1)), self._clip(rnd(a[1] + b[1], 1)))
+            difference = (self._clip(rnd(a[0] - b[0], 1)), self._clip(rnd(a[1] - b[1], 1)))
+        else:
             total = (self._clip(a[0] + b[0]), self._clip(a[1] + b[1]))
             difference = (self._clip(a[0] - b[0]), self._clip(a[1] - b[1]))
-        else:
-            total = (rnd(a[0] + b[0], 1), rnd(a[1] + b[1], 1))
-            difference = (rnd(a[0] - b[0], 1), rnd(a[1] - b[1], 1))
         return total, difference
 
     def _rotate(self, v):
@@ -62,9 +65,11 @@ class Transform:
         half, quarter = length // 2, length // 4
 
         # first butterfly across the halves
+        # The inverse halves here only in its first stage, the forward transform in every butterfly.
+        halve = not self.inverse or length == POINTS
         y = [None] * length
         for n in range(half):
-            y[n], y[n + half] = self._butterfly(x[n], x[n + half])
+            y[n], y[n + half] = self._butterfly(x[n], x[n + half], halve)
 
         # second butterfly within each half
         out = [None] * length
@@ -74,7 +79,7 @@ class Transform:
                 d = y[base + n + quarter]
                 if base:
                     d = self._rotate(d)
-                out[base + n], out[base + n + quarter] = self._butterfly(c, d)
+                out[base + n], out[base + n + quarter] = self._butterfly(c, d, not self.inverse)
 
         if length == 4:
             return out
@@ -86,8 +91,8 @@ class Transform:
                 if self.inverse:
                     w = (w[0], -w[1])
                 product = cmul(out[sub * quarter + n3], w)
-                out[sub * quarter + n3] = (self._clip(rnd(product[0], 16)),
-                                           self._clip(rnd(product[1], 16)))
+                out[sub * quarter + n3] = (self._clip(rnd(product[0], 16), "twiddle"),
+                                           self._clip(rnd(product[1], 16), "twiddle"))
 
         result = []
         for sub in range(4):
@@ -98,12 +103,12 @@ class Transform:
 def transform_bitrev(z, inverse):
     engine = Transform(inverse)
     out = engine.block(list(z))
-    return out, engine.saturated
+    return out, Clips(**engine.clips)
 
 
 def transform(z, inverse):
-    out, saturated = transform_bitrev(z, inverse)
-    return [out[bitreverse(k)] for k in range(POINTS)], saturated
+    out, clips = transform_bitrev(z, inverse)
+    return [out[bitreverse(k)] for k in range(POINTS)], clips
 
 
 def pairs(re, im):
@@ -116,32 +121,48 @@ def analysis_filter(xf, h):
 
 
 def split(Z):
+    # bins and the number of clipped values
     X = [None] * POINTS
+    clipped = 0
+
+    def clip(v):
+        nonlocal clipped
+        clipped += sat(v, 18) != v
+        return sat(v, 18)
+
     for k in range(129):
         z, mirror = Z[k], Z[(POINTS - k) % POINTS]
-        a = (rnd(z[0] + mirror[0], 1), rnd(z[1] - mirror[1], 1))
-        b = (rnd(z[0] - mirror[0], 1), rnd(z[1] + mirror[1], 1))
+        a = (clip(rnd(z[0] + mirror[0], 1)), clip(rnd(z[1] - mirror[1], 1)))
+        b = (clip(rnd(z[0] - mirror[0], 1)), clip(rnd(z[1] + mirror[1], 1)))
         product = cmul(b, twiddle(k, 512))
-        t = (sat(rnd(product[0], 16), 18), sat(rnd(product[1], 16), 18))
-        X[k] = (sat(a[0] + t[1], 18), sat(a[1] - t[0], 18))
+        t = (clip(rnd(product[0], 16)), clip(rnd(product[1], 16)))
+        X[k] = (clip(a[0] + t[1]), clip(a[1] - t[0]))
         if 1 <= k <= 127:
-            X[POINTS - k] = (sat(a[0] - t[1], 18), sat(-(a[1] + t[0]), 18))
-    return X
+            X[POINTS - k] = (clip(a[0] - t[1]), clip(-(a[1] + t[0])))
+    return X, clipped
 
 
 def merge(Y):
+    # inverse input and the number of clipped values
     full = list(Y[:POINTS]) + [(0, 0)]
     full[0] = (0, 0)
     Zs = []
+    clipped = 0
+
+    def clip(v):
+        nonlocal clipped
+        clipped += sat(v, 18) != v
+        return sat(v, 18)
+
     for k in range(POINTS):
         y, mirror = full[k], full[POINTS - k]
         p = (rnd(y[0] + mirror[0], 1), rnd(y[1] - mirror[1], 1))
         q = (rnd(y[0] - mirror[0], 1), rnd(y[1] + mirror[1], 1))
         w = twiddle(k, 512)
         product = cmul(q, (w[0], -w[1]))
-        r = (sat(rnd(product[0], 16), 18), sat(rnd(product[1], 16), 18))
-        Zs.append((sat(p[0] - r[1], 18), sat(p[1] + r[0], 18)))
-    return Zs
+        r = (clip(rnd(product[0], 16)), clip(rnd(product[1], 16)))
+        Zs.append((clip(p[0] - r[1]), clip(p[1] + r[0])))
+    return Zs, clipped
 
 
 # NCO and detector step

@@ -106,7 +106,7 @@ def test_every_bin_through_both_banks():
 
 
 def test_polyphase_matches_definition(rng):
-    # acc = sum_i h[j + 256 i] y_{t-i}[(j + 256 i) mod 512], word = sat16(R(acc, 19))
+    # acc = sum_i h[j + 256 i] y_{t-i}[(j + 256 i) mod 512], word = sat16(R(acc, 18))
     h = prototype.coefficients().tolist()
     history = rng.integers(-(1 << 17), 1 << 17, (3, 8, 512))
     history[1] //= 16
@@ -120,8 +120,8 @@ def test_polyphase_matches_definition(rng):
     for row in range(3):
         for j in range(256):
             acc = sum(h[j + 256 * i] * int(history[row, i, (j + 256 * i) % 512]) for i in range(8))
-            word = reference.sat(reference.rnd(acc, 19), 16)
-            clipped += word != reference.rnd(acc, 19)
+            word = reference.sat(reference.rnd(acc, 18), 16)
+            clipped += word != reference.rnd(acc, 18)
             assert hop[row, j] == word, f"frame set {row}, sample {j}"
         for j in (0, 1, 128, 255):
             assert bank.synthesis_sample(history[row], j) == hop[row, j]

@@ -5,7 +5,7 @@ import numpy as np
 import bounds
 import detectors
 import reference
-from readout import bank, engine
+from readout import bank, engine, prototype
 
 ONE = 65536
 TOP = (1 << 31) - 1
@@ -162,20 +162,82 @@ def test_full_scale_carrier_bin():
 
 def test_full_scale_carrier_is_synthesized_without_clipping():
     # A carrier at C = 65,535 must pass the merge and inverse transform unclipped at any phase.
-    bins = np.array([2, 6, 77, 78, 128])
+    # Bins 127 and 129 put nearly the whole bin into one merge output.
+    bins = np.array([2, 6, 77, 78, 127, 128, 129])
     F = (bins * (1 << 23) + (1 << 19))[:, None]
     fields = detectors.table(F, C=65535)
     state = detectors.state(F.shape)
-    clipped = {}
+    clipped, largest = {}, 0
     basis = np.exp(2j * np.pi * np.outer(np.arange(512), np.arange(256)) / 512)
     for frame in range(32):
         _, carrier, state = engine.step(detectors.spectrum(bins.size), fields, state, ONE, 0, True, False)
+        merged = bank.merge(carrier)
+        largest = max(largest, np.abs(merged).max())
         frames = bank.synthesis_frame(carrier)
         for row, b in enumerate(bins):
             Y = carrier[0][row] + 1j * carrier[1][row]
-            exact = np.real(basis @ Y)
+            exact = np.real(basis @ Y) / 2
             error = np.abs(frames[row] - exact).max()
             if error > bounds.merge(Y):
                 clipped.setdefault(int(b), []).append((frame, round(float(error))))
     report = {b: f"{len(v)} of 32 frames, worst error {max(e for _, e in v)}" for b, v in clipped.items()}
     assert not clipped, f"full-scale carrier clipped in bins {report}"
+
+    # try every NCO phase in the bins next to 128, where the merge comes closest to the rail
+    cs, sn = engine.nco_tables()
+    bin_re = reference_carrier(cs)
+    bin_im = reference_carrier(sn)
+    for b in range(120, 137):
+        Y = (np.zeros((cs.size, 256), dtype=np.int64), np.zeros((cs.size, 256), dtype=np.int64))
+        Y[0][:, b], Y[1][:, b] = bin_re, bin_im
+        merged = bank.merge(Y)
+        largest = max(largest, np.abs(merged).max())
+    print(f"full-scale carrier: largest merge output {largest}")
+    assert largest < (1 << 17) - 1
+
+
+def reference_carrier(table):
+    # c_d of C = 65,535 at full ramp for every table entry
+    return np.array([reference.sat(reference.rnd(65535 * int(v), 15), 18) for v in table])
+
+
+def carrier_words(C, bins, offsets, frames=40):
+    # DAC words of single carriers and their exact polyphase sums over R(., 18)
+    F = np.array([b * (1 << 23) + offset for b in bins for offset in offsets])[:, None]
+    fields = detectors.table(F, C=C)
+    state = detectors.state(F.shape)
+    history = []
+    for _ in range(frames):
+        _, carrier, state = engine.step(detectors.spectrum(F.shape[0]), fields, state, ONE, 0, True, False)
+        history.append(bank.synthesis_frame(carrier))
+    history = np.stack(history, axis=1)
+
+    h = prototype.coefficients()
+    taps = np.arange(256)[None, :] + 256 * np.arange(8)[:, None]
+    words, scaled = [], []
+    for t in range(8, frames):
+        recent = history[:, t - np.arange(8)]
+        acc = (h[taps] * recent[:, np.arange(8)[:, None], taps % 512]).sum(axis=-2)
+        scaled.append(acc / 2 ** 18)
+        words.append(bank.synthesis_hop(recent))
+    return np.concatenate(words, axis=-1), np.concatenate(scaled, axis=-1)
+
+
+def test_carrier_dac_words_clip_only_above_65400():
+    # With the largest polyphase sum of 131,128, a carrier at C = 65,400 must leave the DAC
+    # unclipped at every offset tried, while C = 65,535 reaches the rails.
+    bins = (2, 77, 78, 128, 255)
+    offsets = (-(1 << 22) + 1, -(1 << 21), 0, 1 << 19, (1 << 22) - 1)
+    assert prototype.coefficients().reshape(8, 256).sum(axis=0).max() == 131128
+
+    words, scaled = carrier_words(65400, bins, offsets)
+    peak = np.abs(scaled).max()
+    print(f"C = 65,400: peak {peak:.1f}, words {words.min()} to {words.max()}")
+    assert peak < 32767.5
+    assert words.max() < 32767 and words.min() > -32768
+
+    words, scaled = carrier_words(65535, bins, offsets)
+    over = np.abs(scaled) >= 32767.5
+    print(f"C = 65,535: peak {np.abs(scaled).max():.1f}, {over.sum()} words clipped")
+    assert over.any()
+    assert np.all(np.abs(words[over]) >= 32767)

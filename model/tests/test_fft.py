@@ -57,17 +57,43 @@ def test_forward_matches_definition(rng):
 
 
 def test_forward_against_double_precision(rng):
-    worst = 0.0
+    # A halving butterfly that clips 2^17 to 2^17 - 1 stays within 1/2 of the exact half, so
+    # only a twiddle clip voids the bound.
+    worst, clipped = 0.0, 0
     for index, frame in enumerate(forward_frames(rng)):
-        _, saturated = reference.transform(reference.pairs(*frame), inverse=False)
-        assert saturated == 0, f"frame {index} saturates, so the bound does not apply"
+        _, clips = reference.transform(reference.pairs(*frame), inverse=False)
+        assert clips.twiddle == 0, f"frame {index} saturates a twiddle, so the bound does not apply"
+        clipped += clips.butterfly
         z = as_complex(frame)
         exact = np.fft.fft(z) / POINTS
         error = np.abs(as_complex(fft.fft256(frame)) - exact).max()
         limit = bounds.forward(np.abs(z).max())
         worst = max(worst, error / limit)
         assert error <= limit, f"frame {index}: error {error:.2f} over the bound {limit:.2f}"
-    print(f"forward transform: worst error {worst:.2f} of the bound")
+    print(f"forward transform: worst error {worst:.2f} of the bound, {clipped} butterfly clips")
+
+
+def test_forward_butterfly_saturates():
+    # 2^17 - 1 against -2^17 halves to +2^17, which must clip to 2^17 - 1. The extra LSB from
+    # z[64] = j then decides the rounding of the next butterfly, so sub-block (1, 0) reads
+    # 1024 where an unclipped butterfly would give 1025.
+    re = np.zeros(POINTS, dtype=np.int64)
+    im = np.zeros(POINTS, dtype=np.int64)
+    re[0], re[128], im[64] = FULL - 1, -FULL, 1
+    expected, clips = reference.transform_bitrev(reference.pairs(re, im), inverse=False)
+    assert clips == (1, 0)
+
+    out = fft.fft256_bitrev((re, im))
+    assert reference.pairs(*out) == expected
+    assert out[0][128:192].tolist() == [1024] * 64
+    assert out[0][192:256].tolist() == [1024] * 64
+    assert not out[1][128:].any()
+
+    # swap the rails, which halves to -2^17 + 1 and clips nothing
+    re[0], re[128] = -FULL, FULL - 1
+    expected, clips = reference.transform_bitrev(reference.pairs(re, im), inverse=False)
+    assert clips == (0, 0)
+    assert reference.pairs(*fft.fft256_bitrev((re, im))) == expected
 
 
 def test_forward_output_is_bit_reversed():
@@ -85,14 +111,14 @@ def test_forward_output_is_bit_reversed():
 
 
 def test_inverse_output_is_bit_reversed():
-    # A single bin k must come out as z[n] = A exp(j 2 pi k n / 256) at position bitreverse(n).
+    # A single bin k must come out as z[n] = (A / 2) exp(j 2 pi k n / 256) at position bitreverse(n).
     A = 50000
     position = np.arange(POINTS)
     n = np.array([reference.bitreverse(p) for p in position])
     for k in (1, 3, 64, 100, 255):
         Z = (np.where(position == k, A, 0), np.zeros(POINTS, dtype=np.int64))
         out = as_complex(fft.ifft256_bitrev(Z))
-        expected = A * np.exp(2j * np.pi * k * n / POINTS)
+        expected = A / 2 * np.exp(2j * np.pi * k * n / POINTS)
         error = np.abs(out - expected).max()
         limit = bounds.inverse(A, A)
         assert error <= limit, f"bin {k}: error {error:.1f} over {limit:.1f}"
@@ -103,7 +129,7 @@ def inverse_frames(rng):
     frames = []
 
     # draw sparse and dense spectra that cannot saturate
-    for count, scale in ((1, FULL - 1), (4, 30000), (64, 1400), (256, 350)):
+    for count, scale in ((1, FULL - 1), (4, 60000), (64, 2800), (256, 700)):
         for _ in range(3):
             magnitude = np.zeros(POINTS)
             bins = rng.choice(POINTS, count, replace=False)
@@ -111,16 +137,23 @@ def inverse_frames(rng):
             angle = rng.uniform(0, 2 * np.pi, POINTS)
             Z = magnitude * np.exp(1j * angle)
             frames.append((np.trunc(Z.real).astype(np.int64), np.trunc(Z.imag).astype(np.int64)))
+
+    # Round every first-stage sum up on both axes. The 128 errors of (1 + j) / 2 then add at
+    # z[0], which is the worst case of the first butterfly.
+    ones = np.where(np.arange(POINTS) < POINTS // 2, 1, 0)
+    frames.append((ones, ones))
+    odd = tuple(ones * (2 * rng.integers(-1000, 1000, (2, POINTS)) + 1))
+    frames.append(odd)
     return frames
 
 
 def test_inverse_against_double_precision(rng):
     worst = 0.0
     for index, frame in enumerate(inverse_frames(rng)):
-        _, saturated = reference.transform(reference.pairs(*frame), inverse=True)
-        assert saturated == 0, f"frame {index} saturates, so the bound does not apply"
+        _, clips = reference.transform(reference.pairs(*frame), inverse=True)
+        assert sum(clips) == 0, f"frame {index} saturates, so the bound does not apply"
         Z = as_complex(frame)
-        exact = np.fft.ifft(Z) * POINTS
+        exact = np.fft.ifft(Z) * POINTS / 2
         error = np.abs(as_complex(fft.ifft256(frame)) - exact).max()
         limit = bounds.inverse(np.abs(Z).max(), np.abs(Z).sum())
         worst = max(worst, error / limit)
@@ -129,23 +162,20 @@ def test_inverse_against_double_precision(rng):
 
 
 def test_inverse_saturates_at_the_rails():
-    # Two full-scale bins add to twice full scale near n = 0 and clip there.
+    # Four full-scale bins add to twice full scale near n = 0 and clip only in the last stage.
     A = FULL - 1
-    Z = (np.where(np.arange(POINTS) < 2, A, 0), np.zeros(POINTS, dtype=np.int64))
-    out = fft.ifft256(Z)
-    exact = np.fft.ifft(as_complex(Z)) * POINTS
-    limit = bounds.inverse(A, 2 * A)
+    Z = (np.where(np.arange(POINTS) < 4, A, 0), np.zeros(POINTS, dtype=np.int64))
+    exact = np.fft.ifft(as_complex(Z)) * POINTS / 2
+    limit = bounds.inverse(A, 4 * A)
 
-    over = exact.real > A + limit
-    assert over.sum() > 50
-    assert np.all(out[0][over] == A)
-    inside = np.abs(exact.real) < A - limit
-    assert np.all(np.abs(out[0][inside] - exact.real[inside]) <= limit)
-    assert np.all(np.abs(out[1] - exact.imag) <= limit)
-
-    # opposite rail
-    out = fft.ifft256((-Z[0], Z[1]))
-    assert np.all(out[0][over] == -FULL)
+    for sign, rail in ((1, A), (-1, -FULL)):
+        out = fft.ifft256((sign * Z[0], Z[1]))
+        for part, value in zip(out, (sign * exact.real, sign * exact.imag)):
+            over = sign * value > A + limit
+            assert over.sum() > 20
+            assert np.all(part[over] == rail)
+            inside = np.abs(value) < A - limit
+            assert np.all(np.abs(part[inside] - value[inside]) <= limit)
 
 
 def test_inverse_full_scale_matches_definition(rng):
@@ -155,13 +185,31 @@ def test_inverse_full_scale_matches_definition(rng):
     model = fft.ifft256_bitrev(batch)
     clipped = 0
     for index, frame in enumerate(frames):
-        expected, saturated = reference.transform_bitrev(reference.pairs(*frame), inverse=True)
-        clipped += saturated
+        expected, clips = reference.transform_bitrev(reference.pairs(*frame), inverse=True)
+        clipped += sum(clips)
         assert reference.pairs(model[0][index], model[1][index]) == expected, \
             f"frame {index} differs from the definition"
     assert clipped > 1000
     for part in model:
         assert part.min() >= -FULL and part.max() <= FULL - 1
+
+
+def test_inverse_first_butterfly_halves_and_saturates():
+    # Only the first stage halves. 2^17 - 1 against -2^17 halves to +2^17 there and must clip,
+    # because the next butterfly adds j * j = -1 from z[64] = 2j and would hide a late clip.
+    re = np.zeros(POINTS, dtype=np.int64)
+    im = np.zeros(POINTS, dtype=np.int64)
+    re[0], re[128], im[64] = FULL - 1, -FULL, 2
+    expected, clips = reference.transform_bitrev(reference.pairs(re, im), inverse=True)
+    out = fft.ifft256_bitrev((re, im))
+    assert reference.pairs(*out) == expected
+    assert clips == (2, 0)
+
+    # sub-blocks (0, 0) and (0, 1) carry +-j, (1, 0) the clipped sum and (1, 1) a second clip
+    assert out[0][:128].tolist() == [0] * 128
+    assert out[1][:128].tolist() == [1] * 64 + [-1] * 64
+    assert out[0][128:].tolist() == [FULL - 2] * 64 + [FULL - 1] * 64
+    assert not out[1][128:].any()
 
 
 @pytest.mark.parametrize("size", (256, 512))

@@ -8,7 +8,10 @@ from readout import bank, fft
 
 BINS = 256
 FULL = 1 << 17
-COMB_LIMIT = FULL / np.sqrt(2)
+
+# The merge binds, because a bin near 128 passes to one merge output at nearly full size. The
+# inverse after its halving first stage would take sqrt(2) times more.
+COMB_LIMIT = FULL
 
 
 def as_complex(pair):
@@ -33,22 +36,32 @@ def real_frames(rng):
 def test_split_matches_definition(rng):
     Z = tuple(rng.integers(-FULL, FULL, (2, 6, BINS)))
     Z = (np.concatenate((Z[0], [np.full(BINS, FULL - 1)])), np.concatenate((Z[1], [np.full(BINS, -FULL)])))
+
+    # put Z[k] and Z[-k] on opposite rails, so that a.im and b.re halve to +2^17 and clip
+    rails = np.where(np.arange(BINS) < 128, FULL - 1, -FULL)
+    Z = (np.concatenate((Z[0], [rails])), np.concatenate((Z[1], [rails])))
+
     model = bank.split(Z)
+    clipped = []
     for index in range(Z[0].shape[0]):
-        expected = reference.split(reference.pairs(Z[0][index], Z[1][index]))
+        expected, clips = reference.split(reference.pairs(Z[0][index], Z[1][index]))
+        clipped.append(clips)
         assert reference.pairs(model[0][index], model[1][index]) == expected, \
             f"frame {index} differs from the definition"
+    print(f"split clips per frame: {clipped}")
+    assert clipped[-1] >= 254
 
 
 def test_split_against_rfft(rng):
     worst = 0.0
     for index, u in enumerate(real_frames(rng)):
         z = (u[0::2], u[1::2])
-        _, saturated = reference.transform(reference.pairs(*z), inverse=False)
+        Z, clips = reference.transform(reference.pairs(*z), inverse=False)
+        _, split_clips = reference.split(Z)
         M = np.abs(as_complex(z)).max()
         limit = bounds.split(M)
         exact = np.fft.rfft(u)[:BINS] / 256
-        assert saturated == 0 and np.abs(exact).max() + limit < FULL - 1, \
+        assert sum(clips) + split_clips == 0 and np.abs(exact).max() + limit < FULL - 1, \
             f"frame {index} saturates, so the bound does not apply"
         error = np.abs(as_complex(bank.split(fft.fft256(z))) - exact).max()
         worst = max(worst, error / limit)
@@ -70,7 +83,7 @@ def test_merge_matches_definition(rng):
     spectra = [tuple(rng.integers(-FULL, FULL, (2, BINS))) for _ in range(3)]
     spectra += [comb(rng, 64, 3 * FULL, aligned=True), comb(rng, 8, 20000)]
     for index, Y in enumerate(spectra):
-        expected = reference.merge(reference.pairs(*Y))
+        expected, _ = reference.merge(reference.pairs(*Y))
         assert reference.pairs(*bank.merge(Y)) == expected, f"spectrum {index} differs"
 
 
@@ -83,10 +96,10 @@ def test_merge_ignores_bin_zero(rng):
 
 
 def synthesize_exact(Y):
-    # real synthesis with Y[0] = Y[256] = 0
+    # real synthesis with Y[0] = Y[256] = 0, halved by the first inverse butterfly
     Yc = as_complex(Y)
     Yc[0] = 0
-    return BINS * np.fft.irfft(np.concatenate((Yc, [0])), 512)
+    return BINS / 2 * np.fft.irfft(np.concatenate((Yc, [0])), 512)
 
 
 def test_merge_and_inverse_against_irfft(rng):
@@ -96,7 +109,7 @@ def test_merge_and_inverse_against_irfft(rng):
         Y[k] = (COMB_LIMIT - 800) * np.exp(1j * 0.3 * k)
         spectra.append((np.trunc(Y.real).astype(np.int64), np.trunc(Y.imag).astype(np.int64)))
     for count in (4, 64, 255):
-        spectra.append(comb(rng, count, 92000))
+        spectra.append(comb(rng, count, COMB_LIMIT - 800))
         spectra.append(comb(rng, count, 30000))
 
     worst = 0.0
@@ -109,36 +122,65 @@ def test_merge_and_inverse_against_irfft(rng):
 
 
 def test_single_bin_gives_its_amplitude():
-    # A bin of value Y must give a tone of amplitude |Y| in the frame.
+    # A bin of value Y must give a tone of amplitude |Y| / 2 in the frame.
     n = np.arange(512)
-    for k, value in ((5, 100000), (77, 65535 - 20000j), (250, -3000 + 3000j)):
+    for k, value in ((5, 100000), (77, 65535 - 20000j), (128, 131071), (250, -3000 + 3000j)):
         Y = np.zeros(BINS, dtype=complex)
         Y[k] = value
         pair = (Y.real.astype(np.int64), Y.imag.astype(np.int64))
         y = bank.synthesis_frame(pair)
         amplitude = 2 * np.abs(y @ np.exp(-2j * np.pi * k * n / 512)) / 512
-        assert abs(amplitude - abs(value)) <= bounds.merge(Y)
+        limit = bounds.merge(Y)
+        print(f"bin {k}: amplitude {amplitude:.2f} for |Y| / 2 = {abs(value) / 2:.2f} (bound {limit:.1f})")
+        assert abs(amplitude - abs(value) / 2) <= limit
+
+
+def worst_single_bins():
+    # Put |Y| = COMB_LIMIT - 800 at bins 127 and 129, turned so that the merge output at
+    # 256 - k lies on an axis. That output holds nearly all of |Y|.
+    spectra = []
+    for k in (127, 129):
+        for axis in range(4):
+            unit, _ = reference.merge([(65536, 0) if b == k else (0, 0) for b in range(BINS)])
+            turn = np.angle(complex(*unit[BINS - k]))
+            Y = np.zeros(BINS, dtype=complex)
+            Y[k] = (COMB_LIMIT - 800) * np.exp(1j * (axis * np.pi / 2 + turn))
+            spectra.append((np.trunc(Y.real).astype(np.int64), np.trunc(Y.imag).astype(np.int64)))
+    return spectra
 
 
 def test_comb_below_the_limit_never_saturates(rng):
-    # The stated comb limit 2^17 / sqrt(2) less the merge error keeps every stage in range.
-    for aligned in (True, False):
-        for count in (2, 16, 64, 128):
-            Y = comb(rng, count, COMB_LIMIT - 800, aligned)
-            Zs = reference.merge(reference.pairs(*Y))
-            assert all(abs(v) < FULL - 1 for point in Zs for v in point)
-            _, saturated = reference.transform(Zs, inverse=True)
-            assert saturated == 0, f"{count} bins, aligned {aligned}: {saturated} values clip"
-            model = fft.ifft256(bank.merge(Y))
-            expected, _ = reference.transform(Zs, inverse=True)
-            assert reference.pairs(*model) == expected
+    # The comb limit 2^17 less the merge error keeps every stage in range.
+    spectra = [(f"{count} bins, aligned {aligned}", comb(rng, count, COMB_LIMIT - 800, aligned))
+               for aligned in (True, False) for count in (2, 16, 64, 128)]
+    spectra += [(f"one bin at the rail, case {index}", Y) for index, Y in enumerate(worst_single_bins())]
+
+    worst = 0
+    for name, Y in spectra:
+        Zs, merge_clips = reference.merge(reference.pairs(*Y))
+        largest = max(abs(v) for point in Zs for v in point)
+        worst = max(worst, largest)
+        assert merge_clips == 0 and largest < FULL - 1, f"{name}: merge reaches {largest}"
+        expected, clips = reference.transform(Zs, inverse=True)
+        assert sum(clips) == 0, f"{name}: {sum(clips)} values clip"
+        model = fft.ifft256(bank.merge(Y))
+        assert reference.pairs(*model) == expected
+    print(f"comb at the limit: largest merge output {worst} of {FULL - 1}")
 
 
 def test_comb_above_the_limit_clips(rng):
+    # Aligned bins far over the limit clip in the inverse transform.
     Y = comb(rng, 64, 3 * FULL, aligned=True)
     y = bank.synthesis_frame(Y)
     assert y.max() == FULL - 1
-    Zs = reference.merge(reference.pairs(*Y))
-    expected, saturated = reference.transform(Zs, inverse=True)
-    assert saturated > 0
+    Zs, _ = reference.merge(reference.pairs(*Y))
+    expected, clips = reference.transform(Zs, inverse=True)
+    assert clips.butterfly > 0
     assert reference.pairs(*fft.ifft256(bank.merge(Y))) == expected
+
+    # A single bin at both rails is sqrt(2) over the limit and clips in the merge.
+    Y = (np.zeros(BINS, dtype=np.int64), np.zeros(BINS, dtype=np.int64))
+    Y[0][127], Y[1][127] = FULL - 1, FULL - 1
+    Zs, merge_clips = reference.merge(reference.pairs(*Y))
+    assert merge_clips > 0
+    assert reference.pairs(*bank.merge(Y)) == Zs
