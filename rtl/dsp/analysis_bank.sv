@@ -4,9 +4,9 @@ module analysis_bank
   import readout_pkg::*;
 #(
   parameter bit    BANK            = 1'b0,   // 0: modules 0, 2, 4, 6; 1: modules 1, 3, 5, 7
-  parameter string PROTOTYPE_FILE  = "rtl/dsp/tables/prototype.hex",
-  parameter string TWIDDLE256_FILE = "rtl/dsp/tables/twiddle256.hex",
-  parameter string TWIDDLE512_FILE = "rtl/dsp/tables/twiddle512.hex"
+  parameter PROTOTYPE_FILE  = "rtl/dsp/tables/prototype.hex",
+  parameter TWIDDLE256_FILE = "rtl/dsp/tables/twiddle256.hex",
+  parameter TWIDDLE512_FILE = "rtl/dsp/tables/twiddle512.hex"
 ) (
   input  logic                              clk,
   input  logic                              reset,

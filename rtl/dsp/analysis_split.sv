@@ -1,7 +1,7 @@
 // Analysis real split and bin buffer
 
 module analysis_split #(
-  parameter string TWIDDLE512_FILE = "rtl/dsp/tables/twiddle512.hex"
+  parameter TWIDDLE512_FILE = "rtl/dsp/tables/twiddle512.hex"
 ) (
   input  logic        clk,
   input  logic        reset,

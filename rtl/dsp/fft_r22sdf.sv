@@ -2,7 +2,7 @@
 
 module fft_r22sdf #(
   parameter bit    INVERSE      = 1'b0,   // 1: conj(W), +j, only the first butterfly halves
-  parameter string TWIDDLE_FILE = "rtl/dsp/tables/twiddle256.hex"
+  parameter TWIDDLE_FILE = "rtl/dsp/tables/twiddle256.hex"
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -204,7 +204,7 @@ endmodule
 module fft_r22sdf_twiddle #(
   parameter int    POINTS       = 256,
   parameter bit    INVERSE      = 1'b0,
-  parameter string TWIDDLE_FILE = "rtl/dsp/tables/twiddle256.hex"
+  parameter TWIDDLE_FILE = "rtl/dsp/tables/twiddle256.hex"
 ) (
   input  logic        clk,
   input  logic        reset,

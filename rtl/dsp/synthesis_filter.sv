@@ -1,7 +1,7 @@
 // Synthesis polyphase filter
 
 module synthesis_filter #(
-  parameter string PROTOTYPE_FILE = "rtl/dsp/tables/prototype.hex"
+  parameter PROTOTYPE_FILE = "rtl/dsp/tables/prototype.hex"
 ) (
   input  logic              clk,
   input  logic              reset,

@@ -1,7 +1,7 @@
 // Synthesis merge stage
 
 module synthesis_merge #(
-  parameter string TWIDDLE_FILE = "rtl/dsp/tables/twiddle512.hex"
+  parameter TWIDDLE_FILE = "rtl/dsp/tables/twiddle512.hex"
 ) (
   input  logic        clk,
   input  logic        reset,

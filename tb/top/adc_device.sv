@@ -19,12 +19,8 @@ module adc_device #(
 );
   localparam int BIT_PS = FRAME_PS / 14;
 
-  logic [LANES-1:0] data_ideal = '0;
-  logic             dco_ideal = 1'b0;
-  logic             fco_ideal = 1'b0;
   logic [13:0]      code_memory [MAX_SAMPLES * LANES];
   longint           code_count = 0;
-  logic [13:0]      word [LANES];
 
   initial begin
     data = '0;
@@ -55,32 +51,33 @@ module adc_device #(
     return code_memory[index * LANES + lane];
   endfunction
 
-  // frames on an absolute grid: frame f starts at (f + 1) * FRAME_PS
+  // Frames on an absolute grid: frame f starts at (f + 1) * FRAME_PS. The words of the
+  // last four frames are kept, so a lane delayed by more than a bit still finds its word.
+  logic [13:0] frame_words [4][LANES];
+  logic        frame_running [4];
+
+  initial foreach (frame_running[i]) frame_running[i] = 1'b0;
+
   initial begin : frames
     longint frame;
     frame = 0;
     forever begin
       #((frame + 1) * FRAME_PS - $time);
+      frame_running[frame % 4] = running;
       if (running) begin
         frame_index = frame;
         for (int lane = 0; lane < LANES; lane++) begin
           if (test_pattern)
-            word[lane] = 14'b10000000000000;
+            frame_words[frame % 4][lane] = 14'b10000000000000;
           else if (twos_complement)
-            word[lane] = sample_code(frame, lane);
+            frame_words[frame % 4][lane] = sample_code(frame, lane);
           else
-            word[lane] = sample_code(frame, lane) ^ 14'h2000;
+            frame_words[frame % 4][lane] = sample_code(frame, lane) ^ 14'h2000;
         end
-        for (int bit_number = 0; bit_number < 14; bit_number++) begin
-          fco_ideal = (bit_number < 7);
-          for (int lane = 0; lane < LANES; lane++)
-            data_ideal[lane] = word[lane][13 - bit_number];
-          if (bit_number < 13) #(BIT_PS);
-        end
-      end else begin
-        fco_ideal = 1'b0;
-        data_ideal = '0;
       end
+      fco = 1'b0;
+      #1 fco = running;
+      #(FRAME_PS / 2 - 1) fco = 1'b0;
       frame++;
     end
   end
@@ -90,19 +87,26 @@ module adc_device #(
     longint edge_number;
     edge_number = 0;
     forever begin
-      #(FRAME_PS + edge_number * BIT_PS + BIT_PS / 2 - $time);
-      dco_ideal = running ? ~edge_number[0] : 1'b0;
+      #(FRAME_PS + edge_number * BIT_PS + BIT_PS / 2 + dco_phase_ps + 1 - $time);
+      dco = frame_running[(edge_number / 14) % 4] ? ~edge_number[0] : 1'b0;
       edge_number++;
     end
   end
 
-  // skew and DCO phase as transport delays
-  always @(fco_ideal) fco <= #1 fco_ideal;
-  always @(dco_ideal) dco <= #(dco_phase_ps + 1) dco_ideal;
-
+  // each lane on its own schedule, shifted by the DCO phase and its skew
   genvar lane_index;
   for (lane_index = 0; lane_index < LANES; lane_index++) begin : g_lane
-    always @(data_ideal[lane_index])
-      data[lane_index] <= #(dco_phase_ps + lane_skew_ps[lane_index] + 1) data_ideal[lane_index];
+    initial begin
+      longint bit_count;
+      bit_count = 0;
+      forever begin
+        longint frame;
+        frame = bit_count / 14;
+        #(FRAME_PS + bit_count * BIT_PS + dco_phase_ps + lane_skew_ps[lane_index] + 1 - $time);
+        data[lane_index] = frame_running[frame % 4]
+                           ? frame_words[frame % 4][lane_index][13 - bit_count % 14] : 1'b0;
+        bit_count++;
+      end
+    end
   end
 endmodule

@@ -21,3 +21,6 @@
 `define HOST_ERROR             tb_top.dut.host_error
 `define DSP_RESET_REQUEST      tb_top.dut.dsp_reset_request
 `define ADC_BIT_RESET_REQUEST  tb_top.dut.adc_bit_reset_request
+`define ADC_BIT_READY          tb_top.dut.adc_bit_ready
+`define TRAIN_ACKNOWLEDGE      tb_top.dut.train_acknowledge
+`define LANE_OK                tb_top.dut.lane_ok

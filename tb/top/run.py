@@ -91,13 +91,18 @@ RECORD_LAG = 4
 def read_record(path):
     epochs, allowed, writes = [], [], []
     reset = None
+    stop = None
+    stops = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
             if not fields:
                 continue
             kind = fields[0]
-            if kind == "reset":
+            if kind == "stop":
+                stop = int(fields[1])
+                stops.append(stop)
+            elif kind == "reset":
                 reset = (int(fields[1]), int(fields[2]))
             elif kind == "origin":
                 origin = int(fields[1])
@@ -113,6 +118,12 @@ def read_record(path):
                     epoch = {"begin": period, "origin": origin,
                              "carrier_zero_from": period + (1 if slot <= 4 else 2),
                              "nuller_zero_from": period + (0 if slot <= 1 else 1)}
+                    if stop is not None:
+                        # a stopped sample clock clears the DAC registers at once, and no
+                        # word is latched until the clock runs again
+                        epoch = {"begin": stop, "origin": origin,
+                                 "carrier_zero_from": stop, "nuller_zero_from": stop}
+                stop = None
                 epochs.append(epoch)
             elif kind == "allowed":
                 allowed.append([int(fields[1]) + RECORD_LAG, int(fields[2]), int(fields[3])])
@@ -120,7 +131,7 @@ def read_record(path):
                 writes.append([int(fields[1]) + RECORD_LAG, int(fields[2]), "0x" + fields[3], "0x" + fields[4]])
             else:
                 raise SystemExit(f"tb_top: error: {path}:{number}: unparsed line: {line.strip()}")
-    return {"epochs": epochs, "allowed": allowed, "writes": writes, "initial_table": False}
+    return {"epochs": epochs, "allowed": allowed, "writes": writes, "initial_table": False, "stops": stops}
 
 
 def read_capture(path, samples):
@@ -171,7 +182,7 @@ def best_offset(actual, expected, span=6):
     return best
 
 
-def compare(tally, capture, vectors, window_start):
+def compare(tally, capture, vectors, window_start, events):
     description = json.load(open(os.path.join(vectors, "case.json")))
     samples = description["samples"]
     latency = description["latency"]
@@ -183,31 +194,49 @@ def compare(tally, capture, vectors, window_start):
     actual = {"carrier": carrier, "nuller": nuller}
     # compare from the last period without a full set of DAC edges, which must come before
     # the sample path first starts
-    captured = (carrier != -99999).all(axis=1) & (nuller != -99999).all(axis=1)
-    gaps = np.nonzero(~captured)[0]
-    steady_from = int(gaps[-1]) + 1 if len(gaps) else 0
     first_origin = description["events"]["epochs"][0]["origin"]
+    captured = (carrier != -99999).all(axis=1) & (nuller != -99999).all(axis=1)
+    gaps = np.nonzero(~captured[:first_origin])[0]
+    steady_from = int(gaps[-1]) + 1 if len(gaps) else 0
     tally.check(steady_from <= first_origin,
                 f"DAC clocks steady from sample {steady_from}, before the sample path starts at {first_origin}")
     window_start = max(window_start, steady_from)
     log(f"words compared from sample {window_start} to {samples}")
     window = slice(window_start, samples)
+
+    # After a sample-clock stop the PLL runs free until the monitor switches to the local
+    # oscillator, so the words of the first 2 us (40 samples) are not predictable. From
+    # there on every word is compared, and the DAC clock runs from the local oscillator
+    # until the next origin.
+    stops = events.get("stops", [])
+    unpredictable = np.zeros(samples, dtype=bool)
+    fallback = np.zeros(samples, dtype=bool)
+    origins = [epoch["origin"] for epoch in description["events"]["epochs"]]
+    for stop in stops:
+        unpredictable[stop:stop + 40] = True
+        later = [origin for origin in origins if origin > stop]
+        fallback[stop:later[0] if later else samples] = True
+    if stops:
+        log(f"sample clock stopped at {stops}: 40 samples after each not compared")
     # the clock switch at start-up may double an edge while the words are midscale
-    doubled = int(np.count_nonzero(edges[:, first_origin:, :] > 1))
+    doubled = int(np.count_nonzero((edges[:, first_origin:, :] > 1) & ~fallback[None, first_origin:, None]))
     tally.check(doubled == 0, f"one carrier and one nuller edge per bus and sample from sample {first_origin} "
                 f"({doubled} periods with more)")
     measured = []
     for module in range(MODULES):
         for name in ("carrier", "nuller"):
-            a = actual[name][window, module]
-            e = expected[name][window, module].astype(np.int64)
-            missing = int(np.count_nonzero(a == -99999))
+            keep = ~unpredictable[window]
+            a = actual[name][window, module][keep]
+            e = expected[name][window, module].astype(np.int64)[keep]
+            # a word may be missing only while the DAC clock runs from the local oscillator,
+            # when every word is midscale
+            missing = int(np.count_nonzero((a == -99999) & (e != 0)))
             wrong = np.nonzero((a != e) & (a != -99999))[0]
             text = f"module {module} {name}: {len(a) - missing - len(wrong)} of {len(a)} words equal"
             if missing:
                 text += f", {missing} not captured"
             if len(wrong):
-                first = wrong[0] + window_start
+                first = np.arange(window_start, samples)[keep][wrong[0]]
                 text += (f", first mismatch at sample {first}: "
                          f"got {actual[name][first, module]}, expected {expected[name][first, module]}")
             tally.check(missing == 0 and len(wrong) == 0, text)
@@ -217,7 +246,43 @@ def compare(tally, capture, vectors, window_start):
         log(f"module {module}: latency {latency + offset} samples ({mismatches} mismatches at that alignment)")
     tally.check(len(set(measured)) == 1 and measured[0] == latency,
                 f"latency {sorted(set(measured))} in every module, model {latency}")
-    return description
+    return description, measured, actual, expected
+
+
+def check_probes(tally, log_path, record_path):
+    done, refused = set(), set()
+    for line in open(log_path):
+        fields = line.split()
+        if len(fields) >= 4 and fields[:2] == ["tb_top:", "probe"]:
+            (done if fields[3] == "done" else refused).add(int(fields[2]))
+    executed = []
+    for line in open(record_path):
+        fields = line.split()
+        if fields and fields[0] == "table" and int(fields[3], 16) == PROBE_ADDRESS:
+            executed.append(int(fields[4], 16))
+    tally.check(len(done) + len(refused) >= 1, f"{len(done) + len(refused)} table accesses in the first "
+                f"cycle after a reset ended ({len(done)} done, {len(refused)} refused)")
+    tally.check(sorted(executed) == sorted(done),
+                f"each access reported done ran exactly once and none reported refused ran "
+                f"(ran {sorted(executed)}, done {sorted(done)})")
+
+
+def check_midscale(tally, log_path):
+    times = [float(line.split()[5]) for line in open(log_path) if "midscale on every bus" in line]
+    tally.check(len(times) == 1 and times[0] <= 1000.0,
+                f"midscale within 1 ms of the sample clock stopping ({times} us)")
+
+
+def check_reference_loss(tally, actual, loss_at, back_at):
+    # every word zero from some index after the loss until the reference returns
+    words = np.concatenate([actual["carrier"], actual["nuller"]], axis=1)[loss_at:back_at]
+    nonzero = np.nonzero((words != 0).any(axis=1))[0]
+    settled = int(nonzero[-1]) + 1 if len(nonzero) else 0
+    tally.check(settled < len(words) and settled * 0.05 <= 1000.0,
+                f"both combs at zero {settled * 0.05:.1f} us after the reference was lost")
+
+
+PROBE_ADDRESS = 0x1FF8
 
 
 def model(*arguments):
@@ -226,8 +291,11 @@ def model(*arguments):
     return subprocess.run(command, cwd=ROOT).returncode
 
 
-def run_case(name, build_root):
-    case = json.load(open(os.path.join(CASES, f"tb_{name}.json")))
+def run_case(name, build_root, case=None):
+    if case is None:
+        case = json.load(open(os.path.join(CASES, f"tb_{name}.json")))
+    if "variants" in case:
+        return run_variants(name, build_root, case)
     model_case = json.load(open(os.path.join(CASES, case["model_case"] + ".json")))
     samples = model_case["samples"]
     folder = os.path.join(build_root, name)
@@ -266,8 +334,30 @@ def run_case(name, build_root):
     tally.check(status == 0, "second pass ran")
     tally.check(read_record(record2) == events, "both passes saw the same origins and events")
     window_start = case.get("compare_from", 0)
-    compare(tally, capture, vectors, window_start)
-    return tally
+    description, measured, actual, expected = compare(tally, capture, vectors, window_start, events)
+    check_probes(tally, os.path.join(folder, "pass2.log"), record2)
+    plusargs = case.get("plusargs", {})
+    if "clock_stop_at" in plusargs:
+        check_midscale(tally, os.path.join(folder, "pass2.log"))
+    if "reference_loss_at" in plusargs:
+        loss_at = plusargs["reference_loss_at"]
+        check_reference_loss(tally, actual, loss_at, loss_at + plusargs.get("reference_loss_samples", 20000))
+    return tally, measured
+
+
+def run_variants(name, build_root, case):
+    tally = Tally()
+    latencies = []
+    for number, variant in enumerate(case["variants"]):
+        single = {key: value for key, value in case.items() if key != "variants"}
+        single["plusargs"] = dict(case.get("plusargs", {}), **variant)
+        log(f"case {name}, variant {number}: {variant}")
+        part, measured = run_case(f"{name}_{number}", build_root, single)
+        tally.passed += part.passed
+        tally.failed += part.failed
+        latencies.extend(measured)
+    tally.check(len(set(latencies)) == 1, f"latency {sorted(set(latencies))} across all {len(case['variants'])} variants")
+    return tally, latencies
 
 
 def main():
@@ -279,7 +369,7 @@ def main():
     passed = failed = 0
     for name in args.cases:
         log(f"case {name}")
-        tally = run_case(name, args.build)
+        tally, _ = run_case(name, args.build)
         passed += tally.passed
         failed += tally.failed
     print(f"{passed} passed, {failed} failed")

@@ -308,14 +308,56 @@ module tb_top;
     capture_file = $fopen(capture_path, "w");
     $display("tb_top: pass %0d, %0d samples, DCO phase %0d ps", pass, samples, dco_phase_ps);
 
-    // load the detector table once the dsp domain is ready
-    fork
-      begin
-        wait (`DSP_READY === 1'b1);
+  end
+
+  // At the end of every dsp or adc_bit reset, access the table port in the first eth cycle,
+  // then load the detector table after the first dsp release. The probe writes an unused
+  // detector slot, so the model sees no effect whether it runs or is refused.
+  localparam logic [15:0] PROBE_ADDRESS = 16'h1FF8;
+  int  probes = 0;
+  logic table_loaded = 1'b0;
+  logic dsp_ready_seen = 1'b0;
+  logic adc_bit_ready_seen = 1'b0;
+
+  always @(posedge `ETH_CLOCK) begin
+    logic error;
+    if ((`DSP_READY === 1'b1 && !dsp_ready_seen) || (`ADC_BIT_READY === 1'b1 && !adc_bit_ready_seen)) begin
+      dsp_ready_seen = `DSP_READY === 1'b1;
+      adc_bit_ready_seen = `ADC_BIT_READY === 1'b1;
+      probes++;
+      host_write(PROBE_ADDRESS, 32'(probes), error);
+      $display("tb_top: probe %0d %s at sample %0d", probes, error ? "refused" : "done", adc_index);
+      if (!table_loaded && `DSP_READY === 1'b1) begin
+        table_loaded = 1'b1;
         repeat (16) @(posedge `ETH_CLOCK);
         if (table_path != "") load_table(table_path);
       end
-    join_none
+    end
+    if (`DSP_READY !== 1'b1) dsp_ready_seen = 1'b0;
+    if (`ADC_BIT_READY !== 1'b1) adc_bit_ready_seen = 1'b0;
+  end
+
+  // training outcome
+  always @(posedge `TRAIN_ACKNOWLEDGE)
+    $display("tb_top: lane training done at sample %0d, lanes good %b", adc_index, `LANE_OK);
+
+  // time from a stopped sample clock to midscale on every bus
+  realtime stopped_at = 0;
+  logic    midscale_reported = 1'b0;
+
+  always @(posedge clk25) begin
+    if (clock_stopped && !midscale_reported) begin
+      logic all_midscale;
+      if (stopped_at == 0) stopped_at = $realtime;
+      all_midscale = 1'b1;
+      for (int bus = 0; bus < 8; bus++)
+        if (dac_data[bus] !== 16'h8000) all_midscale = 1'b0;
+      if (all_midscale) begin
+        midscale_reported = 1'b1;
+        $display("tb_top: midscale on every bus %0.2f us after the sample clock stopped",
+                 ($realtime - stopped_at) / 1.0e6);
+      end
+    end
   end
 
   // Pulse a domain's reset request 20 ns into the period, between slots 2 and 3, so the
@@ -371,6 +413,7 @@ module tb_top;
   initial begin
     wait (clock_stop_at >= 0 && adc_index == clock_stop_at);
     $display("tb_top: sample clock stopped at sample %0d", adc_index);
+    if (record_file != 0) $fdisplay(record_file, "stop %0d", adc_index);
     clock_stopped = 1'b1;
     #(longint'(FRAME_PS) * clock_stop_samples) clock_stopped = 1'b0;
     $display("tb_top: sample clock back");

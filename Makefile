@@ -1,0 +1,113 @@
+# Readout image build
+
+include flow/settings.mk
+
+BUILD     ?= build
+TOP       ?= readout_top
+RTL_FILES ?= flow/rtl_files.f
+SIM_FILES ?= flow/sim_files.f
+LPF       ?= $(sort $(wildcard constraints/*.lpf))
+UNIT_DIR  ?= tb/unit
+TOP_DIR   ?= tb/top
+JOBS      ?= 3
+SEED      ?= $(COMMITTED_SEED)
+UNIT      ?=
+ALLOW_TIMING_FAIL ?= 0
+MURPHI_DIR  ?= model/murphi
+NULLING_CASE ?= steady
+
+export BUILD TOP RTL_FILES SIM_FILES SYNTH_OPTIONS
+export TMPDIR := /tmp
+
+PYTHON   ?= python3
+STAMP     = $(PYTHON) flow/stamp.py --build $(BUILD)
+NEXTPNR   = nextpnr-ecp5 $(DEVICE) --package $(PACKAGE) --speed $(SPEED)
+NETLIST   = $(BUILD)/synth/$(TOP).json
+SOURCES   = $(RTL_FILES) $(SIM_FILES)
+TOOLS_PNR = --tool "yosys -V" --tool "nextpnr-ecp5 --version 2>&1"
+
+.PHONY: all ci flow-test lint model-test unit tb-short tb-long synth pack check-pins ooc pnr release \
+        model model-nulling mutation tools build-link
+
+all: ci
+
+# The build folder is a plain folder unless a developer has linked it into a cache by hand,
+# so a CI run in a fresh clone starts empty.
+build-link:
+	@mkdir -p $(BUILD)
+
+tools:
+	bash .ci/run --install-only
+
+ci: build-link
+	$(PYTHON) flow/ci.py --jobs $(JOBS)
+
+flow-test: build-link
+	$(STAMP) --stage flow-test --input flow mutation/faults.py --tool "$(PYTHON) -m pytest --version 2>&1" \
+	  -- $(PYTHON) -m pytest -q -p no:cacheprovider flow/tests
+
+lint: build-link
+	$(STAMP) --stage lint --list $(SOURCES) --input rtl sim flow/lint.sh flow/lint_waivers.vlt \
+	  --tool "verilator --version" --tool "yosys -V" -- bash flow/lint.sh
+
+model-test: build-link
+	$(STAMP) --stage model-test --input model flow/run_pytest.sh --tool "$(PYTHON) -m pytest --version 2>&1" \
+	  -- bash flow/run_pytest.sh model/tests
+
+unit: build-link
+	$(PYTHON) flow/run_tests.py unit --folder $(UNIT_DIR) --jobs $(JOBS)
+
+tb-short: build-link
+	$(PYTHON) flow/run_tests.py top --folder $(TOP_DIR) --set short --jobs 1
+
+tb-long: build-link
+	$(PYTHON) flow/run_tests.py top --folder $(TOP_DIR) --set long --jobs 1
+
+synth: build-link
+	$(STAMP) --stage synth --list $(RTL_FILES) --input rtl flow/synth.tcl flow/utilization.py flow/units.csv \
+	  --tool "yosys -V" --output $(NETLIST) \
+	  -- bash -c 'yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl && \
+	     $(PYTHON) flow/utilization.py --top $(TOP) --units flow/units.csv \
+	       --hierarchy $(BUILD)/synth/hierarchy_stat.json --flat $(BUILD)/synth/stat.json \
+	       --output $(BUILD)/synth/utilization.txt'
+
+pack: synth
+	@test -n "$(LPF)" || { echo "pack: FAILED, no constraint file under constraints/"; exit 1; }
+	$(STAMP) --stage pack --input $(NETLIST) $(LPF) flow/timing_report.py flow/io_types.py flow/cascade_pins.py \
+	  $(TOOLS_PNR) -- bash -c '$(PYTHON) flow/io_types.py --netlist $(NETLIST) --top $(TOP) --lpf $(LPF) && \
+	     $(PYTHON) flow/cascade_pins.py --netlist $(NETLIST) --top $(TOP) && \
+	     $(NEXTPNR) --json $(NETLIST) $(addprefix --lpf ,$(LPF)) --pack-only \
+	       --report $(BUILD)/pack/report.json -l $(BUILD)/pack/nextpnr.log -q && \
+	     $(PYTHON) flow/timing_report.py --stage pack --report $(BUILD)/pack/report.json \
+	       --log $(BUILD)/pack/nextpnr.log'
+
+check-pins: build-link
+	$(STAMP) --stage check-pins --input flow/check_pins.py rtl constraints \
+	  -- $(PYTHON) flow/check_pins.py
+
+ooc: build-link
+	@test -n "$(UNIT)" || { echo "ooc: FAILED, give the unit as UNIT=module"; exit 1; }
+	$(STAMP) --stage ooc/$(UNIT) --list $(RTL_FILES) --input rtl flow/ooc.sh flow/timing_report.py $(TOOLS_PNR) \
+	  -- env NEXTPNR="$(NEXTPNR)" PLACER=$(PLACER) bash flow/ooc.sh $(UNIT) $(OOC_FREQUENCY)
+
+pnr: synth
+	$(STAMP) --stage pnr/seed$(SEED) --input $(NETLIST) $(LPF) flow/pnr.sh flow/timing_report.py \
+	  flow/placement_picture.py $(TOOLS_PNR) \
+	  -- env NEXTPNR="$(NEXTPNR)" PLACER=$(PLACER) LPF="$(LPF)" ALLOW_TIMING_FAIL=$(ALLOW_TIMING_FAIL) \
+	     bash flow/pnr.sh $(SEED)
+
+release: build-link
+	env NEXTPNR="$(NEXTPNR)" PLACER=$(PLACER) LPF="$(LPF)" SEEDS="$(COMMITTED_SEED) $(RELEASE_SEEDS)" \
+	  COVERAGE_THRESHOLD=$(COVERAGE_THRESHOLD) TOP_DIR=$(TOP_DIR) \
+	  bash flow/release.sh
+
+mutation: build-link
+	$(PYTHON) mutation/run.py --jobs $(JOBS)
+
+model: build-link
+	$(STAMP) --stage model --input $(MURPHI_DIR) flow/murphi.sh --tool "rumur --version" \
+	  -- bash flow/murphi.sh $(MURPHI_DIR) $(MURPHI_TIME_LIMIT)
+
+model-nulling: build-link
+	$(STAMP) --stage model-nulling --input model tests/cases --tool "$(PYTHON) --version" \
+	  -- env PYTHONPATH=model $(PYTHON) -m readout nulling $(NULLING_CASE) --out $(BUILD)/model-nulling

@@ -1,0 +1,43 @@
+#!/bin/bash
+# Place and route of the top level on one seed
+set -euo pipefail
+
+SEED=$1
+BUILD=${BUILD:-build}
+TOP=${TOP:-readout_top}
+OUT=$BUILD/pnr/seed$SEED
+mkdir -p "$OUT"
+rm -f "$OUT"/{report.json,summary.json,timing.txt,routed.json,placement.png,placement.svg,$TOP.config}
+
+lpf_options=""
+for file in $LPF; do
+  lpf_options+=" --lpf $file"
+done
+
+extra=""
+if [ "${ALLOW_TIMING_FAIL:-0}" = 1 ]; then
+  echo "pnr: exploratory run with --timing-allow-fail, not valid for sign-off"
+  extra="--timing-allow-fail"
+fi
+
+# place and route
+echo "pnr: seed $SEED, placer $PLACER"
+status=0
+$NEXTPNR --threads 1 --json "$BUILD/synth/$TOP.json" $lpf_options --placer "$PLACER" --seed "$SEED" $extra \
+  --report "$OUT/report.json" --detailed-timing-report --write "$OUT/routed.json" \
+  --textcfg "$OUT/$TOP.config" -l "$OUT/nextpnr.log" -q || status=$?
+
+# read the reports
+report_options=""
+if [ -n "$extra" ]; then
+  report_options="--allow-timing-fail"
+fi
+python3 flow/timing_report.py --stage pnr --report "$OUT/report.json" --log "$OUT/nextpnr.log" \
+  --output "$OUT/timing.txt" --summary "$OUT/summary.json" $report_options || status=1
+
+# draw the placement
+if [ -f "$OUT/routed.json" ]; then
+  python3 flow/placement_picture.py --design "$OUT/routed.json" --hierarchy "$BUILD/synth/hierarchy_stat.json" \
+    --top "$TOP" --output "$OUT/placement.png" || status=1
+fi
+exit $status

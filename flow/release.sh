@@ -1,0 +1,80 @@
+#!/bin/bash
+# Full-size release runs
+set -uo pipefail
+
+BUILD=${BUILD:-build}
+TOP=${TOP:-readout_top}
+OUT=$BUILD/release
+mkdir -p "$OUT"
+failures=()
+
+# synthesize once for every seed
+echo "release: synthesis"
+make --no-print-directory synth || { echo "release: FAILED, synthesis"; exit 1; }
+
+# place and route the committed seed and three others side by side
+committed=${SEEDS%% *}
+pids=()
+for seed in $SEEDS; do
+  echo "release: place and route, seed $seed"
+  make --no-print-directory pnr SEED="$seed" ALLOW_TIMING_FAIL=0 >"$OUT/pnr_seed$seed.log" 2>&1 &
+  pids+=($!)
+done
+for pid in "${pids[@]}"; do
+  wait "$pid"
+done
+python3 flow/seed_table.py --build "$BUILD" --committed "$committed" --seeds $SEEDS \
+  --output "$OUT/seeds.txt" || failures+=("timing on the seeds")
+
+# line coverage of the top-level testbench
+echo "release: coverage"
+rm -rf "$OUT/coverage"
+mkdir -p "$OUT/coverage"
+covered=0
+for case in $(awk '$1 == "short" {print $2}' "$TOP_DIR/cases.txt" 2>/dev/null); do
+  COVERAGE=1 BUILD_DIR="$OUT/coverage/$case" SHARED_BUILD_DIR="$OUT/coverage/model" TB_SET=short \
+    python3 flow/run_tests.py check -- bash "$TOP_DIR/run.sh" "$case" >"$OUT/coverage/$case.log" 2>&1 \
+    || failures+=("coverage case $case")
+  covered=$((covered + 1))
+done
+data=$(find "$OUT/coverage" -name '*.dat' | sort)
+if [ $covered -eq 0 ] || [ -z "$data" ]; then
+  echo "release: no coverage data from $TOP_DIR"
+  failures+=("coverage")
+else
+  verilator_coverage --write-info "$OUT/coverage/coverage.info" $data
+  python3 flow/coverage_report.py --info "$OUT/coverage/coverage.info" --files "$RTL_FILES" \
+    --threshold "$COVERAGE_THRESHOLD" | tee "$OUT/coverage.txt"
+  [ "${PIPESTATUS[0]}" -eq 0 ] || failures+=("coverage under $COVERAGE_THRESHOLD%")
+fi
+
+# smoke test on the synthesized netlist
+echo "release: gate-level smoke test"
+mkdir -p "$OUT/gate"
+TMPDIR=/tmp yosys -q -p "read_json $BUILD/synth/$TOP.json; write_verilog -noattr $OUT/gate/$TOP.v"
+python3 flow/gate_sources.py --netlist "$OUT/gate/$TOP.v" --json "$BUILD/synth/$TOP.json" --top "$TOP" \
+  --models "$SIM_FILES" --output "$OUT/gate/sources.f" || failures+=("gate-level models")
+GATE_SOURCES="$OUT/gate/sources.f" BUILD_DIR="$OUT/gate/smoke" SHARED_BUILD_DIR="$OUT/gate/model" TB_SET=short \
+  python3 flow/run_tests.py check -- bash "$TOP_DIR/run.sh" smoke \
+  >"$OUT/gate/smoke.log" 2>&1 || failures+=("gate-level smoke test")
+tail -1 "$OUT/gate/smoke.log"
+
+# four-state run after reset in Icarus
+echo "release: four-state run"
+rtl_sources=$(sed -e 's,//.*,,' -e '/^[[:space:]]*$/d' "$RTL_FILES" "$SIM_FILES")
+python3 flow/fourstate.py --netlist "$BUILD/synth/$TOP.json" --top "$TOP" --sources $rtl_sources \
+  --build "$OUT/fourstate" || failures+=("four-state run")
+
+# bitstream of the committed seed
+echo "release: bitstream"
+ecppack --compress "$BUILD/pnr/seed$committed/$TOP.config" "$OUT/$TOP.bit" || failures+=("bitstream")
+ls -l "$OUT/$TOP.bit" 2>/dev/null
+
+echo
+cat "$OUT/seeds.txt" 2>/dev/null
+total=6
+for failure in "${failures[@]}"; do
+  echo "release: FAILED: $failure"
+done
+echo "release: $((total - ${#failures[@]})) passed, ${#failures[@]} failed"
+[ ${#failures[@]} -eq 0 ]

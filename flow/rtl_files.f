@@ -1,0 +1,72 @@
+// Synthesizable RTL, packages first
+
+rtl/pkg/readout_pkg.sv
+rtl/control/control_pkg.sv
+
+// clock
+rtl/clock/bit_sync.sv
+rtl/clock/clock_divider.sv
+rtl/clock/dac_clock_mux.sv
+rtl/clock/dac_phase.sv
+rtl/clock/local_pll.sv
+rtl/clock/power_on_reset.sv
+rtl/clock/reset_sync.sv
+rtl/clock/sample_phase_counter.sv
+rtl/clock/sample_pll.sv
+rtl/clock/slot_counter.sv
+
+// io
+rtl/io/adc_lane_io.sv
+rtl/io/clock_forward.sv
+rtl/io/dac_bus_io.sv
+
+// adc
+rtl/adc/adc_gearbox.sv
+rtl/adc/adc_input.sv
+rtl/adc/lane_trainer.sv
+rtl/adc/sample_reader.sv
+rtl/adc/sample_ring.sv
+
+// dsp
+rtl/dsp/analysis_bank.sv
+rtl/dsp/analysis_filter.sv
+rtl/dsp/analysis_history.sv
+rtl/dsp/analysis_split.sv
+rtl/dsp/detector_engine.sv
+rtl/dsp/engine_complex_product.sv
+rtl/dsp/engine_delay.sv
+rtl/dsp/engine_nco.sv
+rtl/dsp/engine_pair_product.sv
+rtl/dsp/engine_table.sv
+rtl/dsp/fft_r22sdf.sv
+rtl/dsp/sample_path.sv
+rtl/dsp/synthesis_bank.sv
+rtl/dsp/synthesis_bins.sv
+rtl/dsp/synthesis_filter.sv
+rtl/dsp/synthesis_merge.sv
+rtl/dsp/synthesis_multiplier.sv
+
+// dac
+rtl/dac/dac_formatter.sv
+rtl/dac/dac_output.sv
+
+// control
+rtl/control/control_clock_monitor.sv
+rtl/control/control_fault_machine.sv
+rtl/control/control_rate_monitor.sv
+rtl/control/control_reset_synchronizer.sv
+rtl/control/control_spi_master.sv
+rtl/control/control_start_sequencer.sv
+rtl/control/control_synchronizer.sv
+rtl/control/control_table_arbiter.sv
+rtl/control/control_top.sv
+rtl/control/table_port_dsp.sv
+
+// stub
+rtl/stub/ethernet_stub.sv
+rtl/stub/irig_stub.sv
+rtl/stub/sdram_stub.sv
+rtl/stub/timestream_stub.sv
+
+// top
+rtl/top/readout_top.sv

@@ -1,0 +1,8 @@
+// Behavioural models of the ECP5 primitives, for simulation only
+
+sim/ecp5/DCSC.v
+sim/ecp5/DELAYF.v
+sim/ecp5/EHXPLLL.v
+sim/ecp5/IDDRX1F.v
+sim/ecp5/MULT18X18D.v
+sim/ecp5/ODDRX1F.v

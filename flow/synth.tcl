@@ -1,0 +1,30 @@
+# Synthesis of the top level
+
+yosys -import
+
+set build     $::env(BUILD)/synth
+set top       $::env(TOP)
+set rtl_files $::env(RTL_FILES)
+set options   $::env(SYNTH_OPTIONS)
+file mkdir $build
+
+# read the design against the primitive black boxes
+set cells [exec yosys-config --datdir]/ecp5/cells_bb.v
+read_slang --best-effort-hierarchy -v $cells -f $rtl_files --top $top
+hierarchy -check -top $top
+
+# keep the top-level instances and the units of the estimate table apart
+set units [exec python3 flow/utilization.py --patterns --units flow/units.csv]
+setattr -mod -set keep_hierarchy 1 *\$$top.* *\$$top.*.* %d
+setattr -mod -set keep_hierarchy 1 {*}$units
+
+synth_ecp5 {*}$options -top $top
+tee -q -o $build/hierarchy_stat.json stat -json
+
+# flatten for place and route
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean
+tee -q -o $build/stat.json stat -json
+tee -o $build/stat.txt stat
+write_json $build/$top.json

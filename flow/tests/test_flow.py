@@ -1,0 +1,265 @@
+# Flow script tests
+
+import json
+import os
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "mutation"))
+import faults  # noqa: E402
+
+
+def run(arguments, cwd=ROOT, **kwargs):
+    return subprocess.run([sys.executable, *arguments], cwd=cwd, capture_output=True, text=True, **kwargs)
+
+
+# stamps
+
+def stage(tmp_path, inputs, command):
+    return run([str(ROOT / "flow/stamp.py"), "--stage", "demo", "--build", str(tmp_path / "build"),
+                "--input", *inputs, "--", *command], cwd=tmp_path)
+
+
+def test_stamp_follows_content_not_dates(tmp_path):
+    source = tmp_path / "source.txt"
+    source.write_text("one\n")
+    command = [sys.executable, "-c", "open('runs','a').write('x')"]
+    assert stage(tmp_path, ["source.txt"], command).returncode == 0
+    assert "up to date" in stage(tmp_path, ["source.txt"], command).stdout
+    time.sleep(0.01)
+    os.utime(source)
+    assert "up to date" in stage(tmp_path, ["source.txt"], command).stdout
+    source.write_text("two\n")
+    assert stage(tmp_path, ["source.txt"], command).returncode == 0
+    assert (tmp_path / "runs").read_text() == "xx"
+
+
+def test_stamp_refuses_missing_input(tmp_path):
+    result = stage(tmp_path, ["absent.txt"], ["true"])
+    assert result.returncode != 0 and "missing inputs" in result.stderr
+
+
+def test_stamp_failed_stage_reruns(tmp_path):
+    (tmp_path / "source.txt").write_text("one\n")
+    command = [sys.executable, "-c", "open('runs','a').write('x'); raise SystemExit(1)"]
+    assert stage(tmp_path, ["source.txt"], command).returncode != 0
+    assert stage(tmp_path, ["source.txt"], command).returncode != 0
+    assert (tmp_path / "runs").read_text() == "xx"
+
+
+# testbench closing line
+
+@pytest.mark.parametrize("output, expected", [
+    ("case a\n3 passed, 0 failed\n", 0),
+    ("case a\n", 1),
+    ("2 passed, 1 failed\n", 1),
+    ("0 passed, 0 failed\n", 1),
+])
+def test_testbench_needs_clean_closing_line(output, expected):
+    result = run(["flow/run_tests.py", "check", "--", sys.executable, "-c", f"print({output!r}, end='')"])
+    assert (result.returncode != 0) == bool(expected)
+
+
+# nextpnr reports
+
+CLEAN_LOG = """Info: Routing complete.
+Info: Router1 time 1.32s
+Info: Checksum: 0xf35e16e3
+
+Info: Critical path report for clock 'clk' (posedge -> posedge):
+Info:       type curr  total name
+Info:   clk-to-q  0.40  0.40 Source a_TRELLIS_FF_Q.Q
+Info:    routing  0.53  0.92 Net a (65,61) -> (66,61)
+Info:                          Sink b_TRELLIS_FF_Q.M
+Info:                          Defined in:
+Info:                               rtl/top/readout_top.sv:12.3-12.9
+Info:      setup  0.00  0.92 Source b_TRELLIS_FF_Q.M
+Info: 0.40 ns logic, 0.53 ns routing
+
+Info: Max frequency for clock 'clk': 200.00 MHz (PASS at 120.00 MHz)
+
+Info: Max delay posedge clk -> <async>: 2.72 ns
+
+Info: Slack histogram:
+Info:  legend: * represents 1 endpoint(s)
+Info:          + represents [1,1) endpoint(s)
+Info: [  3000,   4000) |***+
+
+Info: Program finished normally.
+"""
+
+HOLD_LINES = """Info: 1 Hold/min time violations (showing 10 worst paths):
+
+ERROR: Hold/min time violation for clock 'clk':
+Info:       type curr  total name
+Info:   clk-skew -0.76 -0.76 Net clk (57,11) -> (57,9)
+Info:                          Sink b_TRELLIS_FF_Q.CLK
+Info:   clk-to-q  0.52 -0.24 Source a_TRELLIS_FF_Q.Q
+Info:       hold -0.12 -0.36 Source b_TRELLIS_FF_Q.M
+Info: 0.52 ns logic, 0.00 ns routing
+"""
+
+
+def report(tmp_path, log, fmax=None, extra=None):
+    data = {"critical_paths": [], "fmax": fmax or {"clk": {"achieved": 200.0, "constraint": 120.0}},
+            "utilization": {bel: {"available": count, "used": 1} for bel, count in
+                            {"TRELLIS_COMB": 83640, "TRELLIS_FF": 83640, "DP16KD": 208, "MULT18X18D": 156,
+                             "TRELLIS_IO": 365}.items()}}
+    data.update(extra or {})
+    (tmp_path / "report.json").write_text(json.dumps(data))
+    (tmp_path / "nextpnr.log").write_text(log)
+    return run(["flow/timing_report.py", "--stage", "pnr", "--report", str(tmp_path / "report.json"),
+                "--log", str(tmp_path / "nextpnr.log")])
+
+
+def test_timing_report_clean(tmp_path):
+    result = report(tmp_path, CLEAN_LOG)
+    assert result.returncode == 0, result.stderr
+    assert "Hold: 0 violations" in result.stdout and "Timing met" in result.stdout
+
+
+def test_timing_report_rejects_unparsed_line(tmp_path):
+    result = report(tmp_path, CLEAN_LOG.replace("Info: Slack histogram:", "Info: Something new:"))
+    assert result.returncode != 0 and "unparsed line" in result.stderr
+
+
+def test_timing_report_rejects_missing_section(tmp_path):
+    assert report(tmp_path, CLEAN_LOG, extra={"unknown": 1}).returncode != 0
+    assert report(tmp_path, CLEAN_LOG.replace("Info: Routing complete.\n", "")).returncode != 0
+    without_histogram = "\n".join(line for line in CLEAN_LOG.splitlines() if "|" not in line and "histogram" not in
+                                  line and "represents" not in line)
+    assert report(tmp_path, without_histogram).returncode != 0
+
+
+def test_timing_report_fails_on_hold_and_fmax(tmp_path):
+    held = CLEAN_LOG.replace("Info: Slack histogram:", HOLD_LINES + "Info: Slack histogram:")
+    result = report(tmp_path, held)
+    assert result.returncode != 0 and "1 hold violations" in result.stderr
+    slow = CLEAN_LOG.replace("200.00 MHz (PASS", "100.00 MHz (FAIL")
+    result = report(tmp_path, slow, fmax={"clk": {"achieved": 100.0, "constraint": 120.0}})
+    assert result.returncode != 0 and "FAILED" in result.stdout
+
+
+# utilization
+
+def utilization(tmp_path, types):
+    stat = {"modules": {"\\readout_top": {"num_cells_by_type": types}}, "design": {"num_cells_by_type": types}}
+    (tmp_path / "stat.json").write_text(json.dumps(stat))
+    return run(["flow/utilization.py", "--hierarchy", str(tmp_path / "stat.json"), "--flat",
+                str(tmp_path / "stat.json"), "--units", "flow/units.csv", "--top", "readout_top"])
+
+
+def test_utilization_limits(tmp_path):
+    assert utilization(tmp_path, {"LUT4": 1000, "DP16KD": 10}).returncode == 0
+    assert utilization(tmp_path, {"LUT4": 1000, "DP16KD": 209}).returncode != 0
+    assert utilization(tmp_path, {"LUT4": 1000, "$mul": 1}).returncode != 0
+
+
+# I/O standards
+
+def test_io_types_rejects_lvds25(tmp_path):
+    netlist = {"modules": {"top": {"ports": {"fco": {"direction": "input", "bits": [2]}}}}}
+    (tmp_path / "top.json").write_text(json.dumps(netlist))
+    for standard, expected in (("LVDS", 0), ("LVDS25", 1)):
+        (tmp_path / "pins.lpf").write_text(f'IOBUF PORT "fco" IO_TYPE={standard};\n')
+        result = run(["flow/io_types.py", "--netlist", str(tmp_path / "top.json"), "--top", "top",
+                      "--lpf", str(tmp_path / "pins.lpf")])
+        assert (result.returncode != 0) == bool(expected), result.stdout
+
+
+# release rules
+
+def seeds(tmp_path, met):
+    for seed, ok in met.items():
+        folder = tmp_path / "pnr" / f"seed{seed}"
+        folder.mkdir(parents=True, exist_ok=True)
+        (folder / "summary.json").write_text(json.dumps({
+            "timing_met": ok, "hold_violations": 0, "allow_timing_fail": False,
+            "clocks": {"clk": {"achieved": 130.0 if ok else 110.0, "target": 120.0, "met": ok}}}))
+    return run(["flow/seed_table.py", "--build", str(tmp_path), "--committed", "1", "--seeds", *met,
+                "--output", str(tmp_path / "seeds.txt")])
+
+
+def test_seed_rule(tmp_path):
+    assert seeds(tmp_path, {"1": True, "2": False, "3": True, "4": False}).returncode == 0
+    assert seeds(tmp_path, {"1": True, "2": False, "3": False, "4": False}).returncode != 0
+    assert seeds(tmp_path, {"1": False, "2": True, "3": True, "4": True}).returncode != 0
+
+
+def test_coverage_threshold(tmp_path):
+    rtl = tmp_path / "unit.sv"
+    rtl.write_text("module unit;\nendmodule\n")
+    (tmp_path / "files.f").write_text(f"{rtl}\n")
+    lines = "".join(f"DA:{n},{1 if n <= 9 else 0}\n" for n in range(1, 11))
+    (tmp_path / "cover.info").write_text(f"SF:{rtl}\n{lines}end_of_record\n")
+    arguments = ["flow/coverage_report.py", "--info", str(tmp_path / "cover.info"), "--files", str(tmp_path / "files.f")]
+    assert run(arguments + ["--threshold", "90"]).returncode == 0
+    assert run(arguments + ["--threshold", "95"]).returncode != 0
+
+
+# planted faults
+
+DESIGN = """module counter (input logic clk, input logic reset, output logic [7:0] count);
+  logic [7:0] next;
+  always_comb next = count + 8'd1;
+  always_ff @(posedge clk)
+    if (reset) count <= '0;
+    else count <= next;
+endmodule
+"""
+
+
+def design(root, text, name="rtl/counter.sv"):
+    (root / "flow").mkdir(parents=True, exist_ok=True)
+    (root / "rtl").mkdir(exist_ok=True)
+    (root / name).write_text(text)
+    (root / "flow/rtl_files.f").write_text(f"{name}\n")
+
+
+def drawn_row(root):
+    lines = (root / "rtl/counter.sv").read_text().splitlines()
+    number = next(i for i, line in enumerate(lines) if "count + 8'd1" in line)
+    return {"kind": "rtl", "file": "rtl/counter.sv", "line": faults.normalize("rtl", lines[number]),
+            "before": faults.context(lines, number, "rtl", -1), "after": faults.context(lines, number, "rtl", 1),
+            "operator": "swap_add_sub", "target": "+", "index": 0,
+            "known": " ".join(faults.known_lines("rtl", "swap_add_sub", lines))}
+
+
+def test_fault_follows_moved_renamed_and_rewritten_line(tmp_path):
+    design(tmp_path, DESIGN)
+    row = drawn_row(tmp_path)
+    assert faults.locate(tmp_path, row)[:2] == ("rtl/counter.sv", 2)
+
+    (tmp_path / "rtl/counter.sv").unlink()
+    design(tmp_path, "// moved\n\n" + DESIGN, name="rtl/event_counter.sv")
+    assert faults.locate(tmp_path, row)[:2] == ("rtl/event_counter.sv", 4)
+
+    rewritten = DESIGN.replace("count + 8'd1;", "count + 8'd1;  // wraps at 255").replace("next =", "next  =")
+    design(tmp_path, rewritten.replace("8'd1", "1'b1"), name="rtl/event_counter.sv")
+    where = faults.locate(tmp_path, row)
+    assert where is not None and where[1] == 2
+    faults.apply(tmp_path, row, where)
+    assert "count - 1'b1" in (tmp_path / "rtl/event_counter.sv").read_text()
+
+
+def test_deleted_line_is_not_replaced_by_a_neighbour(tmp_path):
+    design(tmp_path, DESIGN.replace("  always_comb next = count + 8'd1;\n",
+                                    "  always_comb next = count + 8'd1;\n  logic [7:0] last = count + 8'd2;\n"))
+    row = drawn_row(tmp_path)
+    design(tmp_path, DESIGN.replace("  always_comb next = count + 8'd1;\n", "  logic [7:0] last = count + 8'd2;\n"))
+    assert faults.locate(tmp_path, row) is None
+
+
+# multiplier cascade pins
+
+def test_cascade_pins_reject_constants(tmp_path):
+    for bits, expected in ((["0"], 1), ([7], 0)):
+        cell = {"type": "MULT18X18D", "connections": {"A0": [5], "SRIA0": bits, "C0": ["0"]}}
+        (tmp_path / "top.json").write_text(json.dumps({"modules": {"top": {"cells": {"mult": cell}}}}))
+        result = run(["flow/cascade_pins.py", "--netlist", str(tmp_path / "top.json"), "--top", "top"])
+        assert (result.returncode != 0) == bool(expected), result.stdout

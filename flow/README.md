@@ -1,0 +1,86 @@
+# Build flow
+
+You build and check the readout image through the top-level Makefile, from a clean checkout with the installed tools. Each stage writes under `build/<stage>/`, and `build/` is a link to `/var/cache/readout-build`, so results of long runs outlive a fresh checkout. The Makefile makes the link when `build/` is missing.
+
+A stage runs again only when the content of its inputs, its command or a tool version has changed. `flow/stamp.py` hashes all three and keeps the hash in `build/<stage>/stamp` beside the stage's log (`stage.log`). Touching a file does not rerun a stage, editing it does. A failed stage leaves no stamp. Set `FORCE=1` if you want a stage to run anyway. For your own experiments, set `BUILD=build/<your-name>` so that the stages write there instead.
+
+## Targets
+
+| target | what it runs | output under `build/` | in CI |
+|---|---|---|---|
+| `make flow-test` | pytest on `flow/tests/`, the flow's own scripts against good and bad inputs | `flow-test/` | yes |
+| `make lint` | Verilator `--lint-only -Wall` on `readout_top` with the primitive models, each primitive model alone, Yosys `read_slang` elaboration | `lint/` | yes |
+| `make model-test` | pytest on `model/tests/` | `model-test/` | yes |
+| `make unit` | every `tb/unit/<name>/run.sh` | `unit/<name>/` | yes |
+| `make tb-short` | the short cases of `tb/top/cases.txt` | `tb/short/<case>/` | yes |
+| `make tb-long` | the long cases of `tb/top/cases.txt` | `tb/long/<case>/` | no |
+| `make synth` | `synth_ecp5 -nowidelut` of `readout_top`, utilization by unit | `synth/readout_top.json`, `synth/utilization.txt` | yes |
+| `make check-pins` | `flow/check_pins.py` | `check-pins/` | yes |
+| `make pack` | I/O standards against the bitstream database, constants on multiplier cascade pins, then nextpnr `--pack-only` | `pack/report.json` | yes |
+| `make mutation` | the planted-fault table (see `mutation/README.md`) | `mutation/<row>/` | yes |
+| `make ooc UNIT=name` | one unit out of context at 160 MHz | `ooc/<name>/timing.txt` | no |
+| `make pnr SEED=n` | full place and route on one seed | `pnr/seed<n>/` | no |
+| `make release` | four seeds, coverage, gate-level smoke test, four-state run, bitstream | `release/` | no |
+| `make model` | the Murphi models in `model/murphi/` with rumur | `model/` | no |
+| `make model-nulling` | `python3 -m readout nulling steady`, the plant run of the model to steady state (`NULLING_CASE`) | `model-nulling/` | no |
+| `make ci` | the CI stages, three at a time | `ci/<stage>.log` | |
+
+A target whose inputs do not exist yet fails and names what is missing. `make check-pins` runs `python3 flow/check_pins.py` from the top of the checkout without arguments, and the script exits non-zero when a port lacks its pin, bank or I/O standard. The device, package, speed grade, placer, seeds and thresholds are set once in `flow/settings.mk`. `make tools` installs the Debian and Python packages that the flow uses (the install part of `.ci/run`).
+
+## Source lists
+
+`flow/rtl_files.f` lists the synthesizable RTL in compile order, packages first. `flow/sim_files.f` lists the project's own models of ECP5 primitives, which are used for simulation only and are never read by synthesis, where Yosys supplies the primitives as black boxes. Both files hold one path per line, relative to the top of the checkout, with `//` comments. Every tool of the flow reads them, so a new RTL file is added there and nowhere else.
+
+## Testbench conventions
+
+A unit testbench lives in `tb/unit/<name>/` and is started as `bash tb/unit/<name>/run.sh` from the top of the checkout. It may write only under `$BUILD_DIR`. It prints its progress as it runs and ends with the line `N passed, N failed`. It exits non-zero on any failure. The runner fails a testbench whose last such line is missing, whose failed count is not zero or whose passed count is zero. Unit testbenches run three at a time (`JOBS`).
+
+The top-level testbench is started as `bash tb/top/run.sh CASE`, with the same rules for output and exit code. `tb/top/cases.txt` lists the cases, one per line, as `short NAME` or `long NAME`. `make tb-short` and `make tb-long` run one set each. The script must also honour the variables below.
+
+| variable | meaning |
+|---|---|
+| `BUILD_DIR` | folder the case may write into |
+| `TB_SET` | `short` or `long` |
+| `SHARED_BUILD_DIR` | folder shared by the cases, where a compiled model can be kept between cases (cases of one set run one after another) |
+| `COVERAGE=1` | build with Verilator `--coverage-line` and leave the `*.dat` files under `BUILD_DIR` |
+| `GATE_SOURCES=file` | compile the design from this source list instead of `flow/rtl_files.f` and `flow/sim_files.f` (gate-level run of the case `smoke`) |
+
+The gate-level source list holds the flattened netlist written from `build/synth/readout_top.json`, the project's models from `flow/sim_files.f`, and the Yosys ECP5 cell models for every other cell. The Yosys models are read where they lie with `NO_INCLUDES` defined and the Yosys `lattice` folder as include directory, except the three files that hold cells the project also models, which are copied to `build/release/gate/` without those cells. The netlist passes every parameter of a primitive, so a project model must declare every parameter that the Yosys black box of that primitive declares. Yosys declares the ports of `DP16KD` and `MULT18X18D` but gives them no behaviour, so the project must model both for the gate-level run, and the run fails and names any cell of the netlist that has no behavioural model.
+
+## Synthesis and utilization
+
+The design is read with `read_slang --best-effort-hierarchy`, which names the module of every instance `definition$readout_top.instance.path`. The modules of the instances directly below `readout_top`, and the modules that `flow/units.csv` maps to a unit of the architecture's estimate table, are kept apart through `synth_ecp5`, counted, and then flattened before the netlist is written. Cells of a module that no pattern matches count towards the nearest enclosing unit, or towards the top-level glue. Update the patterns when instance names change. The LUT figure counts `LUT4`, two per `CCU2C` and six per `TRELLIS_DPR16X4`, which is how nextpnr counts them. The stage fails if a generic cell is left in the netlist or if any resource exceeds the LFE5U-85F.
+
+## Pack
+
+`flow/io_types.py` checks that every `IO_TYPE` in the constraints exists as a PIO setting of the Trellis database for the port's direction. nextpnr accepts `IO_TYPE=LVDS25` on an input but ecppack cannot set `INPUT_LVDS25`, so the true-differential input standard must be written `IO_TYPE=LVDS`. `flow/cascade_pins.py` fails a netlist in which a `MULT18X18D` shift input (`SRIA`, `SRIB`) is tied to a constant. Only the neighbouring multiplier can drive those pins, so nextpnr packs and places such a design and then fails to route `$PACKER_GND_NET`, after the whole routing run. Leave unused cascade inputs open. The pack itself fails on any nextpnr error, on an unconstrained port (no allow-unconstrained option is used) and on a device whose resources are not those of the LFE5U-85F.
+
+## Place and route
+
+`make pnr SEED=n` runs nextpnr with `--placer static`, which is quicker here than the default and uses less wire. `ALLOW_TIMING_FAIL=1` adds `--timing-allow-fail` for a first exploratory run. The report then says so, and such a run never counts for a release. `flow/timing_report.py` reads the JSON report and the log and writes `timing.txt` and `summary.json`.
+
+| section | content |
+|---|---|
+| Utilization | used and available bels |
+| Clocks | target, achieved frequency and margin of every clock |
+| Hold | number of hold violations and their paths |
+| Crossings | largest routed delay between each pair of clock domains |
+| Worst paths | the five longest paths with their end points |
+
+Note that nextpnr lists hold paths only when it finds violations, so a clean run has no hold lines and is reported as zero violations. The reader fails on a missing report section, on a missing timing section after routing and on any log line after routing that it does not recognize. A unit run out of context (`make ooc`) must reach 160 MHz, which leaves a third of margin over the 120 MHz dsp clock.
+
+`flow/placement_picture.py` draws `placement.png` from the routed design. Each tile takes the colour of the unit that has the most cells on it, and the legend gives each unit's cell count.
+
+## Release
+
+`make release` synthesizes once and then runs the committed seed and the three others of `flow/settings.mk` side by side, one core each. It passes only if the committed seed and at least one other meet every clock and hold. All four are reported in `release/seeds.txt`. It then runs the short top-level cases with line coverage (90% of the RTL lines of `flow/rtl_files.f` are required), the case `smoke` on the synthesized netlist, a four-state run of the RTL in Icarus and ecppack of the committed seed into `build/release/readout_top.bit`.
+
+The four-state run writes its own testbench from the ports of `readout_top`. It toggles the board clocks (`clk25`, `adc_fco`, `adc_dco`, `rgmii_rxc`, `ref_10mhz`), holds every other input at zero, waits 100 us for the resets to settle and then samples every output for 50 us. An output that is unknown, or an inout that is unknown and not released, fails the run. Because the synthesizer model is silent, this covers the power-up state in which the sample clocks are absent.
+
+## Murphi models
+
+`make model` generates a checker for every `model/murphi/*.m` with rumur, compiles it with `-O2 -mcx16` and runs it. A model that finds an error, fails to compile or runs past five minutes (`MURPHI_TIME_LIMIT`) fails.
+
+## Continuous integration
+
+`.ci/run` installs the Debian packages (librsvg2-bin, rumur) and the Python packages (numpy, pytest) that the flow uses, refuses to start if any tool is missing, and then runs `make ci`. The stages run three at a time, each with its log in `build/ci/<stage>.log`, and the unit testbenches and the planted faults run three at a time within their stages. Pack waits for synthesis, and the planted faults wait for every check they use, because a fault caught by a check that already fails on the unchanged design proves nothing. The run ends with a table of the stages and the line `N passed, N failed`, counted in stages.
