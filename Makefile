@@ -105,8 +105,8 @@ mutation: build-link
 	$(PYTHON) mutation/run.py --jobs $(JOBS)
 
 model: build-link
-	$(STAMP) --stage model --input $(MURPHI_DIR) flow/murphi.sh --tool "rumur --version" \
-	  -- bash flow/murphi.sh $(MURPHI_DIR) $(MURPHI_TIME_LIMIT)
+	$(STAMP) --stage model --input $(MURPHI_DIR) --tool "rumur --version" \
+	  -- bash $(MURPHI_DIR)/run.sh $(MURPHI_TIME_LIMIT)
 
 model-nulling: build-link
 	$(STAMP) --stage model-nulling --input model tests/cases --tool "$(PYTHON) --version" \

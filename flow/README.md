@@ -79,7 +79,7 @@ The four-state run writes its own testbench from the ports of `readout_top`. It 
 
 ## Murphi models
 
-`make model` generates a checker for every `model/murphi/*.m` with rumur, compiles it with `-O2 -mcx16` and runs it. A model that finds an error, fails to compile or runs past five minutes (`MURPHI_TIME_LIMIT`) fails.
+`make model` runs `model/murphi/run.sh`, which generates a checker for each configuration of the two models with rumur, compiles it with `-O2 -mcx16` and runs it on one thread, including the configurations kept as expected counterexamples and the planted bugs. A run that finds an unexpected error, fails to compile or runs past five minutes (`MURPHI_TIME_LIMIT`) fails.
 
 ## Continuous integration
 
