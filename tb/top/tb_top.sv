@@ -145,6 +145,7 @@ module tb_top;
 
   // sample-path observation in the dsp domain
   longint presented = 0;
+  realtime first_presented_at = 0;
   longint origin = -1;
   longint epoch = 0;
   logic   dsp_in_reset = 1'b1;
@@ -179,6 +180,7 @@ module tb_top;
     end else begin
       dsp_in_reset <= 1'b0;
       if (`SAMPLE_VALID) begin
+        if (presented == 0) first_presented_at = $realtime;
         if (presented >= 8 && presented < 16)
           for (int lane = 0; lane < 8; lane++) first_samples[presented - 8][lane] = `SAMPLES[lane];
         presented <= presented + 1;
@@ -186,6 +188,9 @@ module tb_top;
           origin <= find_origin();
           epoch <= epoch + 1;
           if (record_file != 0) $fdisplay(record_file, "origin %0d", find_origin());
+          if (find_origin() >= 0)
+            $display("tb_top: epoch %0d: sample %0d reached the sample path %0.3f periods after its FCO edge",
+                     epoch, find_origin(), (first_presented_at - real'(find_origin() + 1) * FRAME_PS) / FRAME_PS);
           if (find_origin() < 0) begin
             $display("tb_top: error: origin of epoch %0d not found near sample %0d", epoch, adc_index);
             for (int offset = 0; offset < 8; offset++)
