@@ -3,11 +3,15 @@
 | field | value |
 |---|---|
 | command | `make model-nulling` (the same as `model/run nulling steady`) |
-| commit | |
+| commit | b3f916f (the model as changed by 4d39a90, halved inverse FFT); the first run was on d25f822 |
 | tools | Python 3.11.7, NumPy 2.4.6 |
 | options | none, case `tests/cases/steady.json` (114,688 samples, `G` = 11, loop gain 0.06 per hop) |
-| run time | 31 s wall clock (closed loop 10.5 s, carrier-bank spur runs and measurement the rest) |
-| result | passed, 512 of 512 carriers nulled by 40 dB or more, worst 57.3 dB |
+| run time | 32.5 s wall clock (closed loop 10.9 s, carrier-bank spur runs and measurement the rest) |
+| result | passed, 512 of 512 carriers nulled by 40 dB or more, worst 57.7 dB (57.3 dB on d25f822) |
+
+The figures above are from the rerun after the inverse FFT was halved in its first
+butterfly; the table of the worst carriers below and the settings comparison come from the
+first run on d25f822, whose worst figure was 57.3 dB.
 
 The run closes the loop of all eight modules, 64 detectors each, through the resonator
 plant with ADC noise, and measures each carrier over the last 32,768 samples. The ramp
@@ -16,11 +20,11 @@ samples. The window before the last gives a worst figure of 58.0 dB, so the run 
 steady state. The closing lines of the report:
 
 ```
-case steady: 114688 samples, window of the last 32768 samples, loop run 10.5 s
-worst nulling -57.3 dB (module 4, detector 61), median -80.5 dB, bar -40 dB
-worst nulling without ADC noise -57.1 dB, in the window before the last -58.0 dB
-carrier bank spur in bins b-2 to b+2: worst -64.0 dB re the carrier (at 1 bin -69.2 dB, at 2 bins -64.0 dB)
-ADC codes clipped: 0, largest carrier word 29102, largest nuller word 22199, saturated DAC words 0
+case steady: 114688 samples, window of the last 32768 samples, loop run 10.9 s
+worst nulling -57.7 dB (module 2, detector 62), median -80.6 dB, bar -40 dB
+worst nulling without ADC noise -57.2 dB, in the window before the last -58.4 dB
+carrier bank spur in bins b-2 to b+2: worst -63.9 dB re the carrier (at 1 bin -68.6 dB, at 2 bins -63.9 dB)
+ADC codes clipped: 0, largest carrier word 29111, largest nuller word 22209, saturated DAC words 0
 carriers nulled by 40 dB or more: 512 of 512
 ```
 
