@@ -60,8 +60,8 @@ Review of the plan
      - No free-running read pointer and no pointer started from a synchronized event. The
        ring is written at the position tagged by the clk20 sample phase and read at one
        constant slot (see DR-13).
-     - ``tb_top:reset_adc_bit``, ``tb_top:reset_dsp``, ``tb_top:dco_sweep``,
-       ``tb/unit/adc:dco_sweep``. Each measures the latency in all modules.
+     - ``tb_top:reset_adc_bit``, ``tb_top:short``, ``tb_top:dco_sweep``,
+       ``tb/unit/adc`` (the sweep of six DCO phases, five bundle skews and three lane-skew patterns). Each measures the latency in all modules.
    * - DR-05
      - The reference is lost and the combs ramp down. The synthesizer steps in holdover, the
        PLL relocks, and the restart ramps both combs up on an unreferenced clock. The same
@@ -82,8 +82,8 @@ Review of the plan
        has seen it low since its own reset, the sender waits for the acknowledge to stay low
        after its own reset, and requests are raised only while dsp is ready. The reload and
        the host share one arbiter in eth.
-     - ``tb/unit/control:handshake_reset`` (each end reset with the request high and low),
-       ``tb_top:reset_dsp`` (an access in the first cycle after the reset ends).
+     - ``tb/unit/control`` (``tb_table_handshake``) (each end reset with the request high and low),
+       ``tb_top:short`` (an access in the first cycle after the reset ends).
    * - DR-07
      - The FCO pair would drive the PLL, a DELAYF and IDDRX1F and a monitor counter. nextpnr
        rejects an IDDRX1F or DELAYF whose pin net has another load.
@@ -151,7 +151,7 @@ Second review
      - Fixed in the design. clk20 is the PLL feedback, slots are counted from its phase, the
        ring is written at the clk20 tag and read at one constant slot. The toggle
        measurement is only a status check.
-     - ``tb_top:dco_sweep``, ``tb/unit/adc:dco_sweep``.
+     - ``tb_top:dco_sweep``, ``tb/unit/adc`` (the sweep of six DCO phases, five bundle skews and three lane-skew patterns).
    * - DR-14
      - A DAC word held three dsp cycles and captured three cycles after its change is
        captured at the next launch edge, a hold race that the DCSC delay makes worse.
@@ -159,7 +159,7 @@ Second review
      - Fixed in the design. The dsp domain launches at slots 4 and 1, the dac domain
        captures at slots 0 and 3. Each word is stable two cycles before its capture
        edge and one after.
-     - ``tb/unit/dac:slot_timing`` and the routed delay of crossing X5 (runs/, not yet
+     - ``tb/unit/dac`` (check "holding registers stable 16 ns before and 8 ns after each dac edge") and the routed delay of crossing X5 (runs/, not yet
        measured).
    * - DR-15
      - Resetting one side of an asynchronous FIFO replays old data: the write pointer goes
@@ -183,7 +183,7 @@ Second review
      - high
      - Fixed in the design. DCO divided by 32 (4.375 MHz) before the synchronizer, limits
        set from that rate (171 to 179 per 40 µs window), reference divided by 8 (1.25 MHz).
-     - ``tb/unit/control:monitor_alias``.
+     - ``tb/unit/control`` (checks "DCO 60.00 MHz rejected" and "DCO 100.00 MHz rejected").
 
 Found while writing the specification
 -------------------------------------
@@ -262,7 +262,7 @@ Found while writing the specification
      - low
      - None in this release. The outcome is specified as unknown, and you must read the
        entry back. The later table reload from the settings master copy removes it.
-     - ``tb/unit/control:handshake_reset``.
+     - ``tb/unit/control`` (``tb_table_handshake``).
    * - DR-26
      - An eth reset (local PLL out of lock) restarts the start sequencer, which resets all
        sample domains without a ramp.

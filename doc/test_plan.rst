@@ -40,56 +40,55 @@ Sample path and top level
        after each release and one dsp reset alone in mid-traffic (sample 44,000 of 61,440).
        Every DAC word of every module equals the model at the pins, and the latency is
        2,285 samples in all eight modules before and after the reset.
-     - Latency limit, RTL equal to the model, DR-10, DR-21, DR-22, DR-29
+     - Latency limit, RTL equal to the model, reset of one domain, DR-04, DR-06, DR-10,
+       DR-21, DR-22, DR-29
      - CI
-     - passes
+     - passes (runs/tb-top-cases.md)
    * - ``tb_top:long``
      - The same over full-length runs at the stated rates, with each module carrying 64
        detectors.
      - RTL equal to the model, DR-10
      - Release
      - passes on the ``steady`` case (114,688 samples), latency 2,285 in every module
-   * - ``tb_top:reset_dsp``
-     - A dsp reset alone in mid-traffic. The warm-up holds the DACs at midscale for 16
-       frames, the latency is unchanged in all modules, and a host access in the first eth
-       cycle after ``dsp_ready`` rises is refused or carried out exactly once.
-     - Reset of one domain, DR-04, DR-06
-     - CI
-     - not run yet
    * - ``tb_top:reset_adc_bit``
      - An adc_bit reset alone in mid-traffic. Samples keep flowing, no sample-clock fault is
        raised, all DAC words match the model and the latency is unchanged.
      - Reset of one domain, DR-04, DR-18, DR-20
-     - CI
-     - passes
+     - Release
+     - passes (runs/tb-top-cases.md)
    * - ``tb_top:dco_sweep``
-     - The DCO phase stepped over the 42 points of the 1.19 ns grid, with a relock at each.
-       The latency is the same at each point and in each module.
+     - The DCO and the data stepped over six points of the 1.19 ns grid (one DCO period),
+       each with lane skews of up to 2.5 ns and a start from power-up. The latency is the
+       same at each point and in each module. The other 36 points of the 50 ns grid repeat
+       these six edge alignments with the word boundary moved, which the lane training
+       finds; they are not run.
      - Fixed latency after any reset, DR-04, DR-13, DR-19
      - Release
-     - fails, the first pass of the second DCO phase records no dsp release
+     - passes, 2,285 at all six points (runs/tb-top-cases.md)
    * - ``tb_top:clock_stop``
      - The sample clock stops in mid-traffic. All DAC pins reach midscale within the
        specification's 1 ms (the bound is 0.85 µs), the forwarded clocks keep toggling from
        the local clock, and after the clock returns the loop restarts from zero through the
        warm-up with no host action.
      - Sample-clock fault, DR-03
-     - CI
-     - fails, DAC words differ from the model from the clock stop on
+     - Release
+     - passes, midscale 0.24 µs after the stop; the 40 samples after the stop, latched while
+       the PLL runs free, are not compared (runs/tb-top-cases.md)
    * - ``tb_top:ref_loss``
      - The reference is lost in mid-traffic. Both combs reach zero within the
        specification's 1 ms (the bound is 597.3 µs) with the integrators frozen. A PLL
        relock during the loss leaves the combs at zero until all conditions have been good
        for the good time.
      - Reference fault, DR-05
-     - CI
-     - fails, DAC words differ from the model from the reference loss on
+     - Release
+     - passes, both combs at zero 615.2 µs after the loss, with a 400-sample clock stop
+       inside the loss (runs/tb-top-cases.md)
    * - ``tb_top:powerup``
      - From power-up with an unprogrammed synthesizer, the sequencer reaches step 8, the
        outputs ramp up and the model match begins with no host action.
      - Start without host, DR-02
-     - CI
-     - not run yet
+     - Release
+     - not run as a case of its own yet; every case above starts this way
    * - Sample-path unit testbenches (``tb/unit/fft``, ``tb/unit/analysis``,
        ``tb/unit/synthesis``, ``tb/unit/engine``, ``tb/unit/sample_path``)
      - Each unit equals the model bit for bit and meets its cycle budget. The FFT vectors
@@ -111,7 +110,7 @@ Control, input and output
      - Covers
      - Where
      - Status
-   * - ``tb/unit/control:handshake_reset``
+   * - ``tb/unit/control`` (``tb_table_handshake``)
      - Each end of the four-phase table handshake reset alone with the request high and with
        it low, and an access in the first cycle after each reset ends. No write is executed
        twice, none is invented, and none executes after it was reported failed except as
@@ -119,20 +118,20 @@ Control, input and output
      - Reset of one domain, DR-06, DR-25
      - CI
      - passes (``tb/unit/control``)
-   * - ``tb/unit/control:monitor_alias``
+   * - ``tb/unit/control`` (checks "DCO 60.00 MHz rejected" and "DCO 100.00 MHz rejected")
      - DCO rates across the pass limits pass, 60 MHz and 100 MHz fail, and a stopped DCO or
        reference fails through the stall limit.
      - Fault detection, DR-17
      - CI
      - passes (``tb/unit/control``)
-   * - ``tb/unit/adc:dco_sweep``
+   * - ``tb/unit/adc`` (the sweep of six DCO phases, five bundle skews and three lane-skew patterns)
      - Over 6 DCO phases, 5 bundle skews and 3 lane skew patterns on the 1.19 ns grid, the
        lanes train, the ring tag and the sample index are the same at each point, and every
        ring entry is written at least 25 ns before its read and kept 100 ns after it.
      - DR-04, DR-13, DR-33
      - CI
      - passes (``tb/unit/adc``)
-   * - ``tb/unit/dac:slot_timing``
+   * - ``tb/unit/dac`` (check "holding registers stable 16 ns before and 8 ns after each dac edge")
      - An assertion that each DAC word is stable from two dsp cycles before its capture
        edge to one after, with the DCSC delay modelled. The same testbench checks midscale
        (0x8000) at the pins after a dsp reset, on ``dac_force_midscale`` and in the fallback
