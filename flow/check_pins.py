@@ -168,6 +168,21 @@ def main():
         elif pairs[site] in sites:
             problems.append(f"{port}: complement {pairs[site]} also holds {sites[pairs[site]]}")
 
+    # Every ball and I/O type as the pin plan gives them, so a hand edit of the LPF shows
+    try:
+        sys.path.insert(0, str(Path(__file__).resolve().parent))
+        import pinplan
+        planner = pinplan.plan(pinplan.load_pins(args.iodb))
+    except (pinplan.PlanError, OSError, KeyError, ValueError, ImportError) as error:
+        print(f"check_pins: FAILED: cannot rebuild the pin plan: {error}")
+        return 1
+    for entry in planner.assignments:
+        port = entry["port"]
+        if port in located and located[port] != entry["pin"].ball:
+            problems.append(f"{port}: on {located[port]}, the pin plan gives {entry['pin'].ball}")
+        if port in io_types and io_types[port] != entry["standard"]:
+            problems.append(f"{port}: IO_TYPE {io_types[port]}, the pin plan gives {entry['standard']}")
+
     for kind, name, where in frequencies:
         if kind == "PORT" and name not in bits:
             problems.append(f"{where}: FREQUENCY for unknown port {name}")
