@@ -14,6 +14,7 @@ rtl/clock/reset_sync.sv
 rtl/clock/sample_phase_counter.sv
 rtl/clock/sample_pll.sv
 rtl/clock/slot_counter.sv
+rtl/clock/slot_repeater.sv
 
 // io
 rtl/io/adc_lane_io.sv

@@ -41,6 +41,10 @@ module sample_path
 
   // analysis banks
   for (genvar bank = 0; bank < 2; bank++) begin : gen_analysis
+    logic [2:0] analysis_slot;
+
+    slot_repeater #(.MASK(3'(1 + bank))) analysis_slot_copy (.clk, .slot, .slot_copy(analysis_slot));
+
     analysis_bank #(
       .BANK            (1'(bank)),
       .PROTOTYPE_FILE  (PROTOTYPE_FILE),
@@ -49,7 +53,7 @@ module sample_path
     ) analysis (
       .clk          (clk),
       .reset        (reset),
-      .slot         (slot),
+      .slot         (analysis_slot),
       .sample_valid (sample_valid),
       .samples      (samples),
       .hop_position (hop_position),
@@ -89,6 +93,11 @@ module sample_path
 
   // nuller and carrier banks
   for (genvar bank = 0; bank < 2; bank++) begin : gen_synthesis
+    logic [2:0] nuller_slot, carrier_slot;
+
+    slot_repeater #(.MASK(3'(3 + bank))) nuller_slot_copy (.clk, .slot, .slot_copy(nuller_slot));
+    slot_repeater #(.MASK(3'(5 + bank))) carrier_slot_copy (.clk, .slot, .slot_copy(carrier_slot));
+
     synthesis_bank #(
       .BANK            (1'(bank)),
       .PROTOTYPE_FILE  (PROTOTYPE_FILE),
@@ -97,7 +106,7 @@ module sample_path
     ) nuller (
       .clk                 (clk),
       .reset               (reset),
-      .slot                (slot),
+      .slot                (nuller_slot),
       .sample_valid        (sample_valid),
       .hop_position        (hop_position),
       .contribution_valid  (contribution_valid[bank]),
@@ -115,7 +124,7 @@ module sample_path
     ) carrier (
       .clk                 (clk),
       .reset               (reset),
-      .slot                (slot),
+      .slot                (carrier_slot),
       .sample_valid        (sample_valid),
       .hop_position        (hop_position),
       .contribution_valid  (contribution_valid[bank]),

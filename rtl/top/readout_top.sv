@@ -376,10 +376,20 @@ module readout_top #(
     logic [7:0]       hold_slot;
     logic             dac_phase_error;
 
+    logic [2:0] formatter_slot;
+
+    slot_repeater #(
+        .MASK(3'd7)
+    ) u_formatter_slot (
+        .clk(clk_dsp),
+        .slot(slot),
+        .slot_copy(formatter_slot)
+    );
+
     dac_formatter u_dac_formatter (
         .clk(clk_dsp),
         .reset(dsp_reset),
-        .slot(slot),
+        .slot(formatter_slot),
         .carrier_word(carrier_word),
         .nuller_word(nuller_word),
         .hold_word(hold_word),

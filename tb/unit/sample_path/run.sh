@@ -11,7 +11,7 @@ build_and_run() {
   local root=$1 out=$2
   echo "sample_path: verilating $root"
   verilator --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-UNUSEDPARAM -Wno-DECLFILENAME --top-module sample_path \
-    -Mdir "$out" -o sample_path_tb "$root/rtl/pkg/readout_pkg.sv" $(ls "$root"/rtl/dsp/*.sv) \
+    -Mdir "$out" -o sample_path_tb "$root/rtl/pkg/readout_pkg.sv" "$root/rtl/clock/slot_repeater.sv" $(ls "$root"/rtl/dsp/*.sv) \
     sim/ecp5/MULT18X18D.v $HERE/sample_path_tb.cpp > "$out.log" 2>&1 \
     || { tail -20 "$out.log"; echo "0 passed, 1 failed"; return 1; }
   echo "sample_path: running"
