@@ -34,7 +34,7 @@ def main():
     parser.add_argument("--hierarchy", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--output", required=True)
-    parser.add_argument("--depth", type=int, default=2)
+    parser.add_argument("--depth", type=int, default=3)
     parser.add_argument("--width", type=int, default=900)
     args = parser.parse_args()
 
@@ -59,11 +59,19 @@ def main():
     totals = Counter()
     for counter in tiles.values():
         totals.update(counter)
+    # name the largest units and draw the rest as one group
+    named = [group for group, _ in totals.most_common(10)]
+    for counter in tiles.values():
+        for group in [g for g in counter if g not in named]:
+            counter["other"] += counter.pop(group)
+    totals = Counter()
+    for counter in tiles.values():
+        totals.update(counter)
     groups = [group for group, _ in totals.most_common()]
     colour = {group: PALETTE[i % len(PALETTE)] for i, group in enumerate(groups)}
 
     # draw one square per tile in the colour of its main unit
-    legend_width = 260
+    legend_width = 340
     svg = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{width * TILE + legend_width}" '
            f'height="{max(height * TILE, 20 * len(groups) + 20)}">',
            f'<rect width="100%" height="100%" fill="white"/>',

@@ -30,6 +30,7 @@ PATTERNS = [
     ("fmax", rf"(?:Info|Warning|ERROR): Max frequency for clock\s+{NAME}: ([\d.]+) MHz "
              r"\((PASS|FAIL) at ([\d.]+) MHz\)$"),
     ("max_delay", r"Info: Max delay (.*?)\s*-> (.*?)\s*: ([\d.]+) ns$"),
+    ("no_paths", rf"Info: Clock {NAME} has no interior paths$"),
     ("histogram", r"Info: Slack histogram:$"),
     ("legend", r"Info:\s+(?:legend: )?[*+] represents .*$"),
     ("bucket", r"Info: \[\s*-?\d+,\s*-?\d+\) \|[*+ ]*$"),
