@@ -11,6 +11,7 @@ rtl/clock/dac_phase.sv
 rtl/clock/local_pll.sv
 rtl/clock/power_on_reset.sv
 rtl/clock/reset_sync.sv
+rtl/clock/reset_sync_copies.sv
 rtl/clock/sample_phase_counter.sv
 rtl/clock/sample_pll.sv
 rtl/clock/slot_counter.sv

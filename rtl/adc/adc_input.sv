@@ -20,7 +20,10 @@ module adc_input #(
     output logic                       sample_valid,
     output logic [LANES-1:0][BITS-1:0] samples,
     output logic [7:0]                 hop_position,
-    output logic                       epoch_start
+    output logic                       epoch_start,
+    output logic [6:0]                 sample_valid_copies,
+    output logic [6:0][7:0]            hop_position_copies,
+    output logic [1:0][LANES-1:0][BITS-1:0] samples_copies
 );
 
     logic [LANES-1:0][1:0]      pairs;
@@ -97,7 +100,10 @@ module adc_input #(
         .sample_valid(sample_valid),
         .samples(samples),
         .hop_position(hop_position),
-        .epoch_start(epoch_start)
+        .epoch_start(epoch_start),
+        .sample_valid_copies(sample_valid_copies),
+        .hop_position_copies(hop_position_copies),
+        .samples_copies(samples_copies)
     );
 
     // DCO rate for the clock monitor

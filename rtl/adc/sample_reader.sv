@@ -2,7 +2,9 @@
 
 module sample_reader #(
     parameter int LANES = 8,
-    parameter int BITS = 14
+    parameter int BITS = 14,
+    parameter int COPIES = 7,
+    parameter int SAMPLE_COPIES = 2
 ) (
     input  logic                       clk,
     input  logic                       reset,
@@ -13,7 +15,10 @@ module sample_reader #(
     output logic                       sample_valid,
     output logic [LANES-1:0][BITS-1:0] samples,
     output logic [7:0]                 hop_position,
-    output logic                       epoch_start
+    output logic                       epoch_start,
+    output logic [COPIES-1:0]          sample_valid_copies,
+    output logic [COPIES-1:0][7:0]     hop_position_copies,
+    output logic [SAMPLE_COPIES-1:0][LANES-1:0][BITS-1:0] samples_copies
 );
 
     // Read at slot 3 to split the margin between the latest write of the entry and its rewrite
@@ -60,5 +65,49 @@ module sample_reader #(
     end
 
     assign hop_position = hop;
+
+    // Copies of the outputs, one per user, so each can be placed next to the logic it feeds.
+    // Each copy computes the same next value and stores it under its own mask, which keeps
+    // synthesis from merging the copies back into one register.
+    for (genvar copy = 0; copy < COPIES; copy++) begin : copies
+        localparam logic       VALID_MASK = 1'(copy);
+        localparam logic [7:0] HOP_MASK = 8'(37 * copy + 1);
+
+        logic       valid_stored;
+        logic [7:0] hop_stored;
+
+        initial begin
+            valid_stored = VALID_MASK;
+            hop_stored = HOP_MASK;
+        end
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                valid_stored <= VALID_MASK;
+                hop_stored <= HOP_MASK;
+            end else begin
+                valid_stored <= (slot == 3'd4) ^ VALID_MASK;
+                if (sample_valid_copies[copy])
+                    hop_stored <= (hop_position_copies[copy] + 8'd1) ^ HOP_MASK;
+            end
+        end
+
+        assign sample_valid_copies[copy] = valid_stored ^ VALID_MASK;
+        assign hop_position_copies[copy] = hop_stored ^ HOP_MASK;
+    end
+
+    for (genvar copy = 0; copy < SAMPLE_COPIES; copy++) begin : sample_copies
+        localparam logic [LANES*BITS-1:0] MASK = {LANES{BITS'(copy + 1)}};
+
+        logic [LANES*BITS-1:0] stored;
+
+        initial stored = MASK;
+
+        always_ff @(posedge clk)
+            if (slot == 3'd5)
+                stored <= held ^ MASK;
+
+        assign samples_copies[copy] = stored ^ MASK;
+    end
 
 endmodule

@@ -10,12 +10,12 @@ module sample_path
   parameter        NCO_TABLE       = "rtl/dsp/tables/nco.hex"
 ) (
   input  logic                               clk,
-  input  logic                               reset,
+  input  logic [6:0]                         reset,          // one copy per unit, as below
 
   input  logic [2:0]                         slot,
-  input  logic                               sample_valid,
-  input  logic [MODULES-1:0][ADC_BITS-1:0]   samples,
-  input  logic [7:0]                         hop_position,
+  input  logic [6:0]                         sample_valid,
+  input  logic [1:0][MODULES-1:0][ADC_BITS-1:0] samples,     // one copy per analysis bank
+  input  logic [6:0][7:0]                    hop_position,
   input  logic                               outputs_allowed,
 
   input  logic                               table_write_strobe,
@@ -52,11 +52,11 @@ module sample_path
       .TWIDDLE512_FILE (TWIDDLE512_FILE)
     ) analysis (
       .clk          (clk),
-      .reset        (reset),
+      .reset        (reset[bank]),
       .slot         (analysis_slot),
-      .sample_valid (sample_valid),
-      .samples      (samples),
-      .hop_position (hop_position),
+      .sample_valid (sample_valid[bank]),
+      .samples      (samples[bank]),
+      .hop_position (hop_position[bank]),
       .bin_module   (bin_module),
       .bin_address  (bin_address),
       .bin_data     (bin_data[bank])
@@ -69,9 +69,9 @@ module sample_path
     .NCO_TABLE      (NCO_TABLE)
   ) engine (
     .clk                  (clk),
-    .reset                (reset),
-    .sample_valid         (sample_valid),
-    .hop_position         (hop_position),
+    .reset                (reset[2]),
+    .sample_valid         (sample_valid[2]),
+    .hop_position         (hop_position[2]),
     .outputs_allowed      (outputs_allowed),
     .table_write_strobe   (table_write_strobe),
     .table_read_strobe    (table_read_strobe),
@@ -105,10 +105,10 @@ module sample_path
       .TWIDDLE512_FILE (TWIDDLE512_FILE)
     ) nuller (
       .clk                 (clk),
-      .reset               (reset),
+      .reset               (reset[3 + bank]),
       .slot                (nuller_slot),
-      .sample_valid        (sample_valid),
-      .hop_position        (hop_position),
+      .sample_valid        (sample_valid[3 + bank]),
+      .hop_position        (hop_position[3 + bank]),
       .contribution_valid  (contribution_valid[bank]),
       .contribution_module (contribution_module),
       .contribution_bin    (contribution_bin),
@@ -123,10 +123,10 @@ module sample_path
       .TWIDDLE512_FILE (TWIDDLE512_FILE)
     ) carrier (
       .clk                 (clk),
-      .reset               (reset),
+      .reset               (reset[5 + bank]),
       .slot                (carrier_slot),
-      .sample_valid        (sample_valid),
-      .hop_position        (hop_position),
+      .sample_valid        (sample_valid[5 + bank]),
+      .hop_position        (hop_position[5 + bank]),
       .contribution_valid  (contribution_valid[bank]),
       .contribution_module (contribution_module),
       .contribution_bin    (contribution_bin),

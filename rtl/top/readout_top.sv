@@ -165,12 +165,24 @@ module readout_top #(
         .ready(adc_bit_ready)
     );
 
-    reset_sync u_dsp_reset (
+    // The dsp reset reaches every sample-path unit, so each unit, the sample reader and the
+    // formatter get a last stage of their own.
+    logic [8:0] dsp_reset_copies;
+    logic [6:0] unit_reset;
+    logic       formatter_reset;
+
+    reset_sync_copies #(
+        .COPIES(9)
+    ) u_dsp_reset (
         .clk(clk_dsp),
         .async_reset(dsp_reset_request),
-        .reset(dsp_reset),
+        .reset(dsp_reset_copies),
         .ready(dsp_ready)
     );
+
+    assign unit_reset = dsp_reset_copies[6:0];
+    assign dsp_reset = dsp_reset_copies[7];
+    assign formatter_reset = dsp_reset_copies[8];
 
     // The table port resets asynchronously and the sample path synchronously, so each gets
     // its own net. The port's copy releases one edge later, after the logic behind it.
@@ -200,8 +212,15 @@ module readout_top #(
     logic [7:0]             lane_ok;
     logic                   dco_divided;
     logic                   sample_valid;
-    logic [7:0][13:0]       samples;
     logic [7:0]             hop_position;
+
+    // The sample path takes its own copies of the samples; this one is left for simulation.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [7:0][13:0]       samples /* verilator public_flat */;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [6:0]             unit_sample_valid;
+    logic [6:0][7:0]        unit_hop_position;
+    logic [1:0][7:0][13:0]  unit_samples;
     logic                   dsp_epoch_origin /* verilator public_flat */;
 
     adc_input u_adc (
@@ -221,7 +240,10 @@ module readout_top #(
         .sample_valid(sample_valid),
         .samples(samples),
         .hop_position(hop_position),
-        .epoch_start(dsp_epoch_origin)
+        .epoch_start(dsp_epoch_origin),
+        .sample_valid_copies(unit_sample_valid),
+        .hop_position_copies(unit_hop_position),
+        .samples_copies(unit_samples)
     );
 
     logic ref_divided;
@@ -354,11 +376,11 @@ module readout_top #(
 
     sample_path u_sample_path (
         .clk(clk_dsp),
-        .reset(dsp_reset),
+        .reset(unit_reset),
         .slot(slot),
-        .sample_valid(sample_valid),
-        .samples(samples),
-        .hop_position(hop_position),
+        .sample_valid(unit_sample_valid),
+        .samples(unit_samples),
+        .hop_position(unit_hop_position),
         .outputs_allowed(outputs_allowed_dsp),
         .table_write_strobe(table_write_strobe),
         .table_read_strobe(table_read_strobe),
@@ -388,7 +410,7 @@ module readout_top #(
 
     dac_formatter u_dac_formatter (
         .clk(clk_dsp),
-        .reset(dsp_reset),
+        .reset(formatter_reset),
         .slot(formatter_slot),
         .carrier_word(carrier_word),
         .nuller_word(nuller_word),

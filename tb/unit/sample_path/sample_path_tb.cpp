@@ -74,19 +74,26 @@ int main(int argc, char** argv) {
     const bool reset = cycle < release;
     const long index = period - kPresentDelay;
 
-    dut->reset = reset;
+    // every unit takes its own copy of reset, sample_valid and hop_position, and each
+    // analysis bank its own copy of the samples
+    const bool valid = !reset && slot == 5 && index >= origin && index < samples;
+    dut->reset = reset ? 0x7F : 0;
     dut->slot = slot;
     dut->outputs_allowed = 1;
-    dut->sample_valid = !reset && slot == 5 && index >= origin && index < samples;
-    if (dut->sample_valid) {
-      dut->hop_position = uint32_t((index - origin) & 255);
-      for (int m = 0; m < kModules; m++) {
-        uint32_t code = uint32_t(adc[index * kModules + m]);
-        for (int b = 0; b < 14; b++) {
-          int bit = 14 * m + b;
-          dut->samples[bit / 32] = (dut->samples[bit / 32] & ~(1u << (bit % 32))) | ((code >> b) & 1u) << (bit % 32);
+    dut->sample_valid = valid ? 0x7F : 0;
+    if (valid) {
+      uint64_t hop = uint64_t((index - origin) & 255);
+      uint64_t hops = 0;
+      for (int unit = 0; unit < 7; unit++) hops |= hop << (8 * unit);
+      dut->hop_position = hops;
+      for (int copy = 0; copy < 2; copy++)
+        for (int m = 0; m < kModules; m++) {
+          uint32_t code = uint32_t(adc[index * kModules + m]);
+          for (int b = 0; b < 14; b++) {
+            int bit = 112 * copy + 14 * m + b;
+            dut->samples[bit / 32] = (dut->samples[bit / 32] & ~(1u << (bit % 32))) | ((code >> b) & 1u) << (bit % 32);
+          }
         }
-      }
     }
     dut->table_write_strobe = 0;
     dut->table_read_strobe = 0;
