@@ -67,8 +67,8 @@ module sample_reader #(
     assign hop_position = hop;
 
     // Copies of the outputs, one per user, so each can be placed next to the logic it feeds.
-    // Each copy computes the same next value and stores it under its own mask, which keeps
-    // synthesis from merging the copies back into one register.
+    // Each copy computes the same next value and stores it under its own mask, and the keep
+    // attribute stops synthesis from merging the copies back into one register.
     for (genvar copy = 0; copy < COPIES; copy++) begin : copies
         localparam logic       VALID_MASK = 1'(copy);
         localparam logic [7:0] HOP_MASK = 8'(37 * copy + 1);
@@ -81,6 +81,7 @@ module sample_reader #(
             hop_stored = HOP_MASK;
         end
 
+        (* keep *)
         always_ff @(posedge clk) begin
             if (reset) begin
                 valid_stored <= VALID_MASK;
@@ -103,6 +104,7 @@ module sample_reader #(
 
         initial stored = MASK;
 
+        (* keep *)
         always_ff @(posedge clk)
             if (slot == 3'd5)
                 stored <= held ^ MASK;

@@ -16,7 +16,6 @@ module reset_sync_copies #(
 
     initial begin
         chain = '1;
-        stored = '0;
         out_of_reset = 1'b0;
     end
 
@@ -28,10 +27,13 @@ module reset_sync_copies #(
             chain <= {chain[STAGES-3:0], 1'b0};
     end
 
-    // One last stage per user, so each reset net stays next to the logic it drives. Odd copies
-    // are stored inverted, which keeps synthesis from merging the copies back into one flop.
+    // One last stage per user, so each reset net stays next to the logic it drives. The keep
+    // attribute stops synthesis from merging the copies back into one flop.
     for (genvar copy = 0; copy < COPIES; copy++) begin : copies
         if (copy % 2 == 0) begin : plain
+            initial stored[copy] = 1'b1;
+
+            (* keep *)
             always_ff @(posedge clk or posedge async_reset) begin
                 if (async_reset)
                     stored[copy] <= 1'b1;
@@ -40,6 +42,9 @@ module reset_sync_copies #(
             end
             assign reset[copy] = stored[copy];
         end else begin : inverted
+            initial stored[copy] = 1'b0;
+
+            (* keep *)
             always_ff @(posedge clk or posedge async_reset) begin
                 if (async_reset)
                     stored[copy] <= 1'b0;

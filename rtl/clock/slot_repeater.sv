@@ -21,6 +21,7 @@ module slot_repeater #(
 
     wire [2:0] delayed = middle ^ MASK;
 
+    (* keep *)
     always_ff @(posedge clk) begin
         near      <= slot ^ MASK;
         middle    <= near;
