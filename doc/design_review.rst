@@ -425,3 +425,30 @@ Found by model checking
        finishes first, long before the first capture page is full (see `Interface
        <interface.rst>`_, "SDRAM controller").
      - ``make model`` (sdram), ``tb_top:snapshot_arm_during_readback`` (not built).
+
+Found in place and route
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix and state
+     - Covered by
+   * - DR-43
+     - The slot counter and the sample reader sit next to the sample PLL and the ADC pins in
+       the upper left, and their outputs (slot, sample_valid, hop_position, samples and the
+       dsp reset) reach every unit of the sample path, which the placer spreads over the
+       whole die. In the first full place and route the slot took 6.5 ns to reach a
+       synthesis bank on the far side before four levels of logic, and the dsp clock reached
+       87.8 MHz against 120 MHz.
+     - high
+     - Each unit takes the slot through three registers of its own, advanced by three slots
+       so the copy equals the counter. The reader keeps a copy of each output per unit and
+       the reset synchronizer a last stage per unit, computed in the same cycle, so no event
+       moves. Whether the dsp clock closes with the copies is open.
+     - ``make pnr`` (runs/pnr-first.md and the runs after it), ``tb_top:short`` and
+       ``tb/unit/sample_path`` for the unchanged timing of every word.

@@ -2,16 +2,16 @@
 
 | field | value |
 |---|---|
-| command | `tb/top/run.sh short`, `long`, `reset_adc_bit`, `clock_stop`, `ref_loss`, `dco_sweep` |
-| commit | b2a16c4 |
+| command | `tb/top/run.sh short`, `long`, `reset_adc_bit`, `clock_stop`, `ref_loss`, `dco_sweep`, `powerup` |
+| commit | 8b82223 for every case; the short case again at bfdd3db (register copies kept apart, no change in simulation); the first passing runs were at b2a16c4 |
 | tools | Verilator 5.046 (`--binary --timing`), Python 3.11.7, NumPy 2.4.6 |
 | options | seed `+verilator+seed+5`, fault-machine good time 2,500 local cycles (100 us) instead of 10 ms |
 | run time | 1.5 to 2.5 min per case (two simulation passes and the model), 11 min for the six DCO phases |
-| result | passed, every case: 27, 27, 28, 29, 27 and 163 checks, 0 failed |
+| result | passed, every case: short 27, long 27, reset_adc_bit 27, clock_stop 28, ref_loss 29, powerup 27 and dco_sweep 163 checks, 0 failed |
 
 Each case starts from power-up with the synthesizer silent until it is programmed. The
 start sequencer programs it, trains the eight lanes on the ADC's one-bit-high pattern and
-releases the sample path at sample 26,298 (1.3 ms). A first pass records the origin of each
+releases the sample path at sample 26,298 or 26,319 (about 1.3 ms). A first pass records the origin of each
 dsp epoch, the permission changes and every table strobe; the model then writes the DAC words
 for exactly those events, and a second pass compares every carrier and nuller word of every
 module at the pins, from the moment the DAC clocks run from the sample PLL.
@@ -24,6 +24,7 @@ module at the pins, from the moment the DAC clocks run from the sample PLL.
 | clock_stop | sample clock stopped for 2,000 samples at 44,000, full restart | 91,149 | 2,285 |
 | ref_loss | reference lost for 20,000 samples at 42,000, with a 400-sample clock stop inside | 91,149 | 2,285 |
 | dco_sweep | DCO and data shifted by 0 to 5.95 ns in steps of 1.19 ns, lane skews up to 2.5 ns | 54,325 per phase | 2,285 in every phase |
+| powerup | the start alone, no reset | 54,325 | 2,285 |
 
 Lines from the reports:
 
