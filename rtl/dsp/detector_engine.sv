@@ -56,12 +56,19 @@ module detector_engine
   // detect window start
   logic [7:0] hop_offset;
   logic [2:0] trigger_module;
-  logic       hop_wrapped, trigger;
+  logic       hop_wrapped, trigger, offset_aligned, lag_passed;
 
-  assign hop_offset     = hop_position - FIRST_TRIGGER;
-  assign trigger_module = hop_offset[STAGGER_BITS +: 3];
-  assign trigger        = sample_valid && hop_offset[STAGGER_BITS-1:0] == '0
-                          && (hop_wrapped || hop_position >= 8'(TRIGGER_LAG));
+  assign hop_offset = hop_position - FIRST_TRIGGER;
+
+  // The hop position holds from slot 0 of a period to the slot-5 cycle that presents the
+  // next sample, so its decode is registered a cycle ahead of the trigger to shorten the path.
+  always_ff @(posedge clk) begin
+    trigger_module <= hop_offset[STAGGER_BITS +: 3];
+    offset_aligned <= hop_offset[STAGGER_BITS-1:0] == '0;
+    lag_passed     <= hop_position >= 8'(TRIGGER_LAG);
+  end
+
+  assign trigger = sample_valid && offset_aligned && (hop_wrapped || lag_passed);
 
   always_ff @(posedge clk)
     if (reset)
@@ -73,7 +80,9 @@ module detector_engine
   logic [MODULES-1:0][4:0] frames_seen;
   logic                    trigger_warmup;
 
-  assign trigger_warmup = frames_seen[trigger_module] < 5'(WARMUP_FRAMES);
+  // frames_seen changes only at a trigger, so it too is read a cycle ahead
+  always_ff @(posedge clk)
+    trigger_warmup <= frames_seen[hop_offset[STAGGER_BITS +: 3]] < 5'(WARMUP_FRAMES);
 
   always_ff @(posedge clk)
     if (reset)

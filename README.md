@@ -30,29 +30,31 @@ gate-level smoke test, the four-state run and the bitstream).
 
 ## Status
 
-Figures come from the commits and runs named in `runs/`. The latest figures in this table were
-taken at commit b2a16c4, and the place-and-route figures at 87a03af.
+Figures come from the commits and runs named in `runs/`. The simulation figures were taken at
+commit 8b82223 (the short case again at bfdd3db), the place-and-route figures at 87a03af,
+4b1da69 and bfdd3db.
 
 | Requirement | Status | Figure | Run |
 |---|---|---|---|
-| Latency at or under 2,400 samples, identical in every module after every reset | met in simulation | 2,285 samples in all eight modules, after power-up, a dsp reset, an adc_bit reset, a sample-clock stop and a reference loss, and over six DCO phases | `runs/tb-top-cases.md` |
-| RTL equal to the model sample for sample | met for the six cases run | every carrier and nuller word of every module at the pins | `runs/tb-top-cases.md` |
-| Every carrier nulled by 40 dB at steady state | met in the model | worst 57.7 dB of 512, median 80.6 dB; the RTL reproduces the same DAC words in the long case | `runs/model-nulling.md` |
+| Latency at or under 2,400 samples, identical in every module after every reset | met in simulation | 2,285 samples in all eight modules, after power-up, a dsp reset, an adc_bit reset, a sample-clock stop and a reference loss, and over six DCO phases with lane skew | `runs/tb-top-cases.md` |
+| RTL equal to the model sample for sample | met for the seven cases run | every carrier and nuller word of every module at the pins | `runs/tb-top-cases.md` |
+| Every carrier nulled by 40 dB at steady state | met in the model | worst 57.7 dB of 512, median 80.6 dB; the RTL gives the same DAC words in the long case | `runs/model-nulling.md` |
 | Carrier bank spur on neighbouring bins (review finding R1) | measured | 63.9 dB below the carrier, two bins away | `runs/model-nulling.md` |
 | Combs at zero within 1 ms of a reference loss | met in simulation | 615 us | `runs/tb-top-cases.md` |
 | DAC outputs at midscale within 1 ms of a sample-clock stop | met in simulation | 0.24 us | `runs/tb-top-cases.md` |
 | Restart from stored settings with no host action | met in simulation | full restart after a 100 us clock stop | `runs/tb-top-cases.md` |
-| Every unit at least a third faster than 120 MHz out of context | met except one unit | 158.7 to 737 MHz against 160 MHz; the analysis bank reaches 158.7 MHz | `runs/ooc-units.md` |
-| Full-size place and route, every clock met | open | see `runs/pnr-first.md` | `runs/pnr-first.md` |
-| Every port with its pin and I/O standard | met | 233 port bits on 243 planned balls, checked by `make check-pins` | `doc/pins.rst` |
+| Every unit a third faster than its clock out of context (160 MHz) | met except one unit | 163 to 737 MHz; the analysis bank reaches 158.7 MHz | `runs/ooc-units.md` |
+| Full-size place and route, every clock met | open | every clock met except dsp: best 95.0 MHz against 120 MHz | `runs/pnr-first.md`, `runs/pnr-slot-copies.md`, `runs/pnr-unit-copies.md` |
+| Every port with its pin and I/O standard | met | 233 port bits, checked against the pin plan by `make check-pins` | `doc/pins.rst` |
+| Clock crossings bounded in the routed design | met where measured | clk20 to dsp 0.92 ns (bound 3.5 ns), adc_bit to dsp 3.19 ns, dsp to dac 5.20 ns (window 16.7 ns) | `runs/pnr-slot-copies.md` |
 | Bitstream packs | not run | `make release` | |
-| 90 % line coverage, gate-level smoke test, four-state run | not run | `make release` | |
+| 90 % line coverage, gate-level smoke test, four-state run, four seeds | not run | `make release` | |
 
-Utilization after synthesis (commit 87a03af): 39,072 LUT4 equivalents (47 %), 56,859
-flip-flops (68 %), 162 of 208 block RAMs, 121 of 156 multipliers. The units table of the
-architecture estimated about 53,000 LUTs, 146 RAMs and 121 multipliers; the synthesis banks
-need 28 RAMs each against 19 (nine frame slots, exact bin sums and the prototype ROM), see
-`doc/specification.rst`.
+Utilization after place and route (commit 4b1da69): 42,504 logic cells (50.8 %), 56,766
+flip-flops (67.9 %), 162 of 208 block RAMs, 121 of 156 multipliers, 233 of 365 I/O. The units
+table of the architecture estimated about 53,000 LUTs, 146 RAMs and 121 multipliers; the
+synthesis banks need 28 RAMs each against 19 (nine frame slots, exact bin sums and the
+prototype ROM), see `doc/specification.rst`.
 
 ## Known issues
 
@@ -63,8 +65,14 @@ need 28 RAMs each against 19 (nine frame slots, exact bin sums and the prototype
   testbench drives the table-write interface of the control block directly.
 - The frame counter and the time-invalid flag are not built, so review finding R5's frame
   counter check is not run.
-- Full-size place and route has run once with `--timing-allow-fail`; see
-  `runs/pnr-first.md` for what it met and missed.
+- The dsp clock does not close at full size. Three exploratory runs (`--timing-allow-fail`)
+  reached 87.8, 95.0 and, with per-unit register copies, the figure in
+  `runs/pnr-unit-copies.md`. The limit is the distance from the slot counter, sample reader
+  and reset synchronizer in the upper left to units the placer spreads over the whole die,
+  and then the depth of the schedule logic in the engine and banks. A copy of one register
+  stays where the placer puts it, next to its source; a chain of registers per unit with the
+  whole sample path running one sample period behind the reader (and one padding stage less
+  in the DAC formatter) is the next step, with region constraints per bank after it.
 - The analysis bank reaches 158.7 MHz out of context with the static placer, under the
   160 MHz target (179 MHz with the default placer). Its worst path is the FFT core's frame
   marker, which fans out to the butterfly control.
