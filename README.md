@@ -31,7 +31,7 @@ gate-level smoke test, the four-state run and the bitstream).
 ## Status
 
 Figures come from the commits and runs named in `runs/`. The simulation figures were taken at
-commit 8b82223 (the short case again at bfdd3db), the place-and-route figures at 87a03af,
+commit 621c153, the place-and-route figures at 87a03af,
 4b1da69 and bfdd3db; the last run, on 621c153, is in `runs/` if it finished.
 
 | Requirement | Status | Figure | Run |

@@ -36,7 +36,10 @@ Info:    routing  1.95  2.34 Net transform.first[7] (51,30) -> (45,54)
 Info:      logic  0.18  2.52 Source transform.stages[1].bf2i.out_first_LUT4_C.F
 ```
 
-With nextpnr's default placer the same unit reached 179.2 MHz, and the forward core alone
+After the engine's window-start decode was registered a cycle ahead (621c153), the engine
+alone reaches 164.96 MHz on the same settings (163.19 MHz before).
+
+With nextpnr's default placer the analysis bank reached 179.2 MHz, and the forward core alone
 reaches 192.6 MHz here, so the miss is one of placement spread. The fix left for the next
 step is to register the frame marker again next to each butterfly. Not checked here: hold,
 which nextpnr reports only where it fails, and any seed other than 1.

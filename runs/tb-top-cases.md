@@ -3,7 +3,7 @@
 | field | value |
 |---|---|
 | command | `tb/top/run.sh short`, `long`, `reset_adc_bit`, `clock_stop`, `ref_loss`, `dco_sweep`, `powerup` |
-| commit | 8b82223 for every case; the short case again at bfdd3db (register copies kept apart, no change in simulation); the first passing runs were at b2a16c4 |
+| commit | 621c153 for every case (earlier passing runs at b2a16c4 and 8b82223 gave the same figures) |
 | tools | Verilator 5.046 (`--binary --timing`), Python 3.11.7, NumPy 2.4.6 |
 | options | seed `+verilator+seed+5`, fault-machine good time 2,500 local cycles (100 us) instead of 10 ms |
 | run time | 1.5 to 2.5 min per case (two simulation passes and the model), 11 min for the six DCO phases |
