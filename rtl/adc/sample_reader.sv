@@ -67,49 +67,34 @@ module sample_reader #(
     assign hop_position = hop;
 
     // Copies of the outputs, one per user, so each can be placed next to the logic it feeds.
-    // Each copy computes the same next value and stores it under its own mask, and the keep
-    // attribute stops synthesis from merging the copies back into one register.
+    // Each copy computes the same next value, and the keep attribute stops synthesis from
+    // merging the copies back into one register.
     for (genvar copy = 0; copy < COPIES; copy++) begin : copies
-        localparam logic       VALID_MASK = 1'(copy);
-        localparam logic [7:0] HOP_MASK = 8'(37 * copy + 1);
-
-        logic       valid_stored;
-        logic [7:0] hop_stored;
-
         initial begin
-            valid_stored = VALID_MASK;
-            hop_stored = HOP_MASK;
+            sample_valid_copies[copy] = 1'b0;
+            hop_position_copies[copy] = '0;
         end
 
         (* keep *)
         always_ff @(posedge clk) begin
             if (reset) begin
-                valid_stored <= VALID_MASK;
-                hop_stored <= HOP_MASK;
+                sample_valid_copies[copy] <= 1'b0;
+                hop_position_copies[copy] <= '0;
             end else begin
-                valid_stored <= (slot == 3'd4) ^ VALID_MASK;
+                sample_valid_copies[copy] <= slot == 3'd4;
                 if (sample_valid_copies[copy])
-                    hop_stored <= (hop_position_copies[copy] + 8'd1) ^ HOP_MASK;
+                    hop_position_copies[copy] <= hop_position_copies[copy] + 8'd1;
             end
         end
-
-        assign sample_valid_copies[copy] = valid_stored ^ VALID_MASK;
-        assign hop_position_copies[copy] = hop_stored ^ HOP_MASK;
     end
 
     for (genvar copy = 0; copy < SAMPLE_COPIES; copy++) begin : sample_copies
-        localparam logic [LANES*BITS-1:0] MASK = {LANES{BITS'(copy + 1)}};
-
-        logic [LANES*BITS-1:0] stored;
-
-        initial stored = MASK;
+        initial samples_copies[copy] = '0;
 
         (* keep *)
         always_ff @(posedge clk)
             if (slot == 3'd5)
-                stored <= held ^ MASK;
-
-        assign samples_copies[copy] = stored ^ MASK;
+                samples_copies[copy] <= held;
     end
 
 endmodule

@@ -30,30 +30,18 @@ module reset_sync_copies #(
     // One last stage per user, so each reset net stays next to the logic it drives. The keep
     // attribute stops synthesis from merging the copies back into one flop.
     for (genvar copy = 0; copy < COPIES; copy++) begin : copies
-        if (copy % 2 == 0) begin : plain
-            initial stored[copy] = 1'b1;
+        initial stored[copy] = 1'b1;
 
-            (* keep *)
-            always_ff @(posedge clk or posedge async_reset) begin
-                if (async_reset)
-                    stored[copy] <= 1'b1;
-                else
-                    stored[copy] <= chain[STAGES-2];
-            end
-            assign reset[copy] = stored[copy];
-        end else begin : inverted
-            initial stored[copy] = 1'b0;
-
-            (* keep *)
-            always_ff @(posedge clk or posedge async_reset) begin
-                if (async_reset)
-                    stored[copy] <= 1'b0;
-                else
-                    stored[copy] <= ~chain[STAGES-2];
-            end
-            assign reset[copy] = ~stored[copy];
+        (* keep *)
+        always_ff @(posedge clk or posedge async_reset) begin
+            if (async_reset)
+                stored[copy] <= 1'b1;
+            else
+                stored[copy] <= chain[STAGES-2];
         end
     end
+
+    assign reset = stored;
 
     // Report the state from a flop of its own
     always_ff @(posedge clk or posedge async_reset) begin
