@@ -31,8 +31,9 @@ gate-level smoke test, the four-state run and the bitstream).
 ## Status
 
 Figures come from the commits and runs named in `runs/`. The simulation figures were taken at
-commit 621c153, the place-and-route figures at 87a03af,
-4b1da69 and bfdd3db; the last run, on 621c153, is in `runs/` if it finished.
+commit 621c153 (476a2a6 passes the short case, the sample-path and ADC unit tests), the place-and-route figures at 87a03af,
+4b1da69, bfdd3db and 621c153. The last RTL change, 476a2a6, has been simulated but not yet
+placed and routed.
 
 | Requirement | Status | Figure | Run |
 |---|---|---|---|
@@ -44,7 +45,7 @@ commit 621c153, the place-and-route figures at 87a03af,
 | DAC outputs at midscale within 1 ms of a sample-clock stop | met in simulation | 0.24 us | `runs/tb-top-cases.md` |
 | Restart from stored settings with no host action | met in simulation | full restart after a 100 us clock stop | `runs/tb-top-cases.md` |
 | Every unit a third faster than its clock out of context (160 MHz) | met except one unit | 163 to 737 MHz; the analysis bank reaches 158.7 MHz | `runs/ooc-units.md` |
-| Full-size place and route, every clock met | open | every clock met except dsp: best 114.9 MHz against 120 MHz (bfdd3db) | `runs/pnr-first.md`, `runs/pnr-slot-copies.md`, `runs/pnr-unit-copies.md` |
+| Full-size place and route, every clock met | open | every clock met except dsp: best 114.9 MHz against 120 MHz (bfdd3db) | `runs/pnr-first.md`, `runs/pnr-slot-copies.md`, `runs/pnr-unit-copies.md`, `runs/pnr-engine-trigger.md` |
 | Every port with its pin and I/O standard | met | 233 port bits, checked against the pin plan by `make check-pins` | `doc/pins.rst` |
 | Clock crossings bounded in the routed design | met where measured | clk20 to dsp 0.92 ns (bound 3.5 ns), adc_bit to dsp 3.19 ns, dsp to dac 5.20 ns (window 16.7 ns) | `runs/pnr-slot-copies.md` |
 | Bitstream packs | not run | `make release` | |
@@ -67,11 +68,13 @@ prototype ROM), see `doc/specification.rst`.
   counter check is not run.
 - The dsp clock does not close at full size. Exploratory runs (`--timing-allow-fail`) reached
   87.8 MHz, then 95.0 MHz with per-unit slot copies, then 114.9 MHz with per-unit copies of the
-  sample reader's outputs and the dsp reset (`runs/pnr-unit-copies.md`). What limits it now is
-  the depth of the schedule logic inside the units (first the detector engine's window-start
-  decode, registered a cycle ahead in 621c153) and the spread of each bank over the die;
-  region constraints per bank are the next step. Release runs without `--timing-allow-fail`
-  and on four seeds have not been made.
+  sample reader's outputs and the dsp reset (`runs/pnr-unit-copies.md`). The next run, with
+  the engine's trigger decode registered ahead, fell to 92.6 and 86.6 MHz on two seeds because
+  the inverter of an inverted reset copy was placed across the die; 476a2a6 stores the copies
+  plainly and has not been placed and routed yet (`runs/pnr-engine-trigger.md`). After that,
+  the limits are the schedule logic depth inside the units and the spread of each bank over
+  the die, for which region constraints per bank are the next step. Release runs without
+  `--timing-allow-fail` and on four seeds have not been made.
 - The analysis bank reaches 158.7 MHz out of context with the static placer, under the
   160 MHz target (179 MHz with the default placer). Its worst path is the FFT core's frame
   marker, which fans out to the butterfly control.
