@@ -29,6 +29,9 @@ Documents
      - Bank and pin plan
    * - `Pin table <pin_table.rst>`_
      - Every port with its ball and I/O standard
+   * - `Floorplan <floorplan.rst>`_
+     - The placement regions of the sample-path banks, why they lie where they do, and the
+       placement of the committed seed
    * - `Model <model.rst>`_
      - The bit-exact model and the resonator plant
    * - `Design review <design_review.rst>`_

@@ -74,6 +74,8 @@ def main():
     parser.add_argument("--case", default="short")
     parser.add_argument("--samples", type=int, help="shorten the case")
     parser.add_argument("--reuse", action="store_true", help="keep the synthesis of an earlier run")
+    parser.add_argument("--threads", type=int, default=int(os.environ.get("GATE_THREADS", "8")),
+                        help="simulation threads of the netlist model")
     args = parser.parse_args()
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
@@ -82,7 +84,6 @@ def main():
     # synthesize the top level as the testbench builds it
     parameters = testbench_parameters()
     rtl = gate_sources.read_list(ROOT / "flow" / "rtl_files.f")
-    rtl = run.top_copy(rtl, str(build))
     netlist = build / "readout_top_gate.v"
     log("synthesizing readout_top with " + " ".join(f"{name}={setting}" for name, setting in parameters))
     command = [sys.executable, str(ROOT / "tb" / "unit" / "gate" / "netlist.py"), "--top", "readout_top",
@@ -108,7 +109,8 @@ def main():
     def build_netlist(build_root):
         folder = os.path.join(build_root, "obj_gate")
         binary = os.path.join(folder, "Vtb_top")
-        command = ["verilator", "--binary", "--timing", "-j", "2", "-O2", "--x-assign", "unique",
+        command = ["verilator", "--binary", "--timing", "-j", str(max(2, args.threads)), "-O2",
+                   "--threads", str(args.threads), "--x-assign", "unique",
                    "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_top",
                    "-I" + str(include), "-I" + str(TOP), "-CFLAGS", "-O1", "--Mdir", folder, "-o", "Vtb_top",
                    str(netlist)] + testbench
