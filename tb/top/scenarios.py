@@ -1004,6 +1004,89 @@ class Scenario:
                      "--pages", str(pages), "--after", str(sent_ps)]
         self.snapshot_check(result, tally, "arm_in_readback", arguments + self.epoch_arguments(result, start_frame))
 
+    def step_power_replay(self, number=0x9000_0041, value=0xA7000001):
+        """The first register traffic after power-up: the new session's query, then a copy of a write
+        that the earlier session sent before the power was lost and resends now, then the new session
+        numbered above the earlier one, which leaves later copies stale."""
+        earlier = host.Host(self.schedule, port=self.session.port + 20)
+        self.sessions.append(earlier)
+
+        # ask for the last number before any request has run
+        query = self.request("power_query", [host.query()], statuses=[host.IN_RESET], reads={0: 0},
+                             expect="query", sequence=0xC0DE0000 + len(self.schedule.lines))
+
+        # resend a write that ran before the power-up
+        copy = self.request("power_copy", [host.write(PROBE_ADDRESS, value)], session=earlier, sequence=number)
+        after = self.request("power_query_after_copy", [host.query()], reads={0: number}, expect="query",
+                             sequence=0xC0DE0000 + len(self.schedule.lines))
+
+        # The earlier session had sent up to number + 1, so the new one starts at number + 2 with a request
+        # that writes nothing.
+        self.session.sequence = number + 2
+        first = self.request("power_first", [host.read(0x0001_0000)])
+        again = self.request("power_copy_again", [host.write(PROBE_ADDRESS, value)], session=earlier,
+                             sequence=number, expect="stale")
+        following = self.request("power_copy_following", [host.write(PROBE_ADDRESS, value + 1)], session=earlier,
+                                 sequence=number + 1, expect="stale")
+
+        # send the stored request's number from the earlier session's port
+        other = self.request("power_other_port", [host.write(PROBE_ADDRESS, value + 2)], session=earlier,
+                             sequence=number + 2, expect="stale")
+        self.request("power_read", [host.read(PROBE_ADDRESS)], reads={0: value})
+        self.values[PROBE_ADDRESS] = value
+        self.last_executed = self.session.sequence - 1
+        self.checks.append(lambda result, tally: self.check_power_replay(result, tally, query, copy, after, first,
+                                                                         [again, following], value))
+        self.checks.append(lambda result, tally: self.check_other_port(result, tally, other))
+
+    def check_power_replay(self, result, tally, query, copy, after, first, late, value):
+        replies = [result.reply_to(record) for record in (query, copy, after, first)]
+        if not tally.check(all(reply is not None for reply in replies),
+                           f"bridge_power_replay: the query, the copy, the second query and the new session's "
+                           f"first request answered ({[reply is not None for reply in replies]})"):
+            return
+        answer, ran, known, started = replies
+
+        # check that nothing ran before the copy
+        sent = {record["label"]: result.sent[record["label"]] for record in (query, copy, first) + tuple(late)}
+        ran_before = [record["label"] for record in self.records() if record["expect"] == "execute"
+                      and record["label"] in result.sent and result.sent[record["label"]][0] < sent["power_copy"][0]]
+        tally.check(answer.statuses() == [host.IN_RESET] and answer.operations[0].data == 0 and not ran_before,
+                    f"bridge_power_replay: the first query after power-up answers status 1 with no number, and no "
+                    f"request runs before the copy (status {answer.statuses()}, data {answer.operations[0].data}, "
+                    f"run before {ran_before})")
+
+        # count the copy's runs after its send
+        runs = [sample for sample, address, data in result.strobes if (address, data) == (PROBE_ADDRESS, value)]
+        log(f"bridge_power_replay: copy {copy['sequence']:#010x} sent at sample {sent['power_copy'][1]}, "
+            f"table strobes at {runs}, reply status {ran.statuses()}")
+        tally.check(ran.statuses() == [host.DONE] and ran.sequence == copy["sequence"] and len(runs) == 1
+                    and runs[0] > sent["power_copy"][1],
+                    f"bridge_power_replay: the copy of a write numbered {copy['sequence']:#010x} runs again and is "
+                    f"answered done (status {ran.statuses()}, strobes at {runs})")
+
+        # compare the second query with the copy, which reads as a write that ran only once
+        tally.check(known.statuses() == [host.DONE] and known.operations[0].data == copy["sequence"],
+                    f"bridge_power_replay: the query after the copy answers status 0 with its number "
+                    f"({known.statuses()}, {known.operations[0].data:#010x})")
+
+        # check the copies behind the new session's first request
+        statuses = [None if result.reply_to(record) is None else result.reply_to(record).statuses() for record in late]
+        strobes = result.strobe_counts()
+        counts = [strobes.get((PROBE_ADDRESS, record["operations"][0].data), 0) for record in late]
+        tally.check(started.statuses() == [host.DONE] and statuses == [[host.STALE], [host.STALE]]
+                    and counts == [1, 0],
+                    f"bridge_power_replay: after the new session's request {first['sequence']:#010x} both later "
+                    f"copies are stale and run nothing (statuses {statuses}, strobes of their values {counts})")
+
+    def check_other_port(self, result, tally, other):
+        reply = result.reply_to(other)
+        statuses = None if reply is None else reply.statuses()
+        count = result.strobe_counts().get((PROBE_ADDRESS, other["operations"][0].data), 0)
+        tally.check(statuses == [host.STALE] and count == 0,
+                    f"bridge_other_port: number {other['sequence']:#010x} of the stored request sent from another port "
+                    f"is stale, not a repeat, and runs nothing (statuses {statuses}, {count} strobes)")
+
     def step_restart_retry(self, ready, value=0xE2000001):
         """A dsp write sent while the sequencer holds dsp in reset after a restart command, and the
         host's retry under a new number once step 8 is back."""
@@ -1635,6 +1718,23 @@ def plant(result, name):
     elif name == "sdram_reset_moved":
         result.log_lines = [line.replace("resetting sdram alone at sample 78000", "resetting sdram alone at sample 78001")
                             for line in result.log_lines]
+    elif name == "copy_stale":
+        # as if the board had kept its last number through the power-up
+        reply = next(r for replies in result.replies.values() for r in replies if len(r.operations) == 1
+                     and (r.operations[0].code, r.operations[0].address, r.operations[0].data)
+                     == (host.WRITE, PROBE_ADDRESS, 0xA7000001))
+        reply.operations[0].status = host.STALE
+        result.strobes = [s for s in result.strobes if (s[1], s[2]) != (PROBE_ADDRESS, 0xA7000001)]
+    elif name == "power_queries":
+        # the first query as if the board had kept its number, the second as if it had none
+        queries = sorted((r for replies in result.replies.values() for r in replies
+                          if len(r.operations) == 1 and r.operations[0].code == host.QUERY), key=lambda r: r.frame.time_ps)
+        queries[0].operations[0].status, queries[0].operations[0].data = host.DONE, 0x90000040
+        queries[1].operations[0].status, queries[1].operations[0].data = host.IN_RESET, 0
+    elif name == "other_port_repeat":
+        reply = next(r for replies in result.replies.values() for r in replies if len(r.operations) == 1
+                     and (r.operations[0].code, r.operations[0].data) == (host.WRITE, 0xA7000003))
+        reply.operations[0].status = host.DONE
     elif name == "retry_twice":
         sample, address, data = next(s for s in reversed(result.strobes) if s[1] == PROBE_ADDRESS)
         result.strobes.append((sample + 1, address, data))
@@ -1647,4 +1747,4 @@ PLANTS = ["reply_status", "drop_reply", "read_data", "extra_strobe", "arp_addres
           "stream_value", "stream_lost", "timeout", "ttl", "gap", "cut_status", "tx_timing", "mdio_write",
           "irig_seconds", "stream_flags", "readback_word", "stale_ran", "error_count", "burst_lost", "irig_early",
           "capture_word", "status_after_reset", "start_frame", "retry_twice", "capture_aborted", "arm_refused",
-          "retry_refused", "retry_sequence", "sdram_reset_moved"]
+          "retry_refused", "retry_sequence", "sdram_reset_moved", "copy_stale", "power_queries", "other_port_repeat"]
