@@ -625,12 +625,13 @@ Found while building the register bridge
      - A copy of a write that ran before a power-up and arrives after it runs a second
        time, because a power-up clears ``last``.
      - low
-     - None. Nothing in the board survives a power-up, and the request header has no field
-       that could tell the copy apart. Check the effect of writes that act on each write
-       whenever the first query of a session answers status 1.
+     - None in the design. Nothing in the board survives a power-up, and the request header
+       has no field that could tell the copy apart. Rule for the host. Query before any
+       resend, and after a status 1 answer resend nothing, number the next request above
+       every earlier number and check the effect of the unanswered requests (see
+       `Interface <interface.rst>`_, "Model-checked rules").
      - ``make model`` (bridge_power_replay keeps the counterexample), ``tb/unit/bridge``
-       (case "copy of a write after a power-up"), ``tb_top:bridge_power_replay`` (not
-       written).
+       (case "copy of a write after a power-up"), ``tb_top:power_replay``.
 
 Found while building the FIFO and the IRIG-B decoder
 ----------------------------------------------------

@@ -1291,6 +1291,13 @@ which the FPGA and the SDRAM drive DQ together.
 Where requests meet
 -------------------
 
+The tables below give the outcome that a host or a testbench can check wherever two requests
+can reach one address or resource, and the test that shows it. Where the order is free, the
+table says so.
+
+Registers and the detector table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -1339,44 +1346,6 @@ Where requests meet
    * - Restart write followed by dsp operations in the same request
      - The sequencer is at step 0 one eth cycle after the restart operation, so the dsp
        operations after it get status 1.
-   * - eth reset in the middle of a request
-     - The request stops. A resend is answered from the stored reply, with status 4 for every
-       operation that had not ended (see `Sequence numbers`_).
-   * - Block read after one that failed or timed out
-     - Words still in the readback FIFO are dropped before the new read is raised. The
-       bridge raises it once the FIFO has shown no word for 16 eth cycles.
-   * - Snapshot readback during a capture
-     - Refused with status 3.
-   * - Snapshot arm during a capture
-     - Ignored. The running capture continues.
-   * - Snapshot arm while a readback runs
-     - Accepted. The capture starts as usual at the next module-0 frame start, the capture
-       FIFO holds its words, and the readback finishes before the first capture page is
-       written.
-   * - Snapshot abort against the first frame start
-     - If the dsp side has taken the frame start, the capture ends at once with its start
-       frame set and no page. Otherwise it ends with no start frame. Either way the status
-       reads aborted.
-   * - Snapshot block read while the words of the previous one are still in the readback
-       FIFO
-     - Acknowledged once there is room for all its words. Its words follow those of the
-       previous read.
-   * - Snapshot arm or block read while the SDRAM initializes, or arm while the dsp domain
-       is in reset
-     - Refused with status 1. Register reads and the settings are answered.
-   * - dsp reset during a capture
-     - The capture ends as aborted. The pages counted in pages written are complete.
-   * - sdram reset during a capture or readback
-     - Both end. The capture and readback FIFOs are flushed on both sides, the SDRAM contents
-       are lost, and the power-up sequence runs again.
-   * - eth reset during a readback
-     - The readback FIFO is flushed and the rest of the block read is dropped. A capture
-       continues.
-   * - Two hosts
-     - Order is free. Each request executes only if it is newer than the last executed. See
-       `Sequence numbers`_.
-   * - Request repeated by a restarted host
-     - Answered from the stored reply or as stale. Each session must start with the query.
    * - Sticky fault clear against a new fault in the same cycle
      - The fault wins and the bit stays set.
    * - Monitor limit or good-time write
@@ -1389,6 +1358,226 @@ Where requests meet
    * - Module enable cleared while the module's datagram is in the board
      - A datagram that is complete in the packetizer's buffer is sent. One still in the
        FIFO is discarded when it arrives.
+
+Snapshot memory
+~~~~~~~~~~~~~~~
+
+The SDRAM controller runs one operation at a time and never interrupts one. It picks the
+next in a fixed order: a refresh that is due, then a block read accepted earlier, then a
+whole capture page. The sdram side of the register port takes one access at a time, and the
+register bridge raises the next access only after the current one has ended. For a block
+read that is when the bridge has taken its last word, at one word every five eth cycles,
+while the controller delivers one word every sdram cycle. At the pins an arm or a block read
+therefore always reaches the controller after the bursts of the block read before it, about
+7.7 µs after the last burst of a 256-word read. Only ``tb/unit/sdram``, which drives the
+register port directly, can make an arm meet read bursts inside the controller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 46 26
+
+   * - Case
+     - Outcome
+     - Test
+   * - Refresh falls due during a burst
+     - The burst runs to its end, and the refresh is issued before the next operation and
+       within its deadline.
+     - ``tb/unit/sdram:refresh_under_readback``, ``capture_across_refresh`` and
+       ``long_capture``. The SDRAM model of every top-level case checks each deadline.
+   * - Capture page ready while a block read is pending
+     - Only a block read accepted before the arm can be pending then. It goes first, and
+       the page waits in the capture FIFO. A capture write never follows read data on the
+       bus, because the first page of a capture is complete long after such a read has
+       ended.
+     - ``make model`` (sdram), ``tb/unit/sdram:arm_during_readback``
+   * - Arm while a block read is in its bursts
+     - Accepted with status 0. Every word of the block read arrives in order, and the
+       capture starts at the first module-0 frame start after the arm and is complete.
+     - ``tb/unit/sdram:arm_during_readback``. ``tb_top:snapshot`` (check arm_in_readback)
+       sends a block read and an arm in one request, so there the arm follows the bursts.
+   * - Block read during a capture, armed or running
+     - Refused with status 3. Nothing is read, and the capture continues.
+     - ``tb/unit/sdram:busy``. No top-level case.
+   * - Arm during a capture
+     - Answered with status 0 and ignored. The running capture continues.
+     - ``tb/unit/sdram:busy``. No top-level case.
+   * - Module select or length written during a capture
+     - Stored, and read back with the new value at once. The running capture keeps the
+       values taken at its arm, and the next arm takes the new ones.
+     - None.
+   * - Abort during a capture
+     - The capture ends as aborted at the next page boundary of the stream, and pages
+       written counts whole pages only.
+     - ``tb/unit/sdram:busy``
+   * - Abort against the first frame start
+     - If the dsp side has taken the frame start, the capture ends at once with its start
+       frame set and no page. Otherwise it ends with no start frame. Either way the status
+       reads aborted.
+     - ``tb/unit/sdram:abort_before_start``
+   * - Arm within a few cycles of the end of a capture
+     - Accepted. The capture starts once the dsp side has answered the end of the previous
+       one.
+     - None.
+   * - Block read while the words of the previous one are still in the readback FIFO
+     - Acknowledged once the FIFO has room for all its words. Its words follow those of the
+       previous read. Through the bridge this happens only after a block read that failed
+       (next row).
+     - ``tb/unit/sdram:readback_full``
+   * - Block read after one that failed or timed out
+     - Words still in the readback FIFO are dropped before the new read is raised. The
+       bridge raises it once the FIFO has shown no word for 16 eth cycles.
+     - ``tb/unit/bridge`` (case "block read cut by a readback reset, and stray words")
+   * - Arm or block read while the SDRAM initializes, or arm while the dsp domain is in
+       reset
+     - Refused with status 1. Register reads and the settings are answered, and the status
+       reads 5 while the SDRAM initializes.
+     - ``tb/unit/sdram:reset_access`` while the SDRAM initializes, ``tb/unit/sdram:dsp_reset``
+       for an arm in the first cycle after a dsp reset (status 0 or 1). ``tb_top:snapshot``
+       reads the status through the SDRAM power-up but sends no arm then.
+   * - dsp reset during a capture
+     - The capture ends as aborted. The pages counted in pages written are complete.
+     - ``tb/unit/sdram:dsp_reset``
+   * - sdram reset during a capture or a readback
+     - Both end. The capture and readback FIFOs are flushed on both sides, the SDRAM
+       contents are lost and the power-up sequence runs again. Every access during the
+       reset gets status 1. The pages written before it are whole and no word is written
+       after it. Status, pages written and start frame read 5, 0 and 0 until the power-up
+       sequence has run, then 0, 0 and 0, and module select and length keep their values.
+       A block read in flight ends with status 1, and its words that did not arrive read
+       as 0.
+     - ``tb_top:snapshot`` (checks snapshot_reset) for a capture, ``tb_top:resets`` (check
+       probe_sdram) for the accesses around the reset, ``tb/unit/sdram:sdram_reset``. A
+       readback cut by an sdram reset is shown only by ``tb/unit/bridge`` (case "block
+       read cut by a readback reset").
+   * - eth reset during a readback
+     - The readback FIFO is flushed and the controller drops the rest of the block read. A
+       capture continues. The request stops, and its resend is answered from the stored
+       reply with status 4 for the block read, the words taken before the reset in place
+       and 0 for the rest.
+     - ``tb/unit/sdram:eth_reset`` for the flush. No test resends the request.
+
+Transmitter
+~~~~~~~~~~~
+
+The transmitter sends one frame at a time and never cuts a frame short for another source.
+It picks the next source when the gap after a frame ends, in the fixed order of
+`Transmit`_: timestream, register replies, ARP, echo.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 46 26
+
+   * - Case
+     - Outcome
+     - Test
+   * - Timestream datagram and register reply waiting together
+     - The datagram goes first, and the reply follows after 12 idle bytes. The packetizer
+       fills its second buffer slot while the first is sent, so the datagrams of one
+       timestream frame leave back to back and a reply waits for all that are queued, at
+       most eight. On the wire a datagram takes 602 bytes with preamble and gap at 64
+       detectors (634 at 68), so a reply waits at most 38.5 µs (40.6 µs).
+     - ``tb/unit/eth`` (check "order: grants SR, timestream first"). ``tb_top:errors`` and
+       ``tb_top:rates`` send block-read replies while datagrams flow and lose no frame,
+       but do not check the order.
+   * - Register reply, ARP reply and echo reply waiting together
+     - Sent in that order. The bridge offers one reply at a time and the MAC holds one ARP
+       and one echo reply, so an ARP reply waits at most for the queued datagrams and one
+       register reply, and an echo reply for an ARP reply as well.
+     - None. ``tb/unit/eth`` and ``tb_top:short`` send each kind alone.
+   * - ARP or echo request while a reply of the same kind waits
+     - Dropped and counted in ``status_rx_dropped``.
+     - None.
+   * - Request raised during a frame or its gap
+     - Served when the gap ends, in the order above. The gap is exactly 12 bytes when a
+       source waits.
+     - ``tb/unit/eth`` (check "order: inter-frame gap"). Every top-level case checks at
+       least 12 idle bytes between frames.
+   * - eth reset during a frame
+     - The frame is cut, and the IPv4 identification starts again at 0. The timestream
+       datagrams waiting in the board are lost (see `Missing frames`_). The reply that was
+       being sent is not sent again by itself, and a resend of its request is answered
+       from the stored reply.
+     - ``tb/unit/eth`` (case eth_reset), ``tb_top:resets`` (check bridge_reset_replay)
+
+Register bridge
+~~~~~~~~~~~~~~~
+
+The bridge keeps one sequence state for every host: ``last``, the stored reply and the
+address and port of the stored request. It takes one request at a time, and the MAC keeps
+the next one in its second buffer until the reply to the current one has been handed over.
+Requests therefore never overlap in the bridge and are judged in the order in which they
+arrive. The rules that keep a host's writes to one run are under `Model-checked rules`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 46 26
+
+   * - Case
+     - Outcome
+     - Test
+   * - Request that arrives while the bridge works on another
+     - Kept in the second request buffer and judged once the reply to the first has been
+       handed over. A third request that finds both buffers full is dropped without a reply
+       and runs nothing.
+     - ``tb_top:errors`` (check "back to back: the first two kept"), ``tb/unit/eth``
+       (case back_to_back)
+   * - Query behind a request
+     - Answered after it, with that request's number if it executed.
+     - ``tb_top:errors`` (check "back to back: the query names the last request that
+       ran")
+   * - Requests of two hosts
+     - The order of arrival decides, and the order between the hosts is free. A request
+       executes only if its number is newer than ``last``, whichever host set it, and the
+       other host's older numbers come back stale.
+     - ``tb_top:registers`` (check bridge_stale_after_execute, two sessions on two ports),
+       ``tb/unit/bridge`` (case "request of an earlier session arrives late"). No test
+       has two hosts send at once.
+   * - Repeat of the last number
+     - From the address and port of the stored request, the stored reply is sent again
+       byte for byte and nothing runs. From any other address or port the repeat is stale.
+     - ``tb_top:registers`` (check bridge_duplicate), ``tb_top:power_replay`` (check
+       bridge_other_port), ``tb/unit/bridge`` (case "sequence rules")
+   * - Delayed duplicate of ``n`` after ``n + 1``
+     - Stale. Nothing runs.
+     - ``tb_top:registers`` (check bridge_duplicate), ``tb/unit/bridge`` (case "sequence
+       rules")
+   * - Stale, malformed or query request between a request and its repeat
+     - Answered from the free page. ``last`` and the stored reply are kept, and the repeat
+       still gets the stored reply.
+     - ``tb_top:registers`` (check bridge_duplicate), ``tb/unit/bridge`` (case "malformed
+       requests")
+   * - Read of the last sequence number (``0x0001_0020``) inside a request
+     - Returns the request's own number, because ``last`` is taken before the first
+       operation runs.
+     - ``tb_top:registers`` (request registers_read)
+   * - eth reset in the middle of a request
+     - The request stops. Before step 2 of `Sequence numbers`_ nothing has run, and a
+       resend executes. After it a resend is a repeat, answered from the stored reply with
+       status 4 for every operation that had not ended. No operation runs twice. A request
+       of three writes cut during its second write is answered 0, 4 and 4 on its resend.
+     - ``tb_top:resets`` (check bridge_reset_replay), ``tb_top:registers`` (check
+       bridge_reset_mid_request), ``tb/unit/bridge`` (cases "resent write across an eth
+       reset runs once" and "eth reset in the middle of a request"), ``make model``
+       (bridge)
+   * - Host that restarts from number 1 on its fixed port without the query
+     - Its first write reuses the number of the last request executed, and the reply of
+       that request, sent late or from the stored reply, is taken for it. The write is
+       reported done without running.
+     - ``tb_top:registers`` (check host_restart), ``tb/unit/bridge`` (case "restarted host
+       without the query"), ``make model`` (bridge_careless)
+   * - Request of an earlier session still in flight after a host restart
+     - It executes with a number newer than the new session's write, which has run. A
+       resend of that write is then answered stale.
+     - ``tb_top:registers`` (check bridge_stale_after_execute), ``tb/unit/bridge`` (case
+       "request of an earlier session arrives late"), ``make model`` (bridge_late_request)
+   * - Copy of a request that ran before a power-up
+     - The first query after the power-up answers status 1 with 0 in the data field. A
+       copy that arrives before any other request executes whatever its number, so it runs
+       a second time and is answered done, and a query after it names the copy's number.
+       Once a request numbered above every earlier number has run, later copies are
+       answered stale.
+     - ``tb_top:power_replay``, ``tb/unit/bridge`` (case "copy of a write after a
+       power-up"), ``make model`` (bridge_power_replay)
 
 Model-checked rules
 -------------------
@@ -1411,8 +1600,9 @@ exactly once must follow these rules:
 * Give each query a sequence number of its own (a random one will do) and take only the
   answer that carries it, because an answer to an earlier query can arrive late.
 * If the first query of a session answers status 1, no request has executed since
-  power-up, and you may start from any number. Later in the session, keep counting from
-  your own numbers.
+  power-up. Number your first request above every number you sent before (any number
+  will do if you sent none), as the power-up rules below require. Later in the session,
+  keep counting from your own numbers.
 * Match a reply by its sequence number on the session's own port, and drop replies to other
   numbers as late duplicates.
 * Read status 5 as "this copy did not run". It proves that the request never ran only while
@@ -1421,54 +1611,38 @@ exactly once must follow these rules:
 * Read status 4 as "may have run". Query, read the registers back and write again under a
   new number if needed.
 
+The bridge model checks a host that follows these rules under loss, duplication and
+reordering, with a host restart and with an eth reset at any step of a request
+(configuration bridge) or a power-up (bridge_power_up). No write runs twice between
+power-ups, a write reported done has run and one reported stale has not, every reply taken
+belongs to its request, and the host can always finish. The counterexamples that the model
+keeps are rows of the register bridge table under `Where requests meet`_.
+
 An eth reset keeps ``last`` and the stored reply, so a copy of a request that ran before it
-is answered from the stored reply and does not run again. A power-up clears them, and the
-first request after it always executes. A copy of a request that ran before a power-up and
-arrives after it therefore runs a second time. This matters for writes that act on each
-write (restart, snapshot command, write 1 to clear), and you should check their effect
-whenever the first query of a session answers status 1.
+is answered from the stored reply and does not run again. A power-up clears them, so the
+first request to arrive after it executes whatever its number. A copy of a request that ran
+before the power-up therefore runs a second time if it arrives first, and nothing in the
+request lets the board tell the copy apart. A query sent after the copy has run answers
+status 0 with the copy's number, exactly as if the request had run once, so only a query
+sent before the copy shows the power-up. To keep each write to one run across a power-up,
+a host must:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 44 22
+* Send the query before it resends a request whose reply it has not taken, and resend only
+  if the answer has status 0.
+* Take a status 1 answer in the middle of a session as a power-up. Resend nothing of the
+  session, and treat every request whose reply you have not taken as status 4.
+* Make the next request one that writes nothing, such as a read of the build commit, and
+  number it above every number that you sent before the power-up. Once it has run, every
+  copy of an earlier request is answered stale.
+* Then read back what the unanswered requests wrote, check the effect of writes that act on
+  each write (restart, snapshot command, write 1 to clear), and write again under new
+  numbers whatever is still needed.
 
-   * - Case
-     - Outcome
-     - Test
-   * - Host that follows the rules, with loss, duplication, reordering, a host restart and
-       an eth reset at any step of a request, or a power-up
-     - No write runs twice between power-ups. A write reported done has run, a write
-       reported stale has not, every reply taken belongs to its request, and the host can
-       always finish.
-     - ``make model`` (bridge, bridge_power_up)
-   * - Host restarts from number 1 on its fixed port without the query
-     - Its first write reuses the number of the last request executed, and the reply of
-       that request, sent late or from the stored reply, is taken for it. The write is
-       reported done without running.
-     - ``make model`` (bridge_careless), ``tb_top:host_restart``,
-       ``tb/unit/bridge`` (case "restarted host without the query")
-   * - A request of the earlier session is still in flight after the restart
-     - It executes with a number newer than the new session's write, which has run. A
-       duplicate of that write is then answered stale.
-     - ``make model`` (bridge_late_request), ``tb_top:bridge_stale_after_execute``,
-       ``tb/unit/bridge`` (case "request of an earlier session arrives late")
-   * - A copy of an executed write arrives after an eth reset
-     - Answered from the stored reply. It does not run again.
-     - ``make model`` (bridge), ``tb_top:bridge_reset_replay``,
-       ``tb/unit/bridge`` (case "resent write across an eth reset runs once")
-   * - An eth reset stops a request of three writes during its second write, and the host
-       resends it
-     - The resend is a repeat. Its reply shows 0, 4 and 4. The first write ran once, the
-       second at most once and the third not at all.
-     - ``make model`` (bridge), ``tb_top:bridge_reset_mid_request``,
-       ``tb/unit/bridge`` (case "eth reset in the middle of a request")
-   * - A copy of an executed write arrives after a power-up
-     - It executes again.
-     - ``make model`` (bridge_power_replay), ``tb_top:bridge_power_replay``,
-       ``tb/unit/bridge`` (case "copy of a write after a power-up")
-   * - Delayed duplicate of ``n`` after ``n + 1``, and a repeat of the last request
-     - Stale, and the stored reply.
-     - ``tb_top:bridge_duplicate``, ``tb/unit/bridge`` (case "sequence rules")
+These rules leave out datagrams of the earlier session that are still in the network when
+the board starts. The PHY alone is held in reset for 10 ms after a power-up, which is long
+against the time a datagram spends on the board's own network segment. The bridge model
+keeps the second run as a counterexample (bridge_power_replay) and does not model these
+rules, so they rest on the argument above and on ``tb_top:power_replay``.
 
 SDRAM controller
 ~~~~~~~~~~~~~~~~
@@ -1534,4 +1708,4 @@ meets that by accepting a block read only when the FIFO has room for all its wor
      - ``tb/unit/sdram:page_cross_read``
    * - Capture armed while a readback runs
      - Both complete, nothing lost
-     - ``tb/unit/sdram:arm_during_readback``, ``tb_top:snapshot_arm_during_readback``
+     - ``tb/unit/sdram:arm_during_readback``

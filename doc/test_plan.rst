@@ -228,6 +228,25 @@ frames.
      - passes, 61 checks, and fails on each of the planted faults ``capture_word``,
        ``status_after_reset``, ``start_frame``, ``capture_aborted``, ``arm_refused``,
        ``retry_refused``, ``retry_sequence``, ``retry_twice`` and ``sdram_reset_moved``
+   * - ``tb_top:power_replay``
+     - The first register traffic after power-up, as a host that lost the board's power
+       would send it. A single run cannot power-cycle the board, so the power-up is the
+       start of the simulation. The new session's query answers status 1 with 0 in the
+       data field, and no request has run. A copy of a dsp write numbered 0x9000_0041 then
+       arrives from the earlier session's port. It causes exactly one table strobe and is
+       answered done, and a second query names its number. The new session then sends a
+       read numbered 0x9000_0043, above the earlier session's numbers. After it a second
+       copy of the write, a copy of the earlier session's next write (0x9000_0042) and a
+       write numbered 0x9000_0043 from the earlier port (``bridge_other_port``) are all
+       stale and run nothing. The table is then loaded and every DAC word is compared with
+       the model. The case shows the second run and the host rule at the pins. It does not
+       show that the write ran before the power-up, which is assumed, that a real
+       power-up clears the bridge as the start of the simulation does, or how long a
+       datagram can outlive the board's start in a real network.
+     - Register protocol, Where requests meet, DR-53
+     - Release
+     - passes, 49 checks, and fails on each of the planted faults ``copy_stale``,
+       ``power_queries`` and ``other_port_repeat``
 
 Control, input and output
 -------------------------
@@ -663,9 +682,18 @@ that the top-level testbench now covers under other names are listed with them.
        at the next module-0 frame start, and no word of either is lost.
      - DR-42
      - outside CI
-     - passes as a check of ``tb_top:snapshot``. The arm is acknowledged after the bridge
-       has taken the words of the block read, so the arm meets the read bursts inside the
-       SDRAM controller only in ``tb/unit/sdram``.
+     - passes as a check of ``tb_top:snapshot``, with the block read and the arm in one
+       request. The top level cannot make the arm meet the read bursts inside the SDRAM
+       controller. The bridge runs one operation at a time and raises the arm only after it
+       has taken the last word of the block read. It takes one word every five eth cycles
+       while the controller delivers one every sdram cycle, so after a block read of 256
+       words, the longest there is, the arm reaches the controller about 7.7 µs after the
+       last burst. A second host session does not help, because the MAC holds the next
+       request until the reply to the current one has been handed over. An eth reset frees
+       the bridge, but it holds the PHY and eth_rx in reset for 1,250 eth cycles in the
+       testbench (10 ms on the board), against about 2.7 µs of bursts. The meeting is
+       therefore shown only by ``tb/unit/sdram:arm_during_readback``, which drives the
+       register port directly.
    * - ``tb_top:bridge_reset_mid_request``
      - An eth reset during the second of three writes. The resend is answered 0, 4, 4, the
        first write ran once, the second at most once and the third never.
@@ -676,7 +704,7 @@ that the top-level testbench now covers under other names are listed with them.
      - A copy of an executed write that arrives after a power-up runs again, as specified.
      - DR-53
      - outside CI
-     - not written
+     - covered by ``tb_top:power_replay``
    * - ``tb_top:irig``
      - IRIG-B time latched at the timestream frame start, and the time-invalid flag after
        each reset and loss of IRIG-B until one good frame.
