@@ -844,8 +844,10 @@ reply to the current one has been handed over. A stale, malformed or query reque
 answered with the request itself, its status bytes set and, for the query, the data field
 filled. A block read is carried out over the snapshot port and its words come from the
 readback FIFO. If that FIFO closes (an sdram reset) or no word arrives for 4,096 eth cycles
-(32.8 µs), the operation ends with status 1, and the words that did not arrive read as 0. The
-words of a block read whose status is not 0 read as 0.
+(32.8 µs), the operation ends with status 1. The words that arrived before it are in place
+and the rest read as 0. A block read refused with status 1 or 3 reads as 0 in every word.
+Whatever its status, the block read of a request that executes is followed in the reply by
+the space for all its words, and only a stale or malformed reply leaves the space out.
 
 A request is malformed, and gets status 6 in every whole operation and runs nothing, if any
 of these holds:
