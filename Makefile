@@ -27,7 +27,7 @@ SOURCES   = $(RTL_FILES) $(SIM_FILES)
 TOOLS_PNR = --tool "yosys -V" --tool "nextpnr-ecp5 --version 2>&1"
 
 .PHONY: all ci flow-test lint model-test unit tb-short tb-long synth pack check-pins ooc pnr release \
-        model model-nulling mutation tools build-link rates rate-snapshot rate-network
+        model model-nulling mutation tools build-link rates rate-snapshot rate-network crossings
 
 all: ci
 
@@ -113,6 +113,27 @@ pnr: synth
 	  flow/placement_picture.py flow/check_io_cells.py flow/dac_skew.py $(FLOORPLAN) $(TOOLS_PNR) \
 	  -- env NEXTPNR="$(NEXTPNR)" PLACER=$(PLACER) FLOORPLAN=$(FLOORPLAN) LPF="$(LPF)" \
 	     ALLOW_TIMING_FAIL=$(ALLOW_TIMING_FAIL) bash flow/pnr.sh $(SEED)
+
+# The figures are written into the clock plan even when a limit fails, so that the table
+# shows the failing line.
+PNR_DIR       ?= $(BUILD)/pnr/seed$(SEED)
+CROSSINGS_DIR ?= $(PNR_DIR)
+COMMIT        ?= $(shell git rev-parse --short HEAD 2>/dev/null)$(if $(filter 1,$(BUILD_DIRTY)),+changes)
+
+crossings: build-link
+	@test -f $(PNR_DIR)/routed.json -a -f $(PNR_DIR)/report.json || \
+	  { echo "crossings: FAILED, no routed design and report in $(PNR_DIR) (make pnr SEED=$(SEED))"; exit 1; }
+	mkdir -p $(CROSSINGS_DIR)
+	rm -f $(CROSSINGS_DIR)/crossings.json $(CROSSINGS_DIR)/crossings.txt
+	status=0; \
+	env CROSSINGS_REPORT=$(PNR_DIR)/report.json CROSSINGS_OUTPUT=$(CROSSINGS_DIR)/crossings \
+	  CROSSINGS_RUN="seed $(SEED) of commit $(COMMIT)" CROSSINGS_SPEED=$(SPEED) \
+	  $(NEXTPNR) --json $(PNR_DIR)/routed.json $(addprefix --lpf ,$(LPF)) --run flow/crossings.py \
+	  -l $(CROSSINGS_DIR)/crossings.log -q || status=1; \
+	if [ -f $(CROSSINGS_DIR)/crossings.json ]; then \
+	  $(PYTHON) flow/crossings.py --results $(CROSSINGS_DIR)/crossings.json --document doc/clocks_resets.rst || status=1; \
+	else status=1; fi; \
+	exit $$status
 
 release: build-link
 	env NEXTPNR="$(NEXTPNR)" PLACER=$(PLACER) LPF="$(LPF)" SEEDS="$(COMMITTED_SEED) $(RELEASE_SEEDS)" \

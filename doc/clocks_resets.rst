@@ -381,26 +381,51 @@ gives 80.2 µs. A PLL that drops lock is caught through its two-flop synchronize
 Crossings
 ---------
 
-Each crossing is listed here with its method and the delay bound it needs. The routed
-figures come from the place-and-route report and are recorded under runs/, where the
-largest delay between each pair of clocks is given. nextpnr reports one figure per pair of
-clocks, not per crossing.
+Each crossing is listed here with its method, the delay bound it needs and its routed
+delay. The routed figures are from seed 1 of commit b59f2d5. ``make crossings SEED=n``
+measures them on the routed design of that seed and writes them into this table
+(``PNR_DIR`` and ``COMMIT`` name another routed design). ``flow/crossings.csv`` names the
+cells of every crossing by the hierarchical names of the RTL, one line per group of
+signals, with the launching and capturing clock and the numeric limits of the check. When
+you add a crossing, add its row here and its lines there, because the check fails on a row
+without lines and on a line without a row.
+
+A figure is the largest delay over the pins of a line, from the clock edge at the launching
+cell to the input of the capturing flop. It contains the clock-to-out of the launching cell
+and the routed nets and logic, from nextpnr's timing model of the routed design. Where a
+line has a lower limit, the smallest delay is given too, taken with the fast cell and pip
+delays. clk20 and the reference input of ref_mon run on general routing, so for their
+crossings the routed clock net up to the launching flop is added to the largest delay (the
+figure in parentheses), and that sum is checked. Nothing is added for the global clock
+network, which nextpnr times as zero, so the clock skew between domains is left to the
+bounds.
+
+Bounds written with clock terms are checked with 0.5 ns of skew and 0.2 ns of setup or
+hold. The DCSC delay counts as zero against the largest delay of X5 and as 2.0 ns (assumed)
+against its smallest, which gives X5 the limits 16.0 ns and -5.6 ns. The half dsp cycle of
+X3 gives it a lower limit of -3.4 ns.
+
+The check fails when a line finds no path, when a figure breaks its limit, when an arrival
+time that it computes differs by more than 2 ps from nextpnr's own report of the same pin,
+and when a flop is reached from another clock through cells that no line names.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 14 20 31 30
+   :widths: 5 12 17 26 22 18
 
    * - No.
      - From, to
      - Signals
      - Method
      - Bound needed
+     - Routed delay
    * - X1
      - clk20 to adc_bit
      - Sample phase (2-bit Gray)
      - Two-flop synchronizer, then delayed four cycles so that it is sampled mid-word, about
        25 ns from either counter step. Tags the ring entry.
      - Maximum path delay under 7.1 ns (one adc_bit cycle).
+     - 2.44 ns (4.47 ns with the launching clock's route)
    * - X2
      - adc_bit to dsp
      - Ring, 4 entries of 8 x 14 bits
@@ -408,6 +433,7 @@ clocks, not per crossing.
        ``(p - 2) mod 4``, while the entry is at rest (margins in the specification, "Input
        and the ring").
      - Maximum delay from ring flop to dsp flop under 16.7 ns. No minimum.
+     - 4.23 ns
    * - X3
      - clk20 to dsp
      - Sample phase
@@ -417,12 +443,14 @@ clocks, not per crossing.
      - Maximum delay under about 3.5 ns (half a dsp cycle less skew and setup). Hold is met
        by the half cycle. nextpnr reports the delay of this cross-clock path but does not
        check hold between clocks, so the routed delay is read from the report.
+     - 1.12 ns (3.16 ns with the launching clock's route), smallest 0.93 ns
    * - X4
      - clk20 to dac
      - Sample phase
      - Captured on the falling dac edge, 12.5 ns from the counter step, because the DCSC
        delays the dac clock against clk20 and the shared rising edge would be a hold race.
      - Maximum delay under 12.5 ns.
+     - 1.43 ns (3.47 ns with the launching clock's route)
    * - X5
      - dsp to dac
      - Eight 16-bit DAC words and their slot bits
@@ -430,17 +458,20 @@ clocks, not per crossing.
        Each word is stable two dsp cycles before its capture edge and one after.
      - Maximum delay under 16.7 ns plus the DCSC delay, less skew and setup. Minimum delay
        above the DCSC delay plus skew and hold, less 8.3 ns.
+     - 4.89 ns, smallest 0.88 ns
    * - X6
      - local to dsp
      - ``outputs_allowed``, ``frame_fault_flags[3:0]``
      - Two-flop synchronizer per bit. The flags are independent levels, read once per hop.
      - Maximum delay under 8.3 ns.
+     - 1.16 ns
    * - X7
      - local to DCSC
      - ``dac_clock_select``, ``dac_clock_plain_mux``
      - Direct to SEL and MODESEL. Plain mode switches at once away from a dead clock,
        glitchless mode synchronizes inside the DCSC with both clocks running.
      - None.
+     - 6.40 ns
    * - X8
      - local to dac
      - ``dac_force_midscale``
@@ -451,6 +482,7 @@ clocks, not per crossing.
        holds all words at zero (the first word that is not zero leaves at least 229 µs after
        the dsp release).
      - Release path under one dac cycle (25 ns). None for the clear.
+     - 1.27 ns
    * - X9
      - eth to dsp
      - ``table_request`` and the payload ``table_write``, ``table_address``,
@@ -459,60 +491,88 @@ clocks, not per crossing.
        held until the acknowledge is seen. The receiver acts only on a request that rises
        after it has seen it low since its own reset.
      - Payload maximum delay under 16.7 ns (the two dsp cycles of the request synchronizer).
+     - | payload 2.40 ns
+       | request 1.42 ns
    * - X10
      - dsp to eth
      - ``table_acknowledge``, ``table_read_data``
      - Two-flop synchronizer with reset value 1 for the acknowledge. Read data set one dsp
        cycle before the acknowledge and held while it is high.
      - Read data maximum delay under 16 ns (two eth cycles).
+     - | read data 3.28 ns
+       | acknowledge 1.83 ns
    * - X11
      - adc_bit, dsp, dac to eth
      - ``adc_bit_ready``, ``dsp_ready``, ``dac_ready``
      - Two-flop synchronizer per bit (reset status for the sequencer, the arbiter and later
        the bridge).
      - Maximum delay under 8 ns.
+     - | adc_bit ready 2.16 ns
+       | dsp ready 2.96 ns
+       | dac ready 1.70 ns
    * - X12
      - eth to adc_bit and back
      - ``train_request``, ``train_acknowledge``, ``train_ok``
      - Four-phase handshake. ``train_ok`` is set before the acknowledge rises and read only
        while it is high.
      - ``train_ok`` maximum delay under 16 ns.
+     - | request 1.45 ns
+       | acknowledge 1.45 ns
+       | train_ok 1.60 ns
    * - X13
      - eth to each sample domain
      - ``adc_bit_reset``, ``dac_reset``, ``dsp_reset``
      - Asynchronous assertion, release through a three-flop reset synchronizer in the target
        domain.
      - Release path under one target clock cycle.
+     - | adc_bit reset 0.91 ns
+       | dac reset 0.89 ns
+       | dsp reset 4.08 ns
    * - X14
      - local and eth
      - ``clock_ready`` (to eth), ``sample_path_ready`` (to local)
      - Two-flop synchronizer per bit.
      - Maximum delay under 8 ns into eth, under 40 ns into local.
+     - | clock_ready 2.21 ns
+       | sample_path_ready 2.39 ns
    * - X15
      - pins to local and eth
      - ``synth_lock_pin``, ``sample_pll_lock``, ``local_pll_lock``
      - Two-flop synchronizer per bit (``synth_lock_pin`` into both domains).
      - None beyond the synchronizer.
+     - | synthesizer lock to eth 2.69 ns
+       | synthesizer lock to local 4.18 ns
+       | PLL locks 5.67 ns
    * - X16
      - adc_bit to local
      - ``dco_divided`` (DCO divided by 32, 4.375 MHz)
      - Free-running divider, two-flop synchronizer, edge count per window.
      - Maximum delay under 40 ns. The half period is 114 ns.
+     - 1.68 ns
    * - X17
      - ref_mon to local
      - ``ref_divided`` (reference divided by 8, 1.25 MHz)
      - Free-running divider, two-flop synchronizer, edge count per window.
      - Maximum delay under 40 ns. The half period is 400 ns.
+     - 1.36 ns (2.66 ns with the launching clock's route)
    * - X18
      - local to sample PLL
      - ``sample_pll_reset``
      - Asynchronous PLL reset input.
      - None.
+     - 5.19 ns
    * - X19
      - local to local and eth
      - Power-on reset
      - Reset synchronizer in each domain.
      - Release path under one cycle of the target clock.
+     - | power-on reset to eth 2.56 ns
+       | power-on reset to dsp 1.79 ns
+       | power-on reset to sdram 2.31 ns
+       | power-on reset to eth_rx 2.91 ns
+       | local PLL lock to eth 5.62 ns
+       | local PLL lock to sdram 5.38 ns
+       | local PLL lock to eth_rx 5.97 ns
    * - X20
      - eth to local
      - ``local_request`` and the payload ``local_write``, ``local_address``, ``local_data``
@@ -520,12 +580,16 @@ clocks, not per crossing.
        held until the acknowledge is seen. The receiver acts only on a request that rises
        after it has seen it low since its own reset.
      - Payload maximum delay under 80 ns (the two local cycles of the request synchronizer).
+     - | payload 4.68 ns
+       | request 1.19 ns
    * - X21
      - local to eth
      - ``local_acknowledge``, ``local_read_data``, ``local_error``
      - Two-flop synchronizer for the acknowledge, reset high in the bridge. Read data and
        error set one local cycle before the acknowledge and held while it is high.
      - Read data maximum delay under 16 ns (two eth cycles).
+     - | read data and error 2.94 ns
+       | acknowledge 0.91 ns
    * - X22
      - eth to sdram
      - Snapshot accesses: command, register offset or word address, count, module select
@@ -534,48 +598,73 @@ clocks, not per crossing.
        held until the acknowledge is seen. The receiver acts only on a request that rises
        after it has seen it low since its own reset.
      - Payload maximum delay under 20 ns (the two sdram cycles of the request synchronizer).
+     - | payload 5.37 ns
+       | request 1.12 ns
    * - X23
      - sdram to eth
      - Acknowledge, status and read data of X22, and the sdram domain out of reset
      - Two-flop synchronizers, the acknowledge's with reset value 1. Status and read data
        are set one sdram cycle before the acknowledge and held while it is high.
      - Status and read data maximum delay under 16 ns (two eth cycles).
+     - | status and read data 2.00 ns
+       | acknowledge 0.91 ns
+       | sdram ready 1.72 ns
    * - X24
      - dsp to eth
      - Timestream datagrams
      - Asynchronous FIFO with Gray pointers, reset rule below.
      - Pointer maximum delay under 8 ns and pointer bit skew under 8 ns.
+     - | write pointer 1.13 ns
+       | read pointer 1.51 ns
+       | flush flags to eth 0.92 ns
+       | flush flags to dsp 1.40 ns
    * - X25
      - eth_rx to eth
      - Received bytes
      - Asynchronous FIFO with Gray pointers, reset rule below.
      - As X24.
+     - | write pointer 1.55 ns
+       | read pointer 1.20 ns
+       | flush flags to eth 1.19 ns
+       | flush flags to eth_rx 1.22 ns
    * - X26
      - dsp to sdram
      - Snapshot samples
      - Asynchronous FIFO with Gray pointers, reset rule below.
      - Pointer maximum delay and bit skew under 8.3 ns.
+     - | write pointer 1.20 ns
+       | read pointer 0.97 ns
+       | flush flags to sdram 0.91 ns
+       | flush flags to dsp 0.95 ns
    * - X27
      - sdram to eth
      - Snapshot readback
      - Asynchronous FIFO with Gray pointers, reset rule below.
      - Pointer maximum delay and bit skew under 8 ns.
+     - | write pointer 1.18 ns
+       | read pointer 1.38 ns
+       | flush flags to eth 1.13 ns
+       | flush flags to sdram 1.16 ns
    * - X28
      - eth_rx to eth
      - RXC presence (divided RXC toggle)
      - RXC divided by eight outside every reset, two-flop synchronizer. Absent after 32 eth
        cycles without a change, present after 15 changes.
      - Maximum delay under 8 ns.
+     - 1.38 ns
    * - X29
      - pin to dsp
      - IRIG-B level
      - Two-flop synchronizer.
      - None beyond the synchronizer.
+     - 5.06 ns
    * - X30
      - eth to eth90, sdram to its shifted copy
      - RGMII transmit clock, SDRAM pin clock
      - Outputs of one PLL, timed by nextpnr as related clocks.
      - Met by the routed timing report.
+     - | RGMII transmit clock no data path
+       | SDRAM pin clock no data path
    * - X31
      - sdram to dsp
      - Capture enable, module select and length
@@ -584,12 +673,15 @@ clocks, not per crossing.
        Module select and length are set when the capture is armed, at least one sdram cycle
        before the enable rises, and held until it falls.
      - Settings maximum delay under 16.7 ns (the two dsp cycles of the enable synchronizer).
+     - | capture settings 1.11 ns
+       | capture enable 0.91 ns
    * - X32
      - dsp to sdram
      - Capture acknowledge
      - Two-flop synchronizer with reset value 1. The dsp side lowers it only after the
        capture FIFO shows empty, so the sdram side has taken the end marker first.
      - None beyond the synchronizer.
+     - 1.39 ns
 
 Each asynchronous FIFO (X24 to X27) flushes both halves when either side is reset, reopens
 only after each side has seen the other's pointer cleared, and discards a partly transferred

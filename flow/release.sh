@@ -26,6 +26,11 @@ done
 python3 flow/seed_table.py --build "$BUILD" --committed "$committed" --seeds $SEEDS \
   --output "$OUT/seeds.txt" || failures+=("timing on the seeds")
 
+# every clock crossing of the committed seed, with its figures written into the clock plan
+echo "release: crossings, seed $committed"
+make --no-print-directory crossings SEED="$committed" >"$OUT/crossings.log" 2>&1 || failures+=("crossings")
+grep -E "FAILED|lines passed" "$OUT/crossings.log"
+
 # line coverage of the top-level testbench
 echo "release: coverage"
 rm -rf "$OUT/coverage"
@@ -74,7 +79,7 @@ ls -l "$OUT/$TOP.bit" 2>/dev/null
 
 echo
 cat "$OUT/seeds.txt" 2>/dev/null
-total=6
+total=7
 for failure in "${failures[@]}"; do
   echo "release: FAILED: $failure"
 done

@@ -340,3 +340,145 @@ def test_io_cells_fail_on_a_missing_port_or_design(tmp_path):
     assert result.returncode == 1 and "dac_clk: no such port" in result.stdout
     result = run([str(ROOT / "flow/check_io_cells.py"), "--design", str(tmp_path / "absent.json")])
     assert result.returncode == 1 and "cannot read" in result.stdout
+
+
+# clock crossings
+
+sys.path.insert(0, str(ROOT / "flow"))
+import crossings  # noqa: E402
+
+TABLE_HEADER = ",".join(crossings.HEADER)
+CROSSING_DOCUMENT = """Crossings
+---------
+
+The routed figures are from seed 0 of commit 0000000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - From, to
+     - Signals
+     - Method
+     - Bound needed
+     - Routed delay
+   * - X1
+     - eth to dsp
+     - Request
+     - Two-flop synchronizer.
+     - Maximum delay under 8 ns.
+"""
+
+
+class FlatDesign:
+    """Two flops on eth drive a dsp flop, directly and through a LUT."""
+
+    def __init__(self):
+        eth, dsp = crossings.CLOCK_NETS["eth"], crossings.CLOCK_NETS["dsp"]
+        ff = lambda name, data, out, clock: crossings.Cell(
+            name, "TRELLIS_FF", "X1/Y1/SLICEA.FF0", {},
+            {"CLK": (clock, False), "M": (data, False), "Q": (out, True)})
+        self.cells = {cell.name: cell for cell in [
+            ff("u_send.request_TRELLIS_FF_Q", None, "request", eth),
+            ff("u_send.other_TRELLIS_FF_Q", None, "other", eth),
+            ff("u_receive.first_TRELLIS_FF_Q", "request", "first", dsp),
+            ff("u_receive.stray_TRELLIS_FF_Q", "mixed", "stray", dsp),
+            crossings.Cell("u_receive.mix_LUT4_Z", "TRELLIS_COMB", "X1/Y1/SLICEA.K0", {},
+                           {"A": ("other", False), "B": ("first", False), "F": ("mixed", True)}),
+        ]}
+        self.drivers = {}
+        for cell in self.cells.values():
+            for port, (net, output) in cell.ports.items():
+                if output:
+                    self.drivers[net] = (cell.name, port)
+        self.names = sorted(self.cells)
+        self.delays = {("request", "u_receive.first_TRELLIS_FF_Q", "M"): (0.5, 0.7),
+                       ("other", "u_receive.mix_LUT4_Z", "A"): (1.0, 1.2),
+                       ("first", "u_receive.mix_LUT4_Z", "B"): (0.2, 0.3),
+                       ("mixed", "u_receive.stray_TRELLIS_FF_Q", "M"): (0.1, 0.2)}
+
+    def starting(self, prefix):
+        return crossings.names_starting(self.names, prefix)
+
+    def route(self, net, cell, port):
+        return self.delays.get((net, cell, port), (0.0, 0.0))
+
+
+def crossing_check(tmp_path, lines, report=None):
+    table = tmp_path / "crossings.csv"
+    table.write_text(TABLE_HEADER + "\n" + "\n".join(lines) + "\n")
+    delays = crossings.CellDelays(json.loads(Path(crossings.TIMING_DATABASE.format(8)).read_text()))
+    design = FlatDesign()
+    if report is None:
+        report = dict(NEXTPNR_ARRIVALS)
+    return crossings.analyse(design, delays, crossings.read_table(table), ["X1"], report)
+
+
+# arrivals as nextpnr reports them: clock-to-out 0.329 to 0.395 ns, LUT 0.153 to 0.180 ns, slow routes
+NEXTPNR_ARRIVALS = {("u_receive.first_TRELLIS_FF_Q", "M"): [(1.029, 1.095)],
+                    ("u_receive.stray_TRELLIS_FF_Q", "M"): [(1.882, 1.975), (0.982, 1.075)]}
+
+
+REQUEST_LINE = "X1,request,eth,u_send.request*,dsp,u_receive.first*,{limit},"
+STRAY_LINE = "X1,stray,eth,u_send.other*,dsp,u_receive.stray*,,"
+
+
+def test_crossing_figure_and_limit(tmp_path):
+    results, problems = crossing_check(tmp_path, [REQUEST_LINE.format(limit=8), STRAY_LINE])
+    assert problems == []
+    assert results[0]["largest"] == pytest.approx(0.395 + 0.7)
+    assert results[0]["smallest"] == pytest.approx(0.329 + 0.5)
+    assert results[1]["largest"] == pytest.approx(0.395 + 1.2 + 0.180 + 0.2)
+    results, problems = crossing_check(tmp_path, [REQUEST_LINE.format(limit=1.0), STRAY_LINE])
+    assert any("largest delay 1.095 ns over the limit of 1.0 ns" in problem for problem in problems)
+
+
+def test_crossing_unlisted_and_missing_paths(tmp_path):
+    results, problems = crossing_check(tmp_path, [REQUEST_LINE.format(limit=8)])
+    assert any(problem.startswith("unlisted crossing from u_send.other") for problem in problems)
+    results, problems = crossing_check(tmp_path, [REQUEST_LINE.format(limit=8), STRAY_LINE,
+                                                  "X1,nothing,eth,u_send.request*,dsp,u_receive.stray*,,"])
+    assert "X1 nothing: no path from the launching cells to the capture cells" in problems
+
+
+def test_crossing_arrival_must_agree_with_nextpnr(tmp_path):
+    report = dict(NEXTPNR_ARRIVALS)
+    report[("u_receive.first_TRELLIS_FF_Q", "M")] = [(1.029, 1.200)]
+    results, problems = crossing_check(tmp_path, [REQUEST_LINE.format(limit=8), STRAY_LINE], report)
+    assert any("nextpnr's report gives" in problem for problem in problems)
+
+
+@pytest.mark.parametrize("line, message", [
+    ("X1,request,eth,u_send.request*,dsp,u_receive.first*,8", "7 fields"),
+    ("X1,request,eth,u_send.request*,dsp,u_receive.first*,eight,", "is not a number"),
+    ("X1,request,eth,u_send.request*,usb,u_receive.first*,8,", "unknown capture clock"),
+    ("crossing one,request,eth,u_send.request*,dsp,u_receive.first*,8,", "is not of the form"),
+])
+def test_crossing_table_rejects_bad_lines(tmp_path, line, message):
+    with pytest.raises(crossings.TableError, match=message):
+        crossing_check(tmp_path, [line])
+
+
+def test_crossing_table_and_document_must_list_the_same_crossings(tmp_path):
+    table = tmp_path / "crossings.csv"
+    table.write_text(TABLE_HEADER + "\n" + REQUEST_LINE.format(limit=8).replace("X1", "X2") + "\n")
+    problems = crossings.compare_lists(crossings.read_table(table), ["X1"])
+    assert problems == ["X1 is in the crossing table but has no line in the cell table",
+                        "X2 has cell patterns but no row in the crossing table"]
+
+
+def test_crossing_figures_written_into_the_document(tmp_path):
+    document = tmp_path / "clocks.rst"
+    document.write_text(CROSSING_DOCUMENT)
+    results, problems = crossing_check(tmp_path, [REQUEST_LINE.format(limit=8), STRAY_LINE])
+    path = tmp_path / "crossings.json"
+    path.write_text(json.dumps({"run": "seed 3 of commit 1234567", "lines": results}))
+    assert run([str(ROOT / "flow/crossings.py"), "--results", str(path), "--document", str(document)]).returncode == 0
+    text = document.read_text()
+    assert "The routed figures are from seed 3 of commit 1234567." in text
+    assert "     - | request 1.09 ns\n       | stray 1.98 ns\n" in text
+    assert run([str(ROOT / "flow/crossings.py"), "--results", str(path), "--document", str(document)]).returncode == 0
+    assert document.read_text() == text
+    document.write_text(CROSSING_DOCUMENT.replace("The routed figures are from", "Figures of"))
+    result = run([str(ROOT / "flow/crossings.py"), "--results", str(path), "--document", str(document)])
+    assert result.returncode == 1 and "to name the run" in result.stdout

@@ -20,7 +20,8 @@ A stage runs again only when the content of its inputs, its command or a tool ve
 | `make mutation` | the planted-fault table (see `mutation/README.md`) | `mutation/<row>/` | yes |
 | `make ooc UNIT=name` | one unit out of context at 160 MHz | `ooc/<name>/timing.txt` | no |
 | `make pnr SEED=n` | full place and route on one seed | `pnr/seed<n>/` | no |
-| `make release` | four seeds, coverage, gate-level smoke test, four-state run, bitstream | `release/` | no |
+| `make crossings SEED=n` | the routed delay of every clock crossing against its limit, written into the clock plan | `pnr/seed<n>/crossings.txt` | no |
+| `make release` | four seeds, the crossings of the committed seed, coverage, gate-level smoke test, four-state run, bitstream | `release/` | no |
 | `make model` | the Murphi models in `model/murphi/` with rumur | `model/` | no |
 | `make model-nulling` | `python3 -m readout nulling steady`, the plant run of the model to steady state (`NULLING_CASE`) | `model-nulling/` | no |
 | `make ci` | the CI stages, three at a time | `ci/<stage>.log` | |
@@ -79,11 +80,13 @@ Note that nextpnr lists hold paths only when it finds violations, so a clean run
 
 After routing, `flow/check_io_cells.py` checks the I/O cells of the routed design (`io_cells.txt`), and `flow/dac_skew.py`, run inside nextpnr on the routed design with `--run`, walks the routed dac clock and data nets of the 136 DAC pins and writes their clock-to-pin delays and spreads to `dac_skew.txt`. It fails on a pin it cannot time and on a spread over the limits of the DAC output budget in the specification.
 
+`make crossings SEED=n` runs `flow/crossings.py` inside nextpnr on `pnr/seed<n>/routed.json`. For every line of `flow/crossings.csv` it selects the launching and capturing cells by name and clock, follows the logic between them and adds up the clock-to-out, routed pip and cell delays, taking the cell delays from the Trellis timing database for the speed grade as nextpnr does. Every arrival time it computes at a capture pin is compared with the one in `report.json`, so the report must come from the same run. It fails on a line without a path, on a figure over its limit and on a flop reached from another clock by cells that no line names, and it then writes the figures into the crossing table of `doc/clocks_resets.rst` all the same. One run takes about 2.5 minutes, most of it spent loading the routed design.
+
 `flow/placement_picture.py` draws `placement.png` from the routed design. Each tile takes the colour of the unit that has the most cells on it, and the legend gives each unit's cell count.
 
 ## Release
 
-`make release` synthesizes once and then runs the committed seed and the three others of `flow/settings.mk` side by side, one core each. It passes only if the committed seed and at least one other meet every clock and hold. All four are reported in `release/seeds.txt`. It then runs the short top-level cases with line coverage (90% of the RTL lines of `flow/rtl_files.f` are required), the gate-level smoke test on the synthesized netlist, a four-state run of the RTL in Icarus and ecppack of the committed seed into `build/release/readout_top.bit`.
+`make release` synthesizes once and then runs the committed seed and the three others of `flow/settings.mk` side by side, one core each. It passes only if the committed seed and at least one other meet every clock and hold. All four are reported in `release/seeds.txt`. It then runs `make crossings` on the committed seed, which writes that seed's figures into the clock plan. After that come the short top-level cases with line coverage (90% of the RTL lines of `flow/rtl_files.f` are required), the gate-level smoke test on the synthesized netlist, a four-state run of the RTL in Icarus and ecppack of the committed seed into `build/release/readout_top.bit`.
 
 The four-state run writes its own testbench from the ports of `readout_top`. It toggles the board clocks (`clk25`, `adc_fco`, `adc_dco`, `rgmii_rxc`, `ref_10mhz`), holds every other input at zero, waits 100 us for the resets to settle and then samples every output for 50 us. An output that is unknown, or an inout that is unknown and not released, fails the run. Because the synthesizer model is silent, this covers the power-up state in which the sample clocks are absent.
 
