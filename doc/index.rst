@@ -25,6 +25,9 @@ Documents
    * - `Interface <interface.rst>`_
      - Board ports, the register map, the register protocol, the timestream datagram, the
        snapshot layout, and the outcome wherever two requests meet
+   * - `Interface timing budgets <timing_budgets.rst>`_
+     - Timing at the pins of the DAC buses, the ADC lanes, RGMII, the SDRAM, SPI and IRIG-B,
+       each budget with its margin
    * - `Pins <pins.rst>`_
      - Bank and pin plan
    * - `Pin table <pin_table.rst>`_

@@ -723,65 +723,10 @@ RGMII timing
 ~~~~~~~~~~~~
 
 The board must strap the PHY to add the delay on its receive clock and not on its transmit
-clock. RXC then arrives centred on the receive data, and the image samples it with IDDRX1F
-cells clocked by RXC directly, with no DELAYF. On the transmit side the image launches TXD
-and TX_CTL from ODDRX1F cells on ``clk_eth`` and TXC from an ODDRX1F on ``clk_eth90``
-(D0 = 1, D1 = 0), so each TXC edge lies a quarter period (2.0 ns) after the data change.
-Limits come from the RGMII specification, version 2.0, timing table. Figures marked
-"assumed" must be replaced by the ECP5 data sheet's DDR input and output figures for speed
-grade 8 and by the routed board, because nextpnr does not time these pin relationships.
-
-.. list-table:: Receive, at the IDDRX1F
-   :header-rows: 1
-   :widths: 64 18 18
-
-   * - Item
-     - Setup (ns)
-     - Hold (ns)
-   * - PHY output with receive delay, data valid around RXC (TsetupT, TholdT minimum)
-     - 1.2
-     - 1.2
-   * - RXC against RXD and RX_CTL on the board, matched traces (assumed)
-     - -0.1
-     - -0.1
-   * - IDDRX1F requirement with RXC on a PCLK pin (assumed)
-     - -0.6
-     - -0.6
-   * - Margin
-     - 0.5
-     - 0.5
-
-.. list-table:: Transmit, at the PHY
-   :header-rows: 1
-   :widths: 64 18 18
-
-   * - Item
-     - Setup (ns)
-     - Hold (ns)
-   * - TXC edge in the middle of a 4.0 ns half period
-     - 2.0
-     - 2.0
-   * - Phase error between ``clk_eth`` and ``clk_eth90`` (assumed)
-     - -0.1
-     - -0.1
-   * - Output delay of data against TXC, one bank, LVCMOS25 fast slew (assumed)
-     - -0.3
-     - -0.3
-   * - Duty cycle of the PLL outputs, 48 to 52 % (assumed)
-     - -0.2
-     - -0.2
-   * - TXC against TXD and TX_CTL on the board, matched traces (assumed)
-     - -0.1
-     - -0.1
-   * - PHY input without transmit delay (TsetupR, TholdR minimum)
-     - -1.0
-     - -1.0
-   * - Margin
-     - 0.3
-     - 0.3
-
-A PHY that also delayed TXC would move its sampling edge onto the next data change, and a
-PHY without receive delay would sample RXD at its transitions. Both must be avoided.
+clock. RXC then arrives centred on the receive data and is used directly by IDDRX1F cells,
+and the image places TXC a quarter period after the data change with its own ODDRX1F on
+``clk_eth90``. The budget of both directions is in `Interface timing budgets
+<timing_budgets.rst>`_, section "RGMII".
 
 Register protocol
 -----------------
@@ -1182,111 +1127,11 @@ taken the words of the previous one.
 SDRAM pin timing
 ~~~~~~~~~~~~~~~~
 
-The command, address and DQ output registers and the DQ input registers are placed in the
-I/O cells on ``clk_sdram``. The SDRAM clock pin is driven by an ODDRX1F from
-``clk_sdram_pin``, the local PLL's CLKOS3, which runs 6.25 ns (225 degrees) behind
-``clk_sdram``. DQM and the DQ output enable stay in the fabric, because the top level drives
-all 32 DQ buffers from one enable and the four DQM pins carry one value. DQM changes only
-when initialization ends.
-
-No part is named, so the figures below are assumed, those of the SDRAM for a common 100 MHz
-16 M x 32 part at CAS latency 3. They must be checked against the data sheets of the parts
-fitted and against the I/O timing that nextpnr reports, neither of which has been done.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Figure
-     - Value
-     - Source
-   * - SDRAM access time tAC
-     - 6.0 ns max
-     - assumed
-   * - SDRAM output hold tOH
-     - 2.5 ns min
-     - assumed
-   * - SDRAM input setup tIS and hold tIH
-     - 1.5 ns, 1.0 ns
-     - assumed
-   * - SDRAM output to high impedance tHZ
-     - 5.4 ns max
-     - assumed
-   * - FPGA clock to pin, I/O register or ODDRX1F
-     - 3.0 to 5.0 ns
-     - assumed
-   * - Skew between a data pin and the clock pin
-     - 0.5 ns
-     - assumed
-   * - FPGA DQ enable, fabric flop to driven pin
-     - 6.0 ns max
-     - assumed
-   * - FPGA input register at the pin, against ``clk_sdram``
-     - setup 1.0 ns, hold 2.0 ns
-     - assumed
-   * - Board trace, each signal
-     - 0.3 to 0.6 ns, clock and data matched to 0.1 ns
-     - assumed
-   * - Pin clock phase ``p``
-     - 6.25 ns
-     - local PLL
-
-A command or data word leaves its I/O register at a ``clk_sdram`` edge and is sampled by the
-SDRAM at the pin clock edge that follows ``p`` later, so setup takes ``p`` and hold takes the
-rest of the 10 ns period. A read word sampled by the SDRAM at pin clock edge ``j`` is valid
-at the FPGA from pin edge ``j + 2`` plus tAC until pin edge ``j + 3`` plus tOH, both delayed
-by the clock's trip out and the data's trip back. The input register takes it at the
-``clk_sdram`` edge four cycles after the edge that launched the read command, which is six
-cycles after the controller decides the column.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 48 14 14
-
-   * - Path
-     - Slack (ns)
-     - At 6.25 ns
-     - At 5.0 ns
-   * - Write setup
-     - ``p`` - skew - mismatch - tIS
-     - 4.15
-     - 2.90
-   * - Write hold
-     - 10 - ``p`` - skew - mismatch - tIH
-     - 2.15
-     - 3.40
-   * - First write word (enable from the fabric)
-     - ``p`` + clock out (min) - enable (max) - mismatch - tIS
-     - 1.65
-     - 0.40
-   * - Read setup
-     - 20 - ``p`` - clock out (max) - tAC - 2 traces (max) - setup
-     - 0.55
-     - 1.80
-   * - Read hold
-     - ``p`` - 10 + clock out (min) + tOH + 2 traces (min) - hold
-     - 0.35
-     - -0.90
-
-At 180 degrees (5.0 ns) the read hold slack would be negative, so the pin clock was moved to
-225 degrees, which leaves every path positive but the read margins are small. If the data
-sheets give a smaller window, the phase can be moved in steps of 0.25 ns (one eighth of a
-VCO cycle) by CLKOS3_FPHASE and CLKOS3_CPHASE in ``local_pll``.
-
-After a read the SDRAM drives DQ until at most tHZ after the edge that samples its last
-word, which is two edges after the burst terminate at edge ``t``. The schedule allows a
-write command at edge ``t + 4`` at the earliest. Its enable can reach the pins 10 - ``p`` -
-5.0 + 3.0 ns before that edge at the earliest (clock out at its maximum, enable as fast as
-an I/O register), which is 1.75 ns after edge ``t + 3`` and 6.35 ns after the SDRAM has let
-go. If a part measures tHZ from the edge after its last word instead, the two would overlap
-by up to 3.65 ns. The schedule never reaches this turnaround in practice, because
-block reads are refused during a capture and a block read accepted before an arm ends at
-least 1,000 cycles before the first capture page is complete.
-
-The unit testbench uses the middle of each range (4.0 ns out, 5.0 ns enable, 0.45 ns
-traces, tAC 6.0 ns, tOH 2.5 ns) and drives a poison word on DQ outside each read word's valid
-window, so that a capture edge one cycle off fails every read. It also flags any cycle in
-which the FPGA and the SDRAM drive DQ together.
+The command, address and DQ registers are placed in the I/O cells on ``clk_sdram``, and the
+SDRAM clock pin is driven by an ODDRX1F from ``clk_sdram_pin``, 6.25 ns (225 degrees) behind
+``clk_sdram``. The SDRAM runs at CAS latency 3. The figures, the slack of every path and the
+read-to-write turnaround are in `Interface timing budgets <timing_budgets.rst>`_, section
+"SDRAM".
 
 Where requests meet
 -------------------

@@ -514,72 +514,9 @@ the dac edge that captures it to one dsp cycle after.
 Output budget
 ~~~~~~~~~~~~~
 
-Every DAC data pin is launched by the output register of its own I/O cell and every
-forwarded clock by the ODDRX1F of its own I/O cell, all on the one dac clock net. A word
-therefore changes on a rising dac edge, and the forwarded clock edge that latches it comes
-half a dac period (12.5 ns) later, on the falling edge. The DAC sees 12.5 ns of setup and
-12.5 ns of hold, less the terms below. Figures marked assumed are taken for a 16-bit
-parallel DAC and the ECP5 I/O at LVCMOS33, and must be replaced by the data sheets of the
-parts that the board uses.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 16 16 16
-
-   * - Term
-     - Setup (ns)
-     - Hold (ns)
-     - Source
-   * - Half dac period
-     - 12.5
-     - 12.5
-     - 40 MHz dac clock
-   * - DAC setup and hold time
-     - -2.0
-     - -1.5
-     - assumed
-   * - Duty-cycle error of the dac clock at the ODDRX1F
-     - -0.5
-     - -0.5
-     - assumed
-   * - Jitter of the sample PLL output
-     - -0.2
-     - -0.2
-     - assumed
-   * - Output buffer skew between pins of one bank
-     - -0.5
-     - -0.5
-     - assumed
-   * - Routed clock-to-pin spread within one bus
-     - -1.0
-     - -1.0
-     - limit, checked
-   * - Board trace mismatch within one bus
-     - -0.2
-     - -0.2
-     - assumed
-   * - Margin
-     - 8.1
-     - 8.6
-     -
-
-The routed clock-to-pin delay of each of the 136 pins is the delay of the dac clock from its
-DCSC to the pin's I/O cell plus the route from the I/O cell to the pad, walked over the
-pips of the routed design by ``flow/dac_skew.py`` in ``make pnr``. The check fails when the
-spread within a bus exceeds its limit in the table or the spread over all eight buses exceeds
-2.0 ns. The second limit keeps the converters within 2 ns of each other, which moves the phase of a
-5 MHz carrier by at most 3.6 degrees from one build to the next, and the phase coefficients
-are set once per detector on the built board. Note that nextpnr's ECP5 timing model gives
-every pip of the primary clock network the same delay, so the routed figures show the shape
-of each pin's clock path (a DCSC, quadrant, spine and branch path of six pips, 0.3 ns, and
-0.1 ns to the pad for every pin) rather than the silicon skew of the clock tree. The assumed
-buffer skew stands for that.
-
-``flow/check_io_cells.py`` fails the pack and the routed design when a DAC data register,
-a forwarded-clock ODDRX1F or an ADC lane's DELAYF and IDDRX1F is not in the I/O logic at
-its own pin's site, or when the DAC I/O cells are on more than one clock net. A data
-register left in the fabric, for example a flop that has lost its I/O register attribute,
-would launch its pin through a route of unknown length, outside the budget above.
+The timing at the DAC pins, within each bus and across the eight converters, is budgeted in
+`Interface timing budgets <timing_budgets.rst>`_, section "DAC buses", together with the
+routed clock-to-pin check of ``flow/dac_skew.py`` and the I/O cell check.
 
 Widths and rounding
 -------------------

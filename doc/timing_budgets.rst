@@ -1,0 +1,492 @@
+Interface timing budgets
+========================
+
+The fast external interfaces of the image are launched and captured by registers in the I/O
+cells of their own pins, and the slow ones (SPI and IRIG-B) by fabric flops. nextpnr does not
+time the relationship between a pin and its clock, so each interface is budgeted here by
+hand. A budget starts from the clock relationship at the pins, takes off every term and
+ends with its margin.
+
+A figure marked "routed" comes from seed 1 of commit b59f2d5 (seed 2 gives the same unless
+stated), through ``flow/dac_skew.py``, ``flow/check_io_cells.py`` or ``make crossings``. Every
+other figure is assumed, and its source is named. Figures of the FPGA's I/O cells are taken
+from the Project Trellis timing database for speed grade 8, the data that nextpnr's own
+timing model is built from. They must be replaced by the pin-referred figures of the "ECP5
+and ECP5-5G Family Data Sheet", section "External Switching Characteristics", before the
+board is signed off. No part number is fixed for the ADC, the DAC, the PHY or the SDRAM, so
+their figures are those of a common part of the kind, and you must replace them with the
+data sheet of the part that is fitted.
+
+In the routed design every interface register is placed in the I/O cell of its pin: the 128
+DAC data registers and the eight forwarded DAC clocks (ODDRX1F), the DELAYF and IDDRX1F of
+the eight ADC lanes, the IDDRX1F and ODDRX1F of all twelve RGMII pins, and the output and
+input registers of the SDRAM command, address and DQ pins, with an ODDRX1F for the SDRAM
+clock. The SPI, IRIG-B, LED and SDRAM DQM pins are driven or sampled by fabric flops.
+
+DAC buses
+---------
+
+Every DAC data pin is launched by the output register of its own I/O cell and every
+forwarded clock by the ODDRX1F of its own I/O cell, all on the one dac clock net. A word
+therefore changes on a rising dac edge, and the forwarded clock edge that latches it comes
+half a dac period (12.5 ns) later, on the falling edge. The DAC sees 12.5 ns of setup and
+12.5 ns of hold, less the terms below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 30
+
+   * - Term
+     - Setup (ns)
+     - Hold (ns)
+     - Source
+   * - Half dac period
+     - 12.5
+     - 12.5
+     - 40 MHz dac clock
+   * - Output register (1.018 ns) against the clock's ODDRX1F (0.739 to 0.743 ns)
+     - -0.28
+     - +0.28
+     - assumed, Trellis database
+   * - Two LVCMOS33 output buffers (1.819 to 2.193 ns each), full range
+     - -0.37
+     - -0.37
+     - assumed, Trellis database
+   * - Routed clock-to-pin spread within one bus
+     - 0.00
+     - 0.00
+     - routed, seeds 1 and 2
+   * - Clock tree skew within one bank, which nextpnr's model gives as zero
+     - -0.20
+     - -0.20
+     - assumed, data sheet to replace
+   * - Duty-cycle error of the dac clock at the ODDRX1F
+     - -0.50
+     - -0.50
+     - assumed
+   * - Jitter of the sample PLL output
+     - -0.20
+     - -0.20
+     - assumed
+   * - DAC setup and hold time
+     - -2.00
+     - -1.50
+     - assumed, common 16-bit parallel DAC
+   * - Board trace mismatch within one bus
+     - -0.20
+     - -0.20
+     - assumed, board layout
+   * - Margin
+     - 8.75
+     - 9.81
+     -
+
+The same words reach all eight converters, and the loop phase of each detector is set once on
+the built board, so the skew across converters must also stay bounded. The specification
+limits the spread over all 136 pins to 2.0 ns, which moves the phase of a 5 MHz carrier by at
+most 3.6 degrees from one build to the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - Term
+     - Spread (ns)
+     - Source
+   * - Routed clock-to-pin spread over the eight buses
+     - 0.00
+     - routed, seeds 1 and 2
+   * - Clock tree skew between banks 1 to 4, which nextpnr's model gives as zero
+     - 0.50
+     - assumed, data sheet to replace
+   * - Output register and LVCMOS33 buffer range
+     - 0.37
+     - assumed, Trellis database
+   * - Board trace mismatch between buses
+     - 0.20
+     - assumed, board layout
+   * - Total against the limit of 2.0 ns
+     - 1.07
+     -
+   * - Margin
+     - 0.93
+     -
+
+The routed clock-to-pin delay of each of the 136 pins is the delay of the dac clock from its
+DCSC to the pin's I/O cell plus the route from the I/O cell to the pad, walked over the pips
+of the routed design by ``flow/dac_skew.py`` in ``make pnr``. Every pin has 0.400 ns (0.300 ns
+of clock routing and 0.100 ns to the pad) on both seeds. The check fails when the spread
+within a bus exceeds 1.0 ns or the spread over all eight buses exceeds 2.0 ns. Note that
+nextpnr gives every pip of the primary clock network the same delay, so the routed figures
+show the shape of each pin's clock path (a DCSC, quadrant, spine and branch path of six pips)
+rather than the silicon skew of the clock tree. The assumed clock tree terms stand for that.
+
+``flow/check_io_cells.py`` fails the pack and the routed design when a DAC data register, a
+forwarded-clock ODDRX1F or an ADC lane's DELAYF and IDDRX1F is not in the I/O logic at its
+own pin's site, or when the DAC I/O cells are on more than one clock net. A data register
+left in the fabric, for example a flop that has lost its I/O register attribute, would launch
+its pin through a route of unknown length, outside the budgets above.
+
+ADC lanes
+---------
+
+Each lane carries 14 bits per sample, DDR on the 140 MHz DCO, so a bit lasts 3.571 ns. The
+IDDRX1F of every lane is clocked by the DCO from its PCLK pin over the primary clock
+network, and the lane's DELAYF moves the data against that clock. Training scans all 128
+steps of the DELAYF with the test pattern, finds the widest run of steps at which the word
+is read correctly and sets the delay to its centre. Static skews between a lane and the DCO
+(the ADC's own, the board's and the clock insertion delay) are therefore taken out lane by
+lane, and the budget is left with the terms that move or that the scan cannot see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - Term
+     - Time (ns)
+     - Source
+   * - Bit period, 280 Mbit/s
+     - 3.571
+     - 140 MHz DCO, DDR
+   * - Data edges against the DCO, uncertainty from bit to bit
+     - -0.60
+     - assumed, common 14-bit octal serial-LVDS ADC
+   * - DCO and data jitter
+     - -0.10
+     - assumed
+   * - IDDRX1F setup (0.305 ns) and hold (0.197 ns)
+     - -0.50
+     - assumed, Trellis database
+   * - Window in which the word is read correctly
+     - 2.37
+     -
+   * - DELAYF range, 128 steps of 25 ps
+     - 3.20
+     - assumed, the project's DELAYF model
+   * - Half a step lost to the quantization of the centre
+     - -0.01
+     -
+   * - Drift of the window after training (temperature, supply)
+     - -0.10
+     - assumed
+   * - Margin each side, window inside the scan
+     - 1.07
+     -
+   * - Margin each side, worst placement of the scan
+     - 0.39
+     -
+
+The scan covers 3.2 ns, less than one bit. When the unsettled part of the bit (1.20 ns) lies in
+the middle of the scan, the scan sees two runs of (3.2 - 1.2) / 2 = 1.0 ns, and the centre
+of the one chosen is 0.50 ns from its nearer edge. That case sets the margin at 0.39 ns.
+The trainer accepts a lane only when its window is at least 20 steps (0.5 ns), which alone
+guarantees 0.25 ns to the nearer edge. Training runs again after every relock, so drift only
+counts from the last training. The FCO drives only the sample PLL and has no budget of its
+own. Its phase against the lanes is the crossing X1 of `Clocks and resets
+<clocks_resets.rst>`_.
+
+RGMII
+-----
+
+The PHY must be strapped to add the delay on its receive clock and not on its transmit clock.
+RXC then arrives centred on the receive data, and the image samples it with IDDRX1F cells
+clocked by RXC directly, from its PCLK pin and with no DELAYF. On the transmit side the image
+launches TXD and TX_CTL from ODDRX1F cells on ``clk_eth`` and TXC from an ODDRX1F on
+``clk_eth90`` (D0 = 1, D1 = 0), so each TXC edge lies a quarter period (2.0 ns) after the
+data change. The PHY's limits come from the RGMII specification, version 2.0, timing table.
+A PHY that also delayed TXC would move its sampling edge onto the next data change, and a PHY
+without receive delay would sample RXD at its transitions. Both must be avoided.
+
+.. list-table:: Receive, at the IDDRX1F
+   :header-rows: 1
+   :widths: 52 12 12 24
+
+   * - Term
+     - Setup (ns)
+     - Hold (ns)
+     - Source
+   * - PHY output with receive delay, data valid around RXC (TsetupT, TholdT minimum)
+     - 1.2
+     - 1.2
+     - RGMII specification
+   * - RXC against RXD and RX_CTL on the board, matched traces
+     - -0.1
+     - -0.1
+     - assumed, board layout
+   * - IDDRX1F requirement at the pin with RXC on a PCLK pin
+     - -0.6
+     - -0.6
+     - assumed, data sheet to replace
+   * - Margin
+     - 0.5
+     - 0.5
+     -
+
+The Trellis database gives the IDDRX1F 0.305 ns of setup and 0.197 ns of hold at its own
+input, but the requirement at the pin also depends on the RXC insertion delay over the
+primary clock network, which neither it nor nextpnr gives. The assumed 0.6 ns stands for
+both until the data sheet's figure for a centred DDR input on a PCLK clock replaces it.
+
+.. list-table:: Transmit, at the PHY
+   :header-rows: 1
+   :widths: 52 12 12 24
+
+   * - Term
+     - Setup (ns)
+     - Hold (ns)
+     - Source
+   * - TXC edge in the middle of a 4.0 ns half period
+     - 2.0
+     - 2.0
+     - 125 MHz, 90 degrees
+   * - Phase error between ``clk_eth`` and ``clk_eth90``
+     - -0.1
+     - -0.1
+     - assumed
+   * - Output delay of data against TXC, one bank, LVCMOS25 fast slew
+     - -0.3
+     - -0.3
+     - assumed, data sheet to replace
+   * - Duty cycle of the PLL outputs, 48 to 52 %
+     - -0.2
+     - -0.2
+     - assumed
+   * - TXC against TXD and TX_CTL on the board, matched traces
+     - -0.1
+     - -0.1
+     - assumed, board layout
+   * - PHY input without transmit delay (TsetupR, TholdR minimum)
+     - -1.0
+     - -1.0
+     - RGMII specification
+   * - Margin
+     - 0.3
+     - 0.3
+     -
+
+Data and TXC leave through the same kind of cell and buffer (ODDRX1F, 0.739 to 0.743 ns,
+and LVCMOS25, 1.736 to 1.766 ns, in the Trellis database), so the assumed 0.3 ns stands for
+the clock tree and pad skew between the pins rather than for a difference of cells.
+
+SDRAM
+-----
+
+The command, address and DQ output registers and the DQ input registers are placed in the
+I/O cells on ``clk_sdram``. The SDRAM clock pin is driven by an ODDRX1F from
+``clk_sdram_pin``, the local PLL's CLKOS3, which runs 6.25 ns (225 degrees) behind
+``clk_sdram``. DQM and the DQ output enable stay in the fabric, because the top level drives
+all 32 DQ buffers from one enable and the four DQM pins carry one value. DQM changes only
+when initialization ends. The SDRAM runs at CAS latency 3.
+
+The figures of the SDRAM are those of a common 100 MHz 16 M x 32 part at CAS latency 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Figure
+     - Value
+     - Source
+   * - SDRAM access time tAC
+     - 6.0 ns max
+     - assumed, common part
+   * - SDRAM output hold tOH
+     - 2.5 ns min
+     - assumed, common part
+   * - SDRAM input setup tIS and hold tIH
+     - 1.5 ns, 1.0 ns
+     - assumed, common part
+   * - SDRAM output to high impedance tHZ
+     - 5.4 ns max
+     - assumed, common part
+   * - FPGA clock to pin, I/O register or ODDRX1F
+     - 3.0 to 5.0 ns
+     - assumed
+   * - Skew between a data pin and the clock pin
+     - 0.5 ns
+     - assumed
+   * - FPGA DQ enable, fabric flop to driven pin
+     - 6.0 ns max
+     - assumed, not timed by nextpnr
+   * - FPGA input register at the pin, against ``clk_sdram``
+     - setup 1.0 ns, hold 2.0 ns
+     - assumed
+   * - Board trace, each signal
+     - 0.3 to 0.6 ns, clock and data matched to 0.1 ns
+     - assumed, board layout
+   * - Pin clock phase ``p``
+     - 6.25 ns
+     - local PLL
+
+A command or data word leaves its I/O register at a ``clk_sdram`` edge and is sampled by the
+SDRAM at the pin clock edge that follows ``p`` later, so setup takes ``p`` and hold takes the
+rest of the 10 ns period. A read word sampled by the SDRAM at pin clock edge ``j`` is valid
+at the FPGA from pin edge ``j + 2`` plus tAC until pin edge ``j + 3`` plus tOH, both delayed
+by the clock's trip out and the data's trip back. The input register takes it at the
+``clk_sdram`` edge four cycles after the edge that launched the read command, which is six
+cycles after the controller decides the column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 48 14 14
+
+   * - Path
+     - Slack (ns)
+     - At 6.25 ns
+     - At 5.0 ns
+   * - Write setup
+     - ``p`` - skew - mismatch - tIS
+     - 4.15
+     - 2.90
+   * - Write hold
+     - 10 - ``p`` - skew - mismatch - tIH
+     - 2.15
+     - 3.40
+   * - First write word (enable from the fabric)
+     - ``p`` + clock out (min) - enable (max) - mismatch - tIS
+     - 1.65
+     - 0.40
+   * - Read setup
+     - 20 - ``p`` - clock out (max) - tAC - 2 traces (max) - setup
+     - 0.55
+     - 1.80
+   * - Read hold
+     - ``p`` - 10 + clock out (min) + tOH + 2 traces (min) - hold
+     - 0.35
+     - -0.90
+
+At 180 degrees (5.0 ns) the read hold slack would be negative, so the pin clock was moved to
+225 degrees, which leaves every path positive with a margin of 0.35 ns, set by the read hold.
+If the data sheets give a smaller window, the phase can be moved in steps of 0.25 ns (one
+eighth of a VCO cycle) by CLKOS3_FPHASE and CLKOS3_CPHASE in ``local_pll``.
+
+The Trellis database gives the clock pin (ODDRX1F and LVCMOS33 buffer) 2.56 to 2.94 ns and the
+command and data pins (output register and buffer) 2.84 to 3.21 ns. Both ranges are narrower
+than the assumed 3.0 to 5.0 ns, but the clock pin's starts below it. With a clock out of
+2.56 ns the read hold slack falls to -0.09 ns if the assumed input hold of 2.0 ns stands, so
+the read hold margin rests on the data sheet's input hold at the pin. The database gives the
+input register 0.26 ns of hold at its own input, before the clock and data routes to it.
+
+After a read the SDRAM drives DQ until at most tHZ after the edge that samples its last
+word, which is two edges after the burst terminate at edge ``t``. The schedule allows a
+write command at edge ``t + 4`` at the earliest. Its enable can reach the pins 10 - ``p`` -
+5.0 + 3.0 ns before that edge at the earliest (clock out at its maximum, enable as fast as
+an I/O register), which is 1.75 ns after edge ``t + 3`` and 6.35 ns after the SDRAM has let
+go. If a part measures tHZ from the edge after its last word instead, the two would overlap
+by up to 3.65 ns. The schedule never reaches this turnaround in practice, because
+block reads are refused during a capture and a block read accepted before an arm ends at
+least 1,000 cycles before the first capture page is complete.
+
+The unit testbench uses the middle of each range (4.0 ns out, 5.0 ns enable, 0.45 ns
+traces, tAC 6.0 ns, tOH 2.5 ns) and drives a poison word on DQ outside each read word's valid
+window, so that a capture edge one cycle off fails every read. It also flags any cycle in
+which the FPGA and the SDRAM drive DQ together.
+
+SPI
+---
+
+Both SPI masters only write (the image never reads ``synth_sdo`` or ``adc_sdio``). They run
+in eth with a half period of 8 cycles (64 ns, SCLK at 7.8125 MHz). Chip select, SCLK and the
+data come from fabric flops on the same eth edge. The data changes as SCLK falls and the
+slave samples it at the next rising edge, so both setup and hold start from a half period.
+Chip select falls with the first bit, a half period before the first rising edge, and rises a
+half period after the last falling edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 24
+
+   * - Term
+     - Setup (ns)
+     - Hold (ns)
+     - Source
+   * - SCLK half period
+     - 64
+     - 64
+     - 125 MHz, 8 cycles
+   * - Skew between the SCLK and data pins, fabric routes and LVCMOS25 buffers
+     - -5
+     - -5
+     - assumed, not timed by nextpnr
+   * - Slave setup and hold
+     - -10
+     - -10
+     - assumed, common synthesizer and ADC
+   * - Board
+     - -1
+     - -1
+     - assumed, board layout
+   * - Margin
+     - 48
+     - 48
+     -
+
+IRIG-B
+------
+
+The IRIG-B level passes a two-flop synchronizer in dsp and is sampled once per sample period,
+so every pulse width is measured in whole periods of 50 ns. A symbol is accepted within a
+tenth of a bit (1 ms) of its nominal width, and the budget is that window against the
+measuring error. The routed delay from the pin to the synchronizer is 4.53 to 5.06 ns (routed,
+crossing X29), the same for both edges of a pulse, so it does not change a width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - Term
+     - Time (µs)
+     - Source
+   * - Window around the nominal width, a tenth of a 10 ms bit
+     - 1000
+     - IRIG-B, 100 pulses per second
+   * - Sampling once per sample period, one period at each edge
+     - -0.10
+     - 20 MS/s
+   * - Synchronizer, one dsp cycle at each edge
+     - -0.02
+     - 120 MHz
+   * - Difference of rise and fall at the pin from the source and its cable
+     - -1.0
+     - assumed, DC level shift distribution
+   * - Margin
+     - 998.9
+     -
+
+The on-time mark is seen 8 to 67 ns after the edge at the pin, and ``irig_sample_count``
+dates every sample period from that mark.
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Interface
+     - Smallest margin
+     - Set by
+   * - DAC bus, data against its clock
+     - 8.75 ns
+     - setup
+   * - DAC buses, skew across converters
+     - 0.93 ns
+     - the 2.0 ns limit
+   * - ADC lanes
+     - 0.39 ns
+     - worst placement of the scan
+   * - RGMII receive
+     - 0.5 ns
+     - setup and hold
+   * - RGMII transmit
+     - 0.3 ns
+     - setup and hold
+   * - SDRAM
+     - 0.35 ns
+     - read hold at 225 degrees
+   * - SPI
+     - 48 ns
+     - setup and hold
+   * - IRIG-B
+     - 998.9 µs
+     - pulse width window
