@@ -13,7 +13,8 @@ module table_port_dsp (
   output logic        table_read_strobe,
   output logic [15:0] table_address,
   output logic [31:0] table_write_data,
-  input  logic [31:0] table_read_data
+  input  logic [31:0] table_read_data,
+  input  logic        table_read_hold
 );
 
   localparam logic [2:0] IDLE        = 3'd0;
@@ -22,6 +23,7 @@ module table_port_dsp (
   localparam logic [2:0] READ_SAMPLE = 3'd3;
   localparam logic [2:0] ANSWER      = 3'd4;
   localparam logic [2:0] HOLD        = 3'd5;
+  localparam logic [2:0] READ_WAIT   = 3'd6;
 
   logic [2:0] state;
   logic       request_seen;
@@ -69,10 +71,19 @@ module table_port_dsp (
             if (table_write) begin
               table_write_strobe <= 1'b1;
               state              <= ANSWER;
+            end else if (table_read_hold) begin
+              state <= READ_WAIT;
             end else begin
               table_read_strobe <= 1'b1;
               state             <= READ_FIRST;
             end
+          end
+
+        // wait for queued table writes
+        READ_WAIT:
+          if (!table_read_hold) begin
+            table_read_strobe <= 1'b1;
+            state             <= READ_FIRST;
           end
 
         // wait two cycles for the read data

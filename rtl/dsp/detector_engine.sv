@@ -18,6 +18,7 @@ module detector_engine
   input  logic [15:0]          table_address,
   input  logic [31:0]          table_write_data,
   output logic [31:0]          table_read_data,
+  output logic                 table_read_hold,
 
   output logic [2:0]           bin_module,
   output logic [7:0]           bin_address,
@@ -231,6 +232,7 @@ module detector_engine
     .engine_read    (issue),
     .engine_address (read_address),
     .engine_entry   (entry_word),
+    .read_hold      (table_read_hold),
     .gain           (gain)
   );
 

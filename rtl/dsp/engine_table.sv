@@ -17,6 +17,7 @@ module engine_table
   input  logic                    engine_read,
   input  logic [9:0]              engine_address,
   output logic [84:0]             engine_entry,
+  output logic                    read_hold,
 
   output logic [MODULES-1:0][3:0] gain
 );
@@ -64,6 +65,7 @@ module engine_table
     queue_head    = '0;
     queue_tail    = '0;
     pending_valid = 1'b0;
+    read_hold     = 1'b0;
   end
 
   // decode host address
@@ -107,6 +109,12 @@ module engine_table
 
   assign port_a_write   = pending_valid && !accept_read;
   assign port_a_address = accept_read ? address[12:3] : pending.index;
+
+  // Hold host reads while a write waits or is about to land, so that a read
+  // returns every write that came before it. The port strobes a read in the
+  // cycle after it sees the flag low and never strobes a write in between.
+  always_ff @(posedge clk)
+    read_hold <= accept_write || !queue_empty || pending_valid;
 
   // port A, host
   logic [FREQ_BITS-1:0]    frequency_a;
@@ -194,6 +202,8 @@ module engine_table
       $error("table write queue overflow");
     if (port_a_write && engine_read && port_a_address == engine_address)
       $error("engine read meets a table write of entry %0d", engine_address);
+    if (accept_read && (!queue_empty || pending_valid))
+      $error("host read of %04h overtakes a queued table write", address);
     if (protect && !protect_1 && !queue_empty)
       $error("table writes still queued when the window of module %0d opens", protect_module);
   end

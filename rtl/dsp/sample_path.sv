@@ -23,6 +23,7 @@ module sample_path
   input  logic [15:0]                        table_address,
   input  logic [31:0]                        table_write_data,
   output logic [31:0]                        table_read_data,
+  output logic                               table_read_hold,
 
   output logic [MODULES-1:0][DAC_BITS-1:0]   carrier_word,
   output logic [MODULES-1:0][DAC_BITS-1:0]   nuller_word,
@@ -85,6 +86,7 @@ module sample_path
     .table_address        (table_address),
     .table_write_data     (table_write_data),
     .table_read_data      (table_read_data),
+    .table_read_hold      (table_read_hold),
     .bin_module           (bin_module),
     .bin_address          (bin_address),
     .bin_data_a           (bin_data[0]),

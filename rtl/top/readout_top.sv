@@ -404,6 +404,7 @@ module readout_top #(
     logic [15:0] port_address;
     logic [31:0] port_write_data;
     logic [31:0] port_read_data;
+    logic        port_read_hold;
 
     table_port_dsp u_table_port (
         .clk_dsp(clk_dsp),
@@ -418,7 +419,8 @@ module readout_top #(
         .table_read_strobe(port_read_strobe),
         .table_address(port_address),
         .table_write_data(port_write_data),
-        .table_read_data(port_read_data)
+        .table_read_data(port_read_data),
+        .table_read_hold(port_read_hold)
     );
 
     // Status registers of the dsp space, in front of the detector table
@@ -485,6 +487,7 @@ module readout_top #(
         .table_address(engine_table_address),
         .table_write_data(engine_write_data),
         .table_read_data(engine_read_data),
+        .table_read_hold(port_read_hold),
         .carrier_word(carrier_word),
         .nuller_word(nuller_word),
         .ramp_level(ramp_level),

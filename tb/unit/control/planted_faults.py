@@ -155,6 +155,8 @@ FAULTS = [
     ("write repeated while the request is held", "table_port_dsp.sv",
      "              table_write_strobe <= 1'b1;\n              state              <= ANSWER;",
      "              table_write_strobe <= 1'b1;\n              state              <= IDLE;", "tb_start_sequencer"),
+    ("read let past a queued table write", "table_port_dsp.sv",
+     "end else if (table_read_hold) begin", "end else if (1'b0) begin", "tb_table_handshake"),
     ("dsp readiness ignored", "control_table_arbiter.sv",
      "assign dsp_available = ready_seen && !dsp_reset_request;", "assign dsp_available = 1'b1;", "tb_table_handshake"),
 ]

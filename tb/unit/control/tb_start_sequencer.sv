@@ -314,7 +314,8 @@ module tb_start_sequencer;
     .table_read_strobe      (table_read_strobe),
     .table_address          (engine_address),
     .table_write_data       (engine_write_data),
-    .table_read_data        (engine_read_data)
+    .table_read_data        (engine_read_data),
+    .table_read_hold        (1'b0)
   );
 
   always @(posedge clk_dsp) begin

@@ -37,6 +37,7 @@ module tb_table_handshake;
   logic [15:0] engine_address;
   logic [31:0] engine_write_data;
   logic [31:0] engine_read_data;
+  logic        engine_read_hold = 1'b0;
 
   control_table_arbiter arbiter (
     .clk                (clk_eth),
@@ -71,7 +72,8 @@ module tb_table_handshake;
     .table_read_strobe      (table_read_strobe),
     .table_address          (engine_address),
     .table_write_data       (engine_write_data),
-    .table_read_data        (engine_read_data)
+    .table_read_data        (engine_read_data),
+    .table_read_hold        (engine_read_hold)
   );
 
   always #4.0 clk_eth = ~clk_eth;
@@ -107,21 +109,46 @@ module tb_table_handshake;
     for (int i = 0; i < 64; i++)
       memory[i] = 32'h0;
 
+  // While the engine window is open, writes wait in a queue that drains one
+  // a cycle after it closes, and the hold flag follows the queue a cycle late.
+  bit          window_enable = 1'b0;
+  bit          window = 1'b0;
+  int          window_timer = 0;
+  logic [5:0]  queued_address [$];
+  logic [31:0] queued_data [$];
+  int          overtaken = 0;
+
+  always @(posedge clk_dsp) begin
+    window_timer <= window_timer == 191 ? 0 : window_timer + 1;
+    window       <= window_enable && window_timer < 130;
+  end
+
   always @(posedge clk_dsp) begin
     read_valid1 <= table_read_strobe;
     read_valid2 <= read_valid1;
     read_stage1 <= memory[engine_address[5:0]];
     read_stage2 <= read_stage1;
+    if (table_read_strobe && queued_address.size() != 0)
+      overtaken++;
     if (table_write_strobe || table_read_strobe) begin
       execution_write[executed]   = table_write_strobe;
       execution_address[executed] = engine_address;
       execution_data[executed]    = engine_write_data;
       execution_time[executed]    = $realtime;
       execution_result[executed]  = memory[engine_address[5:0]];
-      if (table_write_strobe)
-        memory[engine_address[5:0]] <= engine_write_data;
       executed++;
     end
+    if (queued_address.size() != 0 && !window) begin
+      memory[queued_address[0]] <= queued_data[0];
+      void'(queued_address.pop_front());
+      void'(queued_data.pop_front());
+    end
+    if (table_write_strobe && (window || queued_address.size() != 0)) begin
+      queued_address.push_back(engine_address[5:0]);
+      queued_data.push_back(engine_write_data);
+    end else if (table_write_strobe)
+      memory[engine_address[5:0]] <= engine_write_data;
+    engine_read_hold <= table_write_strobe || queued_address.size() != 0;
   end
 
   assign engine_read_data = read_valid2 ? read_stage2 : 32'hBAD0BAD0;
@@ -138,6 +165,25 @@ module tb_table_handshake;
 
   int  eth_epoch = 0;
   int  passed = 0;
+
+  // order of reads behind queued writes
+  logic [31:0] shadow [0:63];
+  int  order_wrong = 0;
+  int  order_refused = 0;
+  int  held_reads = 0;
+  int  hold_cycles = 0;
+  int  longest_hold = 0;
+
+  always @(posedge clk_dsp) begin
+    if (port.state == 3'd6)
+      hold_cycles <= hold_cycles + 1;
+    else if (hold_cycles != 0) begin
+      held_reads++;
+      if (hold_cycles > longest_hold)
+        longest_hold = hold_cycles;
+      hold_cycles <= 0;
+    end
+  end
   int  failed = 0;
   int  refused_late = 0;
   int  raised_unready = 0;
@@ -479,6 +525,39 @@ module tb_table_handshake;
     random_traffic(50);
     #2000;
     audit("stopped dsp clock");
+
+    // reads and writes while the engine window queues writes
+    $display("reads behind queued writes");
+    wait_ready;
+    for (int i = 0; i < 64; i++)
+      shadow[i] = memory[i];
+    window_enable = 1'b1;
+    for (int k = 0; k < 400; k++) begin
+      int          id;
+      logic [5:0]  address;
+      bit          write;
+      address = 6'($urandom_range(0, 7));
+      write   = k % 3 != 2 && $urandom_range(0, 1) == 1;
+      id      = issued;
+      access(1, write, address);
+      if (transfer_outcome[id] != OK)
+        order_refused++;
+      else if (write)
+        shadow[address] = 32'h5A00_0000 | id;
+      else if (transfer_read[id] != shadow[address]) begin
+        order_wrong++;
+        if (order_wrong <= 3)
+          $display("  read %0d of address %0d returned %h, last write %h", id, address, transfer_read[id],
+                   shadow[address]);
+      end
+    end
+    window_enable = 1'b0;
+    #2000;
+    $display("  %0d reads held, longest %0d dsp cycles", held_reads, longest_hold);
+    check(order_wrong == 0 && order_refused == 0 && overtaken == 0 && held_reads > 0,
+          $sformatf("reads behind queued writes: each returns the last write to its address, none overtakes a queued write (%0d wrong, %0d refused, %0d overtaken, %0d held)",
+                    order_wrong, order_refused, overtaken, held_reads));
+    audit("reads behind queued writes");
 
     check(raised_unready == 0, $sformatf("requests raised only while dsp ready (%0d violations)", raised_unready));
 

@@ -19,6 +19,7 @@ HOP = 256
 STAGGER = 32
 CYCLES_PER_SAMPLE = 6
 CYCLES_PER_HOP = HOP * CYCLES_PER_SAMPLE
+CYCLES_PER_MODULE = STAGGER * CYCLES_PER_SAMPLE
 WINDOW_CYCLES = 180
 TRIGGER_LAG = 100
 FIRST_TRIGGER = (HOP - 1 + TRIGGER_LAG) % HOP
@@ -32,10 +33,14 @@ STROBE_SPACING = 6
 ISSUE_START = 2
 READ_SETTLE = 400
 
+# Writes to the module strobed from s to s + 129 wait in the queue, which
+# drains from s + 130. The next module's window opens at s + 192.
+PROTECT_CYCLES = 130
+
 FIELDS = ("F", "Kre", "Kim", "C", "enable")
 FIELD_BITS = {"F": 32, "Kre": 18, "Kim": 18, "C": 16, "enable": 1}
 
-EVENT_RESET, EVENT_ALLOWED, EVENT_WRITE, EVENT_READ = range(4)
+EVENT_RESET, EVENT_ALLOWED, EVENT_WRITE, EVENT_READ, EVENT_READ_HELD = range(5)
 KIND_ABORTED, KIND_WARMUP, KIND_NORMAL = range(3)
 
 
@@ -88,10 +93,18 @@ class Case:
         return cycle
 
     def read(self, address, cycle=None):
-        # Keep clear of a write to the same word that may still wait.
-        latest = max([w[0] for w in self.writes if w[1] == address], default=-READ_SETTLE)
+        # Keep clear of every write that may still wait, so that the read goes at once.
+        latest = max([w[0] for w in self.writes], default=-READ_SETTLE)
         cycle = self.strobe_cycle(max(cycle or self.next_strobe, latest + READ_SETTLE))
-        self.reads.append((cycle, address))
+        self.reads.append((cycle, address, False))
+        return cycle
+
+    def read_at(self, address, cycle, held):
+        if self.strobe_busy(cycle) or self.in_reset(cycle):
+            raise SystemExit(f"{self.name}: read of {address:#x} at cycle {cycle} meets another access")
+        bisect.insort(self.taken, cycle)
+        self.next_strobe = max(self.next_strobe, cycle + STROBE_SPACING)
+        self.reads.append((cycle, address, held))
         return cycle
 
     def program(self, table, gains):
@@ -282,8 +295,9 @@ def write_case(case, folder):
         events.append((cycle, EVENT_ALLOWED, level, 0))
     for cycle, address, data in case.writes:
         events.append((cycle, EVENT_WRITE, address, data))
-    for cycle, address in case.reads:
-        events.append((cycle, EVENT_READ, address, expected_read(timeline, address, cycle)))
+    for cycle, address, held in case.reads:
+        events.append((cycle, EVENT_READ_HELD if held else EVENT_READ, address,
+                       expected_read(timeline, address, cycle)))
     events.sort()
     path = os.path.join(folder, case.name + ".txt")
     with open(path, "w") as out:
@@ -300,7 +314,9 @@ def write_case(case, folder):
             columns = np.stack([X[0], X[1], nuller[0], nuller[1], carrier[0], carrier[1]], axis=1)
             out.write("\n".join(" ".join(str(int(v)) for v in row) for row in columns))
             out.write("\n")
-    print(f"{case.name}: {len(windows)} windows, {len(case.writes)} writes, {len(case.reads)} reads")
+    held = sum(1 for read in case.reads if read[2])
+    print(f"{case.name}: {len(windows)} windows, {len(case.writes)} writes, {len(case.reads)} reads, "
+          f"{held} of them behind a queued write")
     return path
 
 
@@ -458,6 +474,63 @@ def case_race():
     return case
 
 
+def case_order():
+    case = Case("order", 64, 44, 11)
+    case.program(random_table(case.rng, 64), case.rng.integers(4, 12, MODULES))
+    settled = case.next_strobe + READ_SETTLE
+
+    def field_value(field):
+        return {"F": int(case.rng.integers(1 << 23, 255 << 23)),
+                "Kre": int(case.rng.integers(-(1 << 17), 1 << 17)),
+                "Kim": int(case.rng.integers(-(1 << 17), 1 << 17)),
+                "C": int(case.rng.integers(0, 1 << 16)),
+                "enable": int(case.rng.integers(0, 2))}[field]
+
+    def pick(module):
+        detector = module * SLOTS + int(case.rng.integers(0, 64))
+        field = FIELDS[int(case.rng.integers(0, 5))]
+        return detector, field, detector * 8 + FIELDS.index(field)
+
+    # Give each window one pattern in turn. Reads inside the window go right
+    # after the write, reads outside it well after the queue has drained.
+    pattern = 0
+    for trigger, module, _ in case.triggers():
+        start = trigger + 1
+        if start < settled or start + CYCLES_PER_MODULE > case.cycles:
+            continue
+        kind = pattern % 5
+        pattern += 1
+        detector, field, address = pick(module)
+        offset = int(case.rng.integers(0, 100))
+        spacing = STROBE_SPACING * int(case.rng.integers(1, 5))
+        if kind == 0:
+            # write then read inside the window
+            case.write_field(detector, field, field_value(field), cycle=start + offset)
+            case.read_at(address, start + offset + spacing, held=True)
+        elif kind == 1:
+            # read then write inside the window, read again outside
+            case.read_at(address, start + offset, held=False)
+            case.write_field(detector, field, field_value(field), cycle=start + offset + spacing)
+            case.read_at(address, start + 175, held=False)
+        elif kind == 2:
+            # write then read outside the window
+            first = start + PROTECT_CYCLES + 10 + offset % 20
+            case.write_field(detector, field, field_value(field), cycle=first)
+            case.read_at(address, first + spacing, held=False)
+        elif kind == 3:
+            # read then write outside the window, read again
+            first = start + PROTECT_CYCLES + 5 + offset % 10
+            case.read_at(address, first, held=False)
+            case.write_field(detector, field, field_value(field), cycle=first + STROBE_SPACING)
+            case.read_at(address, start + 180, held=False)
+        else:
+            # write in the window, then read another module
+            other = (module + 1 + int(case.rng.integers(0, MODULES - 1))) % MODULES
+            case.write_field(detector, field, field_value(field), cycle=start + offset)
+            case.read_at(pick(other)[2], start + offset + spacing, held=True)
+    return case
+
+
 CASES = {
     "random": case_random,
     "saturation": case_saturation,
@@ -468,6 +541,7 @@ CASES = {
     "shared_bins": case_shared,
     "edges": case_edges,
     "race": case_race,
+    "order": case_order,
     "detectors68": lambda: case_random(68, "detectors68", 10),
 }
 

@@ -19,8 +19,9 @@ const int kBins = 256;
 const int kWindowCycles = 180;
 const int kCyclesPerSample = 6;
 const int kHop = 256;
+const long kHoldLimit = 165;
 
-enum EventKind { kReset, kAllowed, kWrite, kRead };
+enum EventKind { kReset, kAllowed, kWrite, kRead, kReadHeld };
 enum WindowKind { kAborted, kWarmup, kNormal };
 
 struct Event {
@@ -55,7 +56,7 @@ struct Check {
 };
 
 std::vector<std::string> check_order = {"bins", "warmup", "timing", "ramp", "status", "readback",
-                                        "assertions"};
+                                        "order", "assertions"};
 
 int64_t saturate18(int64_t v) {
   return v > 131071 ? 131071 : v < -131072 ? -131072 : v;
@@ -157,6 +158,8 @@ int main(int argc, char** argv) {
   long expected_ramp = -1, expected_status = -1;
   uint64_t bank_pipe[3][2] = {};
   std::vector<std::pair<long, long>> pending_reads;
+  const Event* waiting = nullptr;
+  long held_reads = 0, longest_hold = 0;
   for (long cycle = 0; cycle < cycles; cycle++) {
     dut->table_write_strobe = 0;
     dut->table_read_strobe = 0;
@@ -164,16 +167,32 @@ int main(int argc, char** argv) {
       const Event& e = events[next_event++];
       if (e.kind == kReset) reset = int(e.a);
       if (e.kind == kAllowed) allowed = int(e.a);
+      if (waiting && (e.kind == kWrite || e.kind == kRead || e.kind == kReadHeld)) {
+        checks["order"].note(false, format("cycle %ld: access scheduled while the read of cycle %ld is held",
+                                           cycle, waiting->cycle));
+        continue;
+      }
       if (e.kind == kWrite) {
         dut->table_write_strobe = 1;
         dut->table_address = uint32_t(e.a);
         dut->table_write_data = uint32_t(e.b);
       }
-      if (e.kind == kRead) {
-        dut->table_read_strobe = 1;
-        dut->table_address = uint32_t(e.a);
-        pending_reads.push_back({cycle + 2, e.b});
-      }
+      if (e.kind == kRead || e.kind == kReadHeld) waiting = &e;
+    }
+
+    // strobe a read once no table write is queued, as the port does
+    if (waiting && !dut->table_read_hold) {
+      long held = cycle - waiting->cycle;
+      bool expect_held = waiting->kind == kReadHeld;
+      checks["order"].note((held > 0) == expect_held && held <= kHoldLimit,
+                           format("read of 0x%lx at cycle %ld held %ld cycles, %s", waiting->a, waiting->cycle,
+                                  held, expect_held ? "expected held" : "expected at once"));
+      held_reads += held > 0;
+      if (held > longest_hold) longest_hold = held;
+      dut->table_read_strobe = 1;
+      dut->table_address = uint32_t(waiting->a);
+      pending_reads.push_back({cycle + 2, waiting->b});
+      waiting = nullptr;
     }
     dut->reset = reset;
     dut->outputs_allowed = allowed;
@@ -251,6 +270,10 @@ int main(int argc, char** argv) {
     if (cycle % 50000 == 0 && cycle) printf("  cycle %ld\n", cycle);
   }
 
+  if (waiting)
+    checks["order"].note(false, format("read of cycle %ld still held at the end", waiting->cycle));
+  printf("%s: %ld reads held, longest %ld cycles\n", name, held_reads, longest_hold);
+
   // compare windows
   for (auto& w : windows) {
     if (w->kind == kWarmup)
@@ -276,9 +299,9 @@ int main(int argc, char** argv) {
   // report
   int passed = 0, failed = 0;
   bool reads = false;
-  for (auto& e : events) reads = reads || e.kind == kRead;
+  for (auto& e : events) reads = reads || e.kind == kRead || e.kind == kReadHeld;
   for (auto& key : check_order) {
-    if (key == "readback" && !reads) continue;
+    if ((key == "readback" || key == "order") && !reads) continue;
     Check& c = checks[key];
     bool pass = c.failed == 0 && c.compared > 0;
     (pass ? passed : failed)++;

@@ -60,6 +60,10 @@ FAULTS = [
      "4'd1:    read_data = {14'd0, read_coefficient_re};", "4'd1:    read_data = {14'd0, read_coefficient_im};"),
     ("gain cut to three bits", "random.readback", TABLE,
      "gain_register[address[6:4]] <= write_data[3:0];", "gain_register[address[6:4]] <= {1'b0, write_data[2:0]};"),
+    ("reads overtake queued writes", "order.readback", TABLE,
+     "read_hold <= accept_write || !queue_empty || pending_valid;", "read_hold <= 1'b0;"),
+    ("reads held for ever", "order.order", TABLE,
+     "read_hold <= accept_write || !queue_empty || pending_valid;", "read_hold <= 1'b1;"),
     ("integrator sum one bit short", "saturation.bins", ENGINE,
      "sum_i <= 34'(integrator_i_18) + increment_i;", "sum_i <= 34'(33'(34'(integrator_i_18) + increment_i));"),
 ]
@@ -81,6 +85,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
     parser.add_argument("--nco", required=True)
+    parser.add_argument("numbers", nargs="*", type=int, help="plant only these faults, counted from 0")
     args = parser.parse_args()
     cases = os.path.join(os.path.dirname(args.build), "cases")
     caught = missed = 0
@@ -98,6 +103,8 @@ def main():
     caught, missed = caught + ok, missed + (not ok)
 
     for number, (name, target, file_name, original, planted) in enumerate(FAULTS):
+        if args.numbers and number not in args.numbers:
+            continue
         case, check = target.split(".")
         folder = os.path.join(args.build, f"fault{number:02d}")
         if not plant(folder, file_name, original, planted):

@@ -59,7 +59,7 @@ case $MODE in
     # build and run
     build_testbench 64 || { echo "0 passed, 1 failed"; exit 1; }
     build_testbench 68 || { echo "0 passed, 1 failed"; exit 1; }
-    for name in random saturation ramp freeze warmup reset shared_bins edges race; do
+    for name in random saturation ramp freeze warmup reset shared_bins edges race order; do
       echo "engine: case $name"
       run_case "$name" 64
     done
