@@ -23,17 +23,22 @@ module engine_complex_product #(
   logic signed [36:0] sum_re, sum_im;
   logic [3:0]         pass;
 
-  localparam int ROUNDED_BITS = 38 - SHIFT;
+  localparam int HIGH_BITS = 37 - SHIFT;
 
+  // Round half up and saturate. The range test runs beside an 18-bit
+  // increment instead of after a full-width rounding add, to keep one short
+  // carry chain in the cycle.
   function automatic logic signed [17:0] round_saturate(input logic signed [36:0] value);
-    logic signed [ROUNDED_BITS-1:0] rounded;
-    rounded = ROUNDED_BITS'(value >>> SHIFT) + ROUNDED_BITS'($signed({1'b0, value[SHIFT-1]}));
-    if (rounded > 131071)
+    logic signed [HIGH_BITS-1:0] high;
+    logic                        half;
+    high = value[36:SHIFT];
+    half = value[SHIFT-1];
+    if (high[HIGH_BITS-1:17] != {(HIGH_BITS - 17){high[17]}})
+      return high[HIGH_BITS-1] ? -18'sd131072 : 18'sd131071;
+    else if (half && high[17:0] == 18'sd131071)
       return 18'sd131071;
-    else if (rounded < -131072)
-      return -18'sd131072;
     else
-      return rounded[17:0];
+      return high[17:0] + 18'(half);
   endfunction
 
   // select operand pair
