@@ -10,6 +10,10 @@
 `define TABLE_WRITE_STROBE     tb_top.dut.table_write_strobe
 `define TABLE_ADDRESS          tb_top.dut.engine_table_address
 `define TABLE_WRITE_DATA       tb_top.dut.engine_write_data
+`define TABLE_READ_STROBE      tb_top.dut.table_read_strobe
+`define TABLE_READ_HOLD        tb_top.dut.port_read_hold
+`define TABLE_REQUEST          tb_top.dut.table_request
+`define WINDOW_START           tb_top.dut.tap_window_start
 `define RAMP_LEVEL             tb_top.dut.ramp_level
 `define SEQUENCER_STATE        tb_top.dut.sequencer_state
 `define ETH_CLOCK              tb_top.dut.clk_eth

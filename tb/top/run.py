@@ -145,6 +145,9 @@ def read_record(path):
                 hops.append([int(fields[1]), int(fields[2])])
             elif kind == "condition":
                 conditions.append([int(fields[1]) + RECORD_LAG, int(fields[2]), int(fields[3])])
+            elif kind in ("write", "read"):
+                # host access order, which the scenario checks and the model does not need
+                continue
             else:
                 raise SystemExit(f"tb_top: error: {path}:{number}: unparsed line: {line.strip()}")
     return {"epochs": epochs, "allowed": allowed, "writes": writes, "initial_table": False, "stops": stops,

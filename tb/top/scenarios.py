@@ -81,8 +81,41 @@ REGISTERS = [
 TABLE_FIELDS = [(0, 0xFFFFFFFF), (1, 0x3FFFF), (2, 0x3FFFF), (3, 0xFFFF), (4, 0x1)]
 
 
+# detector slots of the order steps, which no case enables
+ORDER_SLOT = 64
+
+# The longest a read may wait behind queued table writes: the window's 130 cycles of table
+# reads, a full queue of 32 writes and 3 cycles for the hold flag.
+READ_HOLD_LIMIT = 165
+
+
 def log(text):
     print(f"tb_top: {text}", flush=True)
+
+
+def field_mask(address):
+    masks = dict(TABLE_FIELDS)
+    return masks.get(address & 7, 0xFFFFFFFF) if address < 0x2000 else 0xFFFFFFFF
+
+
+def order_address(module, slot, field):
+    return (module * 128 + slot) * 8 + field
+
+
+def order_value(tag, number, index):
+    # unique in the low 16 bits, so that every field tells the values apart
+    return tag << 28 | number << 12 | (index + 1) << 4 | 0x9
+
+
+def held_as_specified(pairs):
+    # A write late in the window may land before its read arrives, so not every read is held.
+    return (bool(pairs) and all(pair["equal"] and pair["held"] <= READ_HOLD_LIMIT for pair in pairs)
+            and any(pair["held"] > 0 for pair in pairs))
+
+
+def hold_span(pairs):
+    holds = [pair["held"] for pair in pairs]
+    return f"{min(holds)} to {max(holds)}" if holds else "none"
 
 
 def module_list(modules):
@@ -477,6 +510,158 @@ class Scenario:
                 reads[len(operations) - 1] = value
                 self.values[address] = value
             self.request(f"read_after_write{module}", operations, reads=reads)
+
+    def order_request(self, label, pairs):
+        """One request of operation pairs, each given as (kind, address, value) twice. Returns the
+        record and, for each pair, its operation indices and the pair itself."""
+        operations, reads, layout = [], {}, []
+        for number, pair in enumerate(pairs):
+            indices = []
+            for kind, address, value in pair:
+                if kind == "write":
+                    operations.append(host.write(address, value))
+                else:
+                    operations.append(host.read(address))
+                    reads[len(operations) - 1] = value & field_mask(address)
+                indices.append(len(operations) - 1)
+            layout.append((indices, pair))
+        record = self.request(label, operations, reads=reads)
+        for operation in operations:
+            if operation.code == host.WRITE:
+                self.values[operation.address] = operation.data
+        return record, layout
+
+    def step_write_then_read(self, requests=2):
+        """Write a field and read it back at once, cycling over the modules, so that some writes land
+        in their module's engine window and some outside it."""
+        runs = []
+        for number in range(requests):
+            pairs = []
+            for index in range(host.MAXIMUM_OPERATIONS // 2):
+                serial = number * (host.MAXIMUM_OPERATIONS // 2) + index
+                address = order_address(serial % 8, ORDER_SLOT + serial // 8, index % 4)
+                value = order_value(0x1, number, index)
+                pairs.append([("write", address, value), ("read", address, value)])
+            runs.append(self.order_request(f"write_then_read{number}", pairs))
+        self.checks.append(lambda result, tally: self.check_write_then_read(result, tally, runs))
+
+    def check_write_then_read(self, result, tally, runs):
+        pairs = self.order_pairs(result, runs, write=0, read=1, after=True)
+        if pairs is None:
+            tally.check(False, "write then read: every write and read found in the record")
+            return
+        inside = [pair for pair in pairs if pair["window"]]
+        outside = [pair for pair in pairs if not pair["window"]]
+        direct = [pair for pair in outside if not pair["queued"]]
+        log(f"write_then_read: {len(inside)} pairs in the window, {len(outside) - len(direct)} queued behind "
+            f"another module's write, {len(direct)} direct")
+        tally.check(held_as_specified(inside),
+                    f"write then read of one field inside the engine window: {sum(p['equal'] for p in inside)} of "
+                    f"{len(inside)} reads return the new value, {sum(p['held'] > 0 for p in inside)} of them held "
+                    f"({hold_span(inside)} dsp cycles, limit {READ_HOLD_LIMIT})")
+        tally.check(direct and all(pair["equal"] for pair in outside)
+                    and all(pair["held"] == 0 for pair in direct)
+                    and all(pair["held"] <= READ_HOLD_LIMIT for pair in outside),
+                    f"write then read of one field outside the window: {sum(p['equal'] for p in outside)} of "
+                    f"{len(outside)} reads return the new value, those behind a direct write at once "
+                    f"(held {hold_span(direct)} dsp cycles)")
+
+    def step_read_then_write(self):
+        """Read a field and write it at once, with the old value set in an earlier request and the new
+        one read back in a later request."""
+        count = host.MAXIMUM_OPERATIONS // 2
+        addresses = [order_address(index % 8, ORDER_SLOT + 16 + index // 8, index % 4) for index in range(count)]
+        old = [order_value(0x2, 0, index) for index in range(count)]
+        new = [order_value(0x2, 1, index) for index in range(count)]
+        self.request("read_then_write_setup", [host.write(a, v) for a, v in zip(addresses, old)])
+        for address, value in zip(addresses, old):
+            self.values[address] = value
+        pairs = [[("read", a, o), ("write", a, n)] for a, o, n in zip(addresses, old, new)]
+        run = self.order_request("read_then_write", pairs)
+        after = self.request("read_then_write_after", [host.read(a) for a in addresses],
+                             reads={index: value & field_mask(address)
+                                    for index, (address, value) in enumerate(zip(addresses, new))})
+        self.checks.append(lambda result, tally: self.check_read_then_write(result, tally, run, after))
+
+    def check_read_then_write(self, result, tally, run, after):
+        pairs = self.order_pairs(result, [run], write=1, read=0, after=False)
+        reply = result.reply_to(after)
+        if pairs is None or reply is None:
+            tally.check(False, "read then write: every write and read found in the record, and the later reads "
+                        "answered")
+            return
+        later = [(reply.operations[index].data & field_mask(reply.operations[index].address)) ==
+                 (value & field_mask(reply.operations[index].address)) for index, value in after["reads"].items()]
+        inside = [pair for pair in pairs if pair["window"]]
+        outside = [pair for pair in pairs if not pair["window"]]
+        log(f"read_then_write: {len(inside)} writes in the window, {len(outside)} outside")
+        for name, group in (("inside the engine window", inside), ("outside the window", outside)):
+            tally.check(group and all(pair["equal"] and pair["held"] <= READ_HOLD_LIMIT for pair in group)
+                        and later and all(later),
+                        f"read then write of one field {name}: {sum(p['equal'] for p in group)} of {len(group)} "
+                        f"reads return the old value (held {hold_span(group)} dsp cycles behind earlier writes), "
+                        f"and {sum(later)} of {len(later)} reads in the next request the new one")
+
+    def step_write_then_read_other(self):
+        """Write a field of one module and then read a field of another, whose value was set in an earlier
+        request."""
+        count = host.MAXIMUM_OPERATIONS // 2
+        written = [order_address(index % 8, ORDER_SLOT + 24 + index // 8, index % 4) for index in range(count)]
+        other = [order_address((index + 3) % 8, ORDER_SLOT + 32 + index // 8, (index + 1) % 4) for index in range(count)]
+        kept = [order_value(0x3, 0, index) for index in range(count)]
+        self.request("read_other_setup", [host.write(a, v) for a, v in zip(other, kept)])
+        for address, value in zip(other, kept):
+            self.values[address] = value
+        pairs = [[("write", w, order_value(0x3, 1, index)), ("read", o, k)]
+                 for index, (w, o, k) in enumerate(zip(written, other, kept))]
+        run = self.order_request("read_other", pairs)
+        self.checks.append(lambda result, tally: self.check_write_then_read_other(result, tally, run))
+
+    def check_write_then_read_other(self, result, tally, run):
+        pairs = self.order_pairs(result, [run], write=0, read=1, after=True)
+        if pairs is None:
+            tally.check(False, "read of another module: every write and read found in the record")
+            return
+        inside = [pair for pair in pairs if pair["window"]]
+        direct = [pair for pair in pairs if not pair["window"] and not pair["queued"]]
+        log(f"read_other: {len(inside)} writes in the window, {len(direct)} direct")
+        tally.check(held_as_specified(inside),
+                    f"write in the engine window, then a read of another module: {sum(p['equal'] for p in inside)} "
+                    f"of {len(inside)} reads return that module's value, {sum(p['held'] > 0 for p in inside)} of "
+                    f"them held until the queue drained ({hold_span(inside)} dsp cycles)")
+        tally.check(direct and all(pair["equal"] and pair["held"] == 0 for pair in direct),
+                    f"write outside the window, then a read of another module: {sum(p['equal'] for p in direct)} of "
+                    f"{len(direct)} reads return that module's value at once")
+
+    def order_pairs(self, result, runs, write, read, after):
+        """Each pair of the runs with its write's window and queue flags from the record, the hold of
+        its read, and whether the reply carries the expected value. None if a part is missing."""
+        positions = {}
+        for position, access in enumerate(result.accesses):
+            if access["kind"] == "write":
+                positions[(access["address"], access["data"])] = position
+        pairs = []
+        for record, layout in runs:
+            reply = result.reply_to(record)
+            if reply is None:
+                return None
+            for indices, pair in layout:
+                _, write_address, write_value = pair[write]
+                _, read_address, read_value = pair[read]
+                position = positions.get((write_address, write_value))
+                if position is None:
+                    return None
+                span = range(position + 1, len(result.accesses)) if after else range(position - 1, -1, -1)
+                found = next((result.accesses[index] for index in span if result.accesses[index]["kind"] == "read"
+                              and result.accesses[index]["address"] == read_address), None)
+                if found is None:
+                    return None
+                mask = field_mask(read_address)
+                got = reply.operations[indices[read]].data
+                pairs.append({"window": result.accesses[position]["window"],
+                              "queued": result.accesses[position]["queued"],
+                              "held": found["held"], "equal": got & mask == read_value & mask})
+        return pairs
 
     def step_full_table(self):
         """Every field of every detector written with a pattern, read back in the next request and
@@ -1434,6 +1619,7 @@ class Result:
         self.replies = self.phy.replies()
         self.used = set()
         self.strobes = []
+        self.accesses = []
         self.hops = {}
         self.conditions = []
         with open(record_path) as handle:
@@ -1441,6 +1627,11 @@ class Result:
                 fields = line.split()
                 if fields and fields[0] == "table":
                     self.strobes.append((int(fields[1]), int(fields[3], 16), int(fields[4], 16)))
+                elif fields and fields[0] == "write":
+                    self.accesses.append({"kind": "write", "address": int(fields[2], 16), "data": int(fields[3], 16),
+                                          "window": fields[4] == "1", "queued": fields[5] == "1"})
+                elif fields and fields[0] == "read":
+                    self.accesses.append({"kind": "read", "address": int(fields[2], 16), "held": int(fields[3])})
                 elif fields and fields[0] == "hop":
                     self.hops[int(fields[1])] = int(fields[2])
                 elif fields and fields[0] == "condition":

@@ -337,6 +337,39 @@ module tb_top;
     end
   endfunction
 
+  // Follow each dsp-space access for the order checks. An access is strobed three dsp cycles
+  // after its request is first sampled high, and a read held behind queued table writes that
+  // much later. The engine reads a module's table entries for 130 cycles (2 + 2 x 64) from
+  // the cycle that marks its window.
+  localparam int WINDOW_READ_CYCLES = 130;
+
+  longint      dsp_cycle = 0;
+  longint      request_rise = 0;
+  logic        request_previous = 1'b0;
+  longint      window_age [8] = '{default: 1 << 20};
+  longint      write_check_at = -1;
+  string       write_text;
+
+  always @(posedge `DSP_CLOCK) begin
+    logic [2:0] module_index;
+    longint     age;
+    dsp_cycle <= dsp_cycle + 1;
+    request_previous <= `TABLE_REQUEST;
+    if (`TABLE_REQUEST && !request_previous) request_rise <= dsp_cycle;
+    for (int m = 0; m < 8; m++) window_age[m] <= `WINDOW_START[m] ? 1 : window_age[m] + 1;
+
+    // a write is queued if the hold flag is still up three cycles after it
+    if (`TABLE_WRITE_STROBE) begin
+      module_index = `TABLE_ADDRESS[12:10];
+      age = `WINDOW_START[module_index] ? 0 : window_age[module_index];
+      write_text = $sformatf("%04h %08h %0d", `TABLE_ADDRESS, `TABLE_WRITE_DATA,
+                             `TABLE_ADDRESS < 16'h2000 && `TABLE_ADDRESS[2:0] <= 3'd4 && age < WINDOW_READ_CYCLES);
+      write_check_at <= dsp_cycle + 3;
+    end
+    if (dsp_cycle == write_check_at) note("write", $sformatf("%s %0d", write_text, `TABLE_READ_HOLD));
+    if (`TABLE_READ_STROBE) note("read", $sformatf("%04h %0d", `TABLE_ADDRESS, dsp_cycle - request_rise - 3));
+  end
+
   function automatic void flush_notes();
     longint found;
     found = find_origin();
