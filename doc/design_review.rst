@@ -673,3 +673,28 @@ Found while building the FIFO and the IRIG-B decoder
      - Fixed in the specification and the design. A bad frame clears ``irig_time_valid``
        until the next good frame.
      - ``tb/unit/irig`` (``frame_fault`` cases).
+
+Found in the top-level cases
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix and state
+     - Covered by
+   * - DR-57
+     - A request writes a detector field and then reads it. If the write is strobed in its
+       module's engine window, it waits in the table queue until the window's last table
+       read, while the read goes to the table at once and returns the old value. In
+       ``tb_top:registers`` this happened in 2 of 122 write and read pairs.
+     - medium
+     - Fixed in the design. The engine table raises a hold flag while a write is queued or
+       about to land, and the dsp table port holds every read until the flag falls, for at
+       most 165 dsp cycles. Writes and the engine's window are unchanged.
+     - ``tb_top:order``, ``tb_top:registers`` (``read_after_write``), ``tb/unit/engine``
+       (case ``order``), ``tb/unit/control`` (``tb_table_handshake``, reads behind queued
+       writes).

@@ -107,7 +107,10 @@ dsp space
 ~~~~~~~~~
 
 The dsp space is reached over the four-phase table handshake. Its low 16 bits are the
-``host_address`` of the control block's host port.
+``host_address`` of the control block's host port. Reads and writes of the dsp space take
+effect in the order of the request, also when a table write waits for its module's engine
+window to close. A read behind such a write is held until the write has landed (see
+`Where requests meet`_).
 
 .. list-table:: Detector table, detector ``d`` (0 to 1,023, module ``d / 128``)
    :header-rows: 1
@@ -1306,6 +1309,18 @@ Where requests meet
        too, to keep their order. Each write takes at least 12 dsp cycles of handshake (the
        shortest spacing seen in ``tb_top:short``), so at most 15 writes arrive during a
        180-cycle window and the queue does not fill.
+   * - Host read of the dsp space while a table write is queued
+     - The read is held until the queue is empty and then returns the value of the last
+       write to its address, so a read that follows a write of the same field in one
+       request returns the new value. The queue drains one write per dsp cycle from 130
+       cycles after the window opens, when the engine has made its last table read. A read
+       is held at most 165 dsp cycles (1.38 µs), the sum of 130 cycles of table reads, the
+       drain of a full queue of 32 writes and 3 cycles for the hold to reach the port. This
+       is well inside the time-outs of the table handshake, so a held read is never
+       refused. A read of another
+       module, of a gain register or of a status register is held in the same way and
+       returns its own value, which the queued write does not change. A read that comes
+       before a write in the request is not held by it and returns the old value.
    * - Host write to a gain register against the module's window
      - The engine takes ``G`` once, when the window opens, with the same rule as a table
        write. A value above 14 is stored as 14.

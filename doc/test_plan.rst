@@ -106,8 +106,10 @@ Sample path and top level
        ``tb/unit/synthesis``, ``tb/unit/engine``, ``tb/unit/sample_path``)
      - Each unit equals the model bit for bit and meets its cycle budget. The FFT vectors
        include inputs at the rails, and the synthesis cases include full-scale and
-       saturating combs.
-     - Specification of each unit, DR-28, DR-34, DR-36
+       saturating combs. The engine case ``order`` reads table fields right after writes
+       inside and outside the windows, and every read must return the last value written
+       and wait only behind a queued write.
+     - Specification of each unit, DR-28, DR-34, DR-36, DR-57
      - CI
      - passes
 
@@ -154,9 +156,21 @@ frames.
        resend gets the stored reply with status 0 for the writes that ended and 4 for the
        rest, none run twice (``bridge_reset_mid_request``). Writes and reads of one field
        in one request read back the value written.
-     - Register protocol, DR-12, DR-16, DR-37, DR-38
+     - Register protocol, DR-12, DR-16, DR-37, DR-38, DR-57
      - Release
-     - fails 1 of 53: in 2 of 122 write and read pairs the read gave the old value
+     - passes, 57 checks
+   * - ``tb_top:order``
+     - Requests of 61 operation pairs that cycle over the modules, so that some writes are
+       strobed in their module's engine window and queued and others are not. A write and
+       then a read of one field returns the new value, a read and then a write returns the
+       old value and the next request the new one, and a read of another module behind a
+       write returns that module's value. A read is held only behind a queued write, and
+       for at most 165 dsp cycles. The testbench tells queued writes from the hold flag and
+       the window from the engine's window marker.
+     - Where requests meet, DR-57
+     - Release
+     - passes, 52 checks, with the longest hold 81 dsp cycles. A copy without the hold fails
+       4 of them.
    * - ``tb_top:timestream``
      - Decimation 128 and then 512 over 421,500 samples. Every datagram is decoded and
        compared field by field with the model for every detector slot of every module, the
@@ -245,8 +259,10 @@ Control, input and output
      - Each end of the four-phase table handshake reset alone with the request high and with
        it low, and an access in the first cycle after each reset ends. No write is executed
        twice, none is invented, and none executes after it was reported failed except as
-       the specified unknown outcome.
-     - Reset of one domain, DR-06, DR-25
+       the specified unknown outcome. With an engine model that queues writes during its
+       window, every read returns the last write to its address and none is strobed while
+       a write is queued.
+     - Reset of one domain, DR-06, DR-25, DR-57
      - CI
      - passes (``tb/unit/control``)
    * - ``tb/unit/control`` (checks "DCO 60.00 MHz rejected" and "DCO 100.00 MHz rejected")
