@@ -687,7 +687,7 @@ Found in the top-level cases
      - Severity
      - Fix and state
      - Covered by
-   * - DR-57
+   * - DR-61
      - A request writes a detector field and then reads it. If the write is strobed in its
        module's engine window, it waits in the table queue until the window's last table
        read, while the read goes to the table at once and returns the old value. In

@@ -109,7 +109,7 @@ Sample path and top level
        saturating combs. The engine case ``order`` reads table fields right after writes
        inside and outside the windows, and every read must return the last value written
        and wait only behind a queued write.
-     - Specification of each unit, DR-28, DR-34, DR-36, DR-57
+     - Specification of each unit, DR-28, DR-34, DR-36, DR-61
      - CI
      - passes
 
@@ -156,7 +156,7 @@ frames.
        resend gets the stored reply with status 0 for the writes that ended and 4 for the
        rest, none run twice (``bridge_reset_mid_request``). Writes and reads of one field
        in one request read back the value written.
-     - Register protocol, DR-12, DR-16, DR-37, DR-38, DR-57
+     - Register protocol, DR-12, DR-16, DR-37, DR-38, DR-61
      - Release
      - passes, 57 checks
    * - ``tb_top:order``
@@ -167,7 +167,7 @@ frames.
        write returns that module's value. A read is held only behind a queued write, and
        for at most 165 dsp cycles. The testbench tells queued writes from the hold flag and
        the window from the engine's window marker.
-     - Where requests meet, DR-57
+     - Where requests meet, DR-61
      - Release
      - passes, 52 checks, with the longest hold 81 dsp cycles. A copy without the hold fails
        4 of them.
@@ -281,7 +281,7 @@ Control, input and output
        the specified unknown outcome. With an engine model that queues writes during its
        window, every read returns the last write to its address and none is strobed while
        a write is queued.
-     - Reset of one domain, DR-06, DR-25, DR-57
+     - Reset of one domain, DR-06, DR-25, DR-61
      - CI
      - passes (``tb/unit/control``)
    * - ``tb/unit/control`` (checks "DCO 60.00 MHz rejected" and "DCO 100.00 MHz rejected")
