@@ -8,6 +8,7 @@ rtl/clock/bit_sync.sv
 rtl/clock/clock_divider.sv
 rtl/clock/dac_clock_mux.sv
 rtl/clock/dac_phase.sv
+rtl/clock/fault_hold.sv
 rtl/clock/local_pll.sv
 rtl/clock/power_on_reset.sv
 rtl/clock/reset_sync.sv

@@ -17,6 +17,9 @@ module control_start_sequencer
   input  logic       train_acknowledge,
   input  logic       train_ok,
   input  logic       restart_request,
+  input  logic       reset_request,
+  input  logic [1:0] reset_kind,
+  output logic       reset_acknowledge,
   output logic       adc_bit_reset,
   output logic       dac_reset,
   output logic       dsp_reset,
@@ -54,6 +57,10 @@ module control_start_sequencer
   logic                  adc_busy;
   logic [1:0]            train_phase;
   logic                  restart;
+  logic                  reset_armed;
+  logic                  reset_taken;
+  logic                  retrain;
+  logic                  dsp_again;
   logic                  unused_synth_enable;
 
   assign entry        = spi_rom(rom_index);
@@ -71,6 +78,26 @@ module control_start_sequencer
                    || (step >= STEP_RELEASE_ADC && !clock_ready)
                    || (step != STEP_START && step != STEP_READY
                        && timer == TIMER_BITS'(TIMEOUT_CYCLES - 1));
+
+  // A request that finds its step not yet done is taken without action, because the
+  // sequence in progress will reset the same domains.
+  assign reset_taken = reset_request && reset_armed && !reset_acknowledge;
+  assign retrain     = reset_taken && reset_kind[1] && step >= STEP_ADC_NORMAL;
+  assign dsp_again   = reset_taken && reset_kind[0] && step >= STEP_RELEASE_DSP;
+
+  // answer the host's reset requests with a four-phase handshake
+  // A request already high when this side leaves reset is answered but not acted on.
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      reset_armed       <= 1'b0;
+      reset_acknowledge <= 1'b0;
+    end else if (!reset_request) begin
+      reset_armed       <= 1'b1;
+      reset_acknowledge <= 1'b0;
+    end else begin
+      reset_armed       <= 1'b0;
+      reset_acknowledge <= 1'b1;
+    end
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -92,6 +119,26 @@ module control_start_sequencer
       train_request     <= 1'b0;
       adc_bit_reset     <= 1'b1;
       dac_reset         <= 1'b1;
+      dsp_reset         <= 1'b1;
+      sample_path_ready <= 1'b0;
+    end else if (retrain) begin
+      // retrain from step 2 with every sample domain in reset
+      step              <= STEP_WAIT_CLOCKS;
+      timer             <= '0;
+      spi_issued        <= 1'b0;
+      train_phase       <= TRAIN_IDLE;
+      train_request     <= 1'b0;
+      adc_bit_reset     <= 1'b1;
+      dac_reset         <= 1'b1;
+      dsp_reset         <= 1'b1;
+      sample_path_ready <= 1'b0;
+    end else if (dsp_again) begin
+      // Step 6 writes the ADC test mode off once more, which changes nothing, and holds
+      // dsp in reset meanwhile, so the rest of the sequence is that of any restart.
+      step              <= STEP_ADC_NORMAL;
+      timer             <= '0;
+      rom_index         <= 4'(ROM_ADC_NORMAL);
+      spi_issued        <= 1'b0;
       dsp_reset         <= 1'b1;
       sample_path_ready <= 1'b0;
     end else begin
@@ -122,9 +169,10 @@ module control_start_sequencer
             timer <= '0;
           end
 
-        // wait for synthesizer lock and the sample clock on the DAC select
+        // Wait for synthesizer lock and the sample clock on the DAC select. The minimum
+        // time holds the domains in reset for 1 us when a retrain enters here directly.
         STEP_WAIT_CLOCKS:
-          if (synth_locked && clock_ready) begin
+          if (synth_locked && clock_ready && timer >= TIMER_BITS'(START_CYCLES - 1)) begin
             step          <= STEP_RELEASE_ADC;
             timer         <= '0;
             adc_bit_reset <= 1'b0;

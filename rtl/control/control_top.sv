@@ -28,6 +28,9 @@ module control_top #(
   output logic        train_request,
   input  logic        train_acknowledge,
   input  logic        train_ok,
+  input  logic [7:0]  lane_ok,
+  input  logic        slot_alignment_fault,
+  input  logic        dac_phase_fault,
   output logic        synth_csb,
   output logic        synth_sclk,
   output logic        synth_sdi,
@@ -87,6 +90,17 @@ module control_top #(
   logic dsp_ready_eth;
   logic train_acknowledge_eth;
   logic train_ok_eth;
+
+  logic [7:0] lane_ok_local;
+  logic       train_ok_local;
+  logic       train_request_local;
+  logic       slot_alignment_fault_local;
+  logic       dac_phase_fault_local;
+  logic       reset_request;
+  logic [1:0] reset_kind;
+  logic       reset_request_eth;
+  logic       reset_acknowledge;
+  logic       reset_acknowledge_local;
 
   logic [1:0]       client_acknowledge;
   logic [1:0][31:0] client_read_data;
@@ -154,6 +168,34 @@ module control_top #(
   assign clock_ready_status       = clock_ready;
   assign sample_path_ready_status = sample_path_ready;
 
+  // bring the training and alignment status into local
+  // Each bit is a level that changes a few times per start and crosses on its own.
+  for (genvar lane = 0; lane < 8; lane++) begin : lanes_to_local
+    control_synchronizer lane_sync (
+      .clk (clk_local), .reset (reset_local), .data_in (lane_ok[lane]), .data_out (lane_ok_local[lane])
+    );
+  end
+
+  control_synchronizer train_ok_to_local (
+    .clk (clk_local), .reset (reset_local), .data_in (train_ok), .data_out (train_ok_local)
+  );
+
+  control_synchronizer train_request_to_local (
+    .clk (clk_local), .reset (reset_local), .data_in (train_request), .data_out (train_request_local)
+  );
+
+  control_synchronizer #(.RESET_VALUE (1'b1)) slot_fault_to_local (
+    .clk (clk_local), .reset (reset_local), .data_in (slot_alignment_fault), .data_out (slot_alignment_fault_local)
+  );
+
+  control_synchronizer #(.RESET_VALUE (1'b1)) dac_phase_to_local (
+    .clk (clk_local), .reset (reset_local), .data_in (dac_phase_fault), .data_out (dac_phase_fault_local)
+  );
+
+  control_synchronizer reset_acknowledge_to_local (
+    .clk (clk_local), .reset (reset_local), .data_in (reset_acknowledge), .data_out (reset_acknowledge_local)
+  );
+
   // serve the local register space
   assign conditions = {clock_ready, outputs_allowed, sample_path_ready_local, local_pll_locked,
                        sample_pll_locked, dco_good, synth_locked, reference_good};
@@ -161,21 +203,29 @@ module control_top #(
   control_local_registers #(
     .GOOD_CYCLES (GOOD_CYCLES)
   ) local_registers (
-    .clk               (clk_local),
-    .reset             (reset_local),
-    .local_request     (local_request),
-    .local_write       (local_write),
-    .local_address     (local_address),
-    .local_data        (local_data),
-    .local_acknowledge (local_acknowledge),
-    .local_read_data   (local_read_data),
-    .local_error       (local_error),
-    .fault_state       (fault_state),
-    .conditions        (conditions),
-    .frame_fault_flags (frame_fault_flags),
-    .dco_count         (dco_count),
-    .reference_count   (reference_count),
-    .limits            (monitor_limits)
+    .clk                  (clk_local),
+    .reset                (reset_local),
+    .local_request        (local_request),
+    .local_write          (local_write),
+    .local_address        (local_address),
+    .local_data           (local_data),
+    .local_acknowledge    (local_acknowledge),
+    .local_read_data      (local_read_data),
+    .local_error          (local_error),
+    .fault_state          (fault_state),
+    .conditions           (conditions),
+    .frame_fault_flags    (frame_fault_flags),
+    .dco_count            (dco_count),
+    .reference_count      (reference_count),
+    .limits               (monitor_limits),
+    .lane_ok              (lane_ok_local),
+    .training_passed      (train_ok_local),
+    .training_running     (train_request_local),
+    .slot_alignment_fault (slot_alignment_fault_local),
+    .dac_phase_fault      (dac_phase_fault_local),
+    .reset_request        (reset_request),
+    .reset_kind           (reset_kind),
+    .reset_acknowledge    (reset_acknowledge_local)
   );
 
   // bring the status into eth
@@ -207,6 +257,11 @@ module control_top #(
     .clk (clk_eth), .reset (reset_eth), .data_in (train_ok), .data_out (train_ok_eth)
   );
 
+  // The sequencer reads reset_kind directly, a local cycle after it was set.
+  control_synchronizer #(.RESET_VALUE (1'b1)) reset_request_sync (
+    .clk (clk_eth), .reset (reset_eth), .data_in (reset_request), .data_out (reset_request_eth)
+  );
+
   // sequence the start in eth
   control_start_sequencer #(
     .TIMEOUT_CYCLES (SEQUENCER_TIMEOUT_CYCLES)
@@ -221,6 +276,9 @@ module control_top #(
     .train_acknowledge (train_acknowledge_eth),
     .train_ok          (train_ok_eth),
     .restart_request   (restart_request),
+    .reset_request     (reset_request_eth),
+    .reset_kind        (reset_kind),
+    .reset_acknowledge (reset_acknowledge),
     .adc_bit_reset     (adc_bit_reset),
     .dac_reset         (dac_reset),
     .dsp_reset         (dsp_reset),

@@ -102,13 +102,9 @@ module readout_top #(
     logic [1:0] sample_phase;
     logic [2:0] slot;
     logic [1:0] period;
-    // Alignment flags are watched by the testbench only.
-    /* verilator lint_off UNUSEDSIGNAL */
     logic       slot_aligned;
-    /* verilator lint_on UNUSEDSIGNAL */
-    /* verilator lint_off UNUSEDSIGNAL */
     logic       slot_error;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic       slot_alignment_fault;
 
     sample_phase_counter u_sample_phase (
         .clk20(clk20),
@@ -122,6 +118,15 @@ module readout_top #(
         .period(period),
         .aligned(slot_aligned),
         .phase_error(slot_error)
+    );
+
+    // Hold the slot faults for the local clock
+    fault_hold #(
+        .CYCLES(16)
+    ) u_slot_fault (
+        .clk(clk_dsp),
+        .fault(!slot_aligned || slot_error),
+        .held(slot_alignment_fault)
     );
 
     // Resets
@@ -239,12 +244,10 @@ module readout_top #(
     logic                   train_request;
     logic                   train_acknowledge;
     logic                   train_ok;
-    // Per-lane training results and the reader's hop position are watched by the testbench only.
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0]             lane_ok;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic                   dco_divided;
     logic                   sample_valid;
+    // The reader's hop position is watched by the testbench only.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0]             hop_position;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -320,6 +323,7 @@ module readout_top #(
     logic        local_error;
     logic        clock_ready_status;
     logic        sample_path_ready_status;
+    logic        dac_phase_fault;
 
     control_top #(
         .GOOD_CYCLES(GOOD_CYCLES)
@@ -347,6 +351,9 @@ module readout_top #(
         .train_request(train_request),
         .train_acknowledge(train_acknowledge),
         .train_ok(train_ok),
+        .lane_ok(lane_ok),
+        .slot_alignment_fault(slot_alignment_fault),
+        .dac_phase_fault(dac_phase_fault),
         .synth_csb(synth_csb),
         .synth_sclk(synth_sclk),
         .synth_sdi(synth_sdi),
@@ -500,10 +507,7 @@ module readout_top #(
     // DAC output
     logic [7:0][15:0] hold_word;
     logic [7:0]       hold_slot;
-    // The DAC phase check is watched by the testbench only.
-    /* verilator lint_off UNUSEDSIGNAL */
     logic             dac_phase_error;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     logic [2:0] formatter_slot;
 
@@ -535,6 +539,15 @@ module readout_top #(
         .dac_data(dac_data),
         .dac_clk(dac_clk),
         .phase_error(dac_phase_error)
+    );
+
+    // Hold the DAC phase faults for the local clock
+    fault_hold #(
+        .CYCLES(8)
+    ) u_dac_phase_fault (
+        .clk(clk_dac),
+        .fault(dac_phase_error),
+        .held(dac_phase_fault)
     );
 
     // Ethernet

@@ -77,6 +77,9 @@ module tb_start_sequencer;
   logic local_error;
   logic clock_ready_status;
   logic sample_path_ready_status;
+  logic [7:0] lane_ok = 8'h00;
+  logic slot_alignment_fault = 1'b1;
+  logic dac_phase_fault = 1'b1;
 
   control_top #(
     .GOOD_CYCLES              (GOOD_CYCLES),
@@ -264,6 +267,7 @@ module tb_start_sequencer;
   int  train_fail_once = 0;
   int  train_order_errors = 0;
   int  trainings = 0;
+  int  all_trainings = 0;
   real train_done_time = 0.0;
   always begin
     wait (train_request === 1'b1);
@@ -271,15 +275,18 @@ module tb_start_sequencer;
         || adc_output_mode != ADC_TWOS_COMPLEMENT || !dsp_reset)
       train_order_errors++;
     trainings++;
+    all_trainings++;
+    lane_ok = 8'h00;
+    train_ok = 1'b0;
     #20_000;
     if (!adc_bit_reset && train_request) begin
       train_ok = adc_test_mode == ADC_TEST_ONE_BIT_HIGH && train_fail_once == 0;
+      lane_ok = train_ok ? 8'hFF : 8'h7F;
       if (train_fail_once > 0) train_fail_once--;
       train_acknowledge = 1'b1;
       wait (!train_request || adc_bit_reset);
       #100;
       train_acknowledge = 1'b0;
-      train_ok = 1'b0;
       train_done_time = $realtime;
     end
     wait (!train_request);
@@ -343,6 +350,27 @@ module tb_start_sequencer;
     #1 host_request = 1'b0;
     while (host_acknowledge) @(posedge clk_eth);
   endtask
+
+  // access the local register space
+  task automatic local_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              output bit error, output logic [31:0] read_data);
+    @(posedge clk_eth) #1;
+    local_write   = write;
+    local_address = address;
+    local_data    = data;
+    local_request = 1'b1;
+    while (!local_acknowledge) @(posedge clk_eth);
+    error = local_error;
+    read_data = local_read_data;
+    #1 local_request = 1'b0;
+    while (local_acknowledge) @(posedge clk_eth);
+  endtask
+
+  // record the sample domain resets during a reset request
+  int adc_bit_resets = 0;
+  int dac_resets = 0;
+  always @(posedge adc_bit_reset) adc_bit_resets++;
+  always @(posedge dac_reset) dac_resets++;
 
   // record the step history
   logic [3:0] state_previous = 4'hF;
@@ -486,6 +514,88 @@ module tb_start_sequencer;
     #10_000;
     wait_ready_state(10_000_000.0, waited);
     check(outputs_allowed && trainings == 2, $sformatf("sequence restarted after a failed training (%0d trainings)", trainings));
+
+    // read the training and alignment status
+    $display("training and alignment status");
+    slot_alignment_fault = 1'b0;
+    dac_phase_fault = 1'b0;
+    #1_000;
+    local_access(1'b0, 16'h0005, 32'h0, error, data);
+    check(!error && data == {8'd0, 8'(all_trainings), 8'h01, 8'hFF},
+          $sformatf("lane register shows lanes good, passed and %0d trainings (%08h)", all_trainings, data));
+    local_access(1'b0, 16'h0006, 32'h0, error, data);
+    check(!error && data == 32'h3, $sformatf("alignment register shows both checks good (%08h)", data));
+    local_access(1'b0, 16'h0007, 32'h0, error, data);
+    check(!error && data == 32'h7, $sformatf("sticky status set since power-up (%08h)", data));
+    local_access(1'b1, 16'h0007, 32'h7, error, data);
+    local_access(1'b0, 16'h0007, 32'h0, error, data);
+    check(!error && data == 32'h0, $sformatf("sticky status cleared (%08h)", data));
+    local_access(1'b1, 16'h0005, 32'h5A5A_5A5A, error, data);
+    check(error, "write to the lane register refused");
+
+    // set each sticky bit from a short fault
+    slot_alignment_fault = 1'b1;
+    #150 slot_alignment_fault = 1'b0;
+    dac_phase_fault = 1'b1;
+    #200;
+    local_access(1'b0, 16'h0006, 32'h0, error, data);
+    check(data == 32'h1, $sformatf("alignment register shows the DAC phase fault while it lasts (%08h)", data));
+    local_access(1'b1, 16'h0007, 32'h7, error, data);
+    local_access(1'b0, 16'h0007, 32'h0, error, data);
+    check(data == 32'h4, $sformatf("a clear leaves the bit of a fault that lasts (%08h)", data));
+    dac_phase_fault = 1'b0;
+    #200;
+    local_access(1'b1, 16'h0007, 32'h7, error, data);
+    local_access(1'b0, 16'h0007, 32'h0, error, data);
+    check(data == 32'h0, $sformatf("cleared once the fault ends (%08h)", data));
+
+    // reset dsp alone on request
+    $display("dsp reset request");
+    step_trace.delete();
+    adc_bit_resets = 0;
+    dac_resets = 0;
+    programmings = synth_programmings;
+    trainings = 0;
+    local_access(1'b1, 16'h0008, 32'h1, error, data);
+    check(!error && sequencer_state == STEP_ADC_NORMAL && dsp_reset,
+          $sformatf("request acknowledged with dsp in reset at step %0d", sequencer_state));
+    host_access(1'b1, 16'd7, 32'hBEEF_0007, error, data, cycles);
+    check(error, "access right after the request refused");
+    wait_ready_state(5_000_000.0, waited);
+    $display("  ready with outputs allowed %0.1f us after the request, steps %s", waited / 1000.0, trace_text());
+    check(trace_text() == "6 7 8 ", "dsp released through steps 6, 7 and 8");
+    check(adc_bit_resets == 0 && dac_resets == 0 && trainings == 0 && synth_programmings == programmings,
+          "adc_bit and dac kept, no training and no synthesizer write");
+    host_access(1'b0, 16'd5, 32'h0, error, data, cycles);
+    check(!error && data == 32'hCAFE_0005, "table contents kept through the dsp reset");
+    local_access(1'b0, 16'h0008, 32'h0, error, data);
+    check(!error && data == 32'h0, "reset request reads 0");
+
+    // retrain the lanes on request
+    $display("lane retrain request");
+    step_trace.delete();
+    programmings = synth_programmings;
+    adc_bit_resets = 0;
+    dac_resets = 0;
+    local_access(1'b1, 16'h0008, 32'h2, error, data);
+    check(!error && adc_bit_resets == 1 && dac_resets == 1 && dsp_reset,
+          "retrain request acknowledged after adc_bit, dac and dsp were reset");
+    wait_ready_state(5_000_000.0, waited);
+    $display("  ready with outputs allowed %0.1f us after the request, steps %s", waited / 1000.0, trace_text());
+    check(trace_text() == "2 3 4 5 6 7 8 " && trainings == 1 && synth_programmings == programmings,
+          $sformatf("lanes retrained from step 2 without a synthesizer write (%0d trainings)", trainings));
+    local_access(1'b0, 16'h0005, 32'h0, error, data);
+    check(data[23:16] == 8'(all_trainings), $sformatf("lane register counts the retraining (%08h)", data));
+
+    // a request during a restart is taken by the restart
+    $display("dsp reset request during a restart");
+    step_trace.delete();
+    @(posedge clk_eth) #1 restart_request = 1'b1;
+    @(posedge clk_eth) #1 restart_request = 1'b0;
+    local_access(1'b1, 16'h0008, 32'h1, error, data);
+    check(!error && sequencer_state < STEP_RELEASE_DSP, "request answered at once during the restart");
+    wait_ready_state(10_000_000.0, waited);
+    check(trace_text() == "0 1 2 3 4 5 6 7 8 ", $sformatf("one start sequence and no second dsp reset (%s)", trace_text()));
 
     check(release_errors == 0, "domain resets released in order on every start");
     check(train_order_errors == 0 && adc_frame_errors == 0 && adc_enable_errors == 0
