@@ -39,3 +39,6 @@
 `define ETH_RESET              tb_top.dut.eth_reset
 `define FRAME_START            tb_top.dut.frame_start
 `define DAC_RESET              tb_top.dut.dac_reset
+`define DAC_FORCE_MIDSCALE     tb_top.dut.dac_force_midscale
+`define SLOT_ALIGNMENT_FAULT   tb_top.dut.slot_alignment_fault
+`define DAC_PHASE_FAULT        tb_top.dut.dac_phase_fault

@@ -44,7 +44,7 @@ REGISTERS = [
     (0x0001_0001, "read", 0x0001FFFF, None),
     (0x0001_0010, "read", 0x0000000F, None),
     (0x0001_0011, "read", 0x000000FF, None),
-    (0x0001_0012, "read", 0xFFFFFFFF, 0),
+    (0x0001_0012, "command", 0xFFFFFFFF, 0),
     (0x0001_0020, "read", 0xFFFFFFFF, "own"),
     (0x0001_0030, "read", 0xFFFFFFFF, None),
     (0x0001_0031, "read", 0xFFFFFFFF, None),
@@ -58,6 +58,10 @@ REGISTERS = [
     (0x0002_0002, "clear", 0x0000000F, None),
     (0x0002_0003, "read", 0x000003FF, None),
     (0x0002_0004, "read", 0x000003FF, None),
+    (0x0002_0005, "read", 0x00FF03FF, 0x0001_01FF),
+    (0x0002_0006, "read", 0x00000003, 0x3),
+    (0x0002_0007, "clear", 0x00000007, 0x7),
+    (0x0002_0008, "command", 0x00000003, 0),
     (0x0002_0010, "read", 0x000003FF, 171),
     (0x0002_0011, "read", 0x000003FF, 179),
     (0x0002_0012, "read", 0x000003FF, 48),
@@ -76,6 +80,24 @@ REGISTERS = [
     (0x0004_0005, "read", 0xFFFFFFFF, None),
     (0x0004_0006, "read", 0x0000FFFF, None),
 ]
+
+# Lane training, alignment, sticky status as read and sticky status after a clear, at the
+# points where the cases read them. The lane register counts the trainings since power-up.
+# A relock restarts every output divider of the sample PLL together, so the slot counter and
+# the DAC parity keep their phase through a clock stop and only the retraining sets a bit.
+STATUS_REGISTERS = [0x0002_0005, 0x0002_0006, 0x0002_0007]
+STATUS = {
+    "started": (0x0001_01FF, 0x3, 0x7, 0x0),
+    "adc_bit_reset": (0x0001_00FF, 0x3, 0x2, 0x2),
+    "retrained": (0x0002_01FF, 0x3, 0x2, 0x0),
+    "reference_loss": (0x0001_01FF, 0x3, 0x0, 0x0),
+    "clock_stop": (0x0002_01FF, 0x3, 0x2, 0x0),
+}
+
+# reset request register: dsp reset, lane retrain
+RESET_REQUEST = 0x0002_0008
+RESET_DSP = 0x1
+RESET_RETRAIN = 0x2
 
 # dsp-space fields of detector d: offset, mask
 TABLE_FIELDS = [(0, 0xFFFFFFFF), (1, 0x3FFFF), (2, 0x3FFFF), (3, 0xFFFF), (4, 0x1)]
@@ -282,33 +304,44 @@ class Scenario:
                     reads[index] = value & mask
             self.request(f"{label}{start // host.MAXIMUM_OPERATIONS}", [host.read(a) for a in chunk], reads=reads)
 
-    def step_probe_reset(self, at, domain="dsp", reset_samples=1200, latency_samples=962, operations=host.MAXIMUM_OPERATIONS):
+    def step_probe_reset(self, at, domain="dsp", reset_samples=1200, latency_samples=962, operations=host.MAXIMUM_OPERATIONS,
+                         request=False):
         """Probe writes around the reset at sample `at`, then a retry of every value.
 
         The bridge starts a full request about `latency_samples` after the host sends it, and
         refuses the operations of a domain in reset at about 2.4 samples each. The first request
         runs before the reset, and the second is sent so that its refused operations straddle
         the release and an access lands in the first cycles after it.
+
+        With `request` the dsp reset is the host's own: one request writes the reset request
+        register and then probe writes, which the bridge refuses until the sequencer has
+        released the dsp domain again.
         """
         self.probe_count += 1
         label = f"probe_{domain}{self.probe_count}"
         values = [(0xA5 << 24) | (self.probe_count << 16) | index for index in range(2 * operations)]
         chain = []
-        self.schedule.sample(at - latency_samples - 800)
-        chain.append(self.request(f"{label}_0", [host.write(PROBE_ADDRESS, v) for v in values[:operations]],
-                                  expect="cut"))
-        self.schedule.sample(at + reset_samples - latency_samples - 100)
-        chain.append(self.request(f"{label}_1", [host.write(PROBE_ADDRESS, v) for v in values[operations:]],
-                                  expect="cut"))
+        if request:
+            values = values[:operations - 1]
+            self.schedule.sample(at - latency_samples)
+            chain.append(self.request(f"{label}_request", [host.write(RESET_REQUEST, RESET_DSP)] +
+                                      [host.write(PROBE_ADDRESS, v) for v in values], expect="cut"))
+        else:
+            self.schedule.sample(at - latency_samples - 800)
+            chain.append(self.request(f"{label}_0", [host.write(PROBE_ADDRESS, v) for v in values[:operations]],
+                                      expect="cut"))
+            self.schedule.sample(at + reset_samples - latency_samples - 100)
+            chain.append(self.request(f"{label}_1", [host.write(PROBE_ADDRESS, v) for v in values[operations:]],
+                                      expect="cut"))
         retries = []
         for start in range(0, len(values), operations):
             part = values[start:start + operations]
             retries.append(self.request(f"{label}_retry{start // operations}",
                                         [host.write(PROBE_ADDRESS, v) for v in part], expect="retry"))
         self.checks.append(lambda result, tally: self.check_probe_reset(result, tally, label, domain, at, chain,
-                                                                         retries))
+                                                                         retries, request))
 
-    def check_probe_reset(self, result, tally, label, domain, at, chain, retries):
+    def check_probe_reset(self, result, tally, label, domain, at, chain, retries, request=False):
         replies = [result.reply_to(record) for record in chain]
         again = [result.reply_to(record) for record in retries]
         if any(reply is None for reply in replies + again):
@@ -317,6 +350,9 @@ class Scenario:
             return
         operations = [operation for record in chain for operation in record["operations"]]
         statuses = [status for reply in replies for status in reply.statuses()]
+        if request:
+            reset_begin = self.check_reset_request(result, tally, label, chain[0], replies[0], statuses[0])
+            operations, statuses = operations[1:], statuses[1:]
         retried = [status == host.DONE for reply in again for status in reply.statuses()]
         runs = []
         for status in statuses:
@@ -325,7 +361,11 @@ class Scenario:
             runs[-1][1] += 1
         log(f"{label}: statuses in order {', '.join(f'{count} x {status}' for status, count in runs)}")
         shape = [status for status, _ in runs]
-        if domain == "dsp":
+        if request:
+            tally.check(shape == [host.IN_RESET, host.DONE],
+                        f"{label}: the writes after the request refused with status 1 until the sequencer released "
+                        f"the dsp domain, then done ({shape})")
+        elif domain == "dsp":
             # A forced dsp reset leaves the sequencer at step 8, so the bridge raises the access
             # and the control block refuses it, which the bridge reports as unknown (4).
             refused = [host.DONE if status == host.DONE else "refused" for status in statuses]
@@ -355,9 +395,21 @@ class Scenario:
                     f"{label}: the retry is done, each of the {len(refused)} writes refused with status 1 ran "
                     f"exactly once and each of the {len(unknown)} with status 4 once or twice")
         if domain == "dsp":
-            first_access = result.first_access_after(domain, at)
+            first_access = result.first_access_after(domain, reset_begin if request else at)
             tally.check(first_access is not None and first_access <= ACCESS_CYCLES,
                         f"{label}: first dsp-space access {first_access} eth cycles after the reset ended")
+
+    def check_reset_request(self, result, tally, label, record, reply, status):
+        """The reset request write of a probe is done, and one dsp reset starts while its request runs."""
+        sent = result.sent.get(record["label"], (None, None))[1]
+        replied = reply.frame.sample
+        begins = [epoch["begin"] for epoch in result.events["epochs"][1:]
+                  if sent is not None and sent < epoch["begin"] < replied]
+        forced = [line for line in result.log_lines if line.startswith("tb_top: resetting dsp alone")]
+        tally.check(status == host.DONE and len(begins) == 1 and not forced,
+                    f"{label}: reset request written with status {status}, one dsp reset at {begins} between the "
+                    f"send at sample {sent} and the reply at {replied}, {len(forced)} forced")
+        return begins[0] if begins else at
 
     def step_registers(self):
         """Every register of the eth, local, timestream and snapshot spaces read, and written where allowed."""
@@ -376,7 +428,7 @@ class Scenario:
         # read-only registers refuse writes, writable ones take a pattern and give it back
         operations, reads, statuses = [], {}, []
         for address, access, mask, reset in REGISTERS:
-            if access == "read" and address != 0x0001_0012:
+            if access == "read":
                 operations.append(host.write(address, 0x5A5A5A5A & mask))
                 statuses.append(host.READ_ONLY)
                 operations.append(host.read(address))
@@ -791,6 +843,37 @@ class Scenario:
                     f"silently, the good copy ran once ({count} runs, {len(answers)} answers)")
         bad = result.strobe_counts().get((PROBE_ADDRESS, 0xF3000002), 0)
         tally.check(bad == 0, f"malformed requests ran nothing ({bad})")
+
+    def step_status(self, label, expected):
+        """The lane training, alignment and sticky status registers, then the sticky status cleared and read
+        again."""
+        operations = [host.read(address) for address in STATUS_REGISTERS]
+        operations += [host.write(0x0002_0007, 0x7), host.read(0x0002_0007)]
+        record = self.request(label, operations)
+        self.checks.append(lambda result, tally: self.check_status(result, tally, label, record, expected))
+
+    def check_status(self, result, tally, label, record, expected):
+        reply = result.reply_to(record)
+        if reply is None:
+            tally.check(False, f"{label}: status registers read")
+            return
+        values = [reply.operations[index].data for index in (0, 1, 2, 4)]
+        wanted = STATUS[expected]
+        tally.check(reply.statuses() == [host.DONE] * 5 and values == list(wanted),
+                    f"{label}: lane training {values[0]:08x}, alignment {values[1]:x}, sticky status {values[2]:x} "
+                    f"and {values[3]:x} after a clear ({expected}: {wanted[0]:08x}, {wanted[1]:x}, {wanted[2]:x}, "
+                    f"{wanted[3]:x}; statuses {reply.statuses()})")
+
+    def step_reset_request(self, kind, ready):
+        """A reset request followed by a dsp write in one request. The write is refused with status 1, and
+        the host writes it again once the sequencer is back at step 8."""
+        label = f"reset_request{kind}"
+        value = 0xE3000000 | kind
+        self.request(label, [host.write(RESET_REQUEST, kind), host.write(PROBE_ADDRESS, value),
+                             host.read(RESET_REQUEST)], statuses=[host.DONE, host.IN_RESET, host.DONE], reads={2: 0})
+        self.step_wait(ready=ready, delay_us=2)
+        self.request(f"{label}_retry", [host.write(PROBE_ADDRESS, value), host.read(0x0001_0010)], reads={1: 8})
+        self.values[PROBE_ADDRESS] = value
 
     def step_back_to_back(self, count=4):
         """Requests at the minimum gap. Two request buffers keep the first two, and a later one that
@@ -1635,6 +1718,10 @@ def plant(result, name):
     elif name == "sdram_reset_moved":
         result.log_lines = [line.replace("resetting sdram alone at sample 78000", "resetting sdram alone at sample 78001")
                             for line in result.log_lines]
+    elif name == "status_sticky":
+        reply = next(r for replies in result.replies.values() for r in replies
+                     if len(r.operations) == 5 and r.operations[0].address == STATUS_REGISTERS[0])
+        reply.operations[4].data |= 0x1
     elif name == "retry_twice":
         sample, address, data = next(s for s in reversed(result.strobes) if s[1] == PROBE_ADDRESS)
         result.strobes.append((sample + 1, address, data))
@@ -1647,4 +1734,4 @@ PLANTS = ["reply_status", "drop_reply", "read_data", "extra_strobe", "arp_addres
           "stream_value", "stream_lost", "timeout", "ttl", "gap", "cut_status", "tx_timing", "mdio_write",
           "irig_seconds", "stream_flags", "readback_word", "stale_ran", "error_count", "burst_lost", "irig_early",
           "capture_word", "status_after_reset", "start_frame", "retry_twice", "capture_aborted", "arm_refused",
-          "retry_refused", "retry_sequence", "sdram_reset_moved"]
+          "retry_refused", "retry_sequence", "sdram_reset_moved", "status_sticky"]

@@ -474,9 +474,10 @@ module tb_top;
   end
 
   // Pulse a domain's reset request 20 ns into the period, between slots 2 and 3, so the
-  // carrier word of that period is still sent and its nuller word is already cleared. The request is a register in the sequencer, which keeps
-  // The request is a register in the sequencer, which keeps a forced value after
-  // release, so its previous value is written back afterwards.
+  // carrier word of that period is still sent and its nuller word is already cleared. The
+  // request is a register in the sequencer, which keeps a forced value after release, so
+  // its previous value is written back afterwards. The case short resets dsp through the
+  // reset request register instead, which also reaches a netlist.
   task automatic pulse_dsp_reset();
     logic previous;
     #20000;
@@ -572,9 +573,21 @@ module tb_top;
     $display("tb_top: IRIG-B back at sample %0d", adc_index);
   end
 
-  // Record the dac resets, whose midscale words the model does not know
-  always @(`DAC_RESET)
-    if (record_file != 0 && adc_index > 0) $fdisplay(record_file, "dac %0d %0d", adc_index, `DAC_RESET);
+  // Record the dac resets and the forced midscale, whose words the model does not know
+  wire dac_cleared = `DAC_RESET | `DAC_FORCE_MIDSCALE;
+
+  always @(dac_cleared)
+    if (record_file != 0 && adc_index > 0) $fdisplay(record_file, "dac %0d %0d", adc_index, dac_cleared);
+
+  // Report the sequencer steps and the alignment and phase flags
+  always @(`SEQUENCER_STATE)
+    $display("tb_top: sequencer at step %0d at sample %0d", `SEQUENCER_STATE, adc_index);
+
+  always @(`SLOT_ALIGNMENT_FAULT)
+    $display("tb_top: slot alignment fault %0d at sample %0d", `SLOT_ALIGNMENT_FAULT, adc_index);
+
+  always @(`DAC_PHASE_FAULT)
+    $display("tb_top: DAC phase fault %0d at sample %0d", `DAC_PHASE_FAULT, adc_index);
 
   // Record every stop of the sample clock, also those of a restart that reprograms the synthesizer
   always @(negedge clock_running)
