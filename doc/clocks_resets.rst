@@ -81,7 +81,8 @@ of its own clock. A domain in reset accepts no transfer at any port.
    * - adc_bit, dac, dsp
      - The start sequencer (``adc_bit_reset``, ``dac_reset``, ``dsp_reset``). It asserts all
        three at power-up and at each restart, and asserts adc_bit and dac again after a
-       failed lane training, while dsp is still held.
+       failed lane training, while dsp is still held. On a host reset request it asserts
+       dsp alone, or all three for a lane retrain (see `Reset requests`_).
    * - eth_rx
      - ``local_domain_reset``, the PHY held in reset, or RXC absent (`Interface
        <interface.rst>`_, "PHY management").
@@ -212,7 +213,8 @@ lasts 100 ms (12,500,000 eth cycles).
    * - 2
      - Wait clocks
      - Wait for synthesizer lock and for the fault state machine's ``clock_ready`` (DCO good,
-       sample PLL locked and settled, DAC clock back on the PLL). Release adc_bit and dac.
+       sample PLL locked and settled, DAC clock back on the PLL), and at least 125 cycles.
+       Release adc_bit and dac.
    * - 3
      - Release ADC
      - Wait for ``adc_bit_ready`` and ``dac_ready``.
@@ -236,6 +238,36 @@ lasts 100 ms (12,500,000 eth cycles).
 
 In ``tb_top:short`` the dsp domain is released about 1.3 ms after power-up, most of it spent
 in lane training.
+
+Reset requests
+~~~~~~~~~~~~~~
+
+A host asks for a reset through the reset request register of the local space (`Interface
+<interface.rst>`_, "local space"). The request reaches the sequencer over a four-phase
+handshake (crossings X36 and X37), and the sequencer acts on it only at the steps below.
+At any earlier step the request is answered without action, because the sequence in
+progress already holds the same domains in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Request
+     - Acted on at
+     - Action
+   * - dsp reset
+     - Steps 7 and 8
+     - Assert dsp and go to step 6, which writes the ADC test mode off once more (no change
+       at the ADC) and then releases dsp. adc_bit and dac keep running.
+   * - Lane retrain
+     - Steps 6, 7 and 8
+     - Assert adc_bit, dac and dsp and go to step 2. The synthesizer is not programmed
+       again, so step 2 ends after its 125 cycles and the lanes are trained from step 4.
+
+A restart (time-out, lost sample clock or the restart command) in the same cycle wins over
+both, and a lane retrain wins over a dsp reset. Because ``sample_path_ready`` falls, the fault
+state machine moves from Run to Hold and the outputs come back after the good time, as
+after a sample-clock fault.
 
 A later release adds a table reload between steps 7 and 8, from the settings master copy in
 eth, arbitrated with host accesses. Until then the detector table survives each restart in
@@ -590,6 +622,39 @@ clocks, not per crossing.
      - Two-flop synchronizer with reset value 1. The dsp side lowers it only after the
        capture FIFO shows empty, so the sdram side has taken the end marker first.
      - None beyond the synchronizer.
+   * - X33
+     - dsp to local
+     - ``slot_alignment_fault``
+     - Held high by ``fault_hold`` for 16 dsp cycles (133 ns) after each fault, then a
+       two-flop synchronizer with reset value 1.
+     - Maximum delay under 40 ns. The held flag spans more than three local cycles.
+   * - X34
+     - dac to local
+     - ``dac_phase_fault``
+     - Held high by ``fault_hold`` for 8 dac cycles (200 ns, or 320 ns on the local
+       fallback clock) after each fault, then a two-flop synchronizer with reset value 1.
+     - Maximum delay under 40 ns.
+   * - X35
+     - adc_bit to local
+     - ``lane_ok[7:0]``, ``train_ok``
+     - Two-flop synchronizer per bit. Each bit is a level that changes only at the start
+       and the end of a training, and ``train_ok`` also at an adc_bit reset.
+     - Maximum delay under 40 ns.
+   * - X36
+     - eth to local
+     - ``train_request``, reset request acknowledge
+     - Two-flop synchronizer per bit. ``train_request`` stays high for the whole training
+       (about 0.92 ms).
+     - Maximum delay under 40 ns.
+   * - X37
+     - local to eth
+     - Reset request and ``reset_kind[1:0]``
+     - Four-phase handshake with the acknowledge of X36. The kind is set one local cycle
+       before the request rises and held until the acknowledge is seen. The request
+       synchronizer resets to 1, so a request already high when eth leaves reset is
+       acknowledged without action.
+     - Kind maximum delay under 56 ns (one local cycle of lead and the two eth cycles of
+       the request synchronizer).
 
 Each asynchronous FIFO (X24 to X27) flushes both halves when either side is reset, reopens
 only after each side has seen the other's pointer cleared, and discards a partly transferred

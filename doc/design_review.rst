@@ -673,3 +673,32 @@ Found while building the FIFO and the IRIG-B decoder
      - Fixed in the specification and the design. A bad frame clears ``irig_time_valid``
        until the next good frame.
      - ``tb/unit/irig`` (``frame_fault`` cases).
+
+Found while fielding the image
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix and state
+     - Covered by
+   * - DR-57
+     - Slot alignment, the lane training results and the DAC phase check reach no register,
+       so a host cannot tell a board with an untrained lane or a slipped slot from a good
+       one. A host that sees a bad loop can restart the sample path only with a full restart
+       of the sequence. The gate-level smoke test cannot make the dsp reset of
+       ``tb_top:short``, because the testbench forces the sequencer's request by a net name
+       that the netlist does not keep.
+     - medium
+     - Fixed in the design. The local space carries lane training, alignment and sticky
+       status registers, fed by two-flop synchronizers (X33 to X36), and a reset request
+       register that makes the sequencer reset dsp from step 6 or retrain the lanes from
+       step 2 (X37). ``tb_top:short`` makes its dsp reset with that write over UDP. There is
+       no dac reset request, because a dac reset alone has no step in the start sequence.
+     - ``tb/unit/control`` (``tb_start_sequencer``), ``tb_top:short``,
+       ``tb_top:reset_adc_bit``, ``tb_top:faults``, ``tb_top:registers``. The gate-level
+       smoke test has not been run with the request.

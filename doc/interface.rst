@@ -80,7 +80,8 @@ writes, with status "ok".
    * - ``0x0002_xxxx``
      - local
      - built
-     - Clock monitor limits, good time, fault state and flags
+     - Clock monitor limits, good time, fault state and flags, lane and alignment status,
+       reset requests
    * - ``0x0003_xxxx``
      - eth
      - built
@@ -347,6 +348,28 @@ The local domain is reset only at power-up.
      - read
      - 0
      - Rising edges of reference/8 in the last window
+   * - ``0x0002_0005``
+     - Lane training
+     - read
+     - 0
+     - ``[7:0]`` lanes good, ``[8]`` training passed, ``[9]`` training running,
+       ``[23:16]`` trainings started since power-up, counting up to 255
+   * - ``0x0002_0006``
+     - Alignment
+     - read
+     - 0
+     - ``[0]`` slot counter aligned, ``[1]`` DAC phase good
+   * - ``0x0002_0007``
+     - Sticky status
+     - read, write 1 to clear
+     - 0x07
+     - ``[0]`` slot alignment lost, ``[1]`` lanes not trained, ``[2]`` DAC phase error, set
+       and cleared by the rule of ``0x0002_0002``
+   * - ``0x0002_0008``
+     - Reset request
+     - write
+     -
+     - ``[0]`` reset dsp, ``[1]`` retrain the lanes. Reads as 0.
    * - ``0x0002_0010``
      - DCO low limit
      - parameter
@@ -375,7 +398,86 @@ The local domain is reset only at power-up.
        allowed
 
 The limits and the good time are build parameters of the control block. Writing them is
-refused with status 2.
+refused with status 2, as is a write to the fault state, conditions, counts, lane training
+and alignment registers.
+
+Lane and alignment status
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The status bits come from three sample domains and pass into local through a two-flop
+synchronizer each (crossings X33 to X36 of `Clocks and resets <clocks_resets.rst>`_). The
+bits of one read can therefore come from either side of a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Bit
+     - Meaning
+   * - Lanes good
+     - One bit per lane, set when the training found the lane's delay window and word
+       boundary. All bits are cleared when a training starts and are set lane by lane as it
+       runs. An adc_bit reset keeps them, together with the lane delays they describe.
+   * - Training passed
+     - Every lane was good at the end of the last training. It is cleared when a training
+       starts and by an adc_bit reset, and stays low after it until the lanes are trained
+       again.
+   * - Training running
+     - The sequencer is at step 5 and waits for the lane trainer.
+   * - Trainings
+     - Trainings the sequencer started since power-up, including those of every restart and
+       those cut short.
+   * - Slot counter aligned
+     - The dsp slot counter sees the sample phase step at slot 1 of every period. It is
+       cleared for at least 16 dsp cycles when a period passes without a step or the step
+       comes at another slot. The slot copies of the sample path are register chains behind
+       this one counter, and the bit covers all eight modules.
+   * - DAC phase good
+     - The slot bit of each word taken by the DAC output registers matches the dac cycle
+       parity. It is cleared for at least 8 dac cycles after a mismatch. The check runs only
+       while the output registers are not held at midscale, and reads good otherwise.
+
+A flag whose clock has stopped keeps the value it had. Read it together with the
+conditions register (``0x0002_0001``), which shows the clocks. The sticky status bits are set in every local cycle in which
+training passed reads 0 or an alignment bit reads bad. All three are set after power-up and
+stay set until you clear them.
+
+Reset requests
+^^^^^^^^^^^^^^
+
+Write 1 to bit 0 of ``0x0002_0008`` to reset the dsp domain, for example after you find a
+loop that has run away. The start sequencer leaves step 8 for step 6, holds dsp in reset
+while it writes the ADC test mode off once more (about 3 µs), releases it at step 7 and
+returns to step 8 once the control block sees ``dsp_ready``. adc_bit and dac keep running.
+The loop then restarts as after a sample-clock fault: the detector table, the gains and the
+decimation are kept, the integrators restart from zero through the warm-up, and the latency
+is 2,285 samples again.
+
+Write 1 to bit 1 to retrain the lanes, for example when training passed reads 0 after an
+adc_bit reset. The sequencer resets adc_bit, dac and dsp and runs the start sequence from
+step 2 without programming the synthesizer again. It takes about 1 ms, most of it the
+training. A write with both bits set retrains the lanes, which includes the dsp reset.
+
+This is what you see for a request made at step 8:
+
+* The write is answered with status 0 once the sequencer has taken the request, about
+  0.2 µs after it reaches the control block. By then the sequencer has left step 8.
+* dsp-space operations are refused with status 1 until step 7, also those that follow the
+  write in the same request. At step 7 the bridge holds them, and at step 8 they run, as in
+  a restart (`Where requests meet`_). The table is not touched by a refused operation, and
+  a retry under a new sequence number runs once.
+* The fault state (``0x0002_0000``) goes from run (4) to hold (3), the DACs are held at
+  midscale until step 8, and the outputs ramp up after the good time. Sticky faults bit 3
+  (ramping) is set.
+* The timestream frame in progress is not sent. The next one starts at the next multiple of
+  ``D`` and carries the warm-up flag (bit 4) and the ramping flag (bit 3) until the warm-up
+  and the ramp are over (see `Missing frames`_). The frame counter keeps counting.
+* ``led[0]`` is dark until step 8.
+
+The sequencer acts on a dsp reset only at steps 7 and 8, and on a retrain only at steps 6
+to 8. A request that comes earlier, during a restart or another request, is answered with
+status 0 and changes nothing, because the sequence in progress already resets the same
+domains. A restart command in the same eth cycle as the request wins.
 
 Timestream space
 ~~~~~~~~~~~~~~~~
