@@ -395,7 +395,7 @@ class Scenario:
                     f"{label}: the retry is done, each of the {len(refused)} writes refused with status 1 ran "
                     f"exactly once and each of the {len(unknown)} with status 4 once or twice")
         if domain == "dsp":
-            first_access = result.first_access_after(domain, reset_begin if request else at)
+            first_access = result.first_access_after(domain, reset_begin if request and reset_begin else at)
             tally.check(first_access is not None and first_access <= ACCESS_CYCLES,
                         f"{label}: first dsp-space access {first_access} eth cycles after the reset ended")
 
@@ -409,7 +409,7 @@ class Scenario:
         tally.check(status == host.DONE and len(begins) == 1 and not forced,
                     f"{label}: reset request written with status {status}, one dsp reset at {begins} between the "
                     f"send at sample {sent} and the reply at {replied}, {len(forced)} forced")
-        return begins[0] if begins else at
+        return begins[0] if begins else None
 
     def step_registers(self):
         """Every register of the eth, local, timestream and snapshot spaces read, and written where allowed."""
