@@ -674,8 +674,8 @@ Found while building the FIFO and the IRIG-B decoder
        until the next good frame.
      - ``tb/unit/irig`` (``frame_fault`` cases).
 
-Found while fielding the image
-------------------------------
+Status and reset requests
+-------------------------
 
 .. list-table::
    :header-rows: 1
