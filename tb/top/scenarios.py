@@ -94,10 +94,9 @@ STATUS = {
     "clock_stop": (0x0002_01FF, 0x3, 0x2, 0x0),
 }
 
-# reset request register: dsp reset, lane retrain
+# reset request register and its dsp reset bit (bit 1 retrains the lanes)
 RESET_REQUEST = 0x0002_0008
 RESET_DSP = 0x1
-RESET_RETRAIN = 0x2
 
 # dsp-space fields of detector d: offset, mask
 TABLE_FIELDS = [(0, 0xFFFFFFFF), (1, 0x3FFFF), (2, 0x3FFFF), (3, 0xFFFF), (4, 0x1)]
