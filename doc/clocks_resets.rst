@@ -49,7 +49,7 @@ Clocks
      - RGMII receive, CRC check and the write side of the RX FIFO
    * - sdram
      - 100 MHz
-     - Local PLL CLKOS2, with CLKOS3 6.25 ns behind it for the SDRAM clock pin
+     - Local PLL CLKOS2, with CLKOS3 6.5 ns behind it for the SDRAM clock pin
      - SDRAM controller and snapshot DMA
    * - ref_mon
      - 10 MHz
@@ -562,9 +562,12 @@ and when a flop is reached from another clock through cells that no line names.
      - None.
      - 5.19 ns
    * - X19
-     - local to local and eth
-     - Power-on reset
-     - Reset synchronizer in each domain.
+     - local to eth, dsp, sdram and eth_rx
+     - Power-on reset (``por``) and ``local_domain_reset`` (``por`` or the local PLL out of
+       lock)
+     - Asynchronous assertion, release through a three-flop reset synchronizer in each
+       domain. eth, sdram and eth_rx take ``local_domain_reset``. dsp and the power-up reset
+       of eth take ``por`` alone.
      - Release path under one cycle of the target clock.
      - | power-on reset to eth 2.56 ns
        | power-on reset to dsp 1.79 ns
@@ -682,6 +685,46 @@ and when a flop is reached from another clock through cells that no line names.
        capture FIFO shows empty, so the sdram side has taken the end marker first.
      - None beyond the synchronizer.
      - 1.39 ns
+   * - X40
+     - pin to eth
+     - MDIO (``mdio_in``), read data of the PHY status poll
+     - Two-flop synchronizer. A read bit is taken at the eth edge three cycles before MDC
+       rises and 61 cycles (488 ns) after the rising edge that the PHY answers, and the PHY
+       changes MDIO 0 to 300 ns after that edge.
+     - Maximum delay under 24 ns, the three eth cycles before MDC rises.
+     - 3.19 ns
+   * - X41
+     - local to eth
+     - ``outputs_allowed``, ``frame_fault_flags[2:0]`` for the LEDs
+     - Two-flop synchronizer per LED. The bits are independent levels that drive only the
+       LED pins. Flags 0 and 1 are ORed in local ahead of the synchronizer, so a change of
+       both in one local cycle can give a pulse of one eth cycle, too short to see.
+     - Maximum delay under 8 ns.
+     - 1.35 ns
+   * - X42
+     - eth to eth_rx
+     - eth_rx reset request (``hold``, the PHY in reset or RXC absent)
+     - Asynchronous assertion through ``rx_reset_request``, ORed with
+       ``local_domain_reset`` of X19, release through a three-flop reset synchronizer on
+       RXC. Without RXC the synchronizer cannot release, so eth_rx stays in reset until RXC
+       returns.
+     - Release path under one RXC cycle (8 ns).
+     - 1.43 ns
+   * - X43
+     - eth_rx to eth
+     - ``rx_ready`` (eth_rx out of reset)
+     - Two-flop synchronizer, then gated by ``hold`` in eth, so ``eth_rx_ready`` falls in the
+       same cycle as eth requests the reset. Status for the bridge only.
+     - Maximum delay under 8 ns.
+     - 1.43 ns
+   * - X44
+     - eth_rx to eth
+     - Receive error counts (``crc_error_gray``, ``length_error_gray``, ``dropped_gray``)
+     - Three 2-bit Gray counts without reset, two-flop synchronizer. Each count steps at most
+       once a frame, at least two RXC cycles apart, and eth adds the distance modulo 4 from
+       its previous sample, which is exact up to three steps between samples.
+     - Maximum delay and bit skew under 8 ns.
+     - 1.23 ns
 
 Each asynchronous FIFO (X24 to X27) flushes both halves when either side is reset, reopens
 only after each side has seen the other's pointer cleared, and discards a partly transferred
