@@ -580,13 +580,16 @@ Found while building the snapshot memory
      - With the SDRAM clock pin at 180 degrees the read hold slack is -0.9 ns with the
        assumed part and FPGA figures.
      - medium
-     - Fixed in the design. The pin clock runs at 225 degrees (6.25 ns). Read slack is
-       0.55 ns setup and 0.35 ns hold, on assumed figures only.
-     - The pin timing budget in `Interface <interface.rst>`_, and ``tb/unit/sdram`` at the
-       nominal delays. Not checked against data sheets or the routed I/O timing.
+     - Fixed in the design. The pin clock runs at 234 degrees (6.5 ns), because at 225
+       degrees the Trellis database's fastest clock pin (2.56 ns) left -0.09 ns of read hold.
+       The smallest slack is now 0.30 ns of read setup with the assumed FPGA figures and
+       0.16 ns of read hold with the database's, on assumed SDRAM figures.
+     - The SDRAM budget in `Interface timing budgets <timing_budgets.rst>`_, and
+       ``tb/unit/sdram`` at the nominal delays. Not checked against data sheets or the routed
+       I/O timing.
    * - DR-50
      - A write four cycles after a read's burst terminate overlaps the SDRAM's last word by
-       up to 3.65 ns if the part counts tHZ from the edge after that word.
+       up to 5.1 ns if the part counts tHZ from the edge after that word.
      - low
      - None. The schedule never reaches it, because block reads are refused during a
        capture and one accepted before an arm ends at least 1,000 cycles before the first

@@ -1130,7 +1130,7 @@ SDRAM pin timing
 ~~~~~~~~~~~~~~~~
 
 The command, address and DQ registers are placed in the I/O cells on ``clk_sdram``, and the
-SDRAM clock pin is driven by an ODDRX1F from ``clk_sdram_pin``, 6.25 ns (225 degrees) behind
+SDRAM clock pin is driven by an ODDRX1F from ``clk_sdram_pin``, 6.5 ns (234 degrees) behind
 ``clk_sdram``. The SDRAM runs at CAS latency 3. The figures, the slack of every path and the
 read-to-write turnaround are in `Interface timing budgets <timing_budgets.rst>`_, section
 "SDRAM".

@@ -273,7 +273,7 @@ SDRAM
 
 The command, address and DQ output registers and the DQ input registers are placed in the
 I/O cells on ``clk_sdram``. The SDRAM clock pin is driven by an ODDRX1F from
-``clk_sdram_pin``, the local PLL's CLKOS3, which runs 6.25 ns (225 degrees) behind
+``clk_sdram_pin``, the local PLL's CLKOS3, which runs 6.5 ns (234 degrees) behind
 ``clk_sdram``. DQM and the DQ output enable stay in the fabric, because the top level drives
 all 32 DQ buffers from one enable and the four DQM pins carry one value. DQM changes only
 when initialization ends. The SDRAM runs at CAS latency 3.
@@ -302,6 +302,12 @@ The figures of the SDRAM are those of a common 100 MHz 16 M x 32 part at CAS lat
    * - FPGA clock to pin, I/O register or ODDRX1F
      - 3.0 to 5.0 ns
      - assumed
+   * - FPGA clock pin, ODDRX1F and LVCMOS33 buffer
+     - 2.56 to 2.94 ns
+     - assumed, Trellis database
+   * - FPGA command and data pins, output register and LVCMOS33 buffer
+     - 2.84 to 3.21 ns
+     - assumed, Trellis database
    * - Skew between a data pin and the clock pin
      - 0.5 ns
      - assumed
@@ -315,7 +321,7 @@ The figures of the SDRAM are those of a common 100 MHz 16 M x 32 part at CAS lat
      - 0.3 to 0.6 ns, clock and data matched to 0.1 ns
      - assumed, board layout
    * - Pin clock phase ``p``
-     - 6.25 ns
+     - 6.5 ns
      - local PLL
 
 A command or data word leaves its I/O register at a ``clk_sdram`` edge and is sampled by the
@@ -326,61 +332,111 @@ by the clock's trip out and the data's trip back. The input register takes it at
 ``clk_sdram`` edge four cycles after the edge that launched the read command, which is six
 cycles after the controller decides the column.
 
-.. list-table::
+Every path is worked out twice. The assumed column takes 3.0 to 5.0 ns for every output
+pin, and there the clock pin and a data pin track each other within the 0.5 ns skew. The
+database column puts the Trellis database's ranges in place of 3.0 to 5.0 ns and keeps every
+other figure. Because the clock pin and the data pins are different cells in the database,
+a write path there also loses the largest difference ``d`` between them, 0.65 ns for setup
+(3.21 - 2.56) and 0.10 ns for hold (2.94 - 2.84). The enable is taken as no faster than an
+I/O register (3.0 ns assumed, 2.84 ns in the database).
+
+.. list-table:: Slack at ``p`` = 6.5 ns
    :header-rows: 1
    :widths: 24 48 14 14
 
    * - Path
      - Slack (ns)
-     - At 6.25 ns
-     - At 5.0 ns
+     - Assumed
+     - Database
    * - Write setup
-     - ``p`` - skew - mismatch - tIS
-     - 4.15
-     - 2.90
+     - ``p`` - ``d`` - skew - mismatch - tIS
+     - 4.40
+     - 3.75
    * - Write hold
-     - 10 - ``p`` - skew - mismatch - tIH
-     - 2.15
-     - 3.40
+     - 10 - ``p`` - ``d`` - skew - mismatch - tIH
+     - 1.90
+     - 1.80
    * - First write word (enable from the fabric)
      - ``p`` + clock out (min) - enable (max) - mismatch - tIS
-     - 1.65
-     - 0.40
+     - 1.90
+     - 1.46
    * - Read setup
      - 20 - ``p`` - clock out (max) - tAC - 2 traces (max) - setup
-     - 0.55
-     - 1.80
+     - 0.30
+     - 2.36
    * - Read hold
      - ``p`` - 10 + clock out (min) + tOH + 2 traces (min) - hold
+     - 0.60
+     - 0.16
+   * - DQ turnaround, write after read
+     - 20 + enable (min) - ``p`` - clock out (max) - 2 traces (max) - tHZ
+     - 4.90
+     - 6.80
+
+The read hold wants a late pin clock when the clock pin is fast, as the database gives it,
+and the read setup wants an early one when the clock pin is slow, as the assumed range
+allows. Every path is positive under both columns only for ``p`` between 6.34 and 6.80 ns.
+Of the two steps of 0.25 ns inside that window, 6.5 ns leaves the larger smallest margin.
+
+.. list-table:: Smallest slack against the pin clock phase
+   :header-rows: 1
+   :widths: 16 20 20 20 24
+
+   * - ``p`` (ns)
+     - CPHASE, FPHASE
+     - Assumed (ns)
+     - Database (ns)
+     - Set by
+   * - 6.00
+     - 7, 0
+     - 0.10
+     - -0.34
+     - read hold in both
+   * - 6.25
+     - 7, 1
      - 0.35
-     - -0.90
+     - -0.09
+     - read hold in both
+   * - 6.50
+     - 7, 2
+     - 0.30
+     - 0.16
+     - assumed read setup, database read hold
+   * - 6.75
+     - 7, 3
+     - 0.05
+     - 0.41
+     - assumed read setup, database read hold
+   * - 7.00
+     - 7, 4
+     - -0.20
+     - 0.66
+     - assumed read setup, database read hold
 
-At 180 degrees (5.0 ns) the read hold slack would be negative, so the pin clock was moved to
-225 degrees, which leaves every path positive with a margin of 0.35 ns, set by the read hold.
-If the data sheets give a smaller window, the phase can be moved in steps of 0.25 ns (one
-eighth of a VCO cycle) by CLKOS3_FPHASE and CLKOS3_CPHASE in ``local_pll``.
-
-The Trellis database gives the clock pin (ODDRX1F and LVCMOS33 buffer) 2.56 to 2.94 ns and the
-command and data pins (output register and buffer) 2.84 to 3.21 ns. Both ranges are narrower
-than the assumed 3.0 to 5.0 ns, but the clock pin's starts below it. With a clock out of
-2.56 ns the read hold slack falls to -0.09 ns if the assumed input hold of 2.0 ns stands, so
-the read hold margin rests on the data sheet's input hold at the pin. The database gives the
-input register 0.26 ns of hold at its own input, before the clock and data routes to it.
+The 0.16 ns of read hold rests on the assumed input hold of 2.0 ns at the pin. The database
+gives the input register 0.26 ns of hold at its own input, before the clock and data routes
+to it, and the data sheet's figure at the pin must replace the assumed one. If the data
+sheets give another window, move the phase in steps of 0.25 ns (one eighth of a VCO cycle)
+with CLKOS3_CPHASE and CLKOS3_FPHASE in ``local_pll``, and work this table again.
 
 After a read the SDRAM drives DQ until at most tHZ after the edge that samples its last
 word, which is two edges after the burst terminate at edge ``t``. The schedule allows a
-write command at edge ``t + 4`` at the earliest. Its enable can reach the pins 10 - ``p`` -
-5.0 + 3.0 ns before that edge at the earliest (clock out at its maximum, enable as fast as
-an I/O register), which is 1.75 ns after edge ``t + 3`` and 6.35 ns after the SDRAM has let
-go. If a part measures tHZ from the edge after its last word instead, the two would overlap
-by up to 3.65 ns. The schedule never reaches this turnaround in practice, because
-block reads are refused during a capture and a block read accepted before an arm ends at
-least 1,000 cycles before the first capture page is complete.
+write command at edge ``t + 4`` at the earliest, and its enable leaves the fabric on the same
+``clk_sdram`` edge as the command. The turnaround row counts from the SDRAM letting go to
+the FPGA driving, with the release delayed by both traces before it reaches the FPGA pins.
+If a part measures tHZ from the edge after its last word instead, the slack falls by 10 ns,
+and the two would overlap by up to 5.1 ns. The schedule never reaches this turnaround in
+practice, because block reads are refused during a capture and a block read accepted before
+an arm ends at least 1,000 cycles before the first capture page is complete. In the other
+direction the enable falls no later than the edge that launches the read command, and the
+SDRAM drives DQ two pin edges after that command at the earliest, which leaves over 20 ns.
 
-The unit testbench uses the middle of each range (4.0 ns out, 5.0 ns enable, 0.45 ns
-traces, tAC 6.0 ns, tOH 2.5 ns) and drives a poison word on DQ outside each read word's valid
-window, so that a capture edge one cycle off fails every read. It also flags any cycle in
-which the FPGA and the SDRAM drive DQ together.
+The unit testbench uses the middle of each assumed range (4.0 ns out, 5.0 ns enable,
+0.45 ns traces, tAC 6.0 ns, tOH 2.5 ns) and the pin clock phase of 6.5 ns. It drives a
+poison word on DQ outside each read word's valid window, so that a capture edge one cycle
+off fails every read, and it flags any cycle in which the FPGA and the SDRAM drive DQ
+together. The top-level testbench takes the pin clock from the PLL model, connects the pins
+without delay and adds 4.9 ns (4.0 ns out and two traces) to the read data.
 
 SPI
 ---
@@ -482,8 +538,8 @@ Margins
      - 0.3 ns
      - setup and hold
    * - SDRAM
-     - 0.35 ns
-     - read hold at 225 degrees
+     - 0.16 ns
+     - read hold at 234 degrees, database clock pin
    * - SPI
      - 48 ns
      - setup and hold
