@@ -755,7 +755,7 @@ and when a flop is reached from another clock through cells that no line names.
      - Kind maximum delay under 56 ns (one local cycle of lead and the two eth cycles of
        the request synchronizer).
      - not yet placed and routed
-   * - X40
+   * - X38
      - pin to eth
      - MDIO (``mdio_in``), read data of the PHY status poll
      - Two-flop synchronizer. A read bit is taken at the eth edge three cycles before MDC
@@ -763,7 +763,7 @@ and when a flop is reached from another clock through cells that no line names.
        changes MDIO 0 to 300 ns after that edge.
      - Maximum delay under 24 ns, the three eth cycles before MDC rises.
      - 3.19 ns
-   * - X41
+   * - X39
      - local to eth
      - ``outputs_allowed``, ``frame_fault_flags[2:0]`` for the LEDs
      - Two-flop synchronizer per LED. The bits are independent levels that drive only the
@@ -771,7 +771,7 @@ and when a flop is reached from another clock through cells that no line names.
        both in one local cycle can give a pulse of one eth cycle, too short to see.
      - Maximum delay under 8 ns.
      - 1.35 ns
-   * - X42
+   * - X40
      - eth to eth_rx
      - eth_rx reset request (``hold``, the PHY in reset or RXC absent)
      - Asynchronous assertion through ``rx_reset_request``, ORed with
@@ -780,14 +780,14 @@ and when a flop is reached from another clock through cells that no line names.
        returns.
      - Release path under one RXC cycle (8 ns).
      - 1.43 ns
-   * - X43
+   * - X41
      - eth_rx to eth
      - ``rx_ready`` (eth_rx out of reset)
      - Two-flop synchronizer, then gated by ``hold`` in eth, so ``eth_rx_ready`` falls in the
        same cycle as eth requests the reset. Status for the bridge only.
      - Maximum delay under 8 ns.
      - 1.43 ns
-   * - X44
+   * - X42
      - eth_rx to eth
      - Receive error counts (``crc_error_gray``, ``length_error_gray``, ``dropped_gray``)
      - Three 2-bit Gray counts without reset, two-flop synchronizer. Each count steps at most
