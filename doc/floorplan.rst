@@ -110,6 +110,12 @@ analysis banks. The logic of a bank is not constrained. It is drawn to the block
 which the placer fixes early, and it stays clear of the die-wide spread without a
 constraint of its own.
 
+The three block RAMs of the snapshot unit's FIFOs are placed in carrier bank A's region as
+well, beside the SDRAM pins of bank 6, where 10 of the region's 38 block RAMs are free. The
+capture FIFO's read side closes a loop through the SDRAM controller within one sdram cycle,
+and when its two block RAMs were left to the placer they landed 41 tiles apart and the loop
+missed 100 MHz (runs/pnr-eth-pipelining.md).
+
 Every other cell is placed freely. In the routed design of b59f2d5 (seed 1) the Ethernet
 MAC and the register bridge settle in the middle of the die, in the spare logic between the
 nuller bank B region and the engine (tile columns 46 to 72, rows 28 to 89 for nine tenths

@@ -18,6 +18,11 @@ PLAN = [
      "u_sample_path.gen_synthesis[1].carrier"],
 ]
 
+# The snapshot unit's FIFO block RAMs share carrier bank A's region, beside the SDRAM
+# pins of bank 6. The capture FIFO's read side closes a loop through the SDRAM controller
+# in one sdram cycle, and a FIFO RAM left to the placer can land half a die away.
+GUESTS = {"u_snapshot": "u_sample_path.gen_synthesis[0].carrier"}
+
 # Size a region so that its bank would fill three quarters of the logic in it,
 # which leaves room beside the bank for the cells that are not constrained. A
 # band's block RAM row is nearly full, so only the units before the last get one
@@ -143,6 +148,10 @@ if scope not in ("blocks", "all"):
     fail(f"FLOORPLAN_SCOPE must be blocks or all, not {scope}")
 print(f"floorplan: scope {scope}")
 print(f"floorplan: {'unit':<42} {'x':>9} {'y':>9} {'MULT':>9} {'EBR':>9} {'FF':>13} {'COMB':>13} {'copies':>6}")
+blocks = []
+for name, cell in ctx.cells:
+    if cell.type in (MULT, EBR):
+        blocks.append((name, cell.type))
 for unit, x0, y0, x1, y1, have in regions:
     region = "floorplan_" + unit.split(".", 1)[1]
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
@@ -150,7 +159,20 @@ for unit, x0, y0, x1, y1, have in regions:
         cell = ctx.cells[name]
         if scope == "all" or cell.type in (MULT, EBR) or owner(name) is None:
             ctx.constrainCellToRegion(name, region)
+    guests = [name for name, kind in blocks if kind == EBR
+              and any(name.startswith(guest + ".") and GUESTS[guest] == unit for guest in GUESTS)]
+    if guests and have[EBR] - demand[unit][EBR] < len(guests):
+        fail(f"{len(guests)} guest block RAMs do not fit beside {unit}")
+    for name in guests:
+        ctx.constrainCellToRegion(name, region)
     need = demand[unit]
     shares = " ".join(f"{need[kind]:>4}/{have[kind]:<4}" for kind in (MULT, EBR))
     logic = " ".join(f"{need[kind]:>6}/{have[kind]:<6}" for kind in (FF, COMB))
     print(f"floorplan: {unit:<42} {x0:>4}-{x1:<4} {y0:>4}-{y1:<4} {shares} {logic} {copies[unit]:>6}")
+    if guests:
+        print(f"floorplan: {'':<42} and {len(guests)} block RAMs of {', '.join(sorted(GUESTS))}")
+
+# check that every guest found its block RAMs
+for guest in GUESTS:
+    if not any(name.startswith(guest + ".") and kind == EBR for name, kind in blocks):
+        fail(f"no block RAM of {guest} in the design")

@@ -43,6 +43,15 @@ module synthesis_bank
     return 8'(STAGGER * (2 * c + int'(BANK)) - 1);
   endfunction
 
+  // Register each frame end at slot 5 and count it at slot 0. Every reader of the counts
+  // looks at slot 4, and the enable decode kept in the same cycle as the count was the
+  // deepest path of the bank on the complete image.
+  logic [LOCAL_MODULES-1:0] frame_ends;
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < LOCAL_MODULES; c++)
+      frame_ends[c] <= !reset && slot == 3'd5 && sample_valid && hop_position == origin(c);
+
   // count the frames of each module since reset
   logic [4:0] frames      [LOCAL_MODULES];
   logic [3:0] latest_slot [LOCAL_MODULES];
@@ -52,7 +61,7 @@ module synthesis_bank
       if (reset) begin
         frames[c]      <= '0;
         latest_slot[c] <= 4'(SYNTH_FRAME_SLOTS - 1);
-      end else if (slot == 3'd5 && sample_valid && hop_position == origin(c)) begin
+      end else if (frame_ends[c]) begin
         if (frames[c] <= 5'(WARMUP_FRAMES))
           frames[c] <= frames[c] + 5'd1;
         latest_slot[c] <= latest_slot[c] == 4'(SYNTH_FRAME_SLOTS - 1) ? 4'd0 : latest_slot[c] + 4'd1;
