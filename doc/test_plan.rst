@@ -44,16 +44,18 @@ Sample path and top level
      - From power-up through the start sequence and the ramp, with RXC 100 ppm fast and the
        local oscillator 100 ppm slow. The host sends ARP and a ping, the last-sequence query
        and the build identification, sets the timestream to decimation 128, loads the
-       detector table over UDP and reads 122 words back. A 60 µs dsp reset alone in
-       mid-traffic (sample 95,000 of 104,000) cuts probe writes, which the host then writes
-       again, and one of them reaches the port within 32 eth cycles of the release. Every DAC word of every module equals the model at the pins, the
+       detector table over UDP and reads 122 words back. Near sample 95,000 of 104,000 the
+       host asks for a dsp reset alone by a write of the reset request register at the head
+       of a request of probe writes. The writes behind it are refused while the domain is in
+       reset, the host writes them again, and one of them reaches the port within 32 eth
+       cycles of the release. Every DAC word of every module equals the model at the pins, the
        latency is 2,285 samples in all eight modules, every request is answered as specified
        and runs exactly once, and the timestream frame of hops 128 to 255 equals the model in
        every detector of every module.
      - Latency limit, RTL equal to the model, reset of one domain, timestream, DR-04, DR-06,
        DR-10, DR-21, DR-22, DR-29
      - CI
-     - passes, 59 checks
+     - passes, 60 checks
    * - ``tb_top:long``
      - The same over full-length runs at the stated rates, with each module carrying 64
        detectors.
