@@ -7,7 +7,7 @@ BUILD=${BUILD:-build}
 TOP=${TOP:-readout_top}
 OUT=$BUILD/pnr/seed$SEED
 mkdir -p "$OUT"
-rm -f "$OUT"/{report.json,summary.json,timing.txt,routed.json,placement.png,placement.svg,$TOP.config,floorplan.txt,io_cells.txt,dac_skew.txt}
+rm -f "$OUT"/{report.json,summary.json,timing.txt,routed.json,placement.png,placement.svg,$TOP.config,floorplan.txt,io_cells.txt,dac_skew.txt,wire_use.txt}
 
 lpf_options=""
 for file in $LPF; do
@@ -54,5 +54,9 @@ fi
 if [ -f "$OUT/routed.json" ]; then
   python3 flow/placement_picture.py --design "$OUT/routed.json" --hierarchy "$BUILD/synth/hierarchy_stat.json" \
     --top "$TOP" --output "$OUT/placement.png" || status=1
+fi
+# count the routing wires by die region
+if [ -f "$OUT/routed.json" ]; then
+  python3 flow/wire_use.py --design "$OUT/routed.json" --output "$OUT/wire_use.txt" || status=1
 fi
 exit $status
