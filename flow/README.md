@@ -84,6 +84,8 @@ After routing, `flow/check_io_cells.py` checks the I/O cells of the routed desig
 
 `flow/placement_picture.py` draws `placement.png` from the routed design. Each tile takes the colour of the unit that has the most cells on it, and the legend gives each unit's cell count.
 
+`flow/wire_use.py` counts the routing wires of every routed net, the clock nets aside, over blocks of five by five tiles, and writes the mean, the busiest blocks and a map to `wire_use.txt`. It fails when the design holds no routed wire.
+
 ## Release
 
 `make release` synthesizes once and then runs the committed seed and the three others of `flow/settings.mk` side by side, one core each. It passes only if the committed seed and at least one other meet every clock and hold. All four are reported in `release/seeds.txt`. It then runs `make crossings` on the committed seed, which writes that seed's figures into the clock plan. After that come the short top-level cases with line coverage (90% of the RTL lines of `flow/rtl_files.f` are required), the gate-level smoke test on the synthesized netlist, a four-state run of the RTL in Icarus and ecppack of the committed seed into `build/release/readout_top.bit`.
