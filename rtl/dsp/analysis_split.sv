@@ -29,14 +29,21 @@ module analysis_split #(
     logic [7:0] pair;
   } control_t;
 
+  // Icarus takes no member select on an element of an unpacked array of structures,
+  // so the stages are a packed array and a reset clears valid through this function.
+  function automatic control_t idle(input control_t value);
+    idle = value;
+    idle.valid = 1'b0;
+  endfunction
+
   wire [7:0] partner  = 8'd0 - in_index;
   wire [7:0] arrival  = reverse(in_index);
 
-  control_t    arriving;
-  control_t    control [1:11];
-  logic        buffer;
-  logic [7:0]  index1, partner1;
-  logic [35:0] data1, data2, data3;
+  control_t        arriving;
+  control_t [11:1] control;
+  logic            buffer;
+  logic [7:0]      index1, partner1;
+  logic [35:0]     data1, data2, data3;
 
   always_comb begin
     arriving.valid = in_valid && reverse(partner) <= arrival;
@@ -51,12 +58,9 @@ module analysis_split #(
       buffer <= 1'b0;
     else if (in_valid && in_index == 8'd0)
       buffer <= frame_buffer;
-    control[1] <= arriving;
+    control[1] <= reset ? idle(arriving) : arriving;
     for (int s = 2; s <= 11; s++)
-      control[s] <= control[s - 1];
-    if (reset)
-      for (int s = 1; s <= 11; s++)
-        control[s].valid <= 1'b0;
+      control[s] <= reset ? idle(control[s - 1]) : control[s - 1];
     index1   <= in_index;
     partner1 <= partner;
     data1    <= in_data;

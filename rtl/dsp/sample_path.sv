@@ -148,11 +148,11 @@ module sample_path
     );
   end
 
-  // interleave bank words by module
-  always_comb
-    for (int m = 0; m < MODULES; m++) begin
-      nuller_word[m]  = nuller_words[m % 2][m / 2];
-      carrier_word[m] = carrier_words[m % 2][m / 2];
-    end
+  // Interleave bank words by module. A generate loop, because Icarus takes no variable
+  // index into the bank words inside a process.
+  for (genvar m = 0; m < MODULES; m++) begin : gen_interleave
+    assign nuller_word[m]  = nuller_words[m % 2][m / 2];
+    assign carrier_word[m] = carrier_words[m % 2][m / 2];
+  end
 
 endmodule
