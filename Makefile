@@ -27,7 +27,7 @@ SOURCES   = $(RTL_FILES) $(SIM_FILES)
 TOOLS_PNR = --tool "yosys -V" --tool "nextpnr-ecp5 --version 2>&1"
 
 .PHONY: all ci flow-test lint model-test unit tb-short tb-long synth pack check-pins ooc pnr release \
-        model model-nulling mutation tools build-link rates rate-snapshot rate-network
+        model model-nulling mutation tools build-link rates rate-snapshot rate-network fourstate
 
 all: ci
 
@@ -113,6 +113,17 @@ pnr: synth
 	  flow/placement_picture.py flow/check_io_cells.py flow/dac_skew.py $(FLOORPLAN) $(TOOLS_PNR) \
 	  -- env NEXTPNR="$(NEXTPNR)" PLACER=$(PLACER) FLOORPLAN=$(FLOORPLAN) LPF="$(LPF)" \
 	     ALLOW_TIMING_FAIL=$(ALLOW_TIMING_FAIL) bash flow/pnr.sh $(SEED)
+
+# Four-state run of the RTL in Icarus, about 40 minutes. Give FOURSTATE_NETLIST to check the
+# watched outputs against a synthesized port list as well.
+FOURSTATE_NETLIST ?=
+FOURSTATE_BENCH    = tb/fourstate tb/top/tb_top.sv tb/top/host.py tb/top/synth_device.sv \
+                     tb/top/adc_spi_device.sv tb/top/adc_device.sv
+
+fourstate: build-link
+	$(STAMP) --stage fourstate --list $(SOURCES) --input rtl sim flow/fourstate.py $(FOURSTATE_BENCH) \
+	  $(FOURSTATE_NETLIST) --tool "iverilog -V 2>&1 | head -1" \
+	  -- $(PYTHON) flow/fourstate.py --build $(BUILD)/fourstate/work $(if $(FOURSTATE_NETLIST),--netlist $(FOURSTATE_NETLIST))
 
 release: build-link
 	env NEXTPNR="$(NEXTPNR)" PLACER=$(PLACER) LPF="$(LPF)" SEEDS="$(COMMITTED_SEED) $(RELEASE_SEEDS)" \

@@ -61,11 +61,11 @@ python3 tb/unit/gate/smoke.py --build "$OUT/gate/smoke" >"$OUT/gate/smoke.log" 2
   || failures+=("gate-level smoke test")
 tail -2 "$OUT/gate/smoke.log"
 
-# four-state run after reset in Icarus
+# four-state run after reset in Icarus, with the outputs checked against the release netlist too
 echo "release: four-state run"
-rtl_sources=$(sed -e 's,//.*,,' -e '/^[[:space:]]*$/d' "$RTL_FILES" "$SIM_FILES")
-python3 flow/fourstate.py --netlist "$BUILD/synth/$TOP.json" --top "$TOP" --sources $rtl_sources \
-  --build "$OUT/fourstate" || failures+=("four-state run")
+make --no-print-directory fourstate FOURSTATE_NETLIST="$BUILD/synth/$TOP.json" >"$OUT/fourstate.log" 2>&1 \
+  || failures+=("four-state run")
+tail -2 "$OUT/fourstate.log"
 
 # bitstream of the committed seed
 echo "release: bitstream"
