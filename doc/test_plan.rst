@@ -381,6 +381,12 @@ Flow and closure
      - Crossings, DR-11, DR-14, DR-19
      - Release
      - not run yet
+   * - ``make fourstate``
+     - The top level in Icarus from configuration to 250 µs after the outputs are first
+       allowed, with no watched output unknown after its reset (see `Four-state run`_).
+     - Sign-off
+     - Release
+     - passes, 36 checks, 41 minutes, and fails on the planted PHY reset fault
    * - Release closure runs
      - All clocks met, hold too, on the committed seed and on at least one of three others,
        all four reported. 90 % line coverage. The smoke test on the synthesized netlist. A
@@ -389,6 +395,73 @@ Flow and closure
      - Sign-off
      - Release
      - not run yet
+
+Four-state run
+--------------
+
+You run the four-state check with ``make fourstate``. It builds ``readout_top`` with
+``tb/fourstate/tb_fourstate.sv`` in Icarus, which keeps X and Z apart, and takes about 40
+minutes, too long for CI. A register that the configuration sets (an initial value in the RTL)
+starts at that value. Every other register and every memory without an initial value
+starts at X, so an output that depends on such a state shows X at its pin. The top level takes
+the parameters of ``tb_top`` (``GOOD_CYCLES``, ``SAMPLES_PER_BIT``, ``PHY_RESET_CYCLES``), which
+the script reads from ``tb/top/tb_top.sv``, and the PLLs and other primitives are the models in
+``sim/ecp5``.
+
+The oscillator, the 10 MHz reference and RXC run at their board rates. The sample clocks come
+from the synthesizer and ADC models of ``tb/top`` once the start sequencer has programmed them,
+at a frame of 50.008 ns (20 MHz less 160 ppm, as in ``tb_top``). The ADC model sends its test
+pattern and then hashed codes. The testbench sends an ARP request and a register request 10 µs
+after eth_rx leaves reset. At step 8 it waits 10 µs and sends a request that enables the first
+detector of every module with a carrier, a phase coefficient and an integrator gain, so that
+both combs reach the DAC pins. The run ends 250 µs after the fault state machine first allows
+the outputs, about 1.66 ms after configuration.
+
+A watched output passes if every bit is 0 or 1 from its event in the table below to the end of
+the run. A release of a domain is the first time its reset synchronizer lets go, after the
+power-on reset and the local PLL lock. A Z counts as unknown, except where noted. The testbench
+pulls up ``mdio`` and ``adc_sdio`` as the board does, so a line that the design releases reads 1
+and a line driven to X reads X. The design releases MDIO between management frames and for the
+turnaround and data of a read, and SDIO outside its write frames. ``sdram_dq`` has no pull-up
+and may float as a whole bus, which it does whenever the controller is not writing. ``irig_b``
+is an input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Output
+     - Known from
+     - Reason
+   * - ``dac_data``
+     - configuration
+     - The local reset forces midscale asynchronously.
+   * - ``phy_reset_n``
+     - configuration
+     - The eth reset holds the PHY in reset asynchronously.
+   * - ``synth_csb``, ``adc_csb``
+     - configuration
+     - Chip selects stay high during the eth reset.
+   * - ``dac_clk``
+     - release of the power-on reset
+     - The forwarded clocks toggle from the local clock through the DCSC.
+   * - ``synth_sclk``, ``synth_sdi``, ``adc_sclk``, ``adc_sdio``, ``rgmii_txc``,
+       ``rgmii_tx_ctl``, ``rgmii_txd``, ``mdc``, ``mdio``, ``led``
+     - first release of the eth reset
+     - eth domain
+   * - ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``,
+       ``sdram_we_n``, ``sdram_ba``, ``sdram_a``, ``sdram_dqm``, ``sdram_dq``
+     - first release of the sdram reset
+     - sdram domain
+
+The run also fails if Icarus cannot compile the design, if a watched output is missing from
+the port list of ``readout_top`` or an output of ``readout_top`` is not watched, if the run
+stops before its end or any event of the table is missing, if a host frame goes unanswered,
+or if the DAC words never leave midscale after step 8. The port list comes from the netlist
+that Icarus elaborates, and ``make release`` checks the synthesized netlist as well
+(``FOURSTATE_NETLIST``). ``flow/fourstate.py --plant phy_reset`` runs the same check on a copy
+of the design whose PHY reset register has lost its reset, and passes only if ``phy_reset_n``
+fails.
 
 Snapshot memory
 ---------------

@@ -20,6 +20,7 @@ A stage runs again only when the content of its inputs, its command or a tool ve
 | `make mutation` | the planted-fault table (see `mutation/README.md`) | `mutation/<row>/` | yes |
 | `make ooc UNIT=name` | one unit out of context at 160 MHz | `ooc/<name>/timing.txt` | no |
 | `make pnr SEED=n` | full place and route on one seed | `pnr/seed<n>/` | no |
+| `make fourstate` | `readout_top` in Icarus from configuration until the outputs have been allowed for 250 us, every watched output known after its reset | `fourstate/work/` | no |
 | `make release` | four seeds, coverage, gate-level smoke test, four-state run, bitstream | `release/` | no |
 | `make model` | the Murphi models in `model/murphi/` with rumur | `model/` | no |
 | `make model-nulling` | `python3 -m readout nulling steady`, the plant run of the model to steady state (`NULLING_CASE`) | `model-nulling/` | no |
@@ -85,7 +86,7 @@ After routing, `flow/check_io_cells.py` checks the I/O cells of the routed desig
 
 `make release` synthesizes once and then runs the committed seed and the three others of `flow/settings.mk` side by side, one core each. It passes only if the committed seed and at least one other meet every clock and hold. All four are reported in `release/seeds.txt`. It then runs the short top-level cases with line coverage (90% of the RTL lines of `flow/rtl_files.f` are required), the gate-level smoke test on the synthesized netlist, a four-state run of the RTL in Icarus and ecppack of the committed seed into `build/release/readout_top.bit`.
 
-The four-state run writes its own testbench from the ports of `readout_top`. It toggles the board clocks (`clk25`, `adc_fco`, `adc_dco`, `rgmii_rxc`, `ref_10mhz`), holds every other input at zero, waits 100 us for the resets to settle and then samples every output for 50 us. An output that is unknown, or an inout that is unknown and not released, fails the run. Because the synthesizer model is silent, this covers the power-up state in which the sample clocks are absent.
+The four-state run is `make fourstate` with `FOURSTATE_NETLIST` set to the release netlist, so the watched outputs are checked against its port list as well as against the one Icarus elaborates. The test plan, under "Four-state run", gives the testbench, the event from which each output must stay known, and what else fails the run.
 
 ## Murphi models
 
