@@ -134,6 +134,7 @@ crossings: build-link
 	  $(PYTHON) flow/crossings.py --results $(CROSSINGS_DIR)/crossings.json --document doc/clocks_resets.rst || status=1; \
 	else status=1; fi; \
 	exit $$status
+
 # Four-state run of the RTL in Icarus, about 40 minutes. Give FOURSTATE_NETLIST to check the
 # watched outputs against a synthesized port list as well.
 FOURSTATE_NETLIST ?=
