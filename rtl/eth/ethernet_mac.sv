@@ -137,6 +137,7 @@ module ethernet_mac #(
     rgmii_tx_io tx_io (
         .clk_eth(clk_eth),
         .clk_eth90(clk_eth90),
+        .reset(eth_reset),
         .tx_byte(tx_byte),
         .tx_enable(tx_enable),
         .txc_pin(rgmii_txc),

@@ -3,6 +3,7 @@
 module rgmii_tx_io (
     input  logic       clk_eth,
     input  logic       clk_eth90,
+    input  logic       reset,
     input  logic [7:0] tx_byte,
     input  logic       tx_enable,
     output logic       txc_pin,
@@ -21,10 +22,11 @@ module rgmii_tx_io (
         );
     end
 
-    // TX_ER is never used, so both halves of TX_CTL carry TX_EN
+    // TX_ER is never used, so both halves of TX_CTL carry TX_EN. The eth reset clears this cell
+    // as well, so TX_CTL is low from the first edge even where tx_enable starts high.
     ODDRX1F control_launch (
         .SCLK(clk_eth),
-        .RST(1'b0),
+        .RST(reset),
         .D0(tx_enable),
         .D1(tx_enable),
         .Q(tx_ctl_pin)

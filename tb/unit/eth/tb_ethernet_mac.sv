@@ -291,8 +291,8 @@ module tb_ethernet_mac;
     realtime tx_start_times[$];
     int     tx_gaps[$];
     bytes_t tx_current;
-    logic [3:0] tx_low;
-    logic       tx_valid_rise;
+    logic [3:0] tx_low = '0;
+    logic       tx_valid_rise = 1'b0;
     bit         tx_active = 0;
     int         tx_idle = 1000;
 
@@ -319,17 +319,24 @@ module tb_ethernet_mac;
         end
     end
 
+    // The testbench drives and samples the clk_eth ports on the falling edge, away from the
+    // edge at which the MAC samples them. A netlist run has no ordering at the rising edge.
+
     // Payload sources answer two cycles after the address
-    logic [7:0] reply_pipe;
-    logic [7:0] stream_pipe;
+    logic [7:0] reply_early = '0;
+    logic [7:0] reply_late = '0;
+    logic [7:0] stream_early = '0;
+    logic [7:0] stream_late = '0;
     int reply_seed = 0;
     int stream_seed = 0;
 
-    always @(posedge clk_eth) begin
-        reply_pipe <= 8'(reply_address * 7 + reply_seed);
-        reply_data <= reply_pipe;
-        stream_pipe <= 8'(stream_address * 7 + stream_seed);
-        stream_data <= stream_pipe;
+    always @(negedge clk_eth) begin
+        reply_data = reply_late;
+        reply_late = reply_early;
+        reply_early = 8'(reply_address * 7 + reply_seed);
+        stream_data = stream_late;
+        stream_late = stream_early;
+        stream_early = 8'(stream_address * 7 + stream_seed);
     end
 
     // Bridge side: read each request through the two-cycle port, then release it
@@ -347,7 +354,7 @@ module tb_ethernet_mac;
     initial begin
         request_t request;
         forever begin
-            @(posedge clk_eth);
+            @(negedge clk_eth);
             if (request_valid && !bridge_hold) begin
                 bridge_busy = 1;
                 request.length = request_length;
@@ -355,18 +362,17 @@ module tb_ethernet_mac;
                 request.ip = request_source_ip;
                 request.port = request_source_port;
                 request.payload = {};
-                // Drive the address and read the data in mid-cycle, away from the clock edge
                 for (int a = 0; a < request_length + 2; a++) begin
                     @(negedge clk_eth);
                     request_address = 11'(a);
                     if (a >= 2)
                         request.payload.push_back(request_data);
                 end
-                @(posedge clk_eth);
+                @(negedge clk_eth);
                 received.push_back(request);
-                request_release <= 1'b1;
-                @(posedge clk_eth);
-                request_release <= 1'b0;
+                request_release = 1'b1;
+                @(negedge clk_eth);
+                request_release = 1'b0;
                 bridge_busy = 0;
             end
         end
@@ -519,33 +525,34 @@ module tb_ethernet_mac;
 
     task automatic transmit(input bit stream, input int length, input int seed,
                             input logic [47:0] mac, input logic [31:0] ip, input logic [15:0] port);
+        wait (!clk_eth);
         if (stream) begin
             stream_seed = seed;
-            stream_destination_mac <= mac;
-            stream_destination_ip <= ip;
-            stream_source_port <= 16'd4951;
-            stream_destination_port <= port;
-            stream_length <= 11'(length);
-            stream_request <= 1'b1;
+            stream_destination_mac = mac;
+            stream_destination_ip = ip;
+            stream_source_port = 16'd4951;
+            stream_destination_port = port;
+            stream_length = 11'(length);
+            stream_request = 1'b1;
         end else begin
             reply_seed = seed;
-            reply_destination_mac <= mac;
-            reply_destination_ip <= ip;
-            reply_source_port <= REGISTER_PORT;
-            reply_destination_port <= port;
-            reply_length <= 11'(length);
-            reply_request <= 1'b1;
+            reply_destination_mac = mac;
+            reply_destination_ip = ip;
+            reply_source_port = REGISTER_PORT;
+            reply_destination_port = port;
+            reply_length = 11'(length);
+            reply_request = 1'b1;
         end
     endtask
 
     // Drop each request the cycle after its done pulse, and note the order of the grants
     string grant_order = "";
 
-    always @(posedge clk_eth) begin
+    always @(negedge clk_eth) begin
         if (stream_done)
-            stream_request <= 1'b0;
+            stream_request = 1'b0;
         if (reply_done)
-            reply_request <= 1'b0;
+            reply_request = 1'b0;
         if (stream_grant)
             grant_order = {grant_order, "S"};
         if (reply_grant)
@@ -575,6 +582,7 @@ module tb_ethernet_mac;
         repeat (200) @(posedge clk_eth);
         check(eth_rx_ready, "reset: eth_rx_ready high with RXC running");
         check(!request_valid && !rgmii_tx_ctl, "reset: no request and transmitter idle");
+        check(tx_frames.size() == 0 && !tx_active, "reset: no frame on TX_CTL since power-up");
 
         // MDIO
         $display("== mdio: BMSR of PHY 0 polled, MDC under 2.5 MHz");
@@ -799,8 +807,8 @@ module tb_ethernet_mac;
         repeat (300) @(posedge clk_eth);
         check(tx_active, "eth_reset: transmit in progress");
         local_domain_reset = 1'b1;
-        @(posedge clk_eth);
-        reply_request <= 1'b0;
+        @(negedge clk_eth);
+        reply_request = 1'b0;
         repeat (8) @(posedge clk_eth);
         check(!rgmii_tx_ctl && !phy_reset_n && !eth_rx_ready && !request_valid,
               "eth_reset: transmitter idle, PHY and eth_rx in reset, no request");
