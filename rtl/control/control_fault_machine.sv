@@ -52,6 +52,18 @@ module control_fault_machine #(
   assign all_good = sample_clock_good && reference_good && synth_locked && local_pll_locked
                     && sample_path_ready;
 
+  // Outputs start at their reset values, as after configuration, because a reset that is
+  // already high at time zero acts only at the first clock edge in simulation
+  initial begin
+    sample_pll_reset    = 1'b1;
+    dac_clock_select    = 1'b1;
+    dac_clock_plain_mux = 1'b1;
+    dac_force_midscale  = 1'b1;
+    outputs_allowed     = 1'b0;
+    clock_ready         = 1'b0;
+    frame_fault_flags   = 4'b1111;
+  end
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       state               <= FALLBACK;

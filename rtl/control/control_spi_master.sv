@@ -33,6 +33,16 @@ module control_spi_master #(
   assign busy      = state != IDLE;
   assign half_done = tick == TICK_BITS'(HALF_PERIOD - 1);
 
+  // Outputs start at their reset values, as after configuration, because a reset that is
+  // already high at time zero acts only at the first clock edge in simulation
+  initial begin
+    state       = IDLE;
+    csb         = 1'b1;
+    sclk        = 1'b0;
+    data_out    = 1'b0;
+    data_enable = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       state       <= IDLE;

@@ -72,6 +72,17 @@ module control_start_sequencer
                    || (step != STEP_START && step != STEP_READY
                        && timer == TIMER_BITS'(TIMEOUT_CYCLES - 1));
 
+  // Outputs start at their reset values, as after configuration, because a reset that is
+  // already high at time zero acts only at the first clock edge in simulation
+  initial begin
+    step              = STEP_START;
+    train_request     = 1'b0;
+    adc_bit_reset     = 1'b1;
+    dac_reset         = 1'b1;
+    dsp_reset         = 1'b1;
+    sample_path_ready = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       step              <= STEP_START;

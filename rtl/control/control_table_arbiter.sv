@@ -81,6 +81,14 @@ module control_table_arbiter #(
       table_data    <= client_data[pending];
     end
 
+  // Outputs start at their reset values, as after configuration, because a reset that is
+  // already high at time zero acts only at the first clock edge in simulation
+  initial begin
+    table_request      = 1'b0;
+    client_acknowledge = '0;
+    client_error       = '0;
+  end
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       state              <= REARM;

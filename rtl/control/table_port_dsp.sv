@@ -42,6 +42,14 @@ module table_port_dsp (
     if (state == READ_SAMPLE)
       table_acknowledge_data <= table_read_data;
 
+  // Outputs start at their reset values, as after configuration, because a reset that is
+  // already high at time zero acts only at the first clock edge in simulation
+  initial begin
+    table_acknowledge  = 1'b0;
+    table_write_strobe = 1'b0;
+    table_read_strobe  = 1'b0;
+  end
+
   always_ff @(posedge clk_dsp or posedge dsp_reset)
     if (dsp_reset) begin
       state                  <= IDLE;

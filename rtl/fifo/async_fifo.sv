@@ -62,6 +62,19 @@ module async_fifo #(
 
     initial publish_pointer = '0;
 
+    // Both sides start closed, as after configuration, because a reset that is already high
+    // at time zero acts only at the first clock edge in simulation
+    initial begin
+        write_request = 1'b1;
+        write_acknowledge = 1'b1;
+        write_open = 1'b0;
+        write_free = '0;
+        write_room = 1'b0;
+        read_request = 1'b1;
+        read_acknowledge = 1'b1;
+        read_open = 1'b0;
+    end
+
     bit_sync #(.WIDTH(2)) read_flags_sync (
         .clk(write_clock),
         .in({read_request, read_acknowledge}),

@@ -233,6 +233,10 @@ module sdram_controller #(
     endcase
   end
 
+  // The ready flag starts low, as after configuration, because a reset that is already high
+  // at time zero acts only at the first clock edge in simulation
+  initial initialized = 1'b0;
+
   // Run the schedule
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
