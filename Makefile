@@ -27,7 +27,7 @@ SOURCES   = $(RTL_FILES) $(SIM_FILES)
 TOOLS_PNR = --tool "yosys -V" --tool "nextpnr-ecp5 --version 2>&1"
 
 .PHONY: all ci flow-test lint model-test unit tb-short tb-long synth pack check-pins ooc pnr release \
-        model model-nulling mutation tools build-link rates rate-snapshot rate-network
+        model model-nulling mutation tools build-link rates rate-snapshot rate-network random-init
 
 all: ci
 
@@ -59,6 +59,16 @@ unit: build-link
 
 tb-short: build-link
 	$(PYTHON) flow/run_tests.py top --folder $(TOP_DIR) --set short --jobs 1
+
+# The unit testbenches and the short case again with random initial values from the seeds
+# that CI does not use
+RANDOM_INIT_SEEDS ?= 2 3
+
+random-init: build-link
+	@status=0; for seed in $(RANDOM_INIT_SEEDS); do \
+	  $(PYTHON) flow/run_tests.py unit --folder $(UNIT_DIR) --jobs $(JOBS) --seed $$seed || status=1; \
+	  $(PYTHON) flow/run_tests.py top --folder $(TOP_DIR) --set short --jobs 1 --seed $$seed || status=1; \
+	done; exit $$status
 
 tb-long: build-link
 	$(PYTHON) flow/run_tests.py top --folder $(TOP_DIR) --set long --jobs 1
@@ -114,7 +124,7 @@ pnr: synth
 	  -- env NEXTPNR="$(NEXTPNR)" PLACER=$(PLACER) FLOORPLAN=$(FLOORPLAN) LPF="$(LPF)" \
 	     ALLOW_TIMING_FAIL=$(ALLOW_TIMING_FAIL) bash flow/pnr.sh $(SEED)
 
-release: build-link
+release: build-link random-init
 	env NEXTPNR="$(NEXTPNR)" PLACER=$(PLACER) LPF="$(LPF)" SEEDS="$(COMMITTED_SEED) $(RELEASE_SEEDS)" \
 	  COVERAGE_THRESHOLD=$(COVERAGE_THRESHOLD) TOP_DIR=$(TOP_DIR) \
 	  bash flow/release.sh

@@ -14,6 +14,9 @@ SUMMARY = re.compile(r"^(?:\w+: )?(\d+) passed, (\d+) failed(?:, \d+ skipped)?\s
 SHARED_INPUTS = ["rtl", "sim", "model", "tests", "flow/rtl_files.f", "flow/sim_files.f", "flow/run_tests.py"]
 TOOLS = ["verilator --version", "iverilog -V 2>&1 | head -1", "python3 --version"]
 
+# Seed of the random initial values in CI, the one the top-level cases were first run with
+CI_SEED = 5
+
 
 def closing_counts(text):
     for line in reversed(text.splitlines()):
@@ -68,12 +71,14 @@ def main():
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--only", nargs="*", default=None)
     parser.add_argument("--build", default=os.environ.get("BUILD", "build"))
+    parser.add_argument("--seed", type=int, default=int(os.environ.get("RANDOM_SEED") or CI_SEED),
+                        help="seed of the random initial values in Verilator")
     args = parser.parse_args()
 
     folder = Path(args.folder)
     jobs = []
     missing_scripts = 0
-    extra_env = {}
+    extra_env = {"RANDOM_SEED": str(args.seed)}
     if args.kind == "unit":
         scripts = sorted(folder.glob("*/run.sh"))
         if args.only is not None:
@@ -86,7 +91,7 @@ def main():
             missing_scripts = len(lacking)
         for script in scripts:
             inputs = [str(script.parent)] + SHARED_INPUTS
-            jobs.append((f"unit/{script.parent.name}", str(script), [], inputs))
+            jobs.append((f"unit/seed{args.seed}/{script.parent.name}", str(script), [], inputs))
         if not jobs and not missing_scripts:
             print(f"unit: FAILED, no testbench found as {folder}/<name>/run.sh")
             return 1
@@ -99,17 +104,19 @@ def main():
         for raw in cases_file.read_text().splitlines():
             fields = raw.split("#")[0].split()
             if len(fields) == 2 and fields[0] == args.set:
-                jobs.append((f"tb/{args.set}/{fields[1]}", str(script), [fields[1]], [str(folder)] + SHARED_INPUTS))
+                jobs.append((f"tb/{args.set}/seed{args.seed}/{fields[1]}", str(script), [fields[1]],
+                             [str(folder)] + SHARED_INPUTS))
             elif fields and (len(fields) != 2 or fields[0] not in ("short", "long", "rates")):
                 print(f"tb-{args.set}: FAILED, cannot read line in {cases_file}: {raw}")
                 return 1
         if not jobs:
             print(f"tb-{args.set}: FAILED, no {args.set} case listed in {cases_file}")
             return 1
-        extra_env = {"TB_SET": args.set, "SHARED_BUILD_DIR": str(Path(args.build) / "tb" / "model")}
+        extra_env.update(TB_SET=args.set, SHARED_BUILD_DIR=str(Path(args.build) / "tb" / "model"))
 
     label = "unit" if args.kind == "unit" else f"tb-{args.set}"
-    print(f"{label}: {len(jobs)} testbenches, {args.jobs} at a time", flush=True)
+    print(f"{label}: {len(jobs)} testbenches, random initial values with seed {args.seed}, {args.jobs} at a time",
+          flush=True)
     results = []
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = [pool.submit(run_one, *job, args.build, extra_env) for job in jobs]

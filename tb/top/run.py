@@ -19,6 +19,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 HERE = os.path.join(ROOT, "tb", "top")
 CASES = os.path.join(ROOT, "tests", "cases")
 MODULES = 8
+SEED = os.environ.get("RANDOM_SEED") or "5"
 
 
 def log(text):
@@ -73,10 +74,10 @@ def build(build_root):
 
 
 def simulate(binary, arguments, output):
-    log("simulating: " + " ".join(arguments))
+    log(f"simulating, seed {SEED}: " + " ".join(arguments))
     started = time.time()
     with open(output, "w") as handle:
-        process = subprocess.Popen([binary, "+verilator+rand+reset+2", "+verilator+seed+5"] + arguments, cwd=ROOT,
+        process = subprocess.Popen([binary, "+verilator+rand+reset+2", f"+verilator+seed+{SEED}"] + arguments, cwd=ROOT,
                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
             handle.write(line)

@@ -18,6 +18,13 @@ result() {
   grep -E '^[0-9]+ passed, [0-9]+ failed$' "$1" | tail -n 1
 }
 
+# Start every variable at a random value when a seed is given
+random_init=""
+if [ -n "${RANDOM_SEED:-}" ]; then
+  random_init="+verilator+rand+reset+2 +verilator+seed+$RANDOM_SEED"
+  echo "adc: random initial values, seed $RANDOM_SEED"
+fi
+
 # build
 echo "adc: building with Verilator"
 verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
@@ -42,8 +49,8 @@ fi
 # full sweep: 6 DCO phases, 5 bundle skews and 3 lane skew patterns on the 1.19 ns grid,
 # split in two runs on two cores
 echo "adc: sweep running in two parts, logs in $build/sweep_*.log"
-timeout 1700 "$build/verilator/tb_adc_input" +skew_first=0 +skew_last=1 > "$build/sweep_0.log" 2>&1 &
-timeout 1700 "$build/verilator/tb_adc_input" +skew_first=2 +skew_last=4 > "$build/sweep_1.log" 2>&1
+timeout 1700 "$build/verilator/tb_adc_input" +skew_first=0 +skew_last=1 $random_init > "$build/sweep_0.log" 2>&1 &
+timeout 1700 "$build/verilator/tb_adc_input" +skew_first=2 +skew_last=4 $random_init > "$build/sweep_1.log" 2>&1
 wait
 for part in 0 1; do
   log="$build/sweep_$part.log"
@@ -60,7 +67,7 @@ done
 # planted faults must each be caught
 for fault in $faults; do
   log="$build/$fault.log"
-  timeout 600 "$build/verilator/tb_adc_input" $short "+$fault" > "$log" 2>&1
+  timeout 600 "$build/verilator/tb_adc_input" $short "+$fault" $random_init > "$log" 2>&1
   summary=$(result "$log")
   if echo "$summary" | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$' && ! grep -q "^FAIL time-out" "$log"; then
     echo "adc: $fault caught: $(grep '^FAIL' "$log" | head -n 2 | tr '\n' ';')"

@@ -15,6 +15,13 @@ result() {
   grep -E '^[0-9]+ passed, [0-9]+ failed$' "$1" | tail -n 1
 }
 
+# Start every variable at a random value when a seed is given
+random_init=""
+if [ -n "${RANDOM_SEED:-}" ]; then
+  random_init="+verilator+rand+reset+2 +verilator+seed+$RANDOM_SEED"
+  echo "analysis: random initial values, seed $RANDOM_SEED"
+fi
+
 # write vectors from the kernel
 echo "analysis: vectors"
 if ! python3 tb/unit/analysis/analysis_vectors.py --out "$build/vectors" > "$build/vectors.log" 2>&1; then
@@ -36,7 +43,7 @@ fi
 
 # clean run
 log="$build/clean.log"
-timeout 900 "$build/obj/analysis_tb" > "$log" 2>&1
+timeout 900 "$build/obj/analysis_tb" $random_init > "$log" 2>&1
 summary=$(result "$log")
 echo "analysis: clean run: ${summary:-no result line}"
 grep -E '^(FAIL|pass  latency)' "$log" | sed 's/^/  /'
@@ -52,7 +59,7 @@ fi
 # planted faults must each add failures to the clean run
 for fault in plant_sample plant_reset plant_buffer plant_stop plant_start; do
   log="$build/$fault.log"
-  timeout 900 "$build/obj/analysis_tb" "+$fault" > "$log" 2>&1
+  timeout 900 "$build/obj/analysis_tb" "+$fault" $random_init > "$log" 2>&1
   summary=$(result "$log")
   count=$(echo "$summary" | cut -s -d' ' -f3)
   if [ -n "$count" ] && [ "$count" -gt "$clean_failed" ]; then

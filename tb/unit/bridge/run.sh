@@ -47,6 +47,13 @@ if [ -n "$fault" ]; then
   mkdir -p "$build"
 fi
 
+# Start every variable at a random value when a seed is given
+random_init=""
+if [ -n "${RANDOM_SEED:-}" ]; then
+  random_init="+verilator+rand+reset+2 +verilator+seed+$RANDOM_SEED"
+  echo "bridge: random initial values, seed $RANDOM_SEED"
+fi
+
 # build
 echo "bridge: building with Verilator"
 rm -rf "$build/obj"
@@ -60,7 +67,7 @@ fi
 
 # run and insist on the closing line
 echo "bridge: running"
-timeout 600 "$build/obj/tb_register_bridge" | tee "$build/run.log"
+timeout 600 "$build/obj/tb_register_bridge" $random_init | tee "$build/run.log"
 summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/run.log" | tail -n 1)
 if ! echo "$summary" | grep -Eq '^[1-9][0-9]* passed, 0 failed$'; then
   echo "bridge: FAILED (${summary:-no result line})"

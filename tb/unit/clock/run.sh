@@ -20,6 +20,13 @@ result() {
   grep -E '^[0-9]+ passed, [0-9]+ failed$' "$1" | tail -n 1
 }
 
+# Start every variable at a random value when a seed is given
+random_init=""
+if [ -n "${RANDOM_SEED:-}" ]; then
+  random_init="+verilator+rand+reset+2 +verilator+seed+$RANDOM_SEED"
+  echo "clock: random initial values, seed $RANDOM_SEED"
+fi
+
 # build
 echo "clock: building with Verilator"
 verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
@@ -33,7 +40,7 @@ iverilog -g2012 -o "$build/tb_clock.vvp" -s tb_clock $sources > "$build/icarus.l
 for simulator in verilator icarus; do
   log="$build/clean_$simulator.log"
   if [ $simulator = verilator ]; then
-    timeout 600 "$build/verilator/tb_clock" > "$log" 2>&1
+    timeout 600 "$build/verilator/tb_clock" $random_init > "$log" 2>&1
   else
     timeout 600 vvp -n "$build/tb_clock.vvp" > "$log" 2>&1
   fi
@@ -50,7 +57,7 @@ done
 # planted faults must each be caught
 for fault in $faults; do
   log="$build/$fault.log"
-  timeout 600 "$build/verilator/tb_clock" "+$fault" > "$log" 2>&1
+  timeout 600 "$build/verilator/tb_clock" "+$fault" $random_init > "$log" 2>&1
   summary=$(result "$log")
   if echo "$summary" | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$' && ! grep -q "^FAIL time-out" "$log"; then
     echo "clock: $fault caught: $(grep '^FAIL' "$log" | head -n 3 | tr '\n' ';')"

@@ -13,6 +13,13 @@ build=${CONTROL_BUILD:-build/control/$simulator}
 sources="$rtl/control_pkg.sv $(ls $rtl/*.sv | grep -v control_pkg.sv)"
 status=0
 
+# Start every variable at a random value when a seed is given
+random_init=""
+if [ -n "${RANDOM_SEED:-}" ]; then
+  random_init="+verilator+rand+reset+2 +verilator+seed+$RANDOM_SEED"
+  echo "control: random initial values, seed $RANDOM_SEED"
+fi
+
 mkdir -p "$build"
 for test in $tests; do
   echo "== $test ($simulator)"
@@ -23,7 +30,7 @@ for test in $tests; do
       verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
         --top-module "$test" -Mdir "$build/$test" -o "$test" \
         $sources "tb/unit/control/$test.sv" > "$build/$test.build.log" 2>&1 \
-        && timeout 1500 "$build/$test/$test" > "$log" 2>&1
+        && timeout 1500 "$build/$test/$test" $random_init > "$log" 2>&1
       ;;
     icarus)
       iverilog -g2012 -o "$build/$test.vvp" -s "$test" $sources "tb/unit/control/$test.sv" \

@@ -18,6 +18,13 @@ result() {
   grep -E '^[0-9]+ passed, [0-9]+ failed$' "$1" | tail -n 1
 }
 
+# Start every variable at a random value when a seed is given
+random_init=""
+if [ -n "${RANDOM_SEED:-}" ]; then
+  random_init="+verilator+rand+reset+2 +verilator+seed+$RANDOM_SEED"
+  echo "dac: random initial values, seed $RANDOM_SEED"
+fi
+
 # build
 echo "dac: building with Verilator"
 verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
@@ -31,7 +38,7 @@ iverilog -g2012 -o "$build/tb_dac_output.vvp" -s tb_dac_output $sources > "$buil
 for simulator in verilator icarus; do
   log="$build/clean_$simulator.log"
   if [ $simulator = verilator ]; then
-    timeout 600 "$build/verilator/tb_dac_output" > "$log" 2>&1
+    timeout 600 "$build/verilator/tb_dac_output" $random_init > "$log" 2>&1
   else
     timeout 600 vvp -n "$build/tb_dac_output.vvp" > "$log" 2>&1
   fi
@@ -48,7 +55,7 @@ done
 # planted faults must each be caught
 for fault in $faults; do
   log="$build/$fault.log"
-  timeout 600 "$build/verilator/tb_dac_output" "+$fault" > "$log" 2>&1
+  timeout 600 "$build/verilator/tb_dac_output" "+$fault" $random_init > "$log" 2>&1
   summary=$(result "$log")
   if echo "$summary" | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$' && ! grep -q "^FAIL time-out" "$log"; then
     echo "dac: $fault caught: $(grep '^FAIL' "$log" | head -n 3 | tr '\n' ';')"

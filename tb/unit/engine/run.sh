@@ -9,6 +9,9 @@ NCO_TABLE=${NCO_TABLE:-rtl/dsp/tables/nco.hex}
 HERE=tb/unit/engine
 mkdir -p "$BUILD_DIR"
 
+# The C++ harness does not hand plusargs to Verilator, so every variable starts at zero
+[ -n "${RANDOM_SEED:-}" ] && echo "engine: seed $RANDOM_SEED not used, the harness starts at zero"
+
 ENGINE_FILES="rtl/pkg/readout_pkg.sv rtl/dsp/engine_delay.sv rtl/dsp/engine_complex_product.sv \
   rtl/dsp/engine_pair_product.sv rtl/dsp/engine_nco.sv rtl/dsp/engine_table.sv rtl/dsp/detector_engine.sv"
 SOURCES=""

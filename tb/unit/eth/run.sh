@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../../.."
 
-build=${ETH_BUILD:-build/eth/unit}
+build=${ETH_BUILD:-${BUILD_DIR:-build/eth/unit}}
 rtl=${ETH_RTL:-rtl/eth}
 fifo=${ETH_FIFO:-rtl/fifo/async_fifo.sv}
 mkdir -p "$build"
@@ -19,6 +19,13 @@ sources="sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v rtl/clock/bit_sync.sv rtl/clock/r
   rtl/io/clock_forward.sv rtl/io/rgmii_rx_io.sv rtl/io/rgmii_tx_io.sv $fifo $(ls $rtl/*.sv)
   tb/unit/eth/tb_ethernet_mac.sv"
 
+# Start every variable at a random value when a seed is given
+random_init=""
+if [ -n "${RANDOM_SEED:-}" ]; then
+  random_init="+verilator+rand+reset+2 +verilator+seed+$RANDOM_SEED"
+  echo "eth: random initial values, seed $RANDOM_SEED"
+fi
+
 # Build once
 echo "eth: building with Verilator"
 rm -rf "$build/verilator"
@@ -31,7 +38,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-s
 for ppm in 100 -100; do
   log="$build/run_$ppm.log"
   echo "== eth: RXC at $ppm ppm"
-  timeout 600 "$build/verilator/tb_ethernet_mac" +rxc_ppm=$ppm > "$log" 2>&1
+  timeout 600 "$build/verilator/tb_ethernet_mac" +rxc_ppm=$ppm $random_init > "$log" 2>&1
   grep -E '^(==|FAIL|PASS)' "$log" | sed 's/^/  /'
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
   if echo "$summary" | grep -Eq '^[0-9]+ passed, 0 failed$'; then

@@ -12,6 +12,13 @@ result() {
   grep -E '^[0-9]+ passed, [0-9]+ failed$' "$1" | tail -n 1
 }
 
+# Start every variable at a random value when a seed is given
+random_init=""
+if [ -n "${RANDOM_SEED:-}" ]; then
+  random_init="+verilator+rand+reset+2 +verilator+seed+$RANDOM_SEED"
+  echo "fft: random initial values, seed $RANDOM_SEED"
+fi
+
 for direction in forward inverse; do
   inverse=0
   [ $direction = inverse ] && inverse=1
@@ -36,7 +43,7 @@ for direction in forward inverse; do
 
   # clean run
   log="$build/$direction.log"
-  timeout 600 "$build/obj_$direction/fft_tb" > "$log" 2>&1
+  timeout 600 "$build/obj_$direction/fft_tb" $random_init > "$log" 2>&1
   summary=$(result "$log")
   echo "fft: $direction clean run: ${summary:-no result line}"
   grep -E '^(FAIL|latency)' "$log" | sed 's/^/  /'
@@ -52,7 +59,7 @@ for direction in forward inverse; do
   # planted faults must each add failures to the clean run
   for fault in plant_data plant_reset plant_stop plant_cut plant_extra; do
     log="$build/$direction.$fault.log"
-    timeout 600 "$build/obj_$direction/fft_tb" "+$fault" > "$log" 2>&1
+    timeout 600 "$build/obj_$direction/fft_tb" "+$fault" $random_init > "$log" 2>&1
     summary=$(result "$log")
     count=$(echo "$summary" | cut -s -d' ' -f3)
     if [ -n "$count" ] && [ "$count" -gt "$clean_failed" ]; then

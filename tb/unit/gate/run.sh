@@ -12,6 +12,13 @@ passed=0
 failed=0
 mkdir -p "$build"
 
+# Start every variable at a random value when a seed is given
+random_init=""
+if [ -n "${RANDOM_SEED:-}" ]; then
+  random_init="+verilator+rand+reset+2 +verilator+seed+$RANDOM_SEED"
+  echo "gate: random initial values in Verilator, seed $RANDOM_SEED"
+fi
+
 # add up one test's summary line, or count a failure without one
 tally() {
   local log=$1 name=$2 summary
@@ -75,7 +82,7 @@ pair_test() {
     echo "0 passed, 1 failed" > "$folder/run.log"
     return
   fi
-  timeout 300 "$folder/obj/tb" > "$folder/run.log" 2>&1
+  timeout 300 "$folder/obj/tb" $random_init > "$folder/run.log" 2>&1
   grep -E '^(tb:|PASS|FAIL)' "$folder/run.log" | sed 's/^/  /'
 }
 

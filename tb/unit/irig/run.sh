@@ -7,6 +7,13 @@ build=${BUILD_DIR:-build/irig/unit}
 rtl=${IRIG_RTL:-rtl/irig/irig_decoder.sv}
 mkdir -p "$build"
 
+# Start every variable at a random value when a seed is given
+random_init=""
+if [ -n "${RANDOM_SEED:-}" ]; then
+  random_init="+verilator+rand+reset+2 +verilator+seed+$RANDOM_SEED"
+  echo "irig: random initial values, seed $RANDOM_SEED"
+fi
+
 echo "irig: building with Verilator"
 rm -rf "$build/verilator"
 verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
@@ -16,7 +23,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-s
 
 echo "irig: running"
 log="$build/tb_irig_decoder.log"
-timeout 600 "$build/verilator/tb_irig_decoder" 2>&1 | tee "$log" | grep -E '^(==|PASS|FAIL)'
+timeout 600 "$build/verilator/tb_irig_decoder" $random_init 2>&1 | tee "$log" | grep -E '^(==|PASS|FAIL)'
 summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
 echo "${summary:-0 passed, 1 failed}"
 echo "$summary" | grep -Eq '^[1-9][0-9]* passed, 0 failed$'

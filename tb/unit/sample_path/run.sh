@@ -7,6 +7,9 @@ BUILD_DIR=${BUILD_DIR:-build/engine/sample_path}
 HERE=tb/unit/sample_path
 mkdir -p "$BUILD_DIR"
 
+# The C++ harness does not hand plusargs to Verilator, so every variable starts at zero
+[ -n "${RANDOM_SEED:-}" ] && echo "sample_path: seed $RANDOM_SEED not used, the harness starts at zero"
+
 build_and_run() {
   local root=$1 out=$2
   echo "sample_path: verilating $root"

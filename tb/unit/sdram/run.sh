@@ -19,6 +19,13 @@ case $mode in
   *) echo "unknown mode $mode"; exit 2 ;;
 esac
 
+# Start every variable at a random value when a seed is given
+random_init=""
+if [ -n "${RANDOM_SEED:-}" ]; then
+  random_init="+verilator+rand+reset+2 +verilator+seed+$RANDOM_SEED"
+  echo "sdram: random initial values, seed $RANDOM_SEED"
+fi
+
 mkdir -p "$build"
 echo "== $test ($mode)"
 log="$build/$test.$mode.log"
@@ -26,7 +33,7 @@ rm -f "$log"
 start=$(date +%s)
 if verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
      --top-module "$test" -Mdir "$build/obj" -o "$test" $sources > "$build/$test.build.log" 2>&1; then
-  timeout 3600 "$build/obj/$test" +mode="$mode" 2>&1 | tee "$log"
+  timeout 3600 "$build/obj/$test" +mode="$mode" $random_init 2>&1 | tee "$log"
 else
   echo "  FAILED: build (see $build/$test.build.log)"
   tail -n 20 "$build/$test.build.log"

@@ -22,6 +22,13 @@ for file in prototype.hex twiddle256.hex twiddle512.hex; do
   fi
 done
 
+# Start every variable at a random value when a seed is given
+random_init=""
+if [ -n "${RANDOM_SEED:-}" ]; then
+  random_init="+verilator+rand+reset+2 +verilator+seed+$RANDOM_SEED"
+  echo "synthesis: random initial values, seed $RANDOM_SEED"
+fi
+
 # write the cases from the model
 echo "synthesis: writing cases from model/readout"
 if ! python3 tb/unit/synthesis/synthesis_cases.py --model model --out "$build/cases" --seed "$seed" $cases; then
@@ -54,7 +61,7 @@ failed=0
 for name in $cases; do
   bank=$(cat "$build/cases/$name/bank")
   log="$build/$name.log"
-  timeout 600 "$build/bank$bank/synthesis_tb" +case="$build/cases/$name" +name="$name" > "$log" 2>&1
+  timeout 600 "$build/bank$bank/synthesis_tb" +case="$build/cases/$name" +name="$name" $random_init > "$log" 2>&1
   grep -E '^(pass|FAIL|info|run|      )' "$log"
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
   if [ -z "$summary" ]; then

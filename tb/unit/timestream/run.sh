@@ -18,6 +18,13 @@ if [ ! -f rtl/fifo/async_fifo.sv ] || [ "${TIMESTREAM_FIFO:-}" = standin ]; then
 fi
 echo "timestream: $detectors detectors, FIFO from $fifo"
 
+# Start every variable at a random value when a seed is given
+random_init=""
+if [ -n "${RANDOM_SEED:-}" ]; then
+  random_init="+verilator+rand+reset+2 +verilator+seed+$RANDOM_SEED"
+  echo "timestream: random initial values, seed $RANDOM_SEED"
+fi
+
 for test in tb_frame_registers tb_timestream; do
   echo "timestream: verilating $test"
   rm -rf "$build/$test"
@@ -33,7 +40,7 @@ for test in tb_frame_registers tb_timestream; do
     continue
   fi
   echo "timestream: simulating $test"
-  timeout 900 "$build/$test/$test" +log="$build/timestream.log" | tee "$build/$test.log"
+  timeout 900 "$build/$test/$test" +log="$build/timestream.log" $random_init | tee "$build/$test.log"
 done
 
 echo "timestream: checking datagrams"

@@ -13,6 +13,13 @@ result() {
   grep -E '^[0-9]+ passed, [0-9]+ failed$' "$1" | tail -n 1
 }
 
+# Start every variable at a random value when a seed is given
+random_init=""
+if [ -n "${RANDOM_SEED:-}" ]; then
+  random_init="+verilator+rand+reset+2 +verilator+seed+$RANDOM_SEED"
+  echo "top_models: random initial values, seed $RANDOM_SEED"
+fi
+
 # Build with Verilator only, because Icarus has no associative arrays.
 build_test() {
   echo "top_models: building $1"
@@ -23,7 +30,7 @@ build_test() {
 # Count a clean run as passed when every check passed.
 clean_run() {
   local log="$build/$1_clean.log"
-  (cd "$build" && timeout 600 "./$1/$1") > "$log" 2>&1
+  (cd "$build" && timeout 600 "./$1/$1" $random_init) > "$log" 2>&1
   local summary
   summary=$(result "$log")
   echo "top_models: $1 clean: ${summary:-no result line}"
@@ -38,7 +45,7 @@ clean_run() {
 # Count a planted fault as passed when a check caught it.
 fault_run() {
   local log="$build/$1_$2.log"
-  (cd "$build" && timeout 600 "./$1/$1" "+$2=1") > "$log" 2>&1
+  (cd "$build" && timeout 600 "./$1/$1" "+$2=1" $random_init) > "$log" 2>&1
   local summary
   summary=$(result "$log")
   if echo "$summary" | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$' && ! grep -q '^FAIL time-out' "$log"; then
