@@ -99,6 +99,19 @@ module control_start_sequencer
       reset_acknowledge <= 1'b1;
     end
 
+  // Outputs start at their reset values, as after configuration, because a reset that is
+  // already high at time zero acts only at the first clock edge in simulation
+  initial begin
+    step              = STEP_START;
+    train_request     = 1'b0;
+    adc_bit_reset     = 1'b1;
+    dac_reset         = 1'b1;
+    dsp_reset         = 1'b1;
+    sample_path_ready = 1'b0;
+    reset_armed       = 1'b0;
+    reset_acknowledge = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       step              <= STEP_START;
