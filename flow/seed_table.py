@@ -3,8 +3,25 @@
 
 import argparse
 import json
+import re
 import sys
 from pathlib import Path
+
+
+def routing_minutes(folder):
+    log = folder / "nextpnr.log"
+    if not log.is_file():
+        return None
+    match = re.search(r"Router1 time ([0-9.]+)s", log.read_text())
+    return float(match.group(1)) / 60 if match else None
+
+
+def stage_minutes(folder):
+    stamp = folder / "stamp"
+    if not stamp.is_file():
+        return None
+    match = re.search(r" ([0-9]+)s\s*$", stamp.read_text())
+    return int(match.group(1)) / 60 if match else None
 
 
 def main():
@@ -40,10 +57,27 @@ def main():
     for seed, summary in summaries.items():
         met[seed] = bool(summary) and summary["timing_met"] and not summary["allow_timing_fail"]
     rows.append(f"{'timing met':<44}" + "".join(f"{('yes' if met[s] else 'no'):>12}" for s in args.seeds))
+
+    # utilization and run time of each seed
+    for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D"):
+        cells = []
+        for seed in args.seeds:
+            entry = ((summaries[seed] or {}).get("utilization") or {}).get(kind)
+            cells.append(f"{entry['used']:>12}" if entry else f"{'-':>12}")
+        rows.append(f"{kind + ' used':<44}" + "".join(cells))
+    for label, reader in (("routing (min)", routing_minutes), ("place and route (min)", stage_minutes)):
+        cells = []
+        for seed in args.seeds:
+            minutes = reader(Path(args.build) / "pnr" / f"seed{seed}")
+            cells.append(f"{minutes:>12.1f}" if minutes is not None else f"{'-':>12}")
+        rows.append(f"{label:<44}" + "".join(cells))
     rows.append("* committed seed, ! below target")
 
     others = [s for s in args.seeds if s != args.committed and met[s]]
-    verdict = met[args.committed] and bool(others)
+    missing = [s for s in args.seeds if not summaries[s]]
+    verdict = met[args.committed] and bool(others) and not missing
+    if missing:
+        rows.append(f"release timing: FAILED, no place-and-route summary for seed {', '.join(missing)}")
     rows.append(f"release timing: {'met' if verdict else 'NOT met'} "
                 f"(committed seed {'met' if met[args.committed] else 'missed'}, {len(others)} of "
                 f"{len(args.seeds) - 1} other seeds met)")
