@@ -132,7 +132,6 @@ def datagrams(epochs, modules, detectors, ratio, conditions=None):
     modelled = WARM_UP_FLAG | (CONDITION_FLAGS if conditions.known else 0)
     sent = []
     for epoch in epochs:
-        warm_end = window_cycle(epoch.origin, 0, WARMUP_FRAMES)
         current = None
         for hop in range(epoch.counter + 1, epoch.last_hop() + 1):
 
@@ -143,8 +142,7 @@ def datagrams(epochs, modules, detectors, ratio, conditions=None):
                     written = epoch.window(m, hop)
                     if written is None:
                         continue
-                    sent.append(_datagram(epoch, m, first, current, written, detectors, warm_end,
-                                          conditions, modelled))
+                    sent.append(_datagram(epoch, m, first, current, written, detectors, conditions, modelled))
                 current = None
 
             # start a frame where the register's ratio divides the hop
@@ -155,7 +153,7 @@ def datagrams(epochs, modules, detectors, ratio, conditions=None):
     return sent
 
 
-def _datagram(epoch, module, first, s, written, detectors, warm_end, conditions, modelled):
+def _datagram(epoch, module, first, s, written, detectors, conditions, modelled):
     D = 1 << s
     total_i = np.zeros(detectors, dtype=np.int64)
     total_q = np.zeros(detectors, dtype=np.int64)
@@ -170,10 +168,10 @@ def _datagram(epoch, module, first, s, written, detectors, warm_end, conditions,
     flags, uncertain = conditions.over(opened, written)
     flags &= ~WARM_UP_FLAG
     uncertain &= ~WARM_UP_FLAG
-    if opened < warm_end:
+
+    # The decimator counts each module's own windows, so the warm-up flag is exact.
+    if frame_of(module, first, epoch.counter) < WARMUP_FRAMES:
         flags |= WARM_UP_FLAG
-    if abs(opened - warm_end) < SYNCHRONIZER_CYCLES:
-        uncertain |= WARM_UP_FLAG
     return {
         "module": module,
         "frame_counter": first,

@@ -142,7 +142,7 @@ def test_reset_between_module_windows_loses_the_later_datagrams():
     assert last == [0, 1]
 
 
-def test_warm_up_flag_follows_module_zero():
+def test_warm_up_flag_follows_each_module():
     modules, detectors, origin = 3, 2, 37
 
     # first frame after the release in the warm-up (hop 128 with counter 120)
@@ -151,22 +151,20 @@ def test_warm_up_flag_follows_module_zero():
     assert all(flags[(128, m)] for m in range(modules))
     assert not any(flags[(256, m)] for m in range(modules))
 
-    # a frame at hop counter + 16 is flagged in every module, though modules 1 and 2 are live
+    # a frame at hop counter + 16 holds module 0's last warm-up window and none of the others'
     sent = datagrams([epoch(112, 400, modules, detectors, origin=origin)], modules, detectors, Ratio(7))
     for d in sent:
+        assert d["flags_checked"] & WARM_UP
         if d["frame_counter"] == 128:
-            assert d["flags"] & WARM_UP and d["flags_checked"] & WARM_UP
+            assert bool(d["flags"] & WARM_UP) == (d["module"] == 0)
             if d["module"] > 0:
                 assert any(value != 0 for value in d["I"])
 
-    # at hop counter + 17 module 0 opens as the warm-up ends and is left unchecked
+    # at hop counter + 17 every module is past its warm-up
     sent = datagrams([epoch(111, 400, modules, detectors, origin=origin)], modules, detectors, Ratio(7))
     for d in sent:
         if d["frame_counter"] == 128:
-            if d["module"] == 0:
-                assert not d["flags_checked"] & WARM_UP
-            else:
-                assert not d["flags"] & WARM_UP and d["flags_checked"] & WARM_UP
+            assert not d["flags"] & WARM_UP and d["flags_checked"] & WARM_UP
 
 
 def test_conditions_are_ored_over_the_frame():

@@ -27,6 +27,8 @@ module timestream_decimator
   input  logic [24:0]                irig_sample_count,
   input  logic                       irig_time_valid,
 
+  output logic [15:0]                dropped_gray,
+
   output logic                       write_enable,
   output logic [32:0]                write_data,
   output logic                       write_commit,
@@ -112,16 +114,32 @@ module timestream_decimator
         module_index = 3'(m);
   end
 
+  // count warm-up windows per module
+  // The engine's warm-up status follows module 0, whose frame 16 opens a hop after that of
+  // modules 1 to 7. Each module's own windows are therefore counted here, from the reset
+  // that clears the engine's count.
+  logic [MODULES-1:0][4:0] windows_seen;
+  logic                    window_warm_up;
+
+  assign window_warm_up = windows_seen[module_index] < 5'(WARMUP_FRAMES);
+
+  always_ff @(posedge clk)
+    if (reset)
+      windows_seen <= '0;
+    else if (module_window && window_warm_up)
+      windows_seen[module_index] <= windows_seen[module_index] + 5'd1;
+
   // accumulate flags per module
-  logic [FLAG_BITS-1:0]              conditions;
+  logic [FLAG_BITS-1:0]              conditions, window_conditions;
   logic [MODULES-1:0][FLAG_BITS-1:0] flags_seen;
 
-  assign conditions = {!irig_time_valid, warm_up, frame_fault_flags};
+  assign conditions        = {!irig_time_valid, 1'b0, frame_fault_flags};
+  assign window_conditions = conditions | {1'b0, window_warm_up, 4'd0};
 
   always_ff @(posedge clk)
     for (int m = 0; m < MODULES; m++)
-      if (module_window && module_index == 3'(m) && hop_starting)
-        flags_seen[m] <= conditions;
+      if (module_window && module_index == 3'(m))
+        flags_seen[m] <= (hop_starting ? '0 : flags_seen[m]) | window_conditions;
       else
         flags_seen[m] <= flags_seen[m] | conditions;
 
@@ -172,6 +190,13 @@ module timestream_decimator
       dropped                  <= dropped + 16'(datagram_lost);
       drop_seen[window_module] <= datagram_lost;
     end
+
+  // publish the count in Gray code for eth
+  always_ff @(posedge clk or posedge power_up_reset)
+    if (power_up_reset)
+      dropped_gray <= '0;
+    else
+      dropped_gray <= dropped ^ (dropped >> 1);
 
   // send header
   logic [2:0]  header_word;
@@ -318,6 +343,8 @@ module timestream_decimator
         $error("timestream_decimator: tap of module %0d in the window of module %0d", tap_module, window_module);
       if (valid_4 && header_active)
         $error("timestream_decimator: detector words meet the header");
+      if (module_window && module_index == '0 && window_warm_up != warm_up)
+        $error("timestream_decimator: module 0's warm-up count disagrees with the engine");
     end
 `endif
 

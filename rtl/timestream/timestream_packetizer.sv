@@ -30,6 +30,7 @@ module timestream_packetizer #(
   output logic [7:0]  stream_data,
   input  logic        stream_done,
 
+  input  logic [15:0] dropped_gray,
   output logic [15:0] status_stream_dropped
 );
 
@@ -92,7 +93,6 @@ module timestream_packetizer #(
   logic        fill_slot, send_slot, filling, word_marked, fill_last, fill_done;
   logic [7:0]  fill_index;
   logic [2:0]  fill_module;
-  logic [15:0] fill_dropped;
 
   // Each word is written one byte per cycle. The read side is then a byte port with
   // nothing after the EBR's slow output, and a body still fills faster than it is sent.
@@ -143,14 +143,24 @@ module timestream_packetizer #(
   always_ff @(posedge clk_eth)
     if (read_enable && word_marked)
       fill_module <= read_data[10:8];
-    else if (read_enable && filling && fill_index == 8'd5)
-      fill_dropped <= read_data[15:0];
+
+  // follow the decimator's drop count
+  // The count is kept in dsp from power-up and steps by one, so its Gray code crosses bit by
+  // bit. The synchronizer has no reset and reads the true count in the first cycle after an
+  // eth reset.
+  logic [15:0] dropped_gray_seen;
+
+  bit_sync #(
+    .WIDTH(16)
+  ) dropped_sync (
+    .clk(clk_eth),
+    .in(dropped_gray),
+    .out(dropped_gray_seen)
+  );
 
   always_ff @(posedge clk_eth)
-    if (eth_reset)
-      status_stream_dropped <= '0;
-    else if (fill_done)
-      status_stream_dropped <= fill_dropped;
+    for (int b = 0; b < 16; b++)
+      status_stream_dropped[b] <= ^(dropped_gray_seen >> b);
 
   // queue enabled bodies
   logic send_finished;

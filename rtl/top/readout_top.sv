@@ -779,6 +779,7 @@ module readout_top #(
     logic [32:0]               stream_read_data;
     logic                      stream_read_valid;
     logic                      stream_read_open;
+    logic [15:0]               stream_dropped_gray;
 
     timestream_decimator #(
         .DETECTORS_PER_MODULE(readout_pkg::DETECTORS),
@@ -801,6 +802,7 @@ module readout_top #(
         .irig_seconds(irig_seconds),
         .irig_sample_count(irig_sample_count),
         .irig_time_valid(irig_time_valid),
+        .dropped_gray(stream_dropped_gray),
         .write_enable(stream_write_enable),
         .write_data(stream_write_data),
         .write_commit(stream_write_commit),
@@ -855,6 +857,7 @@ module readout_top #(
         .stream_address(stream_address),
         .stream_data(stream_data),
         .stream_done(stream_done),
+        .dropped_gray(stream_dropped_gray),
         .status_stream_dropped(status_stream_dropped)
     );
 

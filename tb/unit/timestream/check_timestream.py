@@ -11,6 +11,8 @@ WRITE_CYCLES = 170
 REOPEN_CYCLES = 40
 SOURCE_PORT = 4951
 MASK32 = 0xFFFFFFFF
+WARMUP_FRAMES = 16
+WARM_UP = 0x10
 
 passed = 0
 failed = 0
@@ -142,6 +144,9 @@ def main():
     module_shift = [0] * MODULES
     summed = [[] for _ in range(MODULES)]
     flag_start = [0] * MODULES
+    windows_seen = [0] * MODULES
+    warm_up_seen = [False] * MODULES
+    warm_up_frames = []
     reset_index = 0
     previous_cycle = -1
     for cycle, module, count in windows:
@@ -149,8 +154,13 @@ def main():
             if dsp_resets[reset_index][0] > previous_cycle:
                 frame_active = hop_ending = hop_starting = False
                 armed = [False] * MODULES
+                windows_seen = [0] * MODULES
             reset_index += 1
         previous_cycle = cycle
+
+        # each module's own warm-up, its first 16 windows after a reset
+        window_warm_up = windows_seen[module] < WARMUP_FRAMES
+        windows_seen[module] += 1
         if module == 0:
             ending = frame_active and count % (1 << active_shift) == 0
             starting = False
@@ -165,7 +175,10 @@ def main():
                     start = (count, 1000 + (cycle + 1) // 120_000, ((cycle + 1) // 6) % 20_000)
             hop_ending, hop_starting = ending, starting
         if hop_ending and armed[module]:
-            flags = conditions.any_over(flag_start[module], cycle)
+            flags = conditions.any_over(flag_start[module], cycle) & ~WARM_UP
+            flags |= WARM_UP if warm_up_seen[module] else 0
+            if warm_up_seen[module]:
+                warm_up_frames.append((end[0], module))
             values = []
             for detector in range(detectors):
                 for half in (0, 1):
@@ -179,8 +192,10 @@ def main():
             summed[module] = [count]
             flag_start[module] = cycle
             module_shift[module] = active_shift
+            warm_up_seen[module] = window_warm_up
         elif armed[module] and not hop_ending:
             summed[module].append(count)
+            warm_up_seen[module] |= window_warm_up
         else:
             armed[module] = False
 
@@ -312,7 +327,13 @@ def main():
     stall_drops = 3 * MODULES - 2 - FIFO_WORDS // words
     check(any(d["flags"] & 0x40 for d in received.values()) and dropped_total == 2 + stall_drops,
           f"drops are counted ({dropped_total}) and flagged in the next datagram")
-    check(any(d["flags"] & 0x10 for d in received.values()), "warm-up is flagged")
+    check(any(d["flags"] & WARM_UP for d in received.values()), "warm-up is flagged")
+    last_reset = dsp_resets[-1][0] if len(dsp_resets) > 2 else None
+    boundary = [d for d in expected if last_reset and d["cycle"] > last_reset][:MODULES]
+    flagged = [d["module"] for d in boundary if d["flags"] & WARM_UP]
+    check(len(boundary) == MODULES and flagged == [0] and all((d["count"], d["module"]) in received for d in boundary),
+          f"a frame that starts 16 hops after a dsp reset is flagged warm-up in module 0 alone "
+          f"(frame {boundary[0]['count'] if boundary else None}, flagged in modules {flagged})")
 
     # add the testbenches' own checks
     for path in sim_outputs:

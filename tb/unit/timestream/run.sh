@@ -12,7 +12,7 @@ here=tb/unit/timestream
 mkdir -p "$build"
 
 # take the project's FIFO once it exists
-fifo="rtl/clock/bit_sync.sv rtl/fifo/async_fifo.sv"
+fifo=rtl/fifo/async_fifo.sv
 if [ ! -f rtl/fifo/async_fifo.sv ] || [ "${TIMESTREAM_FIFO:-}" = standin ]; then
   fifo=$here/async_fifo_standin.sv
 fi
@@ -26,7 +26,7 @@ for test in tb_frame_registers tb_timestream; do
   if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $test \
       $parameters -Mdir "$build/$test" -o $test \
       rtl/pkg/readout_pkg.sv "$rtl"/frame_counter.sv "$rtl"/dsp_registers.sv \
-      "$rtl"/timestream_decimator.sv "$rtl"/timestream_packetizer.sv $fifo \
+      "$rtl"/timestream_decimator.sv "$rtl"/timestream_packetizer.sv rtl/clock/bit_sync.sv $fifo \
       $here/$test.sv > "$build/$test.build.log" 2>&1; then
     tail -20 "$build/$test.build.log"
     echo "FAIL $test builds" | tee "$build/$test.log"

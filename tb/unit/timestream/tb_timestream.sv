@@ -90,6 +90,7 @@ module tb_timestream #(parameter int N = 64);
   logic        write_enable, write_commit, write_abort, write_open;
   logic [32:0] write_data;
   logic [11:0] write_free;
+  logic [15:0] dropped_gray;
   logic        read_enable, read_valid, read_open;
   logic [32:0] read_data;
   logic [16:0] ramp_level = 17'd12_345;
@@ -144,6 +145,7 @@ module tb_timestream #(parameter int N = 64);
     .irig_seconds      (irig_seconds),
     .irig_sample_count (irig_sample_count),
     .irig_time_valid   (irig_time_valid),
+    .dropped_gray      (dropped_gray),
     .write_enable      (write_enable),
     .write_data        (write_data),
     .write_commit      (write_commit),
@@ -204,6 +206,7 @@ module tb_timestream #(parameter int N = 64);
     .stream_address            (stream_address),
     .stream_data               (stream_data),
     .stream_done               (stream_done),
+    .dropped_gray              (dropped_gray),
     .status_stream_dropped     (status_stream_dropped)
   );
 
@@ -292,7 +295,7 @@ module tb_timestream #(parameter int N = 64);
     $fwrite(log_file, "F %0d %0d\n", cycle, {!time_valid, warm, faults});
   endtask
 
-  // warm-up follows module 0's windows after each dsp reset
+  // drive module 0's warm-up status as the engine does, cleared at its frame 16
   int windows_since_reset = 0;
 
   always @(module0_window)
@@ -526,12 +529,6 @@ module tb_timestream #(parameter int N = 64);
     table_read(16'h3010, value);
     check(value == 32'd8, "decimation keeps its value through a dsp reset");
 
-    // raise the warm-up input for one hop
-    wait_hop(1900, 300);
-    set_conditions(4'b0000, 1'b1, 1'b1);
-    wait_hop(1901, 300);
-    set_conditions(4'b0000, 1'b0, 1'b1);
-
     wait_hop(2000, 300);
     $display("tb: D = 128 from hop %0d", tb_count);
     table_write(16'h3010, 32'd7);
@@ -559,6 +556,10 @@ module tb_timestream #(parameter int N = 64);
     repeat (240) @(negedge clk_eth);
     $fwrite(log_file, "E %0d %0d\n", event_start, cycle);
     eth_reset <= 1'b0;
+    @(negedge clk_eth);
+    check(status_stream_dropped == decimator.dropped && status_stream_dropped != 0,
+          $sformatf("status_stream_dropped reads %0d in the first cycle after an eth reset, %0d counted",
+                    status_stream_dropped, decimator.dropped));
     configure(8'b1111_1111, 32'hc0a8_010a, 16'd5000);
 
     // stall the MAC over two and a half frames
@@ -571,7 +572,18 @@ module tb_timestream #(parameter int N = 64);
     mac_stalled = 1'b0;
     $display("tb: MAC resumed at hop %0d", tb_count);
 
-    wait_hop(2700, 0);
+    // dsp reset 16 hops before a frame start, which then holds module 0's last warm-up window
+    wait_hop(2672, 2 * 192 + 100);
+    $display("tb: dsp reset at hop %0d", tb_count);
+    event_start = cycle;
+    dsp_reset <= 1'b1;
+    windows_since_reset = 0;
+    set_conditions(frame_fault_flags, 1'b1, irig_time_valid);
+    repeat (300) @(negedge clk_dsp);
+    $fwrite(log_file, "R %0d %0d\n", event_start, cycle);
+    dsp_reset <= 1'b0;
+
+    wait_hop(2850, 0);
     check(status_stream_dropped == 16'(EXPECTED_DROPS),
           $sformatf("status_stream_dropped reads %0d, %0d expected", status_stream_dropped, EXPECTED_DROPS));
     check(counter_errors == 0 && counter_checks > 2000,
