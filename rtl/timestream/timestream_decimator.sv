@@ -119,15 +119,22 @@ module timestream_decimator
   // modules 1 to 7. Each module's own windows are therefore counted here, from the reset
   // that clears the engine's count.
   logic [MODULES-1:0][4:0] windows_seen;
+  logic [MODULES-1:0]      warming;
   logic                    window_warm_up;
 
-  assign window_warm_up = windows_seen[module_index] < 5'(WARMUP_FRAMES);
+  always_comb
+    for (int m = 0; m < MODULES; m++)
+      warming[m] = windows_seen[m] < 5'(WARMUP_FRAMES);
+
+  assign window_warm_up = |(window_start_2 & warming);
 
   always_ff @(posedge clk)
     if (reset)
       windows_seen <= '0;
-    else if (module_window && window_warm_up)
-      windows_seen[module_index] <= windows_seen[module_index] + 5'd1;
+    else
+      for (int m = 0; m < MODULES; m++)
+        if (window_start_2[m] && warming[m])
+          windows_seen[m] <= windows_seen[m] + 5'd1;
 
   // accumulate flags per module
   logic [FLAG_BITS-1:0]              conditions, window_conditions;
