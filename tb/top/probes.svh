@@ -39,3 +39,4 @@
 `define ETH_RESET              tb_top.dut.eth_reset
 `define FRAME_START            tb_top.dut.frame_start
 `define DAC_RESET              tb_top.dut.dac_reset
+`define STREAM_REQUEST         tb_top.dut.stream_request

@@ -299,14 +299,14 @@ def check_reference_loss(tally, actual, loss_at, back_at):
                 f"both combs at zero {settled * 0.05:.1f} us after the reference was lost")
 
 
-def compare_stream(tally, datagrams, folder):
+def compare_stream(tally, datagrams, folder, lost=()):
     path = os.path.join(folder, "timestream.json")
     if not os.path.exists(path):
         tally.check(False, f"timestream: the model's datagrams exist ({path})")
         return
     expected = {(d["module"], d["frame_counter"]): d for d in json.load(open(path))["datagrams"]}
     got = {(d.module, d.frame_counter): d for d in datagrams}
-    missing = sorted(set(expected) - set(got))
+    missing = sorted(key for key in set(expected) - set(got) if key[1] not in lost)
     extra = sorted(set(got) - set(expected))
     tally.check(expected and not missing and not extra, f"timestream: the datagrams sent are those of the model, "
                 f"{len(expected)} in all ({len(missing)} missing {missing[:4]}, {len(extra)} extra {extra[:4]})")
@@ -443,7 +443,7 @@ def run_case(name, build_root, case=None, reuse=False, plant=None):
     if plant:
         scenarios.plant(result, plant)
     if case.get("timestream"):
-        result.stream_model = lambda part, datagrams: compare_stream(part, datagrams, stream_folder)
+        result.stream_model = lambda part, datagrams, lost=(): compare_stream(part, datagrams, stream_folder, lost)
     scenario.evaluate(result, tally)
     log(f"case {name} took {time.time() - started:.0f} s")
     return tally, measured

@@ -1107,9 +1107,10 @@ class Scenario:
         log(f"{label}: {256 * len(replies)} words read back in {(last - first) / 1e6:.1f} us, "
             f"{rate / 1e6:.2f} M words/s ({4 * rate / 1e6:.1f} MB/s) at the pins")
 
-    def step_stream_check(self, counters=None, flags=None, modules=None, gaps=None, model=True):
-        """Datagrams of the timestream: header, addressing, frame counters and, with the model, I and Q."""
-        settings = dict(self.stream, counters=counters, flags=flags, gaps=gaps or [], model=model)
+    def step_stream_check(self, counters=None, flags=None, modules=None, gaps=None, model=True, lost=None):
+        """Datagrams of the timestream: header, addressing, frame counters and, with the model, I and Q.
+        The frames in `lost` may lose datagrams to an eth reset, and headers may then count drops."""
+        settings = dict(self.stream, counters=counters, flags=flags, gaps=gaps or [], model=model, lost=lost or [])
         settings["log2s"] = set(self.stream["log2s"])
         if modules is not None:
             settings["modules"] = modules
@@ -1156,7 +1157,7 @@ class Scenario:
                 problems.append(f"counter {datagram.frame_counter} not a multiple of D")
             if not settings["modules"] >> datagram.module & 1:
                 problems.append(f"module {datagram.module} not enabled")
-            if datagram.flags & 0x80 or int.from_bytes(datagram.reserved[1:], "big"):
+            if datagram.flags & 0x80 or int.from_bytes(datagram.reserved[1:], "big") and not settings["lost"]:
                 problems.append(f"flags {datagram.flags:02x}, dropped {int.from_bytes(datagram.reserved[1:], 'big')}")
             if problems:
                 wrong.append(f"module {datagram.module} counter {datagram.frame_counter}: {', '.join(problems)}")
@@ -1166,6 +1167,7 @@ class Scenario:
         by_module = collections.defaultdict(list)
         for datagram in datagrams:
             by_module[datagram.module].append(datagram.frame_counter)
+        received_counters = {datagram.frame_counter for datagram in datagrams}
         enabled = [m for m in range(8) if settings["modules"] >> m & 1]
         step = 1 << settings["log2"]
         counters = sorted(set(d.frame_counter for d in datagrams))
@@ -1174,7 +1176,8 @@ class Scenario:
         missing = []
         for module in enabled:
             seen = by_module.get(module, [])
-            if sorted(seen) != counters or len(seen) != len(set(seen)):
+            kept = [counter for counter in seen if counter not in settings["lost"]]
+            if sorted(kept) != counters or len(seen) != len(set(seen)):
                 missing.append(f"module {module}: {seen}")
         tally.check(not missing, f"timestream: every enabled module sends each frame once, counters {counters} "
                     f"({missing[:3]})")
@@ -1183,13 +1186,14 @@ class Scenario:
             tally.check(not gaps, f"timestream: frame counters step by {step} ({gaps} otherwise)")
 
         # rate on the wire over whole frames
-        if len(counters) >= 2:
-            first = min(d.frame.time_ps for d in datagrams if d.frame_counter == counters[0])
-            last = min(d.frame.time_ps for d in datagrams if d.frame_counter == counters[-1])
-            wire = sum(len(d.frame.raw) + 12 for d in datagrams if d.frame_counter != counters[-1])
+        received = [counter for counter in counters if counter in received_counters]
+        if len(received) >= 2:
+            first = min(d.frame.time_ps for d in datagrams if d.frame_counter == received[0])
+            last = min(d.frame.time_ps for d in datagrams if d.frame_counter == received[-1])
+            wire = sum(len(d.frame.raw) + 12 for d in datagrams if d.frame_counter != received[-1])
             seconds = (last - first) * 1e-12
             result.rates["timestream"] = wire * 8 / seconds
-            log(f"timestream: {len(counters) - 1} frames in {seconds * 1e3:.3f} ms, "
+            log(f"timestream: {len(received) - 1} frames in {seconds * 1e3:.3f} ms, "
                 f"{(len(datagrams) - len(enabled)) / seconds:.0f} datagrams/s, "
                 f"{wire * 8 / seconds / 1e6:.2f} Mbit/s on the wire")
         ordered = sorted(datagrams, key=lambda d: d.frame.time_ps)
@@ -1214,9 +1218,62 @@ class Scenario:
 
         # I and Q against the model
         if settings["model"] and result.stream_model is not None:
-            result.stream_model(tally, datagrams)
+            result.stream_model(tally, datagrams, settings["lost"])
         elif settings["model"]:
             tally.check(False, "timestream: the model's datagrams are available for comparison")
+
+    def step_stream_dropped(self, label):
+        """Read the timestream drop count (0x0001_0036) at this point of the schedule."""
+        self.request(label, [host.read(0x0001_0036)])
+
+    def step_stream_drop_check(self, before, after, lost):
+        self.checks.append(lambda result, tally: self.check_stream_drops(result, tally, before, after, lost))
+
+    def check_stream_drops(self, result, tally, before, after, lost):
+        # The eth reset cuts frame `lost`. Nothing is dropped before it, and the register read just
+        # after the reset must already give the count that every later header carries.
+        values = {}
+        for label in (before, after):
+            reply = result.reply_to(self.find(label))
+            done = reply is not None and reply.statuses() == [host.DONE]
+            values[label] = reply.operations[0].data if done else None
+        if not tally.check(result.datagrams, "timestream drops: datagrams decoded by an earlier stream check"):
+            return
+        earlier = {int.from_bytes(d.reserved[1:], "big") for d in result.datagrams if d.frame_counter < lost}
+        later = [d for d in result.datagrams if d.frame_counter > lost]
+        counts = {int.from_bytes(d.reserved[1:], "big") for d in later}
+        log(f"timestream drops: register {values[before]} before the eth reset and {values[after]} after it, "
+            f"headers {sorted(earlier)} before frame {lost} and {sorted(counts)} after it")
+        tally.check(values[before] == 0 and earlier == {0},
+                    f"timestream drops: none before the eth reset (register {values[before]}, headers {sorted(earlier)})")
+        dropped = values[after]
+        tally.check(dropped is not None and dropped > 0 and later and counts == {dropped},
+                    f"timestream drops: 0x0001_0036 reads {dropped} just after the eth reset, the count in every "
+                    f"later header ({sorted(counts)})")
+        first = min((d.frame_counter for d in later), default=None)
+        flagged = sorted(d.module for d in later if d.frame_counter == first and d.flags & 0x40)
+        tally.check(dropped is not None and later and len(flagged) == dropped,
+                    f"timestream drops: frame {first} flags a drop (bit 6) in modules {flagged}, one per datagram "
+                    f"counted")
+
+    def step_stream_warm_up_check(self, counter, modules):
+        """The warm-up flag (bit 4) of frame `counter`, set in the listed modules and clear in the others. The
+        frame must start 16 hops after the last dsp reset, where it holds module 0's last warm-up window and
+        none of the other modules'."""
+        enabled = [m for m in range(8) if self.stream["modules"] >> m & 1]
+        self.checks.append(lambda result, tally: self.check_stream_warm_up(result, tally, counter, set(modules),
+                                                                           enabled))
+
+    def check_stream_warm_up(self, result, tally, counter, modules, enabled):
+        releases = [epoch.get("frame_counter") for epoch in result.events["epochs"][1:]]
+        tally.check(counter - 16 in releases,
+                    f"timestream warm-up: frame {counter} starts 16 hops after a dsp reset (epoch counters "
+                    f"{releases})")
+        flags = {d.module: bool(d.flags & 0x10) for d in result.datagrams if d.frame_counter == counter}
+        flagged = {module for module, warm in flags.items() if warm}
+        tally.check(sorted(flags) == enabled and flagged == modules,
+                    f"timestream warm-up: frame {counter} carries the flag in modules {sorted(flagged)} of "
+                    f"{sorted(flags)} ({sorted(modules)} expected)")
 
     def step_irig_check(self, tolerance=3):
         self.checks.append(lambda result, tally: self.check_irig(result, tally, tolerance))

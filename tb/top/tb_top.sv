@@ -572,6 +572,24 @@ module tb_top;
     $display("tb_top: IRIG-B back at sample %0d", adc_index);
   end
 
+  // Hold the timestream at the MAC
+  // The packetizer's request is forced low, as if the MAC never granted the stream, so the
+  // FIFO fills and the decimator drops datagrams. Start the hold between frame ends, because
+  // a request that falls during a send offers the same datagram again.
+  longint stream_hold_at = -1;
+  longint stream_hold_samples = 0;
+
+  initial begin
+    void'($value$plusargs("stream_hold_at=%d", stream_hold_at));
+    void'($value$plusargs("stream_hold_samples=%d", stream_hold_samples));
+    wait (stream_hold_at >= 0 && adc_index == stream_hold_at);
+    $display("tb_top: timestream held at the MAC from sample %0d", adc_index);
+    force `STREAM_REQUEST = 1'b0;
+    #(longint'(FRAME_PS) * stream_hold_samples);
+    release `STREAM_REQUEST;
+    $display("tb_top: timestream released at sample %0d", adc_index);
+  end
+
   // Record the dac resets, whose midscale words the model does not know
   always @(`DAC_RESET)
     if (record_file != 0 && adc_index > 0) $fdisplay(record_file, "dac %0d %0d", adc_index, `DAC_RESET);
