@@ -137,7 +137,8 @@ Reset of one domain alone
        with any access in flight.
      - The local domain and the fault state. Block RAM contents, including the detector table
        and, later, the settings master copy. The bridge's last sequence number, stored reply
-       and stored address, which only ``eth_power_up_reset`` clears.
+       and stored address, which only ``eth_power_up_reset`` clears. The timestream drop
+       count, which is kept in dsp and read through X33.
      - ``host_acknowledge`` stays low. No table request is raised, and after the release the
        arbiter waits for ``table_acknowledge`` to stay low for 16 cycles before it grants
        again. SPI chip selects are high. Later the RGMII transmitter is idle.
@@ -590,6 +591,12 @@ clocks, not per crossing.
      - Two-flop synchronizer with reset value 1. The dsp side lowers it only after the
        capture FIFO shows empty, so the sdram side has taken the end marker first.
      - None beyond the synchronizer.
+   * - X33
+     - dsp to eth
+     - Timestream drop count (``dropped_gray``, 16 bits)
+     - Gray-coded register of a count that steps by one, two-flop synchronizer without
+       reset, decoded in eth.
+     - Bit skew under 8 ns (one eth cycle).
 
 Each asynchronous FIFO (X24 to X27) flushes both halves when either side is reset, reopens
 only after each side has seen the other's pointer cleared, and discards a partly transferred

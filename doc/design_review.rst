@@ -673,3 +673,16 @@ Found while building the FIFO and the IRIG-B decoder
      - Fixed in the specification and the design. A bad frame clears ``irig_time_valid``
        until the next good frame.
      - ``tb/unit/irig`` (``frame_fault`` cases).
+   * - DR-57
+     - A dsp reset holds the frame counter at ``c``, and a timestream frame starts at hop
+       ``c + 16``. It holds module 0's last warm-up window and none of the other modules',
+       but the flag came from the sample-path status, which follows module 0, so modules 1
+       to 7 carried it as well. Separately, the drop register read 0 after an eth reset
+       until the next datagram reached the packetizer, up to ``2D`` hops later, while every
+       header still carried the true count.
+     - low
+     - Fixed in the design. The decimator counts each module's own windows from the reset
+       copy that clears the engine's count, and the drop count crosses to eth in Gray code
+       (X33) with no reset on the eth side.
+     - ``tb_top:timestream_resets``, ``tb/unit/timestream`` (second dsp reset, read in the
+       first cycle after an eth reset), ``test_timestream.py``.

@@ -295,8 +295,8 @@ The eth space lives in the register bridge.
    * - ``0x0001_0036``
      - Timestream drops
      - read
-     - 0
-     - ``[15:0]`` timestream datagrams dropped, all modules
+     - 0 at power-up only
+     - ``[15:0]`` timestream datagrams dropped since power-up, all modules
 
 The counters are the MAC's and the timestream unit's own, in their wrap and reset rules. The
 domain status bits pass through a two-flop synchronizer in the bridge, so each may come from
@@ -1015,7 +1015,8 @@ All fields are big-endian.
    * - 3
      - Ramping, or outputs not allowed
    * - 4
-     - Warm-up
+     - Warm-up of this module (one of its windows in the frame lies in its first 16 frames
+       after a dsp reset)
    * - 5
      - Time invalid (no good IRIG-B frame since the last reset or IRIG-B loss)
    * - 6
@@ -1042,7 +1043,8 @@ frame counter in these cases:
 
 * After a dsp reset, which also follows every sample-clock fault, the frame in progress is
   not sent. The next frame starts at the next multiple of ``D``, so the first datagram comes
-  ``D`` to ``2D`` hops after the release, with the warm-up flag set.
+  ``D`` to ``2D`` hops after the release, with the warm-up flag set in each module whose own
+  warm-up it overlaps.
 * A change to a larger ``D`` leaves the hops up to the next multiple of the new ``D`` unsent.
 * A reset of the eth side loses the datagrams that wait in the board at that moment, up to
   one frame.
@@ -1052,8 +1054,15 @@ frame counter in these cases:
   an eth reset.
 
 The count is kept from power-up and travels in every header. The timestream drops register
-(``0x0001_0036``) shows the count of the last header that reached the packetizer, so it reads
-0 after an eth reset until the next datagram arrives.
+(``0x0001_0036``) follows the same count within a few eth cycles of each drop. An eth reset
+does not clear it, so the value you read just after an eth reset already includes every
+drop before it. The register can be ahead of the header you received last, because a drop
+is counted before the next datagram of the frame is written.
+
+Each module's warm-up flag follows that module's own first 16 frames after a dsp reset.
+Module 0 opens its frame 16 one hop after modules 1 to 7 do. If a timestream frame starts
+at hop ``c + 16``, where ``c`` is the frame counter held through the reset, its datagram from
+module 0 carries the flag and those from modules 1 to 7 do not.
 
 Snapshots
 ---------

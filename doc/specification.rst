@@ -1118,8 +1118,9 @@ cycles from either opening may be counted on either side.
      - ``frame_fault_flags[3:0]``
      - Fault state machine, through two-flop synchronizers
    * - 4
-     - ``warm_up``
-     - Sample-path status bit 0, high from a dsp reset until module 0's window of its frame 16
+     - warm-up of module ``m``
+     - The decimator's count of the module's windows since the dsp reset, high in its first
+       16 (frames 0 to 15)
    * - 5
      - not ``irig_time_valid``
      - IRIG-B decoder
@@ -1128,8 +1129,12 @@ cycles from either opening may be counted on either side.
      - Set when a datagram of module ``m`` is dropped, cleared when the module's next
        datagram is written
 
-Because the warm-up flag follows module 0, the first frame of modules 1 to 7 after the
-warm-up can carry it although their own warm-up has ended.
+The warm-up flag passes no synchronizer. It is set exactly when one of the module's ``D``
+windows of the frame is among its first 16 after the dsp reset. The decimator keeps this
+count per module from the same reset copy as the engine's warm-up count, because the
+engine's status bit (``warm_up``, sample-path status bit 0) follows module 0 alone, and
+module 0 opens its frame 16 a hop after modules 1 to 7. In simulation the decimator checks
+its count for module 0 against that bit at every module-0 window.
 
 Resets and lost datagrams
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1150,8 +1155,12 @@ The decimator writes a datagram only if, when the module's window opens, the FIF
 and shows at least ``W = 6 + 2n`` free words. Otherwise it drops the datagram, counts it and
 sets flag 6 of the module. If the FIFO closes while a datagram is being written, because
 the eth side is reset, the datagram is aborted and counted the same way. The count is
-16 bits, cleared only at power-up, and travels in every header, and the packetizer shows the
-value of the last header it read on ``status_stream_dropped``.
+16 bits, cleared only at power-up, and travels in every header. The decimator also
+registers it in Gray code (``dropped_gray``). The packetizer passes that word through a
+two-flop synchronizer without reset and decodes it into ``status_stream_dropped``
+(crossing X33 of `Clocks and resets <clocks_resets.rst>`__). The count steps by at most one
+in a dsp cycle, so a single bit changes at a time. The register follows the count within
+one dsp and three eth cycles and is correct from the first eth cycle after an eth reset.
 
 Rates and sizes
 ~~~~~~~~~~~~~~~
