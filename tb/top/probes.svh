@@ -46,3 +46,4 @@
 `define DAC_FORCE_MIDSCALE     tb_top.dut.dac_force_midscale
 `define SLOT_ALIGNMENT_FAULT   tb_top.dut.slot_alignment_fault
 `define DAC_PHASE_FAULT        tb_top.dut.dac_phase_fault
+`define STREAM_REQUEST         tb_top.dut.stream_request
