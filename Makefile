@@ -27,7 +27,7 @@ SOURCES   = $(RTL_FILES) $(SIM_FILES)
 TOOLS_PNR = --tool "yosys -V" --tool "nextpnr-ecp5 --version 2>&1"
 
 .PHONY: all ci flow-test lint model-test unit tb-short tb-long synth pack check-pins ooc pnr release \
-        model model-nulling mutation tools build-link rates rate-snapshot rate-network
+        model model-nulling mutation tools build-link rates rate-snapshot rate-network coverage
 
 all: ci
 
@@ -73,6 +73,11 @@ rate-snapshot: build-link
 
 rate-network: build-link
 	$(PYTHON) flow/run_tests.py top --folder $(TOP_DIR) --set rates --jobs 1
+
+# Line coverage of the RTL over every top-level case, outside CI. The script runs at most three
+# cases at a time whatever JOBS says.
+coverage: build-link
+	$(PYTHON) flow/coverage_report.py --threshold $(COVERAGE_THRESHOLD) --build $(BUILD)/coverage --jobs $(JOBS)
 
 # The commit and the state of the tree are on the stamped command line, so a new commit
 # synthesizes again with its own identity.

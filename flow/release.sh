@@ -28,25 +28,9 @@ python3 flow/seed_table.py --build "$BUILD" --committed "$committed" --seeds $SE
 
 # line coverage of the top-level testbench
 echo "release: coverage"
-rm -rf "$OUT/coverage"
-mkdir -p "$OUT/coverage"
-covered=0
-for case in $(awk '$1 == "short" {print $2}' "$TOP_DIR/cases.txt" 2>/dev/null); do
-  COVERAGE=1 BUILD_DIR="$OUT/coverage/$case" SHARED_BUILD_DIR="$OUT/coverage/model" TB_SET=short \
-    python3 flow/run_tests.py check -- bash "$TOP_DIR/run.sh" "$case" >"$OUT/coverage/$case.log" 2>&1 \
-    || failures+=("coverage case $case")
-  covered=$((covered + 1))
-done
-data=$(find "$OUT/coverage" -name '*.dat' | sort)
-if [ $covered -eq 0 ] || [ -z "$data" ]; then
-  echo "release: no coverage data from $TOP_DIR"
-  failures+=("coverage")
-else
-  verilator_coverage --write-info "$OUT/coverage/coverage.info" $data
-  python3 flow/coverage_report.py --info "$OUT/coverage/coverage.info" --files "$RTL_FILES" \
-    --threshold "$COVERAGE_THRESHOLD" | tee "$OUT/coverage.txt"
-  [ "${PIPESTATUS[0]}" -eq 0 ] || failures+=("coverage under $COVERAGE_THRESHOLD%")
-fi
+make --no-print-directory coverage >"$OUT/coverage.log" 2>&1 || failures+=("coverage")
+grep '^coverage: ' "$OUT/coverage.log" | tail -4
+cp "$BUILD/coverage/coverage.txt" "$BUILD/coverage/uncovered.txt" "$OUT/" 2>/dev/null
 
 # smoke test on the synthesized netlist
 # Every cell of the release netlist must have a model. The smoke case runs on a netlist

@@ -202,6 +202,27 @@ def test_coverage_threshold(tmp_path):
     assert run(arguments + ["--threshold", "95"]).returncode != 0
 
 
+def test_coverage_exclusions_and_records(tmp_path):
+    rtl = tmp_path / "unit.sv"
+    rtl.write_text("module unit (input logic clk);\n  logic a;\n  always_ff @(posedge clk)\n    a <= !a;\n"
+                   "`ifndef SYNTHESIS\n  always @(posedge clk)\n    if (a) $error(\"a\");\n`endif\nendmodule\n")
+    wiring = tmp_path / "wiring.sv"
+    wiring.write_text("module wiring (input logic a, output logic b);\n  assign b = a;\nendmodule\n")
+    (tmp_path / "files.f").write_text(f"{rtl}\n{wiring}\n")
+    (tmp_path / "cover.info").write_text(f"SF:{rtl}\nDA:3,5\nDA:4,5\nDA:6,5\nDA:7,0\nend_of_record\n")
+    arguments = ["flow/coverage_report.py", "--info", str(tmp_path / "cover.info"), "--files", str(tmp_path / "files.f")]
+    result = run(arguments + ["--threshold", "100"])
+    assert result.returncode == 0, result.stdout
+    report = (tmp_path / "coverage.txt").read_text()
+    assert "unit.sv:7 (not hit)" in report and "lines left out of the count: 2" in report
+
+    # a module with procedural code and no record fails, however high the figure
+    wiring.write_text("module wiring (input logic clk, output logic b);\n  always_ff @(posedge clk) b <= !b;\n"
+                      "endmodule\n")
+    result = run(arguments + ["--threshold", "100"])
+    assert result.returncode != 0 and "wiring.sv has no coverage record" in result.stdout
+
+
 # planted faults
 
 DESIGN = """module counter (input logic clk, input logic reset, output logic [7:0] count);

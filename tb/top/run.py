@@ -45,23 +45,25 @@ def sources():
 
 
 # build once per content of the sources
-def build(build_root):
+def build(build_root, coverage=False):
     files = sources()
     options = ["verilator", "--binary", "--timing", "-j", "2", "-O2", "--x-assign", "unique",
                "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "tb_top", "-I" + os.path.join(ROOT, "tb", "top"), "-CFLAGS", "-O1"]
+    if coverage:
+        options += ["--coverage-line"]
     digest = hashlib.sha256(" ".join(options).encode())
     for name in files + [os.path.join("tb", "top", "probes.svh")]:
         digest.update(name.encode())
         with open(os.path.join(ROOT, name), "rb") as handle:
             digest.update(handle.read())
     key = digest.hexdigest()[:16]
-    folder = os.path.join(build_root, "obj_" + key)
+    folder = os.path.join(build_root, ("obj_coverage_" if coverage else "obj_") + key)
     binary = os.path.join(folder, "Vtb_top")
     if os.path.exists(binary):
         log(f"simulator up to date ({key})")
         return binary
-    log(f"building the simulator ({len(files)} files)")
+    log(f"building the simulator ({len(files)} files{', line coverage' if coverage else ''})")
     command = options + ["--Mdir", folder, "-o", "Vtb_top"] + files
     started = time.time()
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
@@ -72,8 +74,12 @@ def build(build_root):
     return binary
 
 
-def simulate(binary, arguments, output):
+def simulate(binary, arguments, output, coverage=None):
     log("simulating: " + " ".join(arguments))
+    if coverage:
+        if os.path.exists(coverage):
+            os.remove(coverage)
+        arguments = arguments + [f"+verilator+coverage+file+{coverage}"]
     started = time.time()
     with open(output, "w") as handle:
         process = subprocess.Popen([binary, "+verilator+rand+reset+2", "+verilator+seed+5"] + arguments, cwd=ROOT,
@@ -85,6 +91,9 @@ def simulate(binary, arguments, output):
                 sys.stdout.flush()
         status = process.wait()
     log(f"simulation ended with status {status} after {time.time() - started:.0f} s")
+    if coverage and not os.path.exists(coverage):
+        log(f"error: no coverage data written to {coverage}")
+        return status or 1
     return status
 
 
@@ -345,16 +354,16 @@ def model_case_for(case, folder):
     return path, model_case
 
 
-def run_case(name, build_root, case=None, reuse=False, plant=None):
+def run_case(name, build_root, case=None, reuse=False, plant=None, coverage=False):
     if case is None:
         case = json.load(open(os.path.join(CASES, f"tb_{name}.json")))
     if "variants" in case:
-        return run_variants(name, build_root, case, reuse, plant)
+        return run_variants(name, build_root, case, reuse, plant, coverage)
     folder = os.path.join(build_root, name)
     os.makedirs(folder, exist_ok=True)
     model_name, model_case = model_case_for(case, folder)
     samples = model_case["samples"]
-    binary = None if reuse else build(build_root)
+    binary = None if reuse else build(build_root, coverage)
     tally = Tally()
     plusargs = case.get("plusargs", {})
     arguments = [f"+samples={samples}"] + [f"+{key}={value}" for key, value in plusargs.items()]
@@ -387,7 +396,8 @@ def run_case(name, build_root, case=None, reuse=False, plant=None):
     # first pass: record origins, permissions and table strobes
     record1 = os.path.join(folder, "record1.txt")
     if not reuse:
-        status = simulate(binary, pass_arguments(1), os.path.join(folder, "pass1.log"))
+        status = simulate(binary, pass_arguments(1), os.path.join(folder, "pass1.log"),
+                          os.path.join(folder, "coverage1.dat") if coverage else None)
         tally.check(status == 0, "first pass ran")
     events = read_record(record1)
     tally.check(len(events["epochs"]) >= 1, f"first pass recorded {len(events['epochs'])} dsp epochs")
@@ -413,7 +423,8 @@ def run_case(name, build_root, case=None, reuse=False, plant=None):
     record2 = os.path.join(folder, "record2.txt")
     capture = os.path.join(folder, "capture2.txt")
     if not reuse:
-        status = simulate(binary, pass_arguments(2) + [f"+vectors={vectors}"], os.path.join(folder, "pass2.log"))
+        status = simulate(binary, pass_arguments(2) + [f"+vectors={vectors}"], os.path.join(folder, "pass2.log"),
+                          os.path.join(folder, "coverage2.dat") if coverage else None)
         tally.check(status == 0, "second pass ran")
     tally.check(read_record(record2) == events, "both passes saw the same origins and events")
     window_start = case.get("compare_from", 0)
@@ -449,14 +460,14 @@ def run_case(name, build_root, case=None, reuse=False, plant=None):
     return tally, measured
 
 
-def run_variants(name, build_root, case, reuse=False, plant=None):
+def run_variants(name, build_root, case, reuse=False, plant=None, coverage=False):
     tally = Tally()
     latencies = []
     for number, variant in enumerate(case["variants"]):
         single = {key: value for key, value in case.items() if key != "variants"}
         single["plusargs"] = dict(case.get("plusargs", {}), **variant)
         log(f"case {name}, variant {number}: {variant}")
-        part, measured = run_case(f"{name}_{number}", build_root, single, reuse, plant)
+        part, measured = run_case(f"{name}_{number}", build_root, single, reuse, plant, coverage)
         tally.passed += part.passed
         tally.failed += part.failed
         latencies.extend(measured)
@@ -470,12 +481,14 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "tb_top"))
     parser.add_argument("--reuse", action="store_true", help="check the logs of the last run again")
     parser.add_argument("--plant", choices=scenarios.PLANTS, help="plant a fault in the parsed run (with --reuse)")
+    parser.add_argument("--coverage", action="store_true",
+                        help="build with line coverage and write coverage1.dat and coverage2.dat in each case folder")
     args = parser.parse_args()
     os.makedirs(args.build, exist_ok=True)
     passed = failed = 0
     for name in args.cases:
         log(f"case {name}")
-        tally, _ = run_case(name, args.build, reuse=args.reuse, plant=args.plant)
+        tally, _ = run_case(name, args.build, reuse=args.reuse, plant=args.plant, coverage=args.coverage)
         passed += tally.passed
         failed += tally.failed
     print(f"{passed} passed, {failed} failed")
