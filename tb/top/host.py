@@ -172,7 +172,8 @@ def parse_reply(payload):
         code, status, words, address, data = struct.unpack(">BBHII", payload[position:position + 12])
         position += 12
         operation = Operation(code, address, data, words, status)
-        if code == BLOCK_READ and status == DONE:
+        # a stale or malformed request comes back as sent, without words
+        if code == BLOCK_READ and status not in (STALE, MALFORMED):
             if position + 4 * words > len(payload):
                 raise ValueError("reply ends inside block read data")
             operation.words = list(struct.unpack(f">{words}I", payload[position:position + 4 * words]))

@@ -1267,6 +1267,186 @@ class Scenario:
                     f"at {valid[0] if valid else None}, first good frame after the return complete at "
                     f"{first_complete}")
 
+    # Snapshot commands at and past their limits
+
+    def step_snapshot_limits(self):
+        """Module select and length written outside their ranges, then set in range."""
+        select = self.values.get(0x0004_0001, 0x01)
+        operations = [host.write(0x0004_0001, 0x00), host.read(0x0004_0001),
+                      host.write(0x0004_0001, 0x1F), host.read(0x0004_0001),
+                      host.write(0x0004_0002, 0), host.read(0x0004_0002),
+                      host.write(0x0004_0002, 0x9000), host.read(0x0004_0002),
+                      host.write(0x0004_0001, 0x24), host.write(0x0004_0002, 3),
+                      host.read(0x0004_0001), host.read(0x0004_0002)]
+        self.request("snapshot_limits", operations, reads={1: select, 3: select, 5: 1, 7: 0x8000, 10: 0x24, 11: 3})
+        self.values.update({0x0004_0001: 0x24, 0x0004_0002: 3})
+
+    def step_snapshot_early_abort(self, settle_us=50):
+        """An arm and an abort in one request, so that the abort meets the first frame start."""
+        record = self.request("early_abort", [host.write(0x0004_0000, 1), host.write(0x0004_0000, 2)])
+        self.schedule.delay(settle_us * 1_000_000)
+        status = self.snapshot_status("early_abort_status")
+        self.checks.append(lambda result, tally: self.check_snapshot_early_abort(result, tally, record, status))
+
+    def check_snapshot_early_abort(self, result, tally, record, status):
+        reply = result.reply_to(status)
+        values = None if reply is None else [operation.data for operation in reply.operations]
+        tally.check(values is not None and values[:2] == [4, 0],
+                    f"early_abort: an abort right after the arm ends the capture as aborted with no page ({values})")
+        sent = result.sent.get(record["label"], (None,))[0]
+        written = [time for time, _, _ in self.sdram_writes(result) if sent is not None and time > sent
+                   and (reply is None or time < reply.frame.time_ps)]
+        tally.check(sent is not None and not written,
+                    f"early_abort: no SDRAM word written between the arm and the status read ({len(written)})")
+
+    def step_snapshot_busy(self, modules=0x08, pages=16, run_samples=3000, settle_us=200):
+        """A block read and an arm sent during a capture, then an abort of that capture."""
+        arm = self.snapshot_arm("busy_arm", modules, pages)
+        self.schedule.delay(run_samples * SAMPLE_PS)
+        busy = self.request("busy_requests", [host.block_read(0x0100_0000, 16), host.write(0x0004_0000, 1),
+                                              host.read(0x0004_0003)],
+                            statuses=[host.BUSY, host.DONE, host.DONE], reads={2: 2})
+        abort = self.request("busy_abort", [host.write(0x0004_0000, 2)])
+        self.schedule.delay(settle_us * 1_000_000)
+        status = self.snapshot_status("busy_status", reads={0: 4, 4: modules, 5: pages})
+        self.checks.append(lambda result, tally: self.check_snapshot_busy(result, tally, arm, busy, abort, status,
+                                                                          modules, pages))
+
+    def check_snapshot_busy(self, result, tally, arm, busy, abort, status, modules, pages):
+        reply = result.reply_to(busy)
+        words = None if reply is None else reply.operations[0].words
+        tally.check(reply is not None and reply.statuses()[0] == host.BUSY and words == [0] * 16,
+                    f"snapshot_busy: a block read during a capture is refused with status 3 and its words read as 0 "
+                    f"({None if reply is None else reply.statuses()}, {len(words or [])} words)")
+        answer = result.reply_to(status)
+        values = None if answer is None else [operation.data for operation in answer.operations]
+        if not tally.check(values is not None and values[0] == 4 and 0 < values[1] < pages,
+                           f"snapshot_busy: the abort ends the capture as aborted with whole pages written ({values})"):
+            return
+
+        # the arm inside the capture is ignored, so one capture runs from the first arm to the abort
+        start_frame = values[3] << 32 | values[2]
+        record = self.sdram_slice(result, "sdram_busy.txt", answer.frame.time_ps)
+        arm_ps = result.sent[arm["label"]][0]
+        count = sum(1 for time, _, _ in self.sdram_writes(result) if arm_ps < time < answer.frame.time_ps)
+        tally.check(count == values[1] * 512, f"snapshot_busy: {count} words in the SDRAM, {values[1]} whole "
+                    f"pages as the pages-written register says")
+        arguments = ["--record", record, "--modules", module_list(modules), "--pages", str(pages), "--aborted",
+                     "--after", str(arm_ps)]
+        self.snapshot_check(result, tally, "snapshot_busy", arguments + self.epoch_arguments(result, start_frame))
+
+    def step_snapshot_restart(self, ready, modules=0x05, pages=8, run_samples=1300, new_pages=2):
+        """A restart command during a capture, an arm refused while the dsp domain is in reset, and a
+        capture once the sequencer is back at step 8."""
+        arm = self.snapshot_arm("restart_arm", modules, pages)
+        self.schedule.delay(run_samples * SAMPLE_PS)
+        self.request("restart_in_capture", [host.write(0x0001_0012, 1)])
+        self.schedule.delay(10_000_000)
+        refused = self.request("arm_in_restart", [host.write(0x0004_0000, 1), host.read(0x0004_0003)],
+                               statuses=[host.IN_RESET, host.DONE], reads={1: 4})
+        self.step_wait(ready=ready, delay_us=2)
+        status = self.snapshot_status("restart_status", reads={0: 4, 4: modules, 5: pages})
+        again = self.snapshot_arm("restart_new_arm", modules, new_pages)
+        self.schedule.delay((512 * new_pages + 2 * HOP) * SAMPLE_PS)
+        done = self.snapshot_status("restart_new_status", reads={0: 3, 1: new_pages, 4: modules, 5: new_pages})
+        self.checks.append(lambda result, tally: self.check_snapshot_restart(
+            result, tally, arm, refused, status, again, done, modules, pages, new_pages))
+
+    def check_snapshot_restart(self, result, tally, arm, refused, status, again, done, modules, pages, new_pages):
+        answer = result.reply_to(status)
+        values = None if answer is None else [operation.data for operation in answer.operations]
+        if tally.check(values is not None and values[0] == 4 and 0 < values[1] < pages,
+                       f"snapshot_restart: the dsp reset of the restart ends the capture as aborted ({values})"):
+            start_frame = values[3] << 32 | values[2]
+            arm_ps = result.sent[arm["label"]][0]
+            again_ps = result.sent[again["label"]][0]
+            count = sum(1 for time, _, _ in self.sdram_writes(result) if arm_ps < time < again_ps)
+            tally.check(count == values[1] * 512, f"snapshot_restart: {count} words in the SDRAM up to the next arm, "
+                        f"{values[1]} whole pages as the pages-written register says")
+            arguments = ["--record", self.sdram_slice(result, "sdram_restart.txt", again_ps), "--modules",
+                         module_list(modules), "--pages", str(pages), "--aborted", "--after", str(arm_ps)]
+            self.snapshot_check(result, tally, "snapshot_restart", arguments + self.epoch_arguments(result, start_frame))
+
+        # the capture after the restart
+        reply = result.reply_to(done)
+        values = None if reply is None else [operation.data for operation in reply.operations]
+        if not tally.check(values is not None and values[:2] == [3, new_pages],
+                           f"snapshot_restart: a capture armed after the restart is done with {new_pages} pages "
+                           f"({values})"):
+            return
+        start_frame = values[3] << 32 | values[2]
+        arguments = ["--record", self.sdram_slice(result, "sdram_restart_new.txt", reply.frame.time_ps), "--modules",
+                     module_list(modules), "--pages", str(new_pages), "--after", str(result.sent[again["label"]][0])]
+        self.snapshot_check(result, tally, "snapshot_after_restart", arguments + self.epoch_arguments(result, start_frame))
+
+    def step_snapshot_initializing(self, at, offset=2000, idle_after=5500):
+        """An arm and a block read while the SDRAM runs its power-up sequence after the sdram reset at `at`."""
+        self.schedule.sample(at + offset)
+        refused = self.request("init_refusals", [host.write(0x0004_0000, 1), host.block_read(0x0100_0000, 4),
+                                                 host.read(0x0004_0003)],
+                               statuses=[host.IN_RESET, host.IN_RESET, host.DONE], reads={2: 5})
+        self.schedule.sample(at + idle_after)
+        idle = self.snapshot_status("init_idle_status", reads={0: 0, 1: 0, 2: 0, 3: 0})
+        self.checks.append(lambda result, tally: self.check_snapshot_initializing(result, tally, refused, idle))
+
+    def check_snapshot_initializing(self, result, tally, refused, idle):
+        sent = result.sent.get(refused["label"], (None,))[0]
+        reply = result.reply_to(idle)
+        written = [time for time, _, _ in self.sdram_writes(result) if sent is not None and time > sent]
+        tally.check(sent is not None and reply is not None and not written,
+                    f"snapshot_initializing: the refused arm started no capture ({len(written)} words written after it)")
+
+    # Table writes across a sample-clock stop
+
+    def step_fault_probe(self, at, ready, lead_samples=300, latency_samples=962, operations=host.MAXIMUM_OPERATIONS):
+        """One request of table writes running as the sample clock stops at `at`, and its retry once the
+        sequencer is back at step 8."""
+        values = [0xA6000000 | index for index in range(operations)]
+        self.schedule.sample(at - latency_samples - lead_samples)
+        chain = self.request("fault_chain", [host.write(PROBE_ADDRESS, v) for v in values], expect="cut")
+        self.step_wait(ready=ready, delay_us=2)
+        retry = self.request("fault_retry", [host.write(PROBE_ADDRESS, v) for v in values], expect="retry")
+        self.values[PROBE_ADDRESS] = values[-1]
+        self.checks.append(lambda result, tally: self.check_fault_probe(result, tally, chain, retry, values))
+
+    def check_fault_probe(self, result, tally, chain, retry, values):
+        first, again = result.reply_to(chain), result.reply_to(retry)
+        if not tally.check(first is not None and again is not None,
+                           f"fault_probe: the chain and its retry are answered ({first is not None}, {again is not None})"):
+            return
+        statuses = first.statuses()
+        shape = [status for index, status in enumerate(statuses) if index == 0 or statuses[index - 1] != status]
+        log(f"fault_probe: statuses in order {shape}, {collections.Counter(statuses)}")
+        tally.check(shape in ([host.DONE, host.UNKNOWN, host.IN_RESET], [host.DONE, host.IN_RESET],
+                              [host.DONE, host.UNKNOWN]),
+                    f"fault_probe: writes done until the clock stops, then the one in flight 4 and the rest 1 ({shape})")
+
+        # each write counted over the chain and the retry
+        strobes = result.strobe_counts()
+        wrong = []
+        for value, status in zip(values, statuses):
+            count = strobes.get((PROBE_ADDRESS, value), 0)
+            allowed = {host.DONE: (2,), host.IN_RESET: (1,), host.UNKNOWN: (1, 2)}.get(status, ())
+            if count not in allowed:
+                wrong.append(f"{value:08x} status {status} ran {count} times")
+        tally.check(again.statuses() == [host.DONE] * len(values) and not wrong,
+                    f"fault_probe: the retry is done, and each write reported done ran once before it, each refused "
+                    f"one never and the one of unknown outcome at most once ({len(wrong)} not: {wrong[:3]})")
+
+    # Timestream to a multicast group
+
+    def step_multicast_start(self, group, log2, ping_size=10):
+        """Power-up as a host that already knows the board: the timestream goes to a multicast group
+        before the sample path starts, and a short ping needs padding."""
+        self.step_wait(sample=5000)
+        self.step_ping(size=ping_size)
+        self.step_query()
+        self.step_identify()
+        self.step_stream_setup(address=group)
+        self.step_wait(ready=1, delay_us=2)
+        self.step_decimation(log2)
+        self.step_table()
+
     # Checks
 
     def records(self):
