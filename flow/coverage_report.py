@@ -269,6 +269,8 @@ def main():
         build = Path(args.build).resolve()
         merged, info, results = collect(args, build, failures)
         if info is None:
+            for failure in failures:
+                log(f"FAILED, {failure}")
             return 1
 
     # count lines per RTL file
@@ -369,7 +371,7 @@ def main():
         failures.append(f"{share:.1f}% is below the threshold of {args.threshold:.0f}%")
     for failure in failures:
         log(f"FAILED, {failure}")
-    log("passed" if not failures else f"FAILED with {len(failures)} faults")
+    log("passed" if not failures else f"FAILED, {len(failures)} of the checks above")
     return 1 if failures else 0
 
 

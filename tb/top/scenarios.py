@@ -1433,6 +1433,26 @@ class Scenario:
                     f"fault_probe: the retry is done, and each write reported done ran once before it, each refused "
                     f"one never and the one of unknown outcome at most once ({len(wrong)} not: {wrong[:3]})")
 
+    # Register datagrams too short for a header
+
+    def step_short_payload(self, size=4):
+        """A register datagram shorter than the 8-byte header, which gets no reply, and a request after it."""
+        self.schedule.send("short_payload", self.session.frame(bytes(range(1, size + 1))))
+        self.schedule.delay(20_000_000)
+        after = self.request("after_short_payload", [host.write(PROBE_ADDRESS, 0xF5000001), host.read(PROBE_ADDRESS)],
+                             reads={1: 0xF5000001})
+        self.values[PROBE_ADDRESS] = 0xF5000001
+        self.checks.append(lambda result, tally: self.check_short_payload(result, tally, after))
+
+    def check_short_payload(self, result, tally, after):
+        sent = result.sent.get("short_payload", (None,))[0]
+        answered = [frame for frame in result.frames if sent is not None and frame.kind == "register"
+                    and sent < frame.time_ps < result.sent.get(after["label"], (1 << 62,))[0]]
+        runs = result.strobe_counts().get((PROBE_ADDRESS, 0xF5000001), 0)
+        tally.check(sent is not None and not answered and runs == 1,
+                    f"short_payload: a 4-byte register datagram is dropped without a reply, and the next request "
+                    f"runs once ({len(answered)} replies, {runs} runs)")
+
     # Timestream to a multicast group
 
     def step_multicast_start(self, group, log2, ping_size=10):
