@@ -161,7 +161,7 @@ fourstate: build-link
 	  $(FOURSTATE_NETLIST) --tool "iverilog -V 2>&1 | head -1" \
 	  -- $(PYTHON) flow/fourstate.py --build $(BUILD)/fourstate/work $(if $(FOURSTATE_NETLIST),--netlist $(FOURSTATE_NETLIST))
 
-release: build-link random-init
+release: build-link
 	env NEXTPNR="$(NEXTPNR)" PLACER=$(PLACER) LPF="$(LPF)" SEEDS="$(COMMITTED_SEED) $(RELEASE_SEEDS)" \
 	  COVERAGE_THRESHOLD=$(COVERAGE_THRESHOLD) TOP_DIR=$(TOP_DIR) \
 	  bash flow/release.sh

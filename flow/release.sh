@@ -7,22 +7,71 @@ TOP=${TOP:-readout_top}
 OUT=$BUILD/release
 mkdir -p "$OUT"
 failures=()
+started=$(date +%s)
+
+# report the tools
+{
+  yosys -V
+  nextpnr-ecp5 --version 2>&1 | head -1
+  ecppack --version 2>&1 | head -1
+  verilator --version
+  iverilog -V 2>&1 | head -1
+} | tee "$OUT/tools.txt"
 
 # synthesize once for every seed
 echo "release: synthesis"
 make --no-print-directory synth || { echo "release: FAILED, synthesis"; exit 1; }
 
-# place and route the committed seed and three others side by side
+# Place and route the committed seed and three others side by side, one core each, while
+# the simulations run beside them. The stages run in the background and report to their
+# own logs, and each leaves its exit status in a file.
 committed=${SEEDS%% *}
-pids=()
+run_stage() {
+  local name=$1
+  shift
+  echo "release: $name started"
+  ( "$@" >"$OUT/$name.log" 2>&1; echo $? >"$OUT/$name.status" ) &
+}
+rm -f "$OUT"/*.status
 for seed in $SEEDS; do
-  echo "release: place and route, seed $seed"
-  make --no-print-directory pnr SEED="$seed" ALLOW_TIMING_FAIL=0 >"$OUT/pnr_seed$seed.log" 2>&1 &
-  pids+=($!)
+  run_stage "pnr_seed$seed" make --no-print-directory pnr SEED="$seed" ALLOW_TIMING_FAIL=0
 done
-for pid in "${pids[@]}"; do
-  wait "$pid"
+
+# random initial values on the release seeds
+run_stage random_init make --no-print-directory random-init JOBS=2
+
+# line coverage of every top-level case
+run_stage coverage make --no-print-directory coverage JOBS=3
+
+# Smoke test on the synthesized netlist. Every cell of the release netlist must have a
+# model. The smoke case runs on a netlist synthesized again with the parameters that tb_top
+# gives readout_top, because the short case cannot wait out the release values (10 ms PHY
+# reset, 10 ms of good clocks).
+mkdir -p "$OUT/gate"
+TMPDIR=/tmp yosys -q -p "read_json $BUILD/synth/$TOP.json; write_verilog -noattr $OUT/gate/$TOP.v"
+python3 flow/gate_sources.py --netlist "$OUT/gate/$TOP.v" --json "$BUILD/synth/$TOP.json" --top "$TOP" \
+  --models "$SIM_FILES" --output "$OUT/gate/sources.f" || failures+=("gate-level models")
+run_stage gate_smoke python3 tb/unit/gate/smoke.py --build "$OUT/gate/smoke" --threads 4
+
+# four-state run after reset in Icarus, with the outputs checked against the release netlist too
+run_stage fourstate make --no-print-directory fourstate FOURSTATE_NETLIST="$BUILD/synth/$TOP.json"
+
+wait
+echo "release: every stage ended after $(( ($(date +%s) - started) / 60 )) minutes"
+
+# read each stage's result
+for stage in pnr_seed${SEEDS// / pnr_seed} random_init coverage gate_smoke fourstate; do
+  status=$(cat "$OUT/$stage.status" 2>/dev/null || echo missing)
+  echo "release: $stage ended with status $status"
+  tail -2 "$OUT/$stage.log" | sed "s/^/  /"
+  case $stage in
+    pnr_seed*) ;;
+    *) [ "$status" = 0 ] || failures+=("$stage") ;;
+  esac
 done
+cp "$BUILD/coverage/coverage.txt" "$BUILD/coverage/uncovered.txt" "$OUT/" 2>/dev/null
+
+# the seed table decides the timing: the committed seed and one other must meet every clock
 python3 flow/seed_table.py --build "$BUILD" --committed "$committed" --seeds $SEEDS \
   --output "$OUT/seeds.txt" || failures+=("timing on the seeds")
 
@@ -31,41 +80,20 @@ echo "release: crossings, seed $committed"
 make --no-print-directory crossings SEED="$committed" >"$OUT/crossings.log" 2>&1 || failures+=("crossings")
 grep -E "FAILED|lines passed" "$OUT/crossings.log"
 
-# line coverage of the top-level testbench
-echo "release: coverage"
-make --no-print-directory coverage >"$OUT/coverage.log" 2>&1 || failures+=("coverage")
-grep '^coverage: ' "$OUT/coverage.log" | tail -4
-cp "$BUILD/coverage/coverage.txt" "$BUILD/coverage/uncovered.txt" "$OUT/" 2>/dev/null
-
-# smoke test on the synthesized netlist
-# Every cell of the release netlist must have a model. The smoke case runs on a netlist
-# synthesized again with the parameters that tb_top gives readout_top, because the short
-# case cannot wait out the release values (10 ms PHY reset, 10 ms of good clocks).
-echo "release: gate-level smoke test"
-mkdir -p "$OUT/gate"
-TMPDIR=/tmp yosys -q -p "read_json $BUILD/synth/$TOP.json; write_verilog -noattr $OUT/gate/$TOP.v"
-python3 flow/gate_sources.py --netlist "$OUT/gate/$TOP.v" --json "$BUILD/synth/$TOP.json" --top "$TOP" \
-  --models "$SIM_FILES" --output "$OUT/gate/sources.f" || failures+=("gate-level models")
-python3 tb/unit/gate/smoke.py --build "$OUT/gate/smoke" >"$OUT/gate/smoke.log" 2>&1 \
-  || failures+=("gate-level smoke test")
-tail -2 "$OUT/gate/smoke.log"
-
-# four-state run after reset in Icarus, with the outputs checked against the release netlist too
-echo "release: four-state run"
-make --no-print-directory fourstate FOURSTATE_NETLIST="$BUILD/synth/$TOP.json" >"$OUT/fourstate.log" 2>&1 \
-  || failures+=("four-state run")
-tail -2 "$OUT/fourstate.log"
-
 # bitstream of the committed seed
 echo "release: bitstream"
-ecppack --compress "$BUILD/pnr/seed$committed/$TOP.config" "$OUT/$TOP.bit" || failures+=("bitstream")
-ls -l "$OUT/$TOP.bit" 2>/dev/null
+if ecppack --compress "$BUILD/pnr/seed$committed/$TOP.config" "$OUT/$TOP.bit"; then
+  echo "release: bitstream $(stat -c %s "$OUT/$TOP.bit") bytes, $(ecppack --version 2>&1 | head -1)" \
+    | tee "$OUT/bitstream.txt"
+else
+  failures+=("bitstream")
+fi
 
 echo
 cat "$OUT/seeds.txt" 2>/dev/null
-total=7
+total=8
 for failure in "${failures[@]}"; do
   echo "release: FAILED: $failure"
 done
-echo "release: $((total - ${#failures[@]})) passed, ${#failures[@]} failed"
+echo "release: $((total - ${#failures[@]})) passed, ${#failures[@]} failed in $(( ($(date +%s) - started) / 60 )) minutes"
 [ ${#failures[@]} -eq 0 ]
