@@ -37,7 +37,7 @@ module tb_decimator_pair #(parameter int N = 64, parameter int HOPS = 400);
   logic               frame_start = 1'b0;
   logic [3:0]         decimation_shift = 4'd7;
   logic [3:0]         frame_fault_flags = '0;
-  logic               warm_up = 1'b0;
+  logic               warm_up;
   logic [24:0]        irig_seconds = 25'd1000, irig_sample_count = '0;
   logic               irig_time_valid = 1'b1;
   logic [11:0]        write_free = 12'd2048;
@@ -68,6 +68,9 @@ module tb_decimator_pair #(parameter int N = 64, parameter int HOPS = 400);
     .write_enable (gate_enable), .write_data (gate_data), .write_commit (gate_commit),
     .write_abort (gate_abort), .write_free (write_free), .write_open (write_open)
   );
+
+  // Give both sides the engine's warm-up status, which follows module 0's own window count
+  assign warm_up = rtl.warming[0];
 
   // compare every cycle
   // The netlist keeps the names of the registers around the memory's read port, so the
