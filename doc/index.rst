@@ -39,5 +39,7 @@ Documents
      - The bit-exact model and the resonator plant
    * - `Design review <design_review.rst>`_
      - Faults found in the plan and the design, their fixes and covering tests
+   * - `Release notes <release_notes.rst>`_
+     - What each release contains, what it was checked with and what it was not
    * - `Test plan <test_plan.rst>`_
      - Every test and run, what it shows, where it runs and its last result
