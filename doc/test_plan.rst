@@ -228,6 +228,40 @@ frames.
      - passes, 61 checks, and fails on each of the planted faults ``capture_word``,
        ``status_after_reset``, ``start_frame``, ``capture_aborted``, ``arm_refused``,
        ``retry_refused``, ``retry_sequence``, ``retry_twice`` and ``sdram_reset_moved``
+   * - ``tb_top:snapshot_commands``
+     - Module select and length written outside their ranges read back as the interface
+       states: a select of no module or of five is ignored, a length of 0 is stored as 1 and
+       one above 32,768 as 32,768. An arm and an abort in one request end the capture as
+       aborted with no page and no word written. During a 16-page capture of module 3 a
+       block read is refused with status 3 and its 16 words read as 0, an arm is ignored,
+       and an abort ends the capture at a page boundary. The pages-written register then
+       equals the whole pages in the SDRAM, and every word equals the played codes. A
+       restart command during a capture of modules 0 and 2 ends it as aborted with whole
+       pages, an arm during the restart is refused with status 1, and a capture after step 8
+       is complete word for word. An arm and a block read sent while the SDRAM initializes
+       after an sdram reset (sample 125,000) are refused with status 1, and no word is
+       written after them.
+     - Snapshots, Where requests meet
+     - Release
+     - passes, 58 checks
+   * - ``tb_top:access_fault``
+     - A register datagram with a 4-byte payload is dropped without a reply, and the next
+       request runs once. A request of 122 table writes is running when the sample clock
+       stops (sample 80,000). The writes before the stop are done, the one in flight gets
+       status 4 and the rest status 1. Once the sequencer is back at step 8 the host writes
+       all of them again. Each write reported done ran once before the retry, none refused
+       ran, and the one of unknown outcome ran at most once.
+     - Register protocol, sample-clock fault, Where requests meet
+     - Release
+     - passes, 51 checks
+   * - ``tb_top:multicast``
+     - A host that already knows the board pings it with 10 bytes of data, so the reply is
+       padded, and sends the timestream to the group 239.1.2.3 at decimation 128 before the
+       sample path starts. Every datagram goes to the group MAC 01:00:5E:01:02:03 and equals
+       the model in every detector of every module.
+     - Timestream, Ethernet rules
+     - Release
+     - passes, 53 checks
 
 Control, input and output
 -------------------------
@@ -381,6 +415,18 @@ Flow and closure
      - Crossings, DR-11, DR-14, DR-19
      - Release
      - not run yet
+   * - ``make coverage``
+     - Every case of ``tb/top/cases.txt`` is built with Verilator line coverage and run, three
+       at a time, and the files of both passes of every case are merged with
+       ``verilator_coverage``. The lines of the files of ``flow/rtl_files.f`` must reach
+       ``COVERAGE_THRESHOLD`` (90 %) in total. The run fails if a case stops early, a pass
+       leaves no coverage file, or an RTL file with procedural code has no record. Lines of
+       ``ifndef SYNTHESIS`` blocks and simulation messages are left out, each one listed in
+       ``build/coverage/coverage.txt``. Recorded in runs/coverage.md with the uncovered
+       lines and their reasons.
+     - Sign-off
+     - Release
+     - passes, 4,006 of 4,154 lines (96.4 %) over 18 cases at 98004a4
    * - Release closure runs
      - All clocks met, hold too, on the committed seed and on at least one of three others,
        all four reported. 90 % line coverage. The smoke test on the synthesized netlist. A

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import subprocess
 import sys
@@ -188,7 +189,7 @@ def run_cases(cases, build, jobs, logs):
         if result["ran"]:
             log(f"case {name} ran in {result['seconds']:.0f} s, {result['passed']} passed, {result['failed']} failed")
         else:
-            log(f"case {name} did not run to its end (exit {status}, see {log_path})")
+            log(f"case {name} did not run to its end (exit {status}, see {os.path.relpath(log_path)})")
         return result
 
     order = sorted(cases, key=case_weight, reverse=True)
@@ -223,9 +224,9 @@ def collect(args, build, failures):
         (build / "cases.json").write_text(json.dumps(results, indent=1))
     elif (build / "cases.json").exists():
         results = json.loads((build / "cases.json").read_text())
-        log(f"reporting the last run of {len(results)} cases in {build}")
+        log(f"reporting the last run of {len(results)} cases in {os.path.relpath(build)}")
     else:
-        failures.append(f"no earlier run in {build}")
+        failures.append(f"no earlier run in {os.path.relpath(build)}")
     for result in results:
         if not result["ran"]:
             failures.append(f"case {result['name']} did not run to its end")
@@ -263,10 +264,10 @@ def main():
     failures = []
     started = time.time()
     if args.info:
-        build = Path(args.info).resolve().parent
+        build = Path(args.info).absolute().parent
         info, merged, results = Path(args.info), Path(args.data) if args.data else None, []
     else:
-        build = Path(args.build).resolve()
+        build = Path(args.build).absolute()
         merged, info, results = collect(args, build, failures)
         if info is None:
             for failure in failures:
@@ -363,8 +364,8 @@ def main():
     print("\n".join(table))
     for line in misses:
         log(f"case with failing checks, coverage counted: {line}")
-    log(f"{len(exclusions)} lines left out of the count, listed in {build / 'coverage.txt'}")
-    log(f"uncovered lines by file and block in {build / 'uncovered.txt'}")
+    log(f"{len(exclusions)} lines left out of the count, listed in {os.path.relpath(build / 'coverage.txt')}")
+    log(f"uncovered lines by file and block in {os.path.relpath(build / 'uncovered.txt')}")
     log(f"{share:.1f}% of {total_lines} RTL lines hit, threshold {args.threshold:.0f}%, "
         f"{time.time() - started:.0f} s")
     if share < args.threshold:
