@@ -20,6 +20,7 @@ A stage runs again only when the content of its inputs, its command or a tool ve
 | `make mutation` | the planted-fault table (see `mutation/README.md`) | `mutation/<row>/` | yes |
 | `make ooc UNIT=name` | one unit out of context at 160 MHz | `ooc/<name>/timing.txt` | no |
 | `make pnr SEED=n` | full place and route on one seed | `pnr/seed<n>/` | no |
+| `make coverage` | every case of `tb/top/cases.txt` with line coverage, three at a time, merged and checked against `COVERAGE_THRESHOLD` | `coverage/coverage.txt`, `coverage/uncovered.txt` | no |
 | `make release` | four seeds, coverage, gate-level smoke test, four-state run, bitstream | `release/` | no |
 | `make model` | the Murphi models in `model/murphi/` with rumur | `model/` | no |
 | `make model-nulling` | `python3 -m readout nulling steady`, the plant run of the model to steady state (`NULLING_CASE`) | `model-nulling/` | no |
@@ -42,7 +43,16 @@ The top-level testbench is started as `bash tb/top/run.sh CASE`, with the same r
 | `BUILD_DIR` | folder the case may write into |
 | `TB_SET` | `short`, `long` or `rates` |
 | `SHARED_BUILD_DIR` | folder shared by the cases, where a compiled model can be kept between cases (cases of one set run one after another) |
-| `COVERAGE=1` | build with Verilator `--coverage-line` and leave the `*.dat` files under `BUILD_DIR` |
+
+`tb/top/run.py CASE --coverage` builds the testbench with Verilator `--coverage-line` under
+a build key of its own and writes `coverage1.dat` and `coverage2.dat`, one per pass, into the
+case folder. `make coverage` (`flow/coverage_report.py`) runs every case that way, merges the
+files with `verilator_coverage` and fails if a case stops early, a file is missing, an RTL file
+with procedural code has no record or the total is under the threshold. A case whose checks
+fail still counts and is listed apart. Only lines that synthesis drops are left out of the
+count (`ifndef SYNTHESIS` blocks, `translate_off` regions and simulation messages), each one
+listed in `build/coverage/coverage.txt`. `--report-only` reports the data of the last run
+again.
 
 The gate-level smoke test (`tb/unit/gate/smoke.py`, called by `make release`) synthesizes
 `readout_top` flattened with the testbench's parameters (good time, IRIG-B bit and PHY reset
@@ -83,7 +93,7 @@ After routing, `flow/check_io_cells.py` checks the I/O cells of the routed desig
 
 ## Release
 
-`make release` synthesizes once and then runs the committed seed and the three others of `flow/settings.mk` side by side, one core each. It passes only if the committed seed and at least one other meet every clock and hold. All four are reported in `release/seeds.txt`. It then runs the short top-level cases with line coverage (90% of the RTL lines of `flow/rtl_files.f` are required), the gate-level smoke test on the synthesized netlist, a four-state run of the RTL in Icarus and ecppack of the committed seed into `build/release/readout_top.bit`.
+`make release` synthesizes once and then runs the committed seed and the three others of `flow/settings.mk` side by side, one core each. It passes only if the committed seed and at least one other meet every clock and hold. All four are reported in `release/seeds.txt`. It then runs `make coverage` (90% of the RTL lines of `flow/rtl_files.f` are required), the gate-level smoke test on the synthesized netlist, a four-state run of the RTL in Icarus and ecppack of the committed seed into `build/release/readout_top.bit`.
 
 The four-state run writes its own testbench from the ports of `readout_top`. It toggles the board clocks (`clk25`, `adc_fco`, `adc_dco`, `rgmii_rxc`, `ref_10mhz`), holds every other input at zero, waits 100 us for the resets to settle and then samples every output for 50 us. An output that is unknown, or an inout that is unknown and not released, fails the run. Because the synthesizer model is silent, this covers the power-up state in which the sample clocks are absent.
 
