@@ -486,7 +486,7 @@ and when a flop is reached from another clock through cells that no line names.
      - 1.43 ns (3.47 ns with the launching clock's route)
    * - X5
      - dsp to dac
-     - Eight 16-bit DAC words and their slot bits
+     - Eight 16-bit DAC words and their slot bits, which the phase check samples too (``slot_seen``)
      - Holding registers change at slots 4 and 1, the dac clock captures at slots 0 and 3.
        Each word is stable two dsp cycles before its capture edge and one after.
      - Maximum delay under 16.7 ns plus the DCSC delay, less skew and setup. Minimum delay

@@ -106,7 +106,9 @@ def main():
     # build the testbench around the netlist
     testbench = [name for name in run.sources() if name.startswith(os.path.join("tb", "top"))]
 
-    def build_netlist(build_root):
+    def build_netlist(build_root, coverage=False):
+        if coverage:
+            raise SystemExit("gate smoke: FAIL no coverage build of the netlist")
         folder = os.path.join(build_root, "obj_gate")
         binary = os.path.join(folder, "Vtb_top")
         command = ["verilator", "--binary", "--timing", "-j", str(max(2, args.threads)), "-O2",
