@@ -99,7 +99,7 @@ module tb_top;
     .twos_complement (twos_complement)
   );
 
-  adc_device #(.FRAME_PS(FRAME_PS), .MAX_SAMPLES(524_288)) u_adc (
+  adc_device #(.FRAME_PS(FRAME_PS), .MAX_SAMPLES(2_097_152)) u_adc (
     .running         (clock_running),
     .test_pattern    (test_pattern),
     .twos_complement (twos_complement),
