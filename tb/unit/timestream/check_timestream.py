@@ -324,6 +324,10 @@ def main():
     cut = [k for k in received if k[0] == 1280 and k[1] >= 3]
     check(not cut, "datagrams cut by the dsp reset are never sent")
     check(any(d["flags"] & 0x02 for d in received.values()), "a short fault is flagged in its frame")
+    frame = sorted(k[1] for k in received if k[0] == 512)
+    between = sorted(k[1] for k, d in received.items() if k[0] == 512 and d["flags"] & 0x04)
+    check(frame and between == frame,
+          f"a fault between two window openings is flagged in every module sent ({between} of {frame})")
     stall_drops = 3 * MODULES - 2 - FIFO_WORDS // words
     check(any(d["flags"] & 0x40 for d in received.values()) and dropped_total == 2 + stall_drops,
           f"drops are counted ({dropped_total}) and flagged in the next datagram")

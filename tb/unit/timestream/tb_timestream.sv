@@ -502,6 +502,12 @@ module tb_timestream #(parameter int N = 64);
     wait_hop(601, 300);
     set_conditions(4'b0000, warm_up, 1'b1);
 
+    // raise another for 20 cycles between two window openings
+    wait_hop(650, 40);
+    set_conditions(4'b0100, warm_up, 1'b1);
+    repeat (20) @(negedge clk_dsp);
+    set_conditions(4'b0000, warm_up, 1'b1);
+
     // read the frame counter in two halves
     table_read(16'h3002, value);
     frame_before = {16'd0, value};
