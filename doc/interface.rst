@@ -1056,8 +1056,8 @@ frame counter in these cases:
 The count is kept from power-up and travels in every header. The timestream drops register
 (``0x0001_0036``) follows the same count within a few eth cycles of each drop. An eth reset
 does not clear it, so the value you read just after an eth reset already includes every
-drop before it. The register can be ahead of the header you received last, because a drop
-is counted before the next datagram of the frame is written.
+drop before it. The register can be ahead of the last header you received, because a header
+carries the count as it was when its datagram was written.
 
 Each module's warm-up flag follows that module's own first 16 frames after a dsp reset.
 Module 0 opens its frame 16 one hop after modules 1 to 7 do. If a timestream frame starts

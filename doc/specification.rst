@@ -1131,10 +1131,10 @@ cycles from either opening may be counted on either side.
 
 The warm-up flag passes no synchronizer. It is set exactly when one of the module's ``D``
 windows of the frame is among its first 16 after the dsp reset. The decimator keeps this
-count per module from the same reset copy as the engine's warm-up count, because the
-engine's status bit (``warm_up``, sample-path status bit 0) follows module 0 alone, and
-module 0 opens its frame 16 a hop after modules 1 to 7. In simulation the decimator checks
-its count for module 0 against that bit at every module-0 window.
+count per module, on a copy of the dsp reset released in the same cycle as the engine's,
+because the engine's status bit (``warm_up``, sample-path status bit 0) follows module 0
+alone, and module 0 opens its frame 16 a hop after modules 1 to 7. In simulation the
+decimator checks its count for module 0 against that bit at every module-0 window.
 
 Resets and lost datagrams
 ~~~~~~~~~~~~~~~~~~~~~~~~~

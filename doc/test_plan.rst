@@ -166,6 +166,33 @@ frames.
      - Timestream, IRIG-B time, DR-05
      - Release
      - passes, 57 checks
+   * - ``tb_top:timestream_2048``
+     - Decimation 2,048 from the start, over 1,601,000 samples. The datagrams of frames
+       2,048 and 4,096 (hops 2,048 to 6,143) from every module equal the model for every
+       detector slot, and their IRIG-B time matches the code sent.
+     - Timestream
+     - Release
+     - passes, 57 checks, 59 min
+   * - ``tb_top:timestream_multicast``
+     - The timestream sent to the group 239.1.2.3 at decimation 256 and, from a write at
+       sample 180,000, at 1,024, over 814,000 samples. Every datagram goes to MAC
+       01:00:5E:01:02:03 and equals the model for every slot of every module, in frames 256
+       and 512 and then 1,024 and 2,048.
+     - Timestream, multicast destination
+     - Release
+     - passes, 57 checks, 34 min
+   * - ``tb_top:timestream_resets``
+     - Decimation 128 over 320,000 samples, with a dsp reset while the frame counter holds
+       368, the timestream held at the MAC (``+stream_hold_at``) from sample 170,000 for
+       87,000 samples and an eth reset at sample 292,000. Frame 384 starts 16 hops after the
+       dsp reset and carries the warm-up flag in module 0 alone. The hold fills the FIFO, so
+       modules 1 to 7 of frame 768 are dropped, and their next datagrams carry flag 6 and a
+       count of 7. Register ``0x0001_0036`` reads 0 before the hold and 7 just after the eth
+       reset. Every datagram received equals the model.
+     - Timestream flags and drops, DR-57
+     - Release
+     - passes, 61 checks, 10 min, and fails the warm-up and drop register checks on the
+       RTL before DR-57
    * - ``tb_top:resets``
      - With the timestream at decimation 128, resets of adc_bit, dac, sdram and eth alone in
        mid-traffic, RXC stopped for 10 µs (an eth_rx reset) and the link dropped for 50 µs.
@@ -284,11 +311,13 @@ Control, input and output
        specification and compares it field by field: sums and rounding at the rails and at
        exact halves, flags, frame counter, IRIG-B latch, drop count and destination. The run
        covers D of 128, 256 and 512, a change to a larger and to a smaller D, a dsp reset in
-       mid-datagram, an eth reset during a send and one during a FIFO write, and a MAC stall
-       that fills the FIFO. ``run.sh 68`` repeats it at 68 detectors.
-     - Timestream, DR-05 (frame counter across a dsp reset)
+       mid-datagram, an eth reset during a send and one during a FIFO write, a MAC stall
+       that fills the FIFO, the drop register in the first eth cycle after an eth reset,
+       and a second dsp reset 16 hops before a frame start, whose frame carries the warm-up
+       flag in module 0 alone. ``run.sh 68`` repeats it at 68 detectors.
+     - Timestream, DR-05 (frame counter across a dsp reset), DR-57
      - CI
-     - passes at 64 and 68 detectors, 26 checks
+     - passes at 64 and 68 detectors, 28 checks
    * - ``tb/unit/timestream`` (``tb_frame_registers``)
      - The frame counter's carry into its upper half after 2\ :sup:`24` + 3 window starts,
        ``frame_start`` a cycle after each, the upper half latched by a read of ``0x3002``,
@@ -297,10 +326,12 @@ Control, input and output
      - CI
      - passes
    * - ``tb/unit/timestream/planted_faults.py``
-     - Twelve faults planted in copies of the timestream RTL, each caught by the testbench.
+     - Fourteen faults planted in copies of the timestream RTL, each caught by the testbench.
+       Faults 7 and 8 give every module the warm-up of module 0 and show the drop count in
+       Gray code.
      - Timestream checks
      - Release
-     - 12 of 12 caught
+     - 14 of 14 caught
    * - ``tb/unit/eth``
      - The MAC from its RGMII pins, with RXC 100 ppm fast and then 100 ppm slow against
        ``clk_eth``. ARP and ICMP echo replies, requests read through the bridge port, replies
@@ -570,9 +601,9 @@ changes and conditions. ``python3 -m readout.timestream CASE --out DIR --events 
 (from ``model/``) writes ``timestream.json`` and the integrators of every frame in
 ``taps.bin``. Module 0's frame ``k`` of an epoch falls in hop ``c + k + 1`` and the other
 modules' frame ``k`` in hop ``c + k``, where ``c`` is the frame counter at the release. Each
-datagram carries a mask of the flag bits the model can vouch for: the warm-up always, the
-recorded conditions when there are any, and none that changes within four dsp cycles of a
-window opening.
+datagram carries a mask of the flag bits the model can vouch for: the warm-up of its module
+always, the recorded conditions when there are any, and none of these that changes within
+four dsp cycles of a window opening.
 
 .. list-table::
    :header-rows: 1
@@ -628,8 +659,9 @@ window opening.
      - Rounding half up, exact sums at the integrator limits, the hop of each module's
        window, frame values as means of their hops, the specification's example of a change
        from 128 to 2,048 and one back to 128, the stored ratio limits, a reset in mid-frame
-       and one between module windows, the warm-up flag, the OR of conditions and their
-       uncertain edges, and a run of the model whose datagrams are the means of its taps.
+       and one between module windows, the warm-up flag of each module, the OR of
+       conditions and their uncertain edges, and a run of the model whose datagrams are the
+       means of its taps.
        Twelve faults planted in copies of ``timestream.py`` are each caught.
      - Timestream
      - CI

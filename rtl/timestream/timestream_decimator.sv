@@ -116,8 +116,8 @@ module timestream_decimator
 
   // count warm-up windows per module
   // The engine's warm-up status follows module 0, whose frame 16 opens a hop after that of
-  // modules 1 to 7. Each module's own windows are therefore counted here, from the reset
-  // that clears the engine's count.
+  // modules 1 to 7. Each module's own windows are therefore counted here, on a copy of the
+  // engine's reset.
   logic [MODULES-1:0][4:0] windows_seen;
   logic [MODULES-1:0]      warming;
   logic                    window_warm_up;
