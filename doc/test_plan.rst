@@ -210,10 +210,10 @@ frames.
        modules 1 to 7 of frame 768 are dropped, and their next datagrams carry flag 6 and a
        count of 7. Register ``0x0001_0036`` reads 0 before the hold and 7 just after the eth
        reset. Every datagram received equals the model.
-     - Timestream flags and drops, DR-57
+     - Timestream flags and drops, DR-63
      - Release
      - passes, 61 checks, 10 min, and fails the warm-up and drop register checks on the
-       RTL before DR-57
+       RTL before DR-63
    * - ``tb_top:resets``
      - With the timestream at decimation 128, resets of adc_bit, dac, sdram and eth alone in
        mid-traffic, RXC stopped for 10 µs (an eth_rx reset) and the link dropped for 50 µs.
@@ -391,7 +391,7 @@ Control, input and output
        that fills the FIFO, the drop register in the first eth cycle after an eth reset,
        and a second dsp reset 16 hops before a frame start, whose frame carries the warm-up
        flag in module 0 alone. ``run.sh 68`` repeats it at 68 detectors.
-     - Timestream, DR-05 (frame counter across a dsp reset), DR-57
+     - Timestream, DR-05 (frame counter across a dsp reset), DR-63
      - CI
      - passes at 64 and 68 detectors, 28 checks
    * - ``tb/unit/timestream`` (``tb_frame_registers``)

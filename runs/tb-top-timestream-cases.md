@@ -16,7 +16,7 @@ all eight modules, although only module 0 had a warm-up window in it. The decima
 counts each module's windows on a copy of the engine's reset. The drop register read the
 count from the last header that the packetizer took, and an eth reset cleared it, so it read
 0 until the next datagram. The count now crosses to eth in Gray code through a two-flop
-synchronizer without reset (X33).
+synchronizer without reset (X43).
 
 `timestream_resets` was first written with the eth reset in the middle of a frame's
 datagrams, to drop them. The record showed that an eth reset restarts the start sequencer,
