@@ -25,8 +25,8 @@ Where a test runs
 
 "CI" tests run at each landing and aim at twenty minutes in all. "Release" tests are full
 length or full size, run outside CI from a clean checkout, and are needed for a release.
-The status column gives the result of the last run of each test on the current design.
-Of these runs, only the nulling run has a record under runs/ so far.
+The status column gives the result of the last run of each test on the current design, and
+the runs that decided something have a record under runs/.
 In ``make unit``, ``make tb-short`` and ``make tb-long`` every Verilator run starts its
 variables at random values (``+verilator+rand+reset+2``) from seed 5, and ``make random-init``,
 a step of ``make release``, repeats the unit testbenches and the short case on seeds 2 and 3.
