@@ -823,7 +823,8 @@ four dsp cycles of a window opening.
        and one between module windows, the warm-up flag of each module, the OR of
        conditions and their uncertain edges, and a run of the model whose datagrams are the
        means of its taps.
-       Twelve faults planted in copies of ``timestream.py`` are each caught.
+       Faults were planted in copies of ``timestream.py`` when the model was written, but no
+       script in the repository plants them, so that result cannot be repeated.
      - Timestream
      - CI
      - passes, 13 tests
