@@ -483,10 +483,10 @@ Found in place and route
        a round trip through the MAC. The packetizer now registers the MAC's done pulse and
        the MDIO master its frame end. That run had no floorplan. With the floorplan the
        complete image of b59f2d5, before these changes, met eth at 135.8 and 127.8 MHz on
-       seeds 1 and 2, and the image with them has not been placed and routed.
+       seeds 1 and 2. With them the image of 5586a68 reached 149.4 and 149.5 MHz.
      - ``tb/unit/eth``, ``tb/unit/bridge``, ``tb/unit/sdram`` and ``tb/unit/timestream``,
-       with assertions that each registered decode equals the value it is used with, and
-       runs/pnr-eth-timing.md.
+       with assertions that each registered decode equals the value it is used with,
+       runs/pnr-eth-timing.md and runs/pnr-eth-pipelining.md.
    * - DR-58
      - The FFT core decodes each element's butterfly controls (combine and turn) from the
        frame marker, and the controls select the operands of every adder of the element.
@@ -523,8 +523,9 @@ Found in place and route
      - high
      - A region per bank and for the engine, next to its own multiplier and block RAM rows,
        holds the unit and every register outside it whose loads all lie in it (see
-       `Specification <specification.rst>`_, "Floorplan").
-     - ``make pnr``, runs/pnr-floorplan.md.
+       `Floorplan <floorplan.rst>`_).
+     - ``make pnr``, runs/pnr-floorplan.md, runs/pnr-complete-floorplan.md and the seeds of
+       ``make release`` (runs/release-1.0.md).
 
 Found while building the snapshot memory
 ----------------------------------------
@@ -731,3 +732,24 @@ Found in the top-level cases
        (X43) with no reset on the eth side.
      - ``tb_top:timestream_resets``, ``tb/unit/timestream`` (second dsp reset, read in the
        first cycle after an eth reset), ``test_timestream.py``.
+
+   * - DR-64
+     - In seed 1 of 5586a68 the sdram clock reached 98.67 MHz against 100 MHz. The two block
+       RAMs of the capture FIFO were left to the placer and landed 41 tiles apart, and the
+       loop from the FIFO head through the SDRAM controller's pop back to the head
+       register's clock enable crossed that gap twice (8.66 ns of routing).
+     - medium
+     - Fixed in the floorplan. The snapshot unit's three FIFO block RAMs are placed in
+       carrier bank A's region beside the SDRAM pins, where 10 block RAMs are free.
+     - runs/pnr-eth-pipelining.md, the seeds of ``make release`` (runs/release-1.0.md).
+   * - DR-65
+     - Every dsp figure of the complete image since b59f2d5 was set by one path in carrier
+       bank A: a slot copy through the bank's frame-end decode, placed in carrier bank B's
+       region, and six more LUT levels into the synchronous reset of the frame counts
+       (seed 2 of 5586a68, 122.2 MHz, 1.94 ns of logic and 6.24 ns of routing).
+     - medium
+     - Fixed in the design. The synthesis bank registers each frame end at slot 5 and
+       counts it at slot 0. Every reader of the counts looks at slot 4, so no output
+       changes. The bank reaches 171.4 MHz out of context.
+     - ``tb/unit/synthesis`` (35 checks, every word equal to the model), the top-level
+       cases, the seeds of ``make release`` (runs/release-1.0.md).
