@@ -213,7 +213,7 @@ def best_offset(actual, expected, span=6):
     return best
 
 
-def compare(tally, capture, vectors, window_start, events):
+def compare(tally, capture, vectors, window_start, events, not_compared=()):
     description = json.load(open(os.path.join(vectors, "case.json")))
     samples = description["samples"]
     latency = description["latency"]
@@ -262,6 +262,11 @@ def compare(tally, capture, vectors, window_start, events):
             unpredictable[began - 2:began + 2] = True
             unpredictable[index:index + 4] = True
             began = None
+    # A fault that the case injects can move a few words, which the model cannot know
+    for first, last in not_compared:
+        unpredictable[first:last + 1] = True
+    if not_compared:
+        log(f"samples {not_compared} not compared, disturbed by the injected fault")
     if midscale.any():
         log(f"dac resets: {int(midscale.sum())} samples expected at midscale")
         for name in expected:
@@ -432,7 +437,8 @@ def run_case(name, build_root, case=None, reuse=False, plant=None, coverage=Fals
         tally.check(status == 0, "second pass ran")
     tally.check(read_record(record2) == events, "both passes saw the same origins and events")
     window_start = case.get("compare_from", 0)
-    description, measured, actual, expected = compare(tally, capture, vectors, window_start, events)
+    description, measured, actual, expected = compare(tally, capture, vectors, window_start, events,
+                                                      case.get("not_compared", []))
     if "clock_stop_at" in plusargs:
         check_midscale(tally, os.path.join(folder, "pass2.log"))
     if "reference_loss_at" in plusargs:

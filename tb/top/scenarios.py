@@ -94,6 +94,13 @@ STATUS = {
     "clock_stop": (0x0002_01FF, 0x3, 0x2, 0x0),
 }
 
+# Faults of tb_top:status_faults: sticky status bit, injection plusarg, flag and injection lines
+# of the testbench log
+STATUS_FAULTS = {
+    "slot": (0x1, "slot_slip_at", "slot alignment fault", "slot counter took the phase step"),
+    "dac": (0x4, "dac_slip_at", "DAC phase fault", "DAC parity took the phase step"),
+}
+
 # reset request register and its dsp reset bit (bit 1 retrains the lanes)
 RESET_REQUEST = 0x0002_0008
 RESET_DSP = 0x1
@@ -1047,6 +1054,59 @@ class Scenario:
                     f"{label}: lane training {values[0]:08x}, alignment {values[1]:x}, sticky status {values[2]:x} "
                     f"and {values[3]:x} after a clear ({expected}: {wanted[0]:08x}, {wanted[1]:x}, {wanted[2]:x}, "
                     f"{wanted[3]:x}; statuses {reply.statuses()})")
+
+    def step_status_fault(self, fault, lead_samples=2000, settle_samples=100):
+        """The status registers before and after a fault that the testbench injects, then its sticky bit
+        written with 0 and with 1."""
+        bit, plusarg, _, _ = STATUS_FAULTS[fault]
+        at = self.case["plusargs"][plusarg]
+        self.schedule.sample(at - lead_samples)
+        before = self.request(f"{fault}_before", [host.read(address) for address in STATUS_REGISTERS])
+        self.schedule.sample(at + settle_samples)
+        operations = [host.read(address) for address in STATUS_REGISTERS]
+        operations += [host.write(0x0002_0007, 0x7 & ~bit), host.read(0x0002_0007),
+                       host.write(0x0002_0007, bit), host.read(0x0002_0007)]
+        after = self.request(f"{fault}_after", operations)
+        self.checks.append(lambda result, tally: self.check_status_fault(result, tally, fault, at, before, after))
+
+    def check_status_fault(self, result, tally, fault, at, before, after):
+        bit, _, flag, injected = STATUS_FAULTS[fault]
+        lanes = STATUS["started"][0]
+
+        # Read before the fault
+        reply = result.reply_to(before)
+        values = [operation.data for operation in reply.operations] if reply else None
+        tally.check(reply is not None and reply.statuses() == [host.DONE] * 3 and values == [lanes, 0x3, 0x0],
+                    f"{fault}: before the fault lane training, alignment and sticky status read "
+                    f"{[f'{value:x}' for value in values or []]} ({lanes:x}, 3, 0)")
+
+        # Find the injection and the live flag in the log
+        marks = [int(line.split()[-1]) for line in result.log_lines if line.startswith(f"tb_top: {injected}")]
+        tally.check(len(marks) == 1 and at <= marks[0] <= at + 1,
+                    f"{fault}: the testbench injected the fault once, at sample {marks} (asked for {at})")
+        changes = []
+        for line in result.log_lines:
+            fields = line.split()
+            if line.startswith(f"tb_top: {flag} ") and int(fields[-1]) >= at:
+                changes.append((int(fields[-4]), int(fields[-1])))
+        tally.check(len(changes) == 2 and changes[0][0] == 1 and changes[1][0] == 0
+                    and changes[1][1] - at <= 8,
+                    f"{fault}: the {flag} flag rose and fell once within eight samples of the fault "
+                    f"(level, sample: {changes[:4]})")
+        other = STATUS_FAULTS["dac" if fault == "slot" else "slot"][2]
+        others = [line for line in result.log_lines if line.startswith(f"tb_top: {other} ")
+                  and at <= int(line.split()[-1]) <= at + 1000]
+        tally.check(not others, f"{fault}: the {other} flag stayed low ({others[:2]})")
+
+        # Read after it, then write 0 and 1 to the sticky bit
+        reply = result.reply_to(after)
+        values = [operation.data for operation in reply.operations] if reply else None
+        wanted = [lanes, 0x3, bit, 0x7 & ~bit, bit, bit, 0]
+        tally.check(reply is not None and reply.statuses() == [host.DONE] * 7 and values == wanted,
+                    f"{fault}: after the fault lane training, alignment and sticky status read "
+                    f"{[f'{value:x}' for value in values or []][:3]}, the sticky bit {bit:x} survives a write of "
+                    f"the other bits and clears on a write of 1 ({[f'{value:x}' for value in values or []][3:]}; "
+                    f"expected {[f'{value:x}' for value in wanted]})")
 
     def step_reset_request(self, kind, ready):
         """A reset request followed by a dsp write in one request. The write is refused with status 1, and
@@ -2269,6 +2329,12 @@ def plant(result, name):
         reply = next(r for replies in result.replies.values() for r in replies
                      if len(r.operations) == 5 and r.operations[0].address == STATUS_REGISTERS[0])
         reply.operations[4].data |= 0x1
+    elif name == "fault_not_sticky":
+        # as if the sticky bit had followed its flag
+        for replies in result.replies.values():
+            for reply in replies:
+                if len(reply.operations) == 7 and reply.operations[0].address == STATUS_REGISTERS[0]:
+                    reply.operations[2].data = 0
     elif name == "retry_twice":
         sample, address, data = next(s for s in reversed(result.strobes) if s[1] == PROBE_ADDRESS)
         result.strobes.append((sample + 1, address, data))
@@ -2282,4 +2348,4 @@ PLANTS = ["reply_status", "drop_reply", "read_data", "extra_strobe", "arp_addres
           "irig_seconds", "stream_flags", "readback_word", "stale_ran", "error_count", "burst_lost", "irig_early",
           "capture_word", "status_after_reset", "start_frame", "retry_twice", "capture_aborted", "arm_refused",
           "retry_refused", "retry_sequence", "sdram_reset_moved", "copy_stale", "power_queries", "other_port_repeat",
-          "status_sticky"]
+          "status_sticky", "fault_not_sticky"]

@@ -640,6 +640,50 @@ module tb_top;
   always @(`DAC_PHASE_FAULT)
     $display("tb_top: DAC phase fault %0d at sample %0d", `DAC_PHASE_FAULT, adc_index);
 
+  // Late sample-phase captures
+  // Each fault holds one capture register of the sample phase over the edge at which it would
+  // take the next step, so the step arrives one cycle late, as after a clock edge that came
+  // late at that register. The force lasts from one falling edge to the next. Verilator shows
+  // the register's own value again at the release, so the step is seen from then on.
+  longint     slot_slip_at = -1;
+  longint     dac_slip_at = -1;
+  logic [1:0] slot_held;
+  logic [1:0] dac_held;
+
+  initial begin
+    void'($value$plusargs("slot_slip_at=%d", slot_slip_at));
+    wait (slot_slip_at >= 0 && adc_index == slot_slip_at);
+
+    // wait for a step between the falling and the rising capture
+    do begin
+      @(negedge `DSP_CLOCK);
+      #1;
+    end while (`SLOT_CAPTURED_FALL == `SLOT_CAPTURED);
+
+    slot_held = `SLOT_CAPTURED;
+    force `SLOT_CAPTURED = slot_held;
+    @(negedge `DSP_CLOCK);
+    release `SLOT_CAPTURED;
+    $display("tb_top: slot counter took the phase step one dsp cycle late at sample %0d", adc_index);
+  end
+
+  initial begin
+    void'($value$plusargs("dac_slip_at=%d", dac_slip_at));
+    wait (dac_slip_at >= 0 && adc_index == dac_slip_at);
+
+    // wait for a step between the falling and the rising capture
+    do begin
+      @(negedge `DAC_CLOCK);
+      #1;
+    end while (`DAC_PHASE_FALLING == `DAC_PHASE_CAPTURED);
+
+    dac_held = `DAC_PHASE_CAPTURED;
+    force `DAC_PHASE_CAPTURED = dac_held;
+    @(negedge `DAC_CLOCK);
+    release `DAC_PHASE_CAPTURED;
+    $display("tb_top: DAC parity took the phase step one dac cycle late at sample %0d", adc_index);
+  end
+
   // Record every stop of the sample clock, also those of a restart that reprograms the synthesizer
   always @(negedge clock_running)
     if (record_file != 0 && adc_index > 0) $fdisplay(record_file, "stop %0d", adc_index);
