@@ -716,8 +716,10 @@ Found in the top-level cases
        step 2 (X37). ``tb_top:short`` makes its dsp reset with that write over UDP. There is
        no dac reset request, because a dac reset alone has no step in the start sequence.
      - ``tb/unit/control`` (``tb_start_sequencer``), ``tb_top:short``,
-       ``tb_top:reset_adc_bit``, ``tb_top:faults``, ``tb_top:registers``. The gate-level
-       smoke test has not been run with the request.
+       ``tb_top:reset_adc_bit``, ``tb_top:faults``, ``tb_top:registers``,
+       ``tb_top:status_faults`` (a late sample-phase capture sets the slot alignment and the
+       DAC phase sticky bits, read over UDP). The gate-level smoke test has not been run with
+       the request.
    * - DR-63
      - A dsp reset holds the frame counter at ``c``, and a timestream frame starts at hop
        ``c + 16``. It holds module 0's last warm-up window and none of the other modules',

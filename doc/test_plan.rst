@@ -251,6 +251,21 @@ frames.
      - Reference fault, sample-clock fault, DR-05
      - Release
      - passes, 59 checks, combs at zero 501.1 µs after the loss
+   * - ``tb_top:status_faults``
+     - The slot counter takes one step of the sample phase a dsp cycle late near sample 70,000,
+       and the DAC parity takes one a dac cycle late near sample 85,000, as after a clock edge
+       that arrives late at the capture register. The testbench holds that register over one
+       edge. Before each fault the lane training, alignment and sticky status registers read
+       0x0001_01FF, 3 and 0 over UDP. After it the sticky status reads 1 (slot alignment lost)
+       or 4 (DAC phase error) while the alignment register reads 3 again, the bit stays set
+       when the other bits are written with 1, and it reads 0 after a write of 1. The flag of
+       the fault stays up for its hold time and falls within 8 samples, and the other flag
+       stays low. The slot slip delays DAC words between samples 70,003 and 70,009 by one
+       sample, so those seven samples are not compared. Every other DAC word equals
+       the model, and the latency stays 2,285 samples.
+     - Lane and alignment status, DR-62
+     - Release
+     - passes, 57 checks, and fails on the planted fault ``fault_not_sticky``
    * - ``tb_top:rates``
      - The timestream rate at decimation 128 and the snapshot readback rate of 64
        back-to-back block reads, both measured at the RGMII pins.

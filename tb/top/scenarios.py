@@ -95,10 +95,12 @@ STATUS = {
 }
 
 # Faults of tb_top:status_faults: sticky status bit, injection plusarg, flag and injection lines
-# of the testbench log
+# of the testbench log, and the shortest time in whole samples that the flag must stay up. The
+# flags are held 16 dsp cycles (2.7 samples) and 8 dac cycles (4 samples), and the log counts
+# whole samples.
 STATUS_FAULTS = {
-    "slot": (0x1, "slot_slip_at", "slot alignment fault", "slot counter took the phase step"),
-    "dac": (0x4, "dac_slip_at", "DAC phase fault", "DAC parity took the phase step"),
+    "slot": (0x1, "slot_slip_at", "slot alignment fault", "slot counter took the phase step", 2),
+    "dac": (0x4, "dac_slip_at", "DAC phase fault", "DAC parity took the phase step", 3),
 }
 
 # reset request register and its dsp reset bit (bit 1 retrains the lanes)
@@ -1058,7 +1060,7 @@ class Scenario:
     def step_status_fault(self, fault, lead_samples=2000, settle_samples=100):
         """The status registers before and after a fault that the testbench injects, then its sticky bit
         written with 0 and with 1."""
-        bit, plusarg, _, _ = STATUS_FAULTS[fault]
+        bit, plusarg, _, _, _ = STATUS_FAULTS[fault]
         at = self.case["plusargs"][plusarg]
         self.schedule.sample(at - lead_samples)
         before = self.request(f"{fault}_before", [host.read(address) for address in STATUS_REGISTERS])
@@ -1070,7 +1072,7 @@ class Scenario:
         self.checks.append(lambda result, tally: self.check_status_fault(result, tally, fault, at, before, after))
 
     def check_status_fault(self, result, tally, fault, at, before, after):
-        bit, _, flag, injected = STATUS_FAULTS[fault]
+        bit, _, flag, injected, held = STATUS_FAULTS[fault]
         lanes = STATUS["started"][0]
 
         # Read before the fault
@@ -1090,9 +1092,9 @@ class Scenario:
             if line.startswith(f"tb_top: {flag} ") and int(fields[-1]) >= at:
                 changes.append((int(fields[-4]), int(fields[-1])))
         tally.check(len(changes) == 2 and changes[0][0] == 1 and changes[1][0] == 0
-                    and changes[1][1] - at <= 8,
-                    f"{fault}: the {flag} flag rose and fell once within eight samples of the fault "
-                    f"(level, sample: {changes[:4]})")
+                    and changes[1][1] - changes[0][1] >= held and changes[1][1] - at <= 8,
+                    f"{fault}: the {flag} flag rose once, stayed up at least {held} samples and fell within "
+                    f"eight samples of the fault (level, sample: {changes[:4]})")
         other = STATUS_FAULTS["dac" if fault == "slot" else "slot"][2]
         others = [line for line in result.log_lines if line.startswith(f"tb_top: {other} ")
                   and at <= int(line.split()[-1]) <= at + 1000]
