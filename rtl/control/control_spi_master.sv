@@ -30,13 +30,16 @@ module control_spi_master #(
   logic [FRAME_BITS-1:0] shift;
   logic                  half_done;
 
-  assign busy      = state != IDLE;
   assign half_done = tick == TICK_BITS'(HALF_PERIOD - 1);
+
+  // Keep busy in a flop of its own, set and cleared with the state. The start sequencer
+  // decodes it into its step enables across the die from the SPI pins.
 
   // Outputs start at their reset values, as after configuration, because a reset that is
   // already high at time zero acts only at the first clock edge in simulation
   initial begin
     state       = IDLE;
+    busy        = 1'b0;
     csb         = 1'b1;
     sclk        = 1'b0;
     data_out    = 1'b0;
@@ -46,6 +49,7 @@ module control_spi_master #(
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       state       <= IDLE;
+      busy        <= 1'b0;
       tick        <= '0;
       bits_left   <= '0;
       shift       <= '0;
@@ -61,6 +65,7 @@ module control_spi_master #(
         IDLE:
           if (start) begin
             state       <= CLOCK_LOW;
+            busy        <= 1'b1;
             shift       <= frame;
             bits_left   <= BIT_BITS'(FRAME_BITS);
             csb         <= 1'b0;
@@ -97,11 +102,25 @@ module control_spi_master #(
           end
 
         GAP:
-          if (half_done)
+          if (half_done) begin
             state <= IDLE;
+            busy  <= 1'b0;
+          end
 
-        default: state <= IDLE;
+        default: begin
+          state <= IDLE;
+          busy  <= 1'b0;
+        end
       endcase
     end
+
+`ifndef SYNTHESIS
+  // check the busy flag against the state
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk)
+    if (!reset && busy != (state != IDLE))
+      $error("control_spi_master: busy flag disagrees with the state");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule
