@@ -17,11 +17,16 @@ def routing_minutes(folder):
 
 
 def stage_minutes(folder):
+    # a passed stage leaves its time in the stamp, a failed one only in the release log
     stamp = folder / "stamp"
-    if not stamp.is_file():
-        return None
-    match = re.search(r" ([0-9]+)s\s*$", stamp.read_text())
-    return int(match.group(1)) / 60 if match else None
+    if stamp.is_file():
+        match = re.search(r" ([0-9]+)s\s*$", stamp.read_text())
+        return int(match.group(1)) / 60 if match else None
+    log = folder.parent.parent / "release" / f"pnr_{folder.name}.log"
+    if log.is_file():
+        match = re.search(r"FAILED after ([0-9]+) s", log.read_text())
+        return int(match.group(1)) / 60 if match else None
+    return None
 
 
 def main():
