@@ -35,9 +35,10 @@ tb_top: pass: timestream: I and Q equal the model, 1024 values (0 datagrams diff
 | earlier record | 96304ab+changes | 1 | 57 passed, 2 failed (forced reset lost) | about 3 h |
 | release | f2a074f | 4 | 60 passed, 0 failed | 55 min |
 
-With four simulation threads the netlist model runs the sample path at about 200 samples per
-second on an idle machine, against 23 on one thread. Threads need cores of their own: the same
-model shared its cores with place and route in a trial and slowed to a small fraction of that.
+In a trial on the netlist of 5586a68 with six simulation threads, the model ran the sample
+path at about 200 samples per second, against 23 on one thread in the earlier record. The
+release run took 26.8 minutes for two passes of 104,000 samples with four threads, on a machine
+that also ran place and route and the coverage cases.
 
 Not checked: the netlist after place and route (nextpnr's routed netlist), other cases on the
 netlist, and timing in simulation, which the smoke test does not model.
