@@ -45,7 +45,8 @@ tile column at a time until it holds the unit's multipliers and block RAMs plus 
 each, and until the unit's flip-flops and LUTs would fill no more than three quarters of
 those in it. The last unit of a band takes the rest of the band with no spare block.
 
-The regions printed by ``make pnr`` for b59f2d5 are:
+The regions printed by ``make pnr`` for the release commit f2a074f, the same on every seed,
+are:
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +69,7 @@ The regions printed by ``make pnr`` for b59f2d5 are:
      - 0 to 28
      - 18 of 31
      - 28 of 31
-     - 9,401 of 15,000
+     - 9,405 of 15,000
    * - Analysis bank B
      - 0 to 52
      - 29 to 52
@@ -80,25 +81,25 @@ The regions printed by ``make pnr`` for b59f2d5 are:
      - 29 to 52
      - 18 of 30
      - 28 of 30
-     - 9,401 of 12,672
+     - 9,405 of 12,672
    * - Carrier bank A
      - 0 to 44
      - 53 to 93
      - 18 of 19
-     - 28 of 38
-     - 9,401 of 13,072
+     - 28 of 38, and 3 of the snapshot unit
+     - 9,405 of 13,072
    * - Detector engine
      - 45 to 69
      - 53 to 93
      - 9 of 10
      - 12 of 20
-     - 3,619 of 7,600
+     - 3,620 of 7,600
    * - Carrier bank B
      - 70 to 124
      - 53 to 93
      - 18 of 23
      - 28 of 46
-     - 9,401 of 16,720
+     - 9,405 of 16,720
 
 What is constrained
 -------------------
@@ -116,10 +117,11 @@ capture FIFO's read side closes a loop through the SDRAM controller within one s
 and when its two block RAMs were left to the placer they landed 41 tiles apart and the loop
 missed 100 MHz (runs/pnr-eth-pipelining.md).
 
-Every other cell is placed freely. In the routed design of b59f2d5 (seed 1) the Ethernet
-MAC and the register bridge settle in the middle of the die, in the spare logic between the
-nuller bank B region and the engine (tile columns 46 to 72, rows 28 to 89 for nine tenths
-of their cells), close to the engine's table port that the bridge drives. The snapshot unit
+Every other cell is placed freely. In the routed designs of b59f2d5 (seed 1) and of the
+release (seed 2) the Ethernet MAC and the register bridge settle in the middle of the die, in
+the spare logic between the nuller bank B region and the engine (tile columns 45 to 72, rows
+25 to 90 for nine tenths of their cells), close to the engine's table port that the bridge
+drives. The snapshot unit
 lies in the lower left, next to the SDRAM pins of bank 6, the ADC deserializers beside their
 lanes in bank 7, and the DAC formatters in the right half beside the DAC banks.
 The data registers of the DAC buses and the ADC lane cells are in the I/O logic of their own
