@@ -5,7 +5,7 @@ Release 1.0
 -----------
 
 Release 1.0 is the production image of the eight-module readout board on the
-LFE5U-85F-8BG756 at commit RELEASE_COMMIT. It holds every unit of the requirements at full
+LFE5U-85F-8BG756 at commit 01706e4. It holds every unit of the requirements at full
 size: the ADC deserializers with lane training, two analysis banks of four modules, the
 detector engine with 64 detectors per module, two nuller and two carrier synthesis banks,
 the DAC formatters and I/O registers, the clock monitor and fault state machine, the
@@ -38,7 +38,24 @@ Changes since the earlier commits
 What it was checked with
 ------------------------
 
-RELEASE_CHECKS
+The release runs are recorded in runs/release-1.0.md. In short:
+
+* ``make ci`` on a fresh clone with an empty HOME: lint, the model tests, 17 unit testbenches,
+  the short top-level case against the model, synthesis, the pin check, ecppack of the packed
+  design and six planted faults, 9 stages passed.
+* Every top-level case (23 at f2a074f) through the board's pins against the bit-exact model,
+  in the coverage build: 1,552 checks, none failed, and 96.6 % of the RTL lines hit. The case
+  ``status_faults`` of 01706e4 passed 57 checks on its own.
+* The unit testbenches and the short case with random initial values on seeds 2, 3 and 5.
+* The short case on the synthesized netlist: 60 of 60 checks.
+* The top level in Icarus with every register that no reset sets at X: no watched output
+  unknown after its reset, 36 of 36 checks.
+* Place and route of 01706e4 on seeds 1 to 4 with the floorplan and without
+  ``--timing-allow-fail``: every clock met with hold on all four, the DAC and ADC registers in
+  their I/O cells, every clock crossing within its limit in the routed design of seed 1, and
+  a bitstream of 1,642,763 bytes from ecppack.
+* The nulling of the model's resonator plant (worst carrier 57.7 dB down), the snapshot path
+  over all 64 MB, and the timestream and readback rates, each in its own run record.
 
 What was not checked
 --------------------
