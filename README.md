@@ -70,7 +70,7 @@ records. What 1.0 contains and what it was checked with is in `doc/release_notes
 | Snapshot readback while the timestream flows | measured | 8.87 M words/s (35.5 MB/s) at the RGMII pins with two requests in flight, no timestream frame lost | `runs/tb-top-ethernet.md` (`rates`, `errors`) |
 | Reset of each domain alone, with an access in the first cycle after it | met in simulation | eth_rx, eth, sdram, dsp, adc_bit and dac; first dsp access 8 eth cycles after a requested dsp reset ends | `runs/tb-top-status.md`, `runs/tb-top-ethernet.md` (`resets`) |
 | Drifting clocks | met in simulation | RXC and local oscillator at +-100 ppm, no timestream frame lost or duplicated | `runs/tb-top-ethernet.md` (`drift`) |
-| Every unit a third faster than its clock out of context | met | dsp units 160 MHz and above (analysis bank 189.9, synthesis bank 171.4, detector engine 168.9, decimator 166.8 MHz), eth units 167 MHz and above, SDRAM controller 139.2 MHz against 133 MHz | `runs/ooc-units.md`, `runs/ooc-engine-read-hold.md`, `runs/ooc-network-units.md`, `runs/fourstate-icarus.md` |
+| Every unit a third faster than its clock out of context | met | dsp units 160 MHz and above (analysis bank 189.9, synthesis bank 171.4, detector engine 168.9, decimator 166.8 MHz), eth units 167 MHz and above, SDRAM controller 139.2 MHz against 133 MHz | `runs/ooc-units.md`, `runs/ooc-engine-read-hold.md`, `runs/ooc-network-units.md`, `runs/fourstate-icarus.md`, `runs/pnr-frame-ends-guests.md`, `runs/tb-top-timestream-cases.md` |
 | Every clock met with hold on the committed seed and one other of four, no allow-fail option | met on all four seeds of 01706e4 | committed seed 1: dsp 122.99, eth 147.73, eth_rx 175.38, sdram 131.49, adc_bit 146.20, dac 112.47, local 127.24 MHz; seeds 2 to 4 meet too (dsp 120.6 to 130.5, eth 150.6 to 159.2 MHz); 0 hold violations on every seed; 37 to 42 minutes per seed | `runs/release-1.0.md` |
 | DAC and ADC registers in their I/O cells | met | 128 DAC data registers, 8 forwarded-clock ODDRX1F and the 8 lanes' DELAYF and IDDRX1F at their own pins | `runs/release-1.0.md` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | X1 to X43, 80 lines, each with its own largest routed delay (and smallest where the table bounds it) on seed 1 of 01706e4, 0 over their limits; tightest X3, 2.56 ns against 3.5 ns | `doc/clocks_resets.rst`, `runs/release-1.0.md` |

@@ -19,7 +19,9 @@
 | dac | 40 | 103.61 | 100.18 | 102.64 | 108.79 |
 | local | 25 | 127.00 | 132.68 | 123.81 | 137.31 |
 
-The sdram clock now meets on both seeds, with the capture FIFO's block RAMs held beside the
+Out of context the synthesis bank with its registered frame ends reaches 171.41 MHz against
+160 MHz (`make ooc UNIT=synthesis_bank`, 173.28 MHz before in runs/ooc-units.md), and its unit
+testbench passes 35 of 35 checks. The sdram clock now meets on both seeds, with the capture FIFO's block RAMs held beside the
 SDRAM pins, and the carrier bank's frame-end path no longer appears among the worst dsp
 paths. The worst dsp path of seed 2 is the engine's phase-coefficient product: an operand
 register 27 rows from its multiplier, the multiplier itself (3.07 ns, without its input and
