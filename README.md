@@ -91,6 +91,11 @@ memory table and `flow/units.csv`.
 
 ## Known issues
 
+- The release figures come from two runs: `make release` of f2a074f, and the place and route,
+  crossings, bitstream, gate-level, four-state and random-initial-value stages repeated for the
+  design of 01706e4 by the same make targets in a clean worktree and a fresh clone. One
+  `make release` of 01706e4's design on a fresh clone has not been run, and its line coverage
+  is that of f2a074f.
 - The first release run (f2a074f) missed the eth clock on seeds 3 and 4 (120.70 and
   118.69 MHz) on one path, the SPI masters' busy flag into the start sequencer's step
   enables, and its seed 1 was still routing after 84 minutes when it was stopped. 01706e4
