@@ -719,8 +719,8 @@ Found in the top-level cases
      - ``tb/unit/control`` (``tb_start_sequencer``), ``tb_top:short``,
        ``tb_top:reset_adc_bit``, ``tb_top:faults``, ``tb_top:registers``,
        ``tb_top:status_faults`` (a late sample-phase capture sets the slot alignment and the
-       DAC phase sticky bits, read over UDP). The gate-level smoke test has not been run with
-       the request.
+       DAC phase sticky bits, read over UDP), and the gate-level smoke test, which makes its
+       dsp reset with the request (runs/gate-smoke.md).
    * - DR-63
      - A dsp reset holds the frame counter at ``c``, and a timestream frame starts at hop
        ``c + 16``. It holds module 0's last warm-up window and none of the other modules',
