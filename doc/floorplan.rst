@@ -155,13 +155,16 @@ constrained by default.
 Wire use and routing time
 -------------------------
 
-The routing time of the complete image depends strongly on the seed (19.5 and 71 minutes on
-seeds 2 and 1 of b59f2d5). In both, router1 spends most of that time on its last few hundred
+The routing time of the complete image depends strongly on the seed and the netlist. Seeds 2
+and 1 of b59f2d5 took 19.5 and 71 minutes, seed 1 of f2a074f was still routing after 84
+minutes with about 200 arcs left when it was stopped, and the four seeds of the release
+design (01706e4) took 11 to 18 minutes. In both, router1 spends most of that time on its last few hundred
 arcs, while the wire use of the routed design is spread evenly over the die.
 ``flow/wire_use.py``, which ``make pnr`` runs on every routed design, counts the routing
 wires over blocks of five by five tiles. On seed 1 of b59f2d5 the busiest block (tile
 columns 50 to 54, rows 55 to 59, between the engine and the Ethernet units) uses 3,570 wires
 against a mean of 2,175, and the next four lie in the nuller regions and analysis bank A at
-3,388 to 3,564. No region stands out, so the long tail is a handful of arcs that compete for
+3,388 to 3,564. On the committed seed of the release the busiest block holds 3,550 wires
+against a mean of 2,180, at the same place. No region stands out, so the long tail is a handful of arcs that compete for
 the input wires of single cells rather than a congested region of the floorplan, and no
 region was cut back for it.
