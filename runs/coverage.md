@@ -41,8 +41,13 @@ although every case drives its writes into the synthesizer and ADC models.
 | 1 | 5586a68 with the coverage flow, not yet committed | the 15 cases before this work | 3,975 | 95.7 % | 49.7 min |
 | 2 | bd1f18f | plus `snapshot_commands`, `access_fault`, `multicast` | 4,003 | 96.4 % | 53.5 min |
 | 3 | 98004a4 | plus the short register datagram in `access_fault` | 4,006 | 96.4 % | 45.6 min |
+| 4 | f2a074f, in `make release` | 23 cases, with `order`, `power_replay` and the three timestream cases | 4,136 of 4,282 | 96.6 % | 78.9 min |
 
-The RTL is the same in all three runs. The new cases moved these files.
+The RTL is the same in runs 1 to 3. Run 4 counts the RTL of the read-order, status, timestream
+and MAC changes that were merged after run 3, so its line total differs. Every case of run 4
+passed, 1,552 checks in all, among them `registers` (57) and `snapshot` (61), which had failed
+a check in run 3. The per-file table and the uncovered lines below are those of run 3; those of
+run 4 are written to `build/release/coverage.txt` and `uncovered.txt` by `make release`. The new cases moved these files.
 
 | file | run 1 | run 3 |
 |---|---|---|
