@@ -89,7 +89,7 @@ ecppack packed the committed seed of 01706e4 into a compressed bitstream of 1,64
 | stage | commit | result | time |
 |---|---|---|---|
 | random initial values, seeds 2 and 3 (17 unit testbenches and `short` each) | f2a074f | passed | 28 min |
-| random initial values, seeds 2 and 3 | fd951d7 | RANDOM_INIT_REL2 | |
+| random initial values, seeds 2 and 3 | fd951d7 | passed, 17 unit testbenches and `short` on each seed | 22 min |
 | line coverage, all 23 top-level cases | f2a074f | passed, 4,136 of 4,282 lines (96.6 %), 1,552 checks, 0 failed | 79 min |
 | gate-level smoke test (`short` on the netlist) | f2a074f | passed, 60 of 60 | 55 min |
 | gate-level smoke test | fd951d7 | GATE_REL2 | |
