@@ -50,8 +50,8 @@ of its seeds missed the eth clock on one path, which 01706e4 fixes (01706e4 also
 top-level case `status_faults`), and the place and route,
 crossings, bitstream, gate-level, four-state and random-initial-value stages were then run
 again for the design of 01706e4 (`runs/release-1.0.md`). Later commits change only documents,
-run records and report scripts. `make ci` passes on a fresh clone of f2a074f with an empty
-HOME (9 passed, 0 failed, 10 minutes).
+run records and report scripts. `make ci` passes on fresh clones of f2a074f and eac851f with
+an empty HOME (9 passed, 0 failed, 10 minutes each).
 Simulation figures that `make release` does not make come from the commits named in their run
 records. What 1.0 contains and what it was checked with is in `doc/release_notes.rst`.
 
