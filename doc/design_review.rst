@@ -755,3 +755,15 @@ Found in the top-level cases
        changes. The bank reaches 171.4 MHz out of context.
      - ``tb/unit/synthesis`` (35 checks, every word equal to the model), the top-level
        cases, the seeds of ``make release`` (runs/release-1.0.md).
+   * - DR-66
+     - In the first release run (f2a074f) seeds 3 and 4 missed the eth clock at 120.70 and
+       118.69 MHz. The SPI masters' busy flag was decoded from their state bits beside the SPI
+       pins and routed across the die into the start sequencer's step enables, 6.8 ns of
+       routing in 8.4 ns.
+     - medium
+     - Fixed in the design. The busy flag is a flop of its own, set and cleared with the
+       state, so the path starts at a register (01706e4). All four seeds then meet, eth at
+       147.7 to 159.2 MHz.
+     - Assertion in ``control_spi_master``: the flag equals the decode of the state in every
+       cycle out of reset, in ``tb/unit/control`` and the top-level cases; the seeds of
+       runs/release-1.0.md.

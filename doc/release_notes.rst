@@ -32,6 +32,9 @@ Changes since the earlier commits
 * The snapshot FIFO block RAMs are placed beside the SDRAM pins, and the synthesis banks
   register their frame ends a cycle ahead, the two paths that set the sdram and dsp figures
   of the commit before.
+* The SPI masters keep their busy flag in a flop of their own. Decoded from their state beside
+  the SPI pins, it missed the eth clock in the start sequencer's step enables on two of the
+  four seeds of the first release run (DR-66).
 * The analysis split and the sample-path interleave are written so that Icarus compiles the
   whole design. The Verilator results are identical before and after.
 
