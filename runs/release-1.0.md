@@ -25,7 +25,13 @@ Info: 1.65 ns logic, 6.77 ns routing
 
 The busy flag was decoded from the master's three state bits beside the SPI pins and then
 routed across the die. It is now a flop of its own, set and cleared with the state, with a
-simulation assertion that it always equals the decode (01706e4). The control unit testbenches
+simulation assertion that it always equals the decode (01706e4). A copy that leaves the flag
+set at the end of a frame stops `tb_start_sequencer` on that assertion:
+
+```
+%Error: control_spi_master.sv:121: Assertion failed in tb_start_sequencer.dut.sequencer.synthesizer_spi: control_spi_master: busy flag disagrees with the state
+```
+ The control unit testbenches
 (32, 30, 48 and 44 checks), `tb_top:short` (60 checks) and `make ooc UNIT=control_top` (eth
 170.6 MHz, local 176.0 MHz against 160 MHz) pass with it. Seed 1 of f2a074f was still routing
 after 84 minutes, with about 200 arcs left, when it was stopped.
