@@ -100,7 +100,7 @@ ecppack packed the committed seed of 01706e4 into a compressed bitstream of 1,64
 | gate-level smoke test (`short` on the netlist) | f2a074f | passed, 60 of 60 | 55 min |
 | gate-level smoke test | fd951d7 | GATE_REL2 | |
 | four-state run in Icarus | f2a074f | passed, 36 of 36 | 30 min |
-| four-state run in Icarus | fd951d7 | FOURSTATE_REL2 | |
+| four-state run in Icarus | fd951d7 | passed, 36 of 36, every watched output also in the port list of the release netlist | 33 min |
 
 Every one of the 23 top-level cases passed in the coverage build of f2a074f, among them
 `registers` (57 checks) and `snapshot` (61). The coverage table and the uncovered lines with
