@@ -77,7 +77,7 @@ records. What 1.0 contains and what it was checked with is in `doc/release_notes
 | A timing budget for each external interface, assumed figures marked | met | RGMII both ways, SDRAM at the 234 degree pin clock and CAS latency 3 (smallest margin 0.16 ns, read hold with the database clock-to-out), 136 DAC pins, ADC lanes, SPI, IRIG-B | `doc/timing_budgets.rst`, `runs/sdram-pin-phase.md` |
 | Every port with its pin and I/O standard | met | 233 port bits, checked against the pin plan by `make check-pins` | `doc/pins.rst` |
 | 90 % line coverage from the testbench | met | 96.6 % (4,136 of 4,282 lines) over all 23 top-level cases at f2a074f, every case passing (1,552 checks) | `runs/release-1.0.md`, `runs/coverage.md` |
-| Gate-level smoke test on the synthesized netlist | met | 60 of 60 checks of `short` on the netlist of f2a074f, every DAC word, the latency and every datagram equal to the model, the dsp reset requested over UDP | `runs/release-1.0.md` |
+| Gate-level smoke test on the synthesized netlist | met | 60 of 60 checks of `short` on the netlists of f2a074f and fd951d7 (the release design), every DAC word, the latency and every datagram equal to the model, the dsp reset requested over UDP | `runs/release-1.0.md` |
 | No unknown control output after reset (four-state run in Icarus) | met | 36 of 36 checks at f2a074f and at fd951d7 (the release design), every watched output known from its reset to 250 us after the outputs are allowed; fails on a copy with the PHY reset left without reset | `runs/release-1.0.md`, `runs/fourstate-icarus.md` |
 | Unit testbenches and the short case with random initial values | met | 17 unit testbenches and `short` on seeds 2 and 3 (and seed 5 in CI) at f2a074f and at fd951d7 | `runs/release-1.0.md` |
 | Bitstream packs | met | 1,642,763 bytes compressed, committed seed of 01706e4, ecppack 1.4-12-ge821bcb (not committed) | `runs/release-1.0.md` |

@@ -34,6 +34,7 @@ tb_top: pass: timestream: I and Q equal the model, 1024 values (0 datagrams diff
 |---|---|---|---|---|
 | earlier record | 96304ab+changes | 1 | 57 passed, 2 failed (forced reset lost) | about 3 h |
 | release | f2a074f | 4 | 60 passed, 0 failed | 55 min |
+| release design | fd951d7 (RTL of 01706e4) | 4 | 60 passed, 0 failed | 52 min |
 
 In a trial on the netlist of 5586a68 with six simulation threads, the model ran the sample
 path at about 200 samples per second, against 23 on one thread in the earlier record. The

@@ -98,7 +98,7 @@ ecppack packed the committed seed of 01706e4 into a compressed bitstream of 1,64
 | random initial values, seeds 2 and 3 | fd951d7 | passed, 17 unit testbenches and `short` on each seed | 22 min |
 | line coverage, all 23 top-level cases | f2a074f | passed, 4,136 of 4,282 lines (96.6 %), 1,552 checks, 0 failed | 79 min |
 | gate-level smoke test (`short` on the netlist) | f2a074f | passed, 60 of 60 | 55 min |
-| gate-level smoke test | fd951d7 | GATE_REL2 | |
+| gate-level smoke test | fd951d7 | passed, 60 of 60 | 52 min |
 | four-state run in Icarus | f2a074f | passed, 36 of 36 | 30 min |
 | four-state run in Icarus | fd951d7 | passed, 36 of 36, every watched output also in the port list of the release netlist | 33 min |
 
