@@ -766,4 +766,39 @@ Found in the top-level cases
        147.7 to 159.2 MHz.
      - Assertion in ``control_spi_master``: the flag equals the decode of the state in every
        cycle out of reset, in ``tb/unit/control`` and the top-level cases; the seeds of
-       runs/release-1.0.md.
+       runs/release-1.0.md.   * - DR-67
+     - The image carries its commit in the read data of register ``0x0001_0000``. As a
+       constant, the commit was folded into the read multiplexer, so every commit gave a
+       different netlist (11 LUTs more or less), and a seed placed and routed again on a
+       commit that changed only documents gave other figures. ``make release`` of afc5c9c,
+       whose RTL is that of 01706e4, missed dsp and adc_bit on seed 1, where 01706e4 met
+       on all four seeds.
+     - medium
+     - Fixed in the design. Each bit of the commit and of the clean flag is a LUT4 whose
+       truth table is all ones or all zeros (``build_word``), which synthesis does not fold.
+       The netlist of the same RTL is the same for every commit, and only those 33 truth
+       tables differ.
+     - ``tb/unit/bridge``, ``tb_top:short`` (register ``0x0001_0000``); the truth tables of
+       the synthesized netlist give the commit.
+   * - DR-68
+     - In the release run of afc5c9c, seed 1 reached 108.38 MHz on the dsp clock. The
+       carrier synthesis bank B decoded the merge start of each module (slot, phase against
+       four origins, frame count) in four LUT levels into the clock enables of the pending
+       module and slot, which the placer put 60 tiles away (7.93 ns of routing in 9.23 ns).
+     - medium
+     - Fixed in the design. Each module's match is decoded a cycle early, at slot 3, when
+       the phase and the frame counts already hold their values for slot 4, and the merge
+       start and the pending registers take it at slot 4 as before. No output changes.
+     - ``tb/unit/synthesis`` (35 checks, every word equal to the model), the top-level
+       cases, the seeds of ``make release``.
+   * - DR-69
+     - In the same run, seed 1 reached 139.65 MHz on adc_bit against 140.02 MHz. The lane
+       trainer's tap judgement (``stable``, ``reference``) sat in the block with the
+       asynchronous reset without a reset of its own, so synthesis put the reset into its
+       enable, and the reset flop's net crossed the die into it (6.12 ns of routing).
+     - low
+     - Fixed in the design. The two registers have a block of their own that changes them
+       only in the state CHECK. The reset puts the state in IDLE at once, so no output
+       changes.
+     - ``tb/unit/adc`` (lane training over DCO phases and lane skews), the top-level cases,
+       the seeds of ``make release``.

@@ -13,7 +13,8 @@ rm -f "$OUT"/{report.json,timing.txt,$UNIT.json}
 # synthesize the unit alone
 echo "ooc: synthesizing $UNIT"
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
-TMPDIR=/tmp yosys -q -l "$OUT/yosys.log" -p "read_slang -v $cells -f $RTL_FILES --top $UNIT; \
+PRIMITIVES="-v sim/ecp5/LUT4.v --blackboxed-module LUT4"   # LUT4 is not among the Yosys black boxes
+TMPDIR=/tmp yosys -q -l "$OUT/yosys.log" -p "read_slang -v $cells $PRIMITIVES -f $RTL_FILES --top $UNIT; \
   hierarchy -check -top $UNIT; synth_ecp5 ${SYNTH_OPTIONS:--nowidelut} -top $UNIT; \
   tee -o $OUT/stat.txt stat; write_json $OUT/$UNIT.json"
 

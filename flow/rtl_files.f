@@ -85,6 +85,7 @@ rtl/eth/ethernet_mac.sv
 // bridge
 rtl/bridge/bridge_handshake.sv
 rtl/bridge/bridge_reply_memory.sv
+rtl/bridge/build_word.sv
 rtl/bridge/register_bridge.sv
 
 // timestream

@@ -5,5 +5,6 @@ sim/ecp5/DELAYF.v
 sim/ecp5/DP16KD.v
 sim/ecp5/EHXPLLL.v
 sim/ecp5/IDDRX1F.v
+sim/ecp5/LUT4.v
 sim/ecp5/MULT18X18D.v
 sim/ecp5/ODDRX1F.v

@@ -16,7 +16,10 @@ if {[info exists ::env(BUILD_COMMIT)]} {
 
 # read the design against the primitive black boxes
 set cells [exec yosys-config --datdir]/ecp5/cells_bb.v
-read_slang --best-effort-hierarchy -v $cells -f $rtl_files --top $top {*}$identity
+# LUT4 is not among the Yosys black boxes; the project's model gives its ports, and the
+# front end keeps it a black box, which synth_ecp5 then takes as its own cell
+set primitives {-v sim/ecp5/LUT4.v --blackboxed-module LUT4}
+read_slang --best-effort-hierarchy -v $cells {*}$primitives -f $rtl_files --top $top {*}$identity
 hierarchy -check -top $top
 
 # keep the top-level instances and the units of the estimate table apart

@@ -130,6 +130,20 @@ module lane_trainer #(
         end
     end
 
+    // Judge the words of a tap. These two registers change only in CHECK, and the reset
+    // returns the state to IDLE at once, so they need no reset term. Kept in the block
+    // below, they took the reset into the enable of stable, which set the adc_bit figure
+    // of a seed on the complete image.
+    always_ff @(posedge clk)
+        if (state == CHECK && strobe) begin
+            if (word_count == 0) begin
+                reference <= word;
+                stable <= one_bit;
+            end else if (!same) begin
+                stable <= 1'b0;
+            end
+        end
+
     wire [TAP_BITS:0] longer = run_length + 1'b1;
     wire [TAP_BITS:0] centre = best_start + (best_length >> 1);
 
@@ -187,16 +201,10 @@ module lane_trainer #(
                         end
                     end
 
-                // Stable means the same one-bit-high word every time
+                // Stable means the same one-bit-high word every time (see below)
                 CHECK:
                     if (strobe) begin
                         word_count <= word_count + 1'b1;
-                        if (word_count == 0) begin
-                            reference <= word;
-                            stable <= one_bit;
-                        end else if (!same) begin
-                            stable <= 1'b0;
-                        end
                         if (word_count == 6'(CHECK_WORDS - 1)) begin
                             word_count <= '0;
                             state <= SCORE;

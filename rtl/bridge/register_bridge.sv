@@ -857,6 +857,16 @@ module register_bridge #(
   assign reply_destination_port = source_port;
   assign reply_source_port      = 16'(REGISTER_PORT);
 
+  // The build word keeps the commit in LUT truth tables, so that the netlist is the same
+  // for every commit of the same RTL.
+  logic [31:0] build_commit;
+  logic        build_dirty;
+
+  build_word #(.WIDTH(33), .VALUE({BUILD_DIRTY, BUILD_COMMIT})) identity (
+    .select(eth_select),
+    .value ({build_dirty, build_commit})
+  );
+
   // decode the eth space, then select
   always_ff @(posedge clk_eth) begin
     eth_read_only <= 1'b1;
@@ -880,8 +890,8 @@ module register_bridge #(
     endcase
 
     case (eth_select)
-      4'd0:    eth_read_data <= BUILD_COMMIT;
-      4'd1:    eth_read_data <= {15'd0, BUILD_DIRTY, 8'd1, 8'(DETECTORS_PER_MODULE)};
+      4'd0:    eth_read_data <= build_commit;
+      4'd1:    eth_read_data <= {15'd0, build_dirty, 8'd1, 8'(DETECTORS_PER_MODULE)};
       4'd2:    eth_read_data <= {28'd0, sequencer_step};
       4'd3:    eth_read_data <= {24'd0, domain_seen};
       4'd4:    eth_read_data <= known ? last : 32'd0;

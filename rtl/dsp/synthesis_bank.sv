@@ -68,17 +68,25 @@ module synthesis_bank
       end
   end
 
-  // start the merge of the newest frame at period e + 134
-  logic       merge_start;
-  logic       merge_buffer;
-  logic [1:0] pending_module;
-  logic [3:0] pending_slot;
+  // Start the merge of the newest frame at period e + 134. The phase holds from slot 0 to
+  // slot 5 and the counts from slot 1 to slot 0, so the match of each module is decoded at
+  // slot MERGE_SLOT - 2 and taken a cycle later. The decode in the same cycle as the
+  // enables of the pending registers set the dsp figure of a seed on the complete image.
+  logic [LOCAL_MODULES-1:0] merge_due;
+  logic                     merge_start;
+  logic                     merge_buffer;
+  logic [1:0]               pending_module;
+  logic [3:0]               pending_slot;
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < LOCAL_MODULES; c++)
+      merge_due[c] <= !reset && slot == 3'(MERGE_SLOT - 2) && phase == origin(c) + 8'(SYNTHESIS_START)
+                      && frames[c] != 5'd0;
 
   always_ff @(posedge clk) begin
     merge_start <= 1'b0;
     for (int c = 0; c < LOCAL_MODULES; c++)
-      if (!reset && slot == 3'(MERGE_SLOT - 1) && phase == origin(c) + 8'(SYNTHESIS_START)
-          && frames[c] != 5'd0) begin
+      if (!reset && merge_due[c]) begin
         merge_start    <= 1'b1;
         merge_buffer   <= c[0];
         pending_module <= 2'(c);

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/../../.."
 build=${BUILD_DIR:-build/bridge/unit}
 fault=${1:-}
 rtl="rtl/bridge/bridge_handshake.sv rtl/bridge/bridge_reply_memory.sv rtl/bridge/register_bridge.sv"
-sources="$rtl rtl/control/control_synchronizer.sv rtl/control/control_local_registers.sv"
+sources="sim/ecp5/LUT4.v rtl/bridge/build_word.sv $rtl rtl/control/control_synchronizer.sv rtl/control/control_local_registers.sv"
 mkdir -p "$build"
 
 # plant a fault in a copy of the RTL when asked
@@ -41,8 +41,8 @@ if [ -n "$fault" ]; then
     echo "0 passed, 1 failed"
     exit 1
   fi
-  sources="$planted/bridge_handshake.sv $planted/bridge_reply_memory.sv $planted/register_bridge.sv
-    rtl/control/control_synchronizer.sv $planted/control_local_registers.sv"
+  sources="sim/ecp5/LUT4.v rtl/bridge/build_word.sv $planted/bridge_handshake.sv $planted/bridge_reply_memory.sv
+    $planted/register_bridge.sv rtl/control/control_synchronizer.sv $planted/control_local_registers.sv"
   build="$build/fault_$fault"
   mkdir -p "$build"
 fi

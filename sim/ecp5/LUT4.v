@@ -1,0 +1,23 @@
+`timescale 1ns / 1ps
+
+// ECP5 LUT4 behavioural model
+
+module LUT4 #(
+    parameter [15:0] INIT = 16'h0000
+) (
+    input  A,
+    input  B,
+    input  C,
+    input  D,
+    output Z
+);
+
+    // Select down the truth table from D to A. A select at X gives a known output when
+    // both halves agree, as the cell does.
+    wire [7:0] by_d = D ? INIT[15:8] : INIT[7:0];
+    wire [3:0] by_c = C ? by_d[7:4] : by_d[3:0];
+    wire [1:0] by_b = B ? by_c[3:2] : by_c[1:0];
+
+    assign Z = A ? by_b[1] : by_b[0];
+
+endmodule
