@@ -15,7 +15,7 @@ module build_word #(
 );
 
   for (genvar i = 0; i < WIDTH; i++) begin : gen_bit
-    LUT4 #(.INIT(VALUE[i] ? 16'hFFFF : 16'h0000)) bit_table (
+    LUT4 #(.INIT({16{VALUE[i]}})) bit_table (
       .A(select[0]), .B(select[1]), .C(select[2]), .D(select[3]), .Z(value[i])
     );
   end
