@@ -766,7 +766,8 @@ Found in the top-level cases
        147.7 to 159.2 MHz.
      - Assertion in ``control_spi_master``: the flag equals the decode of the state in every
        cycle out of reset, in ``tb/unit/control`` and the top-level cases; the seeds of
-       runs/release-1.0.md.   * - DR-67
+       runs/release-1.0.md.
+   * - DR-67
      - The image carries its commit in the read data of register ``0x0001_0000``. As a
        constant, the commit was folded into the read multiplexer, so every commit gave a
        different netlist (11 LUTs more or less), and a seed placed and routed again on a
@@ -778,8 +779,12 @@ Found in the top-level cases
        truth table is all ones or all zeros (``build_word``), which synthesis does not fold.
        The netlist of the same RTL is the same for every commit, and only those 33 truth
        tables differ.
-     - ``tb/unit/bridge``, ``tb_top:short`` (register ``0x0001_0000``); the truth tables of
-       the synthesized netlist give the commit.
+     - ``tb/unit/bridge``, ``tb_top:short`` (register ``0x0001_0000``). The 33 truth tables of
+       the netlist synthesized in ``make release`` of be7c087 were read once: they give
+       ``0xbe7c0872`` and a clean tree. The netlists
+       of 33fd012 and be7c087 are equal except those truth tables, and ``make release``
+       placed all 116,035 cells of seed 1 on the same sites in both, with the same figures on
+       every seed (runs/release-1.0.md).
    * - DR-68
      - In the release run of afc5c9c, seed 1 reached 108.38 MHz on the dsp clock. The
        carrier synthesis bank B decoded the merge start of each module (slot, phase against

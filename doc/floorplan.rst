@@ -45,7 +45,7 @@ tile column at a time until it holds the unit's multipliers and block RAMs plus 
 each, and until the unit's flip-flops and LUTs would fill no more than three quarters of
 those in it. The last unit of a band takes the rest of the band with no spare block.
 
-The regions printed by ``make pnr`` for the release commit f2a074f, the same on every seed,
+The regions printed by ``make pnr`` for the release commit be7c087, the same on every seed,
 are:
 
 .. list-table::
@@ -69,7 +69,7 @@ are:
      - 0 to 28
      - 18 of 31
      - 28 of 31
-     - 9,405 of 15,000
+     - 9,409 of 15,000
    * - Analysis bank B
      - 0 to 52
      - 29 to 52
@@ -81,13 +81,13 @@ are:
      - 29 to 52
      - 18 of 30
      - 28 of 30
-     - 9,405 of 12,672
+     - 9,409 of 12,672
    * - Carrier bank A
      - 0 to 44
      - 53 to 93
      - 18 of 19
      - 28 of 38, and 3 of the snapshot unit
-     - 9,405 of 13,072
+     - 9,409 of 13,072
    * - Detector engine
      - 45 to 69
      - 53 to 93
@@ -99,7 +99,7 @@ are:
      - 53 to 93
      - 18 of 23
      - 28 of 46
-     - 9,405 of 16,720
+     - 9,409 of 16,720
 
 What is constrained
 -------------------
@@ -157,14 +157,16 @@ Wire use and routing time
 
 The routing time of the complete image depends strongly on the seed and the netlist. Seeds 2
 and 1 of b59f2d5 took 19.5 and 71 minutes, seed 1 of f2a074f was still routing after 84
-minutes with about 200 arcs left when it was stopped, and the four seeds of the release
-design (01706e4) took 11 to 18 minutes. In both, router1 spends most of that time on its last few hundred
-arcs, while the wire use of the routed design is spread evenly over the die.
+minutes with about 200 arcs left when it was stopped, and seeds 1, 2 and 4 of the release
+took 14 to 18 minutes and seed 3 took 59, of which 42 on its last 634 arcs. In each long
+run router1 spends most of its time on its last few hundred arcs, while the wire use of the
+routed design is spread evenly over the die.
 ``flow/wire_use.py``, which ``make pnr`` runs on every routed design, counts the routing
 wires over blocks of five by five tiles. On seed 1 of b59f2d5 the busiest block (tile
 columns 50 to 54, rows 55 to 59, between the engine and the Ethernet units) uses 3,570 wires
 against a mean of 2,175, and the next four lie in the nuller regions and analysis bank A at
-3,388 to 3,564. On the committed seed of the release the busiest block holds 3,550 wires
-against a mean of 2,180, at the same place. No region stands out, so the long tail is a handful of arcs that compete for
+3,388 to 3,564. On the committed seed of the release the busiest block (columns 50 to 54,
+rows 60 to 64) holds 3,434 wires against a mean of 2,171, and on seed 3 the busiest holds
+1.65 times the mean, against 1.58 to 1.62 on the other three. No region stands out, so the long tail is a handful of arcs that compete for
 the input wires of single cells rather than a congested region of the floorplan, and no
 region was cut back for it.

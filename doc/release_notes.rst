@@ -5,7 +5,7 @@ Release 1.0
 -----------
 
 Release 1.0 is the production image of the eight-module readout board on the
-LFE5U-85F-8BG756 at commit 01706e4. It holds every unit of the requirements at full
+LFE5U-85F-8BG756 at commit be7c087. It holds every unit of the requirements at full
 size: the ADC deserializers with lane training, two analysis banks of four modules, the
 detector engine with 64 detectors per module, two nuller and two carrier synthesis banks,
 the DAC formatters and I/O registers, the clock monitor and fault state machine, the
@@ -37,26 +37,34 @@ Changes since the earlier commits
   four seeds of the first release run (DR-66).
 * The analysis split and the sample-path interleave are written so that Icarus compiles the
   whole design. The Verilator results are identical before and after.
+* The commit and clean flag of register ``0x0001_0000`` are held in LUT truth tables, so that
+  the netlist of the same RTL, and with it the place and route of every seed, is the same
+  for every commit (DR-67). As a constant, the commit had drawn a new placement for every
+  commit, and a commit that changed only documents missed two clocks on the committed seed.
+* The synthesis banks decode each module's merge start a cycle early (DR-68), and the lane
+  trainer's tap judgement has no reset term in its enable (DR-69), the two paths that missed
+  in that run.
 
 What it was checked with
 ------------------------
 
-The release runs are recorded in runs/release-1.0.md. In short:
+The release runs are recorded in runs/release-1.0.md. Every result in this list except the
+first and the last comes from one ``make release`` on a fresh clone of be7c087:
 
 * ``make ci`` on a fresh clone with an empty HOME: lint, the model tests, 17 unit testbenches,
   the short top-level case against the model, synthesis, the pin check, ecppack of the packed
   design and six planted faults, 9 stages passed.
-* Every top-level case (23 at f2a074f) through the board's pins against the bit-exact model,
-  in the coverage build: 1,552 checks, none failed, and 96.6 % of the RTL lines hit. The case
-  ``status_faults`` of 01706e4 passed 57 checks on its own.
-* The unit testbenches and the short case with random initial values on seeds 2, 3 and 5.
+* Every top-level case (24) through the board's pins against the bit-exact model, in the
+  coverage build: 1,609 checks, none failed, and 96.6 % (4,145 of 4,293 lines) of the RTL lines hit.
+* The unit testbenches and the short case with random initial values on seeds 2 and 3 (and
+  on seed 5 in ``make ci``).
 * The short case on the synthesized netlist: 60 of 60 checks.
 * The top level in Icarus with every register that no reset sets at X: no watched output
   unknown after its reset, 36 of 36 checks.
-* Place and route of 01706e4 on seeds 1 to 4 with the floorplan and without
-  ``--timing-allow-fail``: every clock met with hold on all four, the DAC and ADC registers in
-  their I/O cells, every clock crossing within its limit in the routed design of seed 1, and
-  a bitstream of 1,642,763 bytes from ecppack.
+* Place and route on seeds 1 to 4 with the floorplan and without ``--timing-allow-fail``:
+  every clock met with hold on all four, the DAC and ADC registers in their I/O cells, every
+  clock crossing within its limit in the routed design of seed 1, and a bitstream of
+  1,638,553 bytes from ecppack.
 * The nulling of the model's resonator plant (worst carrier 57.7 dB down), the snapshot path
   over all 64 MB, and the timestream and readback rates, each in its own run record.
 

@@ -475,7 +475,7 @@ Flow and closure
        error bounds of the specification, the carrier limit and the warm-up.
      - DR-30, DR-31, DR-32
      - CI
-     - passes, 74 tests (CI of f2a074f)
+     - passes, 74 tests (CI of be7c087)
    * - ``make model``
      - The Murphi models of the register bridge and the SDRAM controller, the bridge with a
        power-up in place of the eth reset, the three configurations that keep
@@ -495,21 +495,21 @@ Flow and closure
        I/O standard.
      - Pins, DR-07
      - CI
-     - passes (CI of f2a074f)
+     - passes (CI of be7c087)
    * - Routed crossing bounds
      - Each crossing of `Clocks and resets <clocks_resets.rst>`_ against its bound in the
        routed design, recorded under runs/.
      - Crossings, DR-11, DR-14, DR-19
      - Release
-     - passes, 80 of 80 lines on seed 1 of 01706e4, figures in the crossing table
-       (runs/release-1.0.md)
+     - passes, 80 of 80 lines on seed 1 in ``make release`` of be7c087, figures in the
+       crossing table (runs/release-1.0.md)
    * - ``make fourstate``
      - The top level in Icarus from configuration to 250 µs after the outputs are first
        allowed, with no watched output unknown after its reset (see `Four-state run`_).
      - Sign-off
      - Release
-     - passes, 36 checks, 30 minutes in ``make release`` of f2a074f, and fails on the planted
-       PHY reset fault
+     - passes, 36 checks, 35 minutes in ``make release`` of be7c087, and fails on the
+       planted PHY reset fault
    * - ``make coverage``
      - Every case of ``tb/top/cases.txt`` is built with Verilator line coverage and run, three
        at a time, and the files of both passes of every case are merged with
@@ -521,8 +521,8 @@ Flow and closure
        lines and their reasons.
      - Sign-off
      - Release
-     - passes, 4,136 of 4,282 lines (96.6 %) over 23 cases in ``make release`` of f2a074f,
-       every case passing
+     - passes, 96.6 % (4,145 of 4,293 lines) over 24 cases in ``make release`` of be7c087, every case
+       passing
    * - Release closure runs
      - All clocks met, hold too, on the committed seed and on at least one of three others,
        all four reported. 90 % line coverage. The smoke test on the synthesized netlist. A
@@ -530,10 +530,9 @@ Flow and closure
        packs.
      - Sign-off
      - Release
-     - passes for 01706e4: every clock met with hold on all four seeds, the crossings
-       within their limits and the bitstream packed; coverage 96.6 %, the smoke test 60 of
-       60 and the four-state run 36 of 36 in ``make release`` of f2a074f, which missed the
-       eth clock on seeds 3 and 4 (runs/release-1.0.md)
+     - passes in ``make release`` of be7c087: every clock met with hold on all four seeds,
+       the crossings within their limits, the bitstream packed, coverage 96.6 %, the
+       smoke test 60 of 60 and the four-state run 36 of 36 (runs/release-1.0.md)
 
 Four-state run
 --------------

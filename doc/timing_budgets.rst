@@ -7,8 +7,8 @@ time the relationship between a pin and its clock, so each interface is budgeted
 hand. A budget starts from the clock relationship at the pins, takes off every term and
 ends with its margin.
 
-A figure marked "routed" comes from seed 1 of commit b59f2d5 (seed 2 gives the same unless
-stated), through ``flow/dac_skew.py``, ``flow/check_io_cells.py`` or ``make crossings``. Every
+A figure marked "routed" comes from seed 1 of the release commit be7c087 in ``make release``
+(the other seeds give the same unless stated), through ``flow/dac_skew.py``, ``flow/check_io_cells.py`` or ``make crossings``. Every
 other figure is assumed, and its source is named. Figures of the FPGA's I/O cells are taken
 from the Project Trellis timing database for speed grade 8, the data that nextpnr's own
 timing model is built from. They must be replaced by the pin-referred figures of the "ECP5
@@ -55,7 +55,7 @@ half a dac period (12.5 ns) later, on the falling edge. The DAC sees 12.5 ns of 
    * - Routed clock-to-pin spread within one bus
      - 0.00
      - 0.00
-     - routed, seeds 1 and 2
+     - routed, seeds 1 to 4
    * - Clock tree skew within one bank, which nextpnr's model gives as zero
      - -0.20
      - -0.20
@@ -95,7 +95,7 @@ most 3.6 degrees from one build to the next.
      - Source
    * - Routed clock-to-pin spread over the eight buses
      - 0.00
-     - routed, seeds 1 and 2
+     - routed, seeds 1 to 4
    * - Clock tree skew between banks 1 to 4, which nextpnr's model gives as zero
      - 0.50
      - assumed, data sheet to replace
@@ -115,7 +115,7 @@ most 3.6 degrees from one build to the next.
 The routed clock-to-pin delay of each of the 136 pins is the delay of the dac clock from its
 DCSC to the pin's I/O cell plus the route from the I/O cell to the pad, walked over the pips
 of the routed design by ``flow/dac_skew.py`` in ``make pnr``. Every pin has 0.400 ns (0.300 ns
-of clock routing and 0.100 ns to the pad) on both seeds. The check fails when the spread
+of clock routing and 0.100 ns to the pad) on all four seeds. The check fails when the spread
 within a bus exceeds 1.0 ns or the spread over all eight buses exceeds 2.0 ns. Note that
 nextpnr gives every pip of the primary clock network the same delay, so the routed figures
 show the shape of each pin's clock path (a DCSC, quadrant, spine and branch path of six pips)
@@ -483,7 +483,7 @@ IRIG-B
 The IRIG-B level passes a two-flop synchronizer in dsp and is sampled once per sample period,
 so every pulse width is measured in whole periods of 50 ns. A symbol is accepted within a
 tenth of a bit (1 ms) of its nominal width, and the budget is that window against the
-measuring error. The routed delay from the pin to the synchronizer is 4.53 to 5.06 ns (routed,
+measuring error. The routed delay from the pin to the synchronizer is 3.51 to 4.03 ns (routed,
 crossing X29), the same for both edges of a pulse, so it does not change a width.
 
 .. list-table::

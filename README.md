@@ -43,15 +43,12 @@ commit it was built from and whether the tree was clean, readable at register
 
 ## Status
 
-Release 1.0 is the design of commit 01706e4. Every unit of the requirements is built at full
-size. `make release` ran on a fresh clone of f2a074f with an empty build folder on a
-15-core, 48 GB machine of the `chip` kind and took 98 minutes, its stages side by side. Two
-of its seeds missed the eth clock on one path, which 01706e4 fixes (01706e4 also adds the
-top-level case `status_faults`), and the place and route,
-crossings, bitstream, gate-level, four-state and random-initial-value stages were then run
-again for the design of 01706e4 (`runs/release-1.0.md`). Later commits change only documents,
-run records and report scripts. `make ci` passes on fresh clones of f2a074f and eac851f with
-an empty HOME (9 passed, 0 failed, 10 minutes each).
+Release 1.0 is commit be7c087. Every unit of the requirements is built at full size.
+`make release` ran on a fresh clone of be7c087 with an empty build folder on a 15-core,
+48 GB machine of the `chip` kind and took 101 minutes, its stages side by side, and every
+figure of the table below that names `runs/release-1.0.md` comes from that one run. Later
+commits change only documents and run records. `make ci` passes on a fresh clone of
+be7c087 with an empty HOME (9 passed, 0 failed, 12 minutes with the release run beside it).
 Simulation figures that `make release` does not make come from the commits named in their run
 records. What 1.0 contains and what it was checked with is in `doc/release_notes.rst`.
 
@@ -70,45 +67,42 @@ records. What 1.0 contains and what it was checked with is in `doc/release_notes
 | Snapshot readback while the timestream flows | measured | 8.87 M words/s (35.5 MB/s) at the RGMII pins with two requests in flight, no timestream frame lost | `runs/tb-top-ethernet.md` (`rates`, `errors`) |
 | Reset of each domain alone, with an access in the first cycle after it | met in simulation | eth_rx, eth, sdram, dsp, adc_bit and dac; first dsp access 8 eth cycles after a requested dsp reset ends | `runs/tb-top-status.md`, `runs/tb-top-ethernet.md` (`resets`) |
 | Drifting clocks | met in simulation | RXC and local oscillator at +-100 ppm, no timestream frame lost or duplicated | `runs/tb-top-ethernet.md` (`drift`) |
-| Every unit a third faster than its clock out of context | met | dsp units 160 MHz and above (analysis bank 189.9, synthesis bank 171.4, detector engine 168.9, decimator 166.8 MHz), eth units 167 MHz and above, SDRAM controller 139.2 MHz against 133 MHz | `runs/ooc-units.md`, `runs/ooc-engine-read-hold.md`, `runs/ooc-network-units.md`, `runs/fourstate-icarus.md`, `runs/pnr-frame-ends-guests.md`, `runs/tb-top-timestream-cases.md` |
-| Every clock met with hold on the committed seed and one other of four, no allow-fail option | met on all four seeds of 01706e4 | committed seed 1: dsp 122.99, eth 147.73, eth_rx 175.38, sdram 131.49, adc_bit 146.20, dac 112.47, local 127.24 MHz; seeds 2 to 4 meet too (dsp 120.6 to 130.5, eth 150.6 to 159.2 MHz); 0 hold violations on every seed; 37 to 42 minutes per seed | `runs/release-1.0.md` |
+| Every unit a third faster than its clock out of context | met | dsp units 160 MHz and above (analysis bank 189.9, synthesis bank 178.7, detector engine 168.9, decimator 166.8 MHz), eth units 167 MHz and above (register bridge 173.5 MHz), lane trainer 214.6 MHz against 187 MHz, SDRAM controller 139.2 MHz against 133 MHz | `runs/ooc-units.md`, `runs/ooc-engine-read-hold.md`, `runs/ooc-network-units.md`, `runs/ooc-seed1-paths.md`, `runs/fourstate-icarus.md`, `runs/pnr-frame-ends-guests.md`, `runs/tb-top-timestream-cases.md` |
+| Every clock met with hold on the committed seed and one other of four, no allow-fail option | met on all four seeds | committed seed 1: dsp 125.30, eth 154.51, eth_rx 182.35, sdram 128.98, adc_bit 159.03, dac 104.46, local 146.80 MHz; seeds 2 to 4 meet too (dsp 124.2 to 130.8, eth 134.3 to 150.7, adc_bit 142.4 to 193.0 MHz); 0 hold violations on every seed; 43 to 91 minutes per seed | `runs/release-1.0.md` |
 | DAC and ADC registers in their I/O cells | met | 128 DAC data registers, 8 forwarded-clock ODDRX1F and the 8 lanes' DELAYF and IDDRX1F at their own pins | `runs/release-1.0.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | X1 to X43, 80 lines, each with its own largest routed delay (and smallest where the table bounds it) on seed 1 of 01706e4, 0 over their limits; tightest X3, 2.56 ns against 3.5 ns | `doc/clocks_resets.rst`, `runs/release-1.0.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | X1 to X43, 80 lines, each with its own largest routed delay (and smallest where the table bounds it) on seed 1, 0 over their limits; tightest X3, 2.46 ns against 3.5 ns | `doc/clocks_resets.rst`, `runs/release-1.0.md` |
 | A timing budget for each external interface, assumed figures marked | met | RGMII both ways, SDRAM at the 234 degree pin clock and CAS latency 3 (smallest margin 0.16 ns, read hold with the database clock-to-out), 136 DAC pins, ADC lanes, SPI, IRIG-B | `doc/timing_budgets.rst`, `runs/sdram-pin-phase.md` |
 | Every port with its pin and I/O standard | met | 233 port bits, checked against the pin plan by `make check-pins` | `doc/pins.rst` |
-| 90 % line coverage from the testbench | met | 96.6 % (4,136 of 4,282 lines) over all 23 top-level cases at f2a074f, every case passing (1,552 checks) | `runs/release-1.0.md`, `runs/coverage.md` |
-| Gate-level smoke test on the synthesized netlist | met | 60 of 60 checks of `short` on the netlists of f2a074f and fd951d7 (the release design), every DAC word, the latency and every datagram equal to the model, the dsp reset requested over UDP | `runs/release-1.0.md` |
-| No unknown control output after reset (four-state run in Icarus) | met | 36 of 36 checks at f2a074f and at fd951d7 (the release design), every watched output known from its reset to 250 us after the outputs are allowed; fails on a copy with the PHY reset left without reset | `runs/release-1.0.md`, `runs/fourstate-icarus.md` |
-| Unit testbenches and the short case with random initial values | met | 17 unit testbenches and `short` on seeds 2 and 3 (and seed 5 in CI) at f2a074f and at fd951d7 | `runs/release-1.0.md` |
-| Bitstream packs | met | 1,642,763 bytes compressed, committed seed of 01706e4, ecppack 1.4-12-ge821bcb (not committed) | `runs/release-1.0.md` |
+| 90 % line coverage from the testbench | met | 96.6 % (4,145 of 4,293 lines) over all 24 top-level cases, every case passing (1,609 checks) | `runs/release-1.0.md`, `runs/coverage.md` |
+| Gate-level smoke test on the synthesized netlist | met | 60 of 60 checks of `short` on the netlist, every DAC word, the latency and every datagram equal to the model, the dsp reset requested over UDP | `runs/release-1.0.md`, `runs/gate-smoke.md` |
+| No unknown control output after reset (four-state run in Icarus) | met | 36 of 36 checks, every watched output known from its reset to 250 us after the outputs are allowed; fails on a copy with the PHY reset left without reset | `runs/release-1.0.md`, `runs/fourstate-icarus.md` |
+| Unit testbenches and the short case with random initial values | met | 17 unit testbenches and `short` on seeds 2 and 3 (and seed 5 in CI) | `runs/release-1.0.md` |
+| Bitstream packs | met | 1,638,553 bytes compressed, committed seed, ecppack 1.4-12-ge821bcb (not committed) | `runs/release-1.0.md` |
 
-Utilization of the committed seed after place and route (01706e4): 51,840 logic cells
-(62.0 %), 63,193 flip-flops (75.6 %), 179 of 208 block RAMs (86 %), 121 of 156 multipliers
-(78 %), 233 of 365 I/O. Synthesis gives 47,788 LUTs. The units table of the requirements
+Utilization of the committed seed after place and route: 51,895 logic cells (62.0 %),
+63,201 flip-flops (75.6 %), 179 of 208 block RAMs (86 %), 121 of 156 multipliers (78 %), 233
+of 365 I/O. Synthesis gives 47,835 LUTs. The units table of the requirements
 estimated 51,200 LUTs, 144 RAMs and 104 multipliers; the synthesis banks take 28 RAMs each
 against 19 (nine frame slots, exact bin sums, the prototype ROM), see the specification's
 memory table and `flow/units.csv`.
 
 ## Known issues
 
-- The release figures come from two runs: `make release` of f2a074f, and the place and route,
-  crossings, bitstream, gate-level, four-state and random-initial-value stages repeated for the
-  design of 01706e4 by the same make targets in a clean worktree and a fresh clone. One
-  `make release` of 01706e4's design on a fresh clone has not been run, and its line coverage
-  is that of f2a074f.
-- The first release run (f2a074f) missed the eth clock on seeds 3 and 4 (120.70 and
-  118.69 MHz) on one path, the SPI masters' busy flag into the start sequencer's step
-  enables, and its seed 1 was still routing after 84 minutes when it was stopped. 01706e4
-  keeps the flag in a flop and meets on all four seeds. Its coverage was not measured again,
-  since its RTL differs only in that flop.
-- The dsp clock keeps 0.5 to 8.8 % of margin on the four seeds of 01706e4 (2.5 % on the
-  committed seed). The worst dsp paths are the
-  engine's phase-coefficient product, whose multiplier runs without its input and output
-  registers and whose operands sit up to 27 rows away, and routes inside the synthesis
-  banks. The eth clock keeps 18 to 27 %.
-- Routing time depends strongly on the seed. Router1 spends most of a long run on its last
-  few hundred arcs, while the wire use is spread evenly over the die (busiest 5 x 5 block at
-  1.6 times the mean, `flow/wire_use.py`), so no region of the floorplan was relieved for it.
+- The place and route of a seed drew other figures for every commit until the commit left
+  the netlist (DR-67). `make release` of afc5c9c, whose RTL was that of 01706e4 that had met
+  on all four seeds, missed dsp (108.4 MHz) and adc_bit (139.6 MHz) on the committed seed.
+  The commit is now held in LUT truth tables and the two paths are registered (DR-68,
+  DR-69), but the margins that remain are thin on some seeds: adc_bit 1.7 % and dsp 3.5 % on
+  seed 2, eth 7.5 % on seed 4, dsp 4.4 % on the committed seed. A change of RTL anywhere
+  draws a new placement, and any of these clocks can then miss on a given seed. The worst
+  dsp paths move between the decimator, the IRIG-B decoder, the engine's phase-coefficient
+  product (whose multiplier runs without its input and output registers, with operands up
+  to 21 rows away) and the synthesis banks.
+- Routing time depends strongly on the seed. In the release run seed 3 routed in 59 minutes
+  against 14 to 18 for the others, 42 of them on its last 634 arcs, while its wire use is as
+  even as on the other seeds (busiest 5 x 5 block at 1.65 times the mean, `flow/wire_use.py`),
+  so no region of the floorplan was relieved for it. `make release` takes as long as its
+  slowest seed or its coverage stage.
 - In the coverage build of `tb_top:snapshot` the SDRAM device model flags a hold violation
   when the forced sdram reset clears the controller's pins in the middle of a burst. That
   build leaves the dsp reset 136 samples earlier than the normal build, which comes from
@@ -139,7 +133,9 @@ memory table and `flow/units.csv`.
   and sets midscale (0x8000) asynchronously. Nothing on the board programs the DACs.
 - The behaviour of ODDRX1F, IDDRX1F, DELAYF, DCSC and DP16KD is taken from the project's
   simulation models and Yosys's mappings, not confirmed on hardware or against the vendor's
-  models.
+  models. The gate-level stage takes the project's model of every primitive ahead of Yosys's
+  cell of the same name, and since the build word (DR-67) that includes LUT4, so every LUT of
+  the netlist runs on the project's four-line LUT4 model, not on Yosys's.
 - The four-state run takes about 30 to 40 minutes in Icarus, so it runs in `make release`
   and not in CI. The Icarus runs start at X, and the C++ harnesses of `tb/unit/engine` and
   `tb/unit/sample_path` start at zero, not at random values.

@@ -42,12 +42,16 @@ although every case drives its writes into the synthesizer and ADC models.
 | 2 | bd1f18f | plus `snapshot_commands`, `access_fault`, `multicast` | 4,003 | 96.4 % | 53.5 min |
 | 3 | 98004a4 | plus the short register datagram in `access_fault` | 4,006 | 96.4 % | 45.6 min |
 | 4 | f2a074f, in `make release` | 23 cases, with `order`, `power_replay` and the three timestream cases | 4,136 of 4,282 | 96.6 % | 78.9 min |
+| 5 | be7c087, in `make release` (release 1.0) | 24 cases, with `status_faults` | 4,145 of 4,293 | 96.6 % | 93.8 min |
 
 The RTL is the same in runs 1 to 3. Run 4 counts the RTL of the read-order, status, timestream
 and MAC changes that were merged after run 3, so its line total differs. Every case of run 4
 passed, 1,552 checks in all, among them `registers` (57) and `snapshot` (61), which had failed
-a check in run 3. The per-file table and the uncovered lines below are those of run 3; those of
-run 4 are written to `build/release/coverage.txt` and `uncovered.txt` by `make release`. The new cases moved these files.
+a check in run 3. Run 5 is the coverage stage of release 1.0: every one of the 24 cases
+passed, 1,609 checks in all, and 148 lines stay uncovered. The per-file table below is that of
+run 5. The groups of uncovered lines are those of run 3, with their line numbers of that run;
+the lane trainer's lines are now 262, 299 and 322-323, and run 5's own list is written to
+`build/release/uncovered.txt` by `make release`. The new cases moved these files.
 
 | file | run 1 | run 3 |
 |---|---|---|
@@ -101,11 +105,15 @@ back stale or malformed.
 
 ## Per-file table
 
+Run 5 (`make release` of be7c087). Files with no coverable line (packages, instances and
+assigns only) are left out.
+
 | file | lines | hit | share |
 |---|---|---|---|
 | `rtl/clock/bit_sync.sv` | 6 | 6 | 100.0% |
 | `rtl/clock/clock_divider.sv` | 4 | 4 | 100.0% |
 | `rtl/clock/dac_phase.sv` | 11 | 11 | 100.0% |
+| `rtl/clock/fault_hold.sv` | 9 | 9 | 100.0% |
 | `rtl/clock/power_on_reset.sv` | 7 | 7 | 100.0% |
 | `rtl/clock/reset_sync.sv` | 11 | 11 | 100.0% |
 | `rtl/clock/reset_sync_copies.sv` | 17 | 17 | 100.0% |
@@ -114,7 +122,7 @@ back stale or malformed.
 | `rtl/clock/slot_repeater.sv` | 8 | 8 | 100.0% |
 | `rtl/io/dac_bus_io.sv` | 5 | 5 | 100.0% |
 | `rtl/adc/adc_gearbox.sv` | 17 | 17 | 100.0% |
-| `rtl/adc/lane_trainer.sv` | 175 | 171 | 97.7% |
+| `rtl/adc/lane_trainer.sv` | 177 | 173 | 97.7% |
 | `rtl/adc/sample_reader.sv` | 41 | 41 | 100.0% |
 | `rtl/adc/sample_ring.sv` | 13 | 13 | 100.0% |
 | `rtl/dsp/analysis_bank.sv` | 22 | 22 | 100.0% |
@@ -122,30 +130,29 @@ back stale or malformed.
 | `rtl/dsp/analysis_history.sv` | 44 | 44 | 100.0% |
 | `rtl/dsp/analysis_split.sv` | 83 | 77 | 92.8% |
 | `rtl/dsp/detector_engine.sv` | 134 | 134 | 100.0% |
-| `rtl/dsp/engine_complex_product.sv` | 27 | 22 | 81.5% |
+| `rtl/dsp/engine_complex_product.sv` | 29 | 25 | 86.2% |
 | `rtl/dsp/engine_delay.sv` | 5 | 5 | 100.0% |
 | `rtl/dsp/engine_nco.sv` | 21 | 21 | 100.0% |
 | `rtl/dsp/engine_pair_product.sv` | 21 | 16 | 76.2% |
-| `rtl/dsp/engine_table.sv` | 68 | 68 | 100.0% |
+| `rtl/dsp/engine_table.sv` | 71 | 71 | 100.0% |
 | `rtl/dsp/fft_r22sdf.sv` | 120 | 114 | 95.0% |
-| `rtl/dsp/sample_path.sv` | 4 | 4 | 100.0% |
-| `rtl/dsp/synthesis_bank.sv` | 49 | 49 | 100.0% |
+| `rtl/dsp/synthesis_bank.sv` | 55 | 55 | 100.0% |
 | `rtl/dsp/synthesis_bins.sv` | 158 | 155 | 98.1% |
 | `rtl/dsp/synthesis_filter.sv` | 130 | 121 | 93.1% |
 | `rtl/dsp/synthesis_merge.sv` | 123 | 120 | 97.6% |
 | `rtl/dac/dac_formatter.sv` | 40 | 40 | 100.0% |
 | `rtl/dac/dac_output.sv` | 7 | 7 | 100.0% |
 | `rtl/control/control_clock_monitor.sv` | 6 | 6 | 100.0% |
-| `rtl/control/control_fault_machine.sv` | 84 | 79 | 94.0% |
-| `rtl/control/control_local_registers.sv` | 39 | 39 | 100.0% |
+| `rtl/control/control_fault_machine.sv` | 92 | 87 | 94.6% |
+| `rtl/control/control_local_registers.sv` | 71 | 71 | 100.0% |
 | `rtl/control/control_rate_monitor.sv` | 25 | 25 | 100.0% |
 | `rtl/control/control_reset_synchronizer.sv` | 4 | 4 | 100.0% |
-| `rtl/control/control_spi_master.sv` | 45 | 44 | 97.8% |
-| `rtl/control/control_start_sequencer.sv` | 93 | 86 | 92.5% |
+| `rtl/control/control_spi_master.sv` | 57 | 54 | 94.7% |
+| `rtl/control/control_start_sequencer.sv` | 129 | 122 | 94.6% |
 | `rtl/control/control_synchronizer.sv` | 7 | 7 | 100.0% |
-| `rtl/control/control_table_arbiter.sv` | 74 | 68 | 91.9% |
-| `rtl/control/table_port_dsp.sv` | 42 | 42 | 100.0% |
-| `rtl/fifo/async_fifo.sv` | 108 | 108 | 100.0% |
+| `rtl/control/control_table_arbiter.sv` | 78 | 70 | 89.7% |
+| `rtl/control/table_port_dsp.sv` | 52 | 52 | 100.0% |
+| `rtl/fifo/async_fifo.sv` | 117 | 117 | 100.0% |
 | `rtl/eth/ethernet_byte_ram.sv` | 5 | 5 | 100.0% |
 | `rtl/eth/ethernet_core.sv` | 22 | 22 | 100.0% |
 | `rtl/eth/ethernet_crc.sv` | 4 | 4 | 100.0% |
@@ -159,16 +166,16 @@ back stale or malformed.
 | `rtl/bridge/register_bridge.sv` | 523 | 500 | 95.6% |
 | `rtl/timestream/dsp_registers.sv` | 29 | 29 | 100.0% |
 | `rtl/timestream/frame_counter.sv` | 12 | 11 | 91.7% |
-| `rtl/timestream/timestream_decimator.sv` | 137 | 133 | 97.1% |
-| `rtl/timestream/timestream_packetizer.sv` | 95 | 95 | 100.0% |
+| `rtl/timestream/timestream_decimator.sv` | 150 | 149 | 99.3% |
+| `rtl/timestream/timestream_packetizer.sv` | 91 | 91 | 100.0% |
 | `rtl/io/sdram_io.sv` | 32 | 32 | 100.0% |
-| `rtl/sdram/sdram_controller.sv` | 220 | 211 | 95.9% |
+| `rtl/sdram/sdram_controller.sv` | 221 | 212 | 95.9% |
 | `rtl/sdram/snapshot_capture.sv` | 107 | 94 | 87.9% |
 | `rtl/sdram/snapshot_control.sv` | 112 | 107 | 95.5% |
 | `rtl/sdram/snapshot_port.sv` | 106 | 96 | 90.6% |
 | `rtl/irig/irig_decoder.sv` | 141 | 130 | 92.2% |
 | `rtl/top/readout_top.sv` | 5 | 5 | 100.0% |
-| total | 4,154 | 4,006 | 96.4% |
+| total | 4,293 | 4,145 | 96.6% |
 
 ## Uncovered lines
 

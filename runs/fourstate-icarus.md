@@ -74,3 +74,9 @@ would come 6.5 ms after the warm-up), an SDRAM capture or readback (DQ stays rel
 decoded IRIG-B input (held low), clock offsets and DCO phases other than those of the models,
 and resets after power-up. Icarus warns that `prototype.hex` and `nco.hex` are longer than
 their arrays, which the design reads in part on purpose.
+
+## Release 1.0 (be7c087)
+
+The four-state stage of `make release` on a fresh clone of be7c087 passed 36 of 36 checks in
+2,088 s (35 minutes), with every watched output also in the port list of the release netlist.
+The planted PHY reset fault was not run again in that release run.

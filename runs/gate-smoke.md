@@ -48,3 +48,10 @@ The earlier record found four things to fix before the netlist would build with 
 which still apply: kept top-level nets that `tb_top` probes, probed nets below the top renamed
 with double underscores, an alias with the RTL's dimensions for the packed probe `samples`, and
 Yosys's own gate model for the 34 tristate buffers (`$_TBUF_`).
+
+## Release 1.0 (be7c087)
+
+The gate-level stage of `make release` on a fresh clone of be7c087 passed 60 of 60 checks in
+64 minutes (3,823 s), beside the other release stages. The netlist model now takes the
+project's LUT4 model (`sim/ecp5/LUT4.v`) for every LUT of the netlist, as the gate stage
+takes the project's model of each primitive it has; the build word's LUTs are among them.

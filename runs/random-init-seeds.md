@@ -71,3 +71,9 @@ and 6 of 1 to 11 deliver 98 and 100. Every ordering and loss check of that case 
 checked: the complete image placed and routed with the TX_CTL reset, the release cases and
 the gate-level smoke test on seeds 2 and 3, random initial values in the Icarus runs and in the
 C++ harnesses of `tb/unit/engine` and `tb/unit/sample_path`, which start at X and zero.
+
+## Release 1.0 (be7c087)
+
+`make random-init JOBS=2` in `make release` on a fresh clone of be7c087: 17 of 17 unit
+testbenches and `short` (60 of 60) passed on seed 2 and on seed 3, in about 29 minutes beside
+the other release stages. `make ci` on a fresh clone of be7c087 passed the same on seed 5.
