@@ -443,14 +443,18 @@ module detector_engine
   );
 
   // apply ramp to carrier amplitude (stage 24)
-  logic signed [17:0] carrier_left, carrier_right, carrier_ramped;
+  logic signed [17:0] carrier_ramped;
   logic signed [35:0] carrier_product;
   logic signed [17:0] carrier_rounded;
 
+  engine_multiplier carrier_ramp (
+    .clk     (clk),
+    .a       (18'(carrier_20)),
+    .b       (ramp_operand),
+    .product (carrier_product)
+  );
+
   always_ff @(posedge clk) begin
-    carrier_left    <= 18'(carrier_20);
-    carrier_right   <= ramp_operand;
-    carrier_product <= carrier_left * carrier_right;
     carrier_rounded <= 18'(carrier_product >>> TWIDDLE_SHIFT) + 18'(carrier_product[TWIDDLE_SHIFT-1]);
     carrier_ramped  <= carrier_rounded;
   end

@@ -18,7 +18,6 @@ module engine_complex_product #(
   // four real products in two passes, and y is held for two cycles from
   // start + 5.
 
-  logic signed [17:0] left_1, right_1, left_2, right_2;
   logic signed [35:0] product_1, product_2;
   logic signed [36:0] sum_re, sum_im;
   logic [3:0]         pass;
@@ -41,19 +40,20 @@ module engine_complex_product #(
       return high[17:0] + 18'(half);
   endfunction
 
-  // select operand pair
-  always_ff @(posedge clk) begin
-    left_1  <= a_re;
-    left_2  <= a_im;
-    right_1 <= start ? b_re : b_im;
-    right_2 <= start ? b_im : b_re;
-  end
+  // select operand pair and multiply
+  engine_multiplier multiplier_1 (
+    .clk     (clk),
+    .a       (a_re),
+    .b       (start ? b_re : b_im),
+    .product (product_1)
+  );
 
-  // multiply
-  always_ff @(posedge clk) begin
-    product_1 <= left_1 * right_1;
-    product_2 <= left_2 * right_2;
-  end
+  engine_multiplier multiplier_2 (
+    .clk     (clk),
+    .a       (a_im),
+    .b       (start ? b_im : b_re),
+    .product (product_2)
+  );
 
   // track passes
   always_ff @(posedge clk)
@@ -75,3 +75,49 @@ module engine_complex_product #(
     end
 
 endmodule
+
+
+// Engine multiplier, registered inside the block
+
+/* verilator lint_off DECLFILENAME */
+module engine_multiplier (
+  input  logic               clk,
+  input  logic signed [17:0] a,
+  input  logic signed [17:0] b,
+  output logic signed [35:0] product   // two cycles after a and b
+);
+
+  // Take the operand and product registers into the block. The engine's multipliers sit
+  // up to a multiplier row away from their operands, and an unregistered block left the
+  // whole array delay and both routes in one dsp cycle. The unused clocks stay open,
+  // because a constant on a clock pin of the block cannot be routed.
+  /* verilator lint_off PINMISSING */
+  MULT18X18D #(
+    .REG_INPUTA_CLK("CLK0"), .REG_INPUTB_CLK("CLK0"), .REG_PIPELINE_CLK("NONE"),
+    .REG_OUTPUT_CLK("CLK0"), .GSR("DISABLED"), .RESETMODE("SYNC")
+  ) block (
+    .A17(a[17]), .A16(a[16]), .A15(a[15]), .A14(a[14]), .A13(a[13]), .A12(a[12]),
+    .A11(a[11]), .A10(a[10]), .A9(a[9]), .A8(a[8]), .A7(a[7]), .A6(a[6]),
+    .A5(a[5]), .A4(a[4]), .A3(a[3]), .A2(a[2]), .A1(a[1]), .A0(a[0]),
+    .B17(b[17]), .B16(b[16]), .B15(b[15]), .B14(b[14]), .B13(b[13]), .B12(b[12]),
+    .B11(b[11]), .B10(b[10]), .B9(b[9]), .B8(b[8]), .B7(b[7]), .B6(b[6]),
+    .B5(b[5]), .B4(b[4]), .B3(b[3]), .B2(b[2]), .B1(b[1]), .B0(b[0]),
+    .P35(product[35]), .P34(product[34]), .P33(product[33]), .P32(product[32]),
+    .P31(product[31]), .P30(product[30]), .P29(product[29]), .P28(product[28]),
+    .P27(product[27]), .P26(product[26]), .P25(product[25]), .P24(product[24]),
+    .P23(product[23]), .P22(product[22]), .P21(product[21]), .P20(product[20]),
+    .P19(product[19]), .P18(product[18]), .P17(product[17]), .P16(product[16]),
+    .P15(product[15]), .P14(product[14]), .P13(product[13]), .P12(product[12]),
+    .P11(product[11]), .P10(product[10]), .P9(product[9]), .P8(product[8]),
+    .P7(product[7]), .P6(product[6]), .P5(product[5]), .P4(product[4]),
+    .P3(product[3]), .P2(product[2]), .P1(product[1]), .P0(product[0]),
+    .C17(1'b0), .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0),
+    .C11(1'b0), .C10(1'b0), .C9(1'b0), .C8(1'b0), .C7(1'b0), .C6(1'b0),
+    .C5(1'b0), .C4(1'b0), .C3(1'b0), .C2(1'b0), .C1(1'b0), .C0(1'b0),
+    .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
+    .CLK0(clk), .CE0(1'b1), .RST0(1'b0)
+  );
+  /* verilator lint_on PINMISSING */
+
+endmodule
+/* verilator lint_on DECLFILENAME */

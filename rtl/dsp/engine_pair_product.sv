@@ -15,7 +15,6 @@ module engine_pair_product #(
   // Operands are held for two cycles from start. One multiplier forms
   // x_1 * y and then x_2 * y, and z is held for two cycles from start + 4.
 
-  logic signed [17:0] left, right;
   logic signed [35:0] product, first_product;
   logic [2:0]         pass;
 
@@ -32,15 +31,13 @@ module engine_pair_product #(
       return rounded[17:0];
   endfunction
 
-  // select operand
-  always_ff @(posedge clk) begin
-    left  <= start ? x_1 : x_2;
-    right <= y;
-  end
-
-  // multiply
-  always_ff @(posedge clk)
-    product <= left * right;
+  // select operand and multiply
+  engine_multiplier multiplier (
+    .clk     (clk),
+    .a       (start ? x_1 : x_2),
+    .b       (y),
+    .product (product)
+  );
 
   // track passes
   always_ff @(posedge clk)

@@ -10,7 +10,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
-FILES = ["rtl/pkg/readout_pkg.sv", "rtl/dsp/engine_delay.sv", "rtl/dsp/engine_complex_product.sv",
+FILES = ["sim/ecp5/MULT18X18D.v", "rtl/pkg/readout_pkg.sv", "rtl/dsp/engine_delay.sv", "rtl/dsp/engine_complex_product.sv",
          "rtl/dsp/engine_pair_product.sv", "rtl/dsp/engine_nco.sv", "rtl/dsp/engine_table.sv",
          "rtl/dsp/detector_engine.sv"]
 ENGINE = "rtl/dsp/detector_engine.sv"
@@ -52,7 +52,7 @@ FAULTS = [
      "      frames_seen <= '0;\n", "      frames_seen <= frames_seen;\n"),
     ("ramp survives reset", "reset.ramp", ENGINE,
      "      ramp             <= '0;\n", "      ramp             <= ramp;\n"),
-    ("detector count from the package", "detectors68.bins", ENGINE,
+    ("detector count from the package", "random.bins", ENGINE,
      "if (detector == 7'(DETECTOR_COUNT - 1))", "if (detector == 7'(DETECTORS - 1))"),
     ("contribution sent to the wrong bank", "random.timing", ENGINE,
      "contribution_valid <= window_module[0] ? 2'b10 : 2'b01;", "contribution_valid <= window_module[0] ? 2'b01 : 2'b10;"),

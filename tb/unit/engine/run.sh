@@ -24,7 +24,7 @@ build_testbench() {
   echo "engine: verilating for $count detectors"
   verilator --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-UNUSEDPARAM --top-module detector_engine \
     -GDETECTOR_COUNT="$count" "-GNCO_TABLE=\"$NCO_TABLE\"" -Mdir "$BUILD_DIR/obj$count" -o engine_tb \
-    $SOURCES $HERE/engine_tb.cpp > "$BUILD_DIR/verilate$count.log" 2>&1 \
+    sim/ecp5/MULT18X18D.v $SOURCES $HERE/engine_tb.cpp > "$BUILD_DIR/verilate$count.log" 2>&1 \
     || { tail -20 "$BUILD_DIR/verilate$count.log"; return 1; }
 }
 
@@ -81,7 +81,8 @@ case $MODE in
     OUT=$BUILD_DIR/ooc
     mkdir -p "$OUT"
     echo "engine: synthesizing detector_engine alone"
-    TMPDIR=/tmp yosys -q -l "$OUT/yosys.log" -p "read_slang -G NCO_TABLE=\"$NCO_TABLE\" $SOURCES \
+    cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+    TMPDIR=/tmp yosys -q -l "$OUT/yosys.log" -p "read_slang -v $cells -G NCO_TABLE=\"$NCO_TABLE\" $SOURCES \
       --top detector_engine; synth_ecp5 -nowidelut -top detector_engine; \
       tee -o $OUT/stat.txt stat; write_json $OUT/detector_engine.json" || exit 1
     grep -E "LUT4|CCU2C|TRELLIS_FF|DP16KD|MULT18X18D" "$OUT/stat.txt" | sort -u
