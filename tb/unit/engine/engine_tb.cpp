@@ -55,8 +55,8 @@ struct Check {
   }
 };
 
-std::vector<std::string> check_order = {"bins", "warmup", "timing", "ramp", "status", "readback",
-                                        "order", "assertions"};
+std::vector<std::string> check_order = {"bins", "warmup", "timing", "window", "ramp", "status",
+                                        "readback", "order", "assertions"};
 
 int64_t saturate18(int64_t v) {
   return v > 131071 ? 131071 : v < -131072 ? -131072 : v;
@@ -145,6 +145,15 @@ int main(int argc, char** argv) {
       if (w->start <= cycle && cycle < w->start + kWindowCycles) found = w;
     return found;
   };
+
+  // The window a contribution belongs to is the latest of its module opened at or before it.
+  auto owner_of = [&](int module, long cycle) -> Window* {
+    Window* found = nullptr;
+    for (auto* w : by_module[module])
+      if (w->start <= cycle && (!found || w->start > found->start)) found = w;
+    return found;
+  };
+  long latest_offset = -1;
 
   auto context = std::make_unique<VerilatedContext>();
   context->fatalOnError(false);
@@ -242,6 +251,14 @@ int main(int argc, char** argv) {
     // collect contributions
     if (dut->contribution_valid) {
       int module = dut->contribution_module;
+
+      // assert the contribution inside its own module window
+      Window* owner = owner_of(module, cycle);
+      long offset = owner ? cycle - owner->start : -1;
+      checks["window"].note(owner && offset < kWindowCycles,
+                            format("cycle %ld: contribution of module %d at cycle %ld of its window, limit %d",
+                                   cycle, module, offset, kWindowCycles - 1));
+      if (offset > latest_offset) latest_offset = offset;
       Window* w = window_at(module, cycle);
       int bank = module & 1 ? 2 : 1;
       checks["timing"].note(w && int(dut->contribution_valid) == bank,
@@ -273,6 +290,11 @@ int main(int argc, char** argv) {
   if (waiting)
     checks["order"].note(false, format("read of cycle %ld still held at the end", waiting->cycle));
   printf("%s: %ld reads held, longest %ld cycles\n", name, held_reads, longest_hold);
+
+  // report the pipeline depth behind the detector cycles
+  if (latest_offset >= 0)
+    printf("%s: latest contribution at window cycle %ld of %d, pipeline depth %ld of %d\n", name, latest_offset,
+           kWindowCycles, latest_offset + 1 - 2 * built_detectors, kWindowCycles - 2 * built_detectors);
 
   // compare windows
   for (auto& w : windows) {

@@ -16,6 +16,35 @@ FILES = ["sim/ecp5/MULT18X18D.v", "rtl/pkg/readout_pkg.sv", "rtl/dsp/engine_dela
 ENGINE = "rtl/dsp/detector_engine.sv"
 TABLE = "rtl/dsp/engine_table.sv"
 
+# Send every contribution through 14 more registers. At 68 detectors the last one then
+# lands in cycle 180 of its window, one past the end, while every word stays right.
+SEND_BLOCK = """  always_ff @(posedge clk) begin
+    if (reset)
+      contribution_valid <= '0;
+    else if (pulse[PIPELINE_CYCLES - 1] && bin_active_29[8])
+      contribution_valid <= window_module[0] ? 2'b10 : 2'b01;
+    else
+      contribution_valid <= '0;
+    contribution_module  <= window_module;
+    contribution_bin     <= bin_active_29[7:0];
+    nuller_contribution  <= {nuller_bin_im, nuller_bin_re};
+    carrier_contribution <= {carrier_bin_im_29, carrier_bin_re_29};
+  end
+"""
+LATE_SEND_BLOCK = """  logic [14:0][84:0] late;
+
+  always_ff @(posedge clk) begin
+    late[0][84:83] <= reset ? 2'b00 : pulse[PIPELINE_CYCLES - 1] && bin_active_29[8]
+                      ? (window_module[0] ? 2'b10 : 2'b01) : 2'b00;
+    late[0][82:0]  <= {window_module, bin_active_29[7:0], nuller_bin_im, nuller_bin_re,
+                       carrier_bin_im_29, carrier_bin_re_29};
+    late[14:1]     <= late[13:0];
+  end
+
+  assign {contribution_valid, contribution_module, contribution_bin, nuller_contribution,
+          carrier_contribution} = late[14];
+"""
+
 # name, check that must fail, file, original text, planted text
 FAULTS = [
     ("demodulator without conjugate", "random.bins", ENGINE,
@@ -66,6 +95,8 @@ FAULTS = [
      "read_hold <= accept_write || !queue_empty || pending_valid;", "read_hold <= 1'b1;"),
     ("integrator sum one bit short", "saturation.bins", ENGINE,
      "sum_i <= 34'(integrator_i_18) + increment_i;", "sum_i <= 34'(33'(34'(integrator_i_18) + increment_i));"),
+    ("contributions one cycle past the window", "detectors68.window", ENGINE,
+     SEND_BLOCK, LATE_SEND_BLOCK),
 ]
 
 
