@@ -103,16 +103,22 @@ module timestream_decimator
     end
 
   // find window module
+  // Encode the module from the first delay stage, so that the flags, counts and arms that
+  // it selects start from a register. The encode in the same cycle as its readers was the
+  // worst dsp path of a seed on the complete image.
   logic       module_window;
   logic [2:0] module_index;
 
-  always_comb begin
-    module_window = window_start_2 != '0;
-    module_index  = '0;
-    for (int m = 0; m < MODULES; m++)
-      if (window_start_2[m])
-        module_index = 3'(m);
-  end
+  always_ff @(posedge clk)
+    if (reset) begin
+      module_window <= 1'b0;
+      module_index  <= '0;
+    end else begin
+      module_window <= window_start_1 != '0;
+      for (int m = 0; m < MODULES; m++)
+        if (window_start_1[m])
+          module_index <= 3'(m);
+    end
 
   // count warm-up windows per module
   // The engine's warm-up status follows module 0, whose frame 16 opens a hop after that of
