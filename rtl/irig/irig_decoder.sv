@@ -72,18 +72,26 @@ module irig_decoder #(
                 since_edge <= since_edge + 1'b1;
         end
 
-    always_comb begin
-        if (since_rise >= COUNT_BITS'(ZERO_LOW) && since_rise <= COUNT_BITS'(ZERO_HIGH))
-            width_class = ZERO;
-        else if (since_rise >= COUNT_BITS'(ONE_LOW) && since_rise <= COUNT_BITS'(ONE_HIGH))
-            width_class = ONE;
-        else if (since_rise >= COUNT_BITS'(MARKER_LOW) && since_rise <= COUNT_BITS'(MARKER_HIGH))
-            width_class = MARKER;
-        else
-            width_class = INVALID;
-    end
+    // Classify the count in the cycle after it changes. The count moves only on a sample
+    // tick, ticks are six cycles apart, and the class is read only on a tick, so the
+    // register is never stale when read. It keeps the window compares out of the frame
+    // checks, which set the dsp figure of a seed on the complete image.
+    always_ff @(posedge clk_dsp or posedge decoder_reset)
+        if (decoder_reset) begin
+            width_class <= INVALID;
+            period_ok <= 1'b0;
+        end else begin
+            if (since_rise >= COUNT_BITS'(ZERO_LOW) && since_rise <= COUNT_BITS'(ZERO_HIGH))
+                width_class <= ZERO;
+            else if (since_rise >= COUNT_BITS'(ONE_LOW) && since_rise <= COUNT_BITS'(ONE_HIGH))
+                width_class <= ONE;
+            else if (since_rise >= COUNT_BITS'(MARKER_LOW) && since_rise <= COUNT_BITS'(MARKER_HIGH))
+                width_class <= MARKER;
+            else
+                width_class <= INVALID;
 
-    assign period_ok = since_rise >= COUNT_BITS'(PERIOD_LOW) && since_rise <= COUNT_BITS'(PERIOD_HIGH);
+            period_ok <= since_rise >= COUNT_BITS'(PERIOD_LOW) && since_rise <= COUNT_BITS'(PERIOD_HIGH);
+        end
 
     // Frame position and time bits
     symbol_t              symbol;
@@ -274,5 +282,16 @@ module irig_decoder #(
             else if (sample_tick && irig_sample_count != '1)
                 irig_sample_count <= irig_sample_count + 1'b1;
         end
+
+`ifndef SYNTHESIS
+    // check tick spacing for the registered class
+    logic tick_seen;
+
+    always @(posedge clk_dsp) begin
+        if (sample_tick && tick_seen)
+            $error("irig_decoder: sample ticks in two cycles in a row");
+        tick_seen <= sample_tick;
+    end
+`endif
 
 endmodule
