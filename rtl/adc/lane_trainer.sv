@@ -59,6 +59,8 @@ module lane_trainer #(
     logic [3:0] slips;
     logic [BITS-1:0] reference;
     logic stable;
+    logic run_empty;
+    logic run_longest;
     logic load;
     logic move;
     logic slip_request;
@@ -102,6 +104,8 @@ module lane_trainer #(
         one_bit = 1'b0;
         same = 1'b0;
         aligned = 1'b0;
+        run_empty = 1'b1;
+        run_longest = 1'b1;
     end
 
     bit_sync request_sync (
@@ -146,6 +150,15 @@ module lane_trainer #(
 
     wire [TAP_BITS:0] longer = run_length + 1'b1;
     wire [TAP_BITS:0] centre = best_start + (best_length >> 1);
+
+    // Compare the run with the best one a cycle ahead of SCORE. Both lengths change only in
+    // LOAD and SCORE, and SCORE always follows a CHECK cycle, so the registered results are
+    // those of the current lengths. The compare in SCORE itself drove the clear of
+    // best_start and set the adc_bit figure of a seed on the complete image.
+    always_ff @(posedge clk) begin
+        run_empty <= run_length == 0;
+        run_longest <= run_length >= best_length;
+    end
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -214,11 +227,11 @@ module lane_trainer #(
                 SCORE: begin
                     if (stable) begin
                         run_length <= longer;
-                        if (run_length == 0)
+                        if (run_empty)
                             run_start <= {1'b0, tap};
-                        if (run_length >= best_length) begin
+                        if (run_longest) begin
                             best_length <= longer;
-                            best_start <= (run_length == 0) ? {1'b0, tap} : run_start;
+                            best_start <= run_empty ? {1'b0, tap} : run_start;
                         end
                     end else begin
                         run_length <= '0;
