@@ -96,13 +96,12 @@ module timestream_packetizer #(
 
   // Each word is written one byte per cycle. The read side is then a byte port with
   // nothing after the EBR's slow output, and a body still fills faster than it is sent.
-  logic        holding, hold_last;
+  logic        holding, hold_last, hold_free;
   logic [1:0]  hold_byte;
   logic [8:0]  hold_word;
   logic [31:0] hold_data;
 
-  assign read_enable = read_valid && read_open && !slot_full[fill_slot]
-                       && (!holding || (hold_byte == 2'd3 && !hold_last));
+  assign read_enable = read_valid && read_open && !slot_full[fill_slot] && hold_free;
   assign word_marked = read_data[32];
   assign fill_last   = filling && !word_marked && fill_index == 8'(DATAGRAM_WORDS - 1);
   assign fill_done   = holding && hold_byte == 2'd3 && hold_last;
@@ -122,19 +121,27 @@ module timestream_packetizer #(
     end
 
   always_ff @(posedge clk_eth)
-    if (eth_reset || !read_open) begin
+    if (eth_reset || !read_open)
       holding <= 1'b0;
-    end else if (read_enable) begin
-      holding   <= word_marked || filling;
+    else if (read_enable)
+      holding <= word_marked || filling;
+    else if (holding && hold_byte == 2'd3)
+      holding <= 1'b0;
+
+  // Load the held word whenever the holder is free, without the FIFO's handshake in the
+  // enable. A word loaded with no read behind it is never written, because holding stays
+  // low. The read enable in the clear of hold_word set the eth figure of a seed on the
+  // complete image.
+  assign hold_free = !holding || (hold_byte == 2'd3 && !hold_last);
+
+  always_ff @(posedge clk_eth) begin
+    hold_byte <= holding ? hold_byte + 2'd1 : 2'd0;
+    if (hold_free) begin
       hold_last <= fill_last;
-      hold_byte <= '0;
       hold_word <= {fill_slot, word_marked ? 8'd0 : fill_index};
       hold_data <= read_data[31:0];
-    end else if (holding) begin
-      hold_byte <= hold_byte + 2'd1;
-      if (hold_byte == 2'd3)
-        holding <= 1'b0;
     end
+  end
 
   always_ff @(posedge clk_eth)
     if (holding)
