@@ -274,15 +274,33 @@ module timestream_decimator
   end
 
   // read sums
-  (* no_rw_check *)
-  logic [SUM_BITS-1:0]     sums [SUM_WORDS];
-  logic [SUM_BITS-1:0]     sum_read, sum_old;
+  logic [SUM_BITS-1:0]     sum_read, sum_old, sum_new;
   logic                    valid_2, valid_3, last_2, last_3;
   logic [ADDRESS_BITS-1:0] address_2, address_3;
   logic [31:0]             value_2, value_3;
 
+  // Keep the sums in slices nine bits wide. At 68 detectors the 1,088 sums no longer fit
+  // one block RAM deep at 18 bits, and the memory mapped as 1,024 x 18 blocks put a
+  // multiplexer between the slow block output and sum_old. A slice fits one 2,048 x 9
+  // block, so every bit of sum_read comes straight from a block again.
+  localparam int SLICE_BITS = 9;
+  localparam int SLICES     = (SUM_BITS + SLICE_BITS - 1) / SLICE_BITS;
+
+  for (genvar k = 0; k < SLICES; k++) begin : gen_sum_slice
+    localparam int LOW   = k * SLICE_BITS;
+    localparam int WIDTH = k == SLICES - 1 ? SUM_BITS - LOW : SLICE_BITS;
+
+    (* no_rw_check *)
+    logic [WIDTH-1:0] sums [SUM_WORDS];
+
+    always_ff @(posedge clk) begin
+      if (valid_3)
+        sums[address_3] <= sum_new[LOW +: WIDTH];
+      sum_read[LOW +: WIDTH] <= sums[word_address];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    sum_read  <= sums[word_address];
     valid_2   <= word_valid && !reset;
     last_2    <= word_last;
     address_2 <= word_address;
@@ -297,14 +315,8 @@ module timestream_decimator
     value_3   <= value_2;
   end
 
-  // add tap and write back
-  logic [SUM_BITS-1:0] sum_new;
-
+  // add tap for write back
   assign sum_new = window_add ? sum_old + SUM_BITS'($signed(value_3)) : SUM_BITS'($signed(value_3));
-
-  always_ff @(posedge clk)
-    if (valid_3)
-      sums[address_3] <= sum_new;
 
   // round finished sums
   logic [SUM_BITS-1:0] rounded;
