@@ -1,7 +1,7 @@
 // Timestream packetizer
 
 module timestream_packetizer #(
-  parameter int          DETECTORS_PER_MODULE = 64,
+  parameter int          DETECTORS_PER_MODULE = readout_pkg::DETECTORS,
   parameter logic [31:0] BOARD_IP             = 32'hC0A8_0164,
   parameter logic [15:0] STREAM_SOURCE_PORT   = 16'd4951
 ) (
