@@ -354,6 +354,17 @@ The engine processes one detector every two dsp cycles and one module every 192 
 module's window is 180 cycles (30 samples). 68 detectors take 136 cycles of it and leave
 44 cycles for the pipeline depth from the first bin read to the last contribution.
 
+Count the window's cycles from 0 at the cycle after the trigger. Detector ``d`` is read
+from the table in cycle ``2 + 2d`` and its contribution is presented 30 cycles later, so
+the last contribution of a module lands in cycle ``2(N - 1) + 32`` for ``N`` detectors.
+The pipeline depth is that cycle plus one, less ``2N``. It is 31 cycles, and at 68
+detectors the last contribution lands in cycle 166, 13 cycles before the window closes.
+The nine multipliers of the engine hold their operand and product registers inside the
+blocks, in the cycles of the fabric registers they replaced, so they add no depth. Every
+contribution of a module must land in cycles 0 to 179 of its own window, because the
+synthesis banks merge the module's bins from period ``e + 134`` on. The engine testbench
+asserts this for every contribution and fails when the depth exceeds 44.
+
 Ramp and freeze
 ---------------
 
