@@ -115,8 +115,9 @@ Sample path and top level
        include inputs at the rails, and the synthesis cases include full-scale and
        saturating combs. The engine case ``order`` reads table fields right after writes
        inside and outside the windows, and every read must return the last value written
-       and wait only behind a queued write.
-     - Specification of each unit, DR-28, DR-34, DR-36, DR-61
+       and wait only behind a queued write. Every engine contribution must land in cycles 0
+       to 179 of its own module's window, at 64 and at 68 detectors.
+     - Specification of each unit, DR-28, DR-34, DR-36, DR-61, DR-70
      - CI
      - passes
 
