@@ -807,3 +807,66 @@ Found in the top-level cases
        changes.
      - ``tb/unit/adc`` (lane training over DCO phases and lane skews), the top-level cases,
        the seeds of ``make release``.
+   * - DR-70
+     - In the release run of be7c087 the worst dsp path of seeds 3 and 4 was the engine's
+       phase-coefficient product. The operand and product registers were fabric flops, so
+       one dsp cycle held the multiplier's array delay (3.07 ns) and both routes to and from
+       the multiplier row, with the operand 21 rows away (7.65 ns on seed 4, 4.19 ns of it
+       routing).
+     - medium
+     - Fixed in the design. The nine engine multipliers keep their operand and product
+       registers inside the block (``REG_INPUTA``, ``REG_INPUTB``, ``REG_OUTPUT``), in the
+       cycles of the fabric flops they replace. No word changes and the pipeline depth stays
+       at 31 of the 44 cycles that 68 detectors leave in the window. The engine alone reaches
+       181.92 MHz against 163.19 MHz before.
+     - ``tb/unit/engine`` (every bin equal to the model, and every contribution inside its own
+       module's window, which fails on a copy one stage deeper), ``make ooc``
+       (runs/ooc-units-68.md).
+   * - DR-71
+     - Seed 1 of the same run reached 125.30 MHz on dsp (4.4 %). The decimator decoded the
+       module of each window start from its second delay stage and selected the module's
+       arm flag with it in the same cycle (6.33 ns of routing in 7.98 ns). At 68 detectors
+       the 1,088 sums of 43 bits no longer fit one block RAM deep at 18 bits, and the
+       decimator alone fell to 157.75 MHz against 160 MHz, through a multiplexer between the
+       block outputs and ``sum_old``.
+     - medium
+     - Fixed in the design. The module and the window flag are registers loaded from the
+       first delay stage, with the same values in the same cycles. The sums are kept in five
+       slices nine bits wide, each one 2,048 x 9 block, so no logic follows the block output.
+       This takes two blocks more than the three of release 1.0 at 64 detectors. The
+       decimator alone reaches 184.33 MHz.
+     - ``tb/unit/timestream`` at 64 and 68 detectors, ``tb/unit/gate`` (the decimator's
+       netlist equal to its RTL at 64 and 68 detectors), ``make ooc``.
+   * - DR-72
+     - Seed 2 of the same run reached 124.16 MHz on dsp (3.5 %). The IRIG-B decoder compared
+       the pulse count with its period window in a carry chain, and the result ran through
+       the frame checks into the enables of the decoded seconds on the far side of the
+       decoder (6.09 ns of routing).
+     - medium
+     - Fixed in the design. The width class and the period check are registered a cycle
+       after the count changes. The count changes only on a sample tick, the class is read
+       only on one, and ticks are six cycles apart, so nothing that is read changes. A
+       simulation check stops on two ticks in a row. The decoder alone reaches 211.82 MHz.
+     - ``tb/unit/irig`` (56 checks), ``make ooc``.
+   * - DR-73
+     - Seed 2 of the same run reached 142.39 MHz on adc_bit against 140.02 MHz (1.7 %). The
+       lane trainer compared the current run with the best one in SCORE, and the carry chain
+       drove the clear of ``best_start`` across the die (5.24 ns of routing).
+     - medium
+     - Fixed in the design. ``run_length == 0`` and ``run_length >= best_length`` are
+       registered. Both lengths change only in LOAD and SCORE, and SCORE always follows a
+       cycle of CHECK, so the registers hold the results of the current lengths when SCORE
+       reads them. The trainer alone reaches 216.59 MHz against 187 MHz.
+     - ``tb/unit/adc`` (lane training over DCO phases and lane skews), ``make ooc``.
+   * - DR-74
+     - Seed 4 of the same run reached 134.34 MHz on eth (7.5 %). The packetizer loaded its
+       held word with the FIFO's read enable, so the FIFO's ``read_open`` ran through the
+       read handshake into the clear of ``hold_word`` beside the buffer RAM (5.86 ns of
+       routing).
+     - low
+     - Fixed in the design. The held word, its data and its last flag load whenever the
+       holder is free, and the byte count runs from zero while a word is held. A word loaded
+       with no read behind it is never written, because the holder stays empty, so the
+       buffer and every datagram are unchanged. The packetizer alone reaches 187.23 MHz
+       against 167 MHz at 68 detectors.
+     - ``tb/unit/timestream`` at 64 and 68 detectors, ``make ooc``.
