@@ -818,7 +818,7 @@ Found in the top-level cases
        registers inside the block (``REG_INPUTA``, ``REG_INPUTB``, ``REG_OUTPUT``), in the
        cycles of the fabric flops they replace. No word changes and the pipeline depth stays
        at 31 of the 44 cycles that 68 detectors leave in the window. The engine alone reaches
-       181.92 MHz against 163.19 MHz before.
+       181.92 MHz against 169.23 MHz before, both at 68 detectors.
      - ``tb/unit/engine`` (every bin equal to the model, and every contribution inside its own
        module's window, which fails on a copy one stage deeper), ``make ooc``
        (runs/ooc-units-68.md).
