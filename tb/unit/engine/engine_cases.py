@@ -337,6 +337,13 @@ def expected_read(timeline, address, cycle):
 def case_random(detectors=64, name="random", seed=1):
     case = Case(name, detectors, 60, seed)
     case.program(random_table(case.rng, detectors), case.rng.integers(0, 15, MODULES))
+
+    # fill the slots after the count, which the engine must never process
+    beyond = random_table(case.rng, 4)
+    for m in range(MODULES):
+        for d in range(4):
+            for field in FIELDS:
+                case.write_field(m * SLOTS + detectors + d, field, int(beyond[field][m, d]))
     for _ in range(60):
         detector = int(case.rng.integers(0, MODULES * SLOTS))
         case.read(detector * 8 + int(case.rng.integers(0, 8)))
