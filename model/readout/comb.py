@@ -3,6 +3,7 @@
 import numpy as np
 
 from .latency import total
+from .path import DETECTORS
 from .prototype import coefficients, response
 
 FS = 20e6
@@ -53,7 +54,7 @@ def _spacing_ok(places):
     return np.all(np.diff(f) >= MIN_SPACING)
 
 
-def design(modules=8, detectors=64, seed=1):
+def design(modules=8, detectors=DETECTORS, seed=1):
     # Place the carriers of every module and draw their resonators
     comb = {name: np.zeros((modules, detectors)) for name in ("frequency", "L", "R", "resonance")}
     comb["F"] = np.zeros((modules, detectors), dtype=np.int64)

@@ -8,7 +8,7 @@ import numpy as np
 
 from . import comb as comb_design
 from . import latency
-from .path import Events, SamplePath
+from .path import DETECTORS, Events, SamplePath
 from .plant import Plant
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -28,7 +28,7 @@ class LoopRun:
         self.case = case
         self.progress = progress
         modules = case.get("modules", 8)
-        detectors = case.get("detectors", 64)
+        detectors = case.get("detectors", DETECTORS)
         seed = case.get("seed", 1)
         self.samples = int(case["samples"])
         self.gain = int(case.get("integrator_gain", 12))

@@ -20,6 +20,7 @@ WRITE_DEADLINE = -1
 GAIN_LIMIT = 14
 RAMP_STEP = 2048
 SLOTS_PER_MODULE = 128
+DETECTORS = 68
 MODULE_REGISTERS = 0x2000
 
 
@@ -169,7 +170,7 @@ def ramp_schedule(events, origin, updates):
 
 
 class SamplePath:
-    def __init__(self, samples, events, initial_writes=(), modules=8, detectors=64, source=None):
+    def __init__(self, samples, events, initial_writes=(), modules=8, detectors=DETECTORS, source=None):
         self.samples = samples
         self.events = events
         self.modules = modules

@@ -205,7 +205,7 @@ def test_conditions_are_ored_over_the_frame():
 
 @pytest.fixture(scope="module")
 def small_run(tmp_path_factory):
-    case = {"name": "timestream_small", "samples": 72000, "modules": 2, "detectors": 64, "seed": 3,
+    case = {"name": "timestream_small", "samples": 72000, "modules": 2, "detectors": 68, "seed": 3,
             "integrator_gain": 12,
             "events": {"epochs": [{"begin": 0, "origin": 37}], "allowed": [[0, 1]], "writes": []}}
     folder = tmp_path_factory.mktemp("timestream")
@@ -231,11 +231,11 @@ def test_model_run_gives_the_means_of_its_taps(small_run):
         for slot in range(0, detectors, 7):
             assert d["I"][slot] == expected_mean(taps[frames, m, slot, 0].tolist())
             assert d["Q"][slot] == expected_mean(taps[frames, m, slot, 1].tolist())
-        assert d["detectors"] == 64 and len(d["I"]) == 64
+        assert d["detectors"] == 68 and len(d["I"]) == 68
 
 
 def test_model_taps_end_with_the_engine_state():
-    case = {"name": "timestream_state", "samples": 12000, "modules": 2, "detectors": 64, "seed": 4,
+    case = {"name": "timestream_state", "samples": 12000, "modules": 2, "detectors": 68, "seed": 4,
             "integrator_gain": 12,
             "events": {"epochs": [{"begin": 0, "origin": 37}], "allowed": [[0, 1]], "writes": []}}
     result = timestream.run(case, progress=lambda text: None)

@@ -4,7 +4,7 @@ package readout_pkg;
 
   // sizes
   localparam int MODULES            = 8;
-  localparam int DETECTORS          = 64;   // per module, this release
+  localparam int DETECTORS          = 68;   // per module, release image
   localparam int DETECTOR_SLOTS     = 128;  // per module, table layout
   localparam int ADC_BITS           = 14;
   localparam int DATA_BITS          = 18;

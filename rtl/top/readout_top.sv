@@ -1,6 +1,7 @@
 // Readout image top level
 
 module readout_top #(
+    parameter int          DETECTORS       = readout_pkg::DETECTORS,   // per module, 64 for the release 1.0 build
     parameter int          GOOD_CYCLES     = 250_000,    // 10 ms of good clocks before the outputs ramp up
     parameter int          SAMPLES_PER_BIT = 200_000,    // IRIG-B bit of 10 ms
     parameter int          PHY_RESET_CYCLES = 1_250_000, // PHY held in reset 10 ms
@@ -481,7 +482,9 @@ module readout_top #(
     logic [31:0]      tap_q;
     logic [7:0]       tap_window_start;
 
-    sample_path u_sample_path (
+    sample_path #(
+        .DETECTOR_COUNT(DETECTORS)
+    ) u_sample_path (
         .clk(clk_dsp),
         .reset(unit_reset),
         .slot(slot),
@@ -682,7 +685,7 @@ module readout_top #(
         .REGISTER_PORT(int'(REGISTER_PORT)),
         .BUILD_COMMIT(BUILD_COMMIT),
         .BUILD_DIRTY(BUILD_DIRTY),
-        .DETECTORS_PER_MODULE(readout_pkg::DETECTORS)
+        .DETECTORS_PER_MODULE(DETECTORS)
     ) u_bridge (
         .clk_eth(clk_eth),
         .eth_reset(eth_reset),
@@ -798,7 +801,7 @@ module readout_top #(
     logic [15:0]               stream_dropped_gray;
 
     timestream_decimator #(
-        .DETECTORS_PER_MODULE(readout_pkg::DETECTORS),
+        .DETECTORS_PER_MODULE(DETECTORS),
         .FIFO_ADDRESS_BITS(STREAM_FIFO_BITS)
     ) u_decimator (
         .clk(clk_dsp),
@@ -848,7 +851,7 @@ module readout_top #(
     );
 
     timestream_packetizer #(
-        .DETECTORS_PER_MODULE(readout_pkg::DETECTORS),
+        .DETECTORS_PER_MODULE(DETECTORS),
         .BOARD_IP(BOARD_IP),
         .STREAM_SOURCE_PORT(STREAM_SOURCE_PORT)
     ) u_packetizer (

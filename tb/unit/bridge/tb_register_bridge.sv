@@ -103,7 +103,7 @@ module tb_register_bridge;
   register_bridge #(
     .BUILD_COMMIT         (COMMIT),
     .BUILD_DIRTY          (1'b1),
-    .DETECTORS_PER_MODULE (64)
+    .DETECTORS_PER_MODULE (68)
   ) dut (
     .clk_eth, .eth_reset, .eth_power_up_reset,
     .request_valid, .request_length, .request_source_mac, .request_source_ip,
@@ -527,7 +527,7 @@ module tb_register_bridge;
     check(reply_status(0) == 0 && dsp_table[2] == 32'h2222_0002, "dsp write done");
     check(reply_status(1) == 0 && reply_value(1) == 32'h2222_0002, "dsp read returns the write");
     check(reply_value(2) == COMMIT, "eth build commit");
-    check(reply_value(3) == 32'h0001_0140, "eth build format: 64 detectors, version 1, dirty");
+    check(reply_value(3) == 32'h0001_0144, "eth build format: 68 detectors, version 1, dirty");
     check(reply_value(4) == 32'd8 && reply_value(5) == 32'hBF, "eth sequencer step and domain status");
     check(reply_value(6) == 32'hFFFF_FFF1, "eth last sequence inside a request is its own number");
     check(reply_value(7) == 32'd1001 && reply_value(8) == 32'h796D && reply_value(9) == 32'd6,

@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from readout import path  # noqa: E402
 
 MODULES = 8
-DETECTORS = 64
+DETECTORS = path.DETECTORS
 SLOTS = 128
 CYCLES_PER_SAMPLE = 6
 PRESENT_DELAY = 3

@@ -5,7 +5,7 @@
 set -u
 cd "$(dirname "$0")/../../.."
 
-detectors=${1:-64}
+detectors=${1:-68}
 rtl=${TIMESTREAM_RTL:-rtl/timestream}
 build=${TIMESTREAM_BUILD:-build/timestream/unit}
 here=tb/unit/timestream
