@@ -45,12 +45,14 @@ def sources():
     return files
 
 
-# build once per content of the sources
-def build(build_root, coverage=False):
+# build once per content of the sources and detector count
+def build(build_root, coverage=False, detectors=None):
     files = sources()
     options = ["verilator", "--binary", "--timing", "-j", "2", "-O2", "--x-assign", "unique",
                "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "tb_top", "-I" + os.path.join(ROOT, "tb", "top"), "-CFLAGS", "-O1"]
+    if detectors is not None:
+        options += [f"-GDETECTORS={detectors}"]
     if coverage:
         options += ["--coverage-line"]
     digest = hashlib.sha256(" ".join(options).encode())
@@ -64,7 +66,8 @@ def build(build_root, coverage=False):
     if os.path.exists(binary):
         log(f"simulator up to date ({key})")
         return binary
-    log(f"building the simulator ({len(files)} files{', line coverage' if coverage else ''})")
+    count = f", {detectors} detectors" if detectors is not None else ""
+    log(f"building the simulator ({len(files)} files{count}{', line coverage' if coverage else ''})")
     command = options + ["--Mdir", folder, "-o", "Vtb_top"] + files
     started = time.time()
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
@@ -317,6 +320,51 @@ def check_reference_loss(tally, actual, loss_at, back_at):
                 f"both combs at zero {settled * 0.05:.1f} us after the reference was lost")
 
 
+def tone_levels(words, frequencies):
+    # Blackman-Harris projection of one module's words on each frequency, in dB re 1 LSB
+    n = np.arange(len(words))
+    window = (0.35875 - 0.48829 * np.cos(2 * np.pi * n / len(n)) + 0.14128 * np.cos(4 * np.pi * n / len(n))
+              - 0.01168 * np.cos(6 * np.pi * n / len(n)))
+    basis = np.exp(-2j * np.pi * np.outer(n, np.asarray(frequencies) / 20e6))
+    return 20 * np.log10(2 * np.abs((words * window) @ basis) / window.sum() + 1e-12)
+
+
+def check_upper_carriers(tally, actual, expected, table_path, detectors, start, length):
+    # The carriers of slots 64 and up must stand at the carrier pins as high as the others.
+    table = {}
+    for line in open(table_path):
+        if line.strip():
+            address, data = (int(word, 16) for word in line.split())
+            table[address] = data
+    low, weak, model_differs = [], [], []
+    window = slice(start, start + length)
+    for module in range(MODULES):
+        enabled = [slot for slot in range(detectors) if table.get((module * 128 + slot) * 8 + 4, 0) & 1]
+        frequencies = [table[(module * 128 + slot) * 8] * 20e6 / 2 ** 32 for slot in enabled]
+        words = actual["carrier"][window, module]
+        if len(words) < length or (words == -99999).any():
+            tally.check(False, f"carriers of slots 64 and up: module {module} captured over samples {start} "
+                        f"to {start + length}")
+            return
+        levels = tone_levels(words.astype(np.float64), frequencies)
+        model = tone_levels(expected["carrier"][window, module].astype(np.float64), frequencies)
+        lower = [level for slot, level in zip(enabled, levels) if slot < 64]
+        upper = [(slot, level, reference) for slot, level, reference in zip(enabled, levels, model) if slot >= 64]
+        median = float(np.median(lower))
+        low.append(min(level for _, level, _ in upper) - median)
+        weak += [f"module {module} slot {slot} at {level - median:+.1f} dB" for slot, level, _ in upper
+                 if level < median - 6]
+        model_differs += [f"module {module} slot {slot}" for slot, level, reference in upper
+                          if abs(level - reference) > 0.01]
+        log(f"module {module}: carriers of slots {', '.join(str(s) for s, _, _ in upper)} at "
+            f"{', '.join(f'{level:.1f}' for _, level, _ in upper)} dB re 1 LSB, slots 0 to 63 median {median:.1f} dB")
+    tally.check(not weak and len(low) == MODULES,
+                f"carriers of slots 64 to {detectors - 1} at the carrier pins of every module, lowest "
+                f"{min(low):+.1f} dB re the median of slots 0 to 63 over samples {start} to {start + length} "
+                f"(limit -6 dB, {weak[:3]})")
+    tally.check(not model_differs, f"carriers of slots 64 and up: levels equal the model's words ({model_differs[:3]})")
+
+
 def compare_stream(tally, datagrams, folder, lost=()):
     path = os.path.join(folder, "timestream.json")
     if not os.path.exists(path):
@@ -352,11 +400,12 @@ def model(*arguments):
 
 
 def model_case_for(case, folder):
-    # a case may run the model case for another length
+    # a case may run the model case for another length or detector count
     model_case = json.load(open(os.path.join(CASES, case["model_case"] + ".json")))
-    if "samples" not in case:
+    if "samples" not in case and "detectors" not in case:
         return case["model_case"], model_case
-    model_case["samples"] = case["samples"]
+    model_case["samples"] = case.get("samples", model_case["samples"])
+    model_case["detectors"] = case.get("detectors", model_case["detectors"])
     model_case["name"] = case["model_case"]
     path = os.path.join(folder, "model_case.json")
     json.dump(model_case, open(path, "w"), indent=1)
@@ -372,7 +421,9 @@ def run_case(name, build_root, case=None, reuse=False, plant=None, coverage=Fals
     os.makedirs(folder, exist_ok=True)
     model_name, model_case = model_case_for(case, folder)
     samples = model_case["samples"]
-    binary = None if reuse else build(build_root, coverage)
+    detectors = model_case["detectors"]
+    log(f"{detectors} detectors per module")
+    binary = None if reuse else build(build_root, coverage, case.get("detectors"))
     tally = Tally()
     plusargs = case.get("plusargs", {})
     arguments = [f"+samples={samples}"] + [f"+{key}={value}" for key, value in plusargs.items()]
@@ -385,7 +436,7 @@ def run_case(name, build_root, case=None, reuse=False, plant=None, coverage=Fals
     table = os.path.join(table_folder, "table.txt")
 
     # host schedule for the PHY
-    scenario = scenarios.Scenario(case, table if os.path.exists(table) else None)
+    scenario = scenarios.Scenario(case, table if os.path.exists(table) else None, detectors)
     for step in case.get("host", []):
         options = dict(step)
         kind = options.pop("step")
@@ -439,6 +490,8 @@ def run_case(name, build_root, case=None, reuse=False, plant=None, coverage=Fals
     window_start = case.get("compare_from", 0)
     description, measured, actual, expected = compare(tally, capture, vectors, window_start, events,
                                                       case.get("not_compared", []))
+    if "carrier_check" in case and detectors > 64:
+        check_upper_carriers(tally, actual, expected, table, detectors, *case["carrier_check"])
     if "clock_stop_at" in plusargs:
         check_midscale(tally, os.path.join(folder, "pass2.log"))
     if "reference_loss_at" in plusargs:

@@ -112,11 +112,16 @@ TABLE_FIELDS = [(0, 0xFFFFFFFF), (1, 0x3FFFF), (2, 0x3FFFF), (3, 0xFFFF), (4, 0x
 
 
 # detector slots of the order steps, which no case enables
-ORDER_SLOT = 64
+ORDER_SLOT = 68
 
-# The longest a read may wait behind queued table writes: the window's 130 cycles of table
-# reads, a full queue of 32 writes and 3 cycles for the hold flag.
-READ_HOLD_LIMIT = 165
+# entries that the release 1.0 build leaves unused and the release image runs
+UPPER_SLOTS = range(64, 68)
+
+
+def read_hold_limit(detectors):
+    # the window's 2 + 2n cycles of table reads, a full queue of 32 writes and 3 cycles for
+    # the hold flag
+    return 2 + 2 * detectors + 32 + 3
 
 
 def log(text):
@@ -137,9 +142,9 @@ def order_value(tag, number, index):
     return tag << 28 | number << 12 | (index + 1) << 4 | 0x9
 
 
-def held_as_specified(pairs):
+def held_as_specified(pairs, limit):
     # A write late in the window may land before its read arrives, so not every read is held.
-    return (bool(pairs) and all(pair["equal"] and pair["held"] <= READ_HOLD_LIMIT for pair in pairs)
+    return (bool(pairs) and all(pair["equal"] and pair["held"] <= limit for pair in pairs)
             and any(pair["held"] > 0 for pair in pairs))
 
 
@@ -163,8 +168,10 @@ def frame_ps(frame):
 class Scenario:
     """The host side of one case: a PHY schedule, the requests it carries and their checks."""
 
-    def __init__(self, case, table_path, local_ppm=25):
+    def __init__(self, case, table_path, detectors):
         self.case = case
+        self.detectors = detectors
+        self.read_hold_limit = read_hold_limit(detectors)
         self.schedule = host.Schedule()
         self.session = host.Host(self.schedule, port=50000)
         self.sessions = [self.session]
@@ -295,7 +302,9 @@ class Scenario:
             tally.check(False, "identify: no reply")
             return
         values = [operation.data for operation in reply.operations]
-        tally.check(values[1] & 0xFFFF == 0x0140, f"identify: build format 64 detectors, protocol 1 ({values[1]:08x})")
+        expected = 0x0100 | self.detectors
+        tally.check(values[1] & 0xFFFF == expected,
+                    f"identify: build format {expected:04x}, {self.detectors} detectors, protocol 1 ({values[1]:08x})")
         log(f"identify: build commit {values[0]:08x}, format {values[1]:08x}, sequencer step {values[2]}, "
             f"domain status {values[3]:02x}")
 
@@ -563,13 +572,38 @@ class Scenario:
         enough to meet the module's engine windows."""
         for module in modules:
             operations, reads = [], {}
-            for slot in range(64, 125):
-                address = (module * 128 + slot) * 8
+            # Take K re of slot 68 as the last pair to keep 61 pairs above the 68 slots in use.
+            addresses = [(module * 128 + slot) * 8 for slot in range(68, 128)] + [(module * 128 + 68) * 8 + 1]
+            for address in addresses:
+                slot = address >> 3 & 127
                 value = 0x0BAD0000 | module << 8 | slot
                 operations += [host.write(address, value), host.read(address)]
-                reads[len(operations) - 1] = value
+                reads[len(operations) - 1] = value & field_mask(address)
                 self.values[address] = value
             self.request(f"read_after_write{module}", operations, reads=reads)
+
+    def step_upper_entries(self):
+        """Every field of entries 64 to 67 of every module written with a pattern and read back, then
+        written with the case's table and read back again, with the reserved words of each entry."""
+        addresses = [(module * 128 + slot) * 8 + offset for module in range(8) for slot in UPPER_SLOTS
+                     for offset, _ in TABLE_FIELDS]
+        table = dict(self.table)
+        size = host.MAXIMUM_OPERATIONS
+        pattern = [(a, ((a * 0x2545F491) ^ 0x5EED0000) & (0xFFFFFFFE if a & 7 == 4 else 0xFFFFFFFF))
+                   for a in addresses]
+        restore = [(a, table.get(a, 0)) for a in addresses]
+        for name, writes in (("pattern", pattern), ("table", restore)):
+            for start in range(0, len(writes), size):
+                chunk = writes[start:start + size]
+                self.request(f"upper_{name}_write{start // size}", [host.write(a, v) for a, v in chunk])
+                self.request(f"upper_{name}_read{start // size}", [host.read(a) for a, _ in chunk],
+                             reads={index: v & field_mask(a) for index, (a, v) in enumerate(chunk)})
+        reserved = [(module * 128 + slot) * 8 + offset for module in (0, 7) for slot in UPPER_SLOTS
+                    for offset in (5, 6, 7)]
+        self.request("upper_reserved", [host.write(a, 0xFFFFFFFF) for a in reserved] +
+                     [host.read(a) for a in reserved], reads={len(reserved) + i: 0 for i in range(len(reserved))})
+        log(f"host: entries {UPPER_SLOTS[0]} to {UPPER_SLOTS[-1]} of every module, {len(addresses)} fields "
+            f"written and read back twice")
 
     def order_request(self, label, pairs):
         """One request of operation pairs, each given as (kind, address, value) twice. Returns the
@@ -615,13 +649,13 @@ class Scenario:
         direct = [pair for pair in outside if not pair["queued"]]
         log(f"write_then_read: {len(inside)} pairs in the window, {len(outside) - len(direct)} queued behind "
             f"another module's write, {len(direct)} direct")
-        tally.check(held_as_specified(inside),
+        tally.check(held_as_specified(inside, self.read_hold_limit),
                     f"write then read of one field inside the engine window: {sum(p['equal'] for p in inside)} of "
                     f"{len(inside)} reads return the new value, {sum(p['held'] > 0 for p in inside)} of them held "
-                    f"({hold_span(inside)} dsp cycles, limit {READ_HOLD_LIMIT})")
+                    f"({hold_span(inside)} dsp cycles, limit {self.read_hold_limit})")
         tally.check(direct and all(pair["equal"] for pair in outside)
                     and all(pair["held"] == 0 for pair in direct)
-                    and all(pair["held"] <= READ_HOLD_LIMIT for pair in outside),
+                    and all(pair["held"] <= self.read_hold_limit for pair in outside),
                     f"write then read of one field outside the window: {sum(p['equal'] for p in outside)} of "
                     f"{len(outside)} reads return the new value, those behind a direct write at once "
                     f"(held {hold_span(direct)} dsp cycles)")
@@ -656,7 +690,7 @@ class Scenario:
         outside = [pair for pair in pairs if not pair["window"]]
         log(f"read_then_write: {len(inside)} writes in the window, {len(outside)} outside")
         for name, group in (("inside the engine window", inside), ("outside the window", outside)):
-            tally.check(group and all(pair["equal"] and pair["held"] <= READ_HOLD_LIMIT for pair in group)
+            tally.check(group and all(pair["equal"] and pair["held"] <= self.read_hold_limit for pair in group)
                         and later and all(later),
                         f"read then write of one field {name}: {sum(p['equal'] for p in group)} of {len(group)} "
                         f"reads return the old value (held {hold_span(group)} dsp cycles behind earlier writes), "
@@ -685,7 +719,7 @@ class Scenario:
         inside = [pair for pair in pairs if pair["window"]]
         direct = [pair for pair in pairs if not pair["window"] and not pair["queued"]]
         log(f"read_other: {len(inside)} writes in the window, {len(direct)} direct")
-        tally.check(held_as_specified(inside),
+        tally.check(held_as_specified(inside, self.read_hold_limit),
                     f"write in the engine window, then a read of another module: {sum(p['equal'] for p in inside)} "
                     f"of {len(inside)} reads return that module's value, {sum(p['held'] > 0 for p in inside)} of "
                     f"them held until the queue drained ({hold_span(inside)} dsp cycles)")
@@ -1561,7 +1595,7 @@ class Scenario:
             if (frame.source, frame.ip_source, frame.source_port) != \
                     (host.BOARD_MAC, host.BOARD_IP, host.STREAM_SOURCE_PORT):
                 problems.append("source")
-            if datagram.version != 1 or datagram.detectors != 64 or datagram.reserved[0] != 0:
+            if datagram.version != 1 or datagram.detectors != self.detectors or datagram.reserved[0] != 0:
                 problems.append(f"version {datagram.version}, {datagram.detectors} detectors")
             if datagram.log2_decimation not in settings["log2s"]:
                 problems.append(f"log2 D {datagram.log2_decimation}")
@@ -1627,6 +1661,19 @@ class Scenario:
                 if not enabled_slots.get(datagram.module * 128 + slot, 0) and (datagram.i[slot] or datagram.q[slot]):
                     zero_wrong += 1
         tally.check(zero_wrong == 0, f"timestream: disabled slots sent as 0 ({zero_wrong} values not)")
+
+        # enabled slots 64 to 67 carry data in every module
+        upper = [slot for slot in UPPER_SLOTS if slot < self.detectors]
+        if upper:
+            silent = []
+            for module in enabled:
+                slots = [slot for slot in upper if enabled_slots.get(module * 128 + slot, 0)]
+                carrying = [d for d in datagrams if d.module == module and slots
+                            and all(d.i[slot] or d.q[slot] for slot in slots)]
+                if slots and not carrying:
+                    silent.append(module)
+            tally.check(not silent, f"timestream: enabled slots {upper[0]} to {upper[-1]} carry I and Q in every "
+                        f"module (modules without: {silent})")
 
         # I and Q against the model
         if settings["model"] and result.stream_model is not None:

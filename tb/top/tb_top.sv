@@ -4,7 +4,9 @@
 
 `include "probes.svh"
 
-module tb_top;
+module tb_top #(
+  parameter int DETECTORS = readout_pkg::DETECTORS   // set with -G for the 64-detector build
+);
   localparam int FRAME_PS = 50008;          // 20 MHz less 160 ppm, a multiple of 28 ps
   localparam int REFERENCE_PS = 2 * FRAME_PS;
   localparam int IRIG_SAMPLES_PER_BIT = 200;   // a 1 ms IRIG-B frame, the decoder built to match
@@ -112,6 +114,7 @@ module tb_top;
   );
 
   readout_top #(
+    .DETECTORS        (DETECTORS),
     .GOOD_CYCLES      (2500),
     .SAMPLES_PER_BIT  (IRIG_SAMPLES_PER_BIT),
     .PHY_RESET_CYCLES (1250)
@@ -339,9 +342,9 @@ module tb_top;
 
   // Follow each dsp-space access for the order checks. An access is strobed three dsp cycles
   // after its request is first sampled high, and a read held behind queued table writes that
-  // much later. The engine reads a module's table entries for 130 cycles (2 + 2 x 64) from
+  // much later. The engine reads a module's table entries for 2 + 2 x DETECTORS cycles from
   // the cycle that marks its window.
-  localparam int WINDOW_READ_CYCLES = 130;
+  localparam int WINDOW_READ_CYCLES = 2 + 2 * DETECTORS;
 
   longint      dsp_cycle = 0;
   longint      request_rise = 0;
