@@ -57,8 +57,9 @@ model-test: build-link
 unit: build-link
 	$(PYTHON) flow/run_tests.py unit --folder $(UNIT_DIR) --jobs $(JOBS)
 
+# The short set holds the release image and the 64-detector build, run side by side.
 tb-short: build-link
-	$(PYTHON) flow/run_tests.py top --folder $(TOP_DIR) --set short --jobs 1
+	$(PYTHON) flow/run_tests.py top --folder $(TOP_DIR) --set short --jobs 2
 
 # The unit testbenches and the short case again with random initial values from the seeds
 # that CI does not use
