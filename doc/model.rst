@@ -52,7 +52,8 @@ or a path to one.
    * - ``samples``
      - Number of ADC and DAC indices written, from index 0
    * - ``modules``, ``detectors``
-     - 8 and 64 in this release. 68 detectors per module also works.
+     - 8 and 68 for the release image, 64 for the release 1.0 build. Without the key the
+       model takes 68.
    * - ``seed``
      - Seed of the carrier placement, the resonator spread, the calibration error and the noise
    * - ``integrator_gain``
@@ -276,7 +277,7 @@ Plant
 
 Each module is one linear state-space model, sampled exactly with the DAC word held over
 each sample period. The carrier DAC drives a two-pole reconstruction filter and a bias
-divider, whose output biases 64 series resonators in parallel (``L``, the TES resistance
+divider, whose output biases 68 series resonators in parallel (``L``, the TES resistance
 ``R`` and ``C``). The sum of their currents enters the SQUID input, where the nuller DAC,
 through its own reconstruction filter and a series resistor, subtracts its current. The
 SQUID and the warm amplifier give a transimpedance with one pole, and the ADC adds noise,
@@ -289,7 +290,7 @@ rounds to 14 bits and clips. The converter pipelines add a fixed delay.
    * - Figure
      - Value
    * - Carrier frequencies
-     - 1.50 to 5.46 MHz (bins 39 to 140)
+     - 1.50 to 5.47 MHz (bins 39 to 140)
    * - ``L``
      - 60 uH, spread +-2%
    * - ``R`` (TES in transition)
@@ -327,12 +328,37 @@ carriers oscillating and 0.15 leaves most of them.
 Carrier placement
 ~~~~~~~~~~~~~~~~~
 
-Each module has 58 bins drawn from bins 39 to 140. Six of them hold a pair of detectors,
-with offsets (-0.5, 0), (-0.3, 0.3), (0.1, 0.5), (-0.45, -0.15), (0.2, 0.45) and
-(-0.1, 0.35). The single detectors take -0.5, +0.5, 0, -0.25 and +0.25 first and random
-offsets after that. No two carriers of a module lie closer than 0.2 bin. An offset of
-exactly +0.5 bin rounds into the next bin under ``b = (F + 2^22) >> 23``, so +0.5 is placed
-one step of ``F`` (0.005 Hz) below it.
+The carriers of a module share the 102 bins from 39 to 140 (1.50 to 5.47 MHz) in every
+build. At 68 detectors each module draws 62 bins from that band, and at 64 it draws 58. Six
+of the drawn bins hold a pair of detectors, with offsets (-0.5, 0), (-0.3, 0.3), (0.1, 0.5),
+(-0.45, -0.15), (0.2, 0.45) and (-0.1, 0.35). The single detectors take -0.5, +0.5, 0, -0.25
+and +0.25 first and random offsets after that. No two carriers of a module lie closer than
+0.2 bin, and the placement is drawn again until that holds. An offset of exactly +0.5 bin
+rounds into the next bin under ``b = (F + 2^22) >> 23``, so +0.5 is placed one step of
+``F`` (0.005 Hz) below it.
+
+The four extra carriers of the release image take bins that stay empty at 64, so the
+neighbouring carriers sit closer. The figures below are those of the ``steady`` case (seed 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure, eight modules
+     - 68 detectors
+     - 64 detectors
+   * - Bins drawn per module (six of them paired)
+     - 62
+     - 58
+   * - Median spacing of neighbouring carriers
+     - 1.21 bins
+     - 1.28 bins
+   * - Neighbouring carriers less than one bin apart
+     - 211
+     - 192
+   * - Closest pair
+     - 0.207 bin
+     - 0.202 bin
 
 Nulling run
 -----------
@@ -346,18 +372,28 @@ largest spectral line in bins ``b - 2`` to ``b + 2`` outside 0.25 bin of the car
 
 .. list-table:: Results of ``make model-nulling`` (``steady``, 114,688 samples)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 27 27
 
    * - Figure
-     - Value
-   * - Worst nulling of 512 carriers
-     - 57.3 dB
+     - 68 detectors (544 carriers)
+     - 64 detectors (512 carriers)
+   * - Carriers nulled by 40 dB or more
+     - 544
+     - 512
+   * - Worst nulling
+     - 58.5 dB
+     - 57.7 dB
    * - Median nulling
-     - 80.5 dB
+     - 81.4 dB
+     - 80.6 dB
    * - Worst carrier-bank spur in the neighbouring bins
      - 64.0 dB below the carrier, two bins away
+     - 63.9 dB below the carrier, two bins away
+   * - Largest carrier word
+     - 31,452
+     - 29,111
 
-The worst carriers lie at a bin centre. Their NCO phase advance is a multiple of the NCO
+The worst carriers lie at a bin centre in both builds. Their NCO phase advance is a multiple of the NCO
 step, so the phase rounding never dithers and the rounding of ``D`` and ``P`` leaves a
 residual of about 0.3 ADC codes. The run record is runs/model-nulling.md.
 

@@ -1,5 +1,56 @@
 # Model nulling at steady state
 
+## 68 detectors per module (release image)
+
+| field | value |
+|---|---|
+| command | `make model-nulling` (case `steady`, 68 detectors) and `make model-nulling NULLING_CASE=steady_64` |
+| commit | 195e3a8 for both runs (the model of f658bf2) |
+| tools | Python 3.11.7, NumPy 2.4.6 |
+| options | none, cases `tests/cases/steady.json` and `tests/cases/steady_64.json` (114,688 samples, `G` = 11, loop gain 0.06 per hop, seed 1) |
+| run time | 32 s at 68 detectors, 31 s at 64 |
+| result | passed, 544 of 544 carriers nulled by 40 dB or more, worst 58.5 dB |
+
+The band is the same as at 64 detectors, bins 39 to 140 (1.50 to 5.47 MHz). Each module now
+draws 62 of those 102 bins instead of 58, six of them paired as before, so the median
+spacing of neighbouring carriers falls from 1.28 to 1.21 bins and 211 neighbouring pairs
+lie less than one bin apart against 192. No carrier misses the bar, and no two carriers of a
+module come closer than 0.2 bin (closest 0.207 bin). The closing lines of the 68-detector
+report:
+
+```
+case steady: 114688 samples, window of the last 32768 samples, loop run 10.8 s
+worst nulling -58.5 dB (module 2, detector 2), median -81.4 dB, bar -40 dB
+worst nulling without ADC noise -58.7 dB, in the window before the last -58.6 dB
+carrier bank spur in bins b-2 to b+2: worst -64.0 dB re the carrier (at 1 bin -68.1 dB, at 2 bins -64.0 dB)
+ADC codes clipped: 0, largest carrier word 31452, largest nuller word 25374, saturated DAC words 0
+carriers nulled by 40 dB or more: 544 of 544
+```
+
+| figure | 68 detectors (195e3a8) | 64 detectors (195e3a8) | 64 detectors (b3f916f) |
+|---|---|---|---|
+| carriers nulled by 40 dB or more | 544 of 544 | 512 of 512 | 512 of 512 |
+| worst nulling | -58.5 dB | -57.7 dB | -57.7 dB |
+| median nulling | -81.4 dB | -80.6 dB | -80.6 dB |
+| worst in the window before the last | -58.6 dB | -58.4 dB | -58.4 dB |
+| carrier bank spur, bins b-2 to b+2 (R1) | -64.0 dB | -63.9 dB | -63.9 dB |
+| spur at one bin | -68.1 dB | -68.6 dB | -68.6 dB |
+| largest carrier word | 31,452 | 29,111 | 29,111 |
+| largest nuller word | 25,374 | 22,209 | 22,209 |
+
+The 64-detector run on 195e3a8 repeats the release figures exactly, so the count is the only
+change between the columns. The worst carriers at 68 detectors again sit at a bin centre
+(module 2, detector 2, bin 42, offset 0, K error +19.5°, residual 0.42 ADC codes), and the
+next four worst are the same slot of modules 7, 5 and 4 and detector 16 of module 6, all at
+a bin centre. The carriers of slots 64 to 67 are nulled by 66.9 dB or more (median 77.0 dB).
+The largest carrier word rises to 31,452 of 32,767 with the four extra carriers, which
+leaves 0.36 dB before a carrier word clips at `C` = 1,800.
+
+Not checked at 68 detectors: the RTL against this case is run in `tb_top:long`
+(runs/tb-top-68.md), not here. The plant is the same linear one as at 64.
+
+## 64 detectors per module (release 1.0)
+
 | field | value |
 |---|---|
 | command | `make model-nulling` (the same as `model/run nulling steady`) |
