@@ -699,7 +699,8 @@ Found in the top-level cases
      - medium
      - Fixed in the design. The engine table raises a hold flag while a write is queued or
        about to land, and the dsp table port holds every read until the flag falls, for at
-       most 165 dsp cycles. Writes and the engine's window are unchanged.
+       most 173 dsp cycles at 68 detectors (165 at 64). Writes and the engine's window are
+       unchanged.
      - ``tb_top:order``, ``tb_top:registers`` (``read_after_write``), ``tb/unit/engine``
        (case ``order``), ``tb/unit/control`` (``tb_table_handshake``, reads behind queued
        writes).

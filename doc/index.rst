@@ -3,7 +3,7 @@ Bolometer readout image
 
 The image runs eight readout modules on one LFE5U-85F-8BG756 (ECP5-85, speed grade 8). Each
 module digitizes one SQUID output at 20 MS/s, splits it into 256 bins of 39.0625 kHz, nulls up
-to 64 carriers with per-detector integrators, and rebuilds the nuller and carrier combs for
+to 68 carriers with per-detector integrators, and rebuilds the nuller and carrier combs for
 its dual DAC with a fixed pin-to-pin latency of 2,285 samples.
 
 Documents

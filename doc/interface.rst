@@ -154,6 +154,10 @@ window to close. A read behind such a write is held until the write has landed (
      -
      - Read as 0, writes ignored.
 
+The release image processes entries 0 to 67 of every module (``d mod 128`` below 68, which
+the build format register gives). The other entries keep what you write and read it back,
+but the engine does not use them. A build for 64 detectors processes entries 0 to 63.
+
 .. list-table:: Module registers and status, module ``m`` (0 to 7)
    :header-rows: 1
    :widths: 18 22 13 12 35
@@ -241,8 +245,9 @@ The eth space lives in the register bridge.
      - Build format
      - read
      - set at synthesis
-     - ``[7:0]`` detectors per module (64), ``[15:8]`` register protocol version (1),
-       ``[16]`` tree had uncommitted changes
+     - ``[7:0]`` detectors per module (68 in the release image, 64 in the release 1.0
+       build), ``[15:8]`` register protocol version (1), ``[16]`` tree had uncommitted
+       changes. The release image reads ``0x0001_0144`` from a clean tree.
    * - ``0x0001_0010``
      - Sequencer step
      - read
@@ -1032,7 +1037,7 @@ All fields are big-endian.
      - Frame counter at the start of the timestream frame (48 bits)
    * - 10
      - 2
-     - Detector count ``n`` (64, or 68 in the next release)
+     - Detector count ``n`` (68, or 64 in the release 1.0 build)
    * - 12
      - 4
      - IRIG-B seconds of the year, latched at the start of the timestream frame
@@ -1277,10 +1282,12 @@ Registers and the detector table
    * - Host read of the dsp space while a table write is queued
      - The read is held until the queue is empty and then returns the value of the last
        write to its address, so a read that follows a write of the same field in one
-       request returns the new value. The queue drains one write per dsp cycle from 130
-       cycles after the window opens, when the engine has made its last table read. A read
-       is held at most 165 dsp cycles (1.38 µs), the sum of 130 cycles of table reads, the
-       drain of a full queue of 32 writes and 3 cycles for the hold to reach the port. This
+       request returns the new value. The queue drains one write per dsp cycle from
+       ``2 + 2n`` cycles after the window opens (138 at 68 detectors), when the engine has
+       made its last table read. A read is held at most 173 dsp cycles (1.44 µs) at 68
+       detectors, the sum of 138 cycles of table reads, the drain of a full queue of 32
+       writes and 3 cycles for the hold to reach the port. At 64 detectors the bound is
+       165 cycles. This
        is well inside the time-outs of the table handshake, so a held read is never
        refused. A read of another
        module, of a gain register or of a status register is held in the same way and
@@ -1447,8 +1454,8 @@ It picks the next source when the gap after a frame ends, in the fixed order of
      - The datagram goes first, and the reply follows after 12 idle bytes. The packetizer
        fills its second buffer slot while the first is sent, so the datagrams of one
        timestream frame leave back to back and a reply waits for all that are queued, at
-       most eight. On the wire a datagram takes 602 bytes with preamble and gap at 64
-       detectors (634 at 68), so a reply waits at most 38.5 µs (40.6 µs).
+       most eight. On the wire a datagram takes 634 bytes with preamble and gap at 68
+       detectors (602 at 64), so a reply waits at most 40.6 µs (38.5 µs).
      - ``tb/unit/eth`` (check "order: grants SR, timestream first"). ``tb_top:errors`` and
        ``tb_top:rates`` send block-read replies while datagrams flow and lose no frame,
        but do not check the order.

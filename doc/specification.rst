@@ -1,8 +1,9 @@
 Readout image specification
 ===========================
 
-The image reads out eight modules, each a SQUID amplifier carrying up to 64 detectors (68 in
-the next release) on a comb of LC resonances. Each module has one ADC lane at 20 MS/s and a
+The image reads out eight modules, each a SQUID amplifier carrying up to 68 detectors on a
+comb of LC resonances, 544 in all. Release 1.0 carried 64 per module, and that build remains
+a parameter value of the top level (see `Detector table`_). Each module has one ADC lane at 20 MS/s and a
 dual DAC. The samples of each module pass through the same chain: deserializer, analysis
 filter bank, detector engine, nuller and carrier synthesis banks, DAC formatter. Everything
 from the deserializer's output ring to the DAC output registers runs on one VCO that is
@@ -275,9 +276,13 @@ Detector engine
 Detector table
 ~~~~~~~~~~~~~~
 
-The engine keeps a table of 1,024 detectors, laid out as 8 modules of 128 entries. This
-release uses 64 per module and the next 68. The count is a parameter, and the layout does not
-change with it.
+The engine keeps a table of 1,024 detectors, laid out as 8 modules of 128 entries. The
+release image processes entries 0 to 67 of every module. The count is the parameter
+``DETECTORS`` of ``readout_top`` (default ``readout_pkg::DETECTORS``, 68), and the layout does
+not change with it. You can build the release 1.0 count by setting it to 64, for example
+with ``-GDETECTORS=64`` in Verilator or ``-G DETECTORS=64`` on ``read_slang`` in Yosys. Entries
+from the count up to 127 keep what the host writes and read back, but the engine never reads
+them, and their slots are not sent in the timestream.
 
 .. list-table::
    :header-rows: 1
