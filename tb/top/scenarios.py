@@ -1333,6 +1333,192 @@ class Scenario:
                      "--pages", str(pages), "--after", str(sent_ps)]
         self.snapshot_check(result, tally, "arm_in_readback", arguments + self.epoch_arguments(result, start_frame))
 
+    # sdram resets inside bursts
+
+    def step_table_part(self, slots=2):
+        """The table words of the first detector slots of every module and the module gains, in one
+        request, so that both combs run at the DAC pins without the time of a whole table."""
+        chunk = [(address, data) for address, data in self.table if address >= 0x2000 or (address >> 3) % 128 < slots]
+        self.request("table_part", [host.write(address, data) for address, data in chunk])
+        log(f"host: {len(chunk)} table words of detector slots 0 to {slots - 1} and the gains")
+
+    def step_burst_reset_read(self, at, modules=0x96, pages=4, address=0x0100_0100,
+                              polls=(300, 1000, 2000, 3500, 5600, 6000)):
+        """A capture to read back, then a block read whose burst the testbench cuts with an sdram
+        reset (+reset_sdram_read_after), and the snapshot status through the SDRAM power-up."""
+        self.schedule.sample(at)
+        arm = self.snapshot_arm("read_source_arm", modules, pages)
+        self.schedule.sample(at + 256 * pages + 800)
+        done = self.snapshot_status("read_source_status", reads={0: 3, 1: pages, 4: modules, 5: pages})
+        cut_at = at + 256 * pages + 1000
+        self.schedule.sample(cut_at)
+        cut = self.request("read_cut", [host.block_read(address, 256)], expect="cut")
+        after = []
+        for offset in polls:
+            self.schedule.sample(cut_at + offset)
+            after.append(self.snapshot_status(f"read_cut_status{offset}", expect="cut"))
+        self.burst_resets = getattr(self, "burst_resets", []) + ["read"]
+        self.checks.append(lambda result, tally: self.check_burst_reset_read(result, tally, modules, pages, arm, done,
+                                                                             cut, after))
+
+    def check_burst_reset_read(self, result, tally, modules, pages, arm, done, cut, after):
+        self.check_burst_landing(result, tally, "read", cut)
+
+        # block read cut where its words stopped
+        reply = result.reply_to(cut)
+        sent_ps = result.sent[cut["label"]][0] if cut["label"] in result.sent else None
+        stored = self.sdram_contents(result, sent_ps) if sent_ps is not None else {}
+        base = cut["operations"][0].address - 0x0100_0000
+        if reply is None or sent_ps is None:
+            tally.check(False, "read_cut: block read answered")
+        else:
+            words = reply.operations[0].words
+            arrived = next((index for index, word in enumerate(words) if word != stored.get(base + index)), len(words))
+            zeros = all(word == 0 for word in words[arrived:])
+            tally.check(reply.statuses() == [host.IN_RESET] and len(words) == 256 and 0 < arrived < 256 and zeros,
+                        f"read_cut: block read ends with status 1, its first {arrived} of 256 words equal the "
+                        f"SDRAM and the rest read 0 (status {reply.statuses()}, rest zero {zeros})")
+        self.check_power_up_phases(result, tally, "read_cut", after, modules, pages)
+
+    def step_burst_reset_write(self, at, modules=0x5A, pages=32, reset_after=1100,
+                               polls=(350, 900, 2000, 3500, 5600, 6000)):
+        """A capture cut inside a page burst by an sdram reset (+reset_sdram_write_after), the status
+        through the SDRAM power-up, then a capture and its readback after it."""
+        self.schedule.sample(at)
+        arm = self.snapshot_arm("write_cut_arm", modules, pages)
+        self.schedule.sample(at + reset_after - 100)
+        before = self.snapshot_status("write_cut_before", reads={0: 2, 4: modules, 5: pages})
+        after = []
+        for offset in polls:
+            self.schedule.sample(at + reset_after + offset)
+            after.append(self.snapshot_status(f"write_cut_status{offset}", expect="cut"))
+        self.burst_resets = getattr(self, "burst_resets", []) + ["write"]
+        self.checks.append(lambda result, tally: self.check_burst_reset_write(result, tally, modules, pages, arm,
+                                                                              before, after))
+
+    def check_burst_reset_write(self, result, tally, modules, pages, arm, before, after):
+        self.check_burst_landing(result, tally, "write", arm)
+        first = result.reply_to(before)
+        capturing = tally.check(first is not None and first.statuses() == [host.DONE] * len(SNAPSHOT_STATUS)
+                                and first.operations[0].data == 2 and first.operations[1].data > 0,
+                                f"write_cut: capturing with pages written before the reset "
+                                f"({None if first is None else [o.data for o in first.operations]})")
+        self.check_power_up_phases(result, tally, "write_cut", after, modules, pages)
+
+        # pages written before the reset whole, none after it
+        if capturing:
+            start_frame = first.operations[3].data << 32 | first.operations[2].data
+            arm_ps = result.sent[arm["label"]][0]
+            later = [result.sent[record["label"]][0] for record in self.records()
+                     if record["label"] in result.sent and result.sent[record["label"]][0] > arm_ps
+                     and record["label"] != arm["label"]
+                     and any(operation.code == host.WRITE and operation.address == 0x0004_0000
+                             for operation in record["operations"])]
+            record = self.sdram_slice(result, "sdram_write_cut.txt", min(later) if later else None)
+            arguments = ["--record", record, "--modules", module_list(modules), "--after", str(arm_ps),
+                         "--stopped-by-reset"]
+            self.snapshot_check(result, tally, "write_cut", arguments + self.epoch_arguments(result, start_frame))
+
+    def step_burst_reset_after(self, modules=0x5A, pages=4, address=0x0100_0000, words=512):
+        """A capture after the SDRAM power-up that follows the resets, read back in full."""
+        arm = self.snapshot_arm("after_arm", modules, pages)
+        self.schedule.delay((256 * pages + 800) * SAMPLE_PS)
+        done = self.snapshot_status("after_status", reads={0: 3, 1: pages, 4: modules, 5: pages})
+        reads = [self.request(f"after_read{start // 256}", [host.block_read(address + start, 256)])
+                 for start in range(0, words, 256)]
+        self.checks.append(lambda result, tally: self.check_burst_reset_after(result, tally, modules, pages, arm, done,
+                                                                              reads))
+
+    def check_burst_reset_after(self, result, tally, modules, pages, arm, done, reads):
+        # initialization again after every reset
+        resets = [line for line in result.log_lines if line.startswith("sdram_device: controller reset")]
+        initialized = [line for line in result.log_lines if line.startswith("sdram_device: initialized at")]
+        tally.check(len(resets) == len(initialized) == 1 + len(getattr(self, "burst_resets", [])),
+                    f"burst_reset: the SDRAM initialized after power-up and after every sdram reset "
+                    f"({len(initialized)} initializations, {len(resets)} controller resets)")
+
+        # capture after the resets word for word
+        reply = result.reply_to(done)
+        values = None if reply is None else [operation.data for operation in reply.operations]
+        if not tally.check(values is not None and values[:2] == [3, pages],
+                           f"after_reset: a capture armed after the power-up is done with {pages} pages ({values})"):
+            return
+        start_frame = values[3] << 32 | values[2]
+        arguments = ["--record", self.sdram_slice(result, "sdram_after.txt", None), "--modules", module_list(modules),
+                     "--pages", str(pages), "--after", str(result.sent[arm["label"]][0])]
+        self.snapshot_check(result, tally, "after_reset", arguments + self.epoch_arguments(result, start_frame))
+
+        # readback of that capture
+        compared = wrong = 0
+        good = True
+        for record in reads:
+            answer = result.reply_to(record)
+            if answer is None or answer.statuses() != [host.DONE] or len(answer.operations[0].words) != 256:
+                good = False
+                continue
+            stored = self.sdram_contents(result, result.sent[record["label"]][0])
+            base = record["operations"][0].address - 0x0100_0000
+            for offset, word in enumerate(answer.operations[0].words):
+                compared += 1
+                wrong += stored.get(base + offset) != word
+        tally.check(good and compared == 256 * len(reads) and wrong == 0,
+                    f"after_reset: {compared} words read back equal those in the SDRAM ({wrong} differ)")
+
+    def check_burst_landing(self, result, tally, kind, sent_record):
+        """The model's own report of the bus at the reset: inside a burst of the kind aimed at, with
+        words of it already moved and words still to come."""
+        lines = [line for line in result.log_lines if line.startswith("sdram_device: controller reset")
+                 and f"a {kind} burst" in line]
+        forced = [line for line in result.log_lines if line.startswith("tb_top: resetting sdram alone")
+                  and f"a {kind} burst" in line]
+        sent = result.sent.get(sent_record["label"], (None, None))[1]
+        inside = len(lines) == 1 and "inside" in lines[0]
+        column = int(lines[0].split()[-1]) if inside else None
+        aimed = len(forced) == 1 and sent is not None and int(forced[0].split()[6].rstrip(",")) > sent
+        tally.check(inside and aimed and 0 < column % 512 < 511,
+                    f"{kind} reset: forced once after the request was sent and landed inside a {kind} burst "
+                    f"({forced[:1]}, {lines[:1]})")
+
+    def check_power_up_phases(self, result, tally, label, after, modules, pages):
+        phases, wrong = [], []
+        for record in after:
+            reply = result.reply_to(record)
+            if reply is None:
+                wrong.append(f"{record['label']} unanswered")
+                continue
+            statuses = reply.statuses()
+            values = [operation.data for operation in reply.operations]
+            if statuses == [host.IN_RESET] * len(statuses):
+                phase = "reset"
+            elif statuses == [host.DONE] * len(statuses) and values == [5, 0, 0, 0, modules, pages]:
+                phase = "initializing"
+            elif statuses == [host.DONE] * len(statuses) and values == [0, 0, 0, 0, modules, pages]:
+                phase = "idle"
+            else:
+                phase = f"statuses {statuses} values {values}"
+                wrong.append(f"{record['label']}: {phase}")
+            if not phases or phases[-1] != phase:
+                phases.append(phase)
+        log(f"{label}: status reads after the reset {phases}")
+        tally.check(not wrong and phases == ["reset", "initializing", "idle"],
+                    f"{label}: refused during the reset, then status, pages written and start frame read 5, 0, 0 "
+                    f"until the SDRAM power-up has run and 0, 0, 0 after it, select and length kept "
+                    f"({phases}, {wrong[:2]})")
+
+    def sdram_contents(self, result, before):
+        """The SDRAM model's words at time `before`, from the writes since the last reset."""
+        stored = {}
+        for line in result.sdram_lines():
+            fields = line.split()
+            if not fields or int(fields[1]) >= before:
+                continue
+            if fields[0] == "reset":
+                stored = {}
+            elif fields[0] == "write" and len(fields) == 8:
+                bank, row, column = (int(v) for v in fields[3:6])
+                stored[(row << 11) | (bank << 9) | column] = int(fields[6], 16)
+        return stored
+
     def step_power_replay(self, number=0x9000_0041, value=0xA7000001):
         """The first register traffic after power-up: the new session's query, then a copy of a write
         that the earlier session sent before the power was lost and resends now, then the new session

@@ -74,6 +74,7 @@ module sdram_device #(
   longint      refreshed_at = NEVER;
   longint      mode_at = NEVER;
   longint      cycle = 0;
+  realtime     edge_at = -1.0e9;
 
   logic        burst = 1'b0;
   logic        burst_write = 1'b0;
@@ -99,6 +100,23 @@ module sdram_device #(
   logic [3:0]  drive = 4'h0;
   logic [31:0] drive_value = '0;
   int          messages = 0;
+
+  // Read data timing at the FPGA pins. A case can move it to either end of the part's and the
+  // board's ranges with plusargs.
+  int access_ps = ACCESS_PS;
+  int output_hold_ps = OUTPUT_HOLD_PS;
+  int board_delay_ps = BOARD_DELAY_PS;
+
+  initial begin
+    logic moved;
+    moved = 1'b0;
+    if ($value$plusargs("sdram_access_ps=%d", access_ps)) moved = 1'b1;
+    if ($value$plusargs("sdram_output_hold_ps=%d", output_hold_ps)) moved = 1'b1;
+    if ($value$plusargs("sdram_board_delay_ps=%d", board_delay_ps)) moved = 1'b1;
+    if (moved)
+      $display("sdram_device: read word valid at the FPGA from %0d ps after a clock edge to %0d ps after the next",
+               board_delay_ps + access_ps, board_delay_ps + output_hold_ps);
+  end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     assign dq[lane*8 +: 8] = drive[lane] ? drive_value[lane*8 +: 8] : 8'hzz;
@@ -143,6 +161,11 @@ module sdram_device #(
   // expect the whole power-up sequence again from the release.
   function automatic void follow_reset();
     if (reset === 1'b1 && !in_reset) begin
+      logic  burst_kept;
+      string kind;
+      burst_kept = burst;
+      kind = "read";
+      if (burst_write) kind = "write";
       in_reset = 1'b1;
       initialized = 1'b0;
       memory.delete();
@@ -151,7 +174,14 @@ module sdram_device #(
       read_mask.delete();
       burst = 1'b0;
       record($sformatf("reset %0.0f", $realtime));
-      $display("sdram_device: controller reset at %0.0f ps, contents dropped", $realtime);
+
+      // report where the reset found the bus
+      if (burst_kept)
+        $display("sdram_device: controller reset at %0.0f ps, %0.0f ps after the clock edge, contents dropped, %s",
+                 $realtime, $realtime - edge_at, $sformatf("inside a %s burst at bank %0d column %0d", kind,
+                 burst_bank, burst_column));
+      else
+        $display("sdram_device: controller reset at %0.0f ps, contents dropped, outside a burst", $realtime);
     end else if (reset !== 1'b1 && in_reset) begin
       in_reset = 1'b0;
       wait_from = $realtime;
@@ -167,12 +197,17 @@ module sdram_device #(
   // input setup and hold
   realtime input_changed_at = 0;
   realtime data_changed_at = 0;
-  realtime edge_at = -1.0e9;
   logic    data_edge = 1'b0;
 
+  realtime cke_changed_at = 0;
+
+  always @(posedge cke or negedge cke) cke_changed_at = $realtime;
+
+  // Keep the hold check through a controller reset, because the part has no reset and
+  // samples its pins at every edge. A reset that clears the pins between edges shows here.
   always @(cke, cs_n, ras_n, cas_n, we_n, ba, a, dqm) begin
     input_changed_at = $realtime;
-    if (!in_reset && $realtime - edge_at < HOLD_PS && $realtime > 0)
+    if ($realtime - edge_at < HOLD_PS && $realtime > 0)
       violation($sformatf("command input changed %0.0f ps after the clock edge, hold %0d ps",
                           $realtime - edge_at, HOLD_PS));
   end
@@ -222,14 +257,19 @@ module sdram_device #(
     bank = ba;
     since_wait = longint'($realtime - wait_from);
 
-    // check the setup of this edge
+    // check the setup of this edge, for CKE at every edge since the part samples it at each
     if (!in_reset && selected && $realtime - input_changed_at < SETUP_PS)
       violation($sformatf("command input changed %0.0f ps before the clock edge, setup %0d ps",
                           $realtime - input_changed_at, SETUP_PS));
+    if ($realtime - cke_changed_at < SETUP_PS && cke_changed_at > 0)
+      violation($sformatf("CKE changed %0.0f ps before the clock edge, setup %0d ps",
+                          $realtime - cke_changed_at, SETUP_PS));
 
-    // ignore the bus while the controller is in reset
+    // Ignore the bus while the controller is in reset, apart from a command, which the part
+    // would carry out.
     if (in_reset) begin
       burst = 1'b0;
+      if (selected) violation($sformatf("command %b while the controller is in reset", command));
     end else if (cke !== 1'b1) begin
       if (selected) violation($sformatf("command %b with CKE low", command));
       if (burst) violation("CKE low during a burst");
@@ -394,17 +434,17 @@ module sdram_device #(
           automatic logic [3:0]  lanes = next_lanes;
           automatic logic [31:0] word = next_word;
           begin
-            #(BOARD_DELAY_PS + OUTPUT_HOLD_PS);
+            #(board_delay_ps + output_hold_ps);
             drive = lanes;
             drive_value = 'x;
-            #(ACCESS_PS - OUTPUT_HOLD_PS);
+            #(access_ps - output_hold_ps);
             drive_value = word;
           end
         join_none
       end else if (drive != 4'h0) begin
         fork
           begin
-            #(BOARD_DELAY_PS + HIGH_Z_PS);
+            #(board_delay_ps + HIGH_Z_PS);
             drive = 4'h0;
           end
         join_none

@@ -560,6 +560,53 @@ module tb_top;
     release `SDRAM_RESET_SOURCE;
   endtask
 
+  // sdram reset aimed into a burst
+  // After the given sample the reset waits for a burst of the given kind in the SDRAM model
+  // and lands some words into it, at a set time after a pin clock edge. The read reset falls
+  // inside the part's hold window and the write reset inside its setup window, where pins
+  // that a reset clears between clock edges break the part's timing.
+  longint reset_sdram_read_after = -1;
+  longint reset_sdram_write_after = -1;
+  int     reset_sdram_words = 100;
+  int     reset_sdram_read_phase_ps = 500;
+  int     reset_sdram_write_phase_ps = 9000;
+
+  task automatic aim_sdram_reset(logic write, int phase_ps);
+    string kind;
+    kind = "read";
+    if (write) kind = "write";
+
+    // wait for a burst of that kind, then let it run
+    do begin
+      @(posedge sdram_clk);
+      #1;
+    end while (!(u_sdram.burst && u_sdram.burst_write == write));
+    repeat (reset_sdram_words) @(posedge sdram_clk);
+
+    // force the reset at its phase
+    #(phase_ps);
+    $display("tb_top: resetting sdram alone at sample %0d, %0d words into a %s burst", adc_index,
+             reset_sdram_words, kind);
+    force `SDRAM_RESET_SOURCE = 1'b1;
+    #(FRAME_PS * reset_sdram_samples);
+    release `SDRAM_RESET_SOURCE;
+  endtask
+
+  initial begin
+    void'($value$plusargs("reset_sdram_read_after=%d", reset_sdram_read_after));
+    void'($value$plusargs("reset_sdram_words=%d", reset_sdram_words));
+    void'($value$plusargs("reset_sdram_read_phase=%d", reset_sdram_read_phase_ps));
+    wait (reset_sdram_read_after >= 0 && adc_index >= reset_sdram_read_after);
+    aim_sdram_reset(1'b0, reset_sdram_read_phase_ps);
+  end
+
+  initial begin
+    void'($value$plusargs("reset_sdram_write_after=%d", reset_sdram_write_after));
+    void'($value$plusargs("reset_sdram_write_phase=%d", reset_sdram_write_phase_ps));
+    wait (reset_sdram_write_after >= 0 && adc_index >= reset_sdram_write_after);
+    aim_sdram_reset(1'b1, reset_sdram_write_phase_ps);
+  end
+
   // events and progress on the ADC index
   always @(adc_index) begin
     if (reset_dsp_at >= 0 && adc_index == reset_dsp_at) begin

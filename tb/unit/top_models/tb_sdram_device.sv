@@ -412,6 +412,24 @@ module tb_sdram_device;
     @(negedge clk);
     reset = 1'b1;
     idle(20);
+
+    // the part keeps sampling its pins through a controller reset
+    baseline = violations;
+    step(ACTIVE, 2'd0, 13'd1);
+    idle(1);
+    expect_violations(baseline, 1, "command while the controller is in reset");
+    baseline = violations;
+    @(posedge clk);
+    #500 command = 4'b1111;
+    idle(2);
+    @(posedge clk);
+    #(CLOCK_PS - 1000) cke = 1'b0;
+    @(negedge clk);
+    cke = 1'b1;
+    idle(2);
+    expect_violations(baseline, 2, "deselect 500 ps after an edge and CKE 1 ns before one, in reset");
+
+    baseline = violations;
     @(negedge clk);
     reset = 1'b0;
     check(initialized === 1'b0, "uninitialized after a controller reset");
