@@ -89,6 +89,7 @@ module sdram_device #(
   // initialization
   realtime     wait_from = 0;
   logic        in_reset = 1'b0;
+  int          reset_edges = 0;
   logic        precharged_all = 1'b0;
   int          init_refreshes = 0;
   logic        mode_loaded = 1'b0;
@@ -164,6 +165,7 @@ module sdram_device #(
       logic  burst_kept;
       string kind;
       burst_kept = burst;
+      reset_edges = 0;
       kind = "read";
       if (burst_write) kind = "write";
       in_reset = 1'b1;
@@ -265,11 +267,15 @@ module sdram_device #(
       violation($sformatf("CKE changed %0.0f ps before the clock edge, setup %0d ps",
                           $realtime - cke_changed_at, SETUP_PS));
 
-    // Ignore the bus while the controller is in reset, apart from a command, which the part
-    // would carry out.
+    // Ignore the bus while the controller is in reset, apart from its idle state. The
+    // controller may run for three clk_sdram edges after the reset rises, so from the fourth
+    // pin clock edge on the pins must show deselect with CKE low and DQM high.
     if (in_reset) begin
       burst = 1'b0;
-      if (selected) violation($sformatf("command %b while the controller is in reset", command));
+      reset_edges++;
+      if (reset_edges >= 4 && (cs_n !== 1'b1 || cke !== 1'b0 || dqm !== 4'hF))
+        violation($sformatf("CS_n %b, CKE %b and DQM %b while the controller is in reset, deselect with CKE low and DQM high expected",
+                            cs_n, cke, dqm));
     end else if (cke !== 1'b1) begin
       if (selected) violation($sformatf("command %b with CKE low", command));
       if (burst) violation("CKE low during a burst");
