@@ -1488,17 +1488,24 @@ class Scenario:
                 continue
             statuses = reply.statuses()
             values = [operation.data for operation in reply.operations]
-            if statuses == [host.IN_RESET] * len(statuses):
-                phase = "reset"
-            elif statuses == [host.DONE] * len(statuses) and values == [5, 0, 0, 0, modules, pages]:
-                phase = "initializing"
-            elif statuses == [host.DONE] * len(statuses) and values == [0, 0, 0, 0, modules, pages]:
-                phase = "idle"
-            else:
-                phase = f"statuses {statuses} values {values}"
-                wrong.append(f"{record['label']}: {phase}")
-            if not phases or phases[-1] != phase:
-                phases.append(phase)
+
+            # a request that the end of the reset splits is refused up to some operation
+            refused = next((index for index, status in enumerate(statuses) if status != host.IN_RESET), len(statuses))
+            found = ["reset"] if refused else []
+            rest = values[refused:]
+            if statuses[refused:] != [host.DONE] * len(rest):
+                found.append(f"statuses {statuses} values {values}")
+            elif rest and rest == [5, 0, 0, 0, modules, pages][refused:]:
+                found.append("initializing")
+            elif rest and rest == [0, 0, 0, 0, modules, pages][refused:]:
+                found.append("idle")
+            elif rest:
+                found.append(f"statuses {statuses} values {values}")
+            if found[-1].startswith("statuses"):
+                wrong.append(f"{record['label']}: {found[-1]}")
+            for phase in found:
+                if not phases or phases[-1] != phase:
+                    phases.append(phase)
         log(f"{label}: status reads after the reset {phases}")
         tally.check(not wrong and phases == ["reset", "initializing", "idle"],
                     f"{label}: refused during the reset, then status, pages written and start frame read 5, 0, 0 "
