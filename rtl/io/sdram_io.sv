@@ -29,9 +29,24 @@ module sdram_io (
 
   // Command, address and data registers are placed in the I/O cells, the same way as the
   // DAC buses. Input and output registers of one DQ pin share the cell's clock and reset,
-  // so both take the sdram reset and neither has a clock enable.
+  // so both take the sdram reset and neither has a clock enable. Every register here resets
+  // on the clock edge (synchronous LSR), so that a reset never moves a pin between edges.
+  initial begin
+    sdram_cke       = 1'b0;
+    sdram_cs_n      = 1'b1;
+    sdram_ras_n     = 1'b1;
+    sdram_cas_n     = 1'b1;
+    sdram_we_n      = 1'b1;
+    sdram_ba        = '0;
+    sdram_a         = '0;
+    sdram_dq_out    = '0;
+    pin_dq          = '0;
+    sdram_dqm       = '1;
+    sdram_dq_enable = 1'b0;
+  end
+
   (* syn_useioff, ioff_dir = "output" *)
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset) begin
       sdram_cke   <= 1'b0;
       sdram_cs_n  <= 1'b1;
@@ -51,14 +66,14 @@ module sdram_io (
     end
 
   (* syn_useioff, ioff_dir = "output" *)
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset)
       sdram_dq_out <= '0;
     else
       sdram_dq_out <= command_dq;
 
   (* syn_useioff, ioff_dir = "input" *)
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset)
       pin_dq <= '0;
     else
@@ -68,7 +83,7 @@ module sdram_io (
   // value, which Yosys keeps as a single flop, so these two stay in the fabric. DQM changes
   // only when initialization ends. The enable rises with the write command, and its longer
   // path to the pins is counted in the pin timing budget.
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset) begin
       sdram_dqm       <= '1;
       sdram_dq_enable <= 1'b0;

@@ -385,8 +385,22 @@ module sdram_controller #(
         readback_left <= '0;
     end
 
-  // Register the command ahead of the I/O cells
-  always_ff @(posedge clk or posedge reset)
+  // Register the command ahead of the I/O cells. These registers reset on the clock edge,
+  // one edge after the state above, so the command they take never comes from a state that
+  // changed between edges.
+  initial begin
+    command_cke       = 1'b0;
+    command_cs_n      = 1'b1;
+    command_ras_n     = 1'b1;
+    command_cas_n     = 1'b1;
+    command_we_n      = 1'b1;
+    command_ba        = '0;
+    command_a         = '0;
+    command_dqm       = 1'b1;
+    command_dq_enable = 1'b0;
+  end
+
+  always_ff @(posedge clk)
     if (reset) begin
       command_cke       <= 1'b0;
       command_cs_n      <= 1'b1;

@@ -42,6 +42,23 @@ module snapshot_memory (
   output logic             sdram_ready_status
 );
 
+  // Retime the sdram reset. It rises asynchronously, and a register that it cleared between
+  // two edges would change the SDRAM pins inside the part's hold window, so every sdram-side
+  // register here takes it from these two stages instead.
+  // The pin registers take the retimed reset synchronously and the rest asynchronously, one
+  // edge apart, so the pins settle at deselect on the edge after the logic behind them resets.
+  (* async_reg = "true" *) logic [1:0] reset_stages;
+  /* verilator lint_off SYNCASYNCNET */
+  logic                                reset_retimed;
+  /* verilator lint_on SYNCASYNCNET */
+
+  initial reset_stages = '1;
+
+  always_ff @(posedge clk_sdram)
+    reset_stages <= {reset_stages[0], sdram_reset};
+
+  assign reset_retimed = reset_stages[1];
+
   // eth to sdram port
   logic        port_request;
   logic        port_write;
@@ -130,7 +147,7 @@ module snapshot_memory (
     .write_free   (capture_free),
     .write_open   (capture_write_open),
     .read_clock   (clk_sdram),
-    .read_reset   (sdram_reset),
+    .read_reset   (reset_retimed),
     .read_enable  (capture_read),
     .read_data    (capture_head),
     .read_valid   (capture_valid),
@@ -156,7 +173,7 @@ module snapshot_memory (
 
   snapshot_control u_control (
     .clk                  (clk_sdram),
-    .reset                (sdram_reset),
+    .reset                (reset_retimed),
     .initialized          (initialized),
     .port_request         (port_request),
     .port_write           (port_write),
@@ -206,7 +223,7 @@ module snapshot_memory (
 
   sdram_controller u_controller (
     .clk                  (clk_sdram),
-    .reset                (sdram_reset),
+    .reset                (reset_retimed),
     .initialized          (initialized),
     .capture_page_ready   (capture_page_ready),
     .capture_page         (capture_page),
@@ -240,7 +257,7 @@ module snapshot_memory (
 
   sdram_io u_io (
     .clk               (clk_sdram),
-    .reset             (sdram_reset),
+    .reset             (reset_retimed),
     .command_cke       (command_cke),
     .command_cs_n      (command_cs_n),
     .command_ras_n     (command_ras_n),
@@ -271,7 +288,7 @@ module snapshot_memory (
     .ADDRESS_BITS (8)
   ) u_readback_fifo (
     .write_clock  (clk_sdram),
-    .write_reset  (sdram_reset),
+    .write_reset  (reset_retimed),
     .write_enable (readback_write),
     .write_data   (readback_word),
     .write_commit (1'b1),

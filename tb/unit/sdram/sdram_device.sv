@@ -85,6 +85,7 @@ module sdram_device #(
   logic [8:0]  burst_column;
   int          burst_words;
   bit          in_write_burst = 1'b0;
+  bit          in_read_burst = 1'b0;
 
   // read words by the edge at which the host samples them
   bit          read_due [longint];
@@ -322,6 +323,7 @@ module sdram_device #(
     read_due.delete(cycle);
     read_word.delete(cycle);
     in_write_burst = burst == WRITE_BURST;
+    in_read_burst = burst == READ_BURST;
   end
 
   // the host must not drive while the device does

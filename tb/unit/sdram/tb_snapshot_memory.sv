@@ -403,6 +403,34 @@ module tb_snapshot_memory;
     if (dut.capture_write_open && 1024 - int'(dut.capture_free) > capture_peak)
       capture_peak <= 1024 - int'(dut.capture_free);
 
+  // Count pin changes that do not fall on a clk_sdram edge. The board delay above would
+  // carry such a change into the SDRAM's hold window.
+  realtime clock_edge_at = 0.0;
+  int      changes_between_edges = 0;
+
+  always @(posedge clk_sdram)
+    clock_edge_at = $realtime;
+
+  always @(sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a,
+           sdram_dqm, sdram_dq_out, sdram_dq_enable)
+    if ($realtime > 0.0 && $realtime != clock_edge_at) begin
+      if (changes_between_edges < 5)
+        $display("  sdram pins changed %.3f ns after a clk_sdram edge", $realtime - clock_edge_at);
+      changes_between_edges++;
+    end
+
+  // Sample the pins at each edge of a reset, from the third edge after it rises
+  task automatic pins_in_reset(input string name, input int edges, output bit quiet);
+    quiet = 1'b1;
+    repeat (2) @(posedge clk_sdram);
+    repeat (edges) begin
+      @(posedge clk_sdram);
+      #0.1;
+      if (sdram_cs_n !== 1'b1 || sdram_cke !== 1'b0 || sdram_dq_enable !== 1'b0 || sdram_dqm !== 4'hF)
+        quiet = 1'b0;
+    end
+  endtask
+
   int device_errors;
 
   task automatic device_clean(input string name);
@@ -762,8 +790,13 @@ module tb_snapshot_memory;
     #40000;
     wait (u_device.in_write_burst);
     #1000;
+    changes_between_edges = 0;
     sdram_reset_request = 1'b1;
-    #500;
+    begin
+      bit quiet;
+      pins_in_reset("sdram_reset", 40, quiet);
+      check(quiet, "sdram_reset pins at deselect, CKE low, DQM high and DQ released from the third edge");
+    end
     read_register(3, value, status);
     check(status == 3'd1, "status read in reset refused", $sformatf("(status %0d)", status));
     sdram_reset_request = 1'b0;
@@ -772,6 +805,8 @@ module tb_snapshot_memory;
     check(status == 3'd1 || (status == 3'd0 && value == 32'd5), "access in the first cycle after the release",
           $sformatf("(status %0d, value %0d)", status, value));
     wait_initialized();
+    check(changes_between_edges == 0, "sdram_reset pins change only on clk_sdram edges",
+          $sformatf("(%0d changes between edges)", changes_between_edges));
     check(u_device.init_sequences == 2, "power-up sequence rerun", $sformatf("(%0d)", u_device.init_sequences));
     read_register(3, value, status);
     check(value == 32'd0, "idle after the reset", $sformatf("(state %0d)", value));
@@ -779,6 +814,31 @@ module tb_snapshot_memory;
     check(final_state == 3'd3 && pages_written == 4, "capture after the sdram reset done", $sformatf("(state %0d)", final_state));
     check_capture("capture after the sdram reset data", 8'h0F, start_frame, 4);
     device_clean("sdram_reset");
+
+    $display("case sdram_reset_read: an sdram reset in the middle of a read burst");
+    fill(0, 4096);
+    readback_words.delete();
+    access(1'b0, 1'b1, 24'd0, '0, 256, status, value);
+    check(status == 3'd0, "block read before the reset accepted", $sformatf("(status %0d)", status));
+    wait (u_device.in_read_burst);
+    #1000;
+    changes_between_edges = 0;
+    sdram_reset_request = 1'b1;
+    begin
+      bit quiet;
+      pins_in_reset("sdram_reset_read", 40, quiet);
+      check(quiet, "sdram_reset_read pins at deselect, CKE low, DQM high and DQ released from the third edge");
+    end
+    sdram_reset_request = 1'b0;
+    wait_initialized();
+    check(changes_between_edges == 0, "sdram_reset_read pins change only on clk_sdram edges",
+          $sformatf("(%0d changes between edges)", changes_between_edges));
+    check(u_device.init_sequences == 3, "sdram_reset_read power-up sequence rerun", $sformatf("(%0d)", u_device.init_sequences));
+    fill(0, 4096);
+    block_read(24'd100, 256, status, words);
+    check(status == 3'd0 && compare_fill(24'd100, words, 256) == 0,
+          "block read after the sdram reset whole", $sformatf("(status %0d, %0d words)", status, words.size()));
+    device_clean("sdram_reset_read");
 
     $display("case eth_reset: an eth reset in mid-readback flushes the readback FIFO");
     fill(0, 4096);
