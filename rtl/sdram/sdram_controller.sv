@@ -144,12 +144,15 @@ module sdram_controller #(
       start_capture = 1'b1;
   end
 
-  // Wait in the closing state for write recovery and tRAS, whichever ends later
+  // Wait in the closing state until tRAS has passed. The terminate cycle and the closing
+  // cycle already give a write the two cycles of tWR, so a slower part needs a wait here.
+  if (T_WR != 2) begin : write_recovery
+    $error("sdram_controller: the closing wait covers a tWR of 2 cycles only");
+  end
+
   always_comb begin
     closing_wait = '0;
-    if (T_WR > 2 && control == WRITING)
-      closing_wait = 3'(T_WR - 2);
-    if (32'(opened_for) + 1 < T_RAS && 3'(T_RAS - 1) - opened_for > closing_wait)
+    if (32'(opened_for) + 1 < T_RAS)
       closing_wait = 3'(T_RAS - 1) - opened_for;
   end
 

@@ -126,7 +126,8 @@ module snapshot_capture (
             half_full           <= 1'b0;
           end
 
-        // start at the first module-0 frame, and take its samples if they come with it
+        // Start at the first module-0 frame. Its frame_start comes at slot 1 and sample_valid
+        // at slot 5, so no sample arrives in this cycle or the next.
         WAIT_FRAME:
           if (!enable_seen || !write_open)
             state <= FINISH;
@@ -135,10 +136,6 @@ module snapshot_capture (
             write_enable <= 1'b1;
             write_data   <= {WORD_FRAME_LOW, frame_count[31:0]};
             frame_high   <= frame_count[47:32];
-            if (sample_valid) begin
-              held      <= samples;
-              remaining <= modules;
-            end
           end
 
         FRAME_HIGH: begin
@@ -146,15 +143,6 @@ module snapshot_capture (
           write_enable <= 1'b1;
           write_commit <= 1'b1;
           write_data   <= {WORD_FRAME_HIGH, 16'd0, frame_high};
-          if (remaining != '0) begin
-            low_half  <= next_sample;
-            half_full <= 1'b1;
-            remaining[next_module] <= 1'b0;
-          end
-          if (sample_valid) begin
-            held      <= samples;
-            remaining <= modules;
-          end
         end
 
         // Pair the samples of each period in module order. A page becomes visible to the

@@ -54,7 +54,9 @@ module tb_snapshot_memory;
   reset_sync u_dsp_reset (.clk(clk_dsp), .async_reset(dsp_reset_request), .reset(dsp_reset), .ready(dsp_ready));
   reset_sync u_eth_reset (.clk(clk_eth), .async_reset(eth_reset_request), .reset(eth_reset), .ready(eth_ready));
 
-  // Sample source: one period every six dsp cycles, a module-0 frame every 256 periods
+  // Sample source: one period every six dsp cycles, a module-0 frame every 256 periods.
+  // As in the image, sample_valid comes at slot 5 and frame_start two cycles later at slot
+  // 1, ahead of the first period of its frame.
   logic             sample_valid = 1'b0;
   logic [7:0][13:0] samples = '0;
   logic             frame_start = 1'b0;
@@ -78,13 +80,13 @@ module tb_snapshot_memory;
       sample_valid <= 1'b1;
       for (int m = 0; m < 8; m++)
         samples[m] <= sample_of(m, period + 1);
-      if ((period + 1) % PERIODS_PER_FRAME == 0) begin
-        frame_start <= 1'b1;
-        frame_count <= FRAME_OFFSET + 48'((period + 1) / PERIODS_PER_FRAME);
-        frame_start_period.push_back(period + 1);
-        frame_start_time.push_back($realtime);
-      end
       period <= period + 1;
+    end
+    if (slot == 1 && (period + 1) % PERIODS_PER_FRAME == 0) begin
+      frame_start <= 1'b1;
+      frame_count <= FRAME_OFFSET + 48'((period + 1) / PERIODS_PER_FRAME);
+      frame_start_period.push_back(period + 1);
+      frame_start_time.push_back($realtime);
     end
   end
 
@@ -430,6 +432,15 @@ module tb_snapshot_memory;
         quiet = 1'b0;
     end
   endtask
+
+  // Count activates that close again with no column command, because a block read was
+  // cancelled or the capture FIFO emptied during tRCD
+  int activates_closed_unused = 0;
+
+  always @(posedge clk_sdram)
+    if (!sdram_reset && dut.u_controller.control == 3'd2 && dut.u_controller.wait_count == '0 &&
+        !(dut.u_controller.for_capture ? dut.u_controller.capture_word_valid : dut.u_controller.readback_waiting))
+      activates_closed_unused++;
 
   int device_errors;
 
@@ -859,6 +870,37 @@ module tb_snapshot_memory;
     check(status == 3'd0 && compare_fill(24'd300, words, 256) == 0 && readback_words.size() == 256,
           "block read after the eth reset whole", $sformatf("(%0d words)", readback_words.size()));
     device_clean("eth_reset");
+
+    $display("case cancel_at_activate: an eth reset closes the readback FIFO between the activate and the read");
+    begin
+      int hit_delay;
+      int closed_before;
+      hit_delay = -1;
+      fill(0, 4096);
+      for (int delay = 0; delay <= 30 && hit_delay < 0; delay++) begin
+        closed_before = activates_closed_unused;
+        fork
+          access(1'b0, 1'b1, 24'd512, '0, 64, status, value, 2000);
+          begin
+            @(posedge dut.u_control.request_seen);
+            #(real'(delay));
+            eth_reset_request = 1'b1;
+            #300;
+            eth_reset_request = 1'b0;
+          end
+        join
+        #3000;
+        if (activates_closed_unused > closed_before)
+          hit_delay = delay;
+      end
+      $display("  activate closed unused with the eth reset %0d ns after the request reached the sdram side", hit_delay);
+      check(hit_delay >= 0, "cancel_at_activate reached", $sformatf("(%0d activates closed unused)", activates_closed_unused));
+      readback_words.delete();
+      block_read(24'd700, 256, status, words);
+      check(status == 3'd0 && compare_fill(24'd700, words, 256) == 0,
+            "block read after the cancelled activate whole", $sformatf("(status %0d, %0d words)", status, words.size()));
+    end
+    device_clean("cancel_at_activate");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
