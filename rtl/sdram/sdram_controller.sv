@@ -89,6 +89,7 @@ module sdram_controller #(
   logic [POWER_UP_BITS-1:0] power_up_count;
   logic [8:0]               wait_count;
   logic [8:0]               burst_left;
+  logic [8:0]               read_words;
   logic [2:0]               opened_for;
   logic                     for_capture;
   logic [1:0]               current_bank;
@@ -249,6 +250,7 @@ module sdram_controller #(
       initialized          <= 1'b0;
       wait_count           <= '0;
       burst_left           <= '0;
+      read_words           <= '0;
       opened_for           <= '0;
       for_capture          <= 1'b0;
       current_bank         <= '0;
@@ -330,17 +332,21 @@ module sdram_controller #(
             opened_for   <= 3'd1;
             for_capture  <= !start_readback;
             current_bank <= next_ba;
+            read_words   <= readback_words;
           end else
             control <= WAITING;
 
+        // The read burst was sized when its row opened, so that its three sums do not follow
+        // one another in this cycle. Only a cancel changes the block read meanwhile, and then
+        // no read is issued.
         OPENED:
           if (wait_count != '0)
             wait_count <= wait_count - 1'b1;
           else if (!for_capture && readback_waiting) begin
             control       <= READING;
-            wait_count    <= readback_words - 1'b1;
-            readback_next <= readback_next + 24'(readback_words);
-            readback_left <= readback_left - readback_words;
+            wait_count    <= read_words - 1'b1;
+            readback_next <= readback_next + 24'(read_words);
+            readback_left <= readback_left - read_words;
           end else if (for_capture && capture_word_valid) begin
             control    <= WRITING;
             burst_left <= 9'(PAGE - 1);
@@ -440,7 +446,7 @@ module sdram_controller #(
       read_return    <= {read_return[READ_RETURN-2:0], read_column};
       readback_write <= read_return[READ_RETURN-1];
       if (control == OPENED && wait_count == '0 && !for_capture && readback_waiting)
-        readback_in_flight <= readback_in_flight + 10'(readback_words) - 10'(readback_write);
+        readback_in_flight <= readback_in_flight + 10'(read_words) - 10'(readback_write);
       else
         readback_in_flight <= readback_in_flight - 10'(readback_write);
     end
