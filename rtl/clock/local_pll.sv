@@ -10,10 +10,9 @@ module local_pll (
 );
 
     // VCO 500 MHz: 125 MHz on CLKOP and CLKOS (one VCO cycle later, 90 degrees),
-    // 100 MHz on CLKOS2 and CLKOS3. CLKOS3 drives the SDRAM clock pin 3.25 VCO cycles
-    // (6.5 ns, 234 degrees) behind CLKOS2. This phase balances the SDRAM read hold with the
-    // fastest clock pin against the read setup with the slowest, so move it only together
-    // with the SDRAM pin budget.
+    // 100 MHz on CLKOS2 and CLKOS3. CLKOS3 drives the SDRAM clock pin three VCO cycles
+    // (6.0 ns, 216 degrees) behind CLKOS2, which centres the SDRAM read capture between its
+    // setup and hold. Move it only together with the SDRAM pin budget.
     (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "125",
        FREQUENCY_PIN_CLKOS2 = "100", FREQUENCY_PIN_CLKOS3 = "100", ICP_CURRENT = "12",
        LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
@@ -44,7 +43,7 @@ module local_pll (
         .CLKOS3_ENABLE("ENABLED"),
         .CLKOS3_DIV(5),
         .CLKOS3_CPHASE(7),
-        .CLKOS3_FPHASE(2)
+        .CLKOS3_FPHASE(0)
     ) pll (
         .CLKI(clk25),
         .CLKFB(eth_clock),

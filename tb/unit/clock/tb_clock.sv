@@ -303,7 +303,7 @@ module tb_clock;
               $sformatf("%0.3f ns", t_eth90 - t_eth));
         @(posedge clk_sdram_pin);
         #0.01;
-        check(near(t_sdram_pin - t_sdram, 6.5, 0.002), "SDRAM pin clock lags by 234 degrees",
+        check(near(t_sdram_pin - t_sdram, 6.0, 0.002), "SDRAM pin clock lags by 216 degrees",
               $sformatf("%0.3f ns", t_sdram_pin - t_sdram));
 
         // Slot, period and dac parity against the clk20 edge

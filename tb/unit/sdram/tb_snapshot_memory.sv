@@ -22,7 +22,7 @@ module tb_snapshot_memory;
   localparam real T_CO = 4.0;
   localparam real T_CO_ENABLE = 5.0;
   localparam real T_BOARD = 0.45;
-  localparam real PIN_PHASE = 6.5;
+  localparam real PIN_PHASE = 6.0;
 
   localparam logic [47:0] FRAME_OFFSET = 48'h1234_5678_0000;
   localparam int PERIODS_PER_FRAME = 256;
