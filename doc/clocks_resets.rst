@@ -49,7 +49,7 @@ Clocks
      - RGMII receive, CRC check and the write side of the RX FIFO
    * - sdram
      - 100 MHz
-     - Local PLL CLKOS2, with CLKOS3 6.5 ns behind it for the SDRAM clock pin
+     - Local PLL CLKOS2, with CLKOS3 6.0 ns behind it for the SDRAM clock pin
      - SDRAM controller and snapshot DMA
    * - ref_mon
      - 10 MHz
@@ -66,6 +66,14 @@ Resets
 
 Each domain has its own reset, asserted asynchronously and released on the third clean edge
 of its own clock. A domain in reset accepts no transfer at any port.
+
+The sdram domain is the exception. The snapshot memory passes ``sdram_reset`` through two
+more ``clk_sdram`` flops, and every sdram-side register takes the reset from the second of
+them. The domain therefore enters reset on the second or third ``clk_sdram`` edge after
+``local_domain_reset`` rises and leaves it two edges after ``sdram_reset`` falls. The
+command registers and the SDRAM I/O registers reset synchronously, one edge after the rest,
+so the SDRAM pins change only on ``clk_sdram`` edges, also at the start and end of a reset.
+A register cleared between two edges would move a pin inside the hold time of the SDRAM.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +160,12 @@ Reset of one domain alone
        progress is aborted and the capture and readback FIFOs are flushed on both sides.
        The status, pages written and start frame return to their reset values.
      - Module select and length, held in eth.
-     - Snapshot accesses are answered as in reset. After the release the controller runs the
-       SDRAM power-up sequence before it accepts a capture.
+     - Snapshot accesses are answered as in reset. From the third ``clk_sdram`` edge after
+       the reset rises until the sdram side has left it, the SDRAM pins show deselect (CS
+       high) with CKE low, DQM high and DQ released, every change on a clock edge. A burst
+       in progress is not terminated. CKE low suspends it, and with DQM high it neither
+       writes nor drives DQ until the precharge of the power-up sequence ends it. After the
+       release the controller runs that sequence before it accepts a capture.
    * - local
      - Everything. It happens only at power-up, together with eth.
      -
@@ -600,7 +612,8 @@ and when a flop is reached from another clock through cells that no line names.
        lock)
      - Asynchronous assertion, release through a three-flop reset synchronizer in each
        domain. eth, sdram and eth_rx take ``local_domain_reset``. dsp and the power-up reset
-       of eth take ``por`` alone.
+       of eth take ``por`` alone. In sdram two more flops then assert and release the reset
+       on ``clk_sdram`` (see `Resets`_).
      - Release path under one cycle of the target clock.
      - | power-on reset to eth 2.20 ns
        | power-on reset to dsp 0.86 ns

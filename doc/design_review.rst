@@ -807,3 +807,59 @@ Found in the top-level cases
        changes.
      - ``tb/unit/adc`` (lane training over DCO phases and lane skews), the top-level cases,
        the seeds of ``make release``.
+   * - DR-75
+     - An sdram reset in the middle of a burst. The reset rises asynchronously and cleared
+       the controller's command registers and the SDRAM I/O registers between two
+       ``clk_sdram`` edges, so the pins changed inside the hold time of the SDRAM. The
+       SDRAM model of the coverage build of ``tb_top:snapshot`` flagged it, and a command
+       register caught mid-change could put a spurious command on the pins. In
+       ``tb/unit/sdram`` the pins of be7c087 changed 0.950 ns after an edge in a write
+       burst and in a read burst.
+     - medium
+     - Fixed in the design. The snapshot memory takes ``sdram_reset`` through two
+       ``clk_sdram`` flops and gives the result to every sdram-side register. The command
+       and I/O registers reset synchronously one edge after the rest, so from the third
+       edge after the reset rises the pins show deselect with CKE low, DQM high and DQ
+       released, every change on an edge. A domain in reset still accepts no transfer,
+       because the ports of the sdram side take the same retimed reset. The I/O registers
+       stay in their I/O cells (52 pins, synchronous LSR, ``make pack`` of 5bfdeb3).
+     - ``tb/unit/sdram:sdram_reset`` (write burst) and ``sdram_reset_read`` (read burst)
+       count every pin change off a ``clk_sdram`` edge and check the pins through the
+       reset. Both fail on be7c087. The top-level cases with an sdram reset inside a read
+       and a write burst are not written.
+   * - DR-76
+     - The SDRAM read window. With the assumed 3.0 to 5.0 ns clock to pin and an assumed
+       2.0 ns input hold at the pin, every path was positive only for a pin clock phase
+       between 6.34 and 6.80 ns, and the read hold kept 0.16 ns at 6.5 ns. The Trellis
+       database gives the input register a hold of 0.258 ns at its input, behind an input
+       buffer of 0.921 ns or more, and at 6.5 ns the read hold was then 2.32 ns against a
+       read setup of 1.38 ns.
+     - low
+     - Fixed in the design. Every FPGA figure that the database gives is taken from it, the
+       skew between the two clock nets (0.5 ns, assumed) is charged to the read paths as
+       well, and CLKOS3 moves to 6.0 ns (216 degrees), which centres the read capture at
+       1.88 ns of setup and 1.82 ns of hold. Both read paths keep over 0.3 ns, so no
+       adjustable input delay is added. The smallest slack is now the first write word,
+       0.46 ns on the assumed 6.0 ns of the fabric DQ enable.
+     - ``tb/unit/sdram/pin_budget.py`` (fails on the phase of be7c087), ``tb/unit/clock``
+       (216 degrees in both simulators), ``tb/unit/sdram`` at 6.0 ns. No testbench moves the
+       SDRAM output timing within its range.
+   * - DR-77
+     - Lines that no case reached. ``snapshot_capture`` took samples in the cycle of
+       ``frame_start`` or the one after it, but in the image ``sample_valid`` comes only at
+       slot 5 and ``frame_start`` only at slot 1, two cycles after the slot-5 sample that
+       opens module 0's window. Only a slot-counter fault, which the sticky status reports,
+       could bring them closer. ``sdram_controller`` waited for write recovery when
+       ``T_WR`` exceeds 2, but ``T_WR`` is a local parameter of 2. Its branch that closes an
+       opened row with no column command looked unreachable too, because a capture page
+       never finds the FIFO empty while both clocks run.
+     - low
+     - Fixed in the design. The sample branches of ``snapshot_capture`` and the
+       write-recovery branch are removed, and an elaboration error guards ``T_WR`` = 2.
+       With a slot fault the capture would start one period later, in a stream that the
+       fault has already broken. The closing branch stays, because a flush of the readback
+       FIFO between the activate and the read command (an eth reset) or of the capture FIFO
+       during tRCD (a dsp reset) reaches it.
+     - ``tb/unit/sdram:cancel_at_activate`` reaches the closing branch and fails on a copy
+       with the cancel tied off. ``tb/unit/sdram`` presents ``frame_start`` at slot 1 as the
+       image does. No case makes a capture page meet a dsp reset during tRCD.

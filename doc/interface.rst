@@ -1145,9 +1145,10 @@ Capture
 
 You set module select and length, then write 1 to the command register. The capture starts
 at the first module-0 frame start (``frame_start``) that the dsp domain sees after the arm,
-about 0.1 µs after the write is acknowledged. Its first sample period is the one of the first
-``sample_valid`` in or after the cycle of ``frame_start``, and the start-frame registers take
-``frame_count`` of that cycle, so that you can align the snapshot with the timestream. The
+about 0.1 µs after the write is acknowledged. ``frame_start`` comes at slot 1, and the first
+sample period of the capture is the one of the next ``sample_valid``, at slot 5 of the same
+period. The start-frame registers take ``frame_count`` of the ``frame_start`` cycle, so that
+you can align the snapshot with the timestream. The
 status reads 1 (armed) until the first word of the capture reaches the sdram domain and 2
 (capturing) from then on.
 
@@ -1244,7 +1245,7 @@ SDRAM pin timing
 ~~~~~~~~~~~~~~~~
 
 The command, address and DQ registers are placed in the I/O cells on ``clk_sdram``, and the
-SDRAM clock pin is driven by an ODDRX1F from ``clk_sdram_pin``, 6.5 ns (234 degrees) behind
+SDRAM clock pin is driven by an ODDRX1F from ``clk_sdram_pin``, 6.0 ns (216 degrees) behind
 ``clk_sdram``. The SDRAM runs at CAS latency 3. The figures, the slack of every path and the
 read-to-write turnaround are in `Interface timing budgets <timing_budgets.rst>`_, section
 "SDRAM".
@@ -1419,15 +1420,19 @@ register port directly, can make an arm meet read bursts inside the controller.
        A block read in flight ends with status 1, and its words that did not arrive read
        as 0.
      - ``tb_top:snapshot`` (checks snapshot_reset) for a capture, ``tb_top:resets`` (check
-       probe_sdram) for the accesses around the reset, ``tb/unit/sdram:sdram_reset``. A
-       readback cut by an sdram reset is shown only by ``tb/unit/bridge`` (case "block
-       read cut by a readback reset").
+       probe_sdram) for the accesses around the reset, ``tb/unit/sdram:sdram_reset`` in a
+       write burst and ``tb/unit/sdram:sdram_reset_read`` in a read burst, both with the pins
+       checked to change only on ``clk_sdram`` edges. A readback cut by an sdram reset is
+       shown at the register port only by ``tb/unit/bridge`` (case "block read cut by a
+       readback reset").
    * - eth reset during a readback
      - The readback FIFO is flushed and the controller drops the rest of the block read. A
        capture continues. The request stops, and its resend is answered from the stored
        reply with status 4 for the block read, the words taken before the reset in place
        and 0 for the rest.
-     - ``tb/unit/sdram:eth_reset`` for the flush. No test resends the request.
+     - ``tb/unit/sdram:eth_reset`` for the flush, ``tb/unit/sdram:cancel_at_activate`` for a
+       flush between the activate and the read command, after which the row is closed with
+       no read. No test resends the request.
 
 Transmitter
 ~~~~~~~~~~~
@@ -1620,7 +1625,9 @@ rules, so they rest on the argument above and on ``tb_top:power_replay``.
 SDRAM controller
 ~~~~~~~~~~~~~~~~
 
-After every sdram reset the controller holds CKE high with no command for 20,500 cycles
+During an sdram reset the pins show deselect with CKE low and DQM high, and DQ is released
+(see `Clocks and resets <clocks_resets.rst>`__, "Reset of one domain alone"). After every
+sdram reset the controller holds CKE high with no command for 20,500 cycles
 (205 µs, the part's 200 µs and a margin), precharges all banks, issues two auto refreshes
 7 cycles apart and loads the mode register with 0x037 (full-page burst, sequential, CAS
 latency 3, burst writes). Two cycles later ``sdram_ready_status`` rises and the schedule

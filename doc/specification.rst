@@ -1074,6 +1074,8 @@ frames.
    * - ``write_clock``, ``write_reset``
      - in
      - Write clock and its domain reset, asserted asynchronously and released on the clock.
+       The sdram side of both snapshot FIFOs takes a reset that is asserted on the clock as
+       well (`Clocks and resets <clocks_resets.rst>`__, "Resets"). Either kind is correct here.
    * - ``write_enable``, ``write_data``
      - in
      - Offers a word. It is taken only while ``write_open`` is high and ``write_free`` is

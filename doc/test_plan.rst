@@ -612,7 +612,8 @@ activate, tRCD, tRP, tRAS, tRC, tRFC, tWR, tRRD and tMRD, commands only to open 
 banks as fit, no column command inside a burst, every refresh deadline of 7.8125 µs, no
 burst past column 511, and no cycle in which both ends drive DQ. It drives a poison word
 outside each read word's valid window. Each case ends with a check that the model saw no
-violation. The default run takes about 45 s, and ``run.sh long`` takes about 8 minutes.
+violation, and the reset cases also count every pin change that falls between two
+``clk_sdram`` edges. The default run takes about 45 s, and ``run.sh long`` takes about 8 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -672,14 +673,22 @@ violation. The default run takes about 45 s, and ``run.sh long`` takes about 8 m
      - DR-42, DR-47
      - CI
      - passes
-   * - ``tb/unit/sdram:dsp_reset``, ``sdram_reset``, ``eth_reset``
-     - Each reset alone in mid-traffic: a dsp reset aborts a capture, an sdram reset in
-       mid-burst reruns the power-up sequence, an eth reset flushes a readback in flight.
-       An access in the first eth cycle after each release, and a whole capture or block
-       read afterwards.
-     - Reset of one domain, DR-15, DR-45
+   * - ``tb/unit/sdram:dsp_reset``, ``sdram_reset``, ``sdram_reset_read``, ``eth_reset``
+     - Each reset alone in mid-traffic: a dsp reset aborts a capture, an sdram reset in a
+       write burst and one in a read burst rerun the power-up sequence with the pins at
+       deselect, CKE low, DQM high and DQ released from the third edge and no pin change
+       between edges, an eth reset flushes a readback in flight. An access in the first eth
+       cycle after each release, and a whole capture or block read afterwards.
+     - Reset of one domain, DR-15, DR-45, DR-75
      - CI
      - passes
+   * - ``tb/unit/sdram:cancel_at_activate``
+     - An eth reset moved in 1 ns steps after a block read request until the readback FIFO
+       closes between the activate and the read command. The row is closed with no read,
+       and the next block read is whole.
+     - DR-77
+     - CI
+     - passes, reached at 0 ns
    * - ``tb/unit/sdram:long_capture`` (``run.sh long``)
      - Four modules fill all 64 MB at 160 MB/s (32,768 pages in 419.5 ms) with refresh,
        and every one of the 16,777,216 words equals the samples fed in.

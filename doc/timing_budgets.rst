@@ -273,56 +273,73 @@ SDRAM
 
 The command, address and DQ output registers and the DQ input registers are placed in the
 I/O cells on ``clk_sdram``. The SDRAM clock pin is driven by an ODDRX1F from
-``clk_sdram_pin``, the local PLL's CLKOS3, which runs 6.5 ns (234 degrees) behind
+``clk_sdram_pin``, the local PLL's CLKOS3, which runs 6.0 ns (216 degrees) behind
 ``clk_sdram``. DQM and the DQ output enable stay in the fabric, because the top level drives
 all 32 DQ buffers from one enable and the four DQM pins carry one value. DQM changes only
 when initialization ends. The SDRAM runs at CAS latency 3.
 
-The figures of the SDRAM are those of a common 100 MHz 16 M x 32 part at CAS latency 3.
+Every figure of the FPGA that the Trellis database gives is taken from it, and
+``tb/unit/sdram/pin_budget.py`` reads them where the database is installed. The database
+has no clock network delays and no DELAYF step. ``clk_sdram`` and ``clk_sdram_pin`` reach
+their I/O cells over two global nets of the same PLL, so their insertion delays cancel
+except for an assumed skew. The figures of the SDRAM are those of a common 100 MHz
+16 M x 32 part at CAS latency 3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 30 26
+   :widths: 50 22 28
 
    * - Figure
-     - Value
+     - Value (ns)
      - Source
-   * - SDRAM access time tAC
-     - 6.0 ns max
-     - assumed, common part
-   * - SDRAM output hold tOH
-     - 2.5 ns min
+   * - Output register, clock to output (OREG)
+     - 1.018
+     - Trellis database
+   * - ODDRX1F, clock to output
+     - 0.739 to 0.743
+     - Trellis database
+   * - LVCMOS33 output buffer (PADDO to pad)
+     - 1.819 to 2.193
+     - Trellis database
+   * - LVCMOS33 enable to driven pad (PADDT to pad)
+     - 2.113 to 2.542
+     - Trellis database
+   * - LVCMOS33 input buffer (pad to PADDI)
+     - 0.921 to 0.970
+     - Trellis database
+   * - Input register (IREG) setup and hold at its input
+     - 0.317, 0.258
+     - Trellis database
+   * - Fabric flop, clock to output
+     - 0.329 to 0.395
+     - Trellis database
+   * - Route from PADDI to the input register
+     - 0 to 0.2
+     - assumed
+   * - Skew between ``clk_sdram`` and ``clk_sdram_pin`` at the I/O cells
+     - 0.5
+     - assumed
+   * - DQ enable, fabric flop to driven pin
+     - 6.0 max
+     - assumed, not timed by nextpnr
+   * - Board trace, each signal
+     - 0.3 to 0.6, clock and data matched to 0.1
+     - assumed, board layout
+   * - SDRAM access time tAC, output hold tOH
+     - 6.0 max, 2.5 min
      - assumed, common part
    * - SDRAM input setup tIS and hold tIH
-     - 1.5 ns, 1.0 ns
+     - 1.5, 1.0
      - assumed, common part
    * - SDRAM output to high impedance tHZ
-     - 5.4 ns max
+     - 5.4 max
      - assumed, common part
-   * - FPGA clock to pin, I/O register or ODDRX1F
-     - 3.0 to 5.0 ns
-     - assumed
-   * - FPGA clock pin, ODDRX1F and LVCMOS33 buffer
-     - 2.56 to 2.94 ns
-     - assumed, Trellis database
-   * - FPGA command and data pins, output register and LVCMOS33 buffer
-     - 2.84 to 3.21 ns
-     - assumed, Trellis database
-   * - Skew between a data pin and the clock pin
-     - 0.5 ns
-     - assumed
-   * - FPGA DQ enable, fabric flop to driven pin
-     - 6.0 ns max
-     - assumed, not timed by nextpnr
-   * - FPGA input register at the pin, against ``clk_sdram``
-     - setup 1.0 ns, hold 2.0 ns
-     - assumed
-   * - Board trace, each signal
-     - 0.3 to 0.6 ns, clock and data matched to 0.1 ns
-     - assumed, board layout
-   * - Pin clock phase ``p``
-     - 6.5 ns
-     - local PLL
+
+A data pin therefore leaves 2.837 to 3.211 ns after its ``clk_sdram`` edge, the clock pin
+2.558 to 2.936 ns after its ``clk_sdram_pin`` edge, and the enable drives DQ no earlier than
+2.442 ns after its edge. The database gives each buffer at its own test load. A heavier load
+on the board slows the clock pin and the data pins alike, which cancels in the write paths
+and moves a read word later by the same amount.
 
 A command or data word leaves its I/O register at a ``clk_sdram`` edge and is sampled by the
 SDRAM at the pin clock edge that follows ``p`` later, so setup takes ``p`` and hold takes the
@@ -330,94 +347,95 @@ rest of the 10 ns period. A read word sampled by the SDRAM at pin clock edge ``j
 at the FPGA from pin edge ``j + 2`` plus tAC until pin edge ``j + 3`` plus tOH, both delayed
 by the clock's trip out and the data's trip back. The input register takes it at the
 ``clk_sdram`` edge four cycles after the edge that launched the read command, which is six
-cycles after the controller decides the column.
+cycles after the controller decides the column. Every path between the two clocks loses the
+skew.
 
-Every path is worked out twice. The assumed column takes 3.0 to 5.0 ns for every output
-pin, and there the clock pin and a data pin track each other within the 0.5 ns skew. The
-database column puts the Trellis database's ranges in place of 3.0 to 5.0 ns and keeps every
-other figure. Because the clock pin and the data pins are different cells in the database,
-a write path there also loses the largest difference ``d`` between them, 0.65 ns for setup
-(3.21 - 2.56) and 0.10 ns for hold (2.94 - 2.84). The enable is taken as no faster than an
-I/O register (3.0 ns assumed, 2.84 ns in the database).
-
-.. list-table:: Slack at ``p`` = 6.5 ns
+.. list-table:: Slack at ``p`` = 6.0 ns
    :header-rows: 1
-   :widths: 24 48 14 14
+   :widths: 28 56 16
 
    * - Path
-     - Slack (ns)
-     - Assumed
-     - Database
+     - Slack
+     - ns
    * - Write setup
-     - ``p`` - ``d`` - skew - mismatch - tIS
-     - 4.40
-     - 3.75
+     - ``p`` - (data out max - clock out min) - skew - mismatch - tIS
+     - 3.25
    * - Write hold
-     - 10 - ``p`` - ``d`` - skew - mismatch - tIH
-     - 1.90
-     - 1.80
+     - 10 - ``p`` - (clock out max - data out min) - skew - mismatch - tIH
+     - 2.30
    * - First write word (enable from the fabric)
-     - ``p`` + clock out (min) - enable (max) - mismatch - tIS
-     - 1.90
-     - 1.46
+     - ``p`` + clock out min - enable max - skew - mismatch - tIS
+     - 0.46
    * - Read setup
-     - 20 - ``p`` - clock out (max) - tAC - 2 traces (max) - setup
-     - 0.30
-     - 2.36
+     - 20 - ``p`` - clock out max - tAC - 2 traces max - input buffer max - route max -
+       IREG setup - skew
+     - 1.88
    * - Read hold
-     - ``p`` - 10 + clock out (min) + tOH + 2 traces (min) - hold
-     - 0.60
-     - 0.16
+     - ``p`` - 10 + clock out min + tOH + 2 traces min + input buffer min + route min -
+       IREG hold - skew
+     - 1.82
    * - DQ turnaround, write after read
-     - 20 + enable (min) - ``p`` - clock out (max) - 2 traces (max) - tHZ
-     - 4.90
-     - 6.80
+     - 20 + enable min - ``p`` - clock out max - 2 traces max - tHZ - skew
+     - 6.41
 
-The read hold wants a late pin clock when the clock pin is fast, as the database gives it,
-and the read setup wants an early one when the clock pin is slow, as the assumed range
-allows. Every path is positive under both columns only for ``p`` between 6.34 and 6.80 ns.
-Of the two steps of 0.25 ns inside that window, 6.5 ns leaves the larger smallest margin.
+The read setup and the read hold add up to 3.70 ns whatever the phase, and ``p`` moves slack
+from one to the other. The read capture is centred at ``p`` = 6.03 ns, and 6.0 ns is the PLL
+step nearest to it. Every path is positive for ``p`` between 5.55 and 7.87 ns, where the
+first write word sets the lower end and the read setup the upper.
 
-.. list-table:: Smallest slack against the pin clock phase
+.. list-table:: Slack against the pin clock phase
    :header-rows: 1
-   :widths: 16 20 20 20 24
+   :widths: 14 16 14 14 14 14 14
 
    * - ``p`` (ns)
      - CPHASE, FPHASE
-     - Assumed (ns)
-     - Database (ns)
-     - Set by
+     - First write word
+     - Write hold
+     - Read setup
+     - Read hold
+     - Smallest
+   * - 5.50
+     - 6, 6
+     - -0.04
+     - 2.80
+     - 2.38
+     - 1.32
+     - -0.04
+   * - 5.75
+     - 6, 7
+     - 0.21
+     - 2.55
+     - 2.13
+     - 1.57
+     - 0.21
    * - 6.00
      - 7, 0
-     - 0.10
-     - -0.34
-     - read hold in both
+     - 0.46
+     - 2.30
+     - 1.88
+     - 1.82
+     - 0.46
    * - 6.25
      - 7, 1
-     - 0.35
-     - -0.09
-     - read hold in both
+     - 0.71
+     - 2.05
+     - 1.63
+     - 2.07
+     - 0.71
    * - 6.50
      - 7, 2
-     - 0.30
-     - 0.16
-     - assumed read setup, database read hold
-   * - 6.75
-     - 7, 3
-     - 0.05
-     - 0.41
-     - assumed read setup, database read hold
-   * - 7.00
-     - 7, 4
-     - -0.20
-     - 0.66
-     - assumed read setup, database read hold
+     - 0.96
+     - 1.80
+     - 1.38
+     - 2.32
+     - 0.96
 
-The 0.16 ns of read hold rests on the assumed input hold of 2.0 ns at the pin. The database
-gives the input register 0.26 ns of hold at its own input, before the clock and data routes
-to it, and the data sheet's figure at the pin must replace the assumed one. If the data
-sheets give another window, move the phase in steps of 0.25 ns (one eighth of a VCO cycle)
-with CLKOS3_CPHASE and CLKOS3_FPHASE in ``local_pll``, and work this table again.
+Both read paths keep more than 1.8 ns, so the read capture has no adjustable delay. If the
+data sheets of the FPGA and the fitted part give another window, run
+``python3 tb/unit/sdram/pin_budget.py`` with their figures in place of the database's and
+the assumed ones, move the phase with CLKOS3_CPHASE and CLKOS3_FPHASE in ``local_pll`` in
+steps of 0.25 ns (one eighth of a VCO cycle), and work this table again. The script fails
+when a path has no slack or when another PLL step centres the read capture better.
 
 After a read the SDRAM drives DQ until at most tHZ after the edge that samples its last
 word, which is two edges after the burst terminate at edge ``t``. The schedule allows a
@@ -425,18 +443,22 @@ write command at edge ``t + 4`` at the earliest, and its enable leaves the fabri
 ``clk_sdram`` edge as the command. The turnaround row counts from the SDRAM letting go to
 the FPGA driving, with the release delayed by both traces before it reaches the FPGA pins.
 If a part measures tHZ from the edge after its last word instead, the slack falls by 10 ns,
-and the two would overlap by up to 5.1 ns. The schedule never reaches this turnaround in
+and the two would overlap by up to 3.6 ns. The schedule never reaches this turnaround in
 practice, because block reads are refused during a capture and a block read accepted before
 an arm ends at least 1,000 cycles before the first capture page is complete. In the other
 direction the enable falls no later than the edge that launches the read command, and the
 SDRAM drives DQ two pin edges after that command at the earliest, which leaves over 20 ns.
 
-The unit testbench uses the middle of each assumed range (4.0 ns out, 5.0 ns enable,
-0.45 ns traces, tAC 6.0 ns, tOH 2.5 ns) and the pin clock phase of 6.5 ns. It drives a
-poison word on DQ outside each read word's valid window, so that a capture edge one cycle
-off fails every read, and it flags any cycle in which the FPGA and the SDRAM drive DQ
-together. The top-level testbench takes the pin clock from the PLL model, connects the pins
-without delay and adds 4.9 ns (4.0 ns out and two traces) to the read data.
+During an sdram reset the pins change only on ``clk_sdram`` edges (see `Clocks and resets
+<clocks_resets.rst>`_, "Resets"), so a reset adds no path to this budget.
+
+The unit testbench uses 4.0 ns out for every pin, 5.0 ns for the enable, 0.45 ns traces,
+tAC 6.0 ns, tOH 2.5 ns and the pin clock phase of 6.0 ns. It drives a poison word on DQ
+outside each read word's valid window, so that a capture edge one cycle off fails every
+read, it flags any cycle in which the FPGA and the SDRAM drive DQ together, and it counts
+every pin change that does not fall on a ``clk_sdram`` edge. The top-level testbench takes
+the pin clock from the PLL model, connects the pins without delay and adds 4.9 ns (4.0 ns
+out and two traces) to the read data.
 
 SPI
 ---
@@ -538,8 +560,8 @@ Margins
      - 0.3 ns
      - setup and hold
    * - SDRAM
-     - 0.16 ns
-     - read hold at 234 degrees, database clock pin
+     - 0.46 ns
+     - first write word at 216 degrees, assumed enable delay
    * - SPI
      - 48 ns
      - setup and hold
