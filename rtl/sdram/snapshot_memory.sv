@@ -42,11 +42,10 @@ module snapshot_memory (
   output logic             sdram_ready_status
 );
 
-  // Retime the sdram reset. It rises asynchronously, and a register that it cleared between
-  // two edges would change the SDRAM pins inside the part's hold window, so every sdram-side
-  // register here takes it from these two stages instead.
-  // The pin registers take the retimed reset synchronously and the rest asynchronously, one
-  // edge apart, so the pins settle at deselect on the edge after the logic behind them resets.
+  // Retime the sdram reset, which rises between clock edges. A pin register cleared there
+  // would change inside the SDRAM's hold window, so every sdram-side register takes the
+  // reset from the second stage. The command and I/O registers take it synchronously, one
+  // edge after the logic that feeds them has reset.
   (* async_reg = "true" *) logic [1:0] reset_stages;
   /* verilator lint_off SYNCASYNCNET */
   logic                                reset_retimed;
