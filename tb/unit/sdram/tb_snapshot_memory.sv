@@ -22,7 +22,7 @@ module tb_snapshot_memory;
   localparam real T_CO = 4.0;
   localparam real T_CO_ENABLE = 5.0;
   localparam real T_BOARD = 0.45;
-  localparam real PIN_PHASE = 6.5;
+  localparam real PIN_PHASE = 6.0;
 
   localparam logic [47:0] FRAME_OFFSET = 48'h1234_5678_0000;
   localparam int PERIODS_PER_FRAME = 256;
@@ -54,7 +54,9 @@ module tb_snapshot_memory;
   reset_sync u_dsp_reset (.clk(clk_dsp), .async_reset(dsp_reset_request), .reset(dsp_reset), .ready(dsp_ready));
   reset_sync u_eth_reset (.clk(clk_eth), .async_reset(eth_reset_request), .reset(eth_reset), .ready(eth_ready));
 
-  // Sample source: one period every six dsp cycles, a module-0 frame every 256 periods
+  // Sample source: one period every six dsp cycles, a module-0 frame every 256 periods.
+  // As in the image, sample_valid comes at slot 5 and frame_start two cycles later at slot
+  // 1, ahead of the first period of its frame.
   logic             sample_valid = 1'b0;
   logic [7:0][13:0] samples = '0;
   logic             frame_start = 1'b0;
@@ -78,13 +80,13 @@ module tb_snapshot_memory;
       sample_valid <= 1'b1;
       for (int m = 0; m < 8; m++)
         samples[m] <= sample_of(m, period + 1);
-      if ((period + 1) % PERIODS_PER_FRAME == 0) begin
-        frame_start <= 1'b1;
-        frame_count <= FRAME_OFFSET + 48'((period + 1) / PERIODS_PER_FRAME);
-        frame_start_period.push_back(period + 1);
-        frame_start_time.push_back($realtime);
-      end
       period <= period + 1;
+    end
+    if (slot == 1 && (period + 1) % PERIODS_PER_FRAME == 0) begin
+      frame_start <= 1'b1;
+      frame_count <= FRAME_OFFSET + 48'((period + 1) / PERIODS_PER_FRAME);
+      frame_start_period.push_back(period + 1);
+      frame_start_time.push_back($realtime);
     end
   end
 
@@ -402,6 +404,43 @@ module tb_snapshot_memory;
   always @(posedge clk_dsp)
     if (dut.capture_write_open && 1024 - int'(dut.capture_free) > capture_peak)
       capture_peak <= 1024 - int'(dut.capture_free);
+
+  // Count pin changes that do not fall on a clk_sdram edge. The board delay above would
+  // carry such a change into the SDRAM's hold window.
+  realtime clock_edge_at = 0.0;
+  int      changes_between_edges = 0;
+
+  always @(posedge clk_sdram)
+    clock_edge_at = $realtime;
+
+  always @(sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a,
+           sdram_dqm, sdram_dq_out, sdram_dq_enable)
+    if ($realtime > 0.0 && $realtime != clock_edge_at) begin
+      if (changes_between_edges < 5)
+        $display("  sdram pins changed %.3f ns after a clk_sdram edge", $realtime - clock_edge_at);
+      changes_between_edges++;
+    end
+
+  // Sample the pins at each edge of a reset, from the third edge after it rises
+  task automatic pins_in_reset(input string name, input int edges, output bit quiet);
+    quiet = 1'b1;
+    repeat (2) @(posedge clk_sdram);
+    repeat (edges) begin
+      @(posedge clk_sdram);
+      #0.1;
+      if (sdram_cs_n !== 1'b1 || sdram_cke !== 1'b0 || sdram_dq_enable !== 1'b0 || sdram_dqm !== 4'hF)
+        quiet = 1'b0;
+    end
+  endtask
+
+  // Count activates that close again with no column command, because a block read was
+  // cancelled or the capture FIFO emptied during tRCD
+  int activates_closed_unused = 0;
+
+  always @(posedge clk_sdram)
+    if (!sdram_reset && dut.u_controller.control == 3'd2 && dut.u_controller.wait_count == '0 &&
+        !(dut.u_controller.for_capture ? dut.u_controller.capture_word_valid : dut.u_controller.readback_waiting))
+      activates_closed_unused++;
 
   int device_errors;
 
@@ -762,8 +801,13 @@ module tb_snapshot_memory;
     #40000;
     wait (u_device.in_write_burst);
     #1000;
+    changes_between_edges = 0;
     sdram_reset_request = 1'b1;
-    #500;
+    begin
+      bit quiet;
+      pins_in_reset("sdram_reset", 40, quiet);
+      check(quiet, "sdram_reset pins at deselect, CKE low, DQM high and DQ released from the third edge");
+    end
     read_register(3, value, status);
     check(status == 3'd1, "status read in reset refused", $sformatf("(status %0d)", status));
     sdram_reset_request = 1'b0;
@@ -772,6 +816,8 @@ module tb_snapshot_memory;
     check(status == 3'd1 || (status == 3'd0 && value == 32'd5), "access in the first cycle after the release",
           $sformatf("(status %0d, value %0d)", status, value));
     wait_initialized();
+    check(changes_between_edges == 0, "sdram_reset pins change only on clk_sdram edges",
+          $sformatf("(%0d changes between edges)", changes_between_edges));
     check(u_device.init_sequences == 2, "power-up sequence rerun", $sformatf("(%0d)", u_device.init_sequences));
     read_register(3, value, status);
     check(value == 32'd0, "idle after the reset", $sformatf("(state %0d)", value));
@@ -779,6 +825,31 @@ module tb_snapshot_memory;
     check(final_state == 3'd3 && pages_written == 4, "capture after the sdram reset done", $sformatf("(state %0d)", final_state));
     check_capture("capture after the sdram reset data", 8'h0F, start_frame, 4);
     device_clean("sdram_reset");
+
+    $display("case sdram_reset_read: an sdram reset in the middle of a read burst");
+    fill(0, 4096);
+    readback_words.delete();
+    access(1'b0, 1'b1, 24'd0, '0, 256, status, value);
+    check(status == 3'd0, "block read before the reset accepted", $sformatf("(status %0d)", status));
+    wait (u_device.in_read_burst);
+    #1000;
+    changes_between_edges = 0;
+    sdram_reset_request = 1'b1;
+    begin
+      bit quiet;
+      pins_in_reset("sdram_reset_read", 40, quiet);
+      check(quiet, "sdram_reset_read pins at deselect, CKE low, DQM high and DQ released from the third edge");
+    end
+    sdram_reset_request = 1'b0;
+    wait_initialized();
+    check(changes_between_edges == 0, "sdram_reset_read pins change only on clk_sdram edges",
+          $sformatf("(%0d changes between edges)", changes_between_edges));
+    check(u_device.init_sequences == 3, "sdram_reset_read power-up sequence rerun", $sformatf("(%0d)", u_device.init_sequences));
+    fill(0, 4096);
+    block_read(24'd100, 256, status, words);
+    check(status == 3'd0 && compare_fill(24'd100, words, 256) == 0,
+          "block read after the sdram reset whole", $sformatf("(status %0d, %0d words)", status, words.size()));
+    device_clean("sdram_reset_read");
 
     $display("case eth_reset: an eth reset in mid-readback flushes the readback FIFO");
     fill(0, 4096);
@@ -799,6 +870,37 @@ module tb_snapshot_memory;
     check(status == 3'd0 && compare_fill(24'd300, words, 256) == 0 && readback_words.size() == 256,
           "block read after the eth reset whole", $sformatf("(%0d words)", readback_words.size()));
     device_clean("eth_reset");
+
+    $display("case cancel_at_activate: an eth reset closes the readback FIFO between the activate and the read");
+    begin
+      int hit_delay;
+      int closed_before;
+      hit_delay = -1;
+      fill(0, 4096);
+      for (int delay = 0; delay <= 30 && hit_delay < 0; delay++) begin
+        closed_before = activates_closed_unused;
+        fork
+          access(1'b0, 1'b1, 24'd512, '0, 64, status, value, 2000);
+          begin
+            @(posedge dut.u_control.request_seen);
+            #(real'(delay));
+            eth_reset_request = 1'b1;
+            #300;
+            eth_reset_request = 1'b0;
+          end
+        join
+        #3000;
+        if (activates_closed_unused > closed_before)
+          hit_delay = delay;
+      end
+      $display("  activate closed unused with the eth reset %0d ns after the request reached the sdram side", hit_delay);
+      check(hit_delay >= 0, "cancel_at_activate reached", $sformatf("(%0d activates closed unused)", activates_closed_unused));
+      readback_words.delete();
+      block_read(24'd700, 256, status, words);
+      check(status == 3'd0 && compare_fill(24'd700, words, 256) == 0,
+            "block read after the cancelled activate whole", $sformatf("(status %0d, %0d words)", status, words.size()));
+    end
+    device_clean("cancel_at_activate");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
