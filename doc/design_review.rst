@@ -825,8 +825,9 @@ Found in the top-level cases
        stay in their I/O cells (52 pins, synchronous LSR, ``make pack`` of 5bfdeb3).
      - ``tb/unit/sdram:sdram_reset`` (write burst) and ``sdram_reset_read`` (read burst)
        count every pin change off a ``clk_sdram`` edge and check the pins through the
-       reset. Both fail on be7c087. The top-level cases with an sdram reset inside a read
-       and a write burst are not written.
+       reset. Both fail on be7c087. ``tb_top:sdram_reset`` puts the reset inside a read
+       burst and a write burst at the board pins and fails on the 1.0 controller with a hold
+       and a CKE setup violation at the SDRAM model.
    * - DR-76
      - The SDRAM read window. With the assumed 3.0 to 5.0 ns clock to pin and an assumed
        2.0 ns input hold at the pin, every path was positive only for a pin clock phase
@@ -842,8 +843,9 @@ Found in the top-level cases
        adjustable input delay is added. The smallest slack is now the first write word,
        0.46 ns on the assumed 6.0 ns of the fabric DQ enable.
      - ``tb/unit/sdram/pin_budget.py`` (fails on the phase of be7c087), ``tb/unit/clock``
-       (216 degrees in both simulators), ``tb/unit/sdram`` at 6.0 ns. No testbench moves the
-       SDRAM output timing within its range.
+       (216 degrees in both simulators), ``tb/unit/sdram`` at 6.0 ns. ``tb_top:sdram_read_timing``
+       reads a capture back with the read word at the earliest and at the latest end of the
+       budget's window, and fails 10 ps beyond either end.
    * - DR-77
      - Lines that no case reached. ``snapshot_capture`` took samples in the cycle of
        ``frame_start`` or the one after it, but in the image ``sample_valid`` comes only at

@@ -1422,9 +1422,10 @@ register port directly, can make an arm meet read bursts inside the controller.
      - ``tb_top:snapshot`` (checks snapshot_reset) for a capture, ``tb_top:resets`` (check
        probe_sdram) for the accesses around the reset, ``tb/unit/sdram:sdram_reset`` in a
        write burst and ``tb/unit/sdram:sdram_reset_read`` in a read burst, both with the pins
-       checked to change only on ``clk_sdram`` edges. A readback cut by an sdram reset is
-       shown at the register port only by ``tb/unit/bridge`` (case "block read cut by a
-       readback reset").
+       checked to change only on ``clk_sdram`` edges. ``tb_top:sdram_reset`` puts the reset
+       inside the read burst of a block read sent over UDP and inside a page burst of a
+       capture, and checks the block read's status and words, the status reads and the
+       pin timing at the SDRAM model.
    * - eth reset during a readback
      - The readback FIFO is flushed and the controller drops the rest of the block read. A
        capture continues. The request stops, and its resend is answered from the stored

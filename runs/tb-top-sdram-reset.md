@@ -2,14 +2,17 @@
 
 | field | value |
 |---|---|
-| command | `bash tb/top/run.sh sdram_reset`, `bash tb/top/run.sh --coverage sdram_reset --build build/tb_top_coverage`, `python3 flow/run_tests.py top --folder tb/top --set short --seed 5` |
-| commit | 56f8f32 for the normal build, 95a7ea9 for the coverage build and the short set (the same case, with the model's rule for the pins during a reset still counting any command) |
+| command | `bash tb/top/run.sh sdram_reset`, `bash tb/top/run.sh --coverage sdram_reset --build build/tb_top_coverage`, `python3 flow/run_tests.py top --folder tb/top --set short --seed 5`, `RANDOM_SEED=2` and `3` with `bash tb/top/run.sh sdram_reset` |
+| commit | 1.0 controller: 56f8f32 for the normal build, 95a7ea9 for the coverage build and the short set (the same case, with the model's rule for the pins during a reset still counting any command). Controller fix: the merge of h/sdram (a4c9c5d) with the commit that adds this part of the record (`+changes`) |
 | tools | Verilator 5.046, Python 3.11.7, NumPy 2.4.6 |
-| options | seed 5 (`+verilator+rand+reset+2 +verilator+seed+5`), one simulation per case |
-| run time | 124 s normal build, 109 s coverage build, 95 s in the short set |
-| result | failed on the 1.0 controller: 52 passed, 1 failed in every build, the SDRAM model flags one violation at each reset |
+| options | `+verilator+rand+reset+2 +verilator+seed+N`, seed 5 unless named, one simulation per case |
+| run time | 82 to 124 s per run of the case |
+| result | failed on the 1.0 controller (52 passed, 1 failed in every build), passes with the controller fix (53 passed, 0 failed in the normal and the coverage build and on seeds 2, 3 and 5) |
 
 ## The case
+
+The case is in the short set, so CI runs it on seed 5, `make random-init` on seeds 2 and 3
+and `make coverage` with every other case. It adds about 95 s to `make tb-short`.
 
 `tb_top:sdram_reset` puts one sdram reset inside the read burst of a block read and one
 inside a page burst of a capture. The testbench does not aim at a sample. After the sample
@@ -56,6 +59,30 @@ caught only a DQ change within 1 ns after the edge of a write word, which is how
 build of `tb_top:snapshot` found the fault. A reset at a random time hits the hold window
 of a read with a chance of about one in ten, so a case that aimed at a sample could pass on
 1.0 by luck.
+
+## With the controller fix
+
+The controller fix passes the sdram reset through two more `clk_sdram` flops and resets the
+pin registers synchronously, so the pins go to deselect with CKE low and DQM high on a clock
+edge, at the third `clk_sdram` edge after the reset rises. The resets land at the same
+places, and the model flags nothing:
+
+```
+sdram_device: controller reset at 1537744942 ps, 500 ps after the clock edge, contents dropped, inside a read burst at bank 0 column 357
+sdram_device: controller reset at 1901372532 ps, 9000 ps after the clock edge, contents dropped, inside a write burst at bank 2 column 482
+tb_top: pass: SDRAM initialized and every command met the part's timing (tb_top: sdram: 0 violations, 5602 words written, 201 refreshes, initialized 1)
+53 passed, 0 failed
+```
+
+| run | 1.0 controller | controller fix |
+|---|---|---|
+| `sdram_reset`, normal build, seed 5 | 52 passed, 1 failed (2 violations) | 53 passed, 0 failed |
+| `sdram_reset`, coverage build, seed 5 | 52 passed, 1 failed (2 violations) | 53 passed, 0 failed |
+| `sdram_reset`, seeds 2 and 3 | not run | 53 passed, 0 failed each |
+| `snapshot`, coverage build | not run here | 61 passed, 0 failed |
+
+The random initial values of seeds 2 and 3 leave every reset at the same sample and phase
+as seed 5, because the case aims at the model's bursts and not at a time.
 
 ## Checks seen to fail
 
