@@ -1347,9 +1347,9 @@ class Scenario:
         """A capture to read back, then a block read whose burst the testbench cuts with an sdram
         reset (+reset_sdram_read_after), and the snapshot status through the SDRAM power-up."""
         self.schedule.sample(at)
-        arm = self.snapshot_arm("read_source_arm", modules, pages)
+        self.snapshot_arm("read_source_arm", modules, pages)
         self.schedule.sample(at + 256 * pages + 800)
-        done = self.snapshot_status("read_source_status", reads={0: 3, 1: pages, 4: modules, 5: pages})
+        self.snapshot_status("read_source_status", reads={0: 3, 1: pages, 4: modules, 5: pages})
         cut_at = at + 256 * pages + 1000
         self.schedule.sample(cut_at)
         cut = self.request("read_cut", [host.block_read(address, 256)], expect="cut")
@@ -1358,10 +1358,10 @@ class Scenario:
             self.schedule.sample(cut_at + offset)
             after.append(self.snapshot_status(f"read_cut_status{offset}", expect="cut"))
         self.burst_resets = getattr(self, "burst_resets", []) + ["read"]
-        self.checks.append(lambda result, tally: self.check_burst_reset_read(result, tally, modules, pages, arm, done,
-                                                                             cut, after))
+        self.checks.append(lambda result, tally: self.check_burst_reset_read(result, tally, modules, pages, cut,
+                                                                             after))
 
-    def check_burst_reset_read(self, result, tally, modules, pages, arm, done, cut, after):
+    def check_burst_reset_read(self, result, tally, modules, pages, cut, after):
         self.check_burst_landing(result, tally, "read", cut)
 
         # block read cut where its words stopped
@@ -1382,8 +1382,8 @@ class Scenario:
 
     def step_burst_reset_write(self, at, modules=0x5A, pages=32, reset_after=1100,
                                polls=(350, 900, 2000, 3500, 5600, 6000)):
-        """A capture cut inside a page burst by an sdram reset (+reset_sdram_write_after), the status
-        through the SDRAM power-up, then a capture and its readback after it."""
+        """A capture cut inside a page burst by an sdram reset (+reset_sdram_write_after), and the
+        snapshot status through the SDRAM power-up."""
         self.schedule.sample(at)
         arm = self.snapshot_arm("write_cut_arm", modules, pages)
         self.schedule.sample(at + reset_after - 100)
