@@ -65,6 +65,17 @@ cell, now with a synchronous LSR. `flow/check_io_cells.py` checks only the DAC a
 | pin changes between edges, read burst reset | 1 | 0 |
 | `sdram_controller` out of context at 133 MHz | 139.20 MHz, 338 LUT4, 209 FF | 137.04 MHz, 340 LUT4, 209 FF |
 
+The top-level cases `short`, `snapshot` and `resets` pass on 1d106c9, whose RTL is that of
+3be00ca with the pin clock at 6.0 ns (`python3 tb/top/run.py short snapshot resets`: 60, 61
+and 67 checks, SDRAM model `0 violations, 11264 words written, 729 refreshes` in
+`snapshot`). The coverage build of `snapshot` (`python3 tb/top/run.py snapshot --coverage`)
+passes with 61 checks and 0 violations on 1d106c9, and it also passes on be7c087 with
+`0 violations, 11366 words written`. The hold violation of the release coverage run was
+therefore not reproduced at the top level. The SDRAM model there ignores its pins while its
+`reset` input, the top level's `sdram_reset`, is high, and that input rises in the same time
+step as the pins of be7c087 change, so its hold check depends on the order of events. The
+unit check above is the one that fails on be7c087 every time.
+
 Not run: the top-level case with an sdram reset inside a read burst and inside a write
-burst, which belongs to the top-level testbench. The metastability of the first retiming
-flop is not simulated. Place and route of the whole image was not run.
+burst. The metastability of the first retiming flop is not simulated. Place and route of the
+whole image was not run.
