@@ -54,11 +54,11 @@ tb_top: FAIL: SDRAM initialized and every command met the part's timing (tb_top:
 52 passed, 1 failed
 ```
 
-Before this change the model ignored the command pins while its reset input was high. It
-caught only a DQ change within 1 ns after the edge of a write word, which is how the coverage
-build of `tb_top:snapshot` found the fault. A reset at a random time hits the hold window
-of a read with a chance of about one in ten, so a case that aimed at a sample could pass on
-1.0 by luck.
+Before this change the model ignored the command pins while its reset input was high, and
+that input rises in the same time step as the pins of the 1.0 controller change. Whether a
+hold violation was seen then depended on the order of events, besides the phase of the
+reset. A reset at a random time falls in the hold window with a chance of about one in ten,
+so a case that aimed at a sample could pass on 1.0 by luck.
 
 ## With the controller fix
 
@@ -80,6 +80,12 @@ tb_top: pass: SDRAM initialized and every command met the part's timing (tb_top:
 | `sdram_reset`, coverage build, seed 5 | 52 passed, 1 failed (2 violations) | 53 passed, 0 failed |
 | `sdram_reset`, seeds 2 and 3 | not run | 53 passed, 0 failed each |
 | `snapshot`, coverage build | not run here | 61 passed, 0 failed |
+| `resets` and `snapshot_commands`, normal build | not run here | 67 and 58 passed, 0 failed |
+| `make tb-short` (`short` and `sdram_reset`) on 78d2ea6 | not run | 2 passed, 0 failed (325 s and 134 s) |
+
+The last three rows show that the model's new checks of the pins through a reset flag
+nothing in the other cases that reset sdram, once the controller moves its pins on clock
+edges.
 
 The random initial values of seeds 2 and 3 leave every reset at the same sample and phase
 as seed 5, because the case aims at the model's bursts and not at a time.
