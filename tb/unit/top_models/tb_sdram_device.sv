@@ -409,11 +409,38 @@ module tb_sdram_device;
     // reset drops the contents and needs a new power-up sequence
     $display("controller reset");
     baseline = violations;
-    @(negedge clk);
+    @(posedge clk);
+    #(CLOCK_PS - 1000);
     reset = 1'b1;
-    idle(20);
+    command = 4'b1111;
+    cke = 1'b0;
+    dqm = 4'hF;
+    repeat (20) @(posedge clk);
+    expect_violations(baseline, 1, "pins cleared 1 ns before an edge as the reset begins");
+
+    // the part keeps sampling its pins through a controller reset
+    baseline = violations;
+    @(posedge clk);
+    #500 a = 13'd5;
+    repeat (4) @(posedge clk);
+    expect_violations(baseline, 1, "address changed 500 ps after an edge during the reset");
+    baseline = violations;
+    @(negedge clk);
+    command = ACTIVE;
+    @(negedge clk);
+    command = 4'b1111;
+    cke = 1'b1;
+    @(negedge clk);
+    cke = 1'b0;
+    repeat (4) @(posedge clk);
+    expect_violations(baseline, 2, "an activate and CKE high during the reset");
+
+    baseline = violations;
     @(negedge clk);
     reset = 1'b0;
+    command = NOP;
+    cke = 1'b1;
+    dqm = 4'h0;
     check(initialized === 1'b0, "uninitialized after a controller reset");
     step(PRECHARGE, 2'd0, ALL);
     idle(1);
