@@ -270,9 +270,8 @@ both, and a lane retrain wins over a dsp reset. Because ``sample_path_ready`` fa
 state machine moves from Run to Hold and the outputs come back after the good time, as
 after a sample-clock fault.
 
-A later release adds a table reload between steps 7 and 8, from the settings master copy in
-eth, arbitrated with host accesses. Until then the detector table survives each restart in
-block RAM. After configuration it is all zero, which leaves each detector disabled until it
+The sequencer does not reload the detector table, which survives each restart in block
+RAM. After configuration it is all zero, which leaves each detector disabled until it
 is written.
 
 Fault state machine

@@ -807,3 +807,30 @@ Found in the top-level cases
        changes.
      - ``tb/unit/adc`` (lane training over DCO phases and lane skews), the top-level cases,
        the seeds of ``make release``.
+
+Found in the review of release 1.0
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix and state
+     - Covered by
+   * - DR-81
+     - The table arbiter had two clients. Client 0 was kept for a table reload of a later
+       release and tied to zero in the control block, so its selection, grant and reply
+       logic stayed in the image with nothing to drive it, and its lines could never be
+       covered.
+     - low
+     - Fixed in the design. The arbiter serves the host port alone, without the client
+       selection and the grant register. Its ports were proved equal to those of the
+       two-client arbiter with client 0 tied off, from reset, with SymbiYosys (``abc pdr``).
+       The proof fails on a copy that answers a refusal in the load cycle without the error
+       bit. The table reload named in DR-06 and DR-25 is not part of this release.
+     - ``tb/unit/control`` (``tb_table_handshake``, now with a dsp reset request in the
+       load cycle, and ``tb_start_sequencer``), the arbiter's planted faults, the top-level
+       cases.

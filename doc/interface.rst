@@ -588,7 +588,8 @@ Host port of the control block
 
 The register bridge reaches the dsp space through the control block's host port in the eth
 domain. It is a four-phase handshake, and the control block forwards each access over the
-table handshake to the dsp domain. Unit testbenches drive this port directly.
+table handshake to the dsp domain. The host port is the only source of table accesses, so
+nothing is arbitrated. Unit testbenches drive this port directly.
 
 .. list-table::
    :header-rows: 1
@@ -619,9 +620,7 @@ it sees ``dsp_ready`` low or is itself requesting a dsp reset. It also answers w
 the dsp domain does not acknowledge within 1,024 eth cycles (8.2 µs), or if the dsp domain
 goes into reset while the access is in flight. In that last case a write may already have
 reached the table. The detector table keeps it, and you must read the entry back or write it
-again. A later release reloads the table from the settings master copy after each restart,
-and a write that was reported failed is then overwritten with the value you last wrote
-successfully.
+again.
 
 Ethernet
 --------
@@ -1294,10 +1293,6 @@ Registers and the detector table
        that straddle the opening are split between two frames, and one frame can use a
        new ``F`` with the old ``K``. To change a detector as a unit, disable it first,
        accepting that its integrators restart from zero.
-   * - Host table write against the table reload (later release)
-     - One arbiter in eth serializes both. A host write updates the settings master copy
-       and the table, and the reload copies the master copy. The table ends equal to the
-       master copy, which holds the last value you wrote, whatever the order.
    * - Register write while its domain is in reset
      - Refused with status 1 (``host_error`` on the host port). Nothing is stored for later.
        The request still uses its number, so the retry needs a new one and then runs once.

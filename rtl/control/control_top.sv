@@ -102,10 +102,6 @@ module control_top #(
   logic       reset_acknowledge;
   logic       reset_acknowledge_local;
 
-  logic [1:0]       client_acknowledge;
-  logic [1:0][31:0] client_read_data;
-  logic [1:0]       client_error;
-
   // Readback is not used by the start-up writes.
   logic unused_readback;
   assign unused_readback = synth_sdo ^ adc_sdio_in;
@@ -294,22 +290,19 @@ module control_top #(
     .adc_sdio_enable   (adc_sdio_enable)
   );
 
-  // arbitrate table access
-  // Client 0 is kept for the table reload engine and is idle in this release.
-  control_table_arbiter #(
-    .CLIENTS (2)
-  ) arbiter (
+  // send host table accesses to the dsp domain
+  control_table_arbiter arbiter (
     .clk                (clk_eth),
     .reset              (reset_eth),
     .dsp_reset_request  (dsp_reset),
     .dsp_ready          (dsp_ready),
-    .client_request     ({host_request, 1'b0}),
-    .client_write       ({host_write, 1'b0}),
-    .client_address     ({host_address, 16'd0}),
-    .client_data        ({host_data, 32'd0}),
-    .client_acknowledge (client_acknowledge),
-    .client_read_data   (client_read_data),
-    .client_error       (client_error),
+    .client_request     (host_request),
+    .client_write       (host_write),
+    .client_address     (host_address),
+    .client_data        (host_data),
+    .client_acknowledge (host_acknowledge),
+    .client_read_data   (host_read_data),
+    .client_error       (host_error),
     .table_request      (table_request),
     .table_write        (table_write),
     .table_address      (table_address),
@@ -317,12 +310,5 @@ module control_top #(
     .table_acknowledge  (table_acknowledge),
     .table_read_data    (table_read_data)
   );
-
-  logic unused_reload;
-  assign unused_reload = client_acknowledge[0] ^ client_error[0] ^ (^client_read_data[0]);
-
-  assign host_acknowledge = client_acknowledge[1];
-  assign host_read_data   = client_read_data[1];
-  assign host_error       = client_error[1];
 
 endmodule

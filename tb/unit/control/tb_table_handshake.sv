@@ -17,13 +17,13 @@ module tb_table_handshake;
   logic dsp_ready;
   logic [1:0] dsp_ready_pipe;
 
-  logic [1:0]       client_request = '0;
-  logic [1:0]       client_write = '0;
-  logic [1:0][15:0] client_address = '0;
-  logic [1:0][31:0] client_data = '0;
-  logic [1:0]       client_acknowledge;
-  logic [1:0][31:0] client_read_data;
-  logic [1:0]       client_error;
+  logic        client_request = 1'b0;
+  logic        client_write = 1'b0;
+  logic [15:0] client_address = '0;
+  logic [31:0] client_data = '0;
+  logic        client_acknowledge;
+  logic [31:0] client_read_data;
+  logic        client_error;
 
   logic        table_request;
   logic        table_write;
@@ -153,9 +153,8 @@ module tb_table_handshake;
 
   assign engine_read_data = read_valid2 ? read_stage2 : 32'hBAD0BAD0;
 
-  // record the transfers issued by the clients
+  // record the transfers issued by the host
   int          issued = 1;
-  int          transfer_client [MAX_TRANSFERS];
   bit          transfer_write [MAX_TRANSFERS];
   logic [15:0] transfer_address [MAX_TRANSFERS];
   real         transfer_issued [MAX_TRANSFERS];
@@ -186,6 +185,7 @@ module tb_table_handshake;
   end
   int  failed = 0;
   int  refused_late = 0;
+  int  refused_in_load = 0;
   int  raised_unready = 0;
 
   task automatic check(input bit condition, input string name);
@@ -198,10 +198,10 @@ module tb_table_handshake;
     end
   endtask
 
-  // drop the client requests with an eth reset
+  // drop the host request with an eth reset
   always @(posedge eth_reset) begin
     eth_epoch++;
-    client_request = '0;
+    client_request = 1'b0;
   end
 
   // count requests raised while dsp is not ready
@@ -215,37 +215,36 @@ module tb_table_handshake;
   end
 
   // issue one access now, just after an eth edge
-  task automatic access(input int client, input bit write, input logic [5:0] address);
+  task automatic access(input bit write, input logic [5:0] address);
     int id;
     int epoch;
     int waited;
     id = issued++;
     epoch = eth_epoch;
-    transfer_client[id]    = client;
     transfer_write[id]     = write;
     transfer_address[id]   = {10'd0, address};
     transfer_issued[id]    = $realtime;
     transfer_outcome[id]   = 0;
-    client_write[client]   = write;
-    client_address[client] = {10'd0, address};
-    client_data[client]    = 32'h5A00_0000 | id;
-    client_request[client] = 1'b1;
+    client_write           = write;
+    client_address         = {10'd0, address};
+    client_data            = 32'h5A00_0000 | id;
+    client_request         = 1'b1;
     waited = 0;
     while (transfer_outcome[id] == 0 && waited < 5000) begin
       @(posedge clk_eth);
       waited++;
       if (eth_epoch != epoch)
         transfer_outcome[id] = ABANDONED;
-      else if (client_acknowledge[client]) begin
-        transfer_outcome[id] = client_error[client] ? ERROR : OK;
-        transfer_read[id]    = client_read_data[client];
+      else if (client_acknowledge) begin
+        transfer_outcome[id] = client_error ? ERROR : OK;
+        transfer_read[id]    = client_read_data;
         transfer_replied[id] = $realtime - 8.0;
       end
     end
     #1;
     if (eth_epoch == epoch) begin
-      client_request[client] = 1'b0;
-      while (client_acknowledge[client] && eth_epoch == epoch)
+      client_request = 1'b0;
+      while (client_acknowledge && eth_epoch == epoch)
         @(posedge clk_eth);
       #1;
     end
@@ -273,18 +272,11 @@ module tb_table_handshake;
   endtask
 
   task automatic random_traffic(input int count);
-    fork
-      for (int i = 0; i < count; i++) begin
-        access(1, 1'($urandom_range(0, 1)), 6'($urandom_range(0, 63)));
-        repeat ($urandom_range(0, 3)) @(posedge clk_eth);
-        #1;
-      end
-      for (int i = 0; i < count / 4; i++) begin
-        repeat ($urandom_range(0, 12)) @(posedge clk_eth);
-        #1;
-        access(0, 1'($urandom_range(0, 1)), 6'($urandom_range(0, 63)));
-      end
-    join
+    for (int i = 0; i < count; i++) begin
+      access(1'($urandom_range(0, 1)), 6'($urandom_range(0, 63)));
+      repeat ($urandom_range(0, 3)) @(posedge clk_eth);
+      #1;
+    end
   endtask
 
   // compare every execution with the transfers
@@ -350,7 +342,7 @@ module tb_table_handshake;
     @(posedge clk_dsp) #0.5 dsp_reset = 1'b0;
     wait_ready;
 
-    // run plain traffic from both clients
+    // run plain host traffic
     $display("normal traffic");
     random_traffic(400);
     #500;
@@ -361,7 +353,7 @@ module tb_table_handshake;
     for (int k = 0; k < 48; k++) begin
       wait_ready;
       fork
-        access(1, 1'(k % 2), 6'(k));
+        access(1'(k % 2), 6'(k));
         begin
           @(posedge table_request);
           #(k * 1.9);
@@ -377,7 +369,7 @@ module tb_table_handshake;
     for (int k = 0; k < 40; k++) begin
       wait_ready;
       fork
-        access(1, 1'(k % 2), 6'(k));
+        access(1'(k % 2), 6'(k));
         begin
           @(posedge table_request);
           #(k * 1.5);
@@ -393,7 +385,7 @@ module tb_table_handshake;
     for (int k = 0; k < 32; k++) begin
       wait_ready;
       fork
-        access(1, 1'(k % 2), 6'(k));
+        access(1'(k % 2), 6'(k));
         begin
           @(negedge table_request);
           #(k * 1.3);
@@ -403,7 +395,7 @@ module tb_table_handshake;
       wait_ready;
       dsp_reset_pulse(30.0);
       wait_ready;
-      access(1, 1'b0, 6'(k));
+      access(1'b0, 6'(k));
     end
     #300;
     audit("dsp reset, request low");
@@ -413,7 +405,7 @@ module tb_table_handshake;
     for (int k = 0; k < 48; k++) begin
       wait_ready;
       fork
-        access(1, 1'(k % 2), 6'(k));
+        access(1'(k % 2), 6'(k));
         begin
           @(posedge table_request);
           #(k * 1.7);
@@ -429,7 +421,7 @@ module tb_table_handshake;
     for (int k = 0; k < 32; k++) begin
       wait_ready;
       fork
-        access(1, 1'(k % 2), 6'(k));
+        access(1'(k % 2), 6'(k));
         begin
           @(negedge table_request);
           #(k * 1.3);
@@ -439,7 +431,7 @@ module tb_table_handshake;
       @(posedge clk_eth) #1;
       eth_reset_pulse(2);
       wait_ready;
-      access(1, 1'b0, 6'(k));
+      access(1'b0, 6'(k));
     end
     #300;
     audit("eth reset, request low");
@@ -450,7 +442,7 @@ module tb_table_handshake;
       wait_ready;
       @(posedge clk_eth) #1;
       eth_reset_pulse(1 + k % 4);
-      access(1, 1'(k % 2), 6'(k));
+      access(1'(k % 2), 6'(k));
       check(transfer_outcome[issued - 1] == OK, $sformatf("first-cycle access %0d after an eth reset served", k));
     end
     #300;
@@ -461,14 +453,14 @@ module tb_table_handshake;
     for (int k = 0; k < 32; k++) begin
       wait_ready;
       fork
-        access(1, 1'(k % 2), 6'(k));
+        access(1'(k % 2), 6'(k));
         begin
           @(posedge table_request);
           #(k * 0.5);
           eth_reset_pulse(1);
         end
       join
-      access(1, 1'((k + 1) % 2), 6'(k + 1));
+      access(1'((k + 1) % 2), 6'(k + 1));
       #300;
     end
     audit("eth reset, request high, first-cycle access");
@@ -479,7 +471,7 @@ module tb_table_handshake;
       wait_ready;
       dsp_reset_pulse(8.0 + 40.0 * (k % 4));
       @(posedge clk_eth) #1;
-      access(1, 1'(k % 2), 6'(k));
+      access(1'(k % 2), 6'(k));
       check(transfer_outcome[issued - 1] == ERROR,
             $sformatf("first-cycle access %0d after a dsp reset refused", k));
     end
@@ -493,7 +485,7 @@ module tb_table_handshake;
     repeat (10) @(posedge clk_eth);
     #1;
     for (int k = 0; k < 16; k++) begin
-      access(k % 2, 1'(k % 2), 6'(k));
+      access(1'(k % 2), 6'(k));
       if (transfer_outcome[issued - 1] != ERROR || transfer_replied[issued - 1] - transfer_issued[issued - 1] > 24.0)
         refused_late++;
     end
@@ -505,11 +497,30 @@ module tb_table_handshake;
     #2000;
     audit("refused during reset");
 
+    // withdraw dsp in the cycle between taking a request and raising it
+    $display("dsp reset request in the load cycle");
+    for (int k = 0; k < 8; k++) begin
+      wait_ready;
+      fork
+        access(1'(k % 2), 6'(k));
+        begin
+          wait (arbiter.state == 3'd2);
+          dsp_reset_request = 1'b1;
+          @(posedge clk_eth) #1 dsp_reset_request = 1'b0;
+        end
+      join
+      if (transfer_outcome[issued - 1] == ERROR)
+        refused_in_load++;
+    end
+    check(refused_in_load == 8, $sformatf("accesses withdrawn in the load cycle refused (%0d of 8)", refused_in_load));
+    #300;
+    audit("dsp reset request in the load cycle");
+
     // stop the dsp clock under a request, then reset dsp
     $display("dsp clock stopped");
     wait_ready;
     fork
-      access(1, 1'b1, 6'd7);
+      access(1'b1, 6'd7);
       begin
         @(posedge table_request);
         force clk_dsp = 1'b0;
@@ -539,7 +550,7 @@ module tb_table_handshake;
       address = 6'($urandom_range(0, 7));
       write   = k % 3 != 2 && $urandom_range(0, 1) == 1;
       id      = issued;
-      access(1, write, address);
+      access(write, address);
       if (transfer_outcome[id] != OK)
         order_refused++;
       else if (write)
