@@ -2,6 +2,7 @@
 # Source list for gate-level simulation
 
 import argparse
+import collections
 import json
 import re
 import subprocess
@@ -39,20 +40,27 @@ def yosys_folder():
     return Path(datdir.stdout.strip()) / "ecp5"
 
 
-def cell_library(replaced):
-    """Flat text of the Yosys ECP5 cell models without the cells in replaced, and the
-    names of the cells that have behaviour."""
+def yosys_models():
+    """Cells of the Yosys ECP5 library that have behaviour, with the file that holds each."""
     folder = yosys_folder()
-    parts = []
-    behavioural = set()
+    models = {}
     for name in LIBRARY:
         text = GUARD.sub("", INCLUDE.sub("", (folder / name).read_text()))
         for match in BLOCK.finditer(text):
-            if match.group(1) not in replaced and BEHAVIOUR.search(match.group(0)):
-                behavioural.add(match.group(1))
+            if BEHAVIOUR.search(match.group(0)):
+                models.setdefault(match.group(1), folder / name)
+    return models
+
+
+def cell_library(replaced):
+    """Flat text of the Yosys ECP5 cell models without the cells in replaced."""
+    folder = yosys_folder()
+    parts = []
+    for name in LIBRARY:
+        text = GUARD.sub("", INCLUDE.sub("", (folder / name).read_text()))
         kept = BLOCK.sub(lambda m: "" if m.group(1) in replaced else m.group(0), text)
         parts.append(f"// {folder / name}\n{kept}")
-    return "`timescale 1ns / 1ps\n\n" + "\n".join(parts), behavioural
+    return "`timescale 1ns / 1ps\n\n" + "\n".join(parts)
 
 
 def internal_cells(used):
@@ -61,11 +69,44 @@ def internal_cells(used):
     return {match.group(1): match.group(0) for match in BLOCK.finditer(text) if match.group(1) in used}
 
 
-def missing_models(cells, behavioural):
+def used_cells(cells):
     # $scopeinfo only records the hierarchy and is not written out
-    used = {cell["type"] for cell in cells.values() if cell["type"] != "$scopeinfo"}
+    return collections.Counter(cell["type"] for cell in cells.values() if cell["type"] != "$scopeinfo")
+
+
+def select_models(used, project, provided=()):
+    """Source of every cell type used: Yosys's model wherever it has behaviour, the project's
+    model only where Yosys has none. Returns the choice by cell type, the generic gate texts
+    and the cell types that have no model."""
+    yosys = yosys_models()
     generic = internal_cells(used)
-    return used, sorted(used - behavioural - set(generic)), generic
+    choice, missing = {}, []
+    for name in sorted(used):
+        if name in yosys:
+            choice[name] = ("yosys", str(yosys[name]))
+        elif name in generic:
+            choice[name] = ("yosys", str(yosys_folder().parent / "simcells.v"))
+        elif name in provided:
+            choice[name] = ("testbench", "given by the testbench")
+        elif name in project:
+            choice[name] = ("project", str(project[name]))
+        else:
+            missing.append(name)
+    return choice, generic, missing
+
+
+def model_table(used, choice, missing, root=None):
+    lines = [f"{'cell type':<18} {'cells':>7}  model"]
+    for name in sorted(used):
+        if name in missing:
+            source = "NONE (Yosys declares its ports only and the project has no model)"
+        else:
+            origin, path = choice[name]
+            if root and Path(path).is_absolute() and Path(path).is_relative_to(root):
+                path = str(Path(path).relative_to(root))
+            source = f"{origin} {path}"
+        lines.append(f"{name:<18} {used[name]:>7}  {source}")
+    return lines
 
 
 def main():
@@ -77,24 +118,32 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    # take the project's models ahead of the Yosys cells of the same name
-    models = read_list(args.models)
-    project = project_models(models)
-    text, behavioural = cell_library(project)
-    behavioural |= set(project)
+    # pick a model for every cell type of the netlist
+    cells = json.loads(Path(args.json).read_text())["modules"][args.top]["cells"]
+    used = used_cells(cells)
+    project = project_models(read_list(args.models))
+    choice, generic, missing = select_models(used, project)
+    table = model_table(used, choice, missing, Path.cwd())
+    for line in table:
+        print(f"gate: {line}")
+    Path(args.output).with_name("models.txt").write_text("\n".join(table) + "\n")
+
+    # Yosys library without the cells the project models, then the project's models in use
+    replaced = {name for name, (origin, _) in choice.items() if origin == "project"}
+    text = cell_library(replaced)
+    if generic:
+        text += "\n// generic gates\n" + "\n".join(generic.values())
     library = Path(args.output).parent / "cells.v"
     library.write_text(text)
-
-    # every cell type of the netlist needs a model that does something
-    cells = json.loads(Path(args.json).read_text())["modules"][args.top]["cells"]
-    used, missing, generic = missing_models(cells, behavioural)
-    if generic:
-        library.write_text(text + "\n// generic gates\n" + "\n".join(generic.values()))
-    for name in missing:
-        print(f"gate: {name} has no behavioural model (Yosys declares its ports only), add one under sim/ecp5")
-
+    models = sorted({choice[name][1] for name in replaced})
     Path(args.output).write_text("\n".join([args.netlist, str(library)] + models) + "\n")
-    print(f"gate: {len(used)} cell types, {len(project)} project models, sources in {args.output}")
+
+    for name in missing:
+        print(f"gate: FAILED, {name} has no behavioural model (Yosys declares its ports only), add one under sim/ecp5")
+    set_aside = sorted(name for name in project if choice.get(name, ("",))[0] == "yosys")
+    print(f"gate: {len(used)} cell types, {len(used) - len(replaced) - len(missing)} on Yosys models, "
+          f"{len(replaced)} on project models, {len(missing)} without a model, sources in {args.output}")
+    print(f"gate: project models set aside for Yosys's own: {', '.join(set_aside) or 'none'}")
     return 1 if missing else 0
 
 

@@ -286,6 +286,36 @@ def test_cascade_pins_reject_constants(tmp_path):
         assert (result.returncode != 0) == bool(expected), result.stdout
 
 
+# gate-level cell models
+
+def gate_models(tmp_path, types):
+    cells = {f"cell{i}": {"type": name} for i, name in enumerate(types)}
+    (tmp_path / "top.json").write_text(json.dumps({"modules": {"top": {"cells": cells}}}))
+    return run(["flow/gate_sources.py", "--netlist", "top.v", "--json", str(tmp_path / "top.json"), "--top", "top",
+                "--models", "flow/sim_files.f", "--output", str(tmp_path / "sources.f")])
+
+
+def test_gate_models_take_yosys_cells_first(tmp_path):
+    result = gate_models(tmp_path, ["LUT4", "LUT4", "TRELLIS_FF", "CCU2C", "DP16KD", "MULT18X18D", "$_TBUF_"])
+    assert result.returncode == 0, result.stdout
+    table = {line.split()[0]: line.split()[2:] for line in (tmp_path / "models.txt").read_text().splitlines()[1:]}
+    assert table["LUT4"][0] == "yosys" and table["LUT4"][1].endswith("ecp5/common_sim.vh")
+    assert table["TRELLIS_FF"][0] == table["CCU2C"][0] == table["$_TBUF_"][0] == "yosys"
+    assert table["DP16KD"] == ["project", "sim/ecp5/DP16KD.v"]
+    assert table["MULT18X18D"] == ["project", "sim/ecp5/MULT18X18D.v"]
+    sources = (tmp_path / "sources.f").read_text().split()
+    assert "sim/ecp5/LUT4.v" not in sources and "sim/ecp5/DP16KD.v" in sources
+    library = (tmp_path / "cells.v").read_text()
+    assert library.count("module LUT4(") == 1 and "module DP16KD(" not in library
+    assert "project models set aside for Yosys's own: LUT4\n" in result.stdout
+
+
+def test_gate_models_fail_on_a_cell_without_one(tmp_path):
+    result = gate_models(tmp_path, ["LUT4", "EXTREFB"])
+    assert result.returncode == 1
+    assert "FAILED, EXTREFB has no behavioural model" in result.stdout
+
+
 # I/O cell check
 
 def io_design(tmp_path, change=None):

@@ -83,7 +83,7 @@ def main():
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--keep-wire", action="append", default=[], help="top-level net a testbench probes")
     parser.add_argument("--cells", choices=("project", "yosys"), default="project",
-                        help="project: sim/ecp5 models replace Yosys cells; yosys: Yosys cells only")
+                        help="project: Yosys cells, and sim/ecp5 models where Yosys has none; yosys: Yosys cells only")
     parser.add_argument("--provided", nargs="*", default=[], help="cell models the testbench compiles itself")
     parser.add_argument("--no-library", action="store_true", help="write the netlist alone")
     parser.add_argument("--reuse", action="store_true", help="keep the synthesis of an earlier run")
@@ -108,7 +108,7 @@ def main():
     for mode, count in sorted(memory_modes(cells).items()):
         log(f"{count} DP16KD " + " ".join(f"{name}={setting}" for name, setting in zip(MEMORY_PARAMETERS, mode)))
 
-    # pick the cell models
+    # pick the cell models: Yosys's wherever it has behaviour, the project's only where it has none
     text = declare_parameters((folder / "netlist.v").read_text(), args.top, parameters)
     if args.rename:
         text = re.sub(rf"^module\s+{re.escape(args.top)}\b", f"module {args.rename}", text, count=1, flags=re.MULTILINE)
@@ -116,17 +116,20 @@ def main():
     if args.cells == "project":
         models = [ROOT / name for name in gate_sources.read_list(ROOT / "flow" / "sim_files.f")]
     project = gate_sources.project_models(models)
-    library, behavioural = gate_sources.cell_library(set(project) | set(args.provided))
-    used, missing, generic = gate_sources.missing_models(cells, behavioural | set(project) | set(args.provided))
+    choice, generic, missing = gate_sources.select_models(counts, project, set(args.provided))
+    for line in gate_sources.model_table(counts, choice, missing, ROOT):
+        log(line)
+    if missing and args.cells == "project":
+        raise SystemExit(f"gate: FAIL no behavioural model for {', '.join(missing)}")
     for name in missing:
         log(f"WARNING {name} has no behavioural model in this library")
 
     # write the netlist with its library
+    replaced = {name for name, (origin, _) in choice.items() if origin in ("project", "testbench")}
     if not args.no_library:
-        text += "\n" + library + "".join("\n" + model for model in generic.values())
-        for name in sorted(set(project.values())):
-            if not set(args.provided) >= {cell for cell, path in project.items() if path == name}:
-                text += f"\n// {Path(name).relative_to(ROOT)}\n" + Path(name).read_text()
+        text += "\n" + gate_sources.cell_library(replaced) + "".join("\n" + model for model in generic.values())
+        for name in sorted({path for origin, path in choice.values() if origin == "project"}):
+            text += f"\n// {Path(name).relative_to(ROOT)}\n" + Path(name).read_text()
     output.write_text("`timescale 1ns / 1ps\n\n" + text)
     log(f"wrote {output} ({args.cells} cell models)")
     return 0

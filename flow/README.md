@@ -59,11 +59,15 @@ again.
 The gate-level smoke test (`tb/unit/gate/smoke.py`, called by `make release`) synthesizes
 `readout_top` flattened with the testbench's parameters (good time, IRIG-B bit and PHY reset
 shortened as in the top-level cases), writes it as a netlist and runs the short top-level
-case on it. `flow/gate_sources.py` writes one flat `cells.v` with a model for every cell of
-the netlist: the project's models of `flow/sim_files.f` (among them `DP16KD`, because the
-Yosys library declares its ports but gives it no behaviour) and the Yosys models for the
-rest, generic gates included. It fails and names any cell that has no model. One run takes
-about three hours.
+case on it. `flow/gate_sources.py` picks a model for every cell type of the netlist. Yosys's
+own simulation model (`ecp5/cells_sim.v` and the files it includes, under
+`yosys-config --datdir`) is taken wherever it has behaviour, generic gates included, so every
+LUT runs on Yosys's `LUT4` and not on the project's. The project's models of
+`flow/sim_files.f` are taken only for the cells that Yosys declares without behaviour
+(`DP16KD`, `MULT18X18D`, `DCSC`, `DELAYF`, `EHXPLLL`, `IDDRX1F`, `ODDRX1F`). The stage prints
+one line per cell type with its count and the file its model comes from (`models.txt`
+beside the source list), and fails and names any cell type that has no model. One run
+takes about an hour with four threads.
 
 ## Synthesis and utilization
 
