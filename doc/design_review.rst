@@ -820,6 +820,22 @@ Found in the review of release 1.0
      - Severity
      - Fix and state
      - Covered by
+   * - DR-80
+     - ``make release`` on a fresh clone of f149485, on a machine without ``rsvg-convert``,
+       placed and routed all four seeds with the figures of release 1.0, but the stages of
+       seeds 1, 2 and 4 ended with status 2 because the placement picture could not be
+       drawn. The release still reported 8 passed and 0 failed, because it read only the
+       seed table and never a seed's exit status. The I/O cell check and the DAC pin walk
+       run in the same stage, so either could have failed on the committed seed unseen. The
+       status of the netlist written for the gate-level model list was ignored as well.
+     - high
+     - Fixed in the flow. Each check of a seed's stage records its result, a timing miss
+       apart from a failure, and the release counts every check of every seed and the
+       stage's exit status, 40 checks in all. The release refuses to start when a tool it
+       uses is missing, and ``make tools`` installs the packages.
+     - Flow tests of the seed checks and the timing report. The release's seed checks fail
+       on a copy of seed 1 of release 1.0 whose routed design has one DAC output register
+       taken out of its I/O cell (``dac_data[5]``), and pass on the unchanged copy.
    * - DR-81
      - The table arbiter had two clients. Client 0 was kept for a table reload of a later
        release and tied to zero in the control block, so its selection, grant and reply

@@ -6,8 +6,33 @@ BUILD=${BUILD:-build}
 TOP=${TOP:-readout_top}
 OUT=$BUILD/release
 mkdir -p "$OUT"
+passed=0
 failures=()
 started=$(date +%s)
+
+# count one release check
+result() {
+  if [ "$2" = 0 ]; then
+    passed=$((passed + 1))
+  else
+    failures+=("$1")
+  fi
+}
+
+# Refuse to start without every tool, because a stage that cannot run its last step
+# (the placement picture needs rsvg-convert) fails only after an hour. make tools installs
+# the packages.
+missing=()
+for tool in yosys yosys-config nextpnr-ecp5 ecppack verilator verilator_coverage iverilog vvp rsvg-convert \
+    g++ make git python3; do
+  command -v "$tool" >/dev/null || missing+=("$tool")
+done
+python3 -c "import numpy" 2>/dev/null || missing+=("numpy")
+if [ ${#missing[@]} -ne 0 ]; then
+  echo "release: missing ${missing[*]}, install with make tools (bash .ci/run --install-only)"
+  echo "release: 0 passed, 1 failed"
+  exit 1
+fi
 
 # report the tools
 {
@@ -16,11 +41,12 @@ started=$(date +%s)
   ecppack --version 2>&1 | head -1
   verilator --version
   iverilog -V 2>&1 | head -1
+  rsvg-convert --version
 } | tee "$OUT/tools.txt"
 
 # synthesize once for every seed
 echo "release: synthesis"
-make --no-print-directory synth || { echo "release: FAILED, synthesis"; exit 1; }
+make --no-print-directory synth || { echo "release: FAILED, synthesis"; echo "release: 0 passed, 1 failed"; exit 1; }
 
 # Place and route the committed seed and three others side by side, one core each, while
 # the simulations run beside them. The stages run in the background and report to their
@@ -48,9 +74,10 @@ run_stage coverage make --no-print-directory coverage JOBS=3
 # gives readout_top, because the short case cannot wait out the release values (10 ms PHY
 # reset, 10 ms of good clocks).
 mkdir -p "$OUT/gate"
-TMPDIR=/tmp yosys -q -p "read_json $BUILD/synth/$TOP.json; write_verilog -noattr $OUT/gate/$TOP.v"
-python3 flow/gate_sources.py --netlist "$OUT/gate/$TOP.v" --json "$BUILD/synth/$TOP.json" --top "$TOP" \
-  --models "$SIM_FILES" --output "$OUT/gate/sources.f" || failures+=("gate-level models")
+TMPDIR=/tmp yosys -q -p "read_json $BUILD/synth/$TOP.json; write_verilog -noattr $OUT/gate/$TOP.v" \
+  && python3 flow/gate_sources.py --netlist "$OUT/gate/$TOP.v" --json "$BUILD/synth/$TOP.json" --top "$TOP" \
+    --models "$SIM_FILES" --output "$OUT/gate/sources.f"
+result "gate-level models" $?
 run_stage gate_smoke python3 tb/unit/gate/smoke.py --build "$OUT/gate/smoke" --threads 4
 
 # four-state run after reset in Icarus, with the outputs checked against the release netlist too
@@ -66,18 +93,34 @@ for stage in pnr_seed${SEEDS// / pnr_seed} random_init coverage gate_smoke fours
   tail -2 "$OUT/$stage.log" | sed "s/^/  /"
   case $stage in
     pnr_seed*) ;;
-    *) [ "$status" = 0 ] || failures+=("$stage") ;;
+    *) result "$stage" "$status" ;;
   esac
 done
 cp "$BUILD/coverage/coverage.txt" "$BUILD/coverage/uncovered.txt" "$OUT/" 2>/dev/null
 
+# Every check of every seed counts on its own. A seed that only misses timing passes
+# here and is reported by the seed table.
+rm -f "$OUT/seed_checks.txt"
+python3 flow/seed_checks.py --build "$BUILD" --seeds $SEEDS --status "$OUT" --output "$OUT/seed_checks.txt"
+seed_status=$?
+if [ -s "$OUT/seed_checks.txt" ] && [ $seed_status -le 1 ]; then
+  while read -r name check verdict _; do
+    [ "$verdict" = passed ]
+    result "$name $check" $?
+  done < "$OUT/seed_checks.txt"
+else
+  result "seed checks" 1
+fi
+
 # the seed table decides the timing: the committed seed and one other must meet every clock
 python3 flow/seed_table.py --build "$BUILD" --committed "$committed" --seeds $SEEDS \
-  --output "$OUT/seeds.txt" || failures+=("timing on the seeds")
+  --output "$OUT/seeds.txt"
+result "timing on the seeds" $?
 
 # every clock crossing of the committed seed, with its figures written into the clock plan
 echo "release: crossings, seed $committed"
-make --no-print-directory crossings SEED="$committed" >"$OUT/crossings.log" 2>&1 || failures+=("crossings")
+make --no-print-directory crossings SEED="$committed" >"$OUT/crossings.log" 2>&1
+result crossings $?
 grep -E "FAILED|lines passed" "$OUT/crossings.log"
 
 # bitstream of the committed seed
@@ -85,15 +128,15 @@ echo "release: bitstream"
 if ecppack --compress "$BUILD/pnr/seed$committed/$TOP.config" "$OUT/$TOP.bit"; then
   echo "release: bitstream $(stat -c %s "$OUT/$TOP.bit") bytes, $(ecppack --version 2>&1 | head -1)" \
     | tee "$OUT/bitstream.txt"
+  result bitstream 0
 else
-  failures+=("bitstream")
+  result bitstream 1
 fi
 
 echo
 cat "$OUT/seeds.txt" 2>/dev/null
-total=8
 for failure in "${failures[@]}"; do
   echo "release: FAILED: $failure"
 done
-echo "release: $((total - ${#failures[@]})) passed, ${#failures[@]} failed in $(( ($(date +%s) - started) / 60 )) minutes"
+echo "release: $passed passed, ${#failures[@]} failed in $(( ($(date +%s) - started) / 60 )) minutes"
 [ ${#failures[@]} -eq 0 ]

@@ -222,10 +222,16 @@ def main():
         Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
 
     failures += [line for line in parsed["errors"] if "Max frequency" not in line and "Hold/min" not in line]
+    misses = [f for f in failures if f.startswith(("clock ", f"{parsed['hold']} hold"))]
     if args.allow_timing_fail:
-        failures = [f for f in failures if not f.startswith(("clock ", f"{parsed['hold']} hold"))]
+        failures = [f for f in failures if f not in misses]
     for failure in failures:
         print(f"{args.stage}: FAILED: {failure}", file=sys.stderr)
+
+    # A run that only misses timing exits with 3, so that a release can report the miss in its
+    # seed table and still count every other check of the seed.
+    if failures and failures == misses:
+        return 3
     return 1 if failures else 0
 
 

@@ -139,10 +139,17 @@ def test_timing_report_rejects_missing_section(tmp_path):
 def test_timing_report_fails_on_hold_and_fmax(tmp_path):
     held = CLEAN_LOG.replace("Info: Slack histogram:", HOLD_LINES + "Info: Slack histogram:")
     result = report(tmp_path, held)
-    assert result.returncode != 0 and "1 hold violations" in result.stderr
+    assert result.returncode == 3 and "1 hold violations" in result.stderr
     slow = CLEAN_LOG.replace("200.00 MHz (PASS", "100.00 MHz (FAIL")
     result = report(tmp_path, slow, fmax={"clk": {"achieved": 100.0, "constraint": 120.0}})
-    assert result.returncode != 0 and "FAILED" in result.stdout
+    assert result.returncode == 3 and "FAILED" in result.stdout
+
+
+def test_timing_report_miss_with_another_error_is_a_failure(tmp_path):
+    slow = CLEAN_LOG.replace("200.00 MHz (PASS", "100.00 MHz (FAIL")
+    slow = slow.replace("Info: Program finished normally.", "ERROR: Failed to write the bitstream\nInfo: Program finished normally.")
+    result = report(tmp_path, slow, fmax={"clk": {"achieved": 100.0, "constraint": 120.0}})
+    assert result.returncode == 1 and "Failed to write" in result.stderr
 
 
 # utilization
@@ -284,6 +291,50 @@ def test_cascade_pins_reject_constants(tmp_path):
         (tmp_path / "top.json").write_text(json.dumps({"modules": {"top": {"cells": {"mult": cell}}}}))
         result = run(["flow/cascade_pins.py", "--netlist", str(tmp_path / "top.json"), "--top", "top"])
         assert (result.returncode != 0) == bool(expected), result.stdout
+
+
+# seed checks of a release
+
+SEED_CHECKS = ("floorplan", "timing", "place_and_route", "io_cells", "dac_skew", "placement_picture", "wire_use")
+
+
+def seed_folder(tmp_path, seed, results, status):
+    folder = tmp_path / "pnr" / f"seed{seed}"
+    folder.mkdir(parents=True)
+    if results is not None:
+        (folder / "checks.txt").write_text("".join(f"{check} {results.get(check, 'passed')}\n"
+                                                   for check in SEED_CHECKS))
+    (tmp_path / "release").mkdir(exist_ok=True)
+    if status is not None:
+        (tmp_path / "release" / f"pnr_seed{seed}.status").write_text(f"{status}\n")
+
+
+def test_seed_checks_count_every_check_of_every_seed(tmp_path):
+    seed_folder(tmp_path, 1, {}, 0)
+    seed_folder(tmp_path, 2, {"timing": "missed"}, 1)
+    seed_folder(tmp_path, 3, {"placement_picture": "failed"}, 2)
+    seed_folder(tmp_path, 4, {"io_cells": "failed"}, 1)
+    seed_folder(tmp_path, 5, None, 1)
+    seed_folder(tmp_path, 6, {}, 2)
+    output = tmp_path / "seed_checks.txt"
+    result = run(["flow/seed_checks.py", "--build", str(tmp_path), "--seeds", "1", "2", "3", "4", "5", "6",
+                  "--status", str(tmp_path / "release"), "--output", str(output)])
+    assert result.returncode == 1
+    lines = output.read_text().splitlines()
+    assert len(lines) == 6 * (len(SEED_CHECKS) + 1)
+    failed = {" ".join(line.split()[:2]) for line in lines if line.split()[2] != "passed"}
+    assert failed == {"seed3 placement_picture", "seed4 io_cells", "seed6 stage"} | \
+        {f"seed5 {check}" for check in SEED_CHECKS}
+    assert "seed2 timing passed (report read, timing missed (seed table))" in lines
+    assert f"seed checks: {len(lines) - len(failed)} passed, {len(failed)} failed" in result.stdout
+
+
+def test_seed_checks_reject_a_record_they_cannot_read(tmp_path):
+    seed_folder(tmp_path, 1, {"io_cells": "skipped"}, 0)
+    output = tmp_path / "seed_checks.txt"
+    result = run(["flow/seed_checks.py", "--build", str(tmp_path), "--seeds", "1", "--output", str(output)])
+    assert result.returncode == 1
+    assert all(line.split()[2] == "failed" for line in output.read_text().splitlines())
 
 
 # gate-level cell models

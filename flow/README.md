@@ -101,9 +101,27 @@ After routing, `flow/check_io_cells.py` checks the I/O cells of the routed desig
 
 `flow/wire_use.py` counts the routing wires of every routed net, the clock nets aside, over blocks of five by five tiles, and writes the mean, the busiest blocks and a map to `wire_use.txt`. It fails when the design holds no routed wire.
 
+Each check of the seed writes one line to `checks.txt` in the seed's folder, with the result `passed`, `failed` or, for the timing report alone, `missed`.
+
+| check | passes when |
+|---|---|
+| `floorplan` | the pre-place script printed its regions |
+| `timing` | the report was read and every clock and hold is met (`missed` when only those fail) |
+| `place_and_route` | nextpnr wrote the routed design, report and configuration, and ended without error or with a timing miss alone |
+| `io_cells` | `flow/check_io_cells.py` passes on the routed design |
+| `dac_skew` | the DAC pin walk passes |
+| `placement_picture` | `placement.png` was drawn (it needs `rsvg-convert`) |
+| `wire_use` | `wire_use.txt` was written |
+
+`flow/timing_report.py` exits with 3 when the only failures are missed clocks or hold violations, and with 1 on any other failure, so the two can be told apart. nextpnr also ends with an error on a timing miss, which is why its status is judged together with the report. `bash flow/pnr.sh <seed> --checks-only` runs every check again on the routed design already in `build/pnr/seed<seed>/`, without routing, for example after a fix to a check.
+
 ## Release
 
-`make release` synthesizes once and then starts, side by side, the committed seed and the three others of `flow/settings.mk` (one core each), `make random-init`, `make coverage` (90% of the RTL lines of `flow/rtl_files.f` are required), the gate-level smoke test on the synthesized netlist (threaded) and `make fourstate`. Each stage writes its own log and exit status in `release/`. When all have ended, the seed table `release/seeds.txt` reports every seed, and the release passes only if the committed seed and at least one other meet every clock and hold. It then runs `make crossings` on the committed seed, which writes that seed's figures into the clock plan, and ecppack of the committed seed into `build/release/readout_top.bit`, whose size and tool version go to `release/bitstream.txt`.
+`make release` refuses to start unless every tool it uses is installed: Yosys, nextpnr-ecp5, ecppack, Verilator with `verilator_coverage` and `g++`, Icarus Verilog, `rsvg-convert`, make, git, Python 3 and NumPy. `make tools` installs the Debian and Python packages that provide them (`bash .ci/run --install-only`).
+
+The release synthesizes once and then starts, side by side, the committed seed and the three others of `flow/settings.mk` (one core each), `make random-init`, `make coverage` (90% of the RTL lines of `flow/rtl_files.f` are required), the gate-level smoke test on the synthesized netlist (threaded) and `make fourstate`. Each stage writes its own log and exit status in `release/`. When all have ended, `flow/seed_checks.py` reads the `checks.txt` of every seed and writes `release/seed_checks.txt`, one line for each check of each seed and one for the stage's exit status, which must agree with its checks. A seed's check that failed or was never recorded fails the release. A timing miss does not fail there. The seed table `release/seeds.txt` reports every seed, and the release passes its timing only if the committed seed and at least one other meet every clock and hold. It then runs `make crossings` on the committed seed, which writes that seed's figures into the clock plan, and ecppack of the committed seed into `build/release/readout_top.bit`, whose size and tool version go to `release/bitstream.txt`.
+
+The closing line counts every check: the gate-level model list, the four simulation stages, the 32 seed checks of four seeds (eight each), the seed table, the crossings and the bitstream, 40 in all.
 
 The four-state run is `make fourstate` with `FOURSTATE_NETLIST` set to the release netlist, so the watched outputs are checked against its port list as well as against the one Icarus elaborates. The test plan, under "Four-state run", gives the testbench, the event from which each output must stay known, and what else fails the run.
 
@@ -113,4 +131,4 @@ The four-state run is `make fourstate` with `FOURSTATE_NETLIST` set to the relea
 
 ## Continuous integration
 
-`.ci/run` installs the Debian packages (librsvg2-bin, rumur) and the Python packages (numpy, pytest) that the flow uses, refuses to start if any tool is missing, and then runs `make ci`. The stages run three at a time, each with its log in `build/ci/<stage>.log`, and the unit testbenches and the planted faults run three at a time within their stages. Pack waits for synthesis, and the planted faults wait for every check they use, because a fault caught by a check that already fails on the unchanged design proves nothing. The run ends with a table of the stages and the line `N passed, N failed`, counted in stages.
+`.ci/run` installs the Debian packages (librsvg2-bin, rumur, make, gcc, g++) and the Python packages (numpy, pytest) that the flow uses, refuses to start if any tool is missing, and then runs `make ci`. The stages run three at a time, each with its log in `build/ci/<stage>.log`, and the unit testbenches and the planted faults run three at a time within their stages. Pack waits for synthesis, and the planted faults wait for every check they use, because a fault caught by a check that already fails on the unchanged design proves nothing. The run ends with a table of the stages and the line `N passed, N failed`, counted in stages.
