@@ -820,6 +820,19 @@ Found in the review of release 1.0
      - Severity
      - Fix and state
      - Covered by
+   * - DR-79
+     - Three planted faults rested on premises that no longer held. F002 was kept as
+       equivalent because the spare status bits reached only a timestream stub, which no
+       longer exists. F003 was kept as equivalent with a reason about the history write
+       counter, while its fault acts on the write enable. The engine fault "gain cut to
+       three bits" looked for a gain write that the clamp to 14 rewrote, so it was reported
+       as missed without being planted.
+     - low
+     - F002 and F003 were decided again against the design as built, and both stay
+       equivalent with new reasons in the planted-fault table. The engine fault now follows
+       its rewritten line and cuts the stored gain to its three low bits.
+     - ``make mutation``, ``tb/unit/engine`` (``run.sh plant``, the fault fails
+       ``random.readback``).
    * - DR-80
      - ``make release`` on a fresh clone of f149485, on a machine without ``rsvg-convert``,
        placed and routed all four seeds with the figures of release 1.0, but the stages of

@@ -59,7 +59,7 @@ FAULTS = [
     ("K re read back as K im", "random.readback", TABLE,
      "4'd1:    read_data = {14'd0, read_coefficient_re};", "4'd1:    read_data = {14'd0, read_coefficient_im};"),
     ("gain cut to three bits", "random.readback", TABLE,
-     "gain_register[address[6:4]] <= write_data[3:0];", "gain_register[address[6:4]] <= {1'b0, write_data[2:0]};"),
+     "? 4'd14 : write_data[3:0];", "? 4'd14 : {1'b0, write_data[2:0]};"),
     ("reads overtake queued writes", "order.readback", TABLE,
      "read_hold <= accept_write || !queue_empty || pending_valid;", "read_hold <= 1'b0;"),
     ("reads held for ever", "order.order", TABLE,
