@@ -363,8 +363,9 @@ Control, input and output
        twice, none is invented, and none executes after it was reported failed except as
        the specified unknown outcome. With an engine model that queues writes during its
        window, every read returns the last write to its address and none is strobed while
-       a write is queued.
-     - Reset of one domain, DR-06, DR-25, DR-61
+       a write is queued. An access whose dsp side goes away in the load cycle, between the
+       request being taken and raised, is refused.
+     - Reset of one domain, DR-06, DR-25, DR-61, DR-81
      - CI
      - passes (``tb/unit/control``)
    * - ``tb/unit/control`` (checks "DCO 60.00 MHz rejected" and "DCO 100.00 MHz rejected")
@@ -527,12 +528,15 @@ Flow and closure
      - All clocks met, hold too, on the committed seed and on at least one of three others,
        all four reported. 90 % line coverage. The smoke test on the synthesized netlist. A
        four-state Icarus run with no unknown control output after reset. The bitstream
-       packs.
-     - Sign-off
+       packs. Every check of each seed's stage and the stage's exit status count, 40
+       checks in all.
+     - Sign-off, DR-80
      - Release
      - passes in ``make release`` of be7c087: every clock met with hold on all four seeds,
        the crossings within their limits, the bitstream packed, coverage 96.6 %, the
-       smoke test 60 of 60 and the four-state run 36 of 36 (runs/release-1.0.md)
+       smoke test 60 of 60 and the four-state run 36 of 36 (runs/release-1.0.md). That
+       run counted 8 checks and not the seeds' own. A release that counts all 40 has not
+       been run.
 
 Four-state run
 --------------

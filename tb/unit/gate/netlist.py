@@ -131,7 +131,7 @@ def main():
         for name in sorted({path for origin, path in choice.values() if origin == "project"}):
             text += f"\n// {Path(name).relative_to(ROOT)}\n" + Path(name).read_text()
     output.write_text("`timescale 1ns / 1ps\n\n" + text)
-    log(f"wrote {output} ({args.cells} cell models)")
+    log(f"wrote {output}" + (" on Yosys cells alone" if args.cells == "yosys" else ""))
     return 0
 
 
