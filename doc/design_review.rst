@@ -929,3 +929,59 @@ Found in the top-level cases
      - ``tb/unit/sdram:cancel_at_activate`` reaches the closing branch and fails on a copy
        with the cancel tied off. ``tb/unit/sdram`` presents ``frame_start`` at slot 1 as the
        image does. No case makes a capture page meet a dsp reset during tRCD.
+
+Found in the review of release 1.0
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix and state
+     - Covered by
+   * - DR-79
+     - Three planted faults rested on premises that no longer held. F002 was kept as
+       equivalent because the spare status bits reached only a timestream stub, which no
+       longer exists. F003 was kept as equivalent with a reason about the history write
+       counter, while its fault acts on the write enable. The engine fault "gain cut to
+       three bits" looked for a gain write that the clamp to 14 rewrote, so it was reported
+       as missed without being planted.
+     - low
+     - F002 and F003 were decided again against the design as built, and both stay
+       equivalent with new reasons in the planted-fault table. The engine fault now follows
+       its rewritten line and cuts the stored gain to its three low bits.
+     - ``make mutation``, ``tb/unit/engine`` (``run.sh plant``, the fault fails
+       ``random.readback``).
+   * - DR-80
+     - ``make release`` on a fresh clone of f149485, on a machine without ``rsvg-convert``,
+       placed and routed all four seeds with the figures of release 1.0, but the stages of
+       seeds 1, 2 and 4 ended with status 2 because the placement picture could not be
+       drawn. The release still reported 8 passed and 0 failed, because it read only the
+       seed table and never a seed's exit status. The I/O cell check and the DAC pin walk
+       run in the same stage, so either could have failed on the committed seed unseen. The
+       status of the netlist written for the gate-level model list was ignored as well.
+     - high
+     - Fixed in the flow. Each check of a seed's stage records its result, a timing miss
+       apart from a failure, and the release counts every check of every seed and the
+       stage's exit status, 40 checks in all. The release refuses to start when a tool it
+       uses is missing, and ``make tools`` installs the packages.
+     - Flow tests of the seed checks and the timing report. The release's seed checks fail
+       on a copy of seed 1 of release 1.0 whose routed design has one DAC output register
+       taken out of its I/O cell (``dac_data[5]``), and pass on the unchanged copy.
+   * - DR-81
+     - The table arbiter had two clients. Client 0 was kept for a table reload of a later
+       release and tied to zero in the control block, so its selection, grant and reply
+       logic stayed in the image with nothing to drive it, and its lines could never be
+       covered.
+     - low
+     - Fixed in the design. The arbiter serves the host port alone, without the client
+       selection and the grant register. Its ports were proved equal to those of the
+       two-client arbiter with client 0 tied off, from reset, with SymbiYosys (``abc pdr``).
+       The proof fails on a copy that answers a refusal in the load cycle without the error
+       bit. The table reload named in DR-06 and DR-25 is not part of this release.
+     - ``tb/unit/control`` (``tb_table_handshake``, now with a dsp reset request in the
+       load cycle, and ``tb_start_sequencer``), the arbiter's planted faults, the top-level
+       cases.
