@@ -287,10 +287,11 @@ module irig_decoder #(
     // check tick spacing for the registered class
     logic tick_seen;
 
+    // Skip the check in reset, because tick_seen has no reset value of its own.
     always @(posedge clk_dsp) begin
-        if (sample_tick && tick_seen)
+        if (!decoder_reset && sample_tick && tick_seen)
             $error("irig_decoder: sample ticks in two cycles in a row");
-        tick_seen <= sample_tick;
+        tick_seen <= !decoder_reset && sample_tick;
     end
 `endif
 
