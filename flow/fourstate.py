@@ -104,6 +104,14 @@ def bench_parameters():
         raise SystemExit("fourstate: FAILED, no readout_top instance in tb/top/tb_top.sv")
     constants = {name: value for name, value in
                  re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([\d_]+)\s*;", text)}
+
+    # follow a bench parameter that takes its default from the package
+    package = (ROOT / "rtl/pkg/readout_pkg.sv").read_text()
+    for name, item in re.findall(r"parameter\s+int\s+(\w+)\s*=\s*readout_pkg::(\w+)", text):
+        found = re.search(rf"localparam\s+int\s+{item}\s*=\s*([\d_]+)\s*;", package)
+        if not found:
+            raise SystemExit(f"fourstate: FAILED, cannot read readout_pkg::{item}")
+        constants[name] = found.group(1)
     parameters = {}
     for name, value in re.findall(r"\.(\w+)\s*\(\s*([\w]+)\s*\)", block.group(1)):
         value = constants.get(value, value)
