@@ -76,6 +76,9 @@ therefore not reproduced at the top level. The SDRAM model there ignores its pin
 step as the pins of be7c087 change, so its hold check depends on the order of events. The
 unit check above is the one that fails on be7c087 every time.
 
+`make fourstate` on the RTL of 3be00ca passes 36 of 36 in Icarus (2,293 s), with every SDRAM
+pin known from 0 us, before the first release of the sdram reset at 163.86 us.
+
 Not run: the top-level case with an sdram reset inside a read burst and inside a write
 burst. The metastability of the first retiming flop is not simulated. Place and route of the
 whole image was not run.
