@@ -3,7 +3,7 @@
 | field | value |
 |---|---|
 | command | `bash tb/top/run.sh sdram_reset`, `bash tb/top/run.sh --coverage sdram_reset --build build/tb_top_coverage`, `python3 flow/run_tests.py top --folder tb/top --set short --seed 5`, `RANDOM_SEED=2` and `3` with `bash tb/top/run.sh sdram_reset` |
-| commit | 1.0 controller: 56f8f32 for the normal build, 95a7ea9 for the coverage build and the short set (the same case, with the model's rule for the pins during a reset still counting any command). Controller fix: the merge of h/sdram (a4c9c5d) with the commit that adds this part of the record (`+changes`) |
+| commit | 1.0 controller: 56f8f32 for the normal build, 95a7ea9 for the coverage build and the short set (the same case, with the model's rule for the pins during a reset still counting any command). Controller fix: the merge of the controller change (a4c9c5d) with the commit that adds this part of the record (`+changes`) |
 | tools | Verilator 5.046, Python 3.11.7, NumPy 2.4.6 |
 | options | `+verilator+rand+reset+2 +verilator+seed+N`, seed 5 unless named, one simulation per case |
 | run time | 82 to 124 s per run of the case |
@@ -35,7 +35,7 @@ sdram_device: controller reset at 1901373032 ps, 9000 ps after the clock edge, c
 Every other check of the case passes on 1.0. The block read ends with status 1 after 23 of
 its 256 words, which equal the SDRAM, and the rest read 0. After each reset the status reads
 are refused, then read 5, 0, 0 and then 0, 0, 0 with select and length kept. The model
-initializes again after each reset. The 1,245 capture words written before the write reset
+initializes again after each reset. The 1,506 capture words written before the write reset (two pages and 482 words of the third)
 equal the played codes, the two pages due by then are whole and no word follows. A 4-page
 capture after both resets is complete word for word, and its 512 words read back equal the
 SDRAM. Every DAC word equals the model.
