@@ -33,9 +33,12 @@ STROBE_SPACING = 6
 ISSUE_START = 2
 READ_SETTLE = 400
 
-# Writes to the module strobed from s to s + 129 wait in the queue, which
-# drains from s + 130. The next module's window opens at s + 192.
-PROTECT_CYCLES = 130
+
+# Writes to the module strobed from s to s + 2n + 1 wait in the queue, which
+# drains from s + 2n + 2 for n detectors. The next module's window opens at s + 192.
+def protect_cycles(n):
+    return ISSUE_START + 2 * n
+
 
 FIELDS = ("F", "Kre", "Kim", "C", "enable")
 FIELD_BITS = {"F": 32, "Kre": 18, "Kim": 18, "C": 16, "enable": 1}
@@ -357,10 +360,10 @@ def case_random(detectors=64, name="random", seed=1):
     return case
 
 
-def case_saturation():
-    case = Case("saturation", 64, 56, 2)
-    table = random_table(case.rng, 64)
-    sign = np.where(np.arange(64) % 2 == 0, 1, -1)
+def case_saturation(n=64, suffix=""):
+    case = Case("saturation" + suffix, n, 56, 2)
+    table = random_table(case.rng, n)
+    sign = np.where(np.arange(n) % 2 == 0, 1, -1)
     table["Kre"][:] = sign * 100000
     table["Kim"][:] = -sign * 90000
     table["enable"][:] = 1
@@ -371,9 +374,9 @@ def case_saturation():
     return case
 
 
-def case_ramp():
-    case = Case("ramp", 64, 150, 3)
-    case.program(random_table(case.rng, 64), case.rng.integers(4, 12, MODULES))
+def case_ramp(n=64, suffix=""):
+    case = Case("ramp" + suffix, n, 150, 3)
+    case.program(random_table(case.rng, n), case.rng.integers(4, 12, MODULES))
     # Change the level once exactly in a module 0 trigger cycle.
     module_zero = [t for t, m, _ in case.triggers() if m == 0]
     case.allowed = [(0, 1), (module_zero[55], 0), (module_zero[66], 1), (module_zero[80] + 700, 0),
@@ -383,9 +386,9 @@ def case_ramp():
     return case
 
 
-def case_freeze():
-    case = Case("freeze", 64, 80, 4)
-    case.program(random_table(case.rng, 64), np.full(MODULES, 10))
+def case_freeze(n=64, suffix=""):
+    case = Case("freeze" + suffix, n, 80, 4)
+    case.program(random_table(case.rng, n), np.full(MODULES, 10))
     module_zero = [t for t, m, _ in case.triggers() if m == 0]
     case.allowed = [(0, 1), (module_zero[40], 0), (module_zero[52], 1), (module_zero[60], 0),
                     (module_zero[64], 1)]
@@ -393,9 +396,9 @@ def case_freeze():
     return case
 
 
-def case_warmup():
-    case = Case("warmup", 64, 44, 5)
-    table = random_table(case.rng, 64)
+def case_warmup(n=64, suffix=""):
+    case = Case("warmup" + suffix, n, 44, 5)
+    table = random_table(case.rng, n)
     table["enable"][:] = 1
     case.program(table, case.rng.integers(0, 15, MODULES))
     # Reset between windows with the table loaded, so every warm-up frame
@@ -406,9 +409,9 @@ def case_warmup():
     return case
 
 
-def case_reset():
-    case = Case("reset", 64, 100, 6)
-    case.program(random_table(case.rng, 64), case.rng.integers(0, 15, MODULES))
+def case_reset(n=64, suffix=""):
+    case = Case("reset" + suffix, n, 100, 6)
+    case.program(random_table(case.rng, n), case.rng.integers(0, 15, MODULES))
     module_three = [t for t, m, _ in case.triggers() if m == 3]
     middle = module_three[52] + 1 + 75
     case.resets.append((middle, middle + 40))
@@ -417,25 +420,28 @@ def case_reset():
     return case
 
 
-def case_shared():
-    case = Case("shared_bins", 64, 56, 7)
-    table = random_table(case.rng, 64, bins=(40, 48))
-    table["C"][:] = case.rng.integers(40000, 1 << 16, (MODULES, 64))
+def case_shared(n=64, suffix=""):
+    case = Case("shared_bins" + suffix, n, 56, 7)
+    table = random_table(case.rng, n, bins=(40, 48))
+    table["C"][:] = case.rng.integers(40000, 1 << 16, (MODULES, n))
     case.program(table, case.rng.integers(0, 15, MODULES))
     case.requirements = [("bins shared by detectors", lambda c: c["shared_bins"] > 1000),
                          ("saturated bin sums", lambda c: c["sum_saturated"] > 100)]
     return case
 
 
-def case_edges():
-    case = Case("edges", 64, 60, 8)
-    table = random_table(case.rng, 64)
+def case_edges(n=64, suffix=""):
+    case = Case("edges" + suffix, n, 60, 8)
+    table = random_table(case.rng, n)
     edge = [0, 1, (1 << 22) - 1, 1 << 22, (255 << 23) + (1 << 22) - 1, (255 << 23) + (1 << 22),
             (1 << 32) - 1, (1 << 32) - (1 << 22), 1 << 31, 5 << 23]
     for m in range(MODULES):
         table["F"][m, :len(edge)] = edge
         table["enable"][m, :len(edge)] = 1
         table["enable"][m, 10:14] = 0
+        if n > 64:
+            table["F"][m, n - 4:] = [1 << 23, 255 << 23, 1 << 22, (255 << 23) + (1 << 22) - 1]
+            table["enable"][m, n - 4:] = 1
     case.program(table, case.rng.integers(0, 15, MODULES))
     # disable and enable again while running
     module_zero = [t for t, m, _ in case.triggers() if m == 0]
@@ -445,9 +451,9 @@ def case_edges():
     return case
 
 
-def case_race():
-    case = Case("race", 64, 70, 9)
-    table = random_table(case.rng, 64)
+def case_race(n=64, suffix=""):
+    case = Case("race" + suffix, n, 70, 9)
+    table = random_table(case.rng, n)
     table["enable"][:] = 1
     case.program(table, case.rng.integers(4, 12, MODULES))
     triggers = case.triggers()
@@ -459,7 +465,7 @@ def case_race():
             continue
         start = trigger + 1
         for attempt in range(2):
-            d = int(case.rng.integers(0, 64))
+            d = int(case.rng.integers(64 if n > 64 and count % 2 else 0, n))
             offset = int(case.rng.integers(-3, 7))
             cycle = start + ISSUE_START + 2 * d - offset
             if attempt and count % 3 == 0:
@@ -481,9 +487,9 @@ def case_race():
     return case
 
 
-def case_order():
-    case = Case("order", 64, 44, 11)
-    case.program(random_table(case.rng, 64), case.rng.integers(4, 12, MODULES))
+def case_order(n=64, suffix=""):
+    case = Case("order" + suffix, n, 44, 11)
+    case.program(random_table(case.rng, n), case.rng.integers(4, 12, MODULES))
     settled = case.next_strobe + READ_SETTLE
 
     def field_value(field):
@@ -494,7 +500,7 @@ def case_order():
                 "enable": int(case.rng.integers(0, 2))}[field]
 
     def pick(module):
-        detector = module * SLOTS + int(case.rng.integers(0, 64))
+        detector = module * SLOTS + int(case.rng.integers(0, n))
         field = FIELDS[int(case.rng.integers(0, 5))]
         return detector, field, detector * 8 + FIELDS.index(field)
 
@@ -521,12 +527,12 @@ def case_order():
             case.read_at(address, start + 175, held=False)
         elif kind == 2:
             # write then read outside the window
-            first = start + PROTECT_CYCLES + 10 + offset % 20
+            first = start + protect_cycles(n) + 10 + offset % 20
             case.write_field(detector, field, field_value(field), cycle=first)
             case.read_at(address, first + spacing, held=False)
         elif kind == 3:
             # read then write outside the window, read again
-            first = start + PROTECT_CYCLES + 5 + offset % 10
+            first = start + protect_cycles(n) + 5 + offset % 10
             case.read_at(address, first, held=False)
             case.write_field(detector, field, field_value(field), cycle=first + STROBE_SPACING)
             case.read_at(address, start + 180, held=False)
@@ -551,6 +557,12 @@ CASES = {
     "order": case_order,
     "detectors68": lambda: case_random(68, "detectors68", 10),
 }
+
+# the same cases at 68 detectors, where the window reads the table for 138 cycles
+for name, build in [("saturation", case_saturation), ("ramp", case_ramp), ("freeze", case_freeze),
+                    ("warmup", case_warmup), ("reset", case_reset), ("shared_bins", case_shared),
+                    ("edges", case_edges), ("race", case_race), ("order", case_order)]:
+    CASES[name + "68"] = lambda build=build: build(68, "68")
 
 
 def check_nco(path):

@@ -66,8 +66,10 @@ case $MODE in
       echo "engine: case $name"
       run_case "$name" 64
     done
-    echo "engine: case detectors68"
-    run_case detectors68 68
+    for name in detectors68 saturation68 ramp68 freeze68 warmup68 reset68 shared_bins68 edges68 race68 order68; do
+      echo "engine: case $name"
+      run_case "$name" 68
+    done
 
     echo "$passed passed, $failed failed"
     [ "$failed" -eq 0 ]
