@@ -9,7 +9,7 @@ build=${SYNTHESIS_BUILD:-${BUILD_DIR:-build/synthesis/unit}}
 tables=${SYNTHESIS_TABLES:-rtl/dsp/tables}
 rtl=${SYNTHESIS_RTL:-rtl}
 seed=${SYNTHESIS_SEED:-1}
-cases=${*:-"random bank_b full_scale tones pileup saturation reset"}
+cases=${*:-"random bank_b full_scale tones pileup saturation reset deadline"}
 sources="sim/ecp5/MULT18X18D.v $rtl/pkg/readout_pkg.sv $rtl/dsp/fft_r22sdf.sv $rtl/dsp/synthesis_multiplier.sv $rtl/dsp/synthesis_bins.sv
   $rtl/dsp/synthesis_merge.sv $rtl/dsp/synthesis_filter.sv $rtl/dsp/synthesis_bank.sv"
 mkdir -p "$build"

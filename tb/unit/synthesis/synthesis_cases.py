@@ -133,6 +133,16 @@ def saturation_bins(rng, module, frame):
     return out
 
 
+def deadline_bins(rng, module, frame):
+    # The last detector of 68 lands in cycle 166. Bins 1 and 255 form the pair that the
+    # merge reads first, and cycle 180 is the last one that still reaches it.
+    out = [(int(o), int(rng.integers(2, 255)), int(rng.integers(-2048, 2048)), 0)
+           for o in sorted(rng.choice(150, 40, replace=False))]
+    out.append((166, 1, int(rng.integers(-FULL, FULL)), int(rng.integers(-FULL, FULL))))
+    out.append((180, 255, int(rng.integers(-FULL, FULL)), int(rng.integers(-FULL, FULL))))
+    return out
+
+
 CASES = {
     # name: (bank, pattern, frames per epoch, reset starts in cycles after the first epoch)
     "random": (0, random_bins, [24], []),
@@ -142,6 +152,7 @@ CASES = {
     "pileup": (0, pileup_bins, [22], []),
     "saturation": (0, saturation_bins, [22], []),
     "reset": (0, random_bins, [19, 20, 19], [(6 * 117 + 2, 7), (6 * 137 + 3, 1)]),
+    "deadline": (0, deadline_bins, [22], []),
 }
 
 
