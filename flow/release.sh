@@ -80,6 +80,10 @@ TMPDIR=/tmp yosys -q -p "read_json $BUILD/synth/$TOP.json; write_verilog -noattr
 result "gate-level models" $?
 run_stage gate_smoke python3 tb/unit/gate/smoke.py --build "$OUT/gate/smoke" --threads 4
 
+# the model's nulling run and the rate runs at the release's detector count, one after another
+run_stage rates bash -c 'make --no-print-directory model-nulling && make --no-print-directory rate-snapshot \
+  && make --no-print-directory rate-network'
+
 # four-state run after reset in Icarus, with the outputs checked against the release netlist too
 run_stage fourstate make --no-print-directory fourstate FOURSTATE_NETLIST="$BUILD/synth/$TOP.json"
 
@@ -87,7 +91,7 @@ wait
 echo "release: every stage ended after $(( ($(date +%s) - started) / 60 )) minutes"
 
 # read each stage's result
-for stage in pnr_seed${SEEDS// / pnr_seed} random_init coverage gate_smoke fourstate; do
+for stage in pnr_seed${SEEDS// / pnr_seed} random_init coverage gate_smoke fourstate rates; do
   status=$(cat "$OUT/$stage.status" 2>/dev/null || echo missing)
   echo "release: $stage ended with status $status"
   tail -2 "$OUT/$stage.log" | sed "s/^/  /"

@@ -287,12 +287,14 @@ module irig_decoder #(
     // check tick spacing for the registered class
     logic tick_seen;
 
-    // Skip the check in reset, because tick_seen has no reset value of its own.
-    always @(posedge clk_dsp) begin
-        if (!decoder_reset && sample_tick && tick_seen)
-            $error("irig_decoder: sample ticks in two cycles in a row");
-        tick_seen <= !decoder_reset && sample_tick;
-    end
+    always @(posedge clk_dsp or posedge decoder_reset)
+        if (decoder_reset)
+            tick_seen <= 1'b0;
+        else begin
+            if (sample_tick && tick_seen)
+                $error("irig_decoder: sample ticks in two cycles in a row");
+            tick_seen <= sample_tick;
+        end
 `endif
 
 endmodule

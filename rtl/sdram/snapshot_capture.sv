@@ -55,7 +55,8 @@ module snapshot_capture (
   logic             half_full;
 
   logic [2:0]       next_module;
-  logic [13:0]      chosen;
+  logic [13:0]      picked;
+  logic             picked_valid;
   logic [15:0]      next_sample;
   logic             word_ready;
   logic             last_word;
@@ -74,9 +75,8 @@ module snapshot_capture (
         next_module = 3'(m);
   end
 
-  assign chosen      = held[next_module];
-  assign next_sample = {{2{chosen[13]}}, chosen};
-  assign word_ready  = remaining != '0 && half_full;
+  assign next_sample = {{2{picked[13]}}, picked};
+  assign word_ready  = picked_valid && half_full;
   assign last_word   = page_word == 9'd511;
   assign stop_now    = !enable_seen && page_word == '0;
 
@@ -94,6 +94,8 @@ module snapshot_capture (
       lost                <= 1'b0;
       held                <= '0;
       remaining           <= '0;
+      picked              <= '0;
+      picked_valid        <= 1'b0;
       low_half            <= '0;
       half_full           <= 1'b0;
       write_enable        <= 1'b0;
@@ -123,6 +125,7 @@ module snapshot_capture (
             page_word           <= '0;
             lost                <= 1'b0;
             remaining           <= '0;
+            picked_valid        <= 1'b0;
             half_full           <= 1'b0;
           end
 
@@ -155,12 +158,20 @@ module snapshot_capture (
           else if (stop_now)
             state <= END_MARK;
           else begin
+            // Register the picked sample, because the module multiplexer and the word
+            // register were placed far apart (9.36 ns on the dsp clock).
+            picked_valid <= remaining != '0;
             if (remaining != '0) begin
               remaining[next_module] <= 1'b0;
-              half_full              <= !half_full;
+              picked                 <= held[next_module];
+            end
+
+            if (picked_valid) begin
+              half_full <= !half_full;
               if (!half_full)
                 low_half <= next_sample;
             end
+
             if (sample_valid) begin
               held      <= samples;
               remaining <= modules;
