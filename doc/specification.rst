@@ -1032,8 +1032,8 @@ the eth side or while the MAC does not grant the stream.
    * - Decimator sums, ``I`` and ``Q`` in consecutive words at
        ``2 (n m + d)`` and ``2 (n m + d) + 1``
      - ``16 n`` words x 43 bits (1,024 at 64, 1,088 at 68)
-     - 3
-     - 4
+     - 5
+     - 5
    * - FIFO, dsp to eth
      - 2,048 x 33
      - 4
@@ -1044,14 +1044,15 @@ the eth side or while the MAC does not grant the stream.
      - 1
    * - Total
      -
-     - 8
-     - 9
+     - 10
+     - 10
 
-At 64 detectors the sums fit three EBR as 1,024 x 18. The 1,088 words at 68 detectors do
-not fit that depth, and Yosys (``synth_ecp5``) packs them into four EBR in 512 x 36 mode. A
-plain 2,048 x 9 layout would take five, which is the bound if a later tool version packs
-them less well. The counts are those of ``synth_ecp5`` for each unit alone, the FIFO taken
-at ``WIDTH`` 33 and ``ADDRESS_BITS`` 11. The timestream uses no multiplier.
+The sums are kept in five slices nine bits wide, each a 2,048 x 9 block, so that no logic
+follows the block outputs (DR-71). This takes five EBR at both counts, where release 1.0
+packed the 1,024 words of 64 detectors into three. The timestream then uses exactly the 10
+EBR of the requirements' units table. The counts are those of ``synth_ecp5`` for each unit
+alone, the FIFO taken at ``WIDTH`` 33 and ``ADDRESS_BITS`` 11. The timestream uses no
+multiplier.
 
 Packetizer
 ~~~~~~~~~~

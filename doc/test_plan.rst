@@ -175,7 +175,7 @@ frames.
        then a read of one field returns the new value, a read and then a write returns the
        old value and the next request the new one, and a read of another module behind a
        write returns that module's value. A read is held only behind a queued write, and
-       for at most 165 dsp cycles. The testbench tells queued writes from the hold flag and
+       for at most 173 dsp cycles. The testbench tells queued writes from the hold flag and
        the window from the engine's window marker.
      - Where requests meet, DR-61
      - Release

@@ -19,7 +19,7 @@ const int kBins = 256;
 const int kWindowCycles = 180;
 const int kCyclesPerSample = 6;
 const int kHop = 256;
-const long kHoldLimit = 165;
+const long kHoldLimit = 173;   // 2 + 2 x 68 table cycles and 35 of write queue
 
 enum EventKind { kReset, kAllowed, kWrite, kRead, kReadHeld };
 enum WindowKind { kAborted, kWarmup, kNormal };
