@@ -6,6 +6,7 @@ module tb_fourstate;
   parameter int GOOD_CYCLES      = 2500;
   parameter int SAMPLES_PER_BIT  = 200;
   parameter int PHY_RESET_CYCLES = 1250;
+  parameter int DETECTORS        = 68;
 
   // 20 MHz less 160 ppm, so that a frame holds 14 whole DCO bits of the ADC model
   localparam int FRAME_PS = 50008;
@@ -144,6 +145,7 @@ module tb_fourstate;
   always @(posedge rgmii_tx_ctl) frames_sent++;
 
   readout_top #(
+    .DETECTORS        (DETECTORS),
     .GOOD_CYCLES      (GOOD_CYCLES),
     .SAMPLES_PER_BIT  (SAMPLES_PER_BIT),
     .PHY_RESET_CYCLES (PHY_RESET_CYCLES)

@@ -5,7 +5,7 @@
 `include "probes.svh"
 
 module tb_top #(
-  parameter int DETECTORS = readout_pkg::DETECTORS   // set with -G for the 64-detector build
+  parameter int DETECTORS = 68   // readout_pkg::DETECTORS, set with -G for the 64-detector build
 );
   localparam int FRAME_PS = 50008;          // 20 MHz less 160 ppm, a multiple of 28 ps
   localparam int REFERENCE_PS = 2 * FRAME_PS;
