@@ -103,7 +103,7 @@ def bench_parameters():
     if not block:
         raise SystemExit("fourstate: FAILED, no readout_top instance in tb/top/tb_top.sv")
     constants = {name: value for name, value in
-                 re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([\d_]+)\s*;", text)}
+                 re.findall(r"(?:localparam|parameter)\s+int\s+(\w+)\s*=\s*([\d_]+)\b", text)}
     parameters = {}
     for name, value in re.findall(r"\.(\w+)\s*\(\s*([\w]+)\s*\)", block.group(1)):
         value = constants.get(value, value)

@@ -27,7 +27,7 @@ def testbench_parameters():
     block = re.search(r"readout_top\s*#\s*\((.*?)\)\s*dut\b", text, re.DOTALL)
     if not block:
         raise SystemExit("gate smoke: FAIL no readout_top instance with parameters in tb_top.sv")
-    constants = dict(re.findall(r"localparam\s+(?:int\s+)?(\w+)\s*=\s*([\w']+)", text))
+    constants = dict(re.findall(r"(?:localparam|parameter)\s+(?:int\s+)?(\w+)\s*=\s*([\w']+)", text))
     parameters = []
     for name, setting in re.findall(r"\.(\w+)\s*\(\s*([\w']+)\s*\)", block.group(1)):
         setting = constants.get(setting, setting).replace("_", "")
