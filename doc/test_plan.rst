@@ -29,7 +29,7 @@ The status column gives the result of the last run of each test on the current d
 the runs that decided something have a record under runs/.
 In ``make unit``, ``make tb-short`` and ``make tb-long`` every Verilator run starts its
 variables at random values (``+verilator+rand+reset+2``) from seed 5, and ``make random-init``,
-a step of ``make release``, repeats the unit testbenches and the short case on seeds 2 and 3.
+a step of ``make release``, repeats the unit testbenches and the short set on seeds 2 and 3.
 The Icarus runs start at X instead, and the C++ harnesses of ``tb/unit/engine`` and
 ``tb/unit/sample_path`` start at zero.
 
@@ -56,13 +56,23 @@ Sample path and top level
        cycles of the release. Every DAC word of every module equals the model at the pins, the
        latency is 2,285 samples in all eight modules, every request is answered as specified
        and runs exactly once, and the timestream frame of hops 128 to 255 equals the model in
-       every detector of every module.
-     - Latency limit, RTL equal to the model, reset of one domain, timestream, DR-04, DR-06,
-       DR-10, DR-21, DR-22, DR-29
+       every detector of every module. The build format register reads 68 detectors, every
+       datagram carries 68 slots, slots 64 to 67 carry ``I`` and ``Q`` in every module, and
+       the carriers of those slots stand at the carrier pins within 6 dB of the median of
+       slots 0 to 63 between samples 72,000 and 88,384.
+     - Latency limit, RTL equal to the model, reset of one domain, timestream, 68 detectors,
+       DR-04, DR-06, DR-10, DR-21, DR-22, DR-29
+     - CI
+     - passes, 63 checks
+   * - ``tb_top:short_64``
+     - ``tb_top:short`` on the 64-detector build (``DETECTORS`` = 64 on the testbench and
+       ``readout_top``) against the model at 64 detectors. The build format register reads
+       64 and every datagram carries 64 slots.
+     - The release 1.0 build as a parameter value
      - CI
      - passes, 60 checks
    * - ``tb_top:long``
-     - The same over full-length runs at the stated rates, with each module carrying 64
+     - The same over full-length runs at the stated rates, with each module carrying 68
        detectors.
      - RTL equal to the model, DR-10
      - Release
@@ -153,7 +163,10 @@ frames.
      - Every register of the eth, local, timestream and snapshot spaces read and written,
        read-only ones refused with status 2, unused addresses read as 0, the dsp status
        registers, the decimation limits, the gain limit, and every field of all 1,024
-       detectors written with a pattern, read back and restored. A lost reply, a reordered
+       detectors written with a pattern, read back and restored. Every field of entries 64
+       to 67 of every module is written with a pattern and with the case's table, and read
+       back after each, and the carriers of those slots stand at the carrier pins of every
+       module within 6 dB of the median of slots 0 to 63, as in the model's words. A lost reply, a reordered
        request, a delayed duplicate and a repeat on the probe slot (``bridge_duplicate``), a
        careless and a proper host restart
        (``host_restart``), an earlier session's request that runs after the new session's
@@ -172,7 +185,7 @@ frames.
        then a read of one field returns the new value, a read and then a write returns the
        old value and the next request the new one, and a read of another module behind a
        write returns that module's value. A read is held only behind a queued write, and
-       for at most 165 dsp cycles. The testbench tells queued writes from the hold flag and
+       for at most ``2n + 37`` dsp cycles (173 at 68 detectors). The testbench tells queued writes from the hold flag and
        the window from the engine's window marker.
      - Where requests meet, DR-61
      - Release
@@ -207,9 +220,10 @@ frames.
        368, the timestream held at the MAC (``+stream_hold_at``) from sample 170,000 for
        87,000 samples and an eth reset at sample 292,000. Frame 384 starts 16 hops after the
        dsp reset and carries the warm-up flag in module 0 alone. The hold fills the FIFO, so
-       modules 1 to 7 of frame 768 are dropped, and their next datagrams carry flag 6 and a
-       count of 7. Register ``0x0001_0036`` reads 0 before the hold and 7 just after the eth
-       reset. Every datagram received equals the model.
+       the datagrams of frame 768 are dropped (all eight at 68 detectors, modules 1 to 7 at
+       64), and the next datagram of each module that lost one carries flag 6 and the count.
+       Register ``0x0001_0036`` reads 0 before the hold and the count (8 at 68 detectors, 7
+       at 64) just after the eth reset. Every datagram received equals the model.
      - Timestream flags and drops, DR-63
      - Release
      - passes, 61 checks, 10 min, and fails the warm-up and drop register checks on the
@@ -271,7 +285,7 @@ frames.
        back-to-back block reads, both measured at the RGMII pins.
      - Stated rates
      - Release
-     - passes, 59 checks, timestream 23.5 Mbit/s at 64 detectors, readback 8.87 M words/s
+     - passes, 60 checks, timestream 4,882 datagrams/s and 24.76 Mbit/s at 68 detectors (23.5 Mbit/s at 64), readback 8.87 M words/s
        (35.5 MB/s)
    * - ``tb_top:snapshot``
      - A capture of modules 1, 3, 4 and 6 over 32 pages is stopped by an sdram reset at sample
@@ -405,7 +419,7 @@ Control, input and output
        mid-datagram, an eth reset during a send and one during a FIFO write, a MAC stall
        that fills the FIFO, the drop register in the first eth cycle after an eth reset,
        and a second dsp reset 16 hops before a frame start, whose frame carries the warm-up
-       flag in module 0 alone. ``run.sh 68`` repeats it at 68 detectors.
+       flag in module 0 alone. It runs at 68 detectors, and ``run.sh 64`` repeats it at 64.
      - Timestream, DR-05 (frame counter across a dsp reset), DR-63
      - CI
      - passes at 64 and 68 detectors, 28 checks
