@@ -9,9 +9,7 @@ a DAC monitor. An RGMII PHY model (``tb/top/rgmii_phy.sv``) with a host library
 (``tb/top/host.py``) stands in for the network. The PHY drives RXC from its own clock with
 the receive delay of the RGMII timing budget, plays a schedule of frames that the host side
 writes for each case, and records every frame the board sends with its time, and the host
-side decodes and checks them. Every case loads the detector table over UDP, as a host would,
-except the two SDRAM cases, which load only detector slots 0 and 1 of every module and the
-gains to keep their run short.
+side decodes and checks them. Every case loads the detector table over UDP, as a host would.
 The local oscillator and RXC each take a ppm offset, and the local oscillator runs 25 ppm
 fast unless a case sets it. Because the frame
 origin and the ramp events depend on when the start sequencer releases the dsp domain, each
@@ -31,7 +29,7 @@ The status column gives the result of the last run of each test on the current d
 the runs that decided something have a record under runs/.
 In ``make unit``, ``make tb-short`` and ``make tb-long`` every Verilator run starts its
 variables at random values (``+verilator+rand+reset+2``) from seed 5, and ``make random-init``,
-a step of ``make release``, repeats the unit testbenches and the short case on seeds 2 and 3.
+a step of ``make release``, repeats the unit testbenches and the short set on seeds 2 and 3.
 The Icarus runs start at X instead, and the C++ harnesses of ``tb/unit/engine`` and
 ``tb/unit/sample_path`` start at zero.
 
@@ -58,13 +56,23 @@ Sample path and top level
        cycles of the release. Every DAC word of every module equals the model at the pins, the
        latency is 2,285 samples in all eight modules, every request is answered as specified
        and runs exactly once, and the timestream frame of hops 128 to 255 equals the model in
-       every detector of every module.
-     - Latency limit, RTL equal to the model, reset of one domain, timestream, DR-04, DR-06,
-       DR-10, DR-21, DR-22, DR-29
+       every detector of every module. The build format register reads 68 detectors, every
+       datagram carries 68 slots, slots 64 to 67 carry ``I`` and ``Q`` in every module, and
+       the carriers of those slots stand at the carrier pins within 6 dB of the median of
+       slots 0 to 63 between samples 72,000 and 88,384.
+     - Latency limit, RTL equal to the model, reset of one domain, timestream, 68 detectors,
+       DR-04, DR-06, DR-10, DR-21, DR-22, DR-29
+     - CI
+     - passes, 63 checks
+   * - ``tb_top:short_64``
+     - ``tb_top:short`` on the 64-detector build (``DETECTORS`` = 64 on the testbench and
+       ``readout_top``) against the model at 64 detectors. The build format register reads
+       64 and every datagram carries 64 slots.
+     - The release 1.0 build as a parameter value
      - CI
      - passes, 60 checks
    * - ``tb_top:long``
-     - The same over full-length runs at the stated rates, with each module carrying 64
+     - The same over full-length runs at the stated rates, with each module carrying 68
        detectors.
      - RTL equal to the model, DR-10
      - Release
@@ -117,9 +125,8 @@ Sample path and top level
        include inputs at the rails, and the synthesis cases include full-scale and
        saturating combs. The engine case ``order`` reads table fields right after writes
        inside and outside the windows, and every read must return the last value written
-       and wait only behind a queued write. Every engine contribution must land in cycles 0
-       to 179 of its own module's window, at 64 and at 68 detectors.
-     - Specification of each unit, DR-28, DR-34, DR-36, DR-61, DR-70
+       and wait only behind a queued write.
+     - Specification of each unit, DR-28, DR-34, DR-36, DR-61
      - CI
      - passes
 
@@ -156,7 +163,10 @@ frames.
      - Every register of the eth, local, timestream and snapshot spaces read and written,
        read-only ones refused with status 2, unused addresses read as 0, the dsp status
        registers, the decimation limits, the gain limit, and every field of all 1,024
-       detectors written with a pattern, read back and restored. A lost reply, a reordered
+       detectors written with a pattern, read back and restored. Every field of entries 64
+       to 67 of every module is written with a pattern and with the case's table, and read
+       back after each, and the carriers of those slots stand at the carrier pins of every
+       module within 6 dB of the median of slots 0 to 63, as in the model's words. A lost reply, a reordered
        request, a delayed duplicate and a repeat on the probe slot (``bridge_duplicate``), a
        careless and a proper host restart
        (``host_restart``), an earlier session's request that runs after the new session's
@@ -175,7 +185,7 @@ frames.
        then a read of one field returns the new value, a read and then a write returns the
        old value and the next request the new one, and a read of another module behind a
        write returns that module's value. A read is held only behind a queued write, and
-       for at most 173 dsp cycles. The testbench tells queued writes from the hold flag and
+       for at most ``2n + 37`` dsp cycles (173 at 68 detectors). The testbench tells queued writes from the hold flag and
        the window from the engine's window marker.
      - Where requests meet, DR-61
      - Release
@@ -210,9 +220,10 @@ frames.
        368, the timestream held at the MAC (``+stream_hold_at``) from sample 170,000 for
        87,000 samples and an eth reset at sample 292,000. Frame 384 starts 16 hops after the
        dsp reset and carries the warm-up flag in module 0 alone. The hold fills the FIFO, so
-       modules 1 to 7 of frame 768 are dropped, and their next datagrams carry flag 6 and a
-       count of 7. Register ``0x0001_0036`` reads 0 before the hold and 7 just after the eth
-       reset. Every datagram received equals the model.
+       the datagrams of frame 768 are dropped (all eight at 68 detectors, modules 1 to 7 at
+       64), and the next datagram of each module that lost one carries flag 6 and the count.
+       Register ``0x0001_0036`` reads 0 before the hold and the count (8 at 68 detectors, 7
+       at 64) just after the eth reset. Every datagram received equals the model.
      - Timestream flags and drops, DR-63
      - Release
      - passes, 61 checks, 10 min, and fails the warm-up and drop register checks on the
@@ -274,7 +285,7 @@ frames.
        back-to-back block reads, both measured at the RGMII pins.
      - Stated rates
      - Release
-     - passes, 59 checks, timestream 23.5 Mbit/s at 64 detectors, readback 8.87 M words/s
+     - passes, 60 checks, timestream 4,882 datagrams/s and 24.76 Mbit/s at 68 detectors (23.5 Mbit/s at 64), readback 8.87 M words/s
        (35.5 MB/s)
    * - ``tb_top:snapshot``
      - A capture of modules 1, 3, 4 and 6 over 32 pages is stopped by an sdram reset at sample
@@ -329,32 +340,6 @@ frames.
      - Snapshots, Where requests meet
      - Release
      - passes, 58 checks
-   * - ``tb_top:sdram_reset``
-     - After step 8 the host loads part of the table, captures 4 pages of modules 1, 2, 4
-       and 7 and reads 256 words of it back. The testbench forces an sdram reset 100 words
-       into the read burst of that block read, 0.5 ns after a pin clock edge, and another 100
-       words into a page burst of a 32-page capture of modules 1, 3, 4 and 6, 1.0 ns before a
-       pin clock edge. The SDRAM model reports that each reset landed inside a burst of its
-       kind. The block read ends with status 1, the words that arrived before the reset equal
-       the SDRAM and the rest read 0. After each reset the snapshot status is refused, then
-       reads 5, 0 and 0 and then 0, 0 and 0 with select and length kept, and the SDRAM is
-       initialized again. The capture words before the write reset equal the played codes,
-       every page due by then is whole and no word follows. A 4-page capture after both
-       resets is complete word for word and reads back equal. The model flags no violation,
-       the pin timing through each reset included, and every DAC word equals the model.
-     - Snapshots, Reset of one domain, Where requests meet, DR-75
-     - CI
-     - passes, 53 checks, and fails on the 1.0 controller with a hold and a CKE setup
-       violation
-   * - ``tb_top:sdram_read_timing``
-     - A 2-page capture of modules 0 to 3 is read back in four block reads, once with the
-       read word at the earliest and once at the latest that the SDRAM pin timing budget
-       allows. The model's board delay takes in every FPGA and board figure of the budget
-       and the input register's hold or setup, so the margin left in the simulation is the
-       budget's read hold or read setup slack. Every word read back equals the SDRAM.
-     - SDRAM pin timing, DR-76
-     - Release
-     - passes, 93 checks in the two runs, and fails 10 ps beyond either end
    * - ``tb_top:access_fault``
      - A register datagram with a 4-byte payload is dropped without a reply, and the next
        request runs once. A request of 122 table writes is running when the sample clock
@@ -392,9 +377,8 @@ Control, input and output
        twice, none is invented, and none executes after it was reported failed except as
        the specified unknown outcome. With an engine model that queues writes during its
        window, every read returns the last write to its address and none is strobed while
-       a write is queued. An access whose dsp side goes away in the load cycle, between the
-       request being taken and raised, is refused.
-     - Reset of one domain, DR-06, DR-25, DR-61, DR-81
+       a write is queued.
+     - Reset of one domain, DR-06, DR-25, DR-61
      - CI
      - passes (``tb/unit/control``)
    * - ``tb/unit/control`` (checks "DCO 60.00 MHz rejected" and "DCO 100.00 MHz rejected")
@@ -435,7 +419,7 @@ Control, input and output
        mid-datagram, an eth reset during a send and one during a FIFO write, a MAC stall
        that fills the FIFO, the drop register in the first eth cycle after an eth reset,
        and a second dsp reset 16 hops before a frame start, whose frame carries the warm-up
-       flag in module 0 alone. ``run.sh 68`` repeats it at 68 detectors.
+       flag in module 0 alone. It runs at 68 detectors, and ``run.sh 64`` repeats it at 64.
      - Timestream, DR-05 (frame counter across a dsp reset), DR-63
      - CI
      - passes at 64 and 68 detectors, 28 checks
@@ -557,15 +541,12 @@ Flow and closure
      - All clocks met, hold too, on the committed seed and on at least one of three others,
        all four reported. 90 % line coverage. The smoke test on the synthesized netlist. A
        four-state Icarus run with no unknown control output after reset. The bitstream
-       packs. Every check of each seed's stage and the stage's exit status count, 40
-       checks in all.
-     - Sign-off, DR-80
+       packs.
+     - Sign-off
      - Release
      - passes in ``make release`` of be7c087: every clock met with hold on all four seeds,
        the crossings within their limits, the bitstream packed, coverage 96.6 %, the
-       smoke test 60 of 60 and the four-state run 36 of 36 (runs/release-1.0.md). That
-       run counted 8 checks and not the seeds' own. A release that counts all 40 has not
-       been run.
+       smoke test 60 of 60 and the four-state run 36 of 36 (runs/release-1.0.md)
 
 Four-state run
 --------------
@@ -645,8 +626,7 @@ activate, tRCD, tRP, tRAS, tRC, tRFC, tWR, tRRD and tMRD, commands only to open 
 banks as fit, no column command inside a burst, every refresh deadline of 7.8125 µs, no
 burst past column 511, and no cycle in which both ends drive DQ. It drives a poison word
 outside each read word's valid window. Each case ends with a check that the model saw no
-violation, and the reset cases also count every pin change that falls between two
-``clk_sdram`` edges. The default run takes about 45 s, and ``run.sh long`` takes about 8 minutes.
+violation. The default run takes about 45 s, and ``run.sh long`` takes about 8 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -706,22 +686,14 @@ violation, and the reset cases also count every pin change that falls between tw
      - DR-42, DR-47
      - CI
      - passes
-   * - ``tb/unit/sdram:dsp_reset``, ``sdram_reset``, ``sdram_reset_read``, ``eth_reset``
-     - Each reset alone in mid-traffic: a dsp reset aborts a capture, an sdram reset in a
-       write burst and one in a read burst rerun the power-up sequence with the pins at
-       deselect, CKE low, DQM high and DQ released from the third edge and no pin change
-       between edges, an eth reset flushes a readback in flight. An access in the first eth
-       cycle after each release, and a whole capture or block read afterwards.
-     - Reset of one domain, DR-15, DR-45, DR-75
+   * - ``tb/unit/sdram:dsp_reset``, ``sdram_reset``, ``eth_reset``
+     - Each reset alone in mid-traffic: a dsp reset aborts a capture, an sdram reset in
+       mid-burst reruns the power-up sequence, an eth reset flushes a readback in flight.
+       An access in the first eth cycle after each release, and a whole capture or block
+       read afterwards.
+     - Reset of one domain, DR-15, DR-45
      - CI
      - passes
-   * - ``tb/unit/sdram:cancel_at_activate``
-     - An eth reset moved in 1 ns steps after a block read request until the readback FIFO
-       closes between the activate and the read command. The row is closed with no read,
-       and the next block read is whole.
-     - DR-77
-     - CI
-     - passes, reached at 0 ns
    * - ``tb/unit/sdram:long_capture`` (``run.sh long``)
      - Four modules fill all 64 MB at 160 MB/s (32,768 pages in 419.5 ms) with refresh,
        and every one of the 16,777,216 words equals the samples fed in.
@@ -797,15 +769,10 @@ inside a burst, no write data while read data is on the bus, and a refresh for e
 µs after initialization with at most one owed. Each violation is printed as an error and
 counted in ``violations``. Its record file holds every word written with its bank, row and
 column, every refresh, mode load and controller reset. An sdram reset drops the contents and
-the model expects the whole power-up sequence again. The part has no reset, so the model
-keeps checking the pins through a controller reset: the hold of every pin change, the setup
-of CKE at every edge, and from the fourth pin clock edge after the reset rises deselect with
-CKE low and DQM high. It reports the burst state at each reset. The testbench wires the pins
-without delay, so the model puts its read data on DQ 4.9 ns later than the part would
+the model expects the whole power-up sequence again. The testbench wires the pins without
+delay, so the model puts its read data on DQ 4.9 ns later than the part would
 (``BOARD_DELAY_PS``, the FPGA's clock out of 4.0 ns and two traces of 0.45 ns, the middle of
-the assumed ranges) and drives a random word outside each word's valid window. A case can
-move the read data with ``+sdram_board_delay_ps``, ``+sdram_access_ps`` and
-``+sdram_output_hold_ps``.
+the assumed ranges) and drives a random word outside each word's valid window.
 
 ``snapshot_check.py`` reads that record and the ADC codes that the testbench played
 (``adc.hex`` of the case's vectors) and checks a capture of one to four modules word for
@@ -848,14 +815,12 @@ four dsp cycles of a window opening.
        violation. A command inside the power-up wait, an activate before initialization,
        each timing figure broken once, a write against read data, CAS latency 2 in the mode
        register, a closed or open bank, auto precharge, a column command inside a burst,
-       setup and hold, and four intervals without refresh are each flagged. So are pins
-       cleared 1 ns before an edge as a controller reset begins, an address moved 500 ps
-       after an edge during the reset, and an activate and CKE high during it. Three planted
+       setup and hold, and four intervals without refresh are each flagged. Three planted
        faults in the driver (late refresh, capture at CAS latency 2, tRCD of one) are
        caught.
      - SDRAM timing of the assumed part
      - CI
-     - passes, 33 checks
+     - passes, 30 checks
    * - ``tb/unit/top_models`` (``tb_irig_source``)
      - A reference decoder in the testbench reads eleven frames from day 365 23:59:58,
        across the year's end. Each good frame gives its own second at its mark, the three

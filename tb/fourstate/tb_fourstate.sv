@@ -6,7 +6,7 @@ module tb_fourstate;
   parameter int GOOD_CYCLES      = 2500;
   parameter int SAMPLES_PER_BIT  = 200;
   parameter int PHY_RESET_CYCLES = 1250;
-  parameter int DETECTORS        = readout_pkg::DETECTORS;
+  parameter int DETECTORS        = 68;
 
   // 20 MHz less 160 ppm, so that a frame holds 14 whole DCO bits of the ADC model
   localparam int FRAME_PS = 50008;
