@@ -820,6 +820,20 @@ Found in the review of release 1.0
      - Severity
      - Fix and state
      - Covered by
+   * - DR-78
+     - The gate-level stage took the project's model of every primitive ahead of Yosys's
+       cell of the same name. Since the build word (DR-67) instantiates ``LUT4``, the
+       project's model of it is in the model list, and every LUT of the netlist ran on that
+       model. The smoke test then checked the netlist on the project's own model of the
+       cell it was meant to check.
+     - medium
+     - Fixed in the flow. Each cell type takes Yosys's simulation model wherever it has
+       behaviour, and the project's only where Yosys declares the cell without one
+       (``DP16KD``, ``MULT18X18D``, ``DCSC``, ``DELAYF``, ``EHXPLLL``, ``IDDRX1F``,
+       ``ODDRX1F``). The stage lists the source of every cell type's model and fails on a
+       cell type without one. The RTL simulation keeps the project's ``LUT4``.
+     - Flow tests of the model choice, ``tb/unit/gate``, the gate-level smoke test
+       (runs/gate-smoke.md).
    * - DR-79
      - Three planted faults rested on premises that no longer held. F002 was kept as
        equivalent because the spare status bits reached only a timestream stub, which no

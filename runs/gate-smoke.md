@@ -55,3 +55,43 @@ The gate-level stage of `make release` on a fresh clone of be7c087 passed 60 of 
 64 minutes (3,823 s), beside the other release stages. The netlist model now takes the
 project's LUT4 model (`sim/ecp5/LUT4.v`) for every LUT of the netlist, as the gate stage
 takes the project's model of each primitive it has; the build word's LUTs are among them.
+
+## Yosys cell models (b8bed24)
+
+The gate-level stage now takes Yosys's own simulation model of every cell type that Yosys
+models, and the project's model only where Yosys declares the cell without behaviour
+(DR-78). The netlist of `short` therefore runs every LUT on Yosys's `LUT4`, and the
+project's `LUT4` is left out of the netlist model. The stage listed the model of each cell
+type:
+
+```
+gate: $_TBUF_                 34  yosys /usr/local/share/yosys/simcells.v
+gate: CCU2C                 9040  yosys /usr/local/share/yosys/ecp5/ccu2c_sim.vh
+gate: DP16KD                 179  project sim/ecp5/DP16KD.v
+gate: LUT4                 27603  yosys /usr/local/share/yosys/ecp5/common_sim.vh
+gate: MULT18X18D             121  project sim/ecp5/MULT18X18D.v
+gate: TRELLIS_FF           62668  yosys /usr/local/share/yosys/ecp5/common_sim.vh
+```
+
+The other project models in use were `DCSC`, `DELAYF`, `EHXPLLL`, `IDDRX1F` and `ODDRX1F`,
+and `TRELLIS_DPR16X4` came from Yosys. The command was
+`python3 tb/unit/gate/smoke.py --build build/release/gate/smoke --threads 3` in a worktree of
+b8bed24 (the arbiter of DR-81 included), with three threads instead of the release's four,
+on a machine whose load stayed between 14 and 17.
+
+```
+tb_top: pass: module 7 nuller: 96877 of 96877 words equal
+tb_top: pass: latency [2285] in every module, model 2285
+tb_top: pass: timestream: I and Q equal the model, 1024 values (0 datagrams differ, first [])
+60 passed, 0 failed
+```
+
+| Run | Commit | LUT4 model | Threads | Result | Time |
+|---|---|---|---|---|---|
+| release 1.0 | be7c087 | project | 4 | 60 passed, 0 failed | 64 min |
+| Yosys cell models | b8bed24 | Yosys | 3 | 60 passed, 0 failed | 66 min (synthesis 7.6, build 33.9, case 24.8) |
+
+A netlist cell type without a model now stops the stage. This was seen on the release netlist
+of be7c087 with `DP16KD` taken out of the model list (`gate: FAILED, DP16KD has no
+behavioural model`). Not checked: the project's models of the seven cells that Yosys does not
+model are still the only models of them, and they are not compared with the vendor's.
