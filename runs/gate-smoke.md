@@ -56,7 +56,7 @@ The gate-level stage of `make release` on a fresh clone of be7c087 passed 60 of 
 project's LUT4 model (`sim/ecp5/LUT4.v`) for every LUT of the netlist, as the gate stage
 takes the project's model of each primitive it has; the build word's LUTs are among them.
 
-## Yosys cell models (b8bed24)
+## Yosys cell models (b9a0573)
 
 The gate-level stage now takes Yosys's own simulation model of every cell type that Yosys
 models, and the project's model only where Yosys declares the cell without behaviour
@@ -76,7 +76,7 @@ gate: TRELLIS_FF           62668  yosys /usr/local/share/yosys/ecp5/common_sim.v
 The other project models in use were `DCSC`, `DELAYF`, `EHXPLLL`, `IDDRX1F` and `ODDRX1F`,
 and `TRELLIS_DPR16X4` came from Yosys. The command was
 `python3 tb/unit/gate/smoke.py --build build/release/gate/smoke --threads 3` in a worktree of
-b8bed24 (the arbiter of DR-81 included), with three threads instead of the release's four,
+b9a0573 (the arbiter of DR-81 included, later commits change no RTL or gate flow), with three threads instead of the release's four,
 on a machine whose load stayed between 14 and 17.
 
 ```
@@ -89,7 +89,7 @@ tb_top: pass: timestream: I and Q equal the model, 1024 values (0 datagrams diff
 | Run | Commit | LUT4 model | Threads | Result | Time |
 |---|---|---|---|---|---|
 | release 1.0 | be7c087 | project | 4 | 60 passed, 0 failed | 64 min |
-| Yosys cell models | b8bed24 | Yosys | 3 | 60 passed, 0 failed | 66 min (synthesis 7.6, build 33.9, case 24.8) |
+| Yosys cell models | b9a0573 | Yosys | 3 | 60 passed, 0 failed | 66 min (synthesis 7.6, build 33.9, case 24.8) |
 
 A netlist cell type without a model now stops the stage. This was seen on the release netlist
 of be7c087 with `DP16KD` taken out of the model list (`gate: FAILED, DP16KD has no

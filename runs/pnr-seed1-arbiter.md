@@ -3,7 +3,7 @@
 | field | value |
 |---|---|
 | command | `make synth`, `make pnr SEED=1` |
-| commit | 7838bb5 with the gate-level record uncommitted (RTL of b8bed24) |
+| commit | b8bed24 with a test plan edit uncommitted |
 | tools | Yosys 0.69+post, nextpnr-ecp5 0.11.1 |
 | result | dsp missed at 117.77 MHz against 120.00 MHz, every other check of the stage passed |
 
