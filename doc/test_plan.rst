@@ -9,7 +9,9 @@ a DAC monitor. An RGMII PHY model (``tb/top/rgmii_phy.sv``) with a host library
 (``tb/top/host.py``) stands in for the network. The PHY drives RXC from its own clock with
 the receive delay of the RGMII timing budget, plays a schedule of frames that the host side
 writes for each case, and records every frame the board sends with its time, and the host
-side decodes and checks them. Every case loads the detector table over UDP, as a host would.
+side decodes and checks them. Every case loads the detector table over UDP, as a host would,
+except the two SDRAM cases, which load only detector slots 0 and 1 of every module and the
+gains to keep their run short.
 The local oscillator and RXC each take a ppm offset, and the local oscillator runs 25 ppm
 fast unless a case sets it. Because the frame
 origin and the ramp events depend on when the start sequencer releases the dsp domain, each
@@ -125,8 +127,9 @@ Sample path and top level
        include inputs at the rails, and the synthesis cases include full-scale and
        saturating combs. The engine case ``order`` reads table fields right after writes
        inside and outside the windows, and every read must return the last value written
-       and wait only behind a queued write.
-     - Specification of each unit, DR-28, DR-34, DR-36, DR-61
+       and wait only behind a queued write. Every engine contribution must land in cycles 0
+       to 179 of its own module's window, at 64 and at 68 detectors.
+     - Specification of each unit, DR-28, DR-34, DR-36, DR-61, DR-70
      - CI
      - passes
 
@@ -340,6 +343,32 @@ frames.
      - Snapshots, Where requests meet
      - Release
      - passes, 58 checks
+   * - ``tb_top:sdram_reset``
+     - After step 8 the host loads part of the table, captures 4 pages of modules 1, 2, 4
+       and 7 and reads 256 words of it back. The testbench forces an sdram reset 100 words
+       into the read burst of that block read, 0.5 ns after a pin clock edge, and another 100
+       words into a page burst of a 32-page capture of modules 1, 3, 4 and 6, 1.0 ns before a
+       pin clock edge. The SDRAM model reports that each reset landed inside a burst of its
+       kind. The block read ends with status 1, the words that arrived before the reset equal
+       the SDRAM and the rest read 0. After each reset the snapshot status is refused, then
+       reads 5, 0 and 0 and then 0, 0 and 0 with select and length kept, and the SDRAM is
+       initialized again. The capture words before the write reset equal the played codes,
+       every page due by then is whole and no word follows. A 4-page capture after both
+       resets is complete word for word and reads back equal. The model flags no violation,
+       the pin timing through each reset included, and every DAC word equals the model.
+     - Snapshots, Reset of one domain, Where requests meet, DR-75
+     - CI
+     - passes, 53 checks, and fails on the 1.0 controller with a hold and a CKE setup
+       violation
+   * - ``tb_top:sdram_read_timing``
+     - A 2-page capture of modules 0 to 3 is read back in four block reads, once with the
+       read word at the earliest and once at the latest that the SDRAM pin timing budget
+       allows. The model's board delay takes in every FPGA and board figure of the budget
+       and the input register's hold or setup, so the margin left in the simulation is the
+       budget's read hold or read setup slack. Every word read back equals the SDRAM.
+     - SDRAM pin timing, DR-76
+     - Release
+     - passes, 93 checks in the two runs, and fails 10 ps beyond either end
    * - ``tb_top:access_fault``
      - A register datagram with a 4-byte payload is dropped without a reply, and the next
        request runs once. A request of 122 table writes is running when the sample clock
@@ -377,8 +406,9 @@ Control, input and output
        twice, none is invented, and none executes after it was reported failed except as
        the specified unknown outcome. With an engine model that queues writes during its
        window, every read returns the last write to its address and none is strobed while
-       a write is queued.
-     - Reset of one domain, DR-06, DR-25, DR-61
+       a write is queued. An access whose dsp side goes away in the load cycle, between the
+       request being taken and raised, is refused.
+     - Reset of one domain, DR-06, DR-25, DR-61, DR-81
      - CI
      - passes (``tb/unit/control``)
    * - ``tb/unit/control`` (checks "DCO 60.00 MHz rejected" and "DCO 100.00 MHz rejected")
@@ -541,12 +571,15 @@ Flow and closure
      - All clocks met, hold too, on the committed seed and on at least one of three others,
        all four reported. 90 % line coverage. The smoke test on the synthesized netlist. A
        four-state Icarus run with no unknown control output after reset. The bitstream
-       packs.
-     - Sign-off
+       packs. Every check of each seed's stage and the stage's exit status count, 40
+       checks in all.
+     - Sign-off, DR-80
      - Release
      - passes in ``make release`` of be7c087: every clock met with hold on all four seeds,
        the crossings within their limits, the bitstream packed, coverage 96.6 %, the
-       smoke test 60 of 60 and the four-state run 36 of 36 (runs/release-1.0.md)
+       smoke test 60 of 60 and the four-state run 36 of 36 (runs/release-1.0.md). That
+       run counted 8 checks and not the seeds' own. A release that counts all 40 has not
+       been run.
 
 Four-state run
 --------------
@@ -626,7 +659,8 @@ activate, tRCD, tRP, tRAS, tRC, tRFC, tWR, tRRD and tMRD, commands only to open 
 banks as fit, no column command inside a burst, every refresh deadline of 7.8125 µs, no
 burst past column 511, and no cycle in which both ends drive DQ. It drives a poison word
 outside each read word's valid window. Each case ends with a check that the model saw no
-violation. The default run takes about 45 s, and ``run.sh long`` takes about 8 minutes.
+violation, and the reset cases also count every pin change that falls between two
+``clk_sdram`` edges. The default run takes about 45 s, and ``run.sh long`` takes about 8 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -686,14 +720,22 @@ violation. The default run takes about 45 s, and ``run.sh long`` takes about 8 m
      - DR-42, DR-47
      - CI
      - passes
-   * - ``tb/unit/sdram:dsp_reset``, ``sdram_reset``, ``eth_reset``
-     - Each reset alone in mid-traffic: a dsp reset aborts a capture, an sdram reset in
-       mid-burst reruns the power-up sequence, an eth reset flushes a readback in flight.
-       An access in the first eth cycle after each release, and a whole capture or block
-       read afterwards.
-     - Reset of one domain, DR-15, DR-45
+   * - ``tb/unit/sdram:dsp_reset``, ``sdram_reset``, ``sdram_reset_read``, ``eth_reset``
+     - Each reset alone in mid-traffic: a dsp reset aborts a capture, an sdram reset in a
+       write burst and one in a read burst rerun the power-up sequence with the pins at
+       deselect, CKE low, DQM high and DQ released from the third edge and no pin change
+       between edges, an eth reset flushes a readback in flight. An access in the first eth
+       cycle after each release, and a whole capture or block read afterwards.
+     - Reset of one domain, DR-15, DR-45, DR-75
      - CI
      - passes
+   * - ``tb/unit/sdram:cancel_at_activate``
+     - An eth reset moved in 1 ns steps after a block read request until the readback FIFO
+       closes between the activate and the read command. The row is closed with no read,
+       and the next block read is whole.
+     - DR-77
+     - CI
+     - passes, reached at 0 ns
    * - ``tb/unit/sdram:long_capture`` (``run.sh long``)
      - Four modules fill all 64 MB at 160 MB/s (32,768 pages in 419.5 ms) with refresh,
        and every one of the 16,777,216 words equals the samples fed in.
@@ -769,10 +811,15 @@ inside a burst, no write data while read data is on the bus, and a refresh for e
 µs after initialization with at most one owed. Each violation is printed as an error and
 counted in ``violations``. Its record file holds every word written with its bank, row and
 column, every refresh, mode load and controller reset. An sdram reset drops the contents and
-the model expects the whole power-up sequence again. The testbench wires the pins without
-delay, so the model puts its read data on DQ 4.9 ns later than the part would
+the model expects the whole power-up sequence again. The part has no reset, so the model
+keeps checking the pins through a controller reset: the hold of every pin change, the setup
+of CKE at every edge, and from the fourth pin clock edge after the reset rises deselect with
+CKE low and DQM high. It reports the burst state at each reset. The testbench wires the pins
+without delay, so the model puts its read data on DQ 4.9 ns later than the part would
 (``BOARD_DELAY_PS``, the FPGA's clock out of 4.0 ns and two traces of 0.45 ns, the middle of
-the assumed ranges) and drives a random word outside each word's valid window.
+the assumed ranges) and drives a random word outside each word's valid window. A case can
+move the read data with ``+sdram_board_delay_ps``, ``+sdram_access_ps`` and
+``+sdram_output_hold_ps``.
 
 ``snapshot_check.py`` reads that record and the ADC codes that the testbench played
 (``adc.hex`` of the case's vectors) and checks a capture of one to four modules word for
@@ -815,12 +862,14 @@ four dsp cycles of a window opening.
        violation. A command inside the power-up wait, an activate before initialization,
        each timing figure broken once, a write against read data, CAS latency 2 in the mode
        register, a closed or open bank, auto precharge, a column command inside a burst,
-       setup and hold, and four intervals without refresh are each flagged. Three planted
+       setup and hold, and four intervals without refresh are each flagged. So are pins
+       cleared 1 ns before an edge as a controller reset begins, an address moved 500 ps
+       after an edge during the reset, and an activate and CKE high during it. Three planted
        faults in the driver (late refresh, capture at CAS latency 2, tRCD of one) are
        caught.
      - SDRAM timing of the assumed part
      - CI
-     - passes, 30 checks
+     - passes, 33 checks
    * - ``tb/unit/top_models`` (``tb_irig_source``)
      - A reference decoder in the testbench reads eleven frames from day 365 23:59:58,
        across the year's end. Each good frame gives its own second at its mark, the three
