@@ -999,3 +999,73 @@ Found in the review of release 1.0
      - ``tb/unit/control`` (``tb_table_handshake``, now with a dsp reset request in the
        load cycle, and ``tb_start_sequencer``), the arbiter's planted faults, the top-level
        cases.
+
+Found in the review of the 68-detector design
+---------------------------------------------
+
+The change that fills the engine window at 68 detectors (the multiplier registers of DR-70,
+the 138-cycle table read and the held-read bound) was reviewed by working its cycle counts
+through the RTL and the testbenches, and by running the engine and synthesis cases at 68
+detectors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-82
+     - With random initial values (seed 5 of the short case's flop seeds), the simulation
+       check of the IRIG-B decoder's registered width class fired on the first dsp edge,
+       because its ``tick_seen`` flop has no reset and held a random value while the decoder
+       was in reset. The short case stopped before the dsp domain left reset. Only a
+       simulation check was wrong; no output of the decoder changed.
+     - low
+     - Fixed in the testbench check. The check is skipped while the decoder reset is held,
+       and takes that reset asynchronously, which lint accepts.
+     - ``tb/unit/irig`` (56 checks), ``make tb-seeds``.
+   * - DR-83
+     - The specification's timestream memory table still gave the decimator sums at one
+       block RAM wide and deep, and its total did not equal the block RAM that synthesis
+       uses for the timestream at 68 detectors.
+     - low
+     - Fixed in the specification. The table gives the sums as 2,048 words in slices of 9
+       bits (5 EBR at 64 and at 68 detectors) and totals 10 EBR for the timestream, as
+       synthesis reports.
+     - ``make synth`` utilization report.
+   * - DR-84
+     - The engine testbench bounded a held host read at 165 dsp cycles, the figure for 64
+       detectors. At 68 detectors the table read takes 138 cycles, so the bound is
+       ``2n + 37`` = 173 cycles, and a correct hold of 166 to 173 cycles would have failed
+       the case.
+     - low
+     - Fixed in the testbench and the test plan. The bound follows the detector count, 165
+       at 64 and 173 at 68.
+     - ``tb/unit/engine`` (149 checks at 64 and 68 detectors).
+   * - DR-85
+     - Review of the window budget at 68 detectors: the last table read is at cycle 135, the
+       pipeline with the multiplier registers is 31 cycles deep, so the last contribution
+       reaches the synthesis bank at cycle 166, and the bank takes a contribution up to
+       cycle 180. No case was found that lands outside the window. The path between the
+       multiplier's input and output registers inside MULT18X18D is not reported by
+       nextpnr, so its timing rests on the array delay that the Trellis database gives
+       (3.07 ns, DR-70) against the 8.33 ns period.
+     - none
+     - No fault. The untimed path inside the multiplier is listed in the README's known
+       issues.
+     - ``tb/unit/engine`` (window assertion, fails on a copy with 14 more stages at cycle
+       180), ``tb/unit/synthesis`` ``deadline`` (bin 255 at cycle 180 summed, at 181 lost).
+   * - DR-86
+     - Seed 1 of the first place and route at 68 detectors reached 106.80 MHz on dsp. The
+       snapshot capture chose the module by priority, selected its sample and wrote the
+       word register in one cycle, with the parts 30 rows apart (7.89 ns of routing in
+       9.36 ns).
+     - medium
+     - Fixed in the design. The picked sample has a register of its own and is paired a
+       cycle later; the words and their order are unchanged. The capture alone reaches
+       204.00 MHz against 160 MHz.
+     - ``tb/unit/sdram`` (98 checks), ``tb_top:snapshot``, ``make ooc``, the seeds of
+       ``make release``.
