@@ -106,7 +106,9 @@ def main():
     # build the testbench around the netlist
     testbench = [name for name in run.sources() if name.startswith(os.path.join("tb", "top"))]
 
-    def build_netlist(build_root, coverage=False):
+    def build_netlist(build_root, coverage=False, detectors=None):
+        # the netlist is synthesized at readout_top's own detector count; a case that names
+        # another count builds a testbench that checks that count, and fails on this netlist
         if coverage:
             raise SystemExit("gate smoke: FAIL no coverage build of the netlist")
         folder = os.path.join(build_root, "obj_gate")
@@ -116,6 +118,8 @@ def main():
                    "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_top",
                    "-I" + str(include), "-I" + str(TOP), "-CFLAGS", "-O1", "--Mdir", folder, "-o", "Vtb_top",
                    str(netlist)] + testbench
+        if detectors is not None:
+            command.append(f"-GDETECTORS={detectors}")
         log(f"building the simulator on the netlist ({len(testbench)} testbench files)")
         begun = time.time()
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
