@@ -1,6 +1,64 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the production image at commit d2fb371. It runs 68 detectors in each of the
+eight modules (544 in all) at the clocks and the latency of release 1.0: dsp at 120 MHz and
+2,285 samples from the ADC pins to the DAC pins in every module after every reset. The
+detector count is the ``DETECTORS`` parameter of ``readout_top``; the 64-detector build stays
+a parameter value and runs the short case in every ``make ci``.
+
+Changes since release 1.0
+-------------------------
+
+* 68 detectors per module: the detector engine's window holds 136 table cycles of the 180,
+  the decimator sums grow to 1,088 words and the datagram body to 142 words. The build
+  format register ``0x0001_0001`` gives the detector count in bits 7 to 0 and reads
+  ``0x0001_0144``.
+* The nine engine multipliers use the input and output registers inside MULT18X18D, so the
+  pipeline is 31 of the 44 cycles that the window leaves, and the engine testbench asserts
+  that every contribution lands inside its module's window (DR-70).
+* The decimator's window start, the IRIG-B decoder's width class, the lane trainer's
+  compares and the packetizer's held word are registered (DR-71 to DR-74), and the snapshot
+  capture registers its picked sample (DR-86): the worst paths of release 1.0 and of the
+  first 68-detector placement.
+* Every SDRAM output and the DQ enable change only on ``clk_sdram`` edges through an sdram
+  reset, going to deselect with DQ released (DR-75). The SDRAM pin clock lags by 6.0 ns
+  (216 degrees), centred in the window that the Trellis database's figures leave (DR-76).
+* The snapshot capture and SDRAM controller branches that no input reached, and client 0 of
+  the table arbiter, are removed (DR-77, DR-81).
+* The gate-level test runs the netlist on Yosys's cell models wherever Yosys has one (DR-78).
+  The planted faults F002 and F003 are decided again, and the engine's gain fault follows
+  its line (DR-79).
+* ``make release`` counts every check of every seed's stage and refuses to start without the
+  tools it uses (DR-80), and runs the model's nulling, the 64 MB snapshot and the network
+  rates as a stage of its own.
+
+What it was checked with
+------------------------
+
+The release runs are recorded in runs/release-1.1.md. Every result in this list except the
+first comes from one ``make release`` on a fresh clone of d2fb371, 41 checks passed and none
+failed:
+
+* ``make ci`` on a fresh clone with an empty HOME: 9 stages passed, including ``short`` at 68
+  detectors and ``short_64``.
+* Place and route on seeds 1 (committed), 2, 3 and 4: every clock met with hold on all four.
+  The committed seed reaches dsp 133.12 MHz, eth 149.63, sdram 106.34, adc_bit 186.60,
+  eth_rx 166.42, dac 99.90 and local 131.16 MHz.
+* The routed crossing check of seed 1, 80 of 80 lines; the I/O-cell check and the DAC pin
+  walk on every seed.
+* Every top-level case (27) against the bit-exact model in the coverage build, every case
+  passing, 96.8 % (4,164 of 4,301) of the RTL lines hit.
+* The gate-level smoke test on the netlist (63 checks), the four-state run (36 checks), and
+  the unit testbenches and the short cases with random initial values on seeds 2 and 3.
+* The model's nulling at 68 carriers per module: 544 of 544 nulled, worst 58.5 dB, median
+  81.4 dB; the 64 MB snapshot word for word; 4,882 datagrams/s and 24.76 Mbit/s at
+  decimation 128.
+* The bitstream packs with ecppack (1,641,007 bytes).
+
 Release 1.0
 -----------
 

@@ -864,8 +864,10 @@ place and route).
 
 The whole design also takes 21,760 LUT4, 8,098 CCU2C (two LUTs each), 186
 TRELLIS_DPR16X4 and 56,859 flip-flops for the sample path. The complete image, with the
-Ethernet, bridge, timestream, SDRAM and IRIG-B units, takes 179 of the 208 EBR (86 %),
-121 MULT18 and 62,985 flip-flops (``make synth`` at commit 98fbad9).
+Ethernet, bridge, timestream, SDRAM and IRIG-B units, took 179 of the 208 EBR (86 %),
+121 MULT18 and 62,985 flip-flops at 64 detectors (``make synth`` at commit 98fbad9). At 68
+detectors it takes 47,784 LUT, 181 of the 208 EBR (87 %), 121 MULT18 and 62,886 flip-flops
+(``make synth`` in the release run of d2fb371).
 
 Floorplan
 ---------

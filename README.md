@@ -75,20 +75,20 @@ were not run again at 68. What 1.1 changes and what it was checked with is in
 | Timestream of all 544 detectors over UDP, 48-bit frame counter, IRIG-B time | met in simulation | every datagram at decimation 128, 256, 512, 1,024 and 2,048, and to a multicast group, equal to the model for every detector, each module with its own warm-up flag; 4,882 datagrams/s and 24.76 Mbit/s at the RGMII pins at decimation 128 | `runs/release-1.1.md`, `runs/tb-top-68.md` |
 | Register bus over the same port, sequence rules, exactly-once writes | met in simulation | every register and table field read back, entries 64 to 67 of every module written and read back in `registers`, reads in request order behind queued table writes, loss, duplication, reordering, host restart, resends across an eth reset | `runs/release-1.1.md`, `runs/tb-top-68.md` |
 | Snapshots of up to four modules at 160 MB/s, 0.4 s in 64 MB | met in simulation | all 16,777,216 words of a four-module capture equal to the samples, 419.5 ms, refresh gap at most 12.81 us; an sdram reset inside a read and a write burst leaves the pins on clock edges with no violation in the SDRAM model | `runs/release-1.1.md`, `runs/tb-top-sdram-reset.md` |
-| Snapshot readback while the timestream flows | measured (1.0) | 8.87 M words/s (35.5 MB/s) at 64 detectors | `runs/tb-top-ethernet.md` |
+| Snapshot readback while the timestream flows | measured | 8.91 M words/s (35.6 MB/s) at the RGMII pins at 68 detectors (8.87 M words/s at 64) | `runs/release-1.1.md` (rates stage), `runs/tb-top-ethernet.md` |
 | Reset of each domain alone, with an access in the first cycle after it | met in simulation | eth_rx, eth, sdram, dsp, adc_bit and dac, at 68 detectors | `runs/release-1.1.md` |
 | Drifting clocks | met in simulation | RXC and local oscillator at +-100 ppm, no timestream frame lost or duplicated (`drift`, 113 checks at 68 detectors) | `runs/release-1.1.md` |
 | Every unit a third faster than its clock out of context | met | 22 of 22 units at 68 detectors; engine 181.92, decimator 184.33, IRIG-B decoder 211.82, lane trainer 216.59, packetizer 185.94, SDRAM controller 186.71 MHz | `runs/ooc-units-68.md`, `runs/sdram-reset-pins.md` |
-| Every clock met with hold on the committed seed and one other of four, no allow-fail option | met on all four seeds | committed seed 1: dsp 133.12 (10.9 %), eth 149.63 (19.7 %), eth_rx 166.42, sdram 106.34 (6.3 %), adc_bit 186.60, dac 99.90, local 131.16 MHz; seeds 2 to 4: dsp 127.8 to 135.9, eth 137.9 to 148.6, sdram 103.2 to 113.9, adc_bit 156.9 to 185.2 MHz; 0 hold violations; 20 to 24 minutes per seed | `runs/release-1.1.md` |
+| Every clock met with hold on the committed seed and one other of four, no allow-fail option | met on all four seeds | committed seed 1: dsp 133.12 (10.9 %), eth 149.63 (19.7 %), eth_rx 166.42, sdram 106.34 (6.3 %), adc_bit 186.60, dac 99.90, local 131.16 MHz; seeds 2 to 4: dsp 127.8 to 135.9, eth 137.9 to 148.6, sdram 103.2 to 113.9, adc_bit 156.9 to 185.2 MHz; 0 hold violations; 21 to 27 minutes per seed | `runs/release-1.1.md` |
 | DAC and ADC registers in their I/O cells | met | 128 DAC data registers, 8 forwarded-clock ODDRX1F and the 8 lanes' DELAYF and IDDRX1F at their own pins, counted as a check of every seed | `runs/release-1.1.md` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | 80 of 80 lines on seed 1, 0 over their limits | `doc/clocks_resets.rst`, `runs/release-1.1.md` |
 | A timing budget for each external interface, assumed figures marked | met | RGMII both ways, SDRAM at the 6.0 ns (216 degree) pin clock with the Trellis database's figures: read setup 1.88 ns, read hold 1.82 ns, smallest margin 0.46 ns; 136 DAC pins, ADC lanes, SPI, IRIG-B | `doc/timing_budgets.rst`, `runs/sdram-read-window.md` |
 | Every port with its pin and I/O standard | met | 233 port bits, checked against the pin plan by `make check-pins` | `doc/pins.rst` |
 | 90 % line coverage from the testbench | met | 96.8 % (4,164 of 4,301 lines) over all 27 top-level cases, every case passing | `runs/release-1.1.md` |
-| Gate-level smoke test on the synthesized netlist | see `runs/release-1.1.md` | `short` on the 68-detector netlist, on Yosys's models of LUT4, TRELLIS_FF, TRELLIS_DPR16X4 and CCU2C | `runs/release-1.1.md`, `runs/gate-smoke.md` |
-| No unknown control output after reset (four-state run in Icarus) | met | every watched output known from its reset, at 68 detectors | `runs/release-1.1.md` |
+| Gate-level smoke test on the synthesized netlist | met | 63 of 63 checks of `short` on the 68-detector netlist, every DAC word, the latency and every datagram equal to the model, LUT4, TRELLIS_FF, TRELLIS_DPR16X4 and CCU2C on Yosys's models | `runs/release-1.1.md`, `runs/gate-smoke.md` |
+| No unknown control output after reset (four-state run in Icarus) | met | 36 of 36 checks, every watched output known from its reset, at 68 detectors | `runs/release-1.1.md` |
 | Unit testbenches and the short case with random initial values | met | 17 unit testbenches, `short`, `short_64` and `sdram_reset` on seeds 2 and 3 (and seed 5 in CI) | `runs/release-1.1.md` |
-| Bitstream packs | met | 1,641,039 bytes compressed, committed seed, ecppack 1.4-12-ge821bcb (not committed) | `runs/release-1.1.md` |
+| Bitstream packs | met | 1,641,007 bytes compressed, committed seed, ecppack 1.4-12-ge821bcb (not committed) | `runs/release-1.1.md` |
 
 Utilization of the committed seed after place and route: 51,844 logic cells (62.0 %),
 62,674 flip-flops (74.9 %), 181 of 208 block RAMs (87 %), 121 of 156 multipliers (78 %), 233
@@ -110,7 +110,7 @@ memory table and `flow/units.csv`.
 - nextpnr does not report the path inside MULT18X18D from its input registers to its output
   register, which the engine's multipliers now use. That path rests on the array delay that
   the Trellis database gives (3.07 ns) against the 8.33 ns dsp period (DR-85).
-- Routing time depends strongly on the seed and the placement: 5.7 to 10.3 minutes per seed
+- Routing time depends strongly on the seed and the placement: 6.3 to 12.1 minutes per seed
   in the 1.1 release run against 14 to 59 minutes in 1.0 and 83 minutes for one trial seed
   of the 68-detector design before the snapshot capture change. The cause was not
   established.
@@ -163,9 +163,8 @@ memory table and `flow/units.csv`.
   `tb/unit/timestream/planted_faults.py` plants 14 faults in the RTL unit.
 - `flow/release.sh` waits on its stages without a time-out of its own; each stage's tools
   have their own (the testbench runs) or none (nextpnr).
-- The snapshot readback rate (8.87 M words/s) and the two fault-response times of the table
-  are figures of release 1.0 at 64 detectors; their cases pass at 68 but the figures were not
-  recorded again.
+- The two fault-response times of the table (615 us, 0.24 us) are figures of release 1.0 at
+  64 detectors; their cases pass at 68 but the figures were not recorded again.
 - The MAC, bridge, timestream and snapshot units together take about 7,100 LUTs against the
   6,500 of the requirements' estimate for them.
 
