@@ -1280,3 +1280,26 @@ DR-100), and the review of the built flash logic found DR-101 to DR-104.
      - None in the design. The budget gives the margin with the USRMCLK delay marked
        assumed, and how to gain 8 ns by capturing one eth cycle later.
      - ``doc/timing_budgets.rst`` section "SPI flash"; no board measurement.
+
+Findings of the release 1.2 runs
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-105
+     - An update with the sample clock stopped: the combs never report zero, the reboot
+       goes on after its 2 ms wait, and the reply to the reboot command then leaves after
+       the ramp. The transmitter marks the reply sent at its last FCS byte, so PROGRAMN fell
+       18 ns before the frame's last byte left the RGMII pins and the reload cut the reply.
+     - medium
+     - The reload comes at least 64 eth cycles (0.5 us) after the transmitter's mark. A
+       reply that left during the ramp adds no wait.
+     - ``tb_top:flash_update_stopped`` (failed once on the reply check, passes with the fix),
+       ``tb/unit/flash_engines`` (PROGRAMN held for 60 cycles after the mark).

@@ -1722,7 +1722,9 @@ reaches zero, about 2,000 samples in the top-level testbench. The combs count as
 the ramp level has read zero for 4,800 samples (240 us, twice the loop latency limit), so
 the pins have been at midscale for at least 2,048 samples when PROGRAMN falls. A commanded reboot also waits for the reply to the request
 that carried the command, which usually leaves during the ramp. PROGRAMN falls within 20 us
-of the later of the two, and stays low.
+of the later of the two, and stays low. The transmitter marks the reply sent at its last FCS
+byte, ahead of its output pipeline, so the reload comes at least 64 eth cycles (0.5 us) after
+that mark to keep the frame whole at the pins.
 
 Two limits keep a reboot from hanging. When the combs do not report zero within 2 ms, for
 example because the sample clock has stopped, the reboot goes on without them. The ramp-down

@@ -63,6 +63,7 @@ module flash_boot
   output logic [17:0] role_signature
 );
 
+  localparam int TRAIL_BITS  = 7;
   localparam int SECOND_BITS = $clog2(SECOND_CYCLES + 1);
   localparam int WAIT_BITS   = $clog2((RAMP_WAIT_CYCLES > REPLY_WAIT_CYCLES ? RAMP_WAIT_CYCLES
                                                                             : REPLY_WAIT_CYCLES) + 1);
@@ -121,6 +122,7 @@ module flash_boot
   logic        reboot_pending;
   logic        request_ended;
   logic        reply_sent;
+  logic [TRAIL_BITS-1:0] trail_count;
   logic [WAIT_BITS-1:0] wait_timer;
   logic [2:0]  program_index;
   logic        crc_check_header;
@@ -307,6 +309,7 @@ module flash_boot
       command_error      <= ERROR_NONE;
       request_ended      <= 1'b0;
       reply_sent         <= 1'b0;
+      trail_count        <= '0;
       wait_timer         <= '0;
       program_index      <= '0;
       outputs_hold       <= 1'b0;
@@ -341,6 +344,13 @@ module flash_boot
       // The reply usually leaves during the ramp, so keep that it did.
       if (request_ended && reply_done)
         reply_sent <= 1'b1;
+
+      // The transmitter flags the reply at its last FCS byte, which still has the output
+      // pipeline and the I/O registers ahead of it, so the reload waits 64 cycles after it.
+      if (reply_done)
+        trail_count <= '0;
+      else if (!trail_count[TRAIL_BITS - 1])
+        trail_count <= trail_count + 1'b1;
 
       if (access_done) begin
         access_request <= 1'b0;
@@ -513,8 +523,10 @@ module flash_boot
 
         // The reply follows the end of the request that carried the command.
         REPLY:
-          if (reply_sent)
+          if (reply_sent && trail_count[TRAIL_BITS - 1])
             state <= RELOAD;
+          else if (reply_sent)
+            wait_timer <= '0;
           else if (!request_ended)
             wait_timer <= '0;
           else if (wait_timer == WAIT_BITS'(REPLY_WAIT_CYCLES - 1))

@@ -317,6 +317,10 @@ class Context:
 
     def load_table(self, settle_s=0.2e-3):
         """Write the case's table once the sample path is ready, and let the outputs ramp up."""
+        if not self.run.get("table", self.case.get("table", True)):
+            log("host: no table written, the sample clock stands still in this run")
+            self.table_loaded = True
+            return
         self.link.wait_ready()
         self.state["table_from"] = self.link.sample
         table = self.state["table"]
@@ -756,9 +760,14 @@ def check_run(tally, run, folder, lines, context_results, link, images, state, f
     if reload_lines:
         fields = reload_lines[0].split()
         fell_ps, level = int(fields[4]), int(fields[10].rstrip(","))
-        tally.check(level == 0, f"combs at zero when PROGRAMN fell (ramp level {level}, zero since sample "
-                    f"{fields[14].rstrip(',')})")
-        check_midscale_before_reload(tally, actual, int(fields[7].rstrip(",")))
+        if actual is None:
+            # With the sample clock stopped the ramp register stands still and the boot engine
+            # reloads after its 2 ms wait, while the stop has put every DAC bus at midscale.
+            log(f"host: ramp level {level} when PROGRAMN fell, combs and DAC words not checked in a single pass")
+        else:
+            tally.check(level == 0, f"combs at zero when PROGRAMN fell (ramp level {level}, zero since sample "
+                        f"{fields[14].rstrip(',')})")
+            check_midscale_before_reload(tally, actual, int(fields[7].rstrip(",")))
 
         # a reply counts once its last byte has left the PHY, 8 ns a byte
         replies = [frame for frame in link.frames if frame.kind == "register" and not frame.errors
@@ -772,7 +781,7 @@ def check_run(tally, run, folder, lines, context_results, link, images, state, f
             if reboot:
                 # The combs are off the pins once the ramp has read zero for 4,800 samples, and PROGRAMN
                 # follows the later of that and the reply within a few microseconds, never before.
-                quiet_ps = (int(fields[14].rstrip(",")) + COMBS_QUIET_SAMPLES) * SAMPLE_PS
+                quiet_ps = 0 if actual is None else (int(fields[14].rstrip(",")) + COMBS_QUIET_SAMPLES) * SAMPLE_PS
                 ready_ps = max(quiet_ps, reboot[-1].time_ps + len(reboot[-1].raw) * 8000)
                 tally.check(0 <= fell_ps - ready_ps <= 20_000_000,
                             f"PROGRAMN fell {(fell_ps - ready_ps) / 1e6:.1f} us after the combs had read zero for "

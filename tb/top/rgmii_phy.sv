@@ -26,6 +26,7 @@ module rgmii_phy (
   longint link_delay_ps = 4_000_000;
   int     phy_address = 0;
   int     log_file = 0;
+  logic   schedule_done = 1'b0;
 
   initial begin
     void'($value$plusargs("phy_schedule=%s", schedule_path));
@@ -397,6 +398,7 @@ module rgmii_phy (
         $fclose(file);
         $display("rgmii_phy: schedule done at sample %0d", sample_index);
         $fdisplay(log_file, "done %0d %0d", $time, sample_index);
+        schedule_done = 1'b1;
       end
     end
   end

@@ -502,6 +502,11 @@ def run_case(name, build_root, case=None, reuse=False, plant=None, coverage=Fals
                             f"+flash_save={os.path.join(folder, f'flash{number}.txt')}",
                             f"+flash_log={os.path.join(folder, f'flash_log{number}.txt')}"]
 
+    # A single-pass run has nothing to compare with the model, so it writes no capture.
+    if case.get("single_pass"):
+        return run_single_pass(name, folder, case, binary, pass_arguments, host_for, hosts, scenario, interactive,
+                               tally, reuse, coverage, started)
+
     # first pass: record origins, permissions and table strobes
     record1 = os.path.join(folder, "record1.txt")
     if not reuse:
@@ -582,6 +587,40 @@ def run_case(name, build_root, case=None, reuse=False, plant=None, coverage=Fals
         scenario.evaluate(result, tally)
     log(f"case {name} took {time.time() - started:.0f} s")
     return tally, measured
+
+
+# One pass, for a run whose sample clock stands still while the host works, so that the DAC
+# words follow no model. The checks that do not need the words stay.
+def run_single_pass(name, folder, case, binary, pass_arguments, host_for, hosts, scenario, interactive, tally,
+                    reuse, coverage, started):
+    arguments = [argument for argument in pass_arguments(2) if not argument.startswith("+capture=")] + ["+no_capture"]
+    if not reuse:
+        status = simulate(binary, arguments, os.path.join(folder, "pass2.log"),
+                          os.path.join(folder, "coverage2.dat") if coverage else None, host_for(2))
+        tally.check(status == 0, "single pass ran")
+    lines = open(os.path.join(folder, "pass2.log")).read().splitlines()
+    log("single pass: DAC words not compared with the model")
+    if "clock_stop_at" in case.get("plusargs", {}):
+        check_midscale(tally, os.path.join(folder, "pass2.log"))
+    sdram_lines = [line for line in lines if line.startswith("tb_top: sdram:")]
+    tally.check(len(sdram_lines) == 1 and sdram_lines[0].split()[2] == "0" and sdram_lines[0].split()[-1] == "1",
+                f"SDRAM initialized and every command met the part's timing ({sdram_lines[-1].strip() if sdram_lines else 'no report'})")
+    events = read_record(os.path.join(folder, "record2.txt"))
+    result = scenarios.Result(os.path.join(folder, "phy2.txt"), os.path.join(folder, "record2.txt"),
+                              os.path.join(folder, "pass2.log"), folder, events)
+    tally.check(result.phy.ended, "PHY log of the single pass complete")
+    log(f"host: {len(result.sent)} frames sent, {len(result.frames)} received "
+        f"({dict(collections.Counter(frame.kind for frame in result.frames))})")
+    context = hosts.get(2)
+    if not interactive or context is None:
+        tally.check(False, "the host ran beside the single pass")
+    else:
+        scenario.check_frames(result, tally)
+        flash_cases.check_run(tally, interactive, folder, lines, context.results, context.link,
+                              interactive["images"], context.state, os.path.join(folder, "flash2.txt"), None)
+        json.dump(context.state, open(os.path.join(folder, "state.json"), "w"))
+    log(f"case {name} took {time.time() - started:.0f} s")
+    return tally, []
 
 
 def host_mac():

@@ -505,7 +505,7 @@ module tb_top #(
     if (sdram_path != "") sdram_file = $fopen(sdram_path, "w");
     if (irig_path != "") irig_file = $fopen(irig_path, "w");
     record_file = $fopen(record_path, "w");
-    capture_file = $fopen(capture_path, "w");
+    if (!$test$plusargs("no_capture")) capture_file = $fopen(capture_path, "w");
     $display("tb_top: pass %0d, %0d samples, DCO phase %0d ps", pass, samples, dco_phase_ps);
 
   end
@@ -834,7 +834,22 @@ module tb_top #(
   // end of run, on the FCO grid so a stopped clock cannot hold it
   initial begin
     #(longint'(FRAME_PS) * (samples + 2));
-    $fclose(capture_file);
+    finish_run();
+  end
+
+  // end a run early once its host has closed the schedule, where the case asks for it
+  initial begin
+    longint finish_after_ps;
+    if ($value$plusargs("finish_after_schedule=%d", finish_after_ps)) begin
+      wait (u_phy.schedule_done);
+      #(finish_after_ps);
+      $display("tb_top: run ended %0d ps after the host closed the schedule", finish_after_ps);
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    if (capture_file != 0) $fclose(capture_file);
     $fclose(record_file);
     $display("tb_top: sdram: %0d violations, %0d words written, %0d refreshes, initialized %0d", sdram_violations,
              sdram_words_written, sdram_refreshes, sdram_initialized);
@@ -845,5 +860,5 @@ module tb_top #(
              u_flash.violations, u_flash.programs, u_flash.sector_erases, u_flash.block_erases, u_flash.reads);
     $display("tb_top: finished at sample %0d", adc_index);
     $finish;
-  end
+  endtask
 endmodule

@@ -483,8 +483,10 @@ module tb_flash_engines;
         check(!reload, "PROGRAMN waits for the reply");
         @(negedge clk_eth) reply_done = 1'b1;
         @(negedge clk_eth) reply_done = 1'b0;
-        repeat (4) @(posedge clk_eth);
-        check(reload, "PROGRAMN low after the reply");
+        repeat (60) @(posedge clk_eth);
+        check(!reload, "PROGRAMN held while the reply's last bytes leave the pins");
+        repeat (10) @(posedge clk_eth);
+        check(reload, "PROGRAMN low 70 cycles after the reply");
       end
     join
     eth_reset_pulse();
