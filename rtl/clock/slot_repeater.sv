@@ -5,7 +5,8 @@ module slot_repeater #(
 ) (
     input  logic       clk,
     input  logic [2:0] slot,
-    output logic [2:0] slot_copy
+    output logic [2:0] slot_copy,
+    output logic       first_slot
 );
 
     // Three registers carry the slot across the die next to its user, and the copy is
@@ -17,6 +18,7 @@ module slot_repeater #(
         near = MASK;
         middle = MASK;
         slot_copy = '0;
+        first_slot = 1'b1;
     end
 
     wire [2:0] delayed = middle ^ MASK;
@@ -26,6 +28,7 @@ module slot_repeater #(
         near      <= slot ^ MASK;
         middle    <= near;
         slot_copy <= (delayed >= 3'd3) ? delayed - 3'd3 : delayed + 3'd3;
+        first_slot <= delayed == 3'd3;
     end
 
 endmodule

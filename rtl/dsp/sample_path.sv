@@ -51,7 +51,7 @@ module sample_path
   for (genvar bank = 0; bank < 2; bank++) begin : gen_analysis
     logic [2:0] analysis_slot;
 
-    slot_repeater #(.MASK(3'(1 + bank))) analysis_slot_copy (.clk, .slot, .slot_copy(analysis_slot));
+    slot_repeater #(.MASK(3'(1 + bank))) analysis_slot_copy (.clk, .slot, .slot_copy(analysis_slot), .first_slot());
 
     analysis_bank #(
       .BANK            (1'(bank)),
@@ -110,8 +110,8 @@ module sample_path
   for (genvar bank = 0; bank < 2; bank++) begin : gen_synthesis
     logic [2:0] nuller_slot, carrier_slot;
 
-    slot_repeater #(.MASK(3'(3 + bank))) nuller_slot_copy (.clk, .slot, .slot_copy(nuller_slot));
-    slot_repeater #(.MASK(3'(5 + bank))) carrier_slot_copy (.clk, .slot, .slot_copy(carrier_slot));
+    slot_repeater #(.MASK(3'(3 + bank))) nuller_slot_copy (.clk, .slot, .slot_copy(nuller_slot), .first_slot());
+    slot_repeater #(.MASK(3'(5 + bank))) carrier_slot_copy (.clk, .slot, .slot_copy(carrier_slot), .first_slot());
 
     synthesis_bank #(
       .BANK            (1'(bank)),

@@ -189,12 +189,22 @@ module flash_top
     .serial_number, .board_mac, .board_ip, .flash_id, .role_signature
   );
 
+  // The sequencer sits apart from the flash logic, and its step only gates the restore and
+  // the save, so a cycle of delay costs nothing.
+  logic [3:0] sequencer_step_held;
+
+  always_ff @(posedge clk_eth or posedge eth_reset)
+    if (eth_reset)
+      sequencer_step_held <= '0;
+    else
+      sequencer_step_held <= sequencer_step;
+
   flash_settings #(
     .DETECTORS    (DETECTORS),
     .RETRY_CYCLES (RETRY_CYCLES)
   ) settings (
     .clk_eth, .eth_reset, .eth_power_up_reset,
-    .start (reads_done), .sequencer_step, .access_ready,
+    .start (reads_done), .sequencer_step (sequencer_step_held), .access_ready,
     .access_request (access_request[SETTINGS]), .access_kind (access_kind[SETTINGS]),
     .access_address (access_address[SETTINGS]), .access_count (access_count[SETTINGS]),
     .access_done (access_done[SETTINGS]), .access_error (access_error[SETTINGS]),

@@ -67,9 +67,18 @@ module timestream_decimator
   logic [47:0] start_count, end_count;
   logic [24:0] start_seconds, end_seconds, start_samples, end_samples;
 
-  assign next_shift  = decimation_shift;
-  assign active_mask = 11'h7ff >> (4'd11 - active_shift);
-  assign next_mask   = 11'h7ff >> (4'd11 - next_shift);
+  // Keep the ratio and both masks in registers here. The register block sits apart from
+  // the decimator, and the decode of a ratio that arrived in the same cycle set the dsp
+  // clock of one seed. A new ratio therefore counts one dsp cycle after the register write.
+  always_ff @(posedge clk)
+    if (reset) begin
+      next_shift <= 4'd11;
+      next_mask  <= 11'h7ff;
+    end else begin
+      next_shift <= decimation_shift;
+      next_mask  <= 11'h7ff >> (4'd11 - decimation_shift);
+    end
+
   assign ending      = frame_active && (frame_count[10:0] & active_mask) == '0;
   assign starting    = (!frame_active || ending) && (frame_count[10:0] & next_mask) == '0;
 
@@ -79,13 +88,16 @@ module timestream_decimator
       hop_ending   <= 1'b0;
       hop_starting <= 1'b0;
       active_shift <= 4'd11;
+      active_mask  <= 11'h7ff;
     end else if (window_start_1[0]) begin
       hop_ending   <= ending;
       hop_starting <= starting;
       if (!frame_active || ending)
         frame_active <= starting;
-      if (starting)
+      if (starting) begin
         active_shift <= next_shift;
+        active_mask  <= next_mask;
+      end
     end
 
   always_ff @(posedge clk)

@@ -196,21 +196,29 @@ module timestream_packetizer #(
     else
       done_seen <= stream_done;
 
-  assign send_finished = stream_request && done_seen;
+  // Keep the request twice: the output for the MAC and its complement for the logic here,
+  // so that the placer can leave each beside its users. The complement keeps synthesis
+  // from merging the two.
+  logic request_idle;
+
+  assign send_finished = !request_idle && done_seen;
 
   always_ff @(posedge clk_eth)
     if (eth_reset) begin
       stream_request <= 1'b0;
+      request_idle   <= 1'b1;
       send_slot      <= 1'b0;
     end else if (send_finished) begin
       stream_request <= 1'b0;
+      request_idle   <= 1'b1;
       send_slot      <= !send_slot;
-    end else if (!stream_request && slot_full[send_slot]) begin
+    end else if (request_idle && slot_full[send_slot]) begin
       stream_request <= 1'b1;
+      request_idle   <= 1'b0;
     end
 
   always_ff @(posedge clk_eth)
-    if (!stream_request) begin
+    if (request_idle) begin
       stream_destination_ip   <= destination_ip;
       stream_destination_port <= destination_port;
       if (destination_ip[31:28] == 4'he)

@@ -556,7 +556,8 @@ module readout_top #(
     ) u_formatter_slot (
         .clk(clk_dsp),
         .slot(slot),
-        .slot_copy(formatter_slot)
+        .slot_copy(formatter_slot),
+        .first_slot()
     );
 
     dac_formatter u_dac_formatter (
@@ -872,14 +873,17 @@ module readout_top #(
     assign reload_n = reload ? 1'b0 : 1'bz;
 
     // IRIG-B time, counted in sample periods from a slot copy of its own
-    logic [2:0] irig_slot;
+    // The decoder's sample tick enables most of its registers, so it leaves a register
+    // rather than a compare of the slot copy.
+    logic irig_tick;
 
     slot_repeater #(
         .MASK(3'd6)
     ) u_irig_slot (
         .clk(clk_dsp),
         .slot(slot),
-        .slot_copy(irig_slot)
+        .slot_copy(),
+        .first_slot(irig_tick)
     );
 
     irig_decoder #(
@@ -888,7 +892,7 @@ module readout_top #(
         .clk_dsp(clk_dsp),
         .dsp_power_up_reset(dsp_power_up_reset),
         .dsp_reset(dsp_reset),
-        .sample_tick(irig_slot == 3'd0),
+        .sample_tick(irig_tick),
         .irig_b(irig_b),
         .irig_seconds(irig_seconds),
         .irig_sample_count(irig_sample_count),

@@ -28,7 +28,7 @@
 `define SDRAM_RESET_SOURCE     tb_top.dut.u_sdram_reset.async_reset
 `define CONTROL_ETH_RESET_SOURCE tb_top.dut.u_control.eth_reset_sync.reset_in
 `define FRAME_COUNT            tb_top.dut.frame_count
-`define DECIMATION             tb_top.dut.decimation_shift
+`define DECIMATION             tb_top.dut.u_decimator.next_shift
 `define FRAME_FAULT_FLAGS      tb_top.dut.frame_fault_flags_dsp
 `define IRIG_TIME_VALID        tb_top.dut.irig_time_valid
 `define SDRAM_RESET            tb_top.dut.sdram_reset
