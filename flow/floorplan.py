@@ -170,7 +170,8 @@ for unit, x0, y0, x1, y1, have in regions:
     logic = " ".join(f"{need[kind]:>6}/{have[kind]:<6}" for kind in (FF, COMB))
     print(f"floorplan: {unit:<42} {x0:>4}-{x1:<4} {y0:>4}-{y1:<4} {shares} {logic} {copies[unit]:>6}")
     if guests:
-        print(f"floorplan: {'':<42} and {len(guests)} block RAMs of {', '.join(sorted(GUESTS))}")
+        hosted = sorted(guest for guest in GUESTS if GUESTS[guest] == unit)
+        print(f"floorplan: {'':<42} and {len(guests)} block RAMs of {', '.join(hosted)}")
 
 # check that every guest found its block RAMs
 for guest in GUESTS:
