@@ -422,6 +422,66 @@ The specification allows 1 ms.
 A DCO that keeps running at a wrong rate is caught at the end of the second window, which
 gives 80.2 µs. A PLL that drops lock is caught through its two-flop synchronizer in 0.1 µs.
 
+Configuration flash and reboot
+------------------------------
+
+The flash controller runs on eth. Its SPI engine divides eth by six for a 20.8 MHz SCK,
+which leaves the device through USRMCLK, and launches MOSI and the chip select from eth
+registers. MISO is captured on the eth edge that raises SCK (`Interface timing budgets
+<timing_budgets.rst>`_, "SPI flash"). The device itself configures from the same flash at the
+default master clock of 2.4 MHz, before any user clock runs.
+
+Two resets reach the flash logic. ``eth_reset`` clears the SPI engine, the access layer,
+the register port and the command state, so an eth reset cuts a command in flight and the
+flash is left as the interface describes for that case. ``eth_power_up_reset`` follows only
+the power-on reset and clears what must last through an eth reset: the image register and
+its confirmation timer, the settings status and restore done, and the reload register that
+drives PROGRAMN. The identity is read again after every eth reset, and the PHY stays in
+reset until that read is done, which keeps eth_rx in reset while the board addresses
+change (X44).
+
+At power-up the local power-on counter runs first, then the local PLL locks and eth leaves
+reset. The boot engine reads the identity, the role word, the header and both settings
+copies in eth, while ``outputs_hold`` (X45) keeps the fault state machine out of run. The
+settings engine writes the restored values once the start sequencer reaches step 8, and
+the hold falls with restore done, after which the outputs ramp up at the end of the good
+time.
+
+A reboot crosses three domains in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Step
+     - Domain
+     - Event
+   * - 1
+     - eth
+     - The boot engine raises ``outputs_hold`` for a reboot command or at the end of the
+       confirmation timer.
+   * - 2
+     - local
+     - The hold arrives through X45 and the fault state machine leaves run, so the ramp
+       level falls to zero as on a reference loss.
+   * - 3
+     - dsp
+     - ``combs_zero`` rises once the ramp level has read zero for 4,800 samples, and
+       reaches eth through X46. With the sample clock stopped it never rises, and the boot
+       engine goes on after 2 ms.
+   * - 4
+     - eth
+     - A commanded reboot waits for the transmitter to mark the reply sent, and 64 eth
+       cycles more, so the frame leaves the RGMII pins whole.
+   * - 5
+     - eth
+     - The reload register sets and ``reload_n`` pulls PROGRAMN low. The device
+       reconfigures, every user pin goes to high impedance, and each clock stops until the
+       new image starts them again.
+
+The reload register is cleared only by ``eth_power_up_reset``, so PROGRAMN stays low through
+any eth reset that the PLL might see while the device starts to reconfigure.
+
 Crossings
 ---------
 

@@ -14,7 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed\s*$")
-PASS_CHECKS = ("first pass ran", "second pass ran")
+PASS_CHECKS = ("first pass ran", "second pass ran", "single pass ran")
 
 # Only code that never reaches the netlist is left out of the count, and every line left out is
 # listed in the report with the reason below.
@@ -60,15 +60,26 @@ def describe(name):
 
 def case_folders(name):
     # a case with variants runs each in its own folder
-    variants = describe(name).get("variants")
+    description = describe(name)
+    variants = description.get("variants")
     if variants:
         return [f"{name}_{number}" for number in range(len(variants))]
+    # and a case of several power-ups each power-up
+    runs = description.get("runs")
+    if runs:
+        return [f"{name}_{number}" for number in range(len(runs))]
     return [name]
+
+
+def case_passes(name):
+    return (2,) if describe(name).get("single_pass") else (1, 2)
 
 
 def case_weight(name):
     description = describe(name)
     samples = description.get("samples")
+    if samples is None and description.get("runs"):
+        samples = sum(run.get("samples", 0) for run in description["runs"])
     if samples is None and (CASES / f"{description.get('model_case')}.json").is_file():
         samples = json.loads((CASES / f"{description['model_case']}.json").read_text())["samples"]
     return (samples or 0) * len(description.get("variants", [None]))
@@ -237,7 +248,7 @@ def collect(args, build, failures):
     data = []
     for name in cases:
         for folder in case_folders(name):
-            for number in (1, 2):
+            for number in case_passes(name):
                 path = build / folder / f"coverage{number}.dat"
                 if path.is_file() and path.stat().st_size:
                     data.append(path)

@@ -642,3 +642,13 @@ def test_crossing_figures_written_into_the_document(tmp_path):
     document.write_text(CROSSING_DOCUMENT.replace("The routed figures are from", "Figures of"))
     result = run([str(ROOT / "flow/crossings.py"), "--results", str(path), "--document", str(document)])
     assert result.returncode == 1 and "to name the run" in result.stdout
+
+
+# every power-up of a flash case leaves its own coverage files, and a single-pass case one
+def test_coverage_folders_of_power_ups():
+    sys.path.insert(0, str(ROOT / "flow"))
+    import coverage_report
+    assert coverage_report.case_folders("flash_update") == ["flash_update_0", "flash_update_1"]
+    assert coverage_report.case_passes("flash_update") == (1, 2)
+    assert coverage_report.case_passes("flash_update_stopped") == (2,)
+    assert coverage_report.case_folders("short") == ["short"]
