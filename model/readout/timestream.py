@@ -44,7 +44,8 @@ def window_cycle(origin, module, frame):
 
 class Ratio:
     def __init__(self, log2=DEFAULT_RATIO, changes=()):
-        self.changes = sorted((int(hop), stored_ratio(s)) for hop, s in changes)
+        # two changes before one hop keep their order, so the later one holds
+        self.changes = sorted(((int(hop), stored_ratio(s)) for hop, s in changes), key=lambda change: change[0])
         self.initial = stored_ratio(log2)
 
     def at(self, hop):

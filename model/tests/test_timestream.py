@@ -243,3 +243,9 @@ def test_model_taps_end_with_the_engine_state():
     assert origin == 37
     assert np.array_equal(frames[-1][0], result.path.state["I"])
     assert np.array_equal(frames[-1][1], result.path.state["Q"])
+
+
+def test_ratio_changes_before_one_hop_keep_their_order():
+    ratio = Ratio(11, [(268, 11), (268, 7)])
+    assert ratio.at(267) == 11
+    assert ratio.at(268) == 7

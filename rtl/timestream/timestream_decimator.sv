@@ -70,14 +70,11 @@ module timestream_decimator
   // Keep the ratio and both masks in registers here. The register block sits apart from
   // the decimator, and the decode of a ratio that arrived in the same cycle set the dsp
   // clock of one seed. A new ratio therefore counts one dsp cycle after the register write.
-  always_ff @(posedge clk)
-    if (reset) begin
-      next_shift <= 4'd11;
-      next_mask  <= 11'h7ff;
-    end else begin
-      next_shift <= decimation_shift;
-      next_mask  <= 11'h7ff >> (4'd11 - decimation_shift);
-    end
+  // They follow the register through a dsp reset, as the register itself does.
+  always_ff @(posedge clk) begin
+    next_shift <= decimation_shift;
+    next_mask  <= 11'h7ff >> (4'd11 - decimation_shift);
+  end
 
   assign ending      = frame_active && (frame_count[10:0] & active_mask) == '0;
   assign starting    = (!frame_active || ending) && (frame_count[10:0] & next_mask) == '0;
