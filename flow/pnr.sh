@@ -40,7 +40,9 @@ if [ "$MODE" = --checks-only ]; then
 else
   echo "pnr: seed $SEED, placer $PLACER, floorplan $FLOORPLAN"
   rm -f "$OUT"/{report.json,routed.json,$TOP.config,floorplan.txt,nextpnr.log}
-  $NEXTPNR --threads 1 --json "$BUILD/synth/$TOP.json" $lpf_options --placer "$PLACER" --seed "$SEED" $extra \
+  # A seed that has not routed within PNR_TIMEOUT seconds (0, no limit) fails, because the
+  # static placer's legalisation has been seen to run on for most of an hour.
+  timeout "${PNR_TIMEOUT:-0}" $NEXTPNR --threads 1 --json "$BUILD/synth/$TOP.json" $lpf_options --placer "$PLACER" --seed "$SEED" $extra \
     --pre-place "$FLOORPLAN" --report "$OUT/report.json" --detailed-timing-report --write "$OUT/routed.json" \
     --textcfg "$OUT/$TOP.config" -l "$OUT/nextpnr.log" -q > "$OUT/floorplan.txt" || nextpnr_status=$?
 fi
@@ -70,6 +72,9 @@ if [ -f "$OUT/routed.json" ] && [ -f "$OUT/report.json" ] && [ -f "$OUT/$TOP.con
     && { [ $nextpnr_status -eq 0 ] || [ $timing_status -eq 3 ]; }; then
   record place_and_route passed
 else
+  if [ $nextpnr_status -eq 124 ]; then
+    echo "pnr: FAILED, nextpnr stopped after the limit of ${PNR_TIMEOUT} s"
+  fi
   echo "pnr: FAILED, nextpnr ended with status $nextpnr_status"
   record place_and_route failed
 fi

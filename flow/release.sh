@@ -60,7 +60,8 @@ run_stage() {
 }
 rm -f "$OUT"/*.status
 for seed in $SEEDS; do
-  run_stage "pnr_seed$seed" make --no-print-directory pnr SEED="$seed" ALLOW_TIMING_FAIL=0
+  run_stage "pnr_seed$seed" env PNR_TIMEOUT="${PNR_TIMEOUT:-5400}" make --no-print-directory pnr SEED="$seed" \
+    ALLOW_TIMING_FAIL=0
 done
 
 # random initial values on the release seeds
