@@ -21,7 +21,11 @@ PLAN = [
 # The snapshot unit's FIFO block RAMs share carrier bank A's region, beside the SDRAM
 # pins of bank 6. The capture FIFO's read side closes a loop through the SDRAM controller
 # in one sdram cycle, and a FIFO RAM left to the placer can land half a die away.
-GUESTS = {"u_snapshot": "u_sample_path.gen_synthesis[0].carrier"}
+# The flash logic's block RAMs share the engine's region, beside the register bridge. Left
+# free, the flash logic settled in the middle of the die and pushed the decimator, the IRIG-B
+# decoder and the control logic apart; beside its pins in carrier bank A's region it lost
+# more than it gained.
+GUESTS = {"u_snapshot": "u_sample_path.gen_synthesis[0].carrier", "u_flash": "u_sample_path.engine"}
 
 # Size a region so that its bank would fill three quarters of the logic in it,
 # which leaves room beside the bank for the cells that are not constrained. A
