@@ -377,10 +377,19 @@ class Flash:
         return self.read_page(IDENTITY)[:24] == identity_bytes(mac, ip, serial)
 
 
+class NotReloaded(ProtocolError):
+    """The board answered, but has executed a request since its last power-up."""
+
+
 def after_power_up(link, port, highest_sent, seed=2, log=print):
     """A session after a reboot or power-up, under the register protocol's power-up rules."""
     session = Session(link, port, seed=seed, highest_sent=highest_sent, log=log)
-    status, _ = session.start()
+    status, last = session.start()
+
+    # The image before a reboot answers for a few milliseconds after the reply to the reboot.
+    if status != IN_RESET:
+        raise NotReloaded(f"the board has executed request {last} since its last power-up")
+
     # a request that writes nothing, numbered above every earlier number
     build = session.read_words([BUILD_COMMIT])[0]
     return session, status, build

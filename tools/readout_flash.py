@@ -4,6 +4,7 @@
 import argparse
 import os
 import socket
+import struct
 import sys
 import time
 
@@ -19,6 +20,7 @@ class UdpLink:
         self.board = board
         self.timeout = timeout
         self.socket = None
+        self.awaited = None
 
     def open(self):
         if self.socket is not None:
@@ -28,6 +30,7 @@ class UdpLink:
         return self.socket.getsockname()[1]
 
     def send(self, payload, port):
+        self.awaited = struct.unpack(">I", payload[4:8])[0]
         self.socket.sendto(payload, (self.board, REGISTER_PORT))
 
     def receive(self, port):
@@ -47,9 +50,13 @@ class UdpLink:
             if source[0] != self.board or source[1] != REGISTER_PORT:
                 continue
             try:
-                replies.append(parse_reply(payload))
+                reply = parse_reply(payload)
             except ValueError:
                 continue
+
+            # A late reply to an earlier request must not end the wait for this one.
+            if reply.sequence == self.awaited:
+                replies.append(reply)
         return replies
 
     def wait(self, seconds):
@@ -89,10 +96,12 @@ def wait_for_board(link, highest_sent, seconds):
     deadline = time.monotonic() + seconds
     while time.monotonic() < deadline:
         try:
-            session, status, build = flash_client.after_power_up(link, link.open(), highest_sent, log=say)
-            return session, status, build
+            return flash_client.after_power_up(link, link.open(), highest_sent, log=say)
+        except flash_client.NotReloaded as error:
+            say(f"not reloaded yet: {error}")
         except flash_client.ProtocolError:
-            time.sleep(1)
+            pass
+        time.sleep(1)
     raise flash_client.ProtocolError(f"board not back within {seconds} s")
 
 
