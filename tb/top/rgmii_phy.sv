@@ -388,6 +388,12 @@ module rgmii_phy (
               $fflush(log_file);
             end
             "end": break;
+            // Power the board off here, so the flash model keeps what the run wrote
+            "finish": begin
+              $display("rgmii_phy: finish at sample %0d", sample_index);
+              $fdisplay(log_file, "finish %0d %0d", $time, sample_index);
+              $finish;
+            end
             default: begin
               $display("rgmii_phy: error: unknown schedule line %s", line);
               $fdisplay(log_file, "note error unknown schedule line");
