@@ -221,6 +221,7 @@ class Server:
         self.clients = {}
         self.power_cycle = False
         self.stopping = False
+        self.failed = False
 
     def bind(self, address):
         if address == self.address:
@@ -275,11 +276,11 @@ class Server:
                 self.run(simulation)
             except flash_cases.SimulationEnded as error:
                 say(f"error: {error}")
-                self.stopping = True
+                self.failed = self.stopping = True
             saved = simulation.stop()
             if saved is None:
                 say("error: the simulation left no flash contents, the last ones are kept")
-                self.stopping = True
+                self.failed = self.stopping = True
             else:
                 shutil.move(saved, self.contents)
             number += 1
@@ -352,7 +353,7 @@ def main():
     signal.signal(signal.SIGTERM, power_off)
     say(f"process {os.getpid()}: kill -USR1 for a power cycle, Ctrl-C or kill -TERM to power off")
     server.serve()
-    return 0
+    return 1 if server.failed else 0
 
 
 if __name__ == "__main__":
