@@ -259,8 +259,13 @@ class Server:
                     list(self.datagrams())
                 number += 1
                 continue
-            simulation = Simulation(self.binary, self.folder, self.contents, decision, board_mac, board_ip,
-                                    self.seed + number)
+            try:
+                simulation = Simulation(self.binary, self.folder, self.contents, decision, board_mac, board_ip,
+                                        self.seed + number)
+            except flash_cases.SimulationEnded as error:
+                say(f"error: {error}")
+                self.failed = True
+                break
             started = time.monotonic()
             simulation.link.line(f"sample {LINK_SAMPLE}")
             simulation.link.sync()
