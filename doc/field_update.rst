@@ -35,12 +35,15 @@ The tool erases the header block and the blocks of the primary slot that the ima
 programs the image page by page, has the board compute the CRC of the slot and compares it
 with the file, programs the header and reads it back. It then reboots the board, waits for
 it to answer again, checks that the board runs a primary image with the build commit of the
-file and that the slot's CRC still matches, and confirms the image. The image that ran
-before the reboot goes on answering until the device reloads, so the tool counts the board
-as back only when its first query finds no request since power-up, and prints ``not
-reloaded yet`` until then. The outputs ramp down before the reload and ramp up again after
-the good time, and the settings are restored in between. ``--back-within`` sets how long
-the tool waits for the board (60 s).
+file and that the slot's CRC still matches, and confirms the image. The outputs ramp down
+before the reload and ramp up again after the good time, and the settings are restored in
+between.
+
+The image that ran before the reboot goes on answering until the device reloads, so the tool
+counts the board as back only when its first query finds no request since power-up. Until
+then it prints ``not reloaded yet``, for up to 60 s (``--back-within``). An image that does
+not configure brings the board back on the golden image, and the tool then stops with
+``confirm refused`` and the reason of the image register.
 
 A new image that never answers is not confirmed. After 600 s it erases the first block of its
 own slot and reboots, and the board comes back on the golden image, which you can update
