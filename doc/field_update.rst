@@ -166,5 +166,5 @@ reboot and confirm, 2 to 3 minutes. The flash program and erase times are scaled
 (``--second-cycles``), so its 600 s take about 6 minutes. The configuration of the device
 after PROGRAMN is not simulated, and the board answers about 1 s after the reload.
 
-``tb/top/sim_board_check.py`` starts the server, runs ``status`` through the tool and checks
-what it prints.
+``tb/top/sim_board_check.py`` starts the server, runs ``status`` and ``reboot`` through the
+tool, and checks what it prints.

@@ -117,19 +117,15 @@ class Simulation:
     def __init__(self, binary, folder, contents, decision, board_mac, board_ip, seed):
         self.folder = folder
         self.saved = os.path.join(folder, "flash_saved.txt")
-        if os.path.exists(self.saved):
-            os.remove(self.saved)
         fifo = os.path.join(folder, "schedule.fifo")
-        if os.path.exists(fifo):
-            os.remove(fifo)
-        os.mkfifo(fifo)
         phy_log = os.path.join(folder, "phy.txt")
-        if os.path.exists(phy_log):
-            os.remove(phy_log)
         self.flash_log_path = os.path.join(folder, "flash_log.txt")
-        if os.path.exists(self.flash_log_path):
-            os.remove(self.flash_log_path)
+        for path in (self.saved, fifo, phy_log, self.flash_log_path):
+            if os.path.exists(path):
+                os.remove(path)
+        os.mkfifo(fifo)
         self.flash_log = None
+        self.flash_partial = ""
         plusargs = dict(flash_cases.FLASH_TIMES, samples=SAMPLES, progress=0, phy_schedule=fifo, phy_log=phy_log,
                         record=os.devnull, capture=os.devnull, flash_load=contents, flash_save=self.saved,
                         flash_log=self.flash_log_path)
@@ -179,9 +175,10 @@ class Simulation:
         if self.flash_log is None and os.path.exists(self.flash_log_path):
             self.flash_log = open(self.flash_log_path)
         if self.flash_log is not None:
-            for line in self.flash_log.readlines():
-                if line.split()[1:] == ["reload"]:
-                    self.reloaded.set()
+            lines = (self.flash_partial + self.flash_log.read()).split("\n")
+            self.flash_partial = lines.pop()
+            if any(line.split()[1:] == ["reload"] for line in lines):
+                self.reloaded.set()
         replies = self.link.inbox
         self.link.inbox = []
         self.link.frames = []

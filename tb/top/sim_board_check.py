@@ -27,6 +27,20 @@ def log(text):
     print(f"sim_board_check: {text}", flush=True)
 
 
+def tool(*arguments):
+    command = [sys.executable, os.path.join(ROOT, "tools", "readout_flash.py"), "--board", ADDRESS, "--timeout", "2"]
+    command += list(arguments)
+    log("running readout_flash.py " + " ".join(command[2:]))
+    try:
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
+        output, status = result.stdout + result.stderr, result.returncode
+    except subprocess.TimeoutExpired:
+        output, status = "", "time-out"
+    for line in output.splitlines():
+        print("  " + line, flush=True)
+    return status, output
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", default=os.path.join(ROOT, "build", "sim_board_check"))
@@ -68,19 +82,19 @@ def main():
     try:
         if check(up.is_set(), f"board up after {args.up_within - (deadline - time.monotonic()):.0f} s"):
             # ask for the status as the user guide does
-            command = [sys.executable, os.path.join(ROOT, "tools", "readout_flash.py"), "--board", ADDRESS,
-                       "--timeout", "2", "status"]
-            log("running " + " ".join(command[1:]))
-            try:
-                result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
-                output, status = result.stdout + result.stderr, result.returncode
-            except subprocess.TimeoutExpired:
-                output, status = "", "time-out"
-            for line in output.splitlines():
-                print("  " + line, flush=True)
+            status, output = tool("status")
             check(status == 0, f"readout_flash.py status ended with {status}")
             for text in EXPECTED:
                 check(text in output, f"status prints '{text}'")
+
+            # reboot, and find the board again in its power-up state
+            status, output = tool("reboot")
+            check(status == 0 and "reboot started" in output, f"readout_flash.py reboot ended with {status}")
+            time.sleep(10)
+            status, output = tool("status")
+            check(status == 0 and "no request since power-up" in output and EXPECTED[0] in output,
+                  f"status after the reboot ended with {status}, the board in its power-up state")
+            check(any("power-up 1: primary" in line for line in lines), "server started power-up 1 on the primary")
     finally:
         # power off, which must leave the flash contents
         if server.poll() is None:

@@ -66,8 +66,9 @@ guide's command line gave `Permission denied`.
 | Image that does not configure | `update build/trial/unknown_update.bin` (not loadable) | golden, reason 4, `confirm refused: the board runs the golden image`, 64 s | not said | said |
 | Unconfirmed image | `update --no-confirm`, then `status` | timer ran out at 30.96 ms of board time; golden, "primary slot blank"; updated again and confirmed in 82 s | matched | `--no-confirm` named |
 | New board | `--flash flash_image.bin`, `status`, `identity --set 02:52:44:00:01:18 192.168.1.118 1018`, `reboot`, `status` on 127.168.1.118 | primary confirmed, blank identity; `reboot started` after 0.24 s; identity from the flash at the new address | no command for the reboot, no word that it returns at once | commands and the check given |
-| Check | `tb/top/sim_board_check.py` | 8 passed, 0 failed, 3 s with the simulator built | | |
-| Check, replies sent to the wrong port | same, on a planted copy of the server | 3 passed, 5 failed | | |
+| Check | `tb/top/sim_board_check.py` | 11 passed, 0 failed, 13 s with the simulator built (8 passed before the reboot was added) | | |
+| Check, replies sent to the wrong port | same, on a planted copy of the server, before the reboot was added | 3 passed, 5 failed | | |
+| Check, reload not noticed | same, on a planted copy of the server | 9 passed, 2 failed | | |
 | `flash_update` with the `finish` line in the PHY | `tb/top/run.py flash_update` | 96 passed, 0 failed, 53 s for its second power-up | | |
 
 Not tried: the release bitstream of 1.64 MB and a flash image from `make flash-image`, since
