@@ -115,8 +115,8 @@ top block afterwards.
 Trying the tool on the simulated board
 --------------------------------------
 
-You can run every command of this guide, unchanged, against the top-level testbench instead
-of a board. ``tb/top/sim_board.py`` builds the simulator as ``tb/top/run.py`` does, runs
+You can run every command of this guide against the top-level testbench instead of a board,
+with the loopback address of the simulated board and a longer time-out. ``tb/top/sim_board.py`` builds the simulator as ``tb/top/run.py`` does, runs
 ``tb_top`` with its PHY driven through a named pipe, and passes the datagrams of the register
 port between the tool and the simulated PHY.
 
@@ -124,6 +124,7 @@ port between the tool and the simulated PHY.
 
    tb/top/sim_board.py
    tools/readout_flash.py --board 127.168.1.100 --timeout 2 status
+   tools/readout_flash.py --board 127.168.1.100 --timeout 2 update build/sim_board/update.bin
 
 The simulated board answers on the loopback address 127.b.c.d for its IPv4 address a.b.c.d,
 so it moves from 127.168.1.100 to 127.168.1.117 with the identity of the examples above.
