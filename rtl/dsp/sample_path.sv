@@ -50,8 +50,12 @@ module sample_path
   // analysis banks
   for (genvar bank = 0; bank < 2; bank++) begin : gen_analysis
     logic [2:0] analysis_slot;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic       analysis_first;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    slot_repeater #(.MASK(3'(1 + bank))) analysis_slot_copy (.clk, .slot, .slot_copy(analysis_slot), .first_slot());
+    slot_repeater #(.MASK(3'(1 + bank))) analysis_slot_copy (.clk, .slot, .slot_copy(analysis_slot),
+                                                             .first_slot(analysis_first));
 
     analysis_bank #(
       .BANK            (1'(bank)),
@@ -109,9 +113,14 @@ module sample_path
   // nuller and carrier banks
   for (genvar bank = 0; bank < 2; bank++) begin : gen_synthesis
     logic [2:0] nuller_slot, carrier_slot;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic       nuller_first, carrier_first;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    slot_repeater #(.MASK(3'(3 + bank))) nuller_slot_copy (.clk, .slot, .slot_copy(nuller_slot), .first_slot());
-    slot_repeater #(.MASK(3'(5 + bank))) carrier_slot_copy (.clk, .slot, .slot_copy(carrier_slot), .first_slot());
+    slot_repeater #(.MASK(3'(3 + bank))) nuller_slot_copy (.clk, .slot, .slot_copy(nuller_slot),
+                                                           .first_slot(nuller_first));
+    slot_repeater #(.MASK(3'(5 + bank))) carrier_slot_copy (.clk, .slot, .slot_copy(carrier_slot),
+                                                            .first_slot(carrier_first));
 
     synthesis_bank #(
       .BANK            (1'(bank)),

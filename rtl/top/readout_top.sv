@@ -550,6 +550,9 @@ module readout_top #(
     logic             dac_phase_error;
 
     logic [2:0] formatter_slot;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic       formatter_first;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     slot_repeater #(
         .MASK(3'd7)
@@ -557,7 +560,7 @@ module readout_top #(
         .clk(clk_dsp),
         .slot(slot),
         .slot_copy(formatter_slot),
-        .first_slot()
+        .first_slot(formatter_first)
     );
 
     dac_formatter u_dac_formatter (
@@ -876,13 +879,16 @@ module readout_top #(
     // The decoder's sample tick enables most of its registers, so it leaves a register
     // rather than a compare of the slot copy.
     logic irig_tick;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [2:0] irig_slot;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     slot_repeater #(
         .MASK(3'd6)
     ) u_irig_slot (
         .clk(clk_dsp),
         .slot(slot),
-        .slot_copy(),
+        .slot_copy(irig_slot),
         .first_slot(irig_tick)
     );
 
