@@ -151,18 +151,38 @@ scope = os.environ.get("FLOORPLAN_SCOPE", "blocks")
 if scope not in ("blocks", "all"):
     fail(f"FLOORPLAN_SCOPE must be blocks or all, not {scope}")
 print(f"floorplan: scope {scope}")
-print(f"floorplan: {'unit':<42} {'x':>9} {'y':>9} {'MULT':>9} {'EBR':>9} {'FF':>13} {'COMB':>13} {'copies':>6}")
+print(f"floorplan: {'unit':<42} {'x':>9} {'y':>9} {'MULT':>9} {'EBR':>9} {'FF':>13} {'COMB':>13} {'copies':>6} {'beside':>6}")
 blocks = []
 for name, cell in ctx.cells:
     if cell.type in (MULT, EBR):
         blocks.append((name, cell.type))
+# A register that a unit's multiplier or block RAM drives, or that drives one, goes with its
+# block. Left free, a few of them were legalised tens of tiles away and set the dsp clock.
+def beside_block(cell):
+    for port in ("DI", "M", "Q"):
+        if port not in cell.ports or cell.ports[port].net is None:
+            continue
+        net = cell.ports[port].net
+        if port == "Q":
+            for user in net.users:
+                if user.cell.type in (MULT, EBR):
+                    return True
+        elif net.driver.cell is not None and net.driver.cell.type in (MULT, EBR):
+            return True
+    return False
+
+
 for unit, x0, y0, x1, y1, have in regions:
     region = "floorplan_" + unit.split(".", 1)[1]
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    neighbours = 0
     for name in members[unit]:
         cell = ctx.cells[name]
         if scope == "all" or cell.type in (MULT, EBR) or owner(name) is None:
             ctx.constrainCellToRegion(name, region)
+        elif cell.type == FF and beside_block(cell):
+            ctx.constrainCellToRegion(name, region)
+            neighbours += 1
     guests = [name for name, kind in blocks if kind == EBR
               and any(name.startswith(guest + ".") and GUESTS[guest] == unit for guest in GUESTS)]
     if guests and have[EBR] - demand[unit][EBR] < len(guests):
@@ -172,7 +192,8 @@ for unit, x0, y0, x1, y1, have in regions:
     need = demand[unit]
     shares = " ".join(f"{need[kind]:>4}/{have[kind]:<4}" for kind in (MULT, EBR))
     logic = " ".join(f"{need[kind]:>6}/{have[kind]:<6}" for kind in (FF, COMB))
-    print(f"floorplan: {unit:<42} {x0:>4}-{x1:<4} {y0:>4}-{y1:<4} {shares} {logic} {copies[unit]:>6}")
+    print(f"floorplan: {unit:<42} {x0:>4}-{x1:<4} {y0:>4}-{y1:<4} {shares} {logic} {copies[unit]:>6} "
+          f"{neighbours:>6}")
     if guests:
         hosted = sorted(guest for guest in GUESTS if GUESTS[guest] == unit)
         print(f"floorplan: {'':<42} and {len(guests)} block RAMs of {', '.join(hosted)}")

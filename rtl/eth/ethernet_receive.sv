@@ -27,7 +27,7 @@ module ethernet_receive #(
     logic [31:0] crc;
     logic [31:0] next_crc;
     logic        unicast;
-    logic [47:0] address_left;
+    logic [47:0] address_copy;
     logic        broadcast;
     logic [7:0]  type_high;
     logic        vlan_tagged;
@@ -38,6 +38,11 @@ module ethernet_receive #(
     logic        room;
 
     logic        length_bad;
+
+    // Copy the address in this domain, so that the compare starts from registers beside the
+    // pins. The flash logic's register changes only while this domain is held in reset.
+    always_ff @(posedge clk)
+        address_copy <= board_mac;
     logic        crc_bad;
     logic        accept;
 
@@ -92,7 +97,6 @@ module ethernet_receive #(
                     count <= '0;
                     crc <= '1;
                     unicast <= 1'b1;
-                    address_left <= board_mac;
                     broadcast <= 1'b1;
                     vlan_tagged <= 1'b0;
                     errored <= rx_error;
@@ -106,11 +110,8 @@ module ethernet_receive #(
                 errored <= errored | rx_error;
 
                 // Match the destination address
-                // The address is shifted out of a register loaded at the SFD, so the
-                // compare starts from registers beside the pins and not from the flash logic.
                 if (count < 11'd6) begin
-                    unicast <= unicast & (rx_byte == address_left[47:40]);
-                    address_left <= {address_left[39:0], 8'h00};
+                    unicast <= unicast & (rx_byte == address_copy[8 * (5 - count[2:0]) +: 8]);
                     broadcast <= broadcast & (rx_byte == 8'hFF);
                 end
 

@@ -217,8 +217,9 @@ module timestream_packetizer #(
       request_idle   <= 1'b0;
     end
 
+  // the destination registers sit with the MAC, so they take the output copy as enable
   always_ff @(posedge clk_eth)
-    if (request_idle) begin
+    if (!stream_request) begin
       stream_destination_ip   <= destination_ip;
       stream_destination_port <= destination_port;
       if (destination_ip[31:28] == 4'he)
