@@ -28,7 +28,7 @@ TOOLS_PNR = --tool "yosys -V" --tool "nextpnr-ecp5 --version 2>&1"
 
 .PHONY: all ci flow-test lint model-test unit tb-short tb-long tb-release synth pack check-pins ooc pnr release \
         model model-nulling mutation tools build-link rates rate-snapshot rate-network crossings fourstate random-init coverage \
-        flash-image flash-image-check
+        flash-image flash-image-check flash-full
 
 all: ci
 
@@ -79,6 +79,16 @@ tb-long: build-link
 # The release set: a field update at the full size of the release bitstream
 tb-release: build-link
 	$(PYTHON) flow/run_tests.py top --folder $(TOP_DIR) --set release --jobs 1
+
+# The field update of the full-size image through the flash logic alone, at the typical and
+# maximum flash times. Give FLASH_UPDATE=build/flash-image/update.bin to send the release's file.
+FLASH_UPDATE ?=
+
+flash-full: build-link
+	$(STAMP) --stage flash-full --input tb/unit/flash_full tb/top/spi_flash.sv tb/top/flash_cases.py \
+	  tb/top/boot_model.py tb/top/run.py tools rtl/flash rtl/io/flash_io.sv rtl/bridge/build_word.sv sim/ecp5 \
+	  flow/rtl_files.f flow/sim_files.f flow/flash_image.py tests/cases/tb_flash_update_full.json $(FLASH_UPDATE) \
+	  --tool "verilator --version" -- bash tb/unit/flash_full/run.sh full $(if $(FLASH_UPDATE),--update $(FLASH_UPDATE))
 
 # Full-length rate runs, outside CI: the snapshot path filling all 64 MB at four modules,
 # and the timestream and snapshot readback rates measured at the RGMII pins.

@@ -9,7 +9,9 @@ import struct
 import subprocess
 import sys
 import tempfile
+import threading
 import time
+from concurrent.futures import ThreadPoolExecutor
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(HERE)))
@@ -36,7 +38,8 @@ COMMAND_NAMES = flash_client.COMMAND_NAMES
 
 
 def log(text):
-    print(f"flash_full: {text}", flush=True)
+    run = threading.current_thread().name
+    print(f"flash_full: {'' if run == 'MainThread' else run + ': '}{text}", flush=True)
 
 
 class Tally:
@@ -99,8 +102,21 @@ class SimulationLink:
     def __init__(self, process, commands, results, build_word):
         self.process = process
         self.build_word = build_word
-        self.commands = open(commands, "w")
-        self.results = open(results, "r")
+
+        # Open without blocking, so a simulation that never starts ends the run instead of hanging it.
+        self.results = os.fdopen(os.open(results, os.O_RDONLY | os.O_NONBLOCK), "r")
+        for _ in range(60000):
+            try:
+                self.commands = os.fdopen(os.open(commands, os.O_WRONLY | os.O_NONBLOCK), "w")
+                break
+            except OSError:
+                if process.poll() is not None:
+                    raise SimulationEnded("simulation ended before it opened its command pipe")
+                time.sleep(0.001)
+        else:
+            raise SimulationEnded("simulation did not open its command pipe in 60 s")
+        os.set_blocking(self.commands.fileno(), True)
+        os.set_blocking(self.results.fileno(), True)
         self.last = None
         self.replies = []
         self.now_ps = 0
@@ -116,9 +132,13 @@ class SimulationLink:
             raise SimulationEnded("simulation closed its command pipe") from error
 
     def answer(self):
+        # An empty read means that the simulation has not opened the pipe yet, or has ended.
         text = self.results.readline()
-        if not text:
-            raise SimulationEnded("simulation closed its result pipe")
+        while not text:
+            if self.process.poll() is not None:
+                raise SimulationEnded("simulation closed its result pipe")
+            time.sleep(0.001)
+            text = self.results.readline()
         return text.split()
 
     def sync(self):
@@ -364,7 +384,7 @@ def update_run(tally, binary, folder, contents, times, images, update, plant, po
     return power.saved, (commands, marks), phases, result
 
 
-def confirm_run(tally, binary, folder, contents, times, images, update, poll_s, build_word):
+def confirm_run(tally, binary, folder, contents, times, images, update, plant, poll_s, build_word):
     """Power-up on the updated contents: primary, not confirmed, then the confirm."""
     memory = boot_model.read_contents(contents)
     decision, reason = boot_model.decide(memory, images)
@@ -383,6 +403,12 @@ def confirm_run(tally, binary, folder, contents, times, images, update, poll_s, 
                     and values["header_valid"] and not values["confirmed"],
                     f"power-up 2: image register {values['image']:03x}, primary with reason 2, header valid, "
                     f"timer running with {values['confirm_time']} s left")
+        # plant a wrong last byte after the device has loaded the slot, for the confirm's CRC to find
+        if plant == "confirm":
+            target = len(update.image) - 1
+            link.poke(target, update.image[target] ^ 0x80)
+            log(f"host: byte {target:06x} of the slot changed after the power-up")
+
         phases.mark("confirm")
         try:
             flash.confirm_update(update)
@@ -473,7 +499,8 @@ def main():
     parser.add_argument("--update", help="update file to send, as make flash-image writes it, instead of a stand-in")
     parser.add_argument("--times", nargs="+", choices=sorted(TIMES), default=["typical", "maximum"])
     parser.add_argument("--poll", type=float, default=20e-6, help="seconds between status reads")
-    parser.add_argument("--plant", choices=["program", "slot"], help="change one byte of the slot in the flash")
+    parser.add_argument("--plant", choices=["program", "slot", "confirm"], help="change one byte of the slot in the flash")
+    parser.add_argument("--from-contents", help="flash contents that an update left, to run power-up 2 alone")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "flash_full"))
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
@@ -502,16 +529,16 @@ def main():
     binary = build(args.build, update.build_word)
 
     # Each set of flash times runs in a folder of its own, so they can run side by side.
-    def one(name):
-        part = Tally()
-        run_folder = os.path.join(folder, name + (f"_{args.plant}" if args.plant else ""))
-        os.makedirs(run_folder, exist_ok=True)
-        times = TIMES[name]
-        first = update_run(part, binary, run_folder, contents, times, registered, update, args.plant, args.poll,
-                           update.build_word)
+    def run_pair(part, name, run_folder, times):
+        if args.from_contents:
+            log(f"power-up 1 taken from {args.from_contents}")
+            first = (args.from_contents, None, Phases(None), {})
+        else:
+            first = update_run(part, binary, run_folder, contents, times, registered, update, args.plant, args.poll,
+                               update.build_word)
         second = (None, Phases(None), {})
         if first[0] and os.path.exists(first[0]):
-            second = confirm_run(part, binary, run_folder, first[0], times, registered, update, args.poll,
+            second = confirm_run(part, binary, run_folder, first[0], times, registered, update, args.plant, args.poll,
                                  update.build_word)
         else:
             part.check(False, f"{name}: power-up 1 left no flash contents")
@@ -520,11 +547,23 @@ def main():
             json.dump(figures, handle, indent=1)
         return part, figures
 
-    from concurrent.futures import ThreadPoolExecutor
+    def one(name):
+        threading.current_thread().name = name
+        part = Tally()
+        run_folder = os.path.join(folder, name + (f"_{args.plant}" if args.plant else ""))
+        os.makedirs(run_folder, exist_ok=True)
+        times = TIMES[name]
+        try:
+            return run_pair(part, name, run_folder, times)
+        except (SimulationEnded, OSError, ProtocolError) as error:
+            part.check(False, f"{name}: {type(error).__name__}: {error}")
+            return part, None
+
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         outcomes = list(pool.map(one, args.times))
     for part, figures in outcomes:
-        print_figures(figures)
+        if figures:
+            print_figures(figures)
         tally.passed += part.passed
         tally.failed += part.failed
     print(f"{tally.passed} passed, {tally.failed} failed")

@@ -17,7 +17,6 @@ module tb_flash_full #(
   logic eth_reset = 1'b1;
   logic eth_power_up_reset = 1'b1;
 
-
   // register port
   logic        flash_request = 1'b0;
   logic        flash_write = 1'b0;
@@ -47,6 +46,8 @@ module tb_flash_full #(
     .BUILD_COMMIT (BUILD_COMMIT)
   ) dut (.*);
 
+  pullup (flash_miso);
+
   spi_flash flash (
     .cs_n (flash_cs_n), .sclk (dut.pins.clock_out.USRMCLKI), .mosi (flash_mosi), .miso (flash_miso),
     .wp_n (flash_wp_n), .hold_n (flash_hold_n), .reload (reload)
@@ -67,7 +68,7 @@ module tb_flash_full #(
     end
   endfunction
 
-  // combs at zero after the ramp-down
+  // model the combs reaching zero
   longint hold_since = -1;
 
   always @(posedge clk_eth) begin
@@ -78,7 +79,7 @@ module tb_flash_full #(
     combs_zero <= outputs_hold && $time - hold_since >= COMBS_ZERO_PS;
   end
 
-  // reply of each request a little after its end
+  // send the reply of each request 2 us after its end
   always @(posedge flash_request_end)
     fork begin
       #(REPLY_PS);
