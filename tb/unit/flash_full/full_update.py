@@ -267,8 +267,6 @@ class PowerUp:
                 commands.append((int(fields[2]), int(fields[3]), int(fields[4])))
             elif len(fields) >= 2:
                 marks.setdefault(fields[1], int(fields[0]))
-                if fields[1] == "image":
-                    marks["image_word"] = int(fields[2], 16)
         return commands, marks
 
 
@@ -309,15 +307,6 @@ class Phases:
 
     def at(self, name):
         return next(time_ps for mark, time_ps in self.marks if mark == name)
-
-
-def command_figures(commands):
-    """Flash-side time of each command, from the command write to busy falling."""
-    figures = {}
-    for code, start, end in commands:
-        figures.setdefault(code, []).append((end - start) / 1e6)
-    return {COMMAND_NAMES.get(code, str(code)): (len(values), min(values), sum(values) / len(values), max(values))
-            for code, values in sorted(figures.items())}
 
 
 def update_run(tally, binary, folder, contents, times, images, update, plant, poll_s, build_word):
