@@ -144,6 +144,13 @@ make --no-print-directory flash-image >"$OUT/flash_image.log" 2>&1
 result "flash image" $?
 grep -E "FAILED|check_flash_image: [0-9]+ failed" "$OUT/flash_image.log"
 
+# the field update of the release's own update file through the flash logic, at the typical
+# and maximum flash times
+echo "release: full-size update"
+make --no-print-directory flash-full FLASH_UPDATE="$BUILD/flash-image/update.bin" >"$OUT/flash_full.log" 2>&1
+result "full-size update" $?
+grep -E "FAIL|[0-9]+ passed, [0-9]+ failed" "$OUT/flash_full.log" | tail -5
+
 echo
 cat "$OUT/seeds.txt" 2>/dev/null
 for failure in "${failures[@]}"; do
