@@ -879,9 +879,9 @@ and when a flop is reached from another clock through cells that no line names.
    * - X44
      - eth to eth_rx
      - Board MAC address (``board_mac``, 48 bits)
-     - Taken by the receiver without a synchronizer. It changes only after an identity read,
-       and the PHY, and with it eth_rx, stays in reset until that read is done after every
-       eth reset.
+     - Copied into an eth_rx register every cycle without a synchronizer, and compared from
+       the copy. It changes only after an identity read, and the PHY, and with it eth_rx,
+       stays in reset until that read is done after every eth reset.
      - None.
      - not routed yet
    * - X45

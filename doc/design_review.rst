@@ -1303,3 +1303,24 @@ Findings of the release 1.2 runs
        reply that left during the ramp adds no wait.
      - ``tb_top:flash_update_stopped`` (failed once on the reply check, passes with the fix),
        ``tb/unit/flash_engines`` (PROGRAMN held for 60 cycles after the mark).
+   * - DR-106
+     - Trial of the field update guide on the simulated board: after the reboot command the
+       host tool took the first answer as the new image, but the image before the reboot
+       answers until PROGRAMN falls, up to 0.79 ms later. The update read and confirmed
+       through the old image and lost a poll in the reload, so on a board it would have
+       stopped, and the new image, never confirmed, would have erased itself.
+     - high
+     - The tool counts the board as back only when its first query answers that no request
+       has run since power-up, and waits past late replies to earlier requests.
+     - ``flow/tests/test_readout_flash.py`` (fails on the old tool), ``runs/user-guide-trial.md``.
+   * - DR-107
+     - First place and route of the flash design: the flash logic, left to the placer, took
+       the middle of the die, and the decimator, IRIG-B decoder, bridge, packetizer and
+       control logic spread around it. dsp and eth missed on three seeds by up to 15 %.
+     - high
+     - The flash logic's block RAMs share the engine's region. The slow control paths
+       are registered (sequencer step, decimation ratio and masks, IRIG-B sample tick), the
+       receiver compares against its own copy of the MAC address, and every register
+       beside a unit's multipliers and block RAMs stays in the unit's region.
+     - ``runs/pnr-flash-first.md``, ``runs/pnr-flash-regions.md``, ``runs/pnr-flash-run2.md``
+       and the release run.
