@@ -463,19 +463,46 @@ those of ``runs/tb-top-flash-cases.md``.
      - R13, R16
      - release
      - 217 passed
-   * - ``tb_top:flash_update_full`` (``make tb-release``)
-     - The update at the full 1.64 MB size of the release bitstream.
-     - R13
+   * - ``tb_top:flash_update_stopped``
+     - The update and the reboot with the sample clock stopped after power-up, in one pass
+       without the model: the reboot goes on after its 2 ms wait and the reply still
+       leaves the pins whole before PROGRAMN.
+     - R13, R17, DR-105
      - release
-     - not run
+     - 48 passed
+   * - ``tb_top:flash_update_full`` (``make tb-release``)
+     - The update at the full 1.64 MB size over UDP at the top level, in one pass with the
+       sample clock stopped.
+     - R13
+     - outside
+     - not run (about 2.5 s of board time at about 100 us a second)
+   * - ``make flash-full``
+     - The update of the release's own update file through the flash logic with the host
+       tool's flash code, at the typical and the maximum flash times: every page, the
+       board's CRC of the full slot, the reboot, the boot checks of a full-length slot,
+       the confirm and every byte read back.
+     - R13, R14
+     - release
+     - see the release run
+   * - ``tb/unit/flash_full`` (short)
+     - The same bench with a 70,000-byte update at the scaled flash times.
+     - R13
+     - CI
+     - passed
+   * - ``tb/top/sim_board_check.py``
+     - The host tool's ``status`` and ``reboot`` against the simulated board on a
+       loopback address.
+     - user guide
+     - outside
+     - 11 passed
    * - ``tb/unit/flash``, ``tb/unit/flash_engines``
      - The flash controller against a behavioural SPI NOR model: every command and
        refusal, time-outs, resets inside commands, client priority, the boot and
        settings engines, the confirm rules of the flash model, the reboot wait and
        reply latch.
-     - DR-97 to DR-103
+     - DR-97 to DR-103, DR-105
      - CI
-     - 258 and 57 passed
+     - 258 and 58 passed
    * - ``make flash-image-check``
      - The flash image flow and its read-back check on the role memory alone, failing
        on a wrong jump, role word or header.
