@@ -696,10 +696,36 @@ An update sends the image a page at a time with one request in flight: a request
 operations (64 page buffer words, the address and the program command), its reply, and then
 status reads until the page is programmed, because the page buffer refuses writes while a
 program runs. The host tool reads the status at once and then every 1 ms. The board's share
-is measured in ``tb_top:flash_update`` (``runs/tb-top-flash-cases.md``): 42.5 us from the
-first byte of a page request at the PHY to the first byte of its reply, and 1.9 us for a
-status read. The flash figures are the assumed ones of the interface, and the host's own
-turnaround of 0.2 ms a request is assumed for a host on the board's network.
+of a request is measured in ``tb_top:flash_update`` (``runs/tb-top-flash-cases.md``): 42.5 us
+from the first byte of a page request at the PHY to the first byte of its reply, and 1.9 us
+for a status read. The flash side of each command is measured in ``make flash-full``
+(``runs/flash-full-size.md``) with the flash model at the part's typical and maximum times,
+which remain the assumed figures of the interface. The host's own turnaround of 0.2 ms a
+request is assumed for a host on the board's network.
+
+.. list-table:: Flash side of each command, measured through the flash logic
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Command
+     - Typical flash times
+     - Maximum flash times
+   * - Program page (0.1013 ms of it on the SPI bus)
+     - 0.5013 ms
+     - 3.1016 ms
+   * - Erase block
+     - 150.003 ms
+     - 2,000.003 ms
+   * - CRC, 0.3840 us a byte
+     - 660.45 ms for the slot
+     - 660.45 ms
+   * - Confirm (header read and a 4-byte program)
+     - 0.417 ms
+     - 3.017 ms
+
+The slot of the release size holds 1,719,920 bytes with its pad, so the tool programs 6,718
+pages (the pad page is blank and left out) and erases the header block and 27 blocks of the
+slot.
 
 .. list-table:: Update of the 1.64 MB release bitstream
    :header-rows: 1
@@ -709,32 +735,34 @@ turnaround of 0.2 ms a request is assumed for a host on the board's network.
      - Typical (s)
      - Maximum (s)
      - Source
-   * - 6,412 pages, each 0.05 ms on the board, 0.10 ms to send to the flash, the program,
-       and three host turnarounds, rounded up to the 1 ms status reads
-     - 10.6
-     - 24.4
+   * - 6,718 pages: the request and its reply (0.25 ms), a status read at once, then reads
+       1.2 ms apart until the program has ended (1.65 ms a page typical, 4.05 ms maximum)
+     - 11.1
+     - 27.2
      - measured and assumed
-   * - 27 block erases (the header block and 26 blocks of the slot)
-     - 4.1
-     - 54.0
-     - assumed
+   * - 28 block erases
+     - 4.2
+     - 56.0
+     - measured on the flash model
    * - CRC of the slot on the board, before the header and again before the confirm
      - 1.3
      - 1.3
-     - 0.384 us a byte at 20.83 MHz
+     - measured
    * - Reboot: ramp-down and 4,800 samples, then configuration at the default 2.4 MHz master
        clock
      - 5.5
      - 5.5
      - worked from the bitstream size, not measured
    * - Total
-     - 21.5
-     - 85.2
+     - 22.1
+     - 90.0
      -
 
-The update takes 21.5 s at the typical figures, against the 60 s that the plan allows, so
-it keeps 38 s for a slower host. A host that reads the status every 0.5 ms instead of every
-1 ms saves about 3 s. At the maximum figures the erases alone take 54 s.
+The update takes 22.1 s at the typical figures, against the 60 s that the plan allows, so
+it keeps 38 s for a slower host. Without the network and the host, the flash logic alone
+takes 8.25 s from the first erase to the header at the typical figures and 77.6 s at the
+maximum (``runs/flash-full-size.md``). A host that reads the status every 0.5 ms instead of
+every 1 ms saves about 3 s. At the maximum figures the erases alone take 56 s.
 
 Margins
 -------
