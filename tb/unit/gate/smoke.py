@@ -54,7 +54,15 @@ def probes(folder, netlist):
             plain = name.replace(".", "__")
             if "." in name:
                 design = design.replace(f"\\{name} ", f"{plain} ")
-            if not re.search(rf"^\s*(?:wire|reg)\s+(?:\[[^\]]*\]\s*)?{re.escape(plain)}\s*;", design, re.MULTILINE):
+            net = re.search(rf"^\s*(?:wire|reg)\s+(?:\[[^\]]*\]\s*)?{re.escape(plain)}\s*;", design, re.MULTILINE)
+            instance, _, port = name.rpartition(".")
+            if not net and instance and re.search(rf"^\s*\w+\s+\\{re.escape(instance)} \s*\(", design, re.MULTILINE):
+                # a port of a cell that the netlist keeps, such as USRMCLK, which has no pin
+                plain = instance.replace(".", "__")
+                design = design.replace(f"\\{instance} ", f"{plain} ")
+                lines.append(f"{match.group(1)}tb_top.dut.{plain}.{port}")
+                continue
+            if not net:
                 raise SystemExit(f"gate smoke: FAIL probe {name} is not a net of the netlist")
             packed = re.search(rf"^\s*(?:logic|wire)\s+((?:\[\d+:\d+\]\s*){{2,}})[^;]*\b{re.escape(name)}\b", rtl,
                                re.MULTILINE)
