@@ -218,6 +218,11 @@ module flash_top
     .settings_status, .settings_sequence, .settings_locked, .outputs_hold (settings_hold)
   );
 
-  assign outputs_hold = boot_hold || settings_hold;
+  // The hold crosses to local, so it leaves a register rather than the OR of two.
+  always_ff @(posedge clk_eth or posedge eth_power_up_reset)
+    if (eth_power_up_reset)
+      outputs_hold <= 1'b1;
+    else
+      outputs_hold <= boot_hold || settings_hold;
 
 endmodule
