@@ -114,11 +114,13 @@ def main():
     # build the testbench around the netlist
     testbench = [name for name in run.sources() if name.startswith(os.path.join("tb", "top"))]
 
-    def build_netlist(build_root, coverage=False, detectors=None):
+    def build_netlist(build_root, coverage=False, detectors=None, second_cycles=None):
         # the netlist is synthesized at readout_top's own detector count; a case that names
         # another count builds a testbench that checks that count, and fails on this netlist
         if coverage:
             raise SystemExit("gate smoke: FAIL no coverage build of the netlist")
+        if second_cycles is not None:
+            raise SystemExit("gate smoke: FAIL the netlist keeps the confirmation second it was synthesized with")
         folder = os.path.join(build_root, "obj_gate")
         binary = os.path.join(folder, "Vtb_top")
         command = ["verilator", "--binary", "--timing", "-j", str(max(2, args.threads)), "-O2",
