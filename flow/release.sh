@@ -122,12 +122,6 @@ python3 flow/seed_table.py --build "$BUILD" --committed "$committed" --seeds $SE
   --output "$OUT/seeds.txt"
 result "timing on the seeds" $?
 
-# every clock crossing of the committed seed, with its figures written into the clock plan
-echo "release: crossings, seed $committed"
-make --no-print-directory crossings SEED="$committed" >"$OUT/crossings.log" 2>&1
-result crossings $?
-grep -E "FAILED|lines passed" "$OUT/crossings.log"
-
 # bitstream of the committed seed
 echo "release: bitstream"
 if ecppack --compress "$BUILD/pnr/seed$committed/$TOP.config" "$OUT/$TOP.bit"; then
@@ -150,6 +144,14 @@ echo "release: full-size update"
 make --no-print-directory flash-full FLASH_UPDATE="$BUILD/flash-image/update.bin" >"$OUT/flash_full.log" 2>&1
 result "full-size update" $?
 grep -E "FAIL|[0-9]+ passed, [0-9]+ failed" "$OUT/flash_full.log" | tail -5
+
+# Every clock crossing of the committed seed, with its figures written into the clock plan.
+# It runs last, because writing the plan marks the tree changed, and a later stage that
+# synthesizes would then build a netlist with the changed-tree flag.
+echo "release: crossings, seed $committed"
+make --no-print-directory crossings SEED="$committed" >"$OUT/crossings.log" 2>&1
+result crossings $?
+grep -E "FAILED|lines passed" "$OUT/crossings.log"
 
 echo
 cat "$OUT/seeds.txt" 2>/dev/null
