@@ -47,6 +47,7 @@
 `define SLOT_ALIGNMENT_FAULT   tb_top.dut.slot_alignment_fault
 `define DAC_PHASE_FAULT        tb_top.dut.dac_phase_fault
 `define STREAM_REQUEST         tb_top.dut.stream_request
+`define STREAM_REQUEST_IDLE    tb_top.dut.u_packetizer.request_idle
 `define SLOT_CAPTURED          tb_top.dut.u_slot.captured
 `define SLOT_CAPTURED_FALL     tb_top.dut.u_slot.captured_fall
 `define DAC_CLOCK              tb_top.dut.clk_dac

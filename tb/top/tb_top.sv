@@ -752,9 +752,13 @@ module tb_top #(
     void'($value$plusargs("stream_hold_samples=%d", stream_hold_samples));
     wait (stream_hold_at >= 0 && adc_index == stream_hold_at);
     $display("tb_top: timestream held at the MAC from sample %0d", adc_index);
+    // The packetizer keeps its request twice, as the output and as a complement for its own
+    // logic, so the hold forces both into the idle state that the logic can reach.
     force `STREAM_REQUEST = 1'b0;
+    force `STREAM_REQUEST_IDLE = 1'b1;
     #(longint'(FRAME_PS) * stream_hold_samples);
     release `STREAM_REQUEST;
+    release `STREAM_REQUEST_IDLE;
     $display("tb_top: timestream released at sample %0d", adc_index);
   end
 
