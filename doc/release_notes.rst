@@ -1,12 +1,14 @@
 Release notes
 =============
 
-Release 1.2 design
-------------------
+Release 1.2
+-----------
 
-Main holds the design of release 1.2, which is not yet released: it has not been placed and
-routed, and no ``make release`` has run on it. It adds the configuration flash to the 1.1
-image and fixes the findings of the 1.1 review.
+Release 1.2 is the production image at commit f3f7051. It adds the configuration flash to
+release 1.1 at the same clocks, detector count and latency.
+
+Changes since release 1.1
+-------------------------
 
 * A field update over the register port: the primary copy of the image in blocks 0 to 47 of
   the 128 Mbit configuration flash, written page by page with its CRC checked on the board,
@@ -20,21 +22,59 @@ image and fixes the findings of the 1.1 review.
 * The board's MAC, IPv4 address and serial number from the identity block, with the build's
   addresses as the fallback.
 * A reboot that ramps the combs down, waits until they have left the DAC pins and the reply
-  has gone, and then drives PROGRAMN (DR-101).
+  has left the RGMII pins whole, and then drives PROGRAMN (DR-101, DR-105).
 * The host tool ``tools/readout_flash.py``, whose session and flash code is the code that the
-  top-level testbench drives, and ``make flash-image`` for the factory image and the update
-  file.
+  testbenches drive, and which takes a board as back from a reboot only once it answers that
+  no request has run since power-up (DR-106). ``make flash-image`` writes the factory image
+  and the update file.
 * The capture FIFO's read enable off the sdram critical path (DR-87), the DQ output enable in
   each pin's I/O cell with the SDRAM registers checked there on every seed (DR-88), and the
   DQ release shown in Icarus (DR-89).
+* The flash logic's block RAMs share the engine's region, every register beside a unit's
+  multipliers and block RAMs stays in the unit's region, and the control paths that the
+  flash logic had pushed apart are registered: the sequencer step into the flash logic, the
+  decimation ratio and masks, the IRIG-B sample tick, the packetizer's request and the
+  receiver's copy of the MAC address (DR-107). The decimation ratio now counts one dsp cycle
+  after its register write.
 
-It was checked with a Murphi model of the update and settings protocol (four rules added to
-the interface, DR-97 to DR-100), the flash unit testbenches, nine top-level flash cases at 68
-detectors against the model, ``make ci``, and synthesis (2,791 LUTs and 3 EBR for the flash
-logic). It was not checked at full size: no place and route, routed crossing, coverage with
-the flash cases, gate-level smoke test, bitstream or full-size update in simulation exists
-for it yet. The device's own dual boot is taken from the assumptions of `Configuration and
-dual boot <configuration.rst>`_ and cannot be simulated.
+What it was checked with
+------------------------
+
+The release runs are recorded in runs/release-1.2.md. The results below come from one
+``make release`` on a fresh clone of f3f7051, except where an item says otherwise. The run
+did not close: seed 2 stopped in placement at the 90-minute limit, ``timestream_resets``
+failed on its hold stimulus, the gate-level smoke test and the crossing check stopped on
+names, and the flash image stage was stopped when it began to synthesize again. The README
+lists each with its fix.
+
+* ``make ci`` on a fresh clone with an empty HOME: 9 stages passed, ``flash_update`` and the
+  short flash bench among them, and 10 planted faults caught.
+* Place and route on seeds 1 (committed), 2, 3 and 4: every clock met with hold on seeds 1
+  and 4. The committed seed reaches dsp 123.05 MHz, eth 145.82, eth_rx 142.45, sdram 120.90,
+  adc_bit 159.49, dac 108.54 and local 112.97 MHz. Seed 3 misses eth_rx (123.96 MHz), and
+  seed 2 was stopped in placement at the 90-minute limit.
+* The I/O-cell check and the DAC pin walk on every routed seed.
+* The routed crossing check of seed 1: 84 of 84 lines, with the crossing table of the next
+  commit; the release run's own check had stopped on changed cell names.
+* Every top-level case (37) against the bit-exact model in the coverage build, 96.8 % (5,431
+  of 5,610) of the RTL lines hit. ``timestream_resets`` failed 4 of its 62 checks and passes
+  62 of 62 with its hold stimulus fixed; every other case passes.
+* The gate-level smoke test, 63 checks of ``short`` on the netlist of the release's RTL, run
+  with the test's flash clock probe fixed after the release run's own stage stopped on it.
+* The four-state run (51 checks), and 20 unit testbenches and the short cases with
+  ``flash_update`` on random initial values on seeds 2 and 3.
+* The bitstream (1,706,417 bytes), the factory flash image with both copies and its
+  read-back check (27 checks), and the update of the release's own update file through the
+  flash logic with the host tool's code, 8.22 s of board time at the typical flash times and
+  77.40 s at the maximum (29 checks), both made from a copy of the run's build folder.
+* The model's nulling at 68 carriers per module (544 of 544, worst 58.5 dB), the 64 MB
+  snapshot word for word, and 4,882 datagrams/s at decimation 128 at the RGMII pins.
+
+It was not checked with an update of the full size over UDP at the top level, which would
+take hours of Verilator, or on a board. The device's own dual boot is taken from the
+assumptions of `Configuration and dual boot <configuration.rst>`_ and cannot be simulated.
+The change that registers the outputs hold ahead of X45 came after f3f7051 and is not in
+the release's routed image.
 
 Release 1.1
 -----------

@@ -30,15 +30,19 @@ flash image flow are checked by `make flash-image-check`, which runs that flow a
 check on the role memory alone. CI ends with one `N passed, N failed` line.
 
 The runs outside CI are make targets: `make tb-long` (the other top-level cases),
-`make tb-release` (a field update at the full size of the release bitstream), `make rates`
+`make tb-release` (a field update at the full size over UDP at the top level, not yet run to its
+end), `make flash-full` (the full-size update through the flash logic; give
+`FLASH_UPDATE=build/flash-image/update.bin` for the release's own file), `make rates`
 (the snapshot path over all 64 MB, and the timestream and readback rates at the RGMII pins), `make model-nulling`, `make model` (the Murphi models), `make ooc UNIT=<module>`,
 `make pnr SEED=<n>`, `make crossings SEED=<n>`, `make flash-image` (the factory flash image
 and the update file from the committed seed), `make coverage`, `make fourstate`,
 `make random-init` and `make release`, which runs place and route on four seeds, random
 initial values on two more seeds, coverage, the gate-level smoke test, the four-state run and
 the rates (the model's nulling, the 64 MB snapshot and the network rates) side by side, then
-the seed table with every check of every seed's stage, the routed crossings, the bitstream
-and the flash image.
+the seed table with every check of every seed's stage, the routed crossings, the bitstream,
+the flash image and the full-size update through the flash logic. `tb/top/sim_board.py` runs
+the simulated board that the host tool can reach on a loopback address (user guide, section
+"Trying the tool on the simulated board").
 
 `make release` refuses to start unless Yosys, nextpnr-ecp5, ecppack, ecpbram, ecpmulti,
 ecpunpack, Verilator with
@@ -57,42 +61,57 @@ commit it was built from and whether the tree was clean, readable at register
 
 ## Status
 
-### Release 1.2 design (configuration flash)
+### Release 1.2
 
-Main holds the design of release 1.2 on top of release 1.1: field update over the register
-port with a golden image that the network cannot change, the tuning saved to the
-configuration flash and restored at power-up with no host action, and each board's MAC and
-IPv4 address from its flash (`doc/field_update.rst`, `doc/configuration.rst`, and the
-interface, section "Configuration flash"). The review findings of release 1.1 are fixed
-(DR-87 to DR-91). Release 1.2 has not been closed at full size: no `make release` has run on
-the flash design, so every figure of the 1.1 table below that names `runs/release-1.1.md`
-is still a figure of release 1.1, and no place and route, routed crossing, coverage,
-gate-level or bitstream figure exists for the flash design yet. The figures of this table
-come from the commits named in their run records. `make ci` passes on a fresh clone of
-2e2e3b4 with an empty HOME (9 passed, 0 failed, about 11 minutes), with the flash update
-case in its short set and the flash faults among its planted faults.
+Release 1.2 is commit f3f7051: release 1.1 with the configuration flash (field update over
+the register port with a golden image that the network cannot change, the tuning saved to
+the flash and restored at power-up, each board's MAC and IPv4 address from its flash) and
+the fixes of the 1.1 review. `make release` ran on a fresh clone of f3f7051 with an empty
+build folder on a 15-core, 48 GB machine of the `chip` kind (`runs/release-1.2.md`). It did
+not close: seed 2 was stopped in placement at the 90-minute limit, so the seed table's rule
+of four reported seeds fails although the committed seed and seed 4 meet every clock; seed 3
+misses eth_rx by 0.8 %; `timestream_resets` fails 4 checks on a stimulus that the new
+packetizer does not follow; the gate-level smoke test and the crossing check stopped on
+names that the flash logic changed; and the run was stopped in its flash image stage, which
+had begun to synthesize again (`flow/release.sh` wrote the crossing figures into the clock
+plan first, which marks the tree changed). The stimulus, the smoke test, the crossing table
+and the order of the release stages were fixed in later commits, with no change to the
+release's RTL, and run again on the release's RTL, netlist and routed design as the table
+says. The flash image and the full-size update were made from a copy of the release run's
+synthesis and seed 1. `make ci` passes on a fresh clone of f3f7051 with an empty HOME (9
+passed, 0 failed, 14 minutes beside the first release run). The only RTL change after
+f3f7051 registers the outputs hold ahead of X45; it has not been placed and routed.
 
 | Requirement or capability | Status | Figure | Run |
 |---|---|---|---|
-| Field update over UDP, checked by CRC, rebooted into and confirmed (R13) | met in simulation at a short size | a 1,280-byte stand-in image with 5 requests and 6 replies lost, 3 duplicated and 4 reordered, the board's CRC equal to the file's, rebooted into and confirmed (`flash_update`, 96 checks, in every `make ci`) | `runs/tb-top-flash-cases.md` |
-| Update of the full 1.64 MB release bitstream in simulation | not run | `make tb-release` holds the case; it needs about 14 M simulated samples in its second run, hours of Verilator | `runs/tb-top-flash-host.md` |
-| Update time of 1.64 MB under 60 s at typical figures, one request in flight | met by the budget | 21.5 s at the assumed typical figures (page request 42.5 us on the board, measured; 0.2 ms host turnaround, assumed), 85.2 s at the maximum figures | `doc/timing_budgets.rst` ("Field update") |
-| Golden image never written from the network, jump in the top block | met in simulation and in the flow | every program and erase at both edges of every region done or refused as the map says (`flash_map`); the flash image check reads the jump, both role words and the header back from the built files on the stand-in design | `runs/tb-top-flash-cases.md`, `runs/flash-image-first.md` |
-| Unconfirmed primary erases its first block and comes back on the golden image (R14, R15) | met in simulation | unconfirmed primary erases its first block and comes back golden with reason 3, a confirmed one keeps running, the golden never erases (`flash_confirm`, 135 checks) | `runs/tb-top-flash-cases.md` |
-| Power loss in a program, an erase and a save (R13, R16) | met in simulation | golden copy after a cut program and erase, older copy after a cut save, then a second update (`flash_power_loss`, 217 checks) | `runs/tb-top-flash-cases.md` |
-| Settings restored before the first ramp, DAC words equal to the model (R17) | met in simulation | copy A restored with no host write, DAC words equal to the model's, first ramp 9.6 ms after power-up with the scaled 100 us good time (13.8 ms with copy A corrupt), every restored write before it (`flash_restore`, 168 checks) | `runs/tb-top-flash-cases.md` |
-| Board identity from the flash, one image for every board | met in simulation | two identities answered with their own MAC and address from one image, blank and corrupt ones on the build's addresses and flagged (`flash_identity`, 209 checks) | `runs/tb-top-flash-cases.md` |
-| Reboot: reply first, combs off the pins, then PROGRAMN (R17) | met in simulation | reply sent first, DAC buses at midscale for 2,749 samples, PROGRAMN 0.1 us after the later of the two; golden reasons 3 and 4 (`flash_reboot`, 88 checks) | `runs/tb-top-flash-cases.md` |
-| Resets during flash commands | met in simulation | eth, sdram and dsp resets during flash commands with the outcomes of the interface (`flash_resets`, 44 checks) | `runs/tb-top-flash-cases.md` |
-| Flash protocol model-checked | met | 27 of 27 Murphi configurations of `make model`, 12 of them the flash model, 510 s; four rules the interface lacked, now stated and tested (DR-97 to DR-100) | `doc/specification.rst` ("Model checking") |
-| Flash logic under 3,000 LUTs and 4 EBR | met in synthesis | 2,791 LUTs, 1,699 FF, 3 EBR; whole design 51,088 LUTs | `runs/ooc-flash-shared-crc.md` |
-| Flash logic a third faster than 125 MHz out of context | met, thin | flash_top 174.58 MHz on seed 1 and 169.75 MHz on seed 2 against 166.67 MHz | `runs/ooc-flash-shared-crc.md` |
-| sdram margin of 5 % on every seed (finding of the 1.1 review) | met on the design before the flash | sdram 8.2 % or more on all four seeds, but eth keeps 1.0 % on seed 4 | `runs/pnr-capture-read-enable.md` |
-| DQ output enable in the I/O cells, SDRAM registers checked in their I/O cells | met on the design before the flash | 32 release registers in their pins' IOLOGIC, 196 of 196 SDRAM pins checked on every seed; smallest SDRAM margin now the read hold, 1.82 ns | `runs/pnr-capture-read-enable.md`, `doc/timing_budgets.rst` |
-| DQ released on a clk_sdram edge by an sdram reset in a write burst | met in Icarus | high impedance on the third edge, 26.7 ns after the reset, never partly driven | `runs/fourstate-sdram-release.md` |
-| Fault-response times measured again at 68 detectors | met in simulation | midscale 0.24 us after a sample-clock stop, combs at zero 615.2 us after a reference loss, on the design before the flash | `runs/tb-top-fault-response.md` |
-| Every uncovered line reached, removed or given its reason | done on the design before the flash | 96.8 % (4,168 of 4,305 lines), 137 lines in twelve groups with their reasons | `runs/coverage.md` |
-| Four-state run watching the flash chip select and PROGRAMN | met | 51 of 51 checks | `runs/tb-top-flash-host.md` |
+| Every clock met with hold on the committed seed and one other of four, all four reported, no allow-fail option | not met (seed 2 not reported) | committed seed 1: dsp 123.05 (2.5 %), eth 145.82 (16.7 %), eth_rx 142.45 (14.0 %), sdram 120.90 (20.9 %), adc_bit 159.49 (13.9 %), dac 108.54, local 112.97 MHz; seed 4 meets every clock (dsp 128.42, eth 130.63, eth_rx 147.36, sdram 123.92 MHz); seed 3 misses eth_rx (123.96 MHz, -0.8 %); seed 2 stopped in placement at the limit; 0 hold violations on the routed seeds | `runs/release-1.2.md` |
+| DAC, ADC and SDRAM registers in their I/O cells | met | checked on every routed seed (seeds 1, 3, 4), 196 of 196 SDRAM pins among them | `runs/release-1.2.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met after a table fix | 84 of 84 lines on seed 1 of f3f7051 with the crossing table of 8e25234; the release run's own check found X20, X44 and X45 under cell names that synthesis had changed and the flash MISO unlisted (39 problems) | `doc/clocks_resets.rst`, `runs/release-1.2.md` |
+| 90 % line coverage from the testbench | met, with one case failing | 96.8 % (5,431 of 5,610 lines) over all 37 top-level cases at 68 detectors; `timestream_resets` fails 4 of its 62 checks in the release run and passes 62 of 62 on the release's RTL with its hold stimulus fixed (65f27ee), every other case passes; the flash logic 93.5 to 100 % by file | `runs/release-1.2.md` |
+| Gate-level smoke test on the synthesized netlist | met after a test fix | 63 of 63 checks of `short` on the netlist of the release's RTL, every DAC word, the latency and every datagram equal to the model; the release run's own stage stopped on the flash clock probe, fixed in the test at fce7b48 and 8e24e83 | `runs/release-1.2.md` |
+| No unknown control output after reset (four-state run in Icarus) | met | 51 of 51 checks, flash chip select, HOLD, WP and PROGRAMN among the watched outputs | `runs/release-1.2.md` |
+| Unit testbenches and the short cases with random initial values | met | 20 unit testbenches and `short`, `short_64`, `sdram_reset` and `flash_update` on seeds 2 and 3 (seed 5 in CI) | `runs/release-1.2.md` |
+| Bitstream packs | met | 1,706,417 bytes compressed, committed seed, ecppack 1.4-12-ge821bcb (not committed) | `runs/release-1.2.md` |
+| Factory flash image and update file of the routed design | met (copy of the build folder) | primary and golden copies differing in block RAM 174 only, jump to 0x340000, header with build word f3f70510 and CRC 212be844 over 1,706,673 bytes, 27 checks of the read-back | `runs/release-1.2.md` |
+| Field update of the release's own update file in simulation (R13, R14) | met through the flash logic | 6,667 pages, 28 block erases, board CRC equal to the file's, reboot, primary with reason 2, confirm with the CRC of the full slot, every byte read back; 8.22 s of board time at the typical flash times, 77.40 s at the maximum, 29 checks (from a copy of the release's build folder) | `runs/release-1.2.md`, `runs/flash-full-size.md` |
+| Field update over UDP, checked by CRC, rebooted into and confirmed | met in simulation at a short size | a 1,280-byte stand-in image with requests and replies lost, duplicated and reordered (`flash_update`, 96 checks, in every `make ci`); the same with the sample clock stopped (`flash_update_stopped`, 48 checks) | `runs/release-1.2.md` |
+| Update time of 1.64 MB under 60 s at typical figures, one request in flight | met by the budget | 22.1 s at the typical flash times, 90.0 s at the maximum, from the measured flash side and page request and an assumed 0.2 ms host turnaround | `doc/timing_budgets.rst` ("Field update") |
+| Update of the full size over UDP at the top level | not run | about 2.5 s of board time at about 100 us of board time per second of wall time | known issues |
+| Time from power-up to the first ramp with restored settings | measured in simulation | 9,622 us with copy A, 13,821 us with copy A corrupt, 8,739 us with both corrupt, with the 100 us scaled good time; every restored write before the ramp | `runs/release-1.2.md` (coverage stage) |
+| Golden image never written from the network, unconfirmed primary erased, power loss, identity, reboot, resets during commands | met in simulation | every flash case passes at 68 detectors in the coverage stage: `flash_map` 96, `flash_confirm` 135, `flash_power_loss` 217, `flash_identity` 209, `flash_reboot` 88, `flash_resets` 44, `flash_restore` 168, `flash_transport` 40 checks | `runs/release-1.2.md` |
+| The user guide tried with the host tool against the simulated board | done | every step of "Field update, saved settings and identity" and "Programming a new board"; two faults of the tool found and fixed (DR-106) | `runs/user-guide-trial.md` |
+| Timestream at decimation 128 and snapshot readback at the RGMII pins | measured | 4,882 datagrams/s, 24.76 Mbit/s; readback 8.91 M words/s (35.6 MB/s) | `runs/release-1.2.md` (rates stage) |
+| Snapshots of up to four modules at 160 MB/s, 0.4 s in 64 MB | met in simulation | 16,777,216 words compared, 0 wrong, 419.5 ms, largest refresh gap 12.81 us | `runs/release-1.2.md` (rates stage) |
+| Every carrier nulled by 40 dB at steady state | met in the model | 544 of 544 at 68 detectors, worst 58.5 dB, median 81.4 dB; carrier bank spur 64.0 dB below the carrier | `runs/release-1.2.md` (rates stage) |
+| Combs at zero within 1 ms of a reference loss, DAC outputs at midscale within 1 ms of a sample-clock stop | met in simulation | 615.2 us after a reference loss, 0.24 us after a sample-clock stop | `runs/release-1.2.md` (coverage stage) |
+| Latency at or under 2,400 samples, identical in every module after every reset | met in simulation | 2,285 samples in every module in each of the 58 runs of the coverage stage that compare against the model, across resets, clock stops, a reference loss, DCO phases and reboots | `runs/release-1.2.md` (coverage stage) |
+| Flash protocol model-checked | met | 27 of 27 Murphi configurations, 12 of them the flash model | `doc/specification.rst` ("Model checking") |
+| Every port with its pin and I/O standard | met | 239 port bits including the six of bank 8, checked by `make check-pins` in CI | `doc/pins.rst` |
+| A timing budget for each external interface, assumed figures marked | met | the 1.1 budgets and the SPI flash interface, its USRMCLK delay and flash figures marked assumed | `doc/timing_budgets.rst` |
+
+Utilization of the committed seed after place and route: 55,242 logic cells (66.0 %), 64,590
+flip-flops (77.2 %), 184 of 208 block RAMs (88.5 %), 121 of 156 multipliers (77.6 %), 239 of
+365 I/O.
 
 ### Release 1.1
 
@@ -143,17 +162,35 @@ memory table and `flow/units.csv`.
 
 ## Known issues
 
-- Release 1.2 is not closed at full size. The flash design has not been placed and routed,
-  so its clock figures, routed crossings (X44 to X46 among them), coverage with the flash
-  cases, gate-level smoke test, random initial values on seeds other than 5 and bitstream do
-  not exist yet, and the flash image has been built and checked only
-  on a stand-in design holding the role memory.
-- In the place and route of the design before the flash (4735e2d), with the capture FIFO
-  fix, sdram keeps 8.2 % or more on every seed, but eth keeps 1.0 % on seed 4 on a
-  start-sequencer path in `rtl/control` and dsp keeps 7.5 % on seed 1 on the decimator's
-  frame end, which is not registered. The aim of 5 % on every clock therefore holds on
-  seeds 2 and 3 only. Neither path was changed by the fix, and the placement of every seed
-  changes with any change of RTL.
+- Place and route of release 1.2 meets every clock on the committed seed and on seed 4 only.
+  Seed 3 misses eth_rx by 0.8 % (123.96 MHz) on the destination compare, from the address
+  copy through the byte select to the receive enables. Seed 2 was still in the static
+  placer's strict legalisation when the 90-minute limit stopped it; the same stall was seen
+  on seed 4 of the first flash placement and on seeds 4 and 6 of the second, and its cause
+  was not established. The committed seed keeps 2.5 % on dsp, where release 1.1 kept 10.9 %:
+  the flash logic adds 3,400 logic cells and three block RAMs, and the dsp worst paths of
+  every seed are single registers far from their unit (`runs/pnr-flash-first.md` to
+  `runs/pnr-flash-run2.md`).
+- In release 1.2 (f3f7051) the outputs hold reaches its synchronizer to local (X45) through
+  one LUT, the OR of the boot engine's hold and the restore's. Each source is a register and
+  the hold is a level, but the synchronizer's input is not a register. Later commits register
+  the OR; that change has passed lint and the flash reboot and restore cases (256 checks),
+  and has not been placed and routed.
+- The release run's crossing check and gate-level smoke test failed on names: the crossing
+  table named cells that synthesis had merged or renamed (X20, X44, X45) and lacked the flash
+  MISO, and the smoke test could not probe the flash clock, which leaves through USRMCLK.
+  Both were fixed in later commits without an RTL change and run again on the release's own
+  routed design and netlist, outside the `make release` that made the other figures.
+- `timestream_resets` failed 4 checks in the release run. It holds the stream by forcing
+  the packetizer's request low, and since 4f90dd9 the packetizer keeps that request twice
+  (an output for the MAC and a complement for its own logic), so the force left the two
+  apart, a state the logic cannot reach. With both copies forced into their idle state
+  (65f27ee) the case passes 62 of 62 on the release's RTL. No case holds the stream at the
+  MAC itself.
+- The release's flash image and full-size update were made in a clone of f3f7051 from copies
+  of the release run's synthesis and seed 1, before its crossing check, because the run's own
+  stage started to synthesize again after that check had written into the clock plan.
+  `flow/release.sh` now runs the crossing check last.
 - nextpnr does not report the path inside MULT18X18D from its input registers to its output
   register, which the engine's multipliers now use. That path rests on the array delay that
   the Trellis database gives (3.07 ns) against the 8.33 ns dsp period (DR-85).
@@ -197,19 +234,20 @@ memory table and `flow/units.csv`.
 - The four-state run takes 10 to 40 minutes in Icarus, so it runs in `make release` and not
   in CI. The Icarus runs start at X, and the C++ harnesses of `tb/unit/engine` and
   `tb/unit/sample_path` start at zero, not at random values.
-- 137 RTL lines stay uncovered by the top-level cases of the design before the flash, each
-  with its reason in `runs/coverage.md`. 44 of them are `return` statements of the rounding
-  functions, which Verilator does not count, so coverage cannot show whether their
-  saturating arms were reached. Coverage has not been run with the flash cases.
+- 179 RTL lines stay uncovered by the 37 top-level cases of release 1.2. `runs/coverage.md`
+  gives the reason of each of the 137 lines of the design before the flash; the lines added
+  with the flash logic (17 of the register block, 14 of the boot engine, 9 of the settings
+  engine and 2 of the access layer among them) have not each been given a reason. 44 of the
+  older lines are `return` statements of the rounding functions, which Verilator does not
+  count, so coverage cannot show whether their saturating arms were reached.
 - The engine plant's planted fault "integrator sum one bit short" is equivalent: the sum
   never reaches its top bit in the plant's range, so no test can catch it, and it is listed
   as missed. The Python timestream model's planted faults have no script;
   `tb/unit/timestream/planted_faults.py` plants 14 faults in the RTL unit.
-- `flow/release.sh` waits on its stages without a time-out of its own; each stage's tools
-  have their own (the testbench runs) or none (nextpnr).
-- The two fault-response times (615.2 us, 0.24 us) were measured again at 68 detectors on
-  the design before the flash (`runs/tb-top-fault-response.md`) and must be measured again
-  on the release commit.
+- `flow/release.sh` stops a seed's place and route after 90 minutes (`PNR_TIMEOUT`) and waits
+  on its other stages without a limit of its own; the testbench runs have their own. The
+  coverage stage took most of the run, because the flash cases run up to 40 minutes each
+  with line coverage.
 - The MAC, bridge, timestream and snapshot units together take about 7,100 LUTs against the
   6,500 of the requirements' estimate for them, and the Ethernet unit grew from 4,152 to
   4,599 LUTs with the flash port, the engine operations and the run-time addresses.
@@ -231,8 +269,17 @@ memory table and `flow/units.csv`.
   to the golden copy (worked from the bitstream sizes, not measured).
 - The top-level testbench scales the good time to 100 us and the flash's program and erase
   times down (page 20 us, sector 60 us, block 120 us), so the simulated time from power-up to
-  the first ramp and the update times are not board figures. The full-size update case of
-  `make tb-release` has not been run; it needs hours of Verilator.
+  the first ramp and the update times are not board figures.
+- The full-size update has not run over UDP at the top level. `make tb-release` holds it as
+  one pass with the sample clock stopped, but the top level simulates about 100 us of board
+  time per second of wall time (most of it in Verilator's scheduling of the testbench, not
+  in the design), and the update needs about 2.5 s of board time. The full size runs through
+  the flash logic alone (`make flash-full`), where the bridge's protocol, the network and the
+  host's turnaround are left out, the sample path is a model of the ramp and the reply, and
+  the settings restore reads blank copies; the top-level cases run those parts with small
+  images.
+- The flash logic's boot engine checks a new slot at power-up by its header, confirmation
+  word and first word only. The CRC of the whole slot is checked by the host's confirm.
 - The PHY reset also waits for the identity to be read, so a board without a working flash
   brings its PHY out of reset only after the 4 s busy time-out.
 - A blank or corrupt identity leaves a board on the build's addresses, so two such boards on
