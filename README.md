@@ -105,7 +105,7 @@ f3f7051 registers the outputs hold ahead of X45; it has not been placed and rout
 | Every carrier nulled by 40 dB at steady state | met in the model | 544 of 544 at 68 detectors, worst 58.5 dB, median 81.4 dB; carrier bank spur 64.0 dB below the carrier | `runs/release-1.2.md` (rates stage) |
 | Combs at zero within 1 ms of a reference loss, DAC outputs at midscale within 1 ms of a sample-clock stop | met in simulation | 615.2 us after a reference loss, 0.24 us after a sample-clock stop | `runs/release-1.2.md` (coverage stage) |
 | Latency at or under 2,400 samples, identical in every module after every reset | met in simulation | 2,285 samples in every module in each of the 58 runs of the coverage stage that compare against the model, across resets, clock stops, a reference loss, DCO phases and reboots | `runs/release-1.2.md` (coverage stage) |
-| Flash protocol model-checked | met | 27 of 27 Murphi configurations, 12 of them the flash model | `doc/specification.rst` ("Model checking") |
+| Flash protocol model-checked | met at 2e2e3b4 | 27 of 27 Murphi configurations, 12 of them the flash model; the models have not changed since, and `make model` was not run on f3f7051 | `doc/specification.rst` ("Model checking") |
 | Every port with its pin and I/O standard | met | 239 port bits including the six of bank 8, checked by `make check-pins` in CI | `doc/pins.rst` |
 | A timing budget for each external interface, assumed figures marked | met | the 1.1 budgets and the SPI flash interface, its USRMCLK delay and flash figures marked assumed | `doc/timing_budgets.rst` |
 
