@@ -79,7 +79,8 @@ and the order of the release stages were fixed in later commits, with no change 
 release's RTL, and run again on the release's RTL, netlist and routed design as the table
 says. The flash image and the full-size update were made from a copy of the release run's
 synthesis and seed 1. `make ci` passes on a fresh clone of f3f7051 with an empty HOME (9
-passed, 0 failed, 14 minutes beside the first release run). The only RTL change after
+passed, 0 failed, 14 minutes beside the first release run), and on a fresh clone of 58744ed
+(9 passed, 0 failed, 13 minutes). The only RTL change after
 f3f7051 registers the outputs hold ahead of X45; it has not been placed and routed.
 
 | Requirement or capability | Status | Figure | Run |
