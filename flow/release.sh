@@ -88,6 +88,31 @@ run_stage rates bash -c 'make --no-print-directory model-nulling && make --no-pr
 # four-state run after reset in Icarus, with the outputs checked against the release netlist too
 run_stage fourstate make --no-print-directory fourstate FOURSTATE_NETLIST="$BUILD/synth/$TOP.json"
 
+# The factory flash image of the committed seed, with both copies read back, and the field
+# update of the release's own update file through the flash logic at the typical and maximum
+# flash times. They start once the committed seed has ended, so that make finds its place and
+# route up to date, and run beside the coverage.
+flash_stages() {
+  while [ ! -s "$OUT/pnr_seed$committed.status" ]; do
+    sleep 20
+  done
+  # make would place and route a failed seed again, so the flash stages do not run after one
+  if [ "$(cat "$OUT/pnr_seed$committed.status")" != 0 ]; then
+    echo "release: flash image and full-size update not run, seed $committed failed"
+    echo "not run, seed $committed failed" >"$OUT/flash_image.log"
+    echo "not run, seed $committed failed" >"$OUT/flash_full.log"
+    echo 1 | tee "$OUT/flash_image.status" >"$OUT/flash_full.status"
+    return
+  fi
+  echo "release: flash image started"
+  make --no-print-directory flash-image >"$OUT/flash_image.log" 2>&1
+  echo $? >"$OUT/flash_image.status"
+  echo "release: full-size update started"
+  make --no-print-directory flash-full FLASH_UPDATE="$BUILD/flash-image/update.bin" >"$OUT/flash_full.log" 2>&1
+  echo $? >"$OUT/flash_full.status"
+}
+flash_stages &
+
 wait
 echo "release: every stage ended after $(( ($(date +%s) - started) / 60 )) minutes"
 
@@ -132,17 +157,13 @@ else
   result bitstream 1
 fi
 
-# factory flash image of the committed seed, with both copies read back
-echo "release: flash image"
-make --no-print-directory flash-image >"$OUT/flash_image.log" 2>&1
-result "flash image" $?
+# the flash image and the full-size update, whose log ended with the other stages
+for stage in flash_image flash_full; do
+  status=$(cat "$OUT/$stage.status" 2>/dev/null || echo missing)
+  echo "release: $stage ended with status $status"
+  result "$stage" "$status"
+done
 grep -E "FAILED|check_flash_image: [0-9]+ failed" "$OUT/flash_image.log"
-
-# the field update of the release's own update file through the flash logic, at the typical
-# and maximum flash times
-echo "release: full-size update"
-make --no-print-directory flash-full FLASH_UPDATE="$BUILD/flash-image/update.bin" >"$OUT/flash_full.log" 2>&1
-result "full-size update" $?
 grep -E "FAIL|[0-9]+ passed, [0-9]+ failed" "$OUT/flash_full.log" | tail -5
 
 # Every clock crossing of the committed seed, with its figures written into the clock plan.

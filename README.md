@@ -38,9 +38,10 @@ end), `make flash-full` (the full-size update through the flash logic; give
 and the update file from the committed seed), `make coverage`, `make fourstate`,
 `make random-init` and `make release`, which runs place and route on four seeds, random
 initial values on two more seeds, coverage, the gate-level smoke test, the four-state run and
-the rates (the model's nulling, the 64 MB snapshot and the network rates) side by side, then
-the seed table with every check of every seed's stage, the routed crossings, the bitstream,
-the flash image and the full-size update through the flash logic. `tb/top/sim_board.py` runs
+the rates (the model's nulling, the 64 MB snapshot and the network rates) side by side, with
+the flash image and the full-size update through the flash logic started once the committed
+seed has ended, then the seed table with every check of every seed's stage, the bitstream
+and the routed crossings. `tb/top/sim_board.py` runs
 the simulated board that the host tool can reach on a loopback address (user guide, section
 "Trying the tool on the simulated board").
 
