@@ -31,6 +31,11 @@ module spi_flash #(
   longint loss_low = 0;
   longint loss_high = BYTES - 1;
   longint loss_percent = 50;
+  string  slow_kind = "";
+  longint slow_count = 1;
+  longint slow_low = 0;
+  longint slow_high = BYTES - 1;
+  longint slow_ps = 0;
   int     log_file = 0;
 
   logic [7:0] memory [BYTES];
@@ -96,6 +101,11 @@ module spi_flash #(
     void'($value$plusargs("flash_loss_low=%h", loss_low));
     void'($value$plusargs("flash_loss_high=%h", loss_high));
     void'($value$plusargs("flash_loss_percent=%d", loss_percent));
+    void'($value$plusargs("flash_slow=%s", slow_kind));
+    void'($value$plusargs("flash_slow_count=%d", slow_count));
+    void'($value$plusargs("flash_slow_low=%h", slow_low));
+    void'($value$plusargs("flash_slow_high=%h", slow_high));
+    void'($value$plusargs("flash_slow_ps=%d", slow_ps));
     if (log_path != "") log_file = $fopen(log_path, "w");
 
     // load the contents left by the last run
@@ -137,6 +147,7 @@ module spi_flash #(
   longint       operation_ps = 0;
   byte unsigned operation_data [$];
   longint       matching_operations = 0;
+  longint       slow_operations = 0;
 
   function automatic logic [7:0] status_byte();
     return {6'b0, write_enabled, write_in_progress};
@@ -164,6 +175,18 @@ module spi_flash #(
     operation_address = address;
     operation_started = $time;
     operation_ps = duration;
+
+    // A worn part takes longer than its maximum time on the chosen operation, and stays busy.
+    if (slow_kind != "" && (slow_kind == kind || (slow_kind == "erase" && kind != "program"))
+        && address >= slow_low && address <= slow_high) begin
+      slow_operations++;
+      if (slow_operations == slow_count) begin
+        duration = slow_ps;
+        operation_ps = duration;
+        note($sformatf("slow %s %06x %0d", kind, address, duration));
+        $display("spi_flash: %s at %06x takes %0d ps", kind, address, duration);
+      end
+    end
 
     // power loss at the chosen point of the chosen operation
     lose = 1'b0;
