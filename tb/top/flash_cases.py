@@ -511,6 +511,67 @@ def host_map(context):
     state = context.flash.status()
     context.check(state["error"] and state["code"] == 1 and state["command"] == flash_client.ERASE_SECTOR,
                   f"status after the refusal {state['word']:03x}: done, error, code 1, command 3")
+    check_refusals(context)
+
+
+def check_refusals(context):
+    """Operand writes during a command, unknown codes, a confirm on the golden image, read-only
+    registers and a CRC of no bytes."""
+    flash = context.flash
+    session = context.session
+    golden = flash_image.slot_bytes(context.images["golden"], flash_image.GOLDEN_END - GOLDEN)
+
+    # write the operands and a command while a CRC of 1 KB runs
+    reply = session.request([host.write(flash_client.ADDRESS, GOLDEN), host.write(flash_client.LENGTH, 1024),
+                             host.write(flash_client.COMMAND, flash_client.CRC_COMMAND)])
+    context.check(reply.statuses() == [host.DONE] * 3, f"CRC of 1 KB started ({reply.statuses()})")
+    reply = session.request([host.write(flash_client.BUFFER, 0x5A5A5A5A), host.write(flash_client.ADDRESS, 0x000100),
+                             host.write(flash_client.LENGTH, 8), host.write(flash_client.COMMAND, flash_client.READ_PAGE),
+                             host.read(flash_client.STATUS)])
+    statuses = reply.statuses()
+    context.check(statuses[:4] == [host.BUSY] * 4 and reply.operations[4].data & 1,
+                  f"page buffer, address, length and command written during the CRC: statuses {statuses[:4]}, "
+                  f"status word {reply.operations[4].data:03x}, 3 and busy expected")
+    state = flash.wait_idle()
+    found, address, length = session.read_words([flash_client.CRC, flash_client.ADDRESS, flash_client.LENGTH])
+    expected = flash_client.crc32(golden[:1024])
+    context.check(not state["error"] and found == expected and address == GOLDEN and length == 1024,
+                  f"CRC {found:08x} of {length} bytes from {address:06x} after the refused writes, "
+                  f"{expected:08x} of 1024 bytes from {GOLDEN:06x} expected")
+
+    # a CRC of no bytes
+    found = flash.crc(GOLDEN, 0)
+    state = flash.status()
+    context.check(found == 0 and state["command"] == flash_client.CRC_COMMAND and not state["error"],
+                  f"CRC of 0 bytes: register {found:08x}, status {state['word']:03x}, 00000000 and done expected")
+
+    # unknown codes
+    for code in (0, 9, 15):
+        reply = session.request([host.write(flash_client.COMMAND, code), host.read(flash_client.STATUS)])
+        word = reply.operations[1].data
+        context.check(reply.statuses()[0] == host.READ_ONLY and word & 0x6 == 0x6 and word >> 8 & 15 == 2
+                      and word >> 4 & 15 == code,
+                      f"command code {code}: status {reply.statuses()[0]}, status word {word:03x}, "
+                      f"2 and done with error 2 expected")
+
+    # a confirm on the golden image
+    try:
+        flash.confirm()
+        context.check(False, "confirm on the golden image done")
+    except Refused as error:
+        context.check(error.status == host.READ_ONLY and error.error == 5,
+                      f"confirm on the golden image refused with status {error.status}, error {error.error}, "
+                      f"2 and 5 expected")
+
+    # writes to the read-only registers
+    before = session.read_words([flash_client.IMAGE, flash_client.SETTINGS_STATUS, flash_client.SIGNATURE])
+    reply = session.request([host.write(address, 0) for address in
+                             (flash_client.STATUS, flash_client.CRC, flash_client.IMAGE, flash_client.SETTINGS_STATUS,
+                              flash_client.SIGNATURE)])
+    after = session.read_words([flash_client.IMAGE, flash_client.SETTINGS_STATUS, flash_client.SIGNATURE])
+    context.check(reply.statuses() == [host.READ_ONLY] * 5 and before == after,
+                  f"writes to status, CRC, image, settings status and signature: statuses {reply.statuses()}, "
+                  f"2 and values unchanged expected")
 
 
 def host_confirm_timeout(context):
@@ -539,10 +600,24 @@ def host_confirmed_stays(context):
     context.connect()
     values = board_is(context, "primary", 2, "primary after the update")
     context.flash.confirm()
+
+    # a second confirm finds the word programmed
+    state = context.flash.confirm()
+    context.check(state["command"] == flash_client.CONFIRM and not state["error"],
+                  f"second confirm: status {state['word']:03x}, done without error expected")
     context.link.wait(3.5e-3)
     values = context.flash.board()
     context.check(values["role"] == "primary" and values["confirmed"] and not values["timer"],
                   f"confirmed primary still runs after the confirmation time ({values['image']:03x})")
+
+    # a confirm without a valid header programs nothing
+    context.flash.erase_sector(HEADER)
+    try:
+        context.flash.confirm()
+        context.check(False, "confirm with the header block erased done")
+    except Refused as error:
+        context.check(error.status == host.DONE and error.error == 6,
+                      f"confirm with the header block erased ended with error {error.error}, 6 expected")
 
 
 def host_table_save(context):
@@ -573,6 +648,8 @@ def corrupt_copy(context, name):
 def host_restore_check(context):
     """Power-up with saved settings: no table write, only reads once the restore is done."""
     context.connect()
+    if context.run.get("restore_resets"):
+        restore_resets(context)
     done = context.wait_restore()
     values = context.flash.board()
     restored = context.run.get("restored", 1)
@@ -592,6 +669,82 @@ def host_restore_check(context):
                       f"(settings status {values['settings']:02x}, sequence {values['sequence']})")
     for corrupt in context.run.get("corrupt", []):
         corrupt_copy(context, corrupt)
+
+
+def field_mask(address):
+    return (0xFFFFFFFF, 0x3FFFF, 0x3FFFF, 0xFFFF, 1)[address & 7] if address < 0x2000 else 0xFFFFFFFF
+
+
+def first_entry(table, module):
+    """The first detector entry of a module whose saved value differs from its reset value."""
+    return next(address for address, value in table
+                if address >> 10 == module and address < 0x2000 and value & field_mask(address))
+
+
+def restore_reaches(context, address, limit=2000):
+    """Poll a table word until the restore has written its saved value, while restore done is low."""
+    table = dict(context.state["table"])
+    mask = field_mask(address)
+    for _ in range(limit):
+        reply = context.session.request([host.read(address), host.read(flash_client.SETTINGS_STATUS)])
+        word, settings = reply.operations[0].data, reply.operations[1].data
+        if settings & 0x10:
+            return False
+        if reply.statuses() == [host.DONE, host.DONE] and (word ^ table[address]) & mask == 0:
+            return True
+        context.link.wait(10e-6)
+    return False
+
+
+def restore_resets(context):
+    """A save and a settings erase before restore done, an eth reset once the restore writes,
+    and an sdram reset ahead of its snapshot values."""
+    link = context.link
+
+    # a save and an erase of settings B while the restore runs
+    reply = context.session.request([host.read(flash_client.SETTINGS_STATUS),
+                                     host.write(flash_client.COMMAND, flash_client.SAVE),
+                                     host.write(flash_client.ADDRESS, SETTINGS_B + 0xF000),
+                                     host.write(flash_client.COMMAND, flash_client.ERASE_SECTOR),
+                                     host.read(flash_client.STATUS)])
+    statuses = reply.statuses()
+    settings, word = reply.operations[0].data, reply.operations[4].data
+    context.check(not settings & 0x10 and statuses == [host.DONE, host.BUSY, host.DONE, host.BUSY, host.DONE]
+                  and not word & 1,
+                  f"save and settings B erase before restore done (settings status {settings:02x}): statuses "
+                  f"{statuses}, status word {word:03x}, both refused with status 3 and no command running expected")
+    first = first_entry(context.state["table"], 0)
+    reached = restore_reaches(context, first)
+    context.check(reached, f"restore wrote table word {first:04x} and is not done")
+    if not reached:
+        return
+    link.event(0)
+    link.wait(200e-6)
+    context.connect()
+    values = context.flash.board()
+    context.check(not values["settings"] & 0x10, f"restore not done after the eth reset "
+                  f"(settings status {values['settings']:02x})")
+
+    # The snapshot values come about 340 values after the first entry of module 7, and the
+    # sdram reset outlasts that.
+    last = first_entry(context.state["table"], 7)
+    reached = restore_reaches(context, last)
+    context.check(reached, f"restore wrote table word {last:04x} of module 7 and is not done")
+    if not reached:
+        return
+    link.event(1)
+    context.wait_restore()
+
+    # the snapshot values of the copy
+    restored = context.run.get("restored", 1)
+    base = SETTINGS_A if restored == 1 else SETTINGS_B
+    count = struct.unpack(">I", context.flash.read_page(base)[8:12])[0] >> 16
+    offset = 12 + 4 * (count - 2)
+    page = context.flash.read_page(base + offset // PAGE * PAGE)
+    saved = struct.unpack(">2I", page[offset % PAGE:offset % PAGE + 8])
+    found = tuple(context.session.read_words([0x0004_0001, 0x0004_0002]))
+    context.check(found == saved, f"snapshot select and length {found[0]:x}, {found[1]:x} after the sdram reset, "
+                  f"{saved[0]:x}, {saved[1]:x} of copy {'-AB'[restored]} expected")
 
 
 def host_identity(context):
@@ -697,6 +850,16 @@ def host_resets(context):
                   f"sdram reset during a save: status {state['word']:03x}, settings {values['settings']:02x}, "
                   f"error 7 and last save failed expected")
 
+    # a save whose first erase outlasts the flash's maximum time
+    if context.run.get("slow_erase"):
+        context.session.request([host.write(flash_client.COMMAND, flash_client.SAVE)])
+        state = flash.wait_idle()
+        values = flash.board()
+        context.check(state["code"] == 3 and state["command"] == flash_client.SAVE and values["settings"] & 0x20,
+                      f"save with a slow erase: status {state['word']:03x}, settings {values['settings']:02x}, "
+                      f"error 3 and last save failed expected")
+        link.wait(context.run["slow_erase"])
+
 
 def host_session(context):
     """Register writes and reads under loss, duplication and reordering, each write run once."""
@@ -796,6 +959,10 @@ def check_run(tally, run, folder, lines, context_results, link, images, state, f
     if run.get("no_erase"):
         erases = [line for line in open(os.path.join(folder, "flash_log2.txt")) if " erase_" in line]
         tally.check(not erases, f"no erase in the run ({erases[:2]})")
+    if "programs" in run:
+        programs = [line.split()[2] for line in open(os.path.join(folder, "flash_log2.txt"))
+                    if line.split()[1:2] == ["program"]]
+        tally.check(programs == run["programs"], f"programs {programs}, {run['programs']} expected")
     if "erased" in run:
         erases = [line.split()[2] for line in open(os.path.join(folder, "flash_log2.txt")) if " erase_" in line]
         tally.check(erases == run["erased"], f"erases {erases}, {run['erased']} expected")
@@ -810,6 +977,11 @@ def check_run(tally, run, folder, lines, context_results, link, images, state, f
                      ((0xFFFFFFFF, 0x3FFFF, 0x3FFFF, 0xFFFF, 1)[a & 7] if a < 0x2000 else 0xF)]
             tally.check(len(restored) >= len(table) and not wrong,
                         f"restore wrote {len(restored)} table words, {len(table)} saved, {len(wrong)} differ {wrong[:3]}")
+            if run.get("restore_resets"):
+                first = first_entry(state["table"], 0)
+                writes = sum(1 for address, _ in restored if address == first)
+                tally.check(writes >= 2, f"restore wrote table word {first:04x} {writes} times, again after the "
+                            f"eth reset expected")
             last = max(int(fields[1]) for fields in strobes) if strobes else None
             tally.check(first_ramp is not None and last is not None and last < first_ramp + 4,
                         f"last restored table write at sample {last}, before the first ramp at sample {first_ramp}")
