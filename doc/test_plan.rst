@@ -420,17 +420,20 @@ those of ``runs/tb-top-flash-cases.md``.
      - 40 passed
    * - ``tb_top:flash_map``
      - Every erase and a program at both edges of every region, done or refused as the
-       map says, the identity with and without the unlock.
+       map says, the identity with and without the unlock. Operand and command writes
+       during a command, unknown codes, a confirm on the golden image and writes to
+       read-only registers refused, and a CRC of no bytes.
      - R16, DR-95
      - release
-     - 96 passed
+     - 105 passed
    * - ``tb_top:flash_confirm``
      - An unconfirmed primary that erases its first block and comes back golden, a
        confirmed one that keeps running, a golden image that never erases, with the
-       timer scaled down.
+       timer scaled down. A second confirm that programs nothing, and a confirm without
+       a header that ends with error code 6.
      - R14, R15, DR-93
      - release
-     - 135 passed
+     - 138 passed
    * - ``tb_top:flash_reboot``
      - The reply out first, the DAC buses at midscale for 2,048 samples or more and
        PROGRAMN within 20 us of the later of the two; golden reasons 3 and 4.
@@ -446,17 +449,18 @@ those of ``runs/tb-top-flash-cases.md``.
      - 209 passed
    * - ``tb_top:flash_resets``
      - eth, sdram and dsp resets during flash commands with the outcomes of the
-       interface.
+       interface, and a save whose sector erase outlasts the busy time-out.
      - Where requests meet
      - release
-     - 44 passed
+     - 45 passed
    * - ``tb_top:flash_restore``
      - A save, a power-up and the DAC words equal to the model's with the restored
        settings and no host write, the time to the first ramp, copy A corrupt, then
-       both.
+       both. A save and a settings erase refused before restore done, and an eth and an
+       sdram reset during the restore.
      - R17, DR-96
      - release
-     - 168 passed
+     - 174 passed
    * - ``tb_top:flash_power_loss``
      - A power loss in an erase, a program and a save, then the golden copy and the
        older settings copy, and a second update that succeeds.
@@ -708,6 +712,149 @@ Flow and closure
        smoke test 60 of 60 and the four-state run 36 of 36 (runs/release-1.0.md). That
        run counted 8 checks and not the seeds' own. A release that counts all 40 has not
        been run.
+
+Line coverage
+-------------
+
+``make coverage`` counts a line as hit when a pass of any top-level case runs it. Over the 37
+cases of release 1.2 it hit 5,431 of 5,610 lines (96.8 %), and 42 of the 179 lines it missed
+were in the flash logic. The lines of the other units are explained in runs/coverage.md.
+
+Four of the cases were extended for these lines. ``flash_map`` now writes operands and a
+command during a CRC, unknown codes, a confirm on the golden image and the read-only
+registers, and runs a CRC of no bytes. ``flash_confirm`` confirms twice and then once more
+with the header block erased. In its third power-up, ``flash_restore`` asks for a save and
+a settings erase before restore done, resets eth once the restore writes the table, and
+resets sdram before it reaches the snapshot values. ``flash_resets`` ends with a save whose
+first sector erase takes 1.5 ms, past the testbench's busy time-out of 1 ms, which the flash
+model makes on request (``+flash_slow`` with the kind, address range, count and time, as for
+``+flash_loss``). That models a worn part that stays busy beyond its maximum erase time.
+
+The four changed cases pass every check, and merged with the six other flash cases of the
+release run they give these counts (runs/flash-line-coverage.md). ``make coverage`` over
+every case has not been run again.
+
+.. list-table:: Lines of the flash files hit by the flash cases
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - File
+     - Lines
+     - Hit in release 1.2
+     - Hit now
+   * - ``flash_registers.sv``
+     - 261
+     - 244
+     - 261
+   * - ``flash_access.sv``
+     - 178
+     - 176
+     - 178
+   * - ``flash_boot.sv``
+     - 315
+     - 301
+     - 309
+   * - ``flash_settings.sv``
+     - 400
+     - 391
+     - 396
+
+The next table takes each of the 42 lines, numbered as in release 1.2 (the four files have
+not changed since), and gives the case that now reaches it or the reason it stays
+uncovered.
+
+.. list-table:: Flash lines missed in release 1.2
+   :header-rows: 1
+   :widths: 17 10 36 37
+
+   * - File
+     - Lines
+     - What the line does
+     - Reached by, or why not
+   * - ``flash_registers.sv``
+     - 366
+     - Refuses a page buffer write with status 3 while a command runs
+     - ``flash_map``, a buffer write during a CRC of 1 KB
+   * - ``flash_registers.sv``
+     - 370
+     - Refuses an address write while a command runs
+     - ``flash_map``, in the same request
+   * - ``flash_registers.sv``
+     - 377
+     - Refuses a length write while a command runs
+     - ``flash_map``, in the same request
+   * - ``flash_registers.sv``
+     - 386, 387
+     - Refuses a command while a command runs
+     - ``flash_map``, in the same request
+   * - ``flash_registers.sv``
+     - 388 to 392
+     - Refuses an unknown command code with status 2 and error code 2
+     - ``flash_map``, codes 0, 9 and 15
+   * - ``flash_registers.sv``
+     - 398, 400
+     - Refuses with status 3 a program or erase of settings A or B, or a save, while the
+       restore runs
+     - ``flash_restore``, third power-up. During a save the command itself keeps the
+       status busy, so only the restore reaches this line.
+   * - ``flash_registers.sv``
+     - 402 to 405
+     - Refuses a confirm on the golden image with status 2 and error code 5
+     - ``flash_map``, which runs the golden image
+   * - ``flash_registers.sv``
+     - 451
+     - Refuses a write to a read-only register with status 2
+     - ``flash_map``, writes to status, CRC, image, settings status and signature
+   * - ``flash_access.sv``
+     - 323, 324
+     - Ends a read of no bytes at once
+     - ``flash_map``, a CRC with length 0, which reads 0x00000000
+   * - ``flash_boot.sv``
+     - 449 to 453
+     - Ends a confirm on the golden image with error code 5
+     - Not reachable. The register block refuses that confirm from the same role bit
+       before it starts the engine command.
+   * - ``flash_boot.sv``
+     - 454 to 457
+     - Ends a confirm without a program when the word is already confirmed
+     - ``flash_confirm``, the second confirm of the third power-up
+   * - ``flash_boot.sv``
+     - 461 to 464
+     - Ends a confirm with error code 6 when the header is not valid for this image
+     - ``flash_confirm``, a confirm after the header block was erased
+   * - ``flash_boot.sv``
+     - 533
+     - Goes on with a reboot when the reply has not left 1 ms after the request ended
+     - Not reachable from the ports. The transmitter always sends the reply within
+       microseconds of the end of the request, and no board event holds it back.
+   * - ``flash_settings.sv``
+     - 436
+     - Goes back to the restore after an eth reset that came once both copies were checked
+     - ``flash_restore``, an eth reset after the first table word was restored
+   * - ``flash_settings.sv``
+     - 533
+     - Writes a restored value again when its register answered status 1 or 4
+     - ``flash_restore``, the snapshot values restored during an sdram reset of 1.5 ms
+   * - ``flash_settings.sv``
+     - 572 to 574
+     - Ends a save with error code 3 when a sector erase times out
+     - ``flash_resets``, the erase that takes 1.5 ms
+   * - ``flash_settings.sv``
+     - 675, 676
+     - Ends a save with error code 3 when its read-back failed
+     - Not reachable. The access layer reports an error only after the status poll of a
+       program or erase, never after a read.
+   * - ``flash_settings.sv``
+     - 678
+     - Ends a save with error code 7 when its read-back does not match
+     - Not covered. It needs a page that does not program as sent, which the flash model
+       does not make, and a whole save with its read-back, about 10 ms of board time or
+       200,000 samples on top of a case.
+   * - ``flash_settings.sv``
+     - 687
+     - Returns an unknown state to the start
+     - Not reachable. The case names all 22 states, so only an encoding that the logic never
+       writes reaches the default.
 
 Four-state run
 --------------
