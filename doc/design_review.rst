@@ -1324,3 +1324,24 @@ Findings of the release 1.2 runs
        beside a unit's multipliers and block RAMs stays in the unit's region.
      - ``runs/pnr-flash-first.md``, ``runs/pnr-flash-regions.md``, ``runs/pnr-flash-run2.md``
        and the release run.
+   * - DR-108
+     - Release 1.2, seed 3: eth_rx missed by 0.8 % on the destination compare, from the
+       receiver's address copy through the byte select on the byte count to the compare and
+       the receive enables.
+     - medium
+     - The receiver selects the address byte for the next received byte a cycle ahead, so
+       the compare starts from one 8-bit register.
+     - ``tb/unit/eth`` (a copy that selects the first byte for every position fails 10
+       checks), the seeds of the next release run.
+   * - DR-109
+     - Place and route: about one seed in three stays in the static placer's strict
+       legalisation for over an hour, with or without the registers beside the multipliers
+       and block RAMs held in their regions, and with them held in their band instead.
+       The likely cause, read from the placer's source and not confirmed by a trace, is that
+       its rip-up radius grows to the whole die once it has handled as many cells as the
+       design holds, so that from then on a cell with a full neighbourhood rips up almost
+       nothing and samples the whole die for a free bel.
+     - medium
+     - None in the design, which keeps 92 to 95 % of the slices of every region occupied.
+       The release gives each seed a time limit and reports a stalled seed as not placed.
+     - ``runs/pnr-legalisation.md``.

@@ -28,6 +28,7 @@ module ethernet_receive #(
     logic [31:0] next_crc;
     logic        unicast;
     logic [47:0] address_copy;
+    logic [7:0]  address_byte;
     logic        broadcast;
     logic [7:0]  type_high;
     logic        vlan_tagged;
@@ -43,6 +44,15 @@ module ethernet_receive #(
     // pins. The flash logic's register changes only while this domain is held in reset.
     always_ff @(posedge clk)
         address_copy <= board_mac;
+
+    // Select the address byte that the next received byte meets, a cycle ahead, so that the
+    // compare reads one register and not a mux on the byte count.
+    always_ff @(posedge clk) begin
+        if (!in_frame)
+            address_byte <= address_copy[47:40];
+        else if (rx_valid && count < 11'd5)
+            address_byte <= address_copy[8 * (4 - count[2:0]) +: 8];
+    end
     logic        crc_bad;
     logic        accept;
 
@@ -111,7 +121,7 @@ module ethernet_receive #(
 
                 // Match the destination address
                 if (count < 11'd6) begin
-                    unicast <= unicast & (rx_byte == address_copy[8 * (5 - count[2:0]) +: 8]);
+                    unicast <= unicast & (rx_byte == address_byte);
                     broadcast <= broadcast & (rx_byte == 8'hFF);
                 end
 
