@@ -59,8 +59,12 @@ run_stage() {
   ( "$@" >"$OUT/$name.log" 2>&1; echo $? >"$OUT/$name.status" ) &
 }
 rm -f "$OUT"/*.status
+
+# A seed gets 150 minutes. Routed seeds take about 35, and a seed that the static placer's
+# strict legalisation holds has stayed there past 90 (DR-109); the limit ends it inside the
+# time that the coverage and the full-size update take anyway.
 for seed in $SEEDS; do
-  run_stage "pnr_seed$seed" env PNR_TIMEOUT="${PNR_TIMEOUT:-5400}" make --no-print-directory pnr SEED="$seed" \
+  run_stage "pnr_seed$seed" env PNR_TIMEOUT="${PNR_TIMEOUT:-9000}" make --no-print-directory pnr SEED="$seed" \
     ALLOW_TIMING_FAIL=0
 done
 
