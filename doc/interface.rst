@@ -2112,6 +2112,12 @@ Configuration flash
    * - A dsp reset or a restart during a save or the restore
      - Table accesses answer status 1 until the sequencer is back at step 8. The save
        retries each for up to 20 ms, and the restore waits as long as it takes.
+   * - An sdram reset during the power-up restore
+     - The snapshot registers answer status 1, and the restore writes the value again until
+       it is taken. Restore done follows the last value as usual.
+   * - An eth reset during the power-up restore
+     - The restore starts again from the first saved value of the copy it chose, without
+       reading the copies again, so the values before the reset are written twice.
    * - A power loss during a program or erase of the primary image
      - The primary image is incomplete and fails to configure, so the device loads the
        golden image through the jump. An update then starts again from the erase.
