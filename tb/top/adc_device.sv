@@ -58,12 +58,18 @@ module adc_device #(
 
   initial foreach (frame_running[i]) frame_running[i] = 1'b0;
 
+  // frames whose start has passed, for the bit schedules that wait out a stopped clock
+  longint frames_begun = 0;
+  event   frame_begun;
+
   initial begin : frames
     longint frame;
     frame = 0;
     forever begin
       #((frame + 1) * FRAME_PS - $time);
       frame_running[frame % 4] = running;
+      frames_begun = frame + 1;
+      -> frame_begun;
       if (running) begin
         frame_index = frame;
         for (int lane = 0; lane < LANES; lane++) begin
@@ -82,14 +88,31 @@ module adc_device #(
     end
   end
 
+  // Each bit schedule sleeps from a stopped frame to the start of the next running one,
+  // because every edge in between would write the low level that the pin already has. The
+  // first edge of a frame comes after the frame's start only for a phase of zero or more.
+  task automatic wait_running_frame(inout longint frame);
+    frame++;
+    while (frames_begun <= frame || !frame_running[frame % 4]) begin
+      if (frames_begun > frame) frame++;
+      else @(frame_begun);
+    end
+  endtask
+
   // DCO rising in the middle of even bits, falling in the middle of odd bits
   initial begin : bit_clock
     longint edge_number;
+    longint frame;
     edge_number = 0;
     forever begin
+      frame = edge_number / 14;
       #(FRAME_PS + edge_number * BIT_PS + BIT_PS / 2 + dco_phase_ps + 1 - $time);
-      dco = frame_running[(edge_number / 14) % 4] ? ~edge_number[0] : 1'b0;
+      dco = frame_running[frame % 4] ? ~edge_number[0] : 1'b0;
       edge_number++;
+      if (!frame_running[frame % 4] && dco_phase_ps >= 0) begin
+        wait_running_frame(frame);
+        edge_number = frame * 14;
+      end
     end
   end
 
@@ -98,14 +121,18 @@ module adc_device #(
   for (lane_index = 0; lane_index < LANES; lane_index++) begin : g_lane
     initial begin
       longint bit_count;
+      longint frame;
       bit_count = 0;
       forever begin
-        longint frame;
         frame = bit_count / 14;
         #(FRAME_PS + bit_count * BIT_PS + dco_phase_ps + lane_skew_ps[lane_index] + 1 - $time);
         data[lane_index] = frame_running[frame % 4]
                            ? frame_words[frame % 4][lane_index][13 - bit_count % 14] : 1'b0;
         bit_count++;
+        if (!frame_running[frame % 4] && dco_phase_ps + lane_skew_ps[lane_index] >= 0) begin
+          wait_running_frame(frame);
+          bit_count = frame * 14;
+        end
       end
     end
   end

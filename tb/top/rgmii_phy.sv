@@ -105,12 +105,17 @@ module rgmii_phy (
         #(rx_clock_delay_ps);
         rgmii_rxc = 1'b1;
 
-        // falling edge, high nibble and valid xor error
+        // Falling edge, high nibble and valid xor error. An idle byte repeats its nibble, and
+        // the pins are skipped when they would not change, to save a time step per byte.
         edge_fs += half_period_fs;
-        #(edge_fs / 1000 - $time);
-        rgmii_rxd = current[7:4];
-        rgmii_rx_ctl = valid ^ error;
-        #(rx_clock_delay_ps);
+        if (rgmii_rxd === current[7:4] && rgmii_rx_ctl === (valid ^ error)) begin
+          #(edge_fs / 1000 - $time + rx_clock_delay_ps);
+        end else begin
+          #(edge_fs / 1000 - $time);
+          rgmii_rxd = current[7:4];
+          rgmii_rx_ctl = valid ^ error;
+          #(rx_clock_delay_ps);
+        end
         rgmii_rxc = 1'b0;
         edge_fs += half_period_fs;
         #(edge_fs / 1000 - $time);

@@ -57,7 +57,7 @@ def build(build_root, coverage=False, detectors=None, second_cycles=None):
     files = sources()
     options = ["verilator", "--binary", "--timing", "-j", "2", "-O2", "--x-assign", "unique",
                "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", "tb_top", "-I" + os.path.join(ROOT, "tb", "top"), "-CFLAGS", "-O1"]
+               "--top-module", "tb_top", "-I" + os.path.join(ROOT, "tb", "top"), "-CFLAGS", "-O2"]
     if detectors is not None:
         options += [f"-GDETECTORS={detectors}"]
     if second_cycles is not None:

@@ -683,14 +683,19 @@ module tb_top #(
     void'($value$plusargs("reset_sdram_read_after=%d", reset_sdram_read_after));
     void'($value$plusargs("reset_sdram_words=%d", reset_sdram_words));
     void'($value$plusargs("reset_sdram_read_phase=%d", reset_sdram_read_phase_ps));
-    wait (reset_sdram_read_after >= 0 && adc_index >= reset_sdram_read_after);
+
+    // Each event waits for its setting before it reads the ADC index, so an event that the
+    // case leaves unset never wakes at a sample.
+    wait (reset_sdram_read_after >= 0);
+    wait (adc_index >= reset_sdram_read_after);
     aim_sdram_reset(1'b0, reset_sdram_read_phase_ps);
   end
 
   initial begin
     void'($value$plusargs("reset_sdram_write_after=%d", reset_sdram_write_after));
     void'($value$plusargs("reset_sdram_write_phase=%d", reset_sdram_write_phase_ps));
-    wait (reset_sdram_write_after >= 0 && adc_index >= reset_sdram_write_after);
+    wait (reset_sdram_write_after >= 0);
+    wait (adc_index >= reset_sdram_write_after);
     aim_sdram_reset(1'b1, reset_sdram_write_phase_ps);
   end
 
@@ -733,7 +738,8 @@ module tb_top #(
 
   // IRIG-B loss
   initial begin
-    wait (irig_stop_at >= 0 && adc_index == irig_stop_at);
+    wait (irig_stop_at >= 0);
+    wait (adc_index == irig_stop_at);
     $display("tb_top: IRIG-B stopped at sample %0d", adc_index);
     irig_enable = 1'b0;
     #(longint'(FRAME_PS) * irig_stop_samples) irig_enable = 1'b1;
@@ -750,7 +756,8 @@ module tb_top #(
   initial begin
     void'($value$plusargs("stream_hold_at=%d", stream_hold_at));
     void'($value$plusargs("stream_hold_samples=%d", stream_hold_samples));
-    wait (stream_hold_at >= 0 && adc_index == stream_hold_at);
+    wait (stream_hold_at >= 0);
+    wait (adc_index == stream_hold_at);
     $display("tb_top: timestream held at the MAC from sample %0d", adc_index);
     // The packetizer keeps its request twice, as the output and as a complement for its own
     // logic, so the hold forces both into the idle state that the logic can reach.
@@ -790,7 +797,8 @@ module tb_top #(
 
   initial begin
     void'($value$plusargs("slot_slip_at=%d", slot_slip_at));
-    wait (slot_slip_at >= 0 && adc_index == slot_slip_at);
+    wait (slot_slip_at >= 0);
+    wait (adc_index == slot_slip_at);
 
     // wait for a step between the falling and the rising capture
     do begin
@@ -807,7 +815,8 @@ module tb_top #(
 
   initial begin
     void'($value$plusargs("dac_slip_at=%d", dac_slip_at));
-    wait (dac_slip_at >= 0 && adc_index == dac_slip_at);
+    wait (dac_slip_at >= 0);
+    wait (adc_index == dac_slip_at);
 
     // wait for a step between the falling and the rising capture
     do begin
@@ -828,7 +837,8 @@ module tb_top #(
 
   // sample-clock stop, timed in local time since the ADC index stops with it
   initial begin
-    wait (clock_stop_at >= 0 && adc_index == clock_stop_at);
+    wait (clock_stop_at >= 0);
+    wait (adc_index == clock_stop_at);
     $display("tb_top: sample clock stopped at sample %0d", adc_index);
     clock_stopped = 1'b1;
     #(longint'(FRAME_PS) * clock_stop_samples) clock_stopped = 1'b0;
