@@ -497,7 +497,9 @@ module tb_top #(
       void'($value$plusargs(name, lane_skew_ps[lane]));
     end
 
-    if (pass == 2) u_adc.load_codes({vector_folder, "/adc.hex"}, samples);
+    // A single pass has no vectors and keeps the first pass's hashed codes, because its run
+    // can outlast the code memory.
+    if (pass == 2 && vector_folder != "") u_adc.load_codes({vector_folder, "/adc.hex"}, samples);
     void'($value$plusargs("sdram_record=%s", sdram_path));
     void'($value$plusargs("irig_record=%s", irig_path));
     void'($value$plusargs("irig_stop_at=%d", irig_stop_at));
