@@ -2,12 +2,12 @@
 
 | field | value |
 |---|---|
-| command | `make tb-short`, then `tb/top/run.py <case>` for the nine flash cases of the long set, each on both commits; the first 5.2 ms of `short` (its first pass) and the first 20 ms of `flash_update_full` on both simulators side by side |
+| command | `make tb-short`, then `tb/top/run.py <case>` for the nine flash cases of the long set, `clock_stop` and `dco_sweep`, each on both commits; the first 5.2 ms of `short` (its first pass) and the first 20 ms of `flash_update_full` on both simulators side by side |
 | commit | 169c136 before, 9ffaa8a after (testbench and simulator options), 71d2acc for the single-pass fix |
 | tools | Verilator 5.046 (`--binary --timing`), g++ 12.4.0, perf 6.12.117 with uprobes on the generated `_eval` |
 | options | seed `+verilator+seed+5`, on a machine shared with other place and route and simulation runs (load average 11 to 19 on 15 cores during the timings) |
 | run time | 5 to 6 minutes for `tb-short`, 3 to 31 minutes a flash case |
-| result | 33 % more board time per second with the sample clock stopped and 4 to 6 % with it running, with every check and every output file of 13 cases unchanged |
+| result | 33 % more board time per second with the sample clock stopped and 4 to 6 % with it running, with every check and every output file of 15 cases unchanged |
 
 ## Where the time goes
 
@@ -62,6 +62,7 @@ both commits, after the paths and run times are taken out.
 | `flash_update_stopped`, `flash_transport`, `flash_map` | 48, 40, 96 passed | 48, 40, 96 passed |
 | `flash_confirm`, `flash_restore`, `flash_identity` | 135, 168, 209 passed | 135, 168, 209 passed |
 | `flash_power_loss`, `flash_reboot`, `flash_resets` | 217, 88, 44 passed | 217, 88, 44 passed |
+| `clock_stop`, `dco_sweep` (six DCO phases with lane skews) | 47, 277 passed | 47, 277 passed |
 
 ## The full-size update
 
@@ -74,14 +75,16 @@ vector folder that it does not have, and with 36,050,000 samples it stopped at o
 
 A single pass now keeps the hashed codes of a first pass (71d2acc). In `flash_update_stopped`
 this removes the `$readmem file not found` warning from the log of each power-up, and every
-other file and all 48 checks are unchanged. `make tb-release` was started on 71d2acc at 07:23 UTC. Before
-its simulation the model computes the detector table over all 36,050,000 samples, which took
-24 minutes, and again over 14,200,000 for the second power-up. At 189 us/s its 2.5 s of board
-time take about 3.7 hours, so the run should end between about 10:50 and 11:50 UTC.
+other file and all 48 checks are unchanged. `make tb-release` was started on 71d2acc at
+07:23 UTC. Before its simulation the model computes the detector table over all 36,050,000
+samples, which took 24 minutes, and again over 14,200,000 for the second power-up. At
+189 us/s its 2.5 s of board time take about 3.7 hours, so the run should end between about
+10:50 and 11:50 UTC.
 
 ## Not checked
 
-The other long cases (`clock_stop`, `dco_sweep`, `faults` and the rest), the gate-level smoke
-test and the coverage build, which share the changed testbench, were not run on both commits.
-The timings come from a shared machine whose load changed between runs, so only the ratios of
-runs side by side are firm.
+The other long cases (`faults`, `ref_loss`, the timestream, reset and SDRAM cases and the
+rest), the gate-level smoke test and the coverage build, which share the changed testbench,
+were not run on both commits. The timings come from a shared machine whose load changed
+between runs, so only the ratios of runs side by side are firm. Side by side, `clock_stop`
+took 152 and 150 s and the `dco_sweep` phases 122 to 141 s and 112 to 127 s.
