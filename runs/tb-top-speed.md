@@ -77,9 +77,10 @@ A single pass now keeps the hashed codes of a first pass (71d2acc). In `flash_up
 this removes the `$readmem file not found` warning from the log of each power-up, and every
 other file and all 48 checks are unchanged. `make tb-release` was started on 71d2acc at
 07:23 UTC. Before its simulation the model computes the detector table over all 36,050,000
-samples, which took 24 minutes, and again over 14,200,000 for the second power-up. At
-189 us/s its 2.5 s of board time take about 3.7 hours, so the run should end between about
-10:50 and 11:50 UTC.
+samples, which took 24 minutes, and again over 14,200,000 for the second power-up. Its
+simulation began at 07:48 and ran at 269 us/s over its first 78 ms, so its 2.5 s of board
+time take about 2.6 hours and the run should end near 10:45 UTC (11:40 at the 189 us/s of
+the loaded measurement above).
 
 ## Not checked
 
