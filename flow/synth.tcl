@@ -28,7 +28,13 @@ set units [exec python3 flow/utilization.py --patterns --units flow/units.csv]
 setattr -mod -set keep_hierarchy 1 *\$$top.* *\$$top.*.* %d
 setattr -mod -set keep_hierarchy 1 {*}$units
 
-synth_ecp5 {*}$options -top $top
+# Map a sync reset that fewer than eight registers share into logic. Every register of a
+# logic tile shares one clock and one LSR, so a reset of a few registers takes a tile of its
+# own, and near full the static placer's legaliser found no such tile and stalled.
+synth_ecp5 {*}$options -top $top -run :map_ffs
+dfflegalize -minsrst 8 -cell {$_DFF_?_} 01 -cell {$_DFF_?P?_} r -cell {$_SDFF_?P?_} r \
+    -cell {$_DFFE_??_} 01 -cell {$_DFFE_?P??_} r -cell {$_SDFFE_?P??_} r -cell {$_DLATCH_?_} x
+synth_ecp5 {*}$options -top $top -run map_ffs:
 tee -q -o $build/hierarchy_stat.json stat -json
 
 # flatten for place and route
