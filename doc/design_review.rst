@@ -1334,14 +1334,17 @@ Findings of the release 1.2 runs
      - ``tb/unit/eth`` (a copy that selects the first byte for every position fails 10
        checks), the seeds of the next release run.
    * - DR-109
-     - Place and route: about one seed in three stays in the static placer's strict
-       legalisation for over an hour, with or without the registers beside the multipliers
-       and block RAMs held in their regions, and with them held in their band instead.
-       The likely cause, read from the placer's source and not confirmed by a trace, is that
-       its rip-up radius grows to the whole die once it has handled as many cells as the
-       design holds, so that from then on a cell with a full neighbourhood rips up almost
-       nothing and samples the whole die for a free bel.
+     - Place and route: about one seed in three, and three of four seeds of one release
+       run, stayed in the static placer's strict legalisation for over an hour, with or
+       without the registers beside the multipliers and block RAMs held in their regions.
+       Every register of a logic tile must share one clock and one LSR signal, and
+       synthesis had made 194 sync resets of fewer than eight registers (675 in all), each
+       from a local condition such as a counter's clear. Each of them needs a tile with no
+       other register, and near full no rip-up of a single cell frees one, so the legaliser
+       searched without end.
      - medium
-     - None in the design, which keeps 92 to 95 % of the slices of every region occupied.
-       The release gives each seed a time limit and reports a stalled seed as not placed.
-     - ``runs/pnr-legalisation.md``.
+     - Synthesis maps a sync reset of fewer than eight registers into logic
+       (``dfflegalize -minsrst 8``), which takes the tile control sets from 353 to 161 for
+       531 more LUT4. Every seed tried since has left strict legalisation within two
+       minutes. The release also gives each seed a 150-minute limit.
+     - ``runs/pnr-legalisation.md``, the seeds of the next release run.

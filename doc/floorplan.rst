@@ -152,6 +152,12 @@ constrained as well (``FLOORPLAN_SCOPE=all``) that search did not end within 33 
 HeAP could not legalize the same constraints at all, so only the blocks and the copies are
 constrained by default.
 
+Every register of a logic tile shares one clock and one LSR signal, so a register with a
+reset that few others share can only go into a tile of its own. Near full, the static
+placer's legaliser did not find such a tile and stayed in strict legalisation for hours on
+about one seed in three (DR-109). Synthesis therefore maps every sync reset of fewer than
+eight registers into logic, which leaves 161 tile control sets.
+
 Wire use and routing time
 -------------------------
 

@@ -2,11 +2,11 @@
 
 | field | value |
 |---|---|
-| command | `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --threads 1 --placer static --seed <n> --pre-place <floorplan>` on the netlist that `make release` of f3f7051 synthesized, with `constraints/clocks.lpf` and `constraints/pins.lpf`; placement only (`--no-route`) or placed and routed with `--report` |
+| command | `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --threads 1 --placer static --seed <n> --pre-place <floorplan>` on the netlist that `make release` of f3f7051 synthesized, on that of 8b65f8d, and on the `flow/synth.tcl` of b3b8617 run by hand (without the build word), with `constraints/clocks.lpf` and `constraints/pins.lpf`; placement only (`--no-route`) or placed and routed with `--report` |
 | tools | nextpnr-ecp5 0.11.1 |
 | floorplans | `flow/floorplan.py` of f3f7051; a copy without the registers beside the multipliers and block RAMs; a copy without the flash logic's block RAMs in the engine's region; a copy with the registers beside the blocks held in their band (the full width of the die) instead of their unit's region; no floorplan |
 | run time | 2026-12-23, up to twelve runs side by side with other simulations on the machine |
-| result | the stall is not caused by one constraint: every floorplan that was routed on six or three seeds had seeds that stayed in strict legalisation for over 35 minutes |
+| result | the stall came from sync resets of a few registers, each of which needs a logic tile of its own; with those mapped into logic, six of six seeds left strict legalisation within two minutes |
 
 Seed 2 of the release run of f3f7051 stayed in strict legalisation until the 90-minute limit
 stopped it. The same seed run again reached the same state at the same iteration (HPWL
@@ -20,7 +20,7 @@ the netlist, the constraints and the seed. The log shows nothing while the legal
 | floorplan | strict legalisation of the 72,720 logic cells |
 |---|---|
 | release floorplan (seed 1, for comparison) | 411 s |
-| release floorplan | over 85 minutes in the release run; run again below |
+| release floorplan | over 85 minutes in the release run, and again over 85 minutes in a run with no limit |
 | without the registers beside the blocks | 30 s |
 | without the flash block RAMs in the engine's region | 120 s |
 | no floorplan | 240 s |
@@ -51,25 +51,47 @@ Figures in MHz; targets dsp 120, eth 125, eth_rx 125, sdram 100, adc_bit 140.02.
 met on every routed seed. Without the registers beside the blocks, dsp fell to 94 MHz on
 seed 1, which is the displacement that DR-107 fixed, so the release floorplan stays.
 
+## A release run of 8b65f8d
+
+`make release` of 8b65f8d (the receiver's compare of DR-108 and the 150-minute limit) placed
+seed 2 in about 35 minutes, with every clock met (dsp 137.55, eth 149.61, eth_rx 151.17,
+sdram 122.71, adc_bit 174.95 MHz, 0 hold violations), while seeds 1, 3 and 4 had been in
+strict legalisation for 68 minutes when the run was stopped to change synthesis.
+
 ## Cause
 
-In the placement of seed 4 with the release floorplan, 92 to 95 % of the slices of every
-region hold at least one cell, although 77 % of the flip-flops and 66 % of the LUTs of the
-device are used. The legaliser in the placer's source places the largest groups first and
-then single cells, each by sampling bels at a growing radius around its analytic position.
-It rips up a cell in the way only while the radius is above a rip-up radius, and that
-rip-up radius grows to the whole die once the legaliser has handled as many cells as the
-design holds, which at this fill happens near the end of the first pass. From then on a cell
-whose neighbourhood is full rips up almost nothing and samples the whole die, and a cell
-held in a region samples the whole die for a free bel inside that region. This is read from
-the source and is not confirmed by a trace.
+The placer checks a logic tile as a whole: its eight registers must share one clock and one
+LSR signal, and the two registers of a slice one clock enable (`slices_compatible` in
+nextpnr's ECP5 architecture). The netlist had 353 tile control sets (clock, LSR, reset mode),
+and 194 of them were sync resets of fewer than eight registers, 675 registers in all, most
+of them made by synthesis from a local condition such as a counter's clear
+(`...address_TRELLIS_FF_Q_LSR`, `...merge_start_TRELLIS_FF_Q_LSR`). Such a register can only
+go into a tile that holds no other register, or one of its own reset. In the placement of
+seed 4 with the release floorplan 92 to 95 % of the slices of every region hold a cell. The
+legaliser rips up one cell at a time, which never empties a tile of its registers, and once
+it has handled as many cells as the design holds it rips up almost nothing. A register with
+a rare reset that comes late then samples the die without end.
 
-`flow/release.sh` now gives each seed 150 minutes and reports a seed that the limit stops as
-not placed (DR-109). A lower slice use would need fewer registers in the synthesis banks,
-which hold 37,600 of the design's 64,834 flip-flops.
+## Fix
+
+`flow/synth.tcl` runs `synth_ecp5` up to its register mapping, maps every sync reset that
+fewer than eight registers share into logic with `dfflegalize -minsrst 8`, and runs the rest.
+Eight is the number of registers in a tile, below which a reset cannot fill the tile it
+takes.
+
+| netlist | tile control sets | sync resets under 8 registers | LUT4 | CCU2C | flip-flops |
+|---|---|---|---|---|---|
+| 8b65f8d | 353 | 194 (675 registers) | 31,236 | 9,390 | 64,843 |
+| with `-minsrst 8` | 161 | 2 (10 registers) | 31,767 | 9,403 | 64,843 |
+
+Seeds 1 to 6 of the new netlist, placed side by side with the release floorplan, all left
+strict legalisation within two minutes of reaching it; their routed figures are below.
 
 ## Not checked
 
-- Whether a stalled seed ends at all. One run of seed 2 with the release floorplan and no
-  limit was started for this record; its result is in the section below.
-- The HeAP placer on more than one seed, and its timing.
+- Whether a stalled seed ends at all: seed 2 of f3f7051 with the release floorplan, run with
+  no limit, was still in strict legalisation after 85 minutes when it was stopped.
+- The HeAP placer on more than one seed, and its timing. A HeAP run of seed 1 of 8b65f8d
+  had not ended its first iteration after 40 minutes.
+- The remaining 2 small sync resets and the 10 small async resets (reset synchronizers)
+  still take tiles of their own.
