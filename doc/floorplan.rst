@@ -154,7 +154,7 @@ constrained by default.
 
 Every register of a logic tile shares one clock and one LSR signal, so a register with a
 reset that few others share can only go into a tile of its own. Near full, the static
-placer's legaliser did not find such a tile and stayed in strict legalisation for hours on
+placer's legaliser did not find such a tile and stayed in strict legalisation for over an hour on
 about one seed in three (DR-109). Synthesis therefore maps every sync reset of fewer than
 eight registers into logic, which leaves 161 tile control sets.
 
