@@ -173,11 +173,6 @@ memory table and `flow/units.csv`.
   the flash logic adds 3,400 logic cells and three block RAMs, and the dsp worst paths of
   every seed are single registers far from their unit (`runs/pnr-flash-first.md` to
   `runs/pnr-flash-run2.md`).
-- In release 1.2 (f3f7051) the outputs hold reaches its synchronizer to local (X45) through
-  one LUT, the OR of the boot engine's hold and the restore's. Each source is a register and
-  the hold is a level, but the synchronizer's input is not a register. Later commits register
-  the OR; that change has passed lint and the flash reboot and restore cases (256 checks),
-  and has not been placed and routed.
 - The release run's crossing check and gate-level smoke test failed on names: the crossing
   table named cells that synthesis had merged or renamed (X20, X44, X45) and lacked the flash
   MISO, and the smoke test could not probe the flash clock, which leaves through USRMCLK.
@@ -189,10 +184,6 @@ memory table and `flow/units.csv`.
   apart, a state the logic cannot reach. With both copies forced into their idle state
   (65f27ee) the case passes 62 of 62 on the release's RTL. No case holds the stream at the
   MAC itself.
-- The release's flash image and full-size update were made in a clone of f3f7051 from copies
-  of the release run's synthesis and seed 1, before its crossing check, because the run's own
-  stage started to synthesize again after that check had written into the clock plan.
-  `flow/release.sh` now runs the crossing check last.
 - nextpnr does not report the path inside MULT18X18D from its input registers to its output
   register, which the engine's multipliers now use. That path rests on the array delay that
   the Trellis database gives (3.07 ns) against the 8.33 ns dsp period (DR-85).
@@ -236,17 +227,22 @@ memory table and `flow/units.csv`.
 - The four-state run takes 10 to 40 minutes in Icarus, so it runs in `make release` and not
   in CI. The Icarus runs start at X, and the C++ harnesses of `tb/unit/engine` and
   `tb/unit/sample_path` start at zero, not at random values.
-- 179 RTL lines stay uncovered by the 37 top-level cases of release 1.2. `runs/coverage.md`
-  gives the reason of each of the 137 lines of the design before the flash; the lines added
-  with the flash logic (17 of the register block, 14 of the boot engine, 9 of the settings
-  engine and 2 of the access layer among them) have not each been given a reason. 44 of the
-  older lines are `return` statements of the rounding functions, which Verilator does not
-  count, so coverage cannot show whether their saturating arms were reached.
+- `runs/coverage.md` gives the reason of each uncovered line of the design before the flash,
+  and the test plan (section "Line coverage") each of the 42 flash lines that release 1.2
+  of f3f7051 missed. Four flash cases were extended for 32 of them. Of the other ten, seven
+  cannot be reached by design and are candidates for removal: the boot engine's own refusal
+  of a confirm on the golden image (the register block refuses it first), the settings
+  engine's read-back error after a read (the access layer reports errors only after a
+  program or erase), the `default` of a complete case, and the boot engine's 1 ms wait for
+  the reboot reply, which guards a stalled transmitter. The settings read-back mismatch needs
+  a flash page that does not program, which the flash model does not make. 44 of the older
+  lines are `return` statements of the rounding functions, which Verilator does not count,
+  so coverage cannot show whether their saturating arms were reached.
 - The engine plant's planted fault "integrator sum one bit short" is equivalent: the sum
   never reaches its top bit in the plant's range, so no test can catch it, and it is listed
   as missed. The Python timestream model's planted faults have no script;
   `tb/unit/timestream/planted_faults.py` plants 14 faults in the RTL unit.
-- `flow/release.sh` stops a seed's place and route after 90 minutes (`PNR_TIMEOUT`) and waits
+- `flow/release.sh` stops a seed's place and route after 150 minutes (`PNR_TIMEOUT`) and waits
   on its other stages without a limit of its own; the testbench runs have their own. The
   coverage stage took most of the run, because the flash cases run up to 40 minutes each
   with line coverage.

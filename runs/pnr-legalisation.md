@@ -85,7 +85,21 @@ takes.
 | with `-minsrst 8` | 161 | 2 (10 registers) | 31,767 | 9,403 | 64,843 |
 
 Seeds 1 to 6 of the new netlist, placed side by side with the release floorplan, all left
-strict legalisation within two minutes of reaching it; their routed figures are below.
+strict legalisation within two minutes of reaching it. Their routed figures (MHz, hold met
+on every seed):
+
+| seed | dsp | eth | eth_rx | sdram | adc_bit | routing (min) | result |
+|---|---|---|---|---|---|---|---|
+| 1 | 136.72 | 135.10 | 153.49 | 127.86 | 175.53 | 17.5 | met |
+| 2 | 126.74 | 131.37 | 148.15 | 143.18 | 186.43 | 12.8 | met |
+| 3 | 126.97 | 133.00 | 147.28 | 123.81 | 176.99 | 12.0 | met |
+| 4 | 129.27 | 137.93 | 152.93 | 146.99 | 172.27 | 11.1 | met |
+| 5 | 133.94 | 129.84 | 146.78 | 100.25 | 192.27 | 21.9 | met |
+| 6 | 122.58 | 120.63 | 150.53 | 136.84 | 174.92 | 11.2 | eth missed |
+
+Seed 6 misses eth on the parser's `request_ready` to the bridge's stream registers (8.29
+ns), the path that set eth on seed 4 of release 1.2. eth_rx keeps 17 to 23 % on every seed
+with the receiver's address byte of DR-108, against -0.8 to 18 % before.
 
 ## Not checked
 
