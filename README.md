@@ -64,54 +64,47 @@ commit it was built from and whether the tree was clean, readable at register
 
 ### Release 1.2
 
-Release 1.2 is commit f3f7051: release 1.1 with the configuration flash (field update over
+Release 1.2 is commit b3b8617: release 1.1 with the configuration flash (field update over
 the register port with a golden image that the network cannot change, the tuning saved to
 the flash and restored at power-up, each board's MAC and IPv4 address from its flash) and
-the fixes of the 1.1 review. `make release` ran on a fresh clone of f3f7051 with an empty
-build folder on a 15-core, 48 GB machine of the `chip` kind (`runs/release-1.2.md`). It did
-not close: seed 2 was stopped in placement at the 90-minute limit, so the seed table's rule
-of four reported seeds fails although the committed seed and seed 4 meet every clock; seed 3
-misses eth_rx by 0.8 %; `timestream_resets` fails 4 checks on a stimulus that the new
-packetizer does not follow; the gate-level smoke test and the crossing check stopped on
-names that the flash logic changed; and the run was stopped in its flash image stage, which
-had begun to synthesize again (`flow/release.sh` wrote the crossing figures into the clock
-plan first, which marks the tree changed). The stimulus, the smoke test, the crossing table
-and the order of the release stages were fixed in later commits, with no change to the
-release's RTL, and run again on the release's RTL, netlist and routed design as the table
-says. The flash image and the full-size update were made from a copy of the release run's
-synthesis and seed 1. `make ci` passes on a fresh clone of f3f7051 with an empty HOME (9
-passed, 0 failed, 14 minutes beside the first release run), and on a fresh clone of 58744ed
-(9 passed, 0 failed, 13 minutes). The only RTL change after
-f3f7051 registers the outputs hold ahead of X45; it has not been placed and routed.
+the fixes of the 1.1 review. `make release` ran on a fresh clone of b3b8617 with an empty
+build folder on a 15-core, 48 GB machine of the `chip` kind (`runs/release-1.2-b3b8617.md`),
+and every figure of the table below that names that record comes from that one run. Later
+commits change documents, run records and the top-level testbench's speed only. The run
+ended with 42 release checks passed and one failed, the routed crossing check. `make ci`
+passes on a fresh clone of b3b8617 with an empty HOME (9 passed, 0 failed, 12 minutes beside
+the release run). An earlier `make release` of f3f7051 (`runs/release-1.2.md`) did not close,
+on a seed that the placer's legalisation held (DR-109); what changed since is in
+`doc/release_notes.rst`.
 
 | Requirement or capability | Status | Figure | Run |
 |---|---|---|---|
-| Every clock met with hold on the committed seed and one other of four, all four reported, no allow-fail option | not met (seed 2 not reported) | committed seed 1: dsp 123.05 (2.5 %), eth 145.82 (16.7 %), eth_rx 142.45 (14.0 %), sdram 120.90 (20.9 %), adc_bit 159.49 (13.9 %), dac 108.54, local 112.97 MHz; seed 4 meets every clock (dsp 128.42, eth 130.63, eth_rx 147.36, sdram 123.92 MHz); seed 3 misses eth_rx (123.96 MHz, -0.8 %); seed 2 stopped in placement at the limit; 0 hold violations on the routed seeds | `runs/release-1.2.md` |
-| DAC, ADC and SDRAM registers in their I/O cells | met | checked on every routed seed (seeds 1, 3, 4), 196 of 196 SDRAM pins among them | `runs/release-1.2.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met after a table fix | 84 of 84 lines on seed 1 of f3f7051 with the crossing table of 8e25234; the release run's own check found X20, X44 and X45 under cell names that synthesis had changed and the flash MISO unlisted (39 problems) | `doc/clocks_resets.rst`, `runs/release-1.2.md` |
-| 90 % line coverage from the testbench | met, with one case failing | 96.8 % (5,431 of 5,610 lines) over all 37 top-level cases at 68 detectors; `timestream_resets` fails 4 of its 62 checks in the release run and passes 62 of 62 on the release's RTL with its hold stimulus fixed (65f27ee), every other case passes; the flash logic 93.5 to 100 % by file | `runs/release-1.2.md` |
-| Gate-level smoke test on the synthesized netlist | met after a test fix | 63 of 63 checks of `short` on the netlist of the release's RTL, every DAC word, the latency and every datagram equal to the model; the release run's own stage stopped on the flash clock probe, fixed in the test at fce7b48 and 8e24e83 | `runs/release-1.2.md` |
-| No unknown control output after reset (four-state run in Icarus) | met | 51 of 51 checks, flash chip select, HOLD, WP and PROGRAMN among the watched outputs | `runs/release-1.2.md` |
-| Unit testbenches and the short cases with random initial values | met | 20 unit testbenches and `short`, `short_64`, `sdram_reset` and `flash_update` on seeds 2 and 3 (seed 5 in CI) | `runs/release-1.2.md` |
-| Bitstream packs | met | 1,706,417 bytes compressed, committed seed, ecppack 1.4-12-ge821bcb (not committed) | `runs/release-1.2.md` |
-| Factory flash image and update file of the routed design | met (copy of the build folder) | primary and golden copies differing in block RAM 174 only, jump to 0x340000, header with build word f3f70510 and CRC 212be844 over 1,706,673 bytes, 27 checks of the read-back | `runs/release-1.2.md` |
-| Field update of the release's own update file in simulation (R13, R14) | met through the flash logic | 6,667 pages, 28 block erases, board CRC equal to the file's, reboot, primary with reason 2, confirm with the CRC of the full slot, every byte read back; 8.22 s of board time at the typical flash times, 77.40 s at the maximum, 29 checks (from a copy of the release's build folder) | `runs/release-1.2.md`, `runs/flash-full-size.md` |
-| Field update over UDP, checked by CRC, rebooted into and confirmed | met in simulation at a short size | a 1,280-byte stand-in image with requests and replies lost, duplicated and reordered (`flash_update`, 96 checks, in every `make ci`); the same with the sample clock stopped (`flash_update_stopped`, 48 checks) | `runs/release-1.2.md` |
+| Every clock met with hold on the committed seed and one other of four, all four reported, no allow-fail option | met on all four seeds | committed seed 1: dsp 136.72 (13.9 %), eth 135.10 (8.1 %), eth_rx 153.49 (22.8 %), sdram 127.86 (27.9 %), adc_bit 175.53 (25.4 %), dac 126.53, local 128.50 MHz; seeds 2 to 4: dsp 126.74 to 129.27, eth 131.37 to 137.93, eth_rx 147.28 to 152.93, sdram 123.81 to 146.99, adc_bit 172.27 to 186.43 MHz; 0 hold violations; 32 to 35 minutes per seed | `runs/release-1.2-b3b8617.md` |
+| DAC, ADC and SDRAM registers in their I/O cells | met | checked on all four seeds | `runs/release-1.2-b3b8617.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | not met | 82 of 84 lines on seed 1 within their bounds; X3 (sample phase, clk20 to dsp) over its bound by 3.4 %, and X45 (outputs hold, eth to local) not measured, since its registered source has a name the table does not give | `doc/clocks_resets.rst`, `runs/release-1.2-b3b8617.md` |
+| 90 % line coverage from the testbench | met | 97.4 % (5,472 of 5,619 lines) over all 37 top-level cases at 68 detectors, every case passing | `runs/release-1.2-b3b8617.md` |
+| Gate-level smoke test on the synthesized netlist | met | 63 of 63 checks of `short` on the release netlist, every DAC word, the latency and every datagram equal to the model | `runs/release-1.2-b3b8617.md` |
+| No unknown control output after reset (four-state run in Icarus) | met | 51 of 51 checks, flash chip select, HOLD, WP and PROGRAMN among the watched outputs | `runs/release-1.2-b3b8617.md` |
+| Unit testbenches and the short cases with random initial values | met | 20 unit testbenches and `short`, `short_64`, `sdram_reset` and `flash_update` on seeds 2 and 3 (seed 5 in CI) | `runs/release-1.2-b3b8617.md` |
+| Bitstream packs | met | 1,708,222 bytes compressed, committed seed, ecppack 1.4-12-ge821bcb (not committed) | `runs/release-1.2-b3b8617.md` |
+| Factory flash image and update file of the routed design | met | primary and golden copies differing in block RAM 174 only (role words 0x06d1b and 0x392e4), jump to 0x340000, header with build word b3b86177 and CRC 201829e1 over the 1,708,478-byte primary, 28 checks of the read-back | `runs/release-1.2-b3b8617.md` |
+| Field update of the release's own update file in simulation (R13, R14) | met through the flash logic | 6,674 pages, board CRC equal to the file's, reboot with PROGRAMN 0.80 ms after the request, confirm, every byte read back, at the typical and the maximum flash times, 29 checks | `runs/release-1.2-b3b8617.md`, `runs/flash-full-size.md` |
+| Field update over UDP, checked by CRC, rebooted into and confirmed | met in simulation at a short size | a 1,280-byte stand-in image with requests and replies lost, duplicated and reordered (`flash_update`, 96 checks, in every `make ci`); the same with the sample clock stopped (`flash_update_stopped`, 48 checks) | `runs/release-1.2-b3b8617.md` |
 | Update time of 1.64 MB under 60 s at typical figures, one request in flight | met by the budget | 22.1 s at the typical flash times, 90.0 s at the maximum, from the measured flash side and page request and an assumed 0.2 ms host turnaround | `doc/timing_budgets.rst` ("Field update") |
-| Update of the full size over UDP at the top level | not run | about 2.5 s of board time at about 100 us of board time per second of wall time | known issues |
-| Time from power-up to the first ramp with restored settings | measured in simulation | 9,622 us with copy A, 13,821 us with copy A corrupt, 8,739 us with both corrupt, with the 100 us scaled good time; every restored write before the ramp | `runs/release-1.2.md` (coverage stage) |
-| Golden image never written from the network, unconfirmed primary erased, power loss, identity, reboot, resets during commands | met in simulation | every flash case passes at 68 detectors in the coverage stage: `flash_map` 96, `flash_confirm` 135, `flash_power_loss` 217, `flash_identity` 209, `flash_reboot` 88, `flash_resets` 44, `flash_restore` 168, `flash_transport` 40 checks | `runs/release-1.2.md` |
+| Update of the full size over UDP at the top level | not ended | a run of the case on the testbench of 85a103d (RTL of 169c136) was past its reboot when this commit was made | known issues |
+| Time from power-up to the first ramp with restored settings | measured in simulation | in the coverage stage, figures not yet copied into the record | `runs/release-1.2-b3b8617.md` (coverage stage) |
+| Golden image never written from the network, unconfirmed primary erased, power loss, identity, reboot, resets during commands | met in simulation | every flash case passes at 68 detectors in the coverage stage, with the checks added for the lines of the test plan's "Line coverage" | `runs/release-1.2-b3b8617.md` |
 | The user guide tried with the host tool against the simulated board | done | every step of "Field update, saved settings and identity" and "Programming a new board"; two faults of the tool found and fixed (DR-106) | `runs/user-guide-trial.md` |
-| Timestream at decimation 128 and snapshot readback at the RGMII pins | measured | 4,882 datagrams/s, 24.76 Mbit/s; readback 8.91 M words/s (35.6 MB/s) | `runs/release-1.2.md` (rates stage) |
-| Snapshots of up to four modules at 160 MB/s, 0.4 s in 64 MB | met in simulation | 16,777,216 words compared, 0 wrong, 419.5 ms, largest refresh gap 12.81 us | `runs/release-1.2.md` (rates stage) |
-| Every carrier nulled by 40 dB at steady state | met in the model | 544 of 544 at 68 detectors, worst 58.5 dB, median 81.4 dB; carrier bank spur 64.0 dB below the carrier | `runs/release-1.2.md` (rates stage) |
-| Combs at zero within 1 ms of a reference loss, DAC outputs at midscale within 1 ms of a sample-clock stop | met in simulation | 615.2 us after a reference loss, 0.24 us after a sample-clock stop | `runs/release-1.2.md` (coverage stage) |
-| Latency at or under 2,400 samples, identical in every module after every reset | met in simulation | 2,285 samples in every module in each of the 58 runs of the coverage stage that compare against the model, across resets, clock stops, a reference loss, DCO phases and reboots | `runs/release-1.2.md` (coverage stage) |
-| Flash protocol model-checked | met at 2e2e3b4 | 27 of 27 Murphi configurations, 12 of them the flash model; the models have not changed since, and `make model` was not run on f3f7051 | `doc/specification.rst` ("Model checking") |
+| Timestream at decimation 128 and snapshot readback at the RGMII pins | measured | 4,882 datagrams/s, 24.76 Mbit/s; readback 8.91 M words/s (35.6 MB/s) | `runs/release-1.2-b3b8617.md` (rates stage) |
+| Snapshots of up to four modules at 160 MB/s, 0.4 s in 64 MB | met in simulation | 16,777,216 words compared, 0 wrong, 419.5 ms, largest refresh gap 12.81 us | `runs/release-1.2-b3b8617.md` (rates stage) |
+| Every carrier nulled by 40 dB at steady state | met in the model | 544 of 544 at 68 detectors, worst 58.5 dB, median 81.4 dB; carrier bank spur 64.0 dB below the carrier | `runs/release-1.2-b3b8617.md` (rates stage) |
+| Combs at zero within 1 ms of a reference loss, DAC outputs at midscale within 1 ms of a sample-clock stop | met in simulation | `ref_loss` and `clock_stop` pass in the coverage stage | `runs/release-1.2-b3b8617.md` (coverage stage) |
+| Latency at or under 2,400 samples, identical in every module after every reset | met in simulation | every case that compares against the model passes in the coverage stage | `runs/release-1.2-b3b8617.md` (coverage stage) |
+| Flash protocol model-checked | met at 2e2e3b4 | 27 of 27 Murphi configurations, 12 of them the flash model; the models have not changed since, and `make model` was not run on b3b8617 | `doc/specification.rst` ("Model checking") |
 | Every port with its pin and I/O standard | met | 239 port bits including the six of bank 8, checked by `make check-pins` in CI | `doc/pins.rst` |
 | A timing budget for each external interface, assumed figures marked | met | the 1.1 budgets and the SPI flash interface, its USRMCLK delay and flash figures marked assumed | `doc/timing_budgets.rst` |
 
-Utilization of the committed seed after place and route: 55,242 logic cells (66.0 %), 64,590
+Utilization of the committed seed after place and route: 55,834 logic cells (66.8 %), 64,599
 flip-flops (77.2 %), 184 of 208 block RAMs (88.5 %), 121 of 156 multipliers (77.6 %), 239 of
 365 I/O.
 
@@ -164,15 +157,14 @@ memory table and `flow/units.csv`.
 
 ## Known issues
 
-- Place and route of release 1.2 meets every clock on the committed seed and on seed 4 only.
-  Seed 3 misses eth_rx by 0.8 % (123.96 MHz) on the destination compare, from the address
-  copy through the byte select to the receive enables. Seed 2 was still in the static
-  placer's strict legalisation when the 90-minute limit stopped it; the same stall was seen
-  on seed 4 of the first flash placement and on seeds 4 and 6 of the second, and its cause
-  was not established. The committed seed keeps 2.5 % on dsp, where release 1.1 kept 10.9 %:
-  the flash logic adds 3,400 logic cells and three block RAMs, and the dsp worst paths of
-  every seed are single registers far from their unit (`runs/pnr-flash-first.md` to
-  `runs/pnr-flash-run2.md`).
+- The routed crossing check of release 1.2 (b3b8617, seed 1) failed 2 of 84 lines: X3, the
+  sample phase from clk20 to dsp, is 3.4 % over its bound, and X45 was not measured because
+  the outputs hold is now a register whose name the crossing table does not give. Neither
+  was fixed or run again at this commit.
+- Synthesis maps every sync reset of fewer than eight registers into logic, because the
+  static placer's legaliser stalled for over an hour on about one seed in three when each
+  such reset needed a logic tile of its own (DR-109). The remaining 12 registers of small
+  resets (reset synchronizers among them) still take tiles of their own.
 - The release run's crossing check and gate-level smoke test failed on names: the crossing
   table named cells that synthesis had merged or renamed (X20, X44, X45) and lacked the flash
   MISO, and the smoke test could not probe the flash clock, which leaves through USRMCLK.
