@@ -33,26 +33,6 @@ routing (min)                                       13.3         9.5         8.7
 place and route (min)                               34.6        34.6        32.0        32.2
 * committed seed, ! below target
 release timing: met (committed seed met, 3 of 3 other seeds met)
-clock (achieved MHz)                             seed 1*      seed 2      seed 3      seed 4
-$glbnet$adc_dco$TRELLIS_IO_IN                     175.5      186.4      177.0      172.3
-$glbnet$clk25$TRELLIS_IO_IN                       128.5      120.6      112.2      112.7
-$glbnet$clk_dsp                                   136.7      126.7      127.0      129.3
-$glbnet$clk_eth                                   135.1      131.4      133.0      137.9
-$glbnet$clk_sdram                                 127.9      143.2      123.8      147.0
-$glbnet$rgmii_rxc$TRELLIS_IO_IN                   153.5      148.1      147.3      152.9
-clk20                                             989.1      984.3      931.1      984.3
-clk_dac                                           126.5      117.3      123.3      124.4
-ref_10mhz$TRELLIS_IO_IN                           839.6      768.6      839.6      631.3
-hold violations                                        0           0           0           0
-timing met                                           yes         yes         yes         yes
-TRELLIS_COMB used                                  55834       55834       55834       55834
-TRELLIS_FF used                                    64599       64599       64599       64599
-DP16KD used                                          184         184         184         184
-MULT18X18D used                                      121         121         121         121
-routing (min)                                       13.3         9.5         8.7         8.3
-place and route (min)                               34.6        34.6        32.0        32.2
-* committed seed, ! below target
-release timing: met (committed seed met, 3 of 3 other seeds met)
 ```
 
 Targets: adc_bit 140.02, local 25, dsp 120, eth 125, sdram 100, eth_rx 125, dac 40 MHz.
