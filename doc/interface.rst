@@ -58,8 +58,8 @@ Register map
 
 The register bridge uses 32-bit word addresses. The upper 16 bits select a space, which lives
 in one clock domain. Registers are 32 bits wide, and bits that a field does not use read
-as 0 and are ignored on writes. An address that no register occupies reads as 0 and ignores
-writes, with status "ok".
+as 0 and are ignored on writes, except where a row gives a clamp of the whole written word.
+An address that no register occupies reads as 0 and ignores writes, with status "ok".
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +175,8 @@ but the engine does not use them. A build for 64 detectors processes entries 0 t
      - Integrator gain ``G``
      - read, write
      - 0
-     - ``[3:0]``, 0 to 14. A larger value is stored as 14.
+     - ``[3:0]``, 0 to 14. A larger value, also one with bits above ``[3:0]`` set, is
+       stored as 14.
    * - ``0x3000``
      - Ramp level
      - read
@@ -211,8 +212,8 @@ but the engine does not use them. A build for 64 detectors processes entries 0 t
      - Timestream decimation
      - read, write
      - 9
-     - ``[3:0]`` log2 of the ratio, 7 to 11 (128 to 2,048). Other values are stored as the
-       nearest limit.
+     - ``[3:0]`` log2 of the ratio, 7 to 11 (128 to 2,048). Any other written word is stored
+       as the nearest limit.
 
 A carrier at ``C`` and full ramp gives a bin of ``2 C`` and a DAC tone of about
 ``2 C * g / 4`` codes, where ``g`` is the polyphase gain of the prototype at that output
@@ -251,7 +252,7 @@ The eth space lives in the register bridge.
      - set at synthesis
      - ``[7:0]`` detectors per module (68 in the release image, 64 in the release 1.0
        build), ``[15:8]`` register protocol version (1), ``[16]`` tree had uncommitted
-       changes. The release image reads ``0x0001_0144`` from a clean tree.
+       changes. The release image reads ``0x0000_0144`` from a clean tree.
    * - ``0x0001_0010``
      - Sequencer step
      - read
@@ -566,8 +567,8 @@ Snapshot space
      - Length
      - read, write
      - 32,768
-     - ``[15:0]`` pages of 512 words, 1 to 32,768. Other values are stored as the nearest
-       limit.
+     - ``[15:0]`` pages of 512 words, 1 to 32,768. Bits above ``[15:0]`` are ignored. 0 is
+       stored as 1 and a larger value as 32,768.
    * - ``0x0004_0003``
      - Status
      - read
@@ -1072,7 +1073,7 @@ All fields are big-endian.
    * - 1
      - Synthesizer unlocked
    * - 2
-     - Sample clock lost or not yet ready
+     - Sample clock bad (DCO or sample PLL), or ``clock_ready`` low
    * - 3
      - Ramping, or outputs not allowed
    * - 4
@@ -1531,7 +1532,10 @@ of the command register and then read the status register until busy is low.
      - Confirmation time
      - read
      - 0
-     - ``[9:0]`` whole seconds left before an unconfirmed primary image erases itself
+     - ``[9:0]`` whole seconds left before an unconfirmed primary image erases itself. It is
+       set to 600 at the boot decision for every image and counts down only while the timer
+       runs (``0x0005_0046`` bit 3). A confirm stops the timer and the value stays, so a
+       confirmed image reads 600.
    * - ``0x0005_0048``
      - Identity status
      - read
@@ -1804,7 +1808,8 @@ Registers and the detector table
        before a write in the request is not held by it and returns the old value.
    * - Host write to a gain register against the module's window
      - The engine takes ``G`` once, when the window opens, with the same rule as a table
-       write. A value above 14 is stored as 14.
+       write. A written word above 14, also one with bits above ``[3:0]`` set, is stored
+       as 14.
    * - Writes to several fields of one detector
      - All fields written before a window opens take effect together in that frame. Writes
        that straddle the opening are split between two frames, and one frame can use a

@@ -91,7 +91,7 @@ Changes since release 1.0
 * 68 detectors per module: the detector engine's window holds 136 table cycles of the 180,
   the decimator sums grow to 1,088 words and the datagram body to 142 words. The build
   format register ``0x0001_0001`` gives the detector count in bits 7 to 0 and reads
-  ``0x0001_0144``.
+  ``0x0000_0144`` from a clean tree.
 * The nine engine multipliers use the input and output registers inside MULT18X18D, so the
   pipeline is 31 of the 44 cycles that the window leaves, and the engine testbench asserts
   that every contribution lands inside its module's window (DR-70).

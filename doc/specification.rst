@@ -1361,7 +1361,8 @@ loss the decoder needs the P0 and Pr pair, one whole good frame and the next mar
 time is valid again 1 to 2 s after a good signal returns.
 
 ``irig_signal_lost`` rises when no edge has been seen for three bit periods (600,000 sample
-periods) and falls at the next edge. It also clears ``irig_time_valid``.
+periods) and falls at the next edge. A dsp reset clears it and starts the three bit periods
+again from the release. It also clears ``irig_time_valid``.
 
 The host reads ``irig_seconds`` at ``0x3004``, ``irig_sample_count`` at ``0x3005``, and
 ``irig_time_valid`` (inverted, as time invalid) and ``irig_signal_lost`` at ``0x3006``
