@@ -28,7 +28,7 @@ TOOLS_PNR = --tool "yosys -V" --tool "nextpnr-ecp5 --version 2>&1"
 
 .PHONY: all ci flow-test lint model-test unit tb-short tb-long tb-release synth pack check-pins ooc pnr release \
         model model-nulling mutation tools build-link rates rate-snapshot rate-network crossings fourstate random-init coverage \
-        flash-image flash-image-check flash-full
+        flash-image flash-image-check flash-full kept-state
 
 all: ci
 
@@ -45,6 +45,7 @@ ci: build-link
 
 flow-test: build-link
 	$(STAMP) --stage flow-test --input flow mutation/faults.py rtl/flash tests/cases/role_scan_top.sv tools \
+	  tests/cases/kept_state_cases.sv tests/cases/kept_state_cases.csv sim/ecp5 \
 	  tb/top/boot_model.py --tool "$(PYTHON) -m pytest --version 2>&1" \
 	  -- $(PYTHON) -m pytest -q -p no:cacheprovider flow/tests
 
@@ -118,6 +119,14 @@ synth: build-link
 	     $(PYTHON) flow/utilization.py --top $(TOP) --units flow/units.csv \
 	       --hierarchy $(BUILD)/synth/hierarchy_stat.json --flat $(BUILD)/synth/stat.json \
 	       --output $(BUILD)/synth/utilization.txt'
+
+# Kept state against resets that assert between clock edges. The check flattens the RTL at
+# word level itself, because synthesis loses the names of many kept registers.
+kept-state: build-link
+	$(STAMP) --stage kept-state --list $(RTL_FILES) --input rtl sim/ecp5 flow/kept_state.py flow/kept_state.csv \
+	  --tool "yosys -V" \
+	  -- $(PYTHON) flow/kept_state.py --list flow/kept_state.csv --top $(TOP) --rtl-list $(RTL_FILES) \
+	     --build $(BUILD)/kept-state
 
 pack: synth
 	@test -n "$(LPF)" || { echo "pack: FAILED, no constraint file under constraints/"; exit 1; }

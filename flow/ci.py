@@ -16,6 +16,7 @@ STAGES = [
     ("unit", "unit", []),
     ("tb-short", "tb-short", []),
     ("synth", "synth", []),
+    ("kept-state", "kept-state", []),
     ("check-pins", "check-pins", []),
     ("pack", "pack", ["synth"]),
     ("mutation", "mutation", ["flow-test", "lint", "unit", "tb-short", "check-pins", "pack"]),
