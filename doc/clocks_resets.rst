@@ -64,8 +64,19 @@ with no other load.
 Resets
 ------
 
-Each domain has its own reset, asserted asynchronously and released on the third clean edge
-of its own clock. A domain in reset accepts no transfer at any port.
+Each domain has its own reset, released on the third clean edge of its own clock. A domain in
+reset accepts no transfer at any port.
+
+The adc_bit, dac and sdram resets assert asynchronously. The dsp and eth resets assert on a
+clock edge, the second or third after the request, because only the first flop of their
+synchronizers (``ON_EDGE``) takes the request asynchronously. State that these domains keep
+through their resets is written by logic that their resets clear, and a clear between two edges
+could land in the setup window of a write and leave a multi-bit register with part of its new
+value. With the reset on an edge, a write in flight lands whole or not at all. Registers of
+kept state whose write logic is cleared asynchronously also take no write while the reset is
+high. Their ready flags (``dsp_ready``, ``eth_ready``) still fall at once. The structure is
+checked on the synthesized netlist by ``make kept-state``, which fails if an asynchronously
+asserted reset, or a flop that one clears, reaches the write side of a kept register.
 
 The sdram domain is the exception. The snapshot memory passes ``sdram_reset`` through two
 more ``clk_sdram`` flops, and every sdram-side register takes the reset from the second of
@@ -126,8 +137,9 @@ Reset of one domain alone
        contents of the analysis and synthesis pipelines. A new frame origin is fixed at
        the release.
      - The detector table and gain registers (block RAM and registers without reset), the
-       sample history and frame slots (not cleared, hidden by the warm-up), the clk20 slot
-       counter, and the frame counter and IRIG-B time, which are reset only at power-up.
+       decimation, the sample history and frame slots (not cleared, hidden by the warm-up), the
+       clk20 slot counter, and the frame counter and IRIG-B time, which are reset only at
+       power-up. A table write in flight at the reset lands whole or not at all.
      - The table arbiter answers a host access with ``host_error`` at once and raises no
        table request. The DAC holding registers are cleared (see `DAC words at a dsp
        reset`_), and each DAC shows midscale until the first output sample of frame 16 of
@@ -145,9 +157,12 @@ Reset of one domain alone
        masters, the table arbiter state, the MAC state, and the register request in progress
        with any access in flight.
      - The local domain and the fault state. Block RAM contents, including the detector table
-       and, later, the settings master copy. The bridge's last sequence number, stored reply
-       and stored address, which only ``eth_power_up_reset`` clears. The timestream drop
-       count, which is kept in dsp and read through X43.
+       and, later, the settings master copy. The registers that only ``eth_power_up_reset``
+       clears: the bridge's last sequence number, stored reply and stored address, the
+       timestream module enable, destination address, port and MAC, the snapshot module
+       select and length, the flash address, length, CRC result and status, and the boot and
+       settings results of the flash controller. The timestream drop count, which is kept in
+       dsp and read through X43.
      - ``host_acknowledge`` stays low. No table request is raised, and after the release the
        arbiter waits for ``table_acknowledge`` to stay low for 16 cycles before it grants
        again. SPI chip selects are high. Later the RGMII transmitter is idle.

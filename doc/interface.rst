@@ -507,17 +507,17 @@ Timestream space
    * - ``0x0003_0000``
      - Module enable
      - read, write
-     - 0
+     - 0 at power-up only
      - ``[7:0]`` one bit per module. A module's datagrams are sent only while its bit is set.
    * - ``0x0003_0001``
      - Destination address
      - read, write
-     - 0
+     - 0 at power-up only
      - IPv4 address (unicast or multicast)
    * - ``0x0003_0002``
      - Destination port
      - read, write
-     - 4,951
+     - 4,951 at power-up only
      - ``[15:0]`` UDP port
    * - ``0x0003_0003``
      - Board address
@@ -527,13 +527,16 @@ Timestream space
    * - ``0x0003_0004``
      - Destination MAC, high
      - read, write
-     - 0
+     - 0 at power-up only
      - ``[15:0]`` bits 47 to 32 of the MAC for a unicast destination
    * - ``0x0003_0005``
      - Destination MAC, low
      - read, write
-     - 0
+     - 0 at power-up only
      - ``[31:0]`` bits 31 to 0 of the MAC for a unicast destination
+
+The timestream registers keep their values through an eth reset, so the timestream resumes
+to the same destination after a relock of the local PLL with no host action.
 
 A write of the destination address also loads ``0x0003_0004`` and ``0x0003_0005`` with the
 source MAC of the request that carries it, so a host that sends the timestream to itself
@@ -560,13 +563,13 @@ Snapshot space
    * - ``0x0004_0001``
      - Module select
      - read, write
-     - 0x01
+     - 0x01 at power-up only
      - ``[7:0]`` one bit per module. A value with no bit or more than four bits set is
        ignored.
    * - ``0x0004_0002``
      - Length
      - read, write
-     - 32,768
+     - 32,768 at power-up only
      - ``[15:0]`` pages of 512 words, 1 to 32,768. Bits above ``[15:0]`` are ignored. 0 is
        stored as 1 and a larger value as 32,768.
    * - ``0x0004_0003``
@@ -586,8 +589,8 @@ Snapshot space
      - 0
      - ``[31:0]`` and ``[47:32]`` of the frame counter at the first captured sample
 
-Module select and length are held in the eth domain, keep their values through an sdram
-reset and are taken when a capture is armed. A write to registers ``0x0004_0003`` to
+Module select and length are held in the eth domain, keep their values through eth and sdram
+resets and are taken when a capture is armed. A write to registers ``0x0004_0003`` to
 ``0x0004_0006`` is answered with status 2. While the sdram domain is in reset every access
 is answered with status 1. During the SDRAM power-up sequence that follows (about 205 µs),
 register reads and writes are answered, the status reads 5, and an arm or a block read is
@@ -1494,12 +1497,12 @@ of the command register and then read the status register until busy is low.
    * - ``0x0005_0040``
      - Address
      - read, write
-     - 0
+     - 0 at power-up only
      - ``[23:0]`` flash byte address
    * - ``0x0005_0041``
      - Length
      - read, write
-     - 0
+     - 0 at power-up only
      - ``[24:0]`` bytes for the CRC command, 0 to 16,777,216
    * - ``0x0005_0042``
      - Command
@@ -1520,7 +1523,7 @@ of the command register and then read the status register until busy is low.
    * - ``0x0005_0045``
      - CRC
      - read
-     - 0
+     - 0 at power-up only
      - Result of the last CRC command
    * - ``0x0005_0046``
      - Image
@@ -2103,7 +2106,8 @@ Configuration flash
      - The command ends with error code 4. A save leaves the copy it was writing invalid and
        the other copy untouched.
    * - An eth reset during a program page
-     - Chip select rises at once. The page may be left unprogrammed or partly programmed,
+     - Chip select rises with the eth reset, two or three eth cycles after the local PLL
+       loses lock. The page may be left unprogrammed or partly programmed,
        so read it back, and erase and program it again if it differs. The status reads
        error code 4 once the controller is out of reset.
    * - An eth reset during an erase

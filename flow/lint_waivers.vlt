@@ -21,7 +21,8 @@ lint_off -rule PINCONNECTEMPTY -file "rtl/clock/*"
 // of the MAC's payload address is always 0.
 lint_off -rule UNUSEDSIGNAL -file "rtl/timestream/timestream_packetizer.sv" -match "*stream_address*"
 
-// The eth and dsp resets come from reset synchronizers that release on a clock edge, so
-// units may take them either as a synchronous reset or as an asynchronous clear.
+// The eth and dsp resets come from reset synchronizers that assert and release on a clock
+// edge (ON_EDGE), so units may take them either as a synchronous reset or as an asynchronous
+// clear.
 lint_off -rule SYNCASYNCNET -file "rtl/top/readout_top.sv" -match "*eth_reset*"
 lint_off -rule SYNCASYNCNET -file "rtl/top/readout_top.sv" -match "*dsp_reset*"

@@ -333,7 +333,8 @@ module register_bridge #(
   assign query_data      = known ? last : 32'd0;
   assign op_write        = op_code == WRITE;
 
-  // keep the sequence state through eth resets
+  // Keep the sequence state through eth resets. Writes to it and to the stored reply are
+  // taken only outside an eth reset, because the request logic is cleared asynchronously.
   always_ff @(posedge clk_eth or posedge eth_power_up_reset)
     if (eth_power_up_reset) begin
       known         <= 1'b0;
@@ -342,7 +343,7 @@ module register_bridge #(
       stored_ip     <= '0;
       stored_port   <= '0;
       stored_length <= '0;
-    end else if (commit) begin
+    end else if (commit && !eth_reset) begin
       known         <= 1'b1;
       last          <= sequence_number;
       stored_page   <= build_page;
@@ -996,7 +997,7 @@ module register_bridge #(
   // hold the reply pages
   bridge_reply_memory pages (
     .clk           (clk_eth),
-    .write_enable  (page_write),
+    .write_enable  (page_write && !eth_reset),
     .write_address (page_address),
     .write_data    (page_data),
     .read_address  ({send_page, reply_address}),

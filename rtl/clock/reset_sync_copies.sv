@@ -1,8 +1,9 @@
 // Reset synchronizer with copies
 
 module reset_sync_copies #(
-    parameter int STAGES = 3,
-    parameter int COPIES = 8
+    parameter int STAGES  = 3,
+    parameter int COPIES  = 8,
+    parameter bit ON_EDGE = 1'b0
 ) (
     input  logic              clk,
     input  logic              async_reset,
@@ -10,21 +11,41 @@ module reset_sync_copies #(
     output logic              ready
 );
 
-    logic [STAGES-2:0] chain;
+    logic              first;
+    logic [STAGES-3:0] later;
     logic [COPIES-1:0] stored;
     logic              out_of_reset;
 
     initial begin
-        chain = '1;
+        first = 1'b1;
+        later = '1;
         out_of_reset = 1'b0;
     end
 
-    // Assert at once, release on the third edge
+    // Catch the request at once, release on the third edge
     always_ff @(posedge clk or posedge async_reset) begin
         if (async_reset)
-            chain <= '1;
+            first <= 1'b1;
         else
-            chain <= {chain[STAGES-3:0], 1'b0};
+            first <= 1'b0;
+    end
+
+    // With ON_EDGE only the first stage has an asynchronous set, so every copy asserts and
+    // releases on a clock edge.
+    logic [STAGES-2:0] chain;
+
+    assign chain = {later, first};
+
+    if (ON_EDGE) begin : on_edge
+        always_ff @(posedge clk)
+            later <= chain[STAGES-3:0];
+    end else begin : at_once
+        always_ff @(posedge clk or posedge async_reset) begin
+            if (async_reset)
+                later <= '1;
+            else
+                later <= chain[STAGES-3:0];
+        end
     end
 
     // One last stage per user, so each reset net stays next to the logic it drives. The keep
@@ -32,12 +53,18 @@ module reset_sync_copies #(
     for (genvar copy = 0; copy < COPIES; copy++) begin : copies
         initial stored[copy] = 1'b1;
 
-        (* keep *)
-        always_ff @(posedge clk or posedge async_reset) begin
-            if (async_reset)
-                stored[copy] <= 1'b1;
-            else
+        if (ON_EDGE) begin : on_edge
+            (* keep *)
+            always_ff @(posedge clk)
                 stored[copy] <= chain[STAGES-2];
+        end else begin : at_once
+            (* keep *)
+            always_ff @(posedge clk or posedge async_reset) begin
+                if (async_reset)
+                    stored[copy] <= 1'b1;
+                else
+                    stored[copy] <= chain[STAGES-2];
+            end
         end
     end
 

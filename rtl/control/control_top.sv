@@ -113,7 +113,7 @@ module control_top #(
     .clk (clk_local), .reset_in (local_reset), .reset_out (reset_local)
   );
 
-  control_reset_synchronizer eth_reset_sync (
+  control_reset_synchronizer #(.ON_EDGE (1'b1)) eth_reset_sync (
     .clk (clk_eth), .reset_in (local_reset || !local_pll_lock), .reset_out (reset_eth)
   );
 

@@ -52,7 +52,8 @@ module table_port_dsp (
     table_read_strobe  = 1'b0;
   end
 
-  always_ff @(posedge clk_dsp or posedge dsp_reset)
+  // Reset on the clock edge, so a write in flight at a dsp reset is strobed whole or not at all
+  always_ff @(posedge clk_dsp)
     if (dsp_reset) begin
       state                  <= IDLE;
       armed                  <= 1'b0;

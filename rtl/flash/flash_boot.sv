@@ -196,16 +196,18 @@ module flash_boot
           words[k] <= {word[23:0], read_byte};
     end
 
-  // run the confirmation timer of an unconfirmed primary image
+  // Run the confirmation timer of an unconfirmed primary image. This block and the two below
+  // keep their state through eth resets and take nothing from the boot sequence during one,
+  // because the sequence is cleared asynchronously.
   always_ff @(posedge clk_eth or posedge eth_power_up_reset)
     if (eth_power_up_reset) begin
       timer_running <= 1'b0;
       timer_expired <= 1'b0;
       second_timer  <= '0;
       seconds_left  <= '0;
-    end else if (stop_timer)
+    end else if (stop_timer && !eth_reset)
       timer_running <= 1'b0;
-    else if (state == JUDGE && !image_known) begin
+    else if (state == JUDGE && !image_known && !eth_reset) begin
       timer_running <= !role_golden && !(read_header_valid && read_build_match && read_confirmed);
       second_timer  <= '0;
       seconds_left  <= 10'(CONFIRM_SECONDS);
@@ -238,7 +240,7 @@ module flash_boot
       serial_number   <= '0;
       board_mac       <= BOARD_MAC;
       board_ip        <= BOARD_IP;
-    end else begin
+    end else if (!eth_reset) begin
       // take the identity or fall back to the build's addresses
       if (state == IDENTITY && access_done) begin
         identity_valid <= !access_error && words[0] == IDENTITY_MAGIC;
@@ -546,7 +548,7 @@ module flash_boot
   always_ff @(posedge clk_eth or posedge eth_power_up_reset)
     if (eth_power_up_reset)
       reload <= 1'b0;
-    else if (state == RELOAD)
+    else if (state == RELOAD && !eth_reset)
       reload <= 1'b1;
 
   assign image_status    = image_known ? {23'd0, header_valid, reason, timer_running,

@@ -170,7 +170,7 @@ module flash_registers
   end
 
   always_ff @(posedge clk_eth) begin
-    if (buffer_write)
+    if (buffer_write && !eth_reset)
       buffer[buffer_write_address] <= buffer_write_data;
     if (buffer_read)
       buffer_data <= buffer[buffer_read_address];
@@ -214,13 +214,16 @@ module flash_registers
                         !status_busy && status_error != ERROR_NONE, !status_busy && status_done, status_busy};
 
   // Keep the outcome of the last command through eth resets. A command that was running
-  // when a reset came ends with error code 4 in the first cycle after the reset.
+  // when a reset came ends with error code 4 in the first cycle after the reset. Nothing is
+  // taken during the reset, because the logic behind it is cleared asynchronously.
   always_ff @(posedge clk_eth or posedge eth_power_up_reset)
     if (eth_power_up_reset) begin
       running        <= 1'b0;
       status_done    <= 1'b0;
       status_command <= '0;
       status_error   <= ERROR_NONE;
+    end else if (eth_reset) begin
+      running <= running;
     end else if (!awake) begin
       if (running) begin
         running      <= 1'b0;
@@ -240,6 +243,29 @@ module flash_registers
       running      <= 1'b0;
       status_done  <= 1'b1;
       status_error <= event_error;
+    end
+
+  // Address, length and CRC result are kept through eth resets. They are written only outside
+  // an eth reset, because the port behind them is cleared asynchronously.
+  logic address_write, length_write;
+
+  assign address_write = port_state == PORT_EXECUTE && operation_write && !in_buffer && target_address
+                         && !busy && !eth_reset;
+  assign length_write  = port_state == PORT_EXECUTE && operation_write && !in_buffer && target_length
+                         && !busy && !eth_reset;
+
+  always_ff @(posedge clk_eth or posedge eth_power_up_reset)
+    if (eth_power_up_reset) begin
+      address    <= '0;
+      length     <= '0;
+      crc_result <= '0;
+    end else begin
+      if (address_write)
+        address <= operation_data[23:0];
+      if (length_write)
+        length <= operation_data[24:0];
+      if (crc_latch && !eth_reset)
+        crc_result <= check_crc;
     end
 
   // Sample the request through eth resets too, so that a request that was low in the reset
@@ -273,9 +299,6 @@ module flash_registers
       register_word        <= '0;
       register_valid       <= 1'b0;
       register_index       <= '0;
-      address              <= '0;
-      length               <= '0;
-      crc_result           <= '0;
       unlocked             <= 1'b0;
       command_active       <= 1'b0;
       command_code         <= '0;
@@ -365,19 +388,8 @@ module flash_registers
             if (busy)
               flash_status <= PORT_BUSY;
           end else if (operation_write) begin
-            if (target_address) begin
-              if (busy)
-                flash_status <= PORT_BUSY;
-              else
-                address <= operation_data[23:0];
-            end
-
-            if (target_length) begin
-              if (busy)
-                flash_status <= PORT_BUSY;
-              else
-                length <= operation_data[24:0];
-            end
+            if ((target_address || target_length) && busy)
+              flash_status <= PORT_BUSY;
 
             if (target_unlock)
               unlocked <= key_match;
@@ -488,8 +500,6 @@ module flash_registers
         event_error    <= access_error ? ERROR_TIMEOUT : ERROR_NONE;
         crc_latch      <= command_code == COMMAND_CRC;
       end
-      if (crc_latch)
-        crc_result <= check_crc;
 
       // end an engine command when its busy falls
       if (engine_running && !engine_starting && !engine_command_busy) begin

@@ -271,7 +271,8 @@ module flash_settings
         send_word <= {send_word[23:0], 8'd0};
     end
 
-  // keep the results of the power-up pass and of every save
+  // Keep the results of the power-up pass and of every save. Nothing is taken during an eth
+  // reset, because the sequence behind them is cleared asynchronously.
   always_ff @(posedge clk_eth or posedge eth_power_up_reset)
     if (eth_power_up_reset) begin
       validated    <= 1'b0;
@@ -282,7 +283,7 @@ module flash_settings
       sequence_a   <= '0;
       sequence_b   <= '0;
       save_failed  <= 1'b0;
-    end else begin
+    end else if (!eth_reset) begin
       // judge a copy at the end of its check
       if ((state == HEAD_JUDGE && (read_failed || !magic_good || !format_good)) || state == BODY_JUDGE) begin
         if (copy_b) begin

@@ -269,15 +269,16 @@ module irig_decoder #(
             end
         end
 
-    // Time of the last on-time mark, kept through every reset but power-up
+    // Time of the last on-time mark, kept through every reset but power-up. A load is taken
+    // only outside a dsp reset, because the decoder behind it is cleared asynchronously.
     always_ff @(posedge clk_dsp or posedge dsp_power_up_reset)
         if (dsp_power_up_reset) begin
             irig_seconds <= '0;
             irig_sample_count <= '0;
         end else begin
-            if (load)
+            if (load && !dsp_reset)
                 irig_seconds <= decoded_seconds;
-            if (load)
+            if (load && !dsp_reset)
                 irig_sample_count <= '0;
             else if (sample_tick && irig_sample_count != '1)
                 irig_sample_count <= irig_sample_count + 1'b1;

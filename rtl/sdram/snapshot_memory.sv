@@ -11,6 +11,7 @@ module snapshot_memory (
   input  logic [47:0]      frame_count,
   input  logic             clk_eth,
   input  logic             eth_reset,
+  input  logic             eth_power_up_reset,
 
   // register bridge
   input  logic             snapshot_request,
@@ -75,6 +76,7 @@ module snapshot_memory (
   snapshot_port u_port (
     .clk_eth              (clk_eth),
     .eth_reset            (eth_reset),
+    .eth_power_up_reset   (eth_power_up_reset),
     .snapshot_request     (snapshot_request),
     .snapshot_write       (snapshot_write),
     .snapshot_block       (snapshot_block),

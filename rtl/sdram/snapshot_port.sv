@@ -5,6 +5,7 @@ module snapshot_port #(
 ) (
   input  logic        clk_eth,
   input  logic        eth_reset,
+  input  logic        eth_power_up_reset,
 
   // four-phase port from the register bridge
   input  logic        snapshot_request,
@@ -113,7 +114,7 @@ module snapshot_port #(
   end
 
   always_ff @(posedge clk_eth)
-    if (state == IDLE && pending) begin
+    if (state == IDLE && pending && !eth_reset) begin
       port_write   <= snapshot_write;
       port_block   <= snapshot_block;
       port_address <= snapshot_address;
@@ -123,12 +124,35 @@ module snapshot_port #(
       port_pages   <= length;
     end
 
+  // Module select and length are kept through eth resets. A write is taken only outside an
+  // eth reset, because the state behind it is cleared asynchronously.
+  logic settings_write;
+
+  assign settings_write = state == CHECK && !eth_reset && ready_seen && !checked_read_only
+                          && checked_local && snapshot_write;
+
+  always_ff @(posedge clk_eth or posedge eth_power_up_reset)
+    if (eth_power_up_reset) begin
+      module_select <= 8'h01;
+      length        <= 16'h8000;
+    end else if (settings_write) begin
+      if (checked_select) begin
+        if (select_ok)
+          module_select <= snapshot_data[7:0];
+      end else if (checked_length) begin
+        if (length_zero)
+          length <= 16'd1;
+        else if (length_over)
+          length <= 16'h8000;
+        else
+          length <= snapshot_data[15:0];
+      end
+    end
+
   always_ff @(posedge clk_eth or posedge eth_reset)
     if (eth_reset) begin
       state                <= REARM;
       quiet                <= '0;
-      module_select        <= 8'h01;
-      length               <= 16'h8000;
       port_request         <= 1'b0;
       snapshot_acknowledge <= 1'b0;
       snapshot_status      <= STATUS_DONE;
@@ -171,21 +195,10 @@ module snapshot_port #(
             snapshot_status      <= STATUS_READ_ONLY;
           end else if (checked_local) begin
             snapshot_acknowledge <= 1'b1;
-            if (checked_select) begin
-              if (!snapshot_write)
-                snapshot_read_data <= {24'd0, module_select};
-              else if (select_ok)
-                module_select <= snapshot_data[7:0];
-            end else if (checked_length) begin
-              if (!snapshot_write)
-                snapshot_read_data <= {16'd0, length};
-              else if (length_zero)
-                length <= 16'd1;
-              else if (length_over)
-                length <= 16'h8000;
-              else
-                length <= snapshot_data[15:0];
-            end
+            if (checked_select && !snapshot_write)
+              snapshot_read_data <= {24'd0, module_select};
+            else if (checked_length && !snapshot_write)
+              snapshot_read_data <= {16'd0, length};
           end else
             state <= SEND;
         end

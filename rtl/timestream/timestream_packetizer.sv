@@ -6,6 +6,7 @@ module timestream_packetizer #(
 ) (
   input  logic        clk_eth,
   input  logic        eth_reset,
+  input  logic        eth_power_up_reset,
   input  logic [31:0] board_ip,
 
   output logic        read_enable,
@@ -47,19 +48,20 @@ module timestream_packetizer #(
     $error("timestream_packetizer: a datagram of %0d words does not fit a buffer slot", DATAGRAM_WORDS);
   end
 
-  // write registers
+  // Write registers, kept through eth resets. A write is taken only outside an eth reset,
+  // because the bridge behind it is cleared asynchronously.
   logic [7:0]  module_enable;
   logic [31:0] destination_ip;
   logic [15:0] destination_port;
   logic [47:0] destination_mac;
 
-  always_ff @(posedge clk_eth)
-    if (eth_reset) begin
+  always_ff @(posedge clk_eth or posedge eth_power_up_reset)
+    if (eth_power_up_reset) begin
       module_enable    <= '0;
       destination_ip   <= '0;
       destination_port <= STREAM_SOURCE_PORT;
       destination_mac  <= '0;
-    end else if (stream_register_write) begin
+    end else if (stream_register_write && !eth_reset) begin
       case (stream_register_address)
         MODULE_ENABLE: module_enable <= stream_register_data[7:0];
         DESTINATION: begin

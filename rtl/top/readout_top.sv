@@ -171,7 +171,11 @@ module readout_top #(
 
     assign local_domain_reset = por | ~local_pll_lock;
 
-    reset_sync u_eth_reset (
+    // The dsp and eth resets assert on a clock edge, so that a write to state kept through
+    // them lands whole or not at all. Their ready flags still fall at once.
+    reset_sync #(
+        .ON_EDGE(1'b1)
+    ) u_eth_reset (
         .clk(clk_eth),
         .async_reset(local_domain_reset),
         .reset(eth_reset),
@@ -222,7 +226,8 @@ module readout_top #(
     logic       formatter_reset;
 
     reset_sync_copies #(
-        .COPIES(9)
+        .COPIES(9),
+        .ON_EDGE(1'b1)
     ) u_dsp_reset (
         .clk(clk_dsp),
         .async_reset(dsp_reset_request),
@@ -234,13 +239,13 @@ module readout_top #(
     assign dsp_reset = dsp_reset_copies[7];
     assign formatter_reset = dsp_reset_copies[8];
 
-    // The table port resets asynchronously and the sample path synchronously, so each gets
-    // its own net. The port's copy releases one edge later, after the logic behind it.
+    // The table port's copy releases one edge later, after the logic behind it
     logic dsp_port_reset;
     logic dsp_port_ready;
 
     reset_sync #(
-        .STAGES(4)
+        .STAGES(4),
+        .ON_EDGE(1'b1)
     ) u_dsp_port_reset (
         .clk(clk_dsp),
         .async_reset(dsp_reset_request),
@@ -985,6 +990,7 @@ module readout_top #(
     ) u_packetizer (
         .clk_eth(clk_eth),
         .eth_reset(eth_reset),
+        .eth_power_up_reset(eth_power_up_reset),
         .board_ip(board_ip),
         .read_enable(stream_read_enable),
         .read_data(stream_read_data),
@@ -1025,6 +1031,7 @@ module readout_top #(
         .frame_count(frame_count),
         .clk_eth(clk_eth),
         .eth_reset(eth_reset),
+        .eth_power_up_reset(eth_power_up_reset),
         .snapshot_request(snapshot_request),
         .snapshot_write(snapshot_write),
         .snapshot_block(snapshot_block),

@@ -12,7 +12,7 @@ sources="sim/ecp5/EHXPLLL.v sim/ecp5/DCSC.v rtl/clock/bit_sync.sv rtl/clock/rese
 faults="fault_counter_clock fault_reference_frequency fault_keep_reference fault_plain_mux
   fault_reset_release fault_power_on fault_local_frequency fault_reference_10mhz fault_pll_reset_held
   fault_counter_stall fault_no_plain_mux fault_pll_phase fault_select_stuck fault_select_back
-  fault_reset_assert"
+  fault_reset_assert fault_reset_edge"
 passed=0
 failed=0
 

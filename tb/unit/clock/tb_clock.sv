@@ -137,6 +137,18 @@ module tb_clock;
         .ready(synced_ready)
     );
 
+    // the dsp and eth form, which also asserts on a clock edge
+    logic edge_reset, edge_ready;
+
+    reset_sync #(
+        .ON_EDGE(1'b1)
+    ) edge_synchronizer (
+        .clk(clk_dsp),
+        .async_reset(async_reset),
+        .reset(edge_reset),
+        .ready(edge_ready)
+    );
+
     logic por;
 
     power_on_reset power_on (
@@ -239,9 +251,11 @@ module tb_clock;
 
     // Release times
     real t_reset_released = 0.0;
+    real t_edge_released = 0.0;
     real t_por_released = 0.0;
 
     always @(negedge synced_reset) t_reset_released = $realtime;
+    always @(negedge edge_reset) t_edge_released = $realtime;
     always @(negedge por) t_por_released = $realtime;
 
     initial if ($test$plusargs("fault_power_on")) force power_on.active = 1'b0;
@@ -371,19 +385,31 @@ module tb_clock;
         async_reset = 1'b0;
         released_at = $realtime;
         if (fault_reset_release)
-            force synchronizer.chain = '0;
+            force synchronizer.later = '0;
         #50;
         check(near(t_reset_released - released_at, 3 * 50.0 / 6.0 - 3.0, 0.01), "reset released on the third edge",
               $sformatf("%0.3f ns", t_reset_released - released_at));
-        release synchronizer.chain;
+        check(near(t_edge_released - released_at, 3 * 50.0 / 6.0 - 3.0, 0.01),
+              "edge-asserted reset released on the third edge", $sformatf("%0.3f ns", t_edge_released - released_at));
+        release synchronizer.later;
         @(posedge clk_dsp);
         #2;
         async_reset = 1'b1;
         if ($test$plusargs("fault_reset_assert"))
-            force synchronizer.chain = '0;
+            force synchronizer.later = '0;
+        if ($test$plusargs("fault_reset_edge"))
+            force edge_synchronizer.later = '1;
         #0.01;
         check(synced_reset === 1'b1 && synced_ready === 1'b0, "reset asserted without a clock edge");
-        release synchronizer.chain;
+        check(edge_reset === 1'b0 && edge_ready === 1'b0, "edge-asserted reset waits for an edge, ready falls at once");
+        release synchronizer.later;
+        @(posedge clk_dsp);
+        #0.01;
+        check(edge_reset === 1'b0, "edge-asserted reset low after the first edge");
+        release edge_synchronizer.later;
+        @(posedge clk_dsp);
+        #0.01;
+        check(edge_reset === 1'b1, "edge-asserted reset high from the second edge");
 
         // Power-on reset and reference divider
         wait (!por);

@@ -685,7 +685,7 @@ module tb_flash;
     check(status == status_word_of(1'b0, 1'b1, COMMAND_PROGRAM_PAGE, ERROR_INTERRUPTED),
           $sformatf("program cut by an eth reset, status %08h", status));
     read_register(REG_ADDRESS, value);
-    check(value == 32'd0, "address back at its reset value");
+    check(value == 32'h000A_2000, "address keeps its value through an eth reset");
 
     // eth reset in the middle of an erase, the flash finishes it
     $display("flash: eth reset during an erase");

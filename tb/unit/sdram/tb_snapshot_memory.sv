@@ -51,8 +51,16 @@ module tb_snapshot_memory;
   logic sdram_ready, dsp_ready, eth_ready;
 
   reset_sync u_sdram_reset (.clk(clk_sdram), .async_reset(sdram_reset_request), .reset(sdram_reset), .ready(sdram_ready));
-  reset_sync u_dsp_reset (.clk(clk_dsp), .async_reset(dsp_reset_request), .reset(dsp_reset), .ready(dsp_ready));
-  reset_sync u_eth_reset (.clk(clk_eth), .async_reset(eth_reset_request), .reset(eth_reset), .ready(eth_ready));
+  reset_sync #(.ON_EDGE(1'b1)) u_dsp_reset (.clk(clk_dsp), .async_reset(dsp_reset_request), .reset(dsp_reset), .ready(dsp_ready));
+  reset_sync #(.ON_EDGE(1'b1)) u_eth_reset (.clk(clk_eth), .async_reset(eth_reset_request), .reset(eth_reset), .ready(eth_ready));
+
+  // power-up reset of the eth side, released once
+  logic eth_power_up_request = 1'b1;
+  logic eth_power_up_reset;
+  logic eth_power_up_ready;
+
+  reset_sync u_eth_power_up_reset (.clk(clk_eth), .async_reset(eth_power_up_request), .reset(eth_power_up_reset),
+                                   .ready(eth_power_up_ready));
 
   // Sample source: one period every six dsp cycles, a module-0 frame every 256 periods.
   // As in the image, sample_valid comes at slot 5 and frame_start two cycles later at slot
@@ -127,6 +135,7 @@ module tb_snapshot_memory;
     .frame_count          (frame_count),
     .clk_eth              (clk_eth),
     .eth_reset            (eth_reset),
+    .eth_power_up_reset   (eth_power_up_reset),
     .snapshot_request     (snapshot_request),
     .snapshot_write       (snapshot_write),
     .snapshot_block       (snapshot_block),
@@ -470,6 +479,7 @@ module tb_snapshot_memory;
 
     // release eth and dsp first and keep sdram in reset
     #200;
+    eth_power_up_request = 1'b0;
     eth_reset_request = 1'b0;
     dsp_reset_request = 1'b0;
     #500;

@@ -45,6 +45,7 @@ module tb_timestream #(parameter int N = 64);
   logic power_up_reset = 1'b1;
   logic dsp_reset      = 1'b1;
   logic eth_reset      = 1'b1;
+  logic eth_power_up_reset = 1'b1;
 
   // tap emulator and inputs
   logic              tap_valid = 1'b0;
@@ -187,6 +188,7 @@ module tb_timestream #(parameter int N = 64);
   timestream_packetizer #(.DETECTORS_PER_MODULE(N)) packetizer (
     .clk_eth                   (clk_eth),
     .eth_reset                 (eth_reset),
+    .eth_power_up_reset        (eth_power_up_reset),
     .board_ip                  (BOARD_IP),
     .read_enable               (read_enable),
     .read_data                 (read_data),
@@ -455,6 +457,7 @@ module tb_timestream #(parameter int N = 64);
     dsp_reset <= 1'b0;
     @(negedge clk_eth);
     eth_reset <= 1'b0;
+    eth_power_up_reset <= 1'b0;
     $fwrite(log_file, "E 0 %0d\n", cycle);
 
     // register reset values and passes
@@ -551,8 +554,11 @@ module tb_timestream #(parameter int N = 64);
     $fwrite(log_file, "E %0d %0d\n", event_start, cycle);
     eth_reset <= 1'b0;
     register_get(16'h0000, value);
-    check(value == 32'd0, "module enable resets with eth");
-    configure(8'b1101_1111, 32'hc0a8_010a, 16'd5000);
+    check(value == 32'h0000_00df, "module enable keeps its value through an eth reset");
+    register_get(16'h0001, value);
+    check(value == 32'hc0a8_010a, "destination keeps its value through an eth reset");
+    register_get(16'h0002, value);
+    check(value == 32'd5000, "port keeps its value through an eth reset");
 
     // eth reset while module 3 writes its datagram
     wait_hop(2176, 3 * 192 + 60);

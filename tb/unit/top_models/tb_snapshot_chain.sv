@@ -30,6 +30,8 @@ module tb_snapshot_chain;
   logic dsp_reset = 1'b1;
   always @(posedge clk_sdram) sdram_reset <= !locked;
   always @(posedge clk_eth) eth_reset <= !locked;
+  logic eth_power_up_reset = 1'b1;
+  always @(posedge clk_eth) if (locked) eth_power_up_reset <= 1'b0;
   initial begin
     repeat (20) @(posedge clk_dsp);
     dsp_reset <= 1'b0;
@@ -101,6 +103,7 @@ module tb_snapshot_chain;
     .frame_count          (frame_count),
     .clk_eth              (clk_eth),
     .eth_reset            (eth_reset),
+    .eth_power_up_reset   (eth_power_up_reset),
     .snapshot_request     (request),
     .snapshot_write       (write),
     .snapshot_block       (block),
