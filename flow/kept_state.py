@@ -483,12 +483,12 @@ class Tracer:
         return self.single_stage[node]
 
     # check one kept register bit or memory write port
-    def check(self, kept):
+    def check(self, kept, stages=True):
         findings = []
         if kept in self.unsteady:
             findings.append(("own reset", kept, None, [kept.name]))
         sources, cells, parent = self.cone(kept.data)
-        crossings, pins, stages = set(), set(), []
+        crossings, pins, single = set(), set(), []
         for source, bit in sources.items():
             kind, reference = source
             if kind != "node":
@@ -499,13 +499,14 @@ class Tracer:
                 crossings.add((reference.register, self.netlist.clock_name(reference.clock),
                                reference in self.unsteady))
             elif reference in self.unsteady:
-                findings.append(("a", reference, None, self.path(parent, bit, kept, reference)))
-            elif reference.register != kept.register:
-                stages.append((reference, bit))
+                if reference.register != kept.register or kept not in self.unsteady:
+                    findings.append(("a", reference, None, self.path(parent, bit, kept, reference)))
+            elif reference.register != kept.register and stages:
+                single.append((reference, bit))
 
         # take a stage only when it adds a flop that the cone does not reach directly
         direct = {finding[1] for finding in findings}
-        for reference, bit in stages:
+        for reference, bit in single:
             stage = self.first_unsteady(reference)
             if stage and stage[0] not in direct:
                 unsteady, inner = stage
@@ -666,6 +667,28 @@ def main():
                      for register, clock, unsteady in sorted(group["crossings"])]
             parts += sorted(group["pins"])
             report(f"  {name}: {'; '.join(parts)}")
+
+    # survey the other registers of the same clocks, reported only
+    clocks = {f"clk_{row['domain']}" for row in rows if row["rule"] == "kept"}
+    checked = {node for _, node in kept}
+    survey = {}
+    for node in netlist.nodes:
+        if node in checked or node.exempt or "(read port" in node.name \
+                or netlist.clock_name(node.clock) not in clocks:
+            continue
+        for kind, culprit, _, path in tracer.check(node, stages=False)[0]:
+            if kind == "a" and culprit.register != node.register:
+                survey.setdefault((node.register, culprit.register), path)
+    report()
+    report(f"Other registers on {', '.join(sorted(clocks))} that reach a flop changing between "
+           f"edges of their clock (reported, not failed):")
+    if not survey:
+        report("  none")
+    for index, path in enumerate(path for _, path in sorted(survey.items())):
+        if index == 40:
+            report(f"  and {len(survey) - 40} more")
+            break
+        report(f"  {' <- '.join(path)}")
 
     report()
     for problem in problems:
