@@ -650,7 +650,8 @@ def main():
                f"{len(group['nodes']):>5} {group['cone']:>6} {len(group['crossings']):>9}  {clocks}")
         for index, key in enumerate(sorted(group["findings"])):
             if index == args.paths:
-                report(f"    and {len(group['findings']) - args.paths} more offending registers")
+                more = len(group["findings"]) - args.paths
+                report(f"    and {more} more offending register{'s' if more > 1 else ''}")
                 break
             text, path, culprits = group["findings"][key]
             report(f"    {text} ({len(culprits)} bit{'s' if len(culprits) > 1 else ''})")
