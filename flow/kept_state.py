@@ -553,6 +553,7 @@ def elaborate(rtl_list, rtl_files, top, output):
     script = "; ".join([" ".join(read), f"hierarchy -check -top {top}", "proc", "flatten",
                         "opt_clean", "memory_collect", "opt_clean", f"write_json {output}"])
     output.parent.mkdir(parents=True, exist_ok=True)
+    output.unlink(missing_ok=True)
     log = output.with_suffix(".log")
     result = subprocess.run(["yosys", "-q", "-l", str(log), "-p", script],
                             capture_output=True, text=True)
@@ -613,7 +614,7 @@ def main():
             kept += [(row, node) for node in matched]
 
     tracer.classify()
-    asynchronous = [n for n in netlist.nodes if n.asynchronous and not n.exempt]
+    asynchronous = [node for node in netlist.nodes if node.asynchronous and not node.exempt]
     report(f"kept-state: {len(asynchronous)} register bits with an asynchronous set or reset, "
            f"{len(tracer.unsteady)} of them change between edges of their own clock")
 
@@ -643,11 +644,13 @@ def main():
         row = group["row"]
         bad = bool(group["findings"])
         failed += bad
-        clocks = ", ".join(sorted(group["clocks"]))
+        clock_names = ", ".join(sorted(group["clocks"]))
         if group["clocks"] != {f"clk_{row['domain']}"}:
-            problems.append(f"{name} is clocked by {clocks}, not by clk_{row['domain']} as its row says")
+            problems.append(f"{name} is clocked by {clock_names}, not by clk_{row['domain']} as its "
+                            f"row says")
         report(f"{'FAILED' if bad else 'passed':<7} {row['domain']:<7} {name:<58} "
-               f"{len(group['nodes']):>5} {group['cone']:>6} {len(group['crossings']):>9}  {clocks}")
+               f"{len(group['nodes']):>5} {group['cone']:>6} {len(group['crossings']):>9}  "
+               f"{clock_names}")
         for index, key in enumerate(sorted(group["findings"])):
             if index == args.paths:
                 more = len(group["findings"]) - args.paths
