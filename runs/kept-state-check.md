@@ -92,6 +92,22 @@ are cleared by `eth_ready`, which falls at once. They keep nothing, so it does n
 they are an eth register steered between edges. The four `later` lines are the first plain
 stage of each synchronizer, which samples the asynchronous first flop by design.
 
+To see that the check still bites after the change, each `ON_EDGE` of the merged RTL was set
+back to 0 in a copy of the tree, one at a time.
+
+| synchronizer set back to assert at once | kept registers and memories failed |
+|---|---|
+| `u_dsp_reset` | 17: detector table, gains, frame counter, IRIG-B time, drop count |
+| `u_dsp_port_reset` | 12: detector table, gains, decimation |
+| `u_eth_reset` | 49 |
+| `u_control.eth_reset_sync` | 0 |
+
+The last line is a blind spot of the rule. The control block's eth flops that this reset
+clears reach kept state only two or more registers away (for example `u_control.arbiter`
+acknowledge, then `u_bridge.host_port`, then the bridge state, then `u_bridge.known`), and the
+rule looks one stage past the registers that a kept register reads. The survey lists the
+bridge registers that take the arbiter's acknowledge directly, so you can see it there.
+
 ## Self-test
 
 `flow/tests/test_kept_state.py` runs the check on `tests/cases/kept_state_cases.sv`. A write
