@@ -3,7 +3,7 @@
 | field | value |
 |---|---|
 | command | `make kept-state` (`python3 flow/kept_state.py --list flow/kept_state.csv --top readout_top --rtl-list flow/rtl_files.f`) |
-| commit | before: RTL of 828a5b2 with the check of ce42efe. After: RTL of 35cb278 merged into the check's branch (51c8139, clean tree) |
+| commit | before: RTL of 828a5b2 with the check of a7eebed. After: RTL of 35cb278 merged into the branch of the check (a7eebed, clean tree) |
 | tools | Yosys 0.69+post (git sha1 v0.69) with read_slang, Python 3.11.7 |
 | options | none |
 | run time | 15 s each, of which the elaboration takes about 10 s |
