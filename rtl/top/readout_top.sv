@@ -148,9 +148,9 @@ module readout_top #(
     logic por;
     logic local_domain_reset;
     logic eth_reset;
-    logic eth_ready;
     logic sdram_reset;
     /* verilator lint_off UNUSEDSIGNAL */
+    logic eth_ready;
     logic sdram_ready;
     /* verilator lint_on UNUSEDSIGNAL */
     logic eth_rx_ready;
@@ -1087,6 +1087,6 @@ module readout_top #(
     );
 
     always_ff @(posedge clk_eth)
-        led <= eth_ready ? {led_status, sequencer_state == 4'd8} : 4'd0;
+        led <= eth_reset ? 4'd0 : {led_status, sequencer_state == 4'd8};
 
 endmodule
