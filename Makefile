@@ -142,7 +142,8 @@ ooc: build-link
 
 pnr: synth
 	$(STAMP) --stage pnr/seed$(SEED) --input $(NETLIST) $(LPF) flow/pnr.sh flow/timing_report.py \
-	  flow/placement_picture.py flow/check_io_cells.py flow/dac_skew.py flow/wire_use.py $(FLOORPLAN) $(TOOLS_PNR) \
+	  flow/placement_picture.py flow/check_io_cells.py flow/dac_skew.py doc/timing_budgets.rst flow/wire_use.py \
+	  $(FLOORPLAN) $(TOOLS_PNR) \
 	  -- env NEXTPNR="$(NEXTPNR)" PLACER=$(PLACER) FLOORPLAN=$(FLOORPLAN) LPF="$(LPF)" \
 	     ALLOW_TIMING_FAIL=$(ALLOW_TIMING_FAIL) bash flow/pnr.sh $(SEED)
 

@@ -84,42 +84,74 @@ half a dac period (12.5 ns) later, on the falling edge. The DAC sees 12.5 ns of 
 The same words reach all eight converters, and the loop phase of each detector is set once on
 the built board, so the skew across converters must also stay bounded. The specification
 limits the spread over all 136 pins to 2.0 ns, which moves the phase of a 5 MHz carrier by at
-most 3.6 degrees from one build to the next.
+most 3.6 degrees from one build to the next. The 17 pins of one bus are held to 1.0 ns.
+
+The spread at the pins is the routed clock-to-pin spread plus the terms that nextpnr does not
+see. Every bus lies in one bank, so within a bus the clock tree term is the skew within one
+bank and the board term is the trace mismatch within one bus. The output register and buffer
+range applies in full to both. What the assumed terms leave of each limit is the limit on the
+routed spread.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 12 28
+   :widths: 46 13 13 28
 
    * - Term
-     - Spread (ns)
+     - One bus (ns)
+     - All buses (ns)
      - Source
-   * - Routed clock-to-pin spread over the eight buses
-     - 0.00
-     - routed, seeds 1 to 4
-   * - Clock tree skew between banks 1 to 4, which nextpnr's model gives as zero
+   * - Limit on the spread at the pins
+     - 1.00
+     - 2.00
+     -
+   * - Clock tree skew, within one bank or between banks 1 to 4, which nextpnr's model gives as zero
+     - 0.20
      - 0.50
      - assumed, data sheet to replace
    * - Output register and LVCMOS33 buffer range
      - 0.37
+     - 0.37
      - assumed, Trellis database
-   * - Board trace mismatch between buses
+   * - Board trace mismatch, within one bus or between buses
+     - 0.20
      - 0.20
      - assumed, board layout
-   * - Total against the limit of 2.0 ns
+   * - Assumed terms
+     - 0.77
      - 1.07
      -
-   * - Margin
+   * - Limit on the routed clock-to-pin spread
+     - 0.23
      - 0.93
      -
+   * - Routed clock-to-pin spread
+     - 0.00
+     - 0.00
+     - routed, seeds 1 to 4
+   * - Margin
+     - 0.23
+     - 0.93
+     -
+
+The offset of 0.28 ns between a data register and the forwarded clock's ODDRX1F is fixed and
+the same on every bus. It is charged to setup and hold in the table above and is left out of
+the spread.
 
 The routed clock-to-pin delay of each of the 136 pins is the delay of the dac clock from its
 DCSC to the pin's I/O cell plus the route from the I/O cell to the pad, walked over the pips
 of the routed design by ``flow/dac_skew.py`` in ``make pnr``. Every pin has 0.400 ns (0.300 ns
-of clock routing and 0.100 ns to the pad) on all four seeds. The check fails when the spread
-within a bus exceeds 1.0 ns or the spread over all eight buses exceeds 2.0 ns. Note that
-nextpnr gives every pip of the primary clock network the same delay, so the routed figures
-show the shape of each pin's clock path (a DCSC, quadrant, spine and branch path of six pips)
-rather than the silicon skew of the clock tree. The assumed clock tree terms stand for that.
+of clock routing and 0.100 ns to the pad) on all four seeds. Note that nextpnr gives every
+pip of the primary clock network the same delay, so the routed figures show the shape of each
+pin's clock path (a DCSC, quadrant, spine and branch path of six pips) rather than the
+silicon skew of the clock tree. The assumed clock tree terms stand for that.
+
+The check fails when the routed spread of a bus exceeds 0.23 ns or the routed spread over all
+buses exceeds 0.93 ns, judged to the picosecond that it prints. It reads both limits and
+every assumed term from the table above, so you change a figure there and nowhere else. A
+further row marked assumed is added to the terms of its columns. The check also fails when
+the table, its limit row or one of the three terms above is missing, when a figure cannot be
+read, or when the "Assumed terms" or "Limit on the routed clock-to-pin spread" row does not
+match the sum worked from the other rows.
 
 ``flow/check_io_cells.py`` fails the pack and the routed design when a DAC data register, a
 forwarded-clock ODDRX1F or an ADC lane's DELAYF and IDDRX1F is not in the I/O logic at its
@@ -777,6 +809,9 @@ Margins
    * - DAC bus, data against its clock
      - 8.75 ns
      - setup
+   * - DAC bus, spread within one bus
+     - 0.23 ns
+     - the 1.0 ns limit
    * - DAC buses, skew across converters
      - 0.93 ns
      - the 2.0 ns limit

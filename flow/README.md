@@ -93,7 +93,7 @@ The design is read with `read_slang --best-effort-hierarchy`, which names the mo
 
 Note that nextpnr lists hold paths only when it finds violations, so a clean run has no hold lines and is reported as zero violations. The reader fails on a missing report section, on a missing timing section after routing and on any log line after routing that it does not recognize. A unit run out of context (`make ooc`) must reach 160 MHz, which leaves a third of margin over the 120 MHz dsp clock.
 
-After routing, `flow/check_io_cells.py` checks the I/O cells of the routed design (`io_cells.txt`), and `flow/dac_skew.py`, run inside nextpnr on the routed design with `--run`, walks the routed dac clock and data nets of the 136 DAC pins and writes their clock-to-pin delays and spreads to `dac_skew.txt`. It fails on a pin it cannot time and on a spread over the limits of the DAC output budget in the specification.
+After routing, `flow/check_io_cells.py` checks the I/O cells of the routed design (`io_cells.txt`), and `flow/dac_skew.py`, run inside nextpnr on the routed design with `--run`, walks the routed dac clock and data nets of the 136 DAC pins and writes their clock-to-pin delays and spreads to `dac_skew.txt`. It reads its limits and the assumed terms from the spread table of the DAC buses budget in `doc/timing_budgets.rst`, and fails on a budget table it cannot read, on a pin it cannot time and on a routed spread over what the assumed terms leave.
 
 `make crossings SEED=n` runs `flow/crossings.py` inside nextpnr on `pnr/seed<n>/routed.json`. For every line of `flow/crossings.csv` it selects the launching and capturing cells by name and clock, follows the logic between them and adds up the clock-to-out, routed pip and cell delays, taking the cell delays from the Trellis timing database for the speed grade as nextpnr does. Every arrival time it computes at a capture pin is compared with the one in `report.json`, so the report must come from the same run. It fails on a line without a path, on a figure over its limit and on a flop reached from another clock by cells that no line names, and it then writes the figures into the crossing table of `doc/clocks_resets.rst` all the same. One run takes about 2.5 minutes, most of it spent loading the routed design.
 
