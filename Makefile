@@ -44,7 +44,7 @@ ci: build-link
 	$(PYTHON) flow/ci.py --jobs $(JOBS)
 
 flow-test: build-link
-	$(STAMP) --stage flow-test --input flow mutation/faults.py rtl/flash tests/cases/role_scan_top.sv tools \
+	$(STAMP) --stage flow-test --input flow mutation/faults.py rtl/flash tests/cases/role_scan_top.sv tools doc/timing_budgets.rst \
 	  tb/top/boot_model.py --tool "$(PYTHON) -m pytest --version 2>&1" \
 	  -- $(PYTHON) -m pytest -q -p no:cacheprovider flow/tests
 
