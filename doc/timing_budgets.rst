@@ -134,8 +134,8 @@ routed spread.
      -
 
 The offset of 0.28 ns between a data register and the forwarded clock's ODDRX1F is fixed and
-the same on every bus. It is charged to setup and hold in the table above and is left out of
-the spread.
+the same on every bus. It is charged in the setup and hold table and is left out of the
+spread.
 
 The routed clock-to-pin delay of each of the 136 pins is the delay of the dac clock from its
 DCSC to the pin's I/O cell plus the route from the I/O cell to the pad, walked over the pips
@@ -145,9 +145,9 @@ pip of the primary clock network the same delay, so the routed figures show the 
 pin's clock path (a DCSC, quadrant, spine and branch path of six pips) rather than the
 silicon skew of the clock tree. The assumed clock tree terms stand for that.
 
-The check fails when the routed spread of a bus exceeds 0.23 ns or the routed spread over all
-buses exceeds 0.93 ns, judged to the picosecond that it prints. It reads both limits and
-every assumed term from the table above, so you change a figure there and nowhere else. A
+The check fails when the routed spread of a bus or over all buses exceeds its limit on the
+routed clock-to-pin spread, judged to the picosecond that it prints. It reads the limits and
+every assumed term from the spread table, so you change a figure there and nowhere else. A
 further row marked assumed is added to the terms of its columns. The check also fails when
 the table, its limit row or one of the three terms above is missing, when a figure cannot be
 read, or when the "Assumed terms" or "Limit on the routed clock-to-pin spread" row does not
