@@ -11,7 +11,8 @@ CLOCK_NET = "clk_dac"
 BRANCH = re.compile(r"X(\d+)/Y(\d+)/G_(HPBX\d+)$")
 
 # spread table of the interface timing budgets
-BUDGET = Path(os.environ.get("DAC_SKEW_BUDGET", Path(__file__).resolve().parents[1] / "doc" / "timing_budgets.rst"))
+BUDGET = Path(os.environ.get("DAC_SKEW_BUDGET",
+                             Path(__file__).resolve().parents[1] / "doc" / "timing_budgets.rst"))
 SECTION = "DAC buses"
 HEADER = ["Term", "One bus (ns)", "All buses (ns)", "Source"]
 COLUMNS = ("one bus", "all buses")
@@ -110,12 +111,14 @@ def read_budget(text):
         stated_total = picoseconds(TOTAL_ROW, find_row(rows, TOTAL_ROW)[column])
         stated_routed = picoseconds(ROUTED_ROW, find_row(rows, ROUTED_ROW)[column])
         if stated_total != total:
-            raise BudgetError(f"{name}: \"{TOTAL_ROW}\" gives {stated_total / 1000:.2f} ns, the terms sum to {total / 1000:.2f} ns")
+            raise BudgetError(f"{name}: \"{TOTAL_ROW}\" gives {stated_total / 1000:.2f} ns, "
+                              f"the terms sum to {total / 1000:.2f} ns")
         if stated_routed != routed:
             raise BudgetError(f"{name}: \"{ROUTED_ROW}\" gives {stated_routed / 1000:.2f} ns, "
                               f"the limit less the terms is {routed / 1000:.2f} ns")
         if routed <= 0:
-            raise BudgetError(f"{name}: the assumed terms ({total / 1000:.2f} ns) leave nothing of the {limit / 1000:.2f} ns limit")
+            raise BudgetError(f"{name}: the assumed terms ({total / 1000:.2f} ns) leave nothing "
+                              f"of the {limit / 1000:.2f} ns limit")
         budget[name] = {"limit": limit, "terms": terms, "routed": routed}
     return budget
 
@@ -129,7 +132,8 @@ def spread_report(rows, budget):
     for bus, pin, bel, clock, out, total in rows:
         lines.append(f"{pin:<14} {bel:<16} {clock:>12.3f} {out:>8.3f} {total:>8.3f}")
     lines.append("")
-    lines.append(f"{'bus':<6} {'earliest':>9} {'latest':>9} {'spread':>8} {'limit':>7} {'clock pin':>10} {'data range':>16}")
+    lines.append(f"{'bus':<6} {'earliest':>9} {'latest':>9} {'spread':>8} {'limit':>7} {'clock pin':>10} "
+                 f"{'data range':>16}")
     for bus in range(BUSES):
         own = [row for row in rows if row[0] == bus]
         if not own:
@@ -138,14 +142,16 @@ def spread_report(rows, budget):
         clock_pin = next((row[5] for row in own if row[1].startswith("dac_clk")), float("nan"))
         data = [row[5] for row in own if row[1].startswith("dac_data")] or [float("nan")]
         spread = round((max(totals) - min(totals)) * 1000)
-        lines.append(f"{bus:<6} {min(totals):>9.3f} {max(totals):>9.3f} {spread / 1000:>8.3f} {bus_limit / 1000:>7.3f} "
-                     f"{clock_pin:>10.3f} {min(data) - clock_pin:>+7.3f} {max(data) - clock_pin:>+7.3f}")
+        lines.append(f"{bus:<6} {min(totals):>9.3f} {max(totals):>9.3f} {spread / 1000:>8.3f} "
+                     f"{bus_limit / 1000:>7.3f} {clock_pin:>10.3f} {min(data) - clock_pin:>+7.3f} "
+                     f"{max(data) - clock_pin:>+7.3f}")
         if spread > bus_limit:
             failures.append(f"bus {bus}: routed spread {spread / 1000:.3f} ns over {bus_limit / 1000:.3f} ns")
     if rows:
         totals = [row[5] for row in rows]
         spread = round((max(totals) - min(totals)) * 1000)
-        lines.append(f"{'all':<6} {min(totals):>9.3f} {max(totals):>9.3f} {spread / 1000:>8.3f} {device_limit / 1000:>7.3f}")
+        lines.append(f"{'all':<6} {min(totals):>9.3f} {max(totals):>9.3f} {spread / 1000:>8.3f} "
+                     f"{device_limit / 1000:>7.3f}")
         if spread > device_limit:
             failures.append(f"all buses: routed spread {spread / 1000:.3f} ns over {device_limit / 1000:.3f} ns")
     return lines, failures
