@@ -45,7 +45,7 @@ ci: build-link
 
 flow-test: build-link
 	$(STAMP) --stage flow-test --input flow mutation/faults.py rtl/flash tests/cases/role_scan_top.sv tools \
-	  tests/cases/kept_state_cases.sv tests/cases/kept_state_cases.csv sim/ecp5 \
+	  tests/cases/kept_state_cases.sv tests/cases/kept_state_cases.csv sim/ecp5 doc/timing_budgets.rst \
 	  tb/top/boot_model.py --tool "$(PYTHON) -m pytest --version 2>&1" \
 	  -- $(PYTHON) -m pytest -q -p no:cacheprovider flow/tests
 
@@ -151,7 +151,8 @@ ooc: build-link
 
 pnr: synth
 	$(STAMP) --stage pnr/seed$(SEED) --input $(NETLIST) $(LPF) flow/pnr.sh flow/timing_report.py \
-	  flow/placement_picture.py flow/check_io_cells.py flow/dac_skew.py flow/wire_use.py $(FLOORPLAN) $(TOOLS_PNR) \
+	  flow/placement_picture.py flow/check_io_cells.py flow/dac_skew.py doc/timing_budgets.rst flow/wire_use.py \
+	  $(FLOORPLAN) $(TOOLS_PNR) \
 	  -- env NEXTPNR="$(NEXTPNR)" PLACER=$(PLACER) FLOORPLAN=$(FLOORPLAN) LPF="$(LPF)" \
 	     ALLOW_TIMING_FAIL=$(ALLOW_TIMING_FAIL) bash flow/pnr.sh $(SEED)
 
