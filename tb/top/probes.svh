@@ -17,6 +17,7 @@
 `define RAMP_LEVEL             tb_top.dut.ramp_level
 `define SEQUENCER_STATE        tb_top.dut.sequencer_state
 `define ETH_CLOCK              tb_top.dut.clk_eth
+`define LOCAL_PLL_LOCK         tb_top.dut.local_pll_lock
 `define HOST_REQUEST           tb_top.dut.host_request
 `define DSP_RESET_REQUEST      tb_top.dut.dsp_reset_request
 `define ADC_BIT_RESET_REQUEST  tb_top.dut.adc_bit_reset_request

@@ -45,14 +45,18 @@ module tb_top #(
 
   always #(REFERENCE_PS / 2) reference = reference_running ? ~reference : 1'b0;
 
-  // Step the local oscillator on a femtosecond count, so an offset of a few ppm is exact.
+  // Step the local oscillator on a femtosecond count, so an offset of a few ppm is exact. A
+  // stopped oscillator finishes its high half and then stays low, and it starts again on its
+  // own grid with a rising edge, so no pulse is ever shorter than a half period.
+  logic local_running = 1'b1;
+
   initial begin
     longint edge_fs;
     void'($value$plusargs("local_ppm=%d", local_ppm));
     edge_fs = 0;
     forever begin
       edge_fs += (40_000_000 + 40 * local_ppm) / 2;
-      #(edge_fs / 1000 - $time) clk25 = ~clk25;
+      #(edge_fs / 1000 - $time) clk25 = local_running ? ~clk25 : 1'b0;
     end
   end
 
@@ -846,6 +850,25 @@ module tb_top #(
     #(longint'(FRAME_PS) * clock_stop_samples) clock_stopped = 1'b0;
     $display("tb_top: sample clock back");
   end
+
+  // Local oscillator stop, timed in time since the local PLL and the eth side stop with it
+  longint oscillator_stop_at = -1;
+  longint oscillator_stop_samples = 100;
+
+  initial begin
+    void'($value$plusargs("oscillator_stop_at=%d", oscillator_stop_at));
+    void'($value$plusargs("oscillator_stop_samples=%d", oscillator_stop_samples));
+    wait (oscillator_stop_at >= 0);
+    wait (adc_index == oscillator_stop_at);
+    $display("tb_top: local oscillator stopped at sample %0d for %0.2f us", adc_index,
+             oscillator_stop_samples * FRAME_PS / 1.0e6);
+    local_running = 1'b0;
+    #(longint'(FRAME_PS) * oscillator_stop_samples) local_running = 1'b1;
+    $display("tb_top: local oscillator back at sample %0d", adc_index);
+  end
+
+  always @(posedge `LOCAL_PLL_LOCK or negedge `LOCAL_PLL_LOCK)
+    if ($time > 0) $display("tb_top: local PLL lock %0d at sample %0d", `LOCAL_PLL_LOCK, adc_index);
 
   // end of run, on the FCO grid so a stopped clock cannot hold it
   initial begin
