@@ -111,6 +111,9 @@ RESET_DSP = 0x1
 TABLE_FIELDS = [(0, 0xFFFFFFFF), (1, 0x3FFFF), (2, 0x3FFFF), (3, 0xFFFF), (4, 0x1)]
 
 
+# timestream destination of the oscillator stop case (192.168.1.119, port 19031)
+STOPPED_STREAM = {"address": 0xC0A80177, "port": 19031, "mac": 0x0212_3456_789A, "modules": 0xBD}
+
 # detector slots of the order steps, which no case enables
 ORDER_SLOT = 68
 
@@ -943,6 +946,59 @@ class Scenario:
                     and all(c <= 1 for c in counts),
                     f"bridge_reset_mid_request: no write ran twice, each reported done ran once "
                     f"({collections.Counter(counts)})")
+
+    def step_oscillator_stop(self, at, lead_samples=2000, ready=2):
+        """Timestream, snapshot and flash settings written before the local oscillator stops at sample
+        `at`, and read back once the sequencer is at step 8 for the `ready`th time. The stop resets eth
+        and sdram and restarts the sample path."""
+        stream = STOPPED_STREAM
+        settings = [(0x3010, 11), (0x0003_0001, stream["address"]), (0x0003_0004, stream["mac"] >> 32),
+                    (0x0003_0005, stream["mac"] & 0xFFFFFFFF), (0x0003_0002, stream["port"]),
+                    (0x0003_0000, stream["modules"])]
+        snapshot = [(0x0004_0001, 0x0F), (0x0004_0002, 31_013), (0x0004_0000, 1)]
+        flash = [(0x0005_0040, 0x3A_5000), (0x0005_0041, 0x01_2345)]
+
+        # write and read back before the stop
+        self.schedule.sample(at - lead_samples - 400)
+        self.request("stopped_settings", [host.write(a, v) for a, v in settings] + [host.read(a) for a, _ in settings],
+                     reads={len(settings) + index: value for index, (_, value) in enumerate(settings)})
+        self.schedule.sample(at - lead_samples)
+        self.request("stopped_snapshot", [host.write(a, v) for a, v in snapshot])
+        self.request("stopped_flash", [host.write(a, v) for a, v in flash] + [host.read(a) for a, _ in flash],
+                     reads={len(flash) + index: value for index, (_, value) in enumerate(flash)})
+        self.stream.update(stream, log2=11)
+        self.stream["log2s"].add(11)
+
+        # read back once the sample path has restarted
+        kept = settings + snapshot[:2] + flash
+        self.step_wait(ready=ready, delay_us=2)
+        record = self.request("stopped_readback", [host.read(a) for a, _ in kept])
+        self.checks.append(lambda result, tally: self.check_oscillator_stop(result, tally, at, kept, record))
+
+    def check_oscillator_stop(self, result, tally, at, kept, record):
+        # the stop took the local PLL, eth and sdram down once and restarted the sample path
+        locks = [line.split()[4] for line in result.log_lines if line.startswith("tb_top: local PLL lock")
+                 and int(line.split()[-1]) >= at]
+        eth = [int(line.split()[-1]) for line in result.log_lines if line.startswith("tb_top: eth in reset at sample")
+               and int(line.split()[-1]) >= at]
+        sdram = [line for line in result.log_lines if line.startswith("sdram_device: controller reset at")
+                 and float(line.split()[4]) >= sample_time(at)]
+        epochs = [epoch["begin"] for epoch in result.events["epochs"][1:] if epoch["begin"] >= at]
+        tally.check(locks == ["0", "1"] and len(eth) == 1 and len(sdram) == 1 and len(epochs) >= 1,
+                    f"oscillator stop: local PLL lock fell and rose ({locks}), eth reset at {eth}, "
+                    f"{len(sdram)} sdram reset, sample path restarted at {epochs}")
+
+        # every setting written before the stop reads back
+        reply = result.reply_to(record)
+        if not tally.check(reply is not None and reply.statuses() == [host.DONE] * len(kept),
+                           f"oscillator stop: settings read back with status 0 after the restart "
+                           f"({reply.statuses() if reply else 'no reply'})"):
+            return
+        values = [operation.data for operation in reply.operations]
+        lost = [f"{address:08x} read {value:#x}, written {written:#x}" for (address, written), value
+                in zip(kept, values) if value != written]
+        tally.check(not lost, f"oscillator stop: the {len(kept)} timestream, snapshot and flash settings kept "
+                    f"through the eth and sdram resets ({len(lost)} lost: {lost})")
 
     def step_rxc_stop(self, at, samples=200):
         """RXC stops, which resets eth_rx. A request sent as the clock returns may be lost, and its resend
