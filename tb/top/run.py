@@ -384,12 +384,14 @@ def check_upper_carriers(tally, actual, expected, table_path, detectors, start, 
     tally.check(not model_differs, f"carriers of slots 64 and up: levels equal the model's words ({model_differs[:3]})")
 
 
-def compare_stream(tally, datagrams, folder, lost=()):
+def compare_stream(tally, datagrams, folder, lost=(), modules=0xFF):
     path = os.path.join(folder, "timestream.json")
     if not os.path.exists(path):
         tally.check(False, f"timestream: the model's datagrams exist ({path})")
         return
-    expected = {(d["module"], d["frame_counter"]): d for d in json.load(open(path))["datagrams"]}
+    # the model writes every module, and the board sends only those enabled
+    expected = {(d["module"], d["frame_counter"]): d for d in json.load(open(path))["datagrams"]
+                if modules >> d["module"] & 1}
     got = {(d.module, d.frame_counter): d for d in datagrams}
     missing = sorted(key for key in set(expected) - set(got) if key[1] not in lost)
     extra = sorted(set(got) - set(expected))
@@ -571,7 +573,8 @@ def run_case(name, build_root, case=None, reuse=False, plant=None, coverage=Fals
     if plant:
         scenarios.plant(result, plant)
     if case.get("timestream"):
-        result.stream_model = lambda part, datagrams, lost=(): compare_stream(part, datagrams, stream_folder, lost)
+        result.stream_model = lambda part, datagrams, lost=(), modules=0xFF: compare_stream(part, datagrams, stream_folder,
+                                                                                           lost, modules)
     if interactive:
         context = hosts.get(2)
         if context is None:

@@ -1926,7 +1926,7 @@ class Scenario:
 
         # I and Q against the model
         if settings["model"] and result.stream_model is not None:
-            result.stream_model(tally, datagrams, settings["lost"])
+            result.stream_model(tally, datagrams, settings["lost"], settings["modules"])
         elif settings["model"]:
             tally.check(False, "timestream: the model's datagrams are available for comparison")
 
