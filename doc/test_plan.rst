@@ -10,8 +10,8 @@ a DAC monitor. An RGMII PHY model (``tb/top/rgmii_phy.sv``) with a host library
 the receive delay of the RGMII timing budget, plays a schedule of frames that the host side
 writes for each case, and records every frame the board sends with its time, and the host
 side decodes and checks them. Every case loads the detector table over UDP, as a host would,
-except the two SDRAM cases, which load only detector slots 0 and 1 of every module and the
-gains to keep their run short.
+except the two SDRAM cases and ``oscillator_stop``, which load only detector slots 0 and 1
+of every module and the gains to keep their run short.
 The local oscillator and RXC each take a ppm offset, and the local oscillator runs 25 ppm
 fast unless a case sets it. Because the frame
 origin and the ramp events depend on when the start sequencer releases the dsp domain, each
@@ -360,6 +360,31 @@ frames.
      - CI
      - passes, 53 checks, and fails on the 1.0 controller with a hold and a CKE setup
        violation
+   * - ``tb_top:oscillator_stop``
+     - After step 8 the host loads part of the table and, in one request, sets decimation
+       2,048, the timestream destination 192.168.1.119, port 19,031, a destination MAC and
+       module enable 0xBD. In the next request it arms a capture of modules 0 to 3 with
+       31,013 pages, and it writes the flash address and length registers. About 100 µs
+       later (sample 32,000) the testbench stops the local oscillator for 5 µs
+       (``+oscillator_stop_at``, ``+oscillator_stop_samples``). The local PLL drops lock,
+       eth and sdram are reset, the PHY is held and the sample path restarts. Once the
+       sequencer is back at step 8 every value written reads back. The case runs as the
+       golden image (``+flash_role=golden``), because the 3 ms confirmation time of the
+       testbench would otherwise reboot an unconfirmed primary during the run.
+     - Missing frames, Reset of one domain
+     - CI
+     - passes, 45 checks, 81 s, and fails on the RTL before the eth settings were kept with
+       module enable 0, destination 0.0.0.0, port 4,951, MAC 0, select 0x01, length 32,768
+       and flash address and length 0
+   * - ``tb_top:oscillator_stop_stream``
+     - The case above with the whole table loaded, run to sample 1,104,000. The dsp reset of
+       the restart leaves frame 2,048 as the first after the relock, and its datagrams from
+       modules 0, 2, 3, 4, 5 and 7 go to the address, port and MAC set before the stop, with
+       I, Q and flags equal to the model.
+     - Missing frames, Timestream, Reset of one domain
+     - Release
+     - passes, 55 checks, 20 min, and sends no datagram after the relock on the RTL before the
+       eth settings were kept
    * - ``tb_top:sdram_read_timing``
      - A 2-page capture of modules 0 to 3 is read back in four block reads, once with the
        read word at the earliest and once at the latest that the SDRAM pin timing budget
@@ -543,6 +568,23 @@ Control, input and output
      - Reset of one domain, DR-06, DR-25, DR-61, DR-81
      - CI
      - passes (``tb/unit/control``)
+   * - ``tb/unit/table_reset``
+     - The dsp side of the table path as the top level wires it (the reset synchronizers with
+       ``ON_EDGE``, the table port, the dsp registers and the detector table) behind the eth
+       side's arbiter. A dsp reset request rises at 10 dsp-cycle offsets from the first edge
+       that samples a table request and at 5 phases within the cycle, for writes to a
+       detector field, a gain, the decimation and a detector field queued behind the
+       module's window (200 writes). After each reset the bench reads back the five fields of
+       the target detector and of both neighbours, all eight gains and the decimation. The
+       target holds its old or its new word, nothing else changes, a write lands exactly
+       when the dsp side took it, every write reported done has landed and none is strobed
+       after the reset ends. Two planted faults in copies of the detector table, a reset
+       that clears the pending write and one that empties the queue, are caught. A zero-delay
+       simulation cannot show a reset inside a setup window, so the bench shows the intended
+       outcome of each cycle.
+     - Reset of one domain, dsp reset while a table access is in flight
+     - CI
+     - passes, 10,533 checks and both faults caught, 23 s
    * - ``tb/unit/control`` (checks "DCO 60.00 MHz rejected" and "DCO 100.00 MHz rejected")
      - DCO rates across the pass limits pass, 60 MHz and 100 MHz fail, and a stopped DCO or
        reference fails through the stall limit.
