@@ -17,6 +17,7 @@
 `define RAMP_LEVEL             tb_top.dut.ramp_level
 `define SEQUENCER_STATE        tb_top.dut.sequencer_state
 `define ETH_CLOCK              tb_top.dut.clk_eth
+`define LOCAL_PLL_LOCK         tb_top.dut.local_pll_lock
 `define HOST_REQUEST           tb_top.dut.host_request
 `define DSP_RESET_REQUEST      tb_top.dut.dsp_reset_request
 `define ADC_BIT_RESET_REQUEST  tb_top.dut.adc_bit_reset_request
@@ -41,6 +42,7 @@
 `define SNAPSHOT_STATUS        tb_top.dut.snapshot_status
 `define ETH_RX_READY           tb_top.dut.eth_rx_ready
 `define ETH_RESET              tb_top.dut.eth_reset
+`define ETH_READY              tb_top.dut.eth_ready
 `define FRAME_START            tb_top.dut.frame_start
 `define DAC_RESET              tb_top.dut.dac_reset
 `define DAC_FORCE_MIDSCALE     tb_top.dut.dac_force_midscale

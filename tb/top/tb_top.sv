@@ -45,14 +45,18 @@ module tb_top #(
 
   always #(REFERENCE_PS / 2) reference = reference_running ? ~reference : 1'b0;
 
-  // Step the local oscillator on a femtosecond count, so an offset of a few ppm is exact.
+  // Step the local oscillator on a femtosecond count, so an offset of a few ppm is exact. A
+  // stopped oscillator finishes its high half and then stays low, and it starts again on its
+  // own grid with a rising edge, so no pulse is ever shorter than a half period.
+  logic local_running = 1'b1;
+
   initial begin
     longint edge_fs;
     void'($value$plusargs("local_ppm=%d", local_ppm));
     edge_fs = 0;
     forever begin
       edge_fs += (40_000_000 + 40 * local_ppm) / 2;
-      #(edge_fs / 1000 - $time) clk25 = ~clk25;
+      #(edge_fs / 1000 - $time) clk25 = local_running ? ~clk25 : 1'b0;
     end
   end
 
@@ -563,13 +567,17 @@ module tb_top #(
     if (`ETH_RESET) $display("tb_top: eth in reset at sample %0d", adc_index);
     else $display("tb_top: eth released at sample %0d", adc_index);
 
-  // LED 0 against step 8 of the sequencer one eth cycle earlier, once the eth domain runs
+  // LED 0 against step 8 of the sequencer one eth cycle earlier, while the eth domain runs.
+  // The LED register follows eth_ready, which falls at once at an eth reset, while the
+  // sequencer leaves step 8 only when the reset itself arrives on a later edge.
   longint led_mismatches = 0;
   logic   step_8_seen = 1'b0;
+  logic   eth_ready_seen = 1'b0;
 
   always @(posedge `ETH_CLOCK) begin
-    if (`ETH_RESET === 1'b0 && led[0] !== step_8_seen) led_mismatches++;
+    if (eth_ready_seen === 1'b1 && led[0] !== step_8_seen) led_mismatches++;
     step_8_seen <= sample_path_ready;
+    eth_ready_seen <= `ETH_READY;
   end
 
   // training outcome
@@ -846,6 +854,25 @@ module tb_top #(
     #(longint'(FRAME_PS) * clock_stop_samples) clock_stopped = 1'b0;
     $display("tb_top: sample clock back");
   end
+
+  // Local oscillator stop, timed in time since the local PLL and the eth side stop with it
+  longint oscillator_stop_at = -1;
+  longint oscillator_stop_samples = 100;
+
+  initial begin
+    void'($value$plusargs("oscillator_stop_at=%d", oscillator_stop_at));
+    void'($value$plusargs("oscillator_stop_samples=%d", oscillator_stop_samples));
+    wait (oscillator_stop_at >= 0);
+    wait (adc_index == oscillator_stop_at);
+    $display("tb_top: local oscillator stopped at sample %0d for %0.2f us", adc_index,
+             oscillator_stop_samples * FRAME_PS / 1.0e6);
+    local_running = 1'b0;
+    #(longint'(FRAME_PS) * oscillator_stop_samples) local_running = 1'b1;
+    $display("tb_top: local oscillator back at sample %0d", adc_index);
+  end
+
+  always @(posedge `LOCAL_PLL_LOCK or negedge `LOCAL_PLL_LOCK)
+    if ($time > 0) $display("tb_top: local PLL lock %0d at sample %0d", `LOCAL_PLL_LOCK, adc_index);
 
   // end of run, on the FCO grid so a stopped clock cannot hold it
   initial begin
