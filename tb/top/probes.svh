@@ -42,7 +42,6 @@
 `define SNAPSHOT_STATUS        tb_top.dut.snapshot_status
 `define ETH_RX_READY           tb_top.dut.eth_rx_ready
 `define ETH_RESET              tb_top.dut.eth_reset
-`define ETH_READY              tb_top.dut.eth_ready
 `define FRAME_START            tb_top.dut.frame_start
 `define DAC_RESET              tb_top.dut.dac_reset
 `define DAC_FORCE_MIDSCALE     tb_top.dut.dac_force_midscale

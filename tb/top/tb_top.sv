@@ -567,17 +567,13 @@ module tb_top #(
     if (`ETH_RESET) $display("tb_top: eth in reset at sample %0d", adc_index);
     else $display("tb_top: eth released at sample %0d", adc_index);
 
-  // LED 0 against step 8 of the sequencer one eth cycle earlier, while the eth domain runs.
-  // The LED register follows eth_ready, which falls at once at an eth reset, while the
-  // sequencer leaves step 8 only when the reset itself arrives on a later edge.
+  // LED 0 against step 8 of the sequencer one eth cycle earlier, once the eth domain runs
   longint led_mismatches = 0;
   logic   step_8_seen = 1'b0;
-  logic   eth_ready_seen = 1'b0;
 
   always @(posedge `ETH_CLOCK) begin
-    if (eth_ready_seen === 1'b1 && led[0] !== step_8_seen) led_mismatches++;
+    if (`ETH_RESET === 1'b0 && led[0] !== step_8_seen) led_mismatches++;
     step_8_seen <= sample_path_ready;
-    eth_ready_seen <= `ETH_READY;
   end
 
   // training outcome
