@@ -109,6 +109,8 @@ def main():
             elif fields and (len(fields) != 2 or fields[0] not in ("short", "long", "rates", "release")):
                 print(f"tb-{args.set}: FAILED, cannot read line in {cases_file}: {raw}")
                 return 1
+        if args.only is not None:
+            jobs = [job for job in jobs if job[2][0] in args.only]
         if not jobs:
             print(f"tb-{args.set}: FAILED, no {args.set} case listed in {cases_file}")
             return 1
