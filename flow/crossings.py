@@ -360,22 +360,28 @@ class Analysis:
 # figures
 
 def select_cells(design, patterns, clock, role):
+    # A pattern that matches no cell fails even when the others match, because it is most
+    # often a name that synthesis has changed.
     chosen = {}
+    problems = []
     for pattern, port in patterns:
         expression = pattern_expression(pattern)
+        matched = False
         for name in design.starting(pattern.split("*")[0]):
-            if expression.fullmatch(name):
+            if expression.fullmatch(name) and on_clock(design.cells[name], clock, role):
                 chosen.setdefault(name, []).append(port)
-    cells = []
-    for name, ports in sorted(chosen.items()):
-        cell = design.cells[name]
-        if role == "launch" and clock == ASYNC:
-            if cell.type != "TRELLIS_IO" and cell.type not in UNTIMED_SOURCES:
-                continue
-        elif clock not in (ASYNC, UNCLOCKED) and clock_net(cell) != CLOCK_NETS[clock]:
-            continue
-        cells.append((cell, ports))
-    return cells
+                matched = True
+        if not matched:
+            text = pattern if port is None else f"{pattern}:{port}"
+            problems.append(f"{role} pattern {text} matches no cell on {clock}")
+    cells = [(design.cells[name], ports) for name, ports in sorted(chosen.items())]
+    return cells, problems
+
+
+def on_clock(cell, clock, role):
+    if role == "launch" and clock == ASYNC:
+        return cell.type == "TRELLIS_IO" or cell.type in UNTIMED_SOURCES
+    return clock in (ASYNC, UNCLOCKED) or clock_net(cell) == CLOCK_NETS[clock]
 
 
 def measure_line(analysis, line, report):
@@ -383,7 +389,8 @@ def measure_line(analysis, line, report):
     result = {"crossing": line.crossing, "signals": line.signals, "from": line.launch_clock,
               "to": line.capture_clock, "largest_limit": line.largest, "smallest_limit": line.smallest,
               "pins": 0, "over": False, "claimed": [], "problems": []}
-    captures = select_cells(design, line.capture, line.capture_clock, "capture")
+    captures, unmatched = select_cells(design, line.capture, line.capture_clock, "capture")
+    result["problems"] += unmatched
     if not captures:
         result["problems"].append("no capture cell matches")
         return result
@@ -405,8 +412,10 @@ def measure_line(analysis, line, report):
         return result
 
     # time every capture pin that a launching cell reaches
-    launches = {cell.name for cell, _ in select_cells(design, [(pattern, None) for pattern in line.launch],
-                                                      line.launch_clock, "launch")}
+    launching, unmatched = select_cells(design, [(pattern, None) for pattern in line.launch],
+                                        line.launch_clock, "launch")
+    result["problems"] += unmatched
+    launches = {cell.name for cell, _ in launching}
     if not launches:
         result["problems"].append("no launching cell matches")
         return result

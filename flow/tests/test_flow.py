@@ -601,6 +601,17 @@ def test_crossing_unlisted_and_missing_paths(tmp_path):
     assert "X1 nothing: no path from the launching cells to the capture cells" in problems
 
 
+def test_crossing_pattern_that_matches_nothing_fails(tmp_path):
+    results, problems = crossing_check(tmp_path, [
+        "X1,request,eth,u_send.request* u_send.renamed*,dsp,u_receive.first*,8,", STRAY_LINE])
+    assert problems == ["X1 request: launch pattern u_send.renamed* matches no cell on eth"]
+    assert results[0]["largest"] == pytest.approx(0.395 + 0.7)
+    results, problems = crossing_check(tmp_path, [
+        REQUEST_LINE.format(limit=8), STRAY_LINE, "X1,wrong clock,eth,u_send.request*,eth,u_receive.first*,,"])
+    assert "X1 wrong clock: capture pattern u_receive.first* matches no cell on eth" in problems
+    assert "X1 wrong clock: no capture cell matches" in problems
+
+
 def test_crossing_arrival_must_agree_with_nextpnr(tmp_path):
     report = dict(NEXTPNR_ARRIVALS)
     report[("u_receive.first_TRELLIS_FF_Q", "M")] = [(1.029, 1.200)]
