@@ -89,6 +89,9 @@ run_stage gate_smoke python3 tb/unit/gate/smoke.py --build "$OUT/gate/smoke" --t
 run_stage rates bash -c 'make --no-print-directory model-nulling && make --no-print-directory rate-snapshot \
   && make --no-print-directory rate-network'
 
+# kept state against resets that assert between clock edges
+run_stage kept_state make --no-print-directory kept-state
+
 # four-state run after reset in Icarus, with the outputs checked against the release netlist too
 run_stage fourstate make --no-print-directory fourstate FOURSTATE_NETLIST="$BUILD/synth/$TOP.json"
 
@@ -121,7 +124,7 @@ wait
 echo "release: every stage ended after $(( ($(date +%s) - started) / 60 )) minutes"
 
 # read each stage's result
-for stage in pnr_seed${SEEDS// / pnr_seed} random_init coverage gate_smoke fourstate rates; do
+for stage in pnr_seed${SEEDS// / pnr_seed} random_init coverage gate_smoke kept_state fourstate rates; do
   status=$(cat "$OUT/$stage.status" 2>/dev/null || echo missing)
   echo "release: $stage ended with status $status"
   tail -2 "$OUT/$stage.log" | sed "s/^/  /"
