@@ -688,6 +688,26 @@ Flow and closure
      - Nulling depth, DR-01
      - Release
      - passes, worst carrier 57.3 dB
+   * - ``make kept-state``
+     - The RTL of ``readout_top`` flattened at word level in Yosys. For each of the 76 kept
+       registers and memories of ``flow/kept_state.csv``, the fan-in of its data, enable,
+       synchronous reset and memory write port reaches no flop of its clock whose reset can
+       change between edges, and no flop one stage after such a flop. Every row must match a
+       register and every cell type must be known. Self-tests in ``flow/tests``: a register
+       behind an asynchronously cleared flop and behind a single synchronizer stage fail, one
+       behind a two-flop synchronizer passes.
+     - Clocks and resets, Reset of one domain alone
+     - CI, Release
+     - passes, 0 of 76 failing, and 67 of 76 failing on the RTL whose dsp and eth resets
+       asserted at once
+   * - ``flow/tests/test_dac_skew.py``
+     - The routed DAC skew check against pin delays made up for the test: a spread of 0.93 ns
+       over all buses and 0.23 ns within a bus passes, 0.94 ns and 0.24 ns fail, and a budget
+       table with a term missing stops the check.
+     - Interface timing budgets, DAC buses
+     - CI
+     - passes, and the spreads of 0.94, 1.5 and 0.24 ns pass against the old 2.0 and 1.0 ns
+       limits
    * - ``make model-test``
      - The model against its definitions and double-precision references, including the
        error bounds of the specification, the carrier limit and the warm-up.

@@ -23,9 +23,11 @@ plant, the testbenches, the constraints, the flow and the documents (`doc/index.
 make ci
 ```
 
-`.ci/run` installs the packages it needs and calls it. It lints the RTL, runs the model tests,
-every unit testbench and the short top-level case against the model, synthesizes the whole
-design, packs it for the device and plants the faults of `mutation/table.json`. Faults in the
+`.ci/run` installs the packages it needs and calls it. It lints the RTL, checks that no reset
+asserting between clock edges reaches the write side of state kept through a reset
+(`make kept-state`), runs the model tests, every unit testbench and the short top-level cases
+against the model, synthesizes the whole design, packs it for the device and plants the faults
+of `mutation/table.json`. Faults in the
 flash image flow are checked by `make flash-image-check`, which runs that flow and its read-back
 check on the role memory alone. CI ends with one `N passed, N failed` line.
 
@@ -161,6 +163,38 @@ memory table and `flow/units.csv`.
   sample phase from clk20 to dsp, is 3.4 % over its bound, and X45 was not measured because
   the outputs hold is now a register whose name the crossing table does not give. Neither
   was fixed or run again at this commit.
+- The dsp and eth resets assert on a clock edge, and `make kept-state` checks on the RTL
+  flattened at word level that no flop whose reset can change between edges, and no single
+  stage after one, reaches the write side of the 76 kept registers and memories of
+  `flow/kept_state.csv`. It looks one register deep, so the control block's eth reset
+  synchronizer, which reaches kept state only two or more registers away, passes the check
+  even when set back to assert at once. It does not flag a pin sampled by a single flop, judge
+  glitches on a reset built in logic (the IRIG-B decoder's), or list kept state of the
+  adc_bit, dac and sdram domains, and no planted-fault row exercises it; its own tests and the
+  run on the RTL before the change (67 of 76 failing) are in `runs/kept-state-check.md`.
+- Logic cleared asynchronously by the edge-asserted dsp and eth resets changes after the LSR
+  delay of its flops, which nextpnr does not time through to the next register. Every kept
+  register therefore takes no write while its reset is high, but the check above does not
+  show that gating; it is read from the RTL.
+- A zero-delay simulation cannot show a reset landing in the setup window of a write.
+  `tb/unit/table_reset` shows the outcome of a dsp reset at ten cycle offsets and five phases
+  of every kind of table write (old or new word, nothing else changed), and passes on the
+  RTL before the change as well.
+- `oscillator_stop` and `oscillator_stop_stream` stop the local oscillator once, for 5 us, on
+  seed 5 only, and run as the golden image, so that the testbench's 3 ms confirmation time does
+  not erase the primary in the middle of the case.
+- Every other top-level case runs as an unconfirmed primary image with the testbench's 3 ms
+  confirmation time, so a case that runs past it erases block 0 and drives PROGRAMN. In
+  `resets` PROGRAMN falls at sample 96,737 of 136,000, the case runs on, and the flash model's
+  messages about accesses after the reload are not counted as failures.
+- The routed DAC skew check takes its limits and assumed terms from the DAC budget of
+  `doc/timing_budgets.rst`. The 0.28 ns between a data register and the forwarded clock's
+  output flop is charged in the setup and hold table, not to the spread; the within-bank
+  skew, buffer range and board figures appear in both tables and nothing checks that they
+  agree; the routed-spread and margin rows of the table are written by hand. nextpnr gives
+  every global clock pip the same delay, so the routed spread is 0.000 ns and the failing
+  cases of `flow/tests/test_dac_skew.py` are synthetic. The budget document is an input of
+  place and route, so any edit of it runs place and route again.
 - Synthesis maps every sync reset of fewer than eight registers into logic, because the
   static placer's legaliser stalled for over an hour on about one seed in three when each
   such reset needed a logic tile of its own (DR-109). The remaining 12 registers of small
@@ -201,6 +235,9 @@ memory table and `flow/units.csv`.
   interface gives the host rule that avoids it. The last sequence number survives a
   local-PLL relock only if the block RAM is not corrupted while the clock is lost.
 - An eth reset requested in `registers` restarts the sample path as well, as in release 1.0.
+- With the eth reset on a clock edge, the flash chip select rises two or three eth cycles
+  after the local PLL loses lock, or when the eth clock runs again if it stopped with the
+  oscillator.
 - At 68 detectors the timestream FIFO holds 14 datagram bodies against 15 at 64, so the hold
   of `timestream_resets` drops all eight datagrams of frame 768 (seven at 64).
 - The largest carrier word at 68 detectors is 31,452 of 32,767, 0.36 dB below full scale at
