@@ -204,11 +204,14 @@ for unit, x0, y0, x1, y1, have in regions:
 # the die, 49 tiles from the PLL, and the clock route alone took 3.2 ns.
 # The dac cycle parity then followed the counter into the corner, so it is placed among
 # the forwarded DAC clocks that it drives. Its capture of the sample phase (X4) has 12.5 ns.
+# A box of three by three tiles there kept the static placer in strict legalisation for
+# over half an hour on every seed, because every logic tile around it holds dsp registers.
 SAMPLE_PLL = "u_sample_pll.pll"
 PHASE_CELLS = ("u_sample_phase.gray", "u_slot.captured_fall")
 PARITY_CELLS = ("u_dac_output.phase.",)
 DAC_CLOCK_PINS = "dac_clk["
-SPOT_SIZE = 3
+PHASE_SIZE = 3
+PARITY_SIZE = 12
 
 
 def site(name, cell):
@@ -222,14 +225,15 @@ def site(name, cell):
     return ctx.getBelLocation(bel)
 
 
-def place_at(region, prefixes, x, y, names):
+def place_at(region, prefixes, x, y, size, names):
     logic_tiles = [tile for tile, count in supply.items() if count[FF]]
     corner = min(logic_tiles, key=lambda tile: abs(tile[0] - x) + abs(tile[1] - y))
     step_x = 1 if corner[0] < width // 2 else -1
     step_y = 1 if corner[1] < height // 2 else -1
-    box = [(corner[0] + step_x * i, corner[1] + step_y * j) for i in range(SPOT_SIZE) for j in range(SPOT_SIZE)]
-    if any(not supply.get(tile, Counter())[FF] for tile in box):
-        fail(f"no {SPOT_SIZE} x {SPOT_SIZE} logic tiles at x {corner[0]}, y {corner[1]} for {region}")
+    box = [(corner[0] + step_x * i, corner[1] + step_y * j) for i in range(size) for j in range(size)]
+    logic = sum(1 for tile in box if supply.get(tile, Counter())[FF])
+    if 2 * logic < len(box):
+        fail(f"{logic} logic tiles in {size} x {size} at x {corner[0]}, y {corner[1]} for {region}")
     x0, x1 = sorted((box[0][0], box[-1][0]))
     y0, y1 = sorted((box[0][1], box[-1][1]))
     chosen = [name for name in names if name.startswith(prefixes)]
@@ -239,7 +243,7 @@ def place_at(region, prefixes, x, y, names):
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
     for name in chosen:
         ctx.constrainCellToRegion(name, region)
-    print(f"floorplan: {region} {len(chosen)} cells in x {x0}-{x1}, y {y0}-{y1}, "
+    print(f"floorplan: {region} {len(chosen)} cells in x {x0}-{x1}, y {y0}-{y1} ({logic} logic tiles), "
           f"for a target at x {x}, y {y}")
 
 
@@ -259,10 +263,10 @@ if len(dac_clock_pins) != 8:
     fail(f"{len(dac_clock_pins)} forwarded DAC clock pins, expected 8")
 
 pll = site(SAMPLE_PLL, sample_pll)
-place_at("floorplan_sample_phase", PHASE_CELLS, pll.x, pll.y, names)
+place_at("floorplan_sample_phase", PHASE_CELLS, pll.x, pll.y, PHASE_SIZE, names)
 pins = [site(DAC_CLOCK_PINS, cell) for cell in dac_clock_pins]
 place_at("floorplan_dac_parity", PARITY_CELLS, sum(pin.x for pin in pins) // len(pins),
-         sum(pin.y for pin in pins) // len(pins), names)
+         sum(pin.y for pin in pins) // len(pins), PARITY_SIZE, names)
 
 # check that every guest found its block RAMs
 for guest in GUESTS:
