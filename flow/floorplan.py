@@ -202,71 +202,46 @@ for unit, x0, y0, x1, y1, have in regions:
 # clk20 reaches the counter on general routing, and that route counts against the half
 # dsp cycle of X3. Left free, the counter settled among its four loads near the middle of
 # the die, 49 tiles from the PLL, and the clock route alone took 3.2 ns.
-# The dac cycle parity then followed the counter into the corner, so it is placed among
-# the forwarded DAC clocks that it drives. Its capture of the sample phase (X4) has 12.5 ns.
-# A box of three by three tiles there kept the static placer in strict legalisation for
-# over half an hour on every seed, because every logic tile around it holds dsp registers.
-SAMPLE_PLL = "u_sample_pll.pll"
+PHASE_PLL = "u_sample_pll.pll"
 PHASE_CELLS = ("u_sample_phase.gray", "u_slot.captured_fall")
-PARITY_CELLS = ("u_dac_output.phase.",)
-DAC_CLOCK_PINS = "dac_clk["
 PHASE_SIZE = 3
-PARITY_SIZE = 12
 
-
-def site(name, cell):
-    # the packer fixes PLLs and pins through the BEL attribute and binds them later
-    bel = cell.bel
-    for item in cell.attrs:
-        if item.first == "BEL":
-            bel = str(item.second)
-    if not bel:
-        fail(f"{name} has no site before placement")
-    return ctx.getBelLocation(bel)
-
-
-def place_at(region, prefixes, x, y, size, names):
-    logic_tiles = [tile for tile, count in supply.items() if count[FF]]
-    corner = min(logic_tiles, key=lambda tile: abs(tile[0] - x) + abs(tile[1] - y))
-    step_x = 1 if corner[0] < width // 2 else -1
-    step_y = 1 if corner[1] < height // 2 else -1
-    box = [(corner[0] + step_x * i, corner[1] + step_y * j) for i in range(size) for j in range(size)]
-    logic = sum(1 for tile in box if supply.get(tile, Counter())[FF])
-    if 2 * logic < len(box):
-        fail(f"{logic} logic tiles in {size} x {size} at x {corner[0]}, y {corner[1]} for {region}")
-    x0, x1 = sorted((box[0][0], box[-1][0]))
-    y0, y1 = sorted((box[0][1], box[-1][1]))
-    chosen = [name for name in names if name.startswith(prefixes)]
-    for prefix in prefixes:
-        if not any(name.startswith(prefix) for name in chosen):
-            fail(f"no cell of {prefix} in the design")
-    ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    for name in chosen:
-        ctx.constrainCellToRegion(name, region)
-    print(f"floorplan: {region} {len(chosen)} cells in x {x0}-{x1}, y {y0}-{y1} ({logic} logic tiles), "
-          f"for a target at x {x}, y {y}")
-
-
-# collect in a plain loop, because nextpnr's cell iterator fails inside a generator
-sample_pll = None
-dac_clock_pins = []
-names = []
+# plain loops, because nextpnr's cell iterator fails inside a generator
+phase_pll = None
+phase_cells = []
 for name, cell in ctx.cells:
-    names.append(name)
-    if name == SAMPLE_PLL:
-        sample_pll = cell
-    elif name.startswith(DAC_CLOCK_PINS) and cell.type == "TRELLIS_IO":
-        dac_clock_pins.append(cell)
-if sample_pll is None:
-    fail(f"no {SAMPLE_PLL} in the design")
-if len(dac_clock_pins) != 8:
-    fail(f"{len(dac_clock_pins)} forwarded DAC clock pins, expected 8")
+    if name == PHASE_PLL:
+        phase_pll = cell
+    elif name.startswith(PHASE_CELLS):
+        phase_cells.append(name)
+if phase_pll is None:
+    fail(f"no {PHASE_PLL} in the design")
 
-pll = site(SAMPLE_PLL, sample_pll)
-place_at("floorplan_sample_phase", PHASE_CELLS, pll.x, pll.y, PHASE_SIZE, names)
-pins = [site(DAC_CLOCK_PINS, cell) for cell in dac_clock_pins]
-place_at("floorplan_dac_parity", PARITY_CELLS, sum(pin.x for pin in pins) // len(pins),
-         sum(pin.y for pin in pins) // len(pins), PARITY_SIZE, names)
+# The packer fixes the PLL beside its input pin through the BEL attribute and binds it later.
+pll_bel = phase_pll.bel
+for item in phase_pll.attrs:
+    if item.first == "BEL":
+        pll_bel = str(item.second)
+if not pll_bel:
+    fail(f"{PHASE_PLL} has no site before placement")
+pll_location = ctx.getBelLocation(pll_bel)
+logic_tiles = [tile for tile, count in supply.items() if count[FF]]
+corner = min(logic_tiles, key=lambda tile: abs(tile[0] - pll_location.x) + abs(tile[1] - pll_location.y))
+step_x = 1 if corner[0] < width // 2 else -1
+step_y = 1 if corner[1] < height // 2 else -1
+box = [(corner[0] + step_x * i, corner[1] + step_y * j) for i in range(PHASE_SIZE) for j in range(PHASE_SIZE)]
+if any(not supply.get(tile, Counter())[FF] for tile in box):
+    fail(f"no {PHASE_SIZE} x {PHASE_SIZE} logic tiles beside {PHASE_PLL} at x {corner[0]}, y {corner[1]}")
+x0, x1 = sorted((box[0][0], box[-1][0]))
+y0, y1 = sorted((box[0][1], box[-1][1]))
+ctx.createRectangularRegion("floorplan_sample_phase", x0, y0, x1, y1)
+for prefix in PHASE_CELLS:
+    if not any(name.startswith(prefix) for name in phase_cells):
+        fail(f"no cell of {prefix} in the design")
+for name in phase_cells:
+    ctx.constrainCellToRegion(name, "floorplan_sample_phase")
+print(f"floorplan: sample phase {len(phase_cells)} cells in x {x0}-{x1}, y {y0}-{y1}, "
+      f"beside {PHASE_PLL} at x {pll_location.x}, y {pll_location.y}")
 
 # check that every guest found its block RAMs
 for guest in GUESTS:
