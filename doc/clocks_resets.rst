@@ -509,9 +509,10 @@ hold. The DCSC delay counts as zero against the largest delay of X5 and as 2.0 n
 against its smallest, which gives X5 the limits 16.0 ns and -5.6 ns. The half dsp cycle of
 X3 gives it a lower limit of -3.4 ns.
 
-The check fails when a line finds no path, when a figure breaks its limit, when an arrival
-time that it computes differs by more than 2 ps from nextpnr's own report of the same pin,
-and when a flop is reached from another clock through cells that no line names.
+The check fails when a line finds no path, when one of its cell patterns matches no cell
+on its clock, when a figure breaks its limit, when an arrival time that it computes differs
+by more than 2 ps from nextpnr's own report of the same pin, and when a flop is reached from
+another clock through cells that no line names.
 
 .. list-table::
    :header-rows: 1
@@ -543,10 +544,12 @@ and when a flop is reached from another clock through cells that no line names.
      - Sample phase
      - Captured on the falling dsp edge, 4.17 ns after the counter steps at the shared edge
        that starts slot 0, then on the rising edge that starts slot 1. A status bit flags a
-       change seen at any other slot.
-     - Maximum delay under about 3.5 ns (half a dsp cycle less skew and setup). Hold is met
-       by the half cycle. nextpnr reports the delay of this cross-clock path but does not
-       check hold between clocks, so the routed delay is read from the report.
+       change seen at any other slot. The floorplan places the counter and the falling-edge
+       capture in the 3 x 3 logic tiles beside the sample PLL, because the clk20 route to
+       the counter counts against the bound.
+     - Maximum delay under 3.46 ns (4.17 ns less 0.5 ns of skew and 0.2 ns of setup). Hold
+       is met by the half cycle. nextpnr reports the delay of this cross-clock path but does
+       not check hold between clocks, so the routed delay is read from the report.
      - 1.12 ns (2.75 ns with the launching clock's route), smallest 0.94 ns
    * - X4
      - clk20 to dac
@@ -887,9 +890,9 @@ and when a flop is reached from another clock through cells that no line names.
    * - X45
      - eth to local
      - ``outputs_hold`` (reboot or settings restore)
-     - Two-flop synchronizer with reset value 1. A level held for at least the ramp-down
-       or the restore. In release 1.2 the synchronizer takes the OR of the boot engine's
-       hold and the restore's through one LUT; later commits take it from a register.
+     - Two-flop synchronizer with reset value 1, fed from one eth register
+       (``u_flash.outputs_hold``) that holds the OR of the boot engine's hold and the
+       restore's. A level held for at least the ramp-down or the restore.
      - Maximum delay under 40 ns.
      - 2.06 ns
    * - X46
