@@ -4,7 +4,7 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 is the production image at commit f3f7051. It adds the configuration flash to
+Release 1.2 is the production image at commit 18f4e4b. It adds the configuration flash to
 release 1.1 at the same clocks, detector count and latency.
 
 Changes since release 1.1
@@ -36,45 +36,53 @@ Changes since release 1.1
   decimation ratio and masks, the IRIG-B sample tick, the packetizer's request and the
   receiver's copy of the MAC address (DR-107). The decimation ratio now counts one dsp cycle
   after its register write.
+* The timestream module enable, destination address, port and MAC, the snapshot module
+  select and length, and the flash address, length and CRC result keep their values through
+  an eth reset, so the timestream resumes to the same destination after a relock of the local
+  PLL with no host action.
+* The dsp and eth resets assert on a clock edge, so a table, gain or decimation write in
+  flight at a dsp reset lands whole or not at all, and every register kept through these
+  resets takes no write while the reset is high. ``make kept-state`` checks the structure in
+  CI. The LEDs go dark one edge after the eth reset.
+* The routed DAC skew check leaves the budget's assumed terms their share: 0.93 ns of routed
+  spread over all 136 pins and 0.23 ns within a bus, read from the budget table.
+* Synthesis maps sync resets of fewer than eight registers into logic, which ended the static
+  placer's legalisation stalls (DR-109), and the receiver's address byte is selected a cycle
+  ahead (DR-108).
+* The sample-phase counter and its dsp capture are placed beside the sample PLL, because the
+  clk20 route to the counter took most of the half dsp cycle of crossing X3.
 
 What it was checked with
 ------------------------
 
-The release runs are recorded in runs/release-1.2.md. The results below come from one
-``make release`` on a fresh clone of f3f7051, except where an item says otherwise. The run
-did not close: seed 2 stopped in placement at the 90-minute limit, ``timestream_resets``
-failed on its hold stimulus, the gate-level smoke test and the crossing check stopped on
-names, and the flash image stage was stopped when it began to synthesize again. The README
-lists each with its fix.
+The release runs are recorded in runs/release-1.2-18f4e4b.md. The results below come from one
+``make release`` on a fresh clone of 18f4e4b.
 
-* ``make ci`` on a fresh clone with an empty HOME: 9 stages passed, ``flash_update`` and the
-  short flash bench among them, and 10 planted faults caught.
-* Place and route on seeds 1 (committed), 2, 3 and 4: every clock met with hold on seeds 1
-  and 4. The committed seed reaches dsp 123.05 MHz, eth 145.82, eth_rx 142.45, sdram 120.90,
-  adc_bit 159.49, dac 108.54 and local 112.97 MHz. Seed 3 misses eth_rx (123.96 MHz), and
-  seed 2 was stopped in placement at the 90-minute limit.
-* The I/O-cell check and the DAC pin walk on every routed seed.
-* The routed crossing check of seed 1: 84 of 84 lines, with the crossing table of the next
-  commit; the release run's own check had stopped on changed cell names.
-* Every top-level case (37) against the bit-exact model in the coverage build, 96.8 % (5,431
-  of 5,610) of the RTL lines hit. ``timestream_resets`` failed 4 of its 62 checks and passes
-  62 of 62 with its hold stimulus fixed; every other case passes.
-* The gate-level smoke test, 63 checks of ``short`` on the netlist of the release's RTL, run
-  with the test's flash clock probe fixed after the release run's own stage stopped on it.
-* The four-state run (51 checks), and 20 unit testbenches and the short cases with
-  ``flash_update`` on random initial values on seeds 2 and 3.
-* The bitstream (1,706,417 bytes), the factory flash image with both copies and its
-  read-back check (27 checks), and the update of the release's own update file through the
+* ``make ci`` on a fresh clone with an empty HOME: 10 stages passed, the kept-state check,
+  ``oscillator_stop`` and ``flash_update`` among them, and 10 planted faults caught (at
+  29fe2d1, which differs from 18f4e4b only in the floorplan script).
+* Place and route on seeds 1 (committed), 2, 3 and 4: every clock met with hold on seeds 1, 2
+  and 4. The committed seed reaches dsp 133.39 MHz, eth 134.34, eth_rx 151.61, sdram 129.27,
+  adc_bit 160.77, dac 99.36 and local 114.19 MHz. Seed 3 stayed in strict legalisation and
+  was stopped by hand after 29 minutes.
+* The I/O-cell check and the DAC skew check against its budget on every routed seed.
+* The routed crossing check of seed 1: 84 of 84 lines within their bounds.
+* Every top-level case (39) against the bit-exact model in the coverage build, 97.4 % (5,495
+  of 5,642) of the RTL lines hit, every case passing.
+* The gate-level smoke test (63 checks of ``short`` on the release netlist), the four-state
+  run (51 checks), the kept-state check (76 registers and memories), and 21 unit testbenches
+  and the short cases with ``oscillator_stop`` and ``flash_update`` on random initial values
+  on seeds 2 and 3.
+* The bitstream (1,706,767 bytes), the factory flash image with both copies and its
+  read-back check (28 checks), and the update of the release's own update file through the
   flash logic with the host tool's code, 8.22 s of board time at the typical flash times and
-  77.40 s at the maximum (29 checks), both made from a copy of the run's build folder.
+  77.4 s at the maximum (29 checks).
 * The model's nulling at 68 carriers per module (544 of 544, worst 58.5 dB), the 64 MB
   snapshot word for word, and 4,882 datagrams/s at decimation 128 at the RGMII pins.
 
 It was not checked with an update of the full size over UDP at the top level, which would
 take hours of Verilator, or on a board. The device's own dual boot is taken from the
 assumptions of `Configuration and dual boot <configuration.rst>`_ and cannot be simulated.
-The change that registers the outputs hold ahead of X45 came after f3f7051 and is not in
-the release's routed image.
 
 Release 1.1
 -----------
