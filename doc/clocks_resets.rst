@@ -25,7 +25,8 @@ Clocks
      - DELAYF, IDDRX1F, gearbox, tag synchronizer and ring writes, lane trainer, DCO divider
    * - clk20
      - 20 MHz
-     - Sample PLL CLKOS2 (divide 24), also the PLL feedback
+     - Sample PLL CLKOS2 (divide 24), also the PLL feedback, through a DCCA onto a primary
+       clock net
      - The 2-bit Gray sample-phase counter, nothing else
    * - dsp
      - 120 MHz
@@ -513,11 +514,12 @@ A figure is the largest delay over the pins of a line, from the clock edge at th
 cell to the input of the capturing flop. It contains the clock-to-out of the launching cell
 and the routed nets and logic, from nextpnr's timing model of the routed design. Where a
 line has a lower limit, the smallest delay is given too, taken with the fast cell and pip
-delays. clk20 and the reference input of ref_mon run on general routing, so for their
-crossings the routed clock net up to the launching flop is added to the largest delay (the
-figure in parentheses), and that sum is checked. Nothing is added for the global clock
-network, which nextpnr times as zero, so the clock skew between domains is left to the
-bounds.
+delays. The routed clock net up to the launching flop is added to the largest delay, and
+that sum is checked. The reference input of ref_mon runs on general routing, so its
+crossings carry a figure in parentheses with its clock route. Nothing is added for the
+global clock network, which nextpnr times as zero, so the clock skew between domains is left
+to the bounds. clk20 takes a primary clock net through a DCCA, as dsp does, because on
+general routing its route to the counter counted against the half dsp cycle of X3.
 
 Bounds written with clock terms are checked with 0.5 ns of skew and 0.2 ns of setup or
 hold. The DCSC delay counts as zero against the largest delay of X5 and as 2.0 ns (assumed)
@@ -559,9 +561,7 @@ another clock through cells that no line names.
      - Sample phase
      - Captured on the falling dsp edge, 4.17 ns after the counter steps at the shared edge
        that starts slot 0, then on the rising edge that starts slot 1. A status bit flags a
-       change seen at any other slot. The floorplan places the counter and the falling-edge
-       capture in the 3 x 3 logic tiles beside the sample PLL, because the clk20 route to
-       the counter counts against the bound.
+       change seen at any other slot.
      - Maximum delay under 3.46 ns (4.17 ns less 0.5 ns of skew and 0.2 ns of setup). Hold
        is met by the half cycle. nextpnr reports the delay of this cross-clock path but does
        not check hold between clocks, so the routed delay is read from the report.

@@ -117,16 +117,12 @@ capture FIFO's read side closes a loop through the SDRAM controller within one s
 and when its two block RAMs were left to the placer they landed 41 tiles apart and the loop
 missed 100 MHz (runs/pnr-eth-pipelining.md).
 
-The sample-phase counter and the slot counter's falling-edge capture of it are placed in the
-3 x 3 logic tiles beside the sample PLL (tile columns 2 to 4, rows 4 to 6). clk20 reaches
-the counter on general routing, and that route counts against the 3.46 ns of crossing X3
-(`Clocks and resets <clocks_resets.rst>`_, "Crossings"). Left free, the counter settled
-among its four loads near the middle of the die, and its clock route alone took 3.2 ns.
-Note that the dac cycle parity, which captures the same counter, is drawn into that corner
-as well. Its route to the forwarded DAC clocks then sets the dac clock at 98 to 103 MHz
-against 117 to 127 MHz before, which is still far above 40 MHz. A region for the parity
-beside the DAC pins kept the static placer in strict legalisation for over half an hour,
-so the parity is left free.
+The sample-phase counter has no region. clk20 reaches it on a primary clock net, as dsp
+reaches its loads (`Clocks and resets <clocks_resets.rst>`_, "Clocks"), so wherever the
+counter settles among its four loads no clock route counts against crossing X3. Regions of
+a few tiles for single registers are not used, because the static placer stayed in strict
+legalisation for over half an hour on one or more seeds with each of them, at 3 x 3 and at
+12 x 12 tiles (runs/release-1.2-18f4e4b.md, runs/crossings-x3-x45.md).
 
 Every other cell is placed freely. In the routed designs of b59f2d5 (seed 1) and of the
 release (seed 2) the Ethernet MAC and the register bridge settle in the middle of the die, in

@@ -49,8 +49,8 @@ Changes since release 1.1
 * Synthesis maps sync resets of fewer than eight registers into logic, which ended the static
   placer's legalisation stalls (DR-109), and the receiver's address byte is selected a cycle
   ahead (DR-108).
-* The sample-phase counter and its dsp capture are placed beside the sample PLL, because the
-  clk20 route to the counter took most of the half dsp cycle of crossing X3.
+* clk20 takes a primary clock net through a DCCA, because on general routing its route to
+  the sample-phase counter took most of the half dsp cycle of crossing X3.
 
 What it was checked with
 ------------------------

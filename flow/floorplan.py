@@ -198,51 +198,6 @@ for unit, x0, y0, x1, y1, have in regions:
         hosted = sorted(guest for guest in GUESTS if GUESTS[guest] == unit)
         print(f"floorplan: {'':<42} and {len(guests)} block RAMs of {', '.join(hosted)}")
 
-# Place the sample-phase counter and its falling-edge dsp capture beside the sample PLL.
-# clk20 reaches the counter on general routing, and that route counts against the half
-# dsp cycle of X3. Left free, the counter settled among its four loads near the middle of
-# the die, 49 tiles from the PLL, and the clock route alone took 3.2 ns.
-PHASE_PLL = "u_sample_pll.pll"
-PHASE_CELLS = ("u_sample_phase.gray", "u_slot.captured_fall")
-PHASE_SIZE = 3
-
-# plain loops, because nextpnr's cell iterator fails inside a generator
-phase_pll = None
-phase_cells = []
-for name, cell in ctx.cells:
-    if name == PHASE_PLL:
-        phase_pll = cell
-    elif name.startswith(PHASE_CELLS):
-        phase_cells.append(name)
-if phase_pll is None:
-    fail(f"no {PHASE_PLL} in the design")
-
-# The packer fixes the PLL beside its input pin through the BEL attribute and binds it later.
-pll_bel = phase_pll.bel
-for item in phase_pll.attrs:
-    if item.first == "BEL":
-        pll_bel = str(item.second)
-if not pll_bel:
-    fail(f"{PHASE_PLL} has no site before placement")
-pll_location = ctx.getBelLocation(pll_bel)
-logic_tiles = [tile for tile, count in supply.items() if count[FF]]
-corner = min(logic_tiles, key=lambda tile: abs(tile[0] - pll_location.x) + abs(tile[1] - pll_location.y))
-step_x = 1 if corner[0] < width // 2 else -1
-step_y = 1 if corner[1] < height // 2 else -1
-box = [(corner[0] + step_x * i, corner[1] + step_y * j) for i in range(PHASE_SIZE) for j in range(PHASE_SIZE)]
-if any(not supply.get(tile, Counter())[FF] for tile in box):
-    fail(f"no {PHASE_SIZE} x {PHASE_SIZE} logic tiles beside {PHASE_PLL} at x {corner[0]}, y {corner[1]}")
-x0, x1 = sorted((box[0][0], box[-1][0]))
-y0, y1 = sorted((box[0][1], box[-1][1]))
-ctx.createRectangularRegion("floorplan_sample_phase", x0, y0, x1, y1)
-for prefix in PHASE_CELLS:
-    if not any(name.startswith(prefix) for name in phase_cells):
-        fail(f"no cell of {prefix} in the design")
-for name in phase_cells:
-    ctx.constrainCellToRegion(name, "floorplan_sample_phase")
-print(f"floorplan: sample phase {len(phase_cells)} cells in x {x0}-{x1}, y {y0}-{y1}, "
-      f"beside {PHASE_PLL} at x {pll_location.x}, y {pll_location.y}")
-
 # check that every guest found its block RAMs
 for guest in GUESTS:
     if not any(name.startswith(guest + ".") and kind == EBR for name, kind in blocks):

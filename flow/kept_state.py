@@ -53,7 +53,7 @@ PRIMITIVE_REGISTERS = {
 }
 
 # ECP5 cells whose outputs change at no clock edge of the fabric
-FREE_OUTPUTS = {"EHXPLLL", "DCSC", "BB"}
+FREE_OUTPUTS = {"EHXPLLL", "DCCA", "DCSC", "BB"}
 
 IGNORED_CELLS = {"$scopeinfo", "USRMCLK"}
 

@@ -1,6 +1,7 @@
 // Behavioural models of the ECP5 primitives, for simulation only
 
 sim/ecp5/BB.v
+sim/ecp5/DCCA.v
 sim/ecp5/DCSC.v
 sim/ecp5/DELAYF.v
 sim/ecp5/DP16KD.v

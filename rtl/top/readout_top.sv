@@ -74,6 +74,7 @@ module readout_top #(
     // Clocks
     logic clk_dsp;
     logic clk_dac_pll;
+    logic clk20_pll;
     logic clk20;
     logic clk_dac;
     logic clk_eth;
@@ -89,8 +90,18 @@ module readout_top #(
         .reset(sample_pll_reset),
         .dsp_clock(clk_dsp),
         .dac_clock(clk_dac_pll),
-        .clk20(clk20),
+        .clk20(clk20_pll),
         .locked(sample_pll_lock)
+    );
+
+    // clk20 drives only the sample-phase counter, too few loads for nextpnr to give it a
+    // primary clock net of its own accord. On general routing its route to the counter
+    // counted against the half dsp cycle of crossing X3, so it takes a primary net here, as
+    // dsp does, and the PLL feedback stays on the PLL output.
+    DCCA u_clk20_buffer (
+        .CLKI(clk20_pll),
+        .CE(1'b1),
+        .CLKO(clk20)
     );
 
     local_pll u_local_pll (
