@@ -7,6 +7,7 @@ import hashlib
 import json
 import os
 import copy
+import fcntl
 import subprocess
 import sys
 import threading
@@ -72,19 +73,27 @@ def build(build_root, coverage=False, detectors=None, second_cycles=None):
     key = digest.hexdigest()[:16]
     folder = os.path.join(build_root, ("obj_coverage_" if coverage else "obj_") + key)
     binary = os.path.join(folder, "Vtb_top")
-    if os.path.exists(binary):
-        log(f"simulator up to date ({key})")
+    # Runs with the same options share one folder, and the release runs several test sets at
+    # once. Two Verilator builds in one folder overwrite each other's objects, so a build
+    # holds the folder's lock, and a run that waited on it finds the simulator built.
+    os.makedirs(build_root, exist_ok=True)
+    with open(folder + ".lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        if os.path.exists(binary):
+            log(f"simulator up to date ({key})")
+            return binary
+        count = f", {detectors} detectors" if detectors is not None else ""
+        log(f"building the simulator ({len(files)} files{count}{', line coverage' if coverage else ''})")
+        command = options + ["--Mdir", folder, "-o", "Vtb_top"] + files
+        started = time.time()
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+        if result.returncode != 0:
+            if os.path.exists(binary):
+                os.remove(binary)
+            sys.stdout.write(result.stdout[-6000:] + result.stderr[-6000:])
+            raise SystemExit("tb_top: error: the simulator did not build")
+        log(f"built in {time.time() - started:.0f} s")
         return binary
-    count = f", {detectors} detectors" if detectors is not None else ""
-    log(f"building the simulator ({len(files)} files{count}{', line coverage' if coverage else ''})")
-    command = options + ["--Mdir", folder, "-o", "Vtb_top"] + files
-    started = time.time()
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
-    if result.returncode != 0:
-        sys.stdout.write(result.stdout[-6000:] + result.stderr[-6000:])
-        raise SystemExit("tb_top: error: the simulator did not build")
-    log(f"built in {time.time() - started:.0f} s")
-    return binary
 
 
 def simulate(binary, arguments, output, coverage=None, host_start=None):
