@@ -502,7 +502,7 @@ Crossings
 ---------
 
 Each crossing is listed here with its method, the delay bound it needs and its routed
-delay. The routed figures are from seed 1 of commit 18f4e4b. ``make crossings SEED=n``
+delay. The routed figures are from seed 1 of commit 8060967. ``make crossings SEED=n``
 measures them on the routed design of that seed and writes them into this table
 (``PNR_DIR`` and ``COMMIT`` name another routed design). ``flow/crossings.csv`` names the
 cells of every crossing by the hierarchical names of the RTL, one line per group of
@@ -547,7 +547,7 @@ another clock through cells that no line names.
      - Two-flop synchronizer, then delayed four cycles so that it is sampled mid-word, about
        25 ns from either counter step. Tags the ring entry.
      - Maximum path delay under 7.1 ns (one adc_bit cycle).
-     - 2.53 ns (3.09 ns with the launching clock's route)
+     - 1.82 ns
    * - X2
      - adc_bit to dsp
      - Ring, 4 entries of 8 x 14 bits
@@ -555,7 +555,7 @@ another clock through cells that no line names.
        ``(p - 2) mod 4``, while the entry is at rest (margins in the specification, "Input
        and the ring").
      - Maximum delay from ring flop to dsp flop under 16.7 ns. No minimum.
-     - 3.44 ns
+     - 3.96 ns
    * - X3
      - clk20 to dsp
      - Sample phase
@@ -565,14 +565,14 @@ another clock through cells that no line names.
      - Maximum delay under 3.46 ns (4.17 ns less 0.5 ns of skew and 0.2 ns of setup). Hold
        is met by the half cycle. nextpnr reports the delay of this cross-clock path but does
        not check hold between clocks, so the routed delay is read from the report.
-     - 0.91 ns (1.47 ns with the launching clock's route), smallest 0.77 ns
+     - 0.85 ns, smallest 0.64 ns
    * - X4
      - clk20 to dac
      - Sample phase
      - Captured on the falling dac edge, 12.5 ns from the counter step, because the DCSC
        delays the dac clock against clk20 and the shared rising edge would be a hold race.
      - Maximum delay under 12.5 ns.
-     - 1.11 ns (1.66 ns with the launching clock's route)
+     - 0.91 ns
    * - X5
      - dsp to dac
      - Eight 16-bit DAC words and their slot bits, which the phase check samples too (``slot_seen``)
@@ -580,20 +580,20 @@ another clock through cells that no line names.
        Each word is stable two dsp cycles before its capture edge and one after.
      - Maximum delay under 16.7 ns plus the DCSC delay, less skew and setup. Minimum delay
        above the DCSC delay plus skew and hold, less 8.3 ns.
-     - 4.69 ns, smallest 0.91 ns
+     - 4.99 ns, smallest 0.88 ns
    * - X6
      - local to dsp
      - ``outputs_allowed``, ``frame_fault_flags[3:0]``
      - Two-flop synchronizer per bit. The flags are independent levels, read once per hop.
      - Maximum delay under 8.3 ns.
-     - 1.43 ns
+     - 1.11 ns
    * - X7
      - local to DCSC
      - ``dac_clock_select``, ``dac_clock_plain_mux``
      - Direct to SEL and MODESEL. Plain mode switches at once away from a dead clock,
        glitchless mode synchronizes inside the DCSC with both clocks running.
      - None.
-     - 5.38 ns
+     - 5.46 ns
    * - X8
      - local to dac
      - ``dac_force_midscale``
@@ -604,7 +604,7 @@ another clock through cells that no line names.
        holds all words at zero (the first word that is not zero leaves at least 229 µs after
        the dsp release).
      - Release path under one dac cycle (25 ns). None for the clear.
-     - 1.32 ns
+     - 1.38 ns
    * - X9
      - eth to dsp
      - ``table_request`` and the payload ``table_write``, ``table_address``,
@@ -613,34 +613,34 @@ another clock through cells that no line names.
        held until the acknowledge is seen. The receiver acts only on a request that rises
        after it has seen it low since its own reset.
      - Payload maximum delay under 16.7 ns (the two dsp cycles of the request synchronizer).
-     - | payload 2.16 ns
-       | request 1.35 ns
+     - | payload 2.28 ns
+       | request 1.11 ns
    * - X10
      - dsp to eth
      - ``table_acknowledge``, ``table_read_data``
      - Two-flop synchronizer with reset value 1 for the acknowledge. Read data set one dsp
        cycle before the acknowledge and held while it is high.
      - Read data maximum delay under 16 ns (two eth cycles).
-     - | read data 2.66 ns
-       | acknowledge 1.70 ns
+     - | read data 2.56 ns
+       | acknowledge 1.90 ns
    * - X11
      - adc_bit, dsp, dac to eth
      - ``adc_bit_ready``, ``dsp_ready``, ``dac_ready``
      - Two-flop synchronizer per bit (reset status for the sequencer, the arbiter and later
        the bridge).
      - Maximum delay under 8 ns.
-     - | adc_bit ready 1.00 ns
-       | dsp ready 1.34 ns
-       | dac ready 0.97 ns
+     - | adc_bit ready 1.58 ns
+       | dsp ready 1.36 ns
+       | dac ready 1.38 ns
    * - X12
      - eth to adc_bit and back
      - ``train_request``, ``train_acknowledge``, ``train_ok``
      - Four-phase handshake. ``train_ok`` is set before the acknowledge rises and read only
        while it is high.
      - ``train_ok`` maximum delay under 16 ns.
-     - | request 1.46 ns
-       | acknowledge 1.19 ns
-       | train_ok 2.28 ns
+     - | request 1.21 ns
+       | acknowledge 1.40 ns
+       | train_ok 1.72 ns
    * - X13
      - eth to each sample domain
      - ``adc_bit_reset``, ``dac_reset``, ``dsp_reset``
@@ -648,41 +648,41 @@ another clock through cells that no line names.
        domain.
      - Release path under one target clock cycle.
      - | adc_bit reset 0.88 ns
-       | dac reset 0.87 ns
-       | dsp reset 1.07 ns
+       | dac reset 0.95 ns
+       | dsp reset 1.38 ns
    * - X14
      - local and eth
      - ``clock_ready`` (to eth), ``sample_path_ready`` (to local)
      - Two-flop synchronizer per bit.
      - Maximum delay under 8 ns into eth, under 40 ns into local.
-     - | clock_ready 1.41 ns
-       | sample_path_ready 1.94 ns
+     - | clock_ready 1.84 ns
+       | sample_path_ready 2.08 ns
    * - X15
      - pins to local and eth
      - ``synth_lock_pin``, ``sample_pll_lock``, ``local_pll_lock``
      - Two-flop synchronizer per bit (``synth_lock_pin`` into both domains).
      - None beyond the synchronizer.
-     - | synthesizer lock to eth 3.42 ns
-       | synthesizer lock to local 4.19 ns
-       | PLL locks 5.01 ns
+     - | synthesizer lock to eth 2.60 ns
+       | synthesizer lock to local 3.93 ns
+       | PLL locks 4.88 ns
    * - X16
      - adc_bit to local
      - ``dco_divided`` (DCO divided by 32, 4.375 MHz)
      - Free-running divider, two-flop synchronizer, edge count per window.
      - Maximum delay under 40 ns. The half period is 114 ns.
-     - 1.15 ns
+     - 1.43 ns
    * - X17
      - ref_mon to local
      - ``ref_divided`` (reference divided by 8, 1.25 MHz)
      - Free-running divider, two-flop synchronizer, edge count per window.
      - Maximum delay under 40 ns. The half period is 400 ns.
-     - 1.60 ns (3.20 ns with the launching clock's route)
+     - 1.74 ns (2.45 ns with the launching clock's route)
    * - X18
      - local to sample PLL
      - ``sample_pll_reset``
      - Asynchronous PLL reset input.
      - None.
-     - 4.17 ns
+     - 5.03 ns
    * - X19
      - local to eth, dsp, sdram and eth_rx
      - Power-on reset (``por``) and ``local_domain_reset`` (``por`` or the local PLL out of
@@ -692,13 +692,13 @@ another clock through cells that no line names.
        of eth take ``por`` alone. In sdram two more flops then assert and release the reset
        on ``clk_sdram`` (see `Resets`_).
      - Release path under one cycle of the target clock.
-     - | power-on reset to eth 3.56 ns
-       | power-on reset to dsp 1.37 ns
-       | power-on reset to sdram 2.13 ns
-       | power-on reset to eth_rx 2.79 ns
-       | local PLL lock to eth 6.66 ns
-       | local PLL lock to sdram 5.22 ns
-       | local PLL lock to eth_rx 5.88 ns
+     - | power-on reset to eth 3.83 ns
+       | power-on reset to dsp 1.05 ns
+       | power-on reset to sdram 1.93 ns
+       | power-on reset to eth_rx 2.89 ns
+       | local PLL lock to eth 7.34 ns
+       | local PLL lock to sdram 5.44 ns
+       | local PLL lock to eth_rx 6.40 ns
    * - X20
      - eth to local
      - ``local_request`` and the payload ``local_write``, ``local_address``, ``local_data``
@@ -706,16 +706,16 @@ another clock through cells that no line names.
        held until the acknowledge is seen. The receiver acts only on a request that rises
        after it has seen it low since its own reset.
      - Payload maximum delay under 80 ns (the two local cycles of the request synchronizer).
-     - | payload 6.17 ns
-       | request 1.38 ns
+     - | payload 5.91 ns
+       | request 1.15 ns
    * - X21
      - local to eth
      - ``local_acknowledge``, ``local_read_data``, ``local_error``
      - Two-flop synchronizer for the acknowledge, reset high in the bridge. Read data and
        error set one local cycle before the acknowledge and held while it is high.
      - Read data maximum delay under 16 ns (two eth cycles).
-     - | read data and error 3.42 ns
-       | acknowledge 1.60 ns
+     - | read data and error 3.71 ns
+       | acknowledge 1.39 ns
    * - X22
      - eth to sdram
      - Snapshot accesses: command, register offset or word address, count, module select
@@ -724,66 +724,66 @@ another clock through cells that no line names.
        held until the acknowledge is seen. The receiver acts only on a request that rises
        after it has seen it low since its own reset.
      - Payload maximum delay under 20 ns (the two sdram cycles of the request synchronizer).
-     - | payload 6.01 ns
-       | request 1.16 ns
+     - | payload 6.19 ns
+       | request 0.94 ns
    * - X23
      - sdram to eth
      - Acknowledge, status and read data of X22, and the sdram domain out of reset
      - Two-flop synchronizers, the acknowledge's with reset value 1. Status and read data
        are set one sdram cycle before the acknowledge and held while it is high.
      - Status and read data maximum delay under 16 ns (two eth cycles).
-     - | status and read data 2.11 ns
-       | acknowledge 1.39 ns
-       | sdram ready 2.91 ns
+     - | status and read data 2.12 ns
+       | acknowledge 1.22 ns
+       | sdram ready 1.65 ns
    * - X24
      - dsp to eth
      - Timestream datagrams
      - Asynchronous FIFO with Gray pointers, reset rule below.
      - Pointer maximum delay under 8 ns and pointer bit skew under 8 ns.
-     - | write pointer 1.36 ns
-       | read pointer 1.33 ns
-       | flush flags to eth 1.12 ns
+     - | write pointer 1.18 ns
+       | read pointer 1.38 ns
+       | flush flags to eth 1.37 ns
        | flush flags to dsp 1.06 ns
    * - X25
      - eth_rx to eth
      - Received bytes
      - Asynchronous FIFO with Gray pointers, reset rule below.
      - As X24.
-     - | write pointer 1.20 ns
-       | read pointer 1.34 ns
-       | flush flags to eth 0.97 ns
-       | flush flags to eth_rx 1.33 ns
+     - | write pointer 1.36 ns
+       | read pointer 1.55 ns
+       | flush flags to eth 1.15 ns
+       | flush flags to eth_rx 1.17 ns
    * - X26
      - dsp to sdram
      - Snapshot samples
      - Asynchronous FIFO with Gray pointers, reset rule below.
      - Pointer maximum delay and bit skew under 8.3 ns.
-     - | write pointer 1.11 ns
+     - | write pointer 1.17 ns
        | read pointer 1.02 ns
-       | flush flags to sdram 1.12 ns
-       | flush flags to dsp 0.93 ns
+       | flush flags to sdram 1.19 ns
+       | flush flags to dsp 1.13 ns
    * - X27
      - sdram to eth
      - Snapshot readback
      - Asynchronous FIFO with Gray pointers, reset rule below.
      - Pointer maximum delay and bit skew under 8 ns.
-     - | write pointer 1.36 ns
-       | read pointer 1.36 ns
-       | flush flags to eth 1.35 ns
-       | flush flags to sdram 1.27 ns
+     - | write pointer 1.32 ns
+       | read pointer 1.52 ns
+       | flush flags to eth 1.44 ns
+       | flush flags to sdram 1.33 ns
    * - X28
      - eth_rx to eth
      - RXC presence (divided RXC toggle)
      - RXC divided by eight outside every reset, two-flop synchronizer. Absent after 32 eth
        cycles without a change, present after 15 changes.
      - Maximum delay under 8 ns.
-     - 1.16 ns
+     - 0.91 ns
    * - X29
      - pin to dsp
      - IRIG-B level
      - Two-flop synchronizer.
      - None beyond the synchronizer.
-     - 2.29 ns
+     - 2.70 ns
    * - X30
      - eth to eth90, sdram to its shifted copy
      - RGMII transmit clock, SDRAM pin clock
@@ -799,43 +799,43 @@ another clock through cells that no line names.
        Module select and length are set when the capture is armed, at least one sdram cycle
        before the enable rises, and held until it falls.
      - Settings maximum delay under 16.7 ns (the two dsp cycles of the enable synchronizer).
-     - | capture settings 1.15 ns
-       | capture enable 0.92 ns
+     - | capture settings 1.21 ns
+       | capture enable 0.97 ns
    * - X32
      - dsp to sdram
      - Capture acknowledge
      - Two-flop synchronizer with reset value 1. The dsp side lowers it only after the
        capture FIFO shows empty, so the sdram side has taken the end marker first.
      - None beyond the synchronizer.
-     - 0.91 ns
+     - 1.19 ns
    * - X33
      - dsp to local
      - ``slot_alignment_fault``
      - Held high by ``fault_hold`` for 16 dsp cycles (133 ns) after each fault, then a
        two-flop synchronizer with reset value 1.
      - Maximum delay under 40 ns. The held flag spans more than three local cycles.
-     - 0.94 ns
+     - 0.78 ns
    * - X34
      - dac to local
      - ``dac_phase_fault``
      - Held high by ``fault_hold`` for 8 dac cycles (200 ns, or 320 ns on the local
        fallback clock) after each fault, then a two-flop synchronizer with reset value 1.
      - Maximum delay under 40 ns.
-     - 1.68 ns
+     - 1.93 ns
    * - X35
      - adc_bit to local
      - ``lane_ok[7:0]``, ``train_ok``
      - Two-flop synchronizer per bit. Each bit is a level that changes only at the start
        and the end of a training, and ``train_ok`` also at an adc_bit reset.
      - Maximum delay under 40 ns.
-     - 1.87 ns
+     - 1.56 ns
    * - X36
      - eth to local
      - ``train_request``, reset request acknowledge
      - Two-flop synchronizer per bit. ``train_request`` stays high for the whole training
        (about 0.92 ms).
      - Maximum delay under 40 ns.
-     - 1.75 ns
+     - 1.85 ns
    * - X37
      - local to eth
      - Reset request and ``reset_kind[1:0]``
@@ -845,8 +845,8 @@ another clock through cells that no line names.
        acknowledged without action.
      - Kind maximum delay under 56 ns (one local cycle of lead and the two eth cycles of
        the request synchronizer).
-     - | reset request 0.97 ns
-       | reset kind 4.26 ns
+     - | reset request 1.28 ns
+       | reset kind 5.20 ns
    * - X38
      - pin to eth
      - MDIO (``mdio_in``), read data of the PHY status poll
@@ -854,7 +854,7 @@ another clock through cells that no line names.
        rises and 61 cycles (488 ns) after the rising edge that the PHY answers, and the PHY
        changes MDIO 0 to 300 ns after that edge.
      - Maximum delay under 24 ns, the three eth cycles before MDC rises.
-     - 4.12 ns
+     - 3.21 ns
    * - X39
      - local to eth
      - ``outputs_allowed``, ``frame_fault_flags[2:0]`` for the LEDs
@@ -862,7 +862,7 @@ another clock through cells that no line names.
        LED pins. Flags 0 and 1 are ORed in local ahead of the synchronizer, so a change of
        both in one local cycle can give a pulse of one eth cycle, too short to see.
      - Maximum delay under 8 ns.
-     - 1.46 ns
+     - 2.13 ns
    * - X40
      - eth to eth_rx
      - eth_rx reset request (``hold``, the PHY in reset or RXC absent)
@@ -871,14 +871,14 @@ another clock through cells that no line names.
        RXC. Without RXC the synchronizer cannot release, so eth_rx stays in reset until RXC
        returns.
      - Release path under one RXC cycle (8 ns).
-     - 1.98 ns
+     - 1.53 ns
    * - X41
      - eth_rx to eth
      - ``rx_ready`` (eth_rx out of reset)
      - Two-flop synchronizer, then gated by ``hold`` in eth, so ``eth_rx_ready`` falls in the
        same cycle as eth requests the reset. Status for the bridge only.
      - Maximum delay under 8 ns.
-     - 0.99 ns
+     - 1.00 ns
    * - X42
      - eth_rx to eth
      - Receive error counts (``crc_error_gray``, ``length_error_gray``, ``dropped_gray``)
@@ -886,14 +886,14 @@ another clock through cells that no line names.
        once a frame, at least two RXC cycles apart, and eth adds the distance modulo 4 from
        its previous sample, which is exact up to three steps between samples.
      - Maximum delay and bit skew under 8 ns.
-     - 1.60 ns
+     - 1.45 ns
    * - X43
      - dsp to eth
      - Timestream drop count (``dropped_gray``, 16 bits)
      - Gray-coded register of a count that steps by one, two-flop synchronizer without
        reset, decoded in eth.
      - Bit skew under 8 ns (one eth cycle).
-     - 1.43 ns
+     - 1.45 ns
    * - X44
      - eth to eth_rx
      - Board MAC address (``board_mac``, 48 bits)
@@ -901,7 +901,7 @@ another clock through cells that no line names.
        the copy. It changes only after an identity read, and the PHY, and with it eth_rx,
        stays in reset until that read is done after every eth reset.
      - None.
-     - 2.79 ns
+     - 2.05 ns
    * - X45
      - eth to local
      - ``outputs_hold`` (reboot or settings restore)
@@ -909,13 +909,13 @@ another clock through cells that no line names.
        (``u_flash.outputs_hold``) that holds the OR of the boot engine's hold and the
        restore's. A level held for at least the ramp-down or the restore.
      - Maximum delay under 40 ns.
-     - 2.14 ns
+     - 2.12 ns
    * - X46
      - dsp to eth
      - ``combs_zero`` (ramp level at zero for 4,800 samples)
      - Registered in dsp, two-flop synchronizer in eth. A level read by the reboot only.
      - Maximum delay under 8 ns.
-     - 0.96 ns
+     - 1.46 ns
    * - X47
      - pin to eth
      - Flash MISO (``flash_miso``)
@@ -923,7 +923,7 @@ another clock through cells that no line names.
        and eth captures it on the edge that raises SCK, 24 ns later (`Interface timing
        budgets <timing_budgets.rst>`_, "SPI flash").
      - None beyond the budget.
-     - 2.95 ns
+     - 2.87 ns
 
 Each asynchronous FIFO (X24 to X27) flushes both halves when either side is reset, reopens
 only after each side has seen the other's pointer cleared, and discards a partly transferred

@@ -4,7 +4,7 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 is the production image at commit 18f4e4b. It adds the configuration flash to
+Release 1.2 is the production image at commit 8060967. It adds the configuration flash to
 release 1.1 at the same clocks, detector count and latency.
 
 Changes since release 1.1
@@ -55,16 +55,14 @@ Changes since release 1.1
 What it was checked with
 ------------------------
 
-The release runs are recorded in runs/release-1.2-18f4e4b.md. The results below come from one
-``make release`` on a fresh clone of 18f4e4b.
+The release runs are recorded in runs/release-1.2-8060967.md. The results below come from one
+``make release`` on a fresh clone of 8060967.
 
 * ``make ci`` on a fresh clone with an empty HOME: 10 stages passed, the kept-state check,
-  ``oscillator_stop`` and ``flash_update`` among them, and 10 planted faults caught (at
-  29fe2d1, which differs from 18f4e4b only in the floorplan script).
-* Place and route on seeds 1 (committed), 2, 3 and 4: every clock met with hold on seeds 1, 2
-  and 4. The committed seed reaches dsp 133.39 MHz, eth 134.34, eth_rx 151.61, sdram 129.27,
-  adc_bit 160.77, dac 99.36 and local 114.19 MHz. Seed 3 stayed in strict legalisation and
-  was stopped by hand after 29 minutes.
+  ``oscillator_stop`` and ``flash_update`` among them, and 10 planted faults caught.
+* Place and route on seeds 1 (committed), 2, 3 and 4: every clock met with hold on all four.
+  The committed seed reaches dsp 137.65 MHz, eth 133.46, eth_rx 153.14, sdram 122.35,
+  adc_bit 173.61, dac 123.58 and local 121.24 MHz.
 * The I/O-cell check and the DAC skew check against its budget on every routed seed.
 * The routed crossing check of seed 1: 84 of 84 lines within their bounds.
 * Every top-level case (39) against the bit-exact model in the coverage build, 97.4 % (5,495
@@ -73,7 +71,7 @@ The release runs are recorded in runs/release-1.2-18f4e4b.md. The results below 
   run (51 checks), the kept-state check (76 registers and memories), and 21 unit testbenches
   and the short cases with ``oscillator_stop`` and ``flash_update`` on random initial values
   on seeds 2 and 3.
-* The bitstream (1,706,767 bytes), the factory flash image with both copies and its
+* The bitstream (1,706,843 bytes), the factory flash image with both copies and its
   read-back check (28 checks), and the update of the release's own update file through the
   flash logic with the host tool's code, 8.22 s of board time at the typical flash times and
   77.4 s at the maximum (29 checks).
